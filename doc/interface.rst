@@ -346,7 +346,7 @@ staging values of that moment. A second commit in that time adds nothing.
    * - 0x008
      - ``COEF``
      - 23:0
-     - 0x00_1234
+     - 0x00_4321
      - ``c[i]`` in bits ``4i+3:4i``; with 8 taps only ``c[0]`` to ``c[3]``
        are used
    * - 0x00C
@@ -393,9 +393,10 @@ numbers. The top aligns them after a core reset and after every committed
 change of ``ENABLE``:
 
 1. Every partition that is enabled before and after the change continues its
-   frame until the next beat with ``hist_sof`` reaches it, and holds that beat
-   without accepting it. A partition that is newly enabled accepts and drops
-   beats until a beat with ``hist_sof`` arrives, and holds that beat. After a
+   frame until the next beat with ``hist_sof`` reaches it, takes that beat
+   into its input register and holds it there, accepting no further beat. A
+   partition that is newly enabled accepts and drops beats until a beat with
+   ``hist_sof`` arrives, and holds that beat in the same way. After a
    core reset every enabled partition is newly enabled.
 2. A partition that is disabled by the change stops accepting beats at once,
    drops its partial pixel, resolves the pixels that it has complete, and then
@@ -403,11 +404,12 @@ change of ``ENABLE``:
 3. When every partition has drained and every enabled partition holds a
    ``hist_sof`` beat, the top compares their frame numbers. The newest number
    ``F`` is the one from which no other lies 1 to 7 ahead, modulo 16. Each
-   partition that holds an older frame accepts its held beat, drops that frame
-   and holds the next ``hist_sof`` beat; the comparison is then made again.
+   partition that holds an older frame drops its held beat and the rest of
+   that frame and holds the next ``hist_sof`` beat; the comparison is then
+   made again.
 4. When every enabled partition holds frame ``F``, the top clears the edge-list
    slots of every partition, applies the new enable set, and lets every
-   enabled partition accept its beat in the same cycle.
+   enabled partition start its frame from the held beat in the same cycle.
 
 If a stream that must deliver a ``hist_sof`` never does, the other quarters
 wait. A restart in one quarter (a ``hist_sof`` while running) does not align

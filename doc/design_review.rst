@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed twice before its RTL was written. In each review,
+concrete cases were worked through the plan from the customer's
+specification and the plan alone. Each row gives the failing case, its severity,
+the fix or the reason for none, and the bench run, assertion or flow check
+that covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Quarter 1 streams alone and still sends edge lists to its disabled
+       neighbors, which never free a slot, so its pipeline backs up and
+       ``hist1_ready`` falls.
+     - serious
+     - ``west_en`` and ``east_en`` follow the neighbor's stream enable; a
+       partition neither sends to nor waits for a disabled neighbor, and
+       edge traffic never wakes one.
+     - ``partial`` and ``single`` runs over four rows or more; the bench
+       checks that ``hist_ready`` is never low for more than two pixel
+       periods while valid and ``res_ready`` are high.
+   * - DR-2
+     - A sleeping partition's registered edge ready stays 1 with its clock
+       stopped, so a neighbor's list completes on an edge that it never
+       sees, and it later waits forever.
+     - serious
+     - A partition drops every ready before it reports idle, and keeps them
+       low until ``pwr_run`` is granted again; the top stops the clock only
+       after withdrawing ``pwr_run``.
+     - ``sleep`` run (quarter 2 paused in mid-row); power-controller
+       assertions on ``pwr_clk_en`` against ``pwr_run``.
+   * - DR-3
+     - The last row's lists hold a slot into the next frame, so frames back
+       to back lose throughput, and dropping them at the input's
+       ``hist_sof`` hangs the last pixel of the old frame.
+     - serious
+     - The consistency stage frees every slot of another frame when it
+       starts a frame's first pixel, and checks the frame again when it
+       uses a slot.
+     - ``workload`` run, three frames back to back with odd and even row
+       counts, ``FIGURE cycles_per_pixel``.
+   * - DR-4
+     - Quarter 1 streams three frames alone, then all four are enabled;
+       their frame parities differ and each drops the other's lists, so
+       the block deadlocks.
+     - serious
+     - Frame numbers come from the front end with ``hist_sof``, and frame
+       alignment clears every partition's slots and starts all enabled
+       partitions on the same frame after any change of the enabled set.
+     - ``frames`` run: quarter 1 alone for three frames, then all four for
+       two.
+   * - DR-5
+     - ``hist*_sof`` is not among the interface signals that the
+       requirements name.
+     - serious, no change
+     - Kept as a sideband of each stream, with the frame number beside it;
+       both are stated in the interface page for the front end's
+       integrators.
+     - frame-edge runs, with row and column of every word checked.
+   * - DR-6
+     - With frames back to back, a configuration update that waits for an
+       idle block never happens.
+     - minor
+     - Processing parameters are sampled at each partition's ``hist_sof``
+       and travel with the pixel.
+     - ``config`` run: a threshold committed in mid-frame applies from the
+       next frame.
+   * - DR-7
+     - The transfer samples live APB registers, or an APB reset clears them
+       while the core is capturing, and the core loads a set that was never
+       written.
+     - serious
+     - Staging registers, a commit, and a transfer register with no reset
+       that holds still until the acknowledge; an APB reset leaves the
+       transfer register and the acknowledge synchronizer alone.
+     - ``resets`` run: APB reset swept over every core cycle of a transfer;
+       assertions in ``mrr_config_sync``.
+   * - DR-8
+     - In ``mbist_mode`` with no traffic every clock is gated, so
+       ``mbist_done`` never rises.
+     - serious
+     - While ``mbist_mode`` is 1 every partition is in RUN and every top
+       clock gate is open.
+     - ``mbist`` run from idle after reset, longer than the sleep delay;
+       assertion that every ``pwr_clk_en`` is high in ``mbist_mode``.
+   * - DR-9
+     - A core reset at beat 60 of a pixel makes the held beat beat 0 of row
+       0, so every later pixel straddles two histograms.
+     - serious
+     - After a core reset a partition drops beats until one carries
+       ``hist_sof``; a ``hist_sof`` in mid-pixel restarts the pixel and the
+       frame.
+     - ``resets`` run (core reset at beat 60, minimum length) and
+       ``frames`` run (``hist_sof`` in mid-pixel).
+   * - DR-10
+     - An awake but idle partition clocks 3,700 scan flops, and with
+       neighbors kept awake and both FIFOs clocked the partial load draws
+       about 42% of full load against 35%.
+     - serious
+     - Disabled partitions stay OFF, and each FIFO's clock stops while it is
+       empty and its writers are idle or disabled.
+     - partial-load power script on the routed netlists.
+   * - DR-11
+     - Top port paths appear to miss their budgets against the partitions'
+       internal clock latency.
+     - not a fault as shown
+     - Port budgets count from the mean clock arrival at the registers, so
+       latency cancels; the top balances its registers with the partitions'
+       clock pins.
+     - ``signoff run --early`` at every level; top timing to ``res_*`` and
+       ``hist*_ready`` after the clock tree.
+   * - DR-12
+     - The north band fits only while the cell area stays within 2% of the
+       estimate.
+     - serious
+     - Halos of 10 um on the channel side and none on the core edges, which
+       lower the floor to a 1,213 um core; below it the histogram SRAMs are
+       stacked.
+     - floorplan check script in CI.
+   * - DR-13
+     - The lower list SRAM faces the upper one's back across a 40 um
+       channel with no room for its registers.
+     - minor
+     - A channel of at least 80 um with 10 um halos on the facing edges.
+     - floorplan check script; global-route congestion of that channel.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - A ``hist_sof`` in mid-frame on quarter 0 restarts it while quarter 1
+       waits for its row 10 list; quarter 1's buffers fill, and both hang.
+     - serious
+     - A partition sends an end message for the old frame when it starts a
+       new one, and a receiver that holds an end message covering the frame
+       it needs uses an empty list.
+     - ``frames`` run: early ``hist_sof`` on one quarter while its neighbor
+       waits.
+   * - DR-15
+     - A change of the enabled quarters applied in a mid-frame pause clears
+       slots that still hold lists of the running frame, and both streams
+       hang.
+     - serious
+     - A change waits until every partition has drained and every stream
+       that stays enabled holds a ``hist_sof`` beat that has not started; a partition that
+       leaves declares its frame ended.
+     - ``frames`` run: change of the enabled set during a mid-frame pause.
+   * - DR-16
+     - A core reset falls between two quarters' frame starts, so afterwards
+       they process frames one apart with matching local parities, and the
+       results are silently wrong.
+     - serious
+     - Frames are numbered by the front end; after a reset all enabled
+       partitions start on the newest frame that all of them hold, and drop
+       older frames.
+     - ``frames`` run: core reset between frame starts lagging by 150
+       cycles.
+   * - DR-17
+     - A partition raises ready as its clock stops, and a beat completes on
+       an edge it never sees.
+     - serious
+     - A registered ``pwr_run`` from the top: after reporting idle the
+       partition keeps every ready low until run is granted again, and the
+       top withdraws run before it stops the clock.
+     - ``sleep`` run (valid offered as the partition goes idle); power
+       controller assertions.
+   * - DR-18
+     - The half-maximum search has no bound, and a broad hump needs about 200
+       reads, more than the 128 cycles available.
+     - serious
+     - A fixed window of 16 words around each peak, with the width saturating
+       at 64 bins and the centroid limited to the window.
+     - model unit test with a 200-bin hump; ``workload`` cycles per pixel.
+   * - DR-19
+     - Two APB writes of one parameter change are transferred separately, so
+       a frame can run with half of the new set.
+     - serious
+     - A ``COMMIT`` register: writes change only staging registers, and a
+       commit transfers the whole set; a commit during a transfer is held
+       until it ends.
+     - ``config`` run: a change over several registers committed once.

@@ -1,0 +1,281 @@
+Salzwedel-MRR specification
+===========================
+
+Salzwedel-MRR is the multi-return resolver of a glass-aware automotive lidar
+SoC. It takes one 512-bin, 12-bit photon histogram per pixel from the
+receiver front end and reports up to four returns per pixel, each with range,
+amplitude, half-maximum width, a class (window, rain or target) and a score
+that rewards agreement with the neighboring pixels. It is built in IHP SG13G2
+and runs at 137.5 MHz (7.2727 ns). What you see at the ports, including the
+exact arithmetic of every result field, is in the interface page; this page
+describes how the block is built.
+
+Structure
+---------
+
+The sensor's 256 columns are split into four quarters of 64. Each quarter has
+its own histogram stream and its own copy of one hardened partition,
+``mrr_resolver`` (instances ``u_part0``, west, to ``u_part3``, east). The top
+level, ``mrr_top``, connects the partitions in a row, passes edge-column lists
+between neighbors, merges their results into one stream and holds the APB
+register file, configuration transfer, frame alignment, power-state control,
+memory BIST and test access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Planned cells
+     - SRAMs
+   * - partition, four copies
+     - ``mrr_resolver``
+     - 16,000 each
+     - two 256x48, two 64x64
+   * - top
+     - ``mrr_top``
+     - 12,000 of its own
+     - two 256x64
+
+Partition pipeline
+------------------
+
+A partition takes one 48-bit beat (four bins) per cycle, so a pixel is 128
+beats and the full rate is one pixel every 128 cycles, about 4.3 Mpixel/s
+for the block. Each stage has 128 cycles per pixel and the block never
+throttles a full-rate stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Timing
+   * - ``mrr_hist_buffer``
+     - registers the stream, counts beat, column and row, handles frame
+       starts and alignment, writes each pixel into one of the two
+       histogram SRAMs in turn
+     - one write per beat
+   * - ``mrr_matched_filter``
+     - symmetric ``TAPS``-tap FIR with 4-bit coefficients, pre-adders and a
+       pipelined adder tree, four outputs per cycle
+     - on the incoming stream
+   * - ``mrr_peak_finder``
+     - local maxima above the threshold, keeps the four strongest
+     - up to two maxima per cycle
+   * - ``mrr_feature_extractor``
+     - rereads a 16-word window around each peak from the SRAM written last:
+       amplitude, half-maximum width, centroid (sequential divider)
+     - 3 cycles from address to registered bin
+   * - ``mrr_classifier``
+     - window, rain or target by programmable thresholds
+     - one return per cycle
+   * - ``mrr_consistency``
+     - scores the returns against the left pixel and the three pixels above,
+       then picks them in order
+     - one-cycle pick loop, four picks
+   * - ``mrr_result_out``
+     - one 64-bit word per return, at least one per pixel
+     - skid buffer
+   * - ``mrr_mbist_engine``
+     - March C- over the partition's four SRAMs
+     - on ``mbist_start``
+
+The filter and peak finder run while a pixel streams in. During the next
+pixel, the feature extractor rereads the finished buffer, and the classifier
+and consistency stage then finish the pixel.
+
+The extractor's window is bounded (16 words around each peak), so that four
+windows, with their latency and the divider, fit in 128 cycles, whatever the
+shape of the histogram. A broad hump, as from fog, saturates the width at 64
+bins and limits the centroid to the window.
+
+The SRAM read access is about 5.4 ns at the slow corner, so every ``A_DOUT``
+goes straight into a register placed at the macro's pins. The reread is
+address register, SRAM, ``A_DOUT`` register, then the bin select into the
+registered bin.
+
+The consistency stage computes everything that does not depend on earlier
+picks ahead of its loop: base scores, the agreement bonus from the 16
+neighbor entries and the 4x4 matrix of candidates that lie close in range.
+The loop itself masks candidates close to the picks so far, applies the
+penalty, takes the largest of four scores by six parallel comparisons and
+updates the resolved list, in one cycle, because the next pick is scored
+against the list that this pick updates.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_part*.u_hist_ram0``, ``u_hist_ram1``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - raw histograms, alternating by pixel, words 0 to 127
+   * - ``u_part*.u_list_ram0``, ``u_list_ram1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - resolved lists of the previous row, one word per column, alternating
+       by row
+   * - ``u_fifo_west.u_ram``, ``u_fifo_east.u_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - result FIFOs, west for partitions 0 and 1, east for 2 and 3
+
+The kit has no 48-bit macro shallower than 256 words, so the histogram
+SRAMs use half their depth. Every macro sits behind a wrapper
+(``mrr_sram_256x48``, ``mrr_sram_64x64``, ``mrr_sram_256x64``) that ties
+``A_DLY`` high, drives ``A_MEN`` only in a cycle that reads or writes, and
+routes the BIST ports. ``A_BIST_CLK`` takes the same clock net as ``A_CLK``,
+and ``A_BIST_EN`` follows ``mbist_mode``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.2727 ns in func and mbist, 40 ns in shift
+     - partitions, FIFOs, merge, frame alignment, power control, BIST
+   * - ``apb_clk``
+     - ``apb_pclk``
+     - 20 ns in func and mbist, 40 ns in shift
+     - APB register file, asynchronous to ``core_clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Purpose
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 0
+     - normal operation
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1, ``mbist_mode`` 0
+     - scan shift at 25 MHz on both clocks
+   * - ``mbist``
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 1
+     - at-speed march through the SRAMs' BIST ports
+
+Setup uncertainty is 220 ps and hold uncertainty 50 ps on every clock in
+every mode, and OCV is 5% early and late on cells and nets. Both resets are
+asynchronous, active low and released through a synchronizer in their own
+domain, which ``test_mode`` bypasses so that the tester controls reset.
+
+Each partition's clock passes a root clock gate (``sg13g2_slgcp_1`` behind
+``mrr_clock_gate``, test enable on ``test_mode``) at its clock pin, and every
+register and SRAM clock pin of the partition hangs on that gated tree. The
+enable comes from a top flop next to the partition's clock pin, so it has a
+full cycle to reach the gate. The top gates the clocks of each result FIFO,
+the merge and its BIST engine the same way.
+
+The only crossings between the two clocks are the configuration transfer,
+a four-phase request and acknowledge through ``mrr_sync`` with a transfer
+register that holds still until the acknowledge, and the core's reload
+request. Each carries a ``set_max_delay -ignore_clock_latency`` of one
+``core_clk`` period with ``set_false_path -hold``. No multicycle path is
+used.
+
+Timing budgets
+--------------
+
+At the top, histogram ports carry 2.9 ns of outside delay, result ports
+3.6 ns and APB ports 9 ns, against ``apb_clk`` for APB and ``core_clk``
+otherwise. Every partition port is registered inside the partition, except
+``pwr_clk_en``, which drives the root clock gate's enable. Port budgets
+count from the mean clock arrival at the registers, so clock latency cancels
+in them. The top's tree balances its own registers with the partitions'
+clock pins, and the partitions' timing views carry their internal latency in
+their arcs.
+
+Power
+-----
+
+Static IR drop must stay within 2% at 1.25 times full-load power. The
+levels' drops add, so the partition is given 0.6% and the top 1.4% at that
+power. Sign-off measures the drop at the workload's own power, so its limits
+are 0.48% and 1.12%.
+
+The idle target (15% of full load) and the partial-load target (35%, one
+quarter streaming) count standard-cell power on the routed netlists. Idle
+relies on the partition root gates, the gated FIFO, merge and BIST clocks
+and SRAM enables that are low in every idle cycle. Partial load relies on
+disabled partitions staying OFF, on edge traffic never waking a disabled
+neighbor, and on each FIFO's clock being stopped while it is empty and both
+of its writers are idle or disabled.
+
+Floorplan
+---------
+
+The partition is a 3:2 rectangle at 56% utilization, counting standard cells
+and macros over the core. Its four macros take 242,700 um2 (two 596.48 by
+118.78 um and two 784.48 by 64.36 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north band
+     - both histogram SRAMs, flush with the north edge, pins facing south,
+       with a channel between them that carries the histogram input from the
+       north pins; halos of 10 um on the channel side and none on the core
+       edges
+   * - under the north band
+     - input registers, matched-filter adder trees and peak finder, against
+       the histogram SRAMs' pins
+   * - centre
+     - feature extractor and classifier
+   * - south-west
+     - both list SRAMs, stacked, pins facing north, with a channel of at least
+       80 um between them that holds the lower SRAM's registers; halos of
+       10 um on the facing edges
+   * - south and east of the list SRAMs
+     - consistency stage, result output and the south pins
+
+With ``A`` the standard-cell area, the core area is ``(A + 242,700) / 0.56``
+and, at 3:2, the core width is ``sqrt(1.5 * core area)``. The two histogram
+SRAMs side by side, with the channel halos, need a core at least 1,213 um
+wide, which holds while ``A`` is at least 306,600 um2. Below that floor the
+histogram SRAMs are stacked in the north band with the input channel beside
+them. The flow checks the outline against this floor after every synthesis.
+
+Pins: histogram on the north edge, neighbor lists on the west and east edges
+(``east_out_*`` at the same heights as ``west_in_*``, and ``east_in_*`` as
+``west_out_*``, so that the wires across a channel run straight), and
+results, configuration, power, clock, reset and test on the south edge.
+
+The four partitions sit in a row, ``u_part0`` to the west, with channels of
+30 um between them. The top's own logic lies in a band under them: the west
+FIFO under the boundary of partitions 0 and 1, the east FIFO under that of 2
+and 3, and the merge, register file, configuration transfer, frame
+alignment, power controller, BIST controller and test access in the middle,
+next to the result and APB pins on the south edge. Histogram pins lie on the
+top's north edge straight above each partition's ``hist_*`` pins.
+
+Partitions route signals on Metal1 to TopMetal1, and the top adds TopMetal2.
+The partition grid is Metal1 rails, Metal5 straps that cross the SRAMs'
+Metal4 supply pins, and TopMetal1 straps, which are the partition's supply
+pins. The top's TopMetal2 straps cross the partitions' TopMetal1 straps, and
+TopMetal1 straps in the channels and margins join the north and south
+edges. The chip's core ring feeds the block through five taps per rail on
+TopMetal2, placed alternately on the north and south edges; they are the
+top's only supply pins.
+
+Test
+----
+
+The design has full scan. Chains 4p to 4p+3 run through partition p on its
+``scan_in[3:0]`` and ``scan_out[3:0]``, which the RTL declares; chains 16 to
+18 run through the top's core registers and chain 19 through its APB
+registers. Chains are stitched by location after placement, and no chain
+ends on a synchronizer's first stage. Memory BIST covers all 18 SRAMs and is
+written as RTL.
