@@ -366,8 +366,8 @@ staging values of that moment. A second commit in that time adds nothing.
      - ``RAIN_WIDTH`` in 6:0, ``RAIN_AMP`` in 27:16
    * - 0x018
      - ``SCORE``
-     - 31:0
-     - 0x2030_2420
+     - 7:0, 11:8, 23:16, 31:24
+     - 0x2030_0420
      - ``AGREE_TOL`` in 7:0, ``BONUS`` in 11:8, ``SEPARATION`` in 23:16,
        ``PENALTY`` in 31:24
    * - 0x01C
@@ -502,7 +502,9 @@ Resets
 ``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
 through a two-stage synchronizer in their own clock domain. In ``test_mode``
 the synchronizers are bypassed. Each must be held low for at least four
-cycles of its own clock.
+cycles of its own clock. While the core reset is asserted every clock gate
+of the block is open, so gated registers and SRAMs see clock edges during the
+reset.
 
 A core reset alone returns the partitions, the FIFOs, the merge, the power
 controller, the frame alignment and the BIST to their reset state and drops

@@ -7,6 +7,188 @@ model is written from the interface specification alone and follows its
 result arithmetic bit for bit. Where the model and the RTL disagree, the
 model is taken as the reference until the specification says otherwise.
 
+Running the testbench
+---------------------
+
+The testbench is ``tb/mrr_top_tb.sv``. It instantiates ``mrr_top`` once as
+``dut`` and reads its vectors from ``tests/cases/<run>/``, where ``<run>`` is
+the value of ``+test``. You run every entry of the design file, on the RTL,
+with::
+
+    signoff run signoff/mrr_top.toml --only design,bench
+
+The partition is tested where it stands, as ``dut.u_part1``, by the same
+runs. ``core_clk`` takes its period from ``+period_ns`` (7.2727 ns) and
+``apb_pclk`` runs at 20 ns in every run. Both resets are asserted at the start
+of every run and held for more than four cycles of their own clock.
+
+Each run prints a line for every step and for every frame whose words have
+all been checked. A failed check prints a line with ``ERROR``, the time and,
+for a result word, the quarter, frame, expected word, word seen and both
+decoded. After 20 errors, or when an enabled stream has not moved for 20,000
+cycles, the run stops. The last line is ``BENCH PASS`` or ``BENCH FAIL``. A
+watchdog ends a run after 3 ms of simulated time, 6 ms for ``frames`` and
+``resets``.
+
+When you change a ``scenario.json``, generate the vectors again before you
+run the testbench.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 34 16
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Covers
+   * - ``workload``
+     - All four quarters, rain scene with four returns per pixel, three
+       frames of 3, 2 and 3 rows back to back at full rate, ``res_ready``
+       always high. Nothing else runs, so its activity gives full-load power.
+     - Every word. ``hist_ready`` never low for more than two pixel periods.
+       Prints ``FIGURE cycles_per_pixel``.
+     - DR-3, DR-18 throughput
+   * - ``partial``
+     - Quarter 1 alone, one frame of four rows. Its activity gives
+       partial-load power.
+     - Every word, and the same ``hist_ready`` bound.
+     - DR-1
+   * - ``single``
+     - Quarter 0 alone, then quarter 2, then quarter 3, four rows each, then
+       quarters 1 and 2 together for three rows. ``ENABLE`` changes between
+       the phases.
+     - Every word, the ``hist_ready`` bound in each phase.
+     - DR-1
+   * - ``idle``
+     - All quarters enabled, no beat offered, for 6,000 cycles after the
+       configuration has settled. The window is printed for the power script.
+     - No result word, and every ``hist_ready`` low once the partitions
+       report idle.
+     - idle power
+   * - ``backpressure``
+     - All four quarters, mixed scene (every return count from 0 to 4), two
+       rows. Valid gaps of 20% to 50% per quarter. ``res_ready`` random at
+       50%, then low for 6,000 cycles so that the FIFOs fill and the
+       streams stall, then random at 30% and 90%.
+     - Every word, ``res_valid`` and ``res_data`` held until accepted.
+     -
+   * - ``resets``
+     - Core reset alone at beat 60 of column 20, minimum length, with the beat
+       held. Core and APB reset together at a random beat, the core reset a
+       random 0 to 50 ns after the APB reset. APB reset alone, swept over a
+       configuration transfer on quarter 0: 108 points, the reset asserted 0
+       to 35 core cycles after the ``COMMIT`` write at three phases of the
+       core clock, each followed by an APB access in the first cycle after
+       the release, then one point 200 cycles after the ``COMMIT``. The run
+       starts from a random state (``+verilator+rand+reset+2``).
+     - No result word until a frame after the core reset has started, exact
+       words of that frame. After both resets every quarter stays disabled
+       and ``ENABLE`` reads 0. In the sweep, every frame matches either the
+       old or the new set as a whole, and the last point takes the new set.
+     - DR-7, DR-9
+   * - ``apb``
+     - Register accesses with junk beats (no ``hist_sof``) offered on every
+       quarter.
+     - Reset values, writable bits, ``pslverr`` on writes to ``ID`` and on
+       unmapped or unaligned addresses with nothing changed, no wait states,
+       ``COMMIT`` reading 1 while a commit is in flight or held, no
+       ``hist_ready`` before the commit, ``hist1_ready`` after it, staging
+       registers at reset values after an APB reset between transfers and
+       after one in an access phase, an access in the first cycle after each,
+       and the core set kept through both.
+     - DR-19
+   * - ``mbist``
+     - ``mbist_mode`` high from the start, reset, 3,000 idle cycles, then two
+       marches started by ``mbist_start``.
+     - ``mbist_done`` rises, ``mbist_fail`` is 0, both hold for 3,000
+       cycles, ``mbist_done`` falls at the second start and at a core reset.
+     - DR-8
+   * - ``sleep``
+     - Quarters 1 and 2, three rows. Quarter 2 pauses at row 0 column 20
+       while quarter 1 finishes the row, then pauses nine more times in row
+       1. Each of those pauses ends between four cycles before and four
+       cycles after the cycle in which ``hist2_ready`` fell in the pause
+       before it, which is the cycle in which the partition reports idle.
+     - Every word.
+     - DR-2, DR-17
+   * - ``frames``
+     - Quarter 1 alone for three frames, then all four for two (frames 3 and
+       4). Frame 5: quarter 0 starts half a row late and restarts with
+       ``hist_sof`` at beat 70 of column 40, while quarter 1 waits for its
+       list. Frame 7: all quarters pause at column 40 and quarters 2 and 3
+       are disabled in the pause. Frame 8 runs on quarters 0 and 1, and all
+       four are enabled again from frame 9. In frame 9 quarter 1 pauses for
+       150 cycles, and a core reset falls between the frame 10 starts of
+       quarters 0 and 1.
+     - Every word, row and column included. Frame 10 is dropped in every
+       quarter and frame 11 is exact.
+     - DR-4, DR-5, DR-9, DR-14, DR-15, DR-16
+   * - ``config``
+     - All four quarters, six frames of one row back to back. In mid-frame:
+       ``PEAK_THR`` committed; ``COEF`` and ``WINDOW`` written without a
+       commit; ``RAIN`` and ``SCORE`` written and all four committed once;
+       ``PEAK_THR`` committed with ``WINDOW`` written in the next APB
+       transfer; ``RAIN`` committed, then ``SCORE`` committed while that
+       transfer is in flight, then a third commit.
+     - Every word, so each frame shows exactly the set committed before its
+       ``hist_sof``.
+     - DR-6, DR-7, DR-19
+
+Checks at the ports
+-------------------
+
+These checks run in every run:
+
+- ``res_valid`` stays high and ``res_data`` stays still until ``res_ready``.
+- ``hist_ready`` and ``res_valid`` are low while ``core_rst_n`` is low and
+  for two cycles after it rises, and no beat is accepted then.
+- ``apb_pready`` is low while ``apb_presetn`` is low.
+- ``hist{q}_ready`` is low from 300 cycles after a commit that leaves
+  quarter ``q`` disabled, and after power-up until a commit enables it. After
+  a core reset the last committed set counts, which is the reset set after
+  an APB reset.
+- Every APB transfer completes without a wait state, except within six APB
+  cycles after ``apb_presetn`` rises.
+
+Expected results
+----------------
+
+Words are compared per quarter, in order, because the order across quarters
+is free. A frame that the design drops by rule is marked ``"expect": false``
+in the scenario and gives no words. The testbench applies three more rules:
+
+- At a core reset, each quarter's expected words of every frame that has
+  started are cut. Words already out before the reset must be a prefix of
+  them. Expectations resume with the frame whose ``hist_sof`` the front end
+  had not yet delivered.
+- For a frame with an alternative register set, the first word chooses the
+  set, and every later word of the frame must match that set.
+- In ``frames``, the frame that quarter 1 holds after the reset (frame 10)
+  is dropped, because the other quarters hold frame 11 by then. Frame 10 of
+  quarters 0, 2 and 3 was in flight at the reset.
+
+Not checked
+-----------
+
+The testbench sees only the top's ports, so these are left to assertions
+in the RTL or to the project's scripts:
+
+- edge-list handshakes while a partition's clock is stopped, and the
+  ``pwr_clk_en`` of disabled partitions (DR-2, DR-10);
+- ``pwr_clk_en`` high in ``mbist_mode`` (DR-8), beyond ``mbist_done``
+  rising;
+- SRAM enables in idle cycles, and power itself;
+- ``mbist_fail`` for a faulty SRAM, since no fault can be injected from the
+  ports;
+- scan chains and ``test_mode``, which stay 0 in every run.
+
+``ENABLE`` changes that arrive while an earlier change still waits for a
+``hist_sof`` are not checked, because the interface specification does not
+say how they combine.
+
 Reference model
 ---------------
 

@@ -19,7 +19,6 @@ module mrr_apb_regs #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D52_5201;
-  localparam logic [3:0] SCORE_SPARE_RESET = 4'h2;
 
   localparam logic [2:0] WORD_ID = 3'd0;
   localparam logic [2:0] WORD_ENABLE = 3'd1;
@@ -38,7 +37,6 @@ module mrr_apb_regs #(
   logic [11:0] rain_amp;
   logic [7:0]  agree_tol;
   logic [3:0]  bonus;
-  logic [3:0]  score_spare;
   logic [7:0]  separation;
   logic [7:0]  penalty;
 
@@ -51,8 +49,10 @@ module mrr_apb_regs #(
   logic [2:0]  access_word;
   logic        write_strobe;
 
-  // Decode the setup phase
-  assign setup = apb_psel & ~apb_penable;
+  // Answer every selected transfer once
+  // A transfer whose setup phase fell inside the reset release is still
+  // answered, one wait state late, from its access phase.
+  assign setup = apb_psel & ~apb_pready;
   assign word = apb_paddr[4:2];
   assign mapped = (apb_paddr[11:5] == 7'd0) & (apb_paddr[1:0] == 2'd0);
   assign error = ~mapped | (apb_pwrite & (word == WORD_ID));
@@ -66,7 +66,7 @@ module mrr_apb_regs #(
       WORD_PEAK_THR: read_value = {12'd0, peak_thr};
       WORD_WINDOW: read_value = {23'd0, window_bins};
       WORD_RAIN: read_value = {4'd0, rain_amp, 9'd0, rain_width};
-      WORD_SCORE: read_value = {penalty, separation, score_spare, bonus, agree_tol};
+      WORD_SCORE: read_value = {penalty, separation, 4'd0, bonus, agree_tol};
       default: read_value = {31'd0, commit_busy};
     endcase
   end
@@ -104,7 +104,6 @@ module mrr_apb_regs #(
       bonus <= RESET_SET[87:84];
       separation <= RESET_SET[95:88];
       penalty <= RESET_SET[103:96];
-      score_spare <= SCORE_SPARE_RESET;
     end else if (write_strobe) begin
       case (access_word)
         WORD_ENABLE: begin
@@ -126,7 +125,6 @@ module mrr_apb_regs #(
         WORD_SCORE: begin
           agree_tol <= apb_pwdata[7:0];
           bonus <= apb_pwdata[11:8];
-          score_spare <= apb_pwdata[15:12];
           separation <= apb_pwdata[23:16];
           penalty <= apb_pwdata[31:24];
         end

@@ -129,7 +129,7 @@ module mrr_config_sync #(
 
   always_ff @(posedge apb_pclk) begin
     transfer_past <= transfer;
-    if (busy_past) begin
+    if (apb_reset_n && busy_past) begin
       transfer_stable: assert (transfer == transfer_past);
     end
   end

@@ -92,7 +92,7 @@ module mrr_power_ctrl (
         wake_count <= 2'd0;
         hist_pending <= 1'b0;
         run <= 1'b0;
-        clock_enable <= 1'b0;
+        clock_enable <= 1'b1;
       end else begin
         state <= state_next;
         if (state != WAKE || state_next != WAKE) begin
@@ -107,18 +107,21 @@ module mrr_power_ctrl (
     end
 
     // Drive the partition pins from flops beside its clock pin
+    // The clock enable resets to 1 for the same reason as the top's gates.
     assign pwr_run[p] = run;
     assign pwr_clk_en[p] = clock_enable;
     assign writer_active[p] = clock_enable & ~part_idle[p];
   end
 
   // Enable the top's own clocks while they have work
+  // Every gate is open during a core reset, so that gated registers and SRAMs
+  // see clock edges while the reset is applied.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      fifo_west_enable <= 1'b0;
-      fifo_east_enable <= 1'b0;
-      merge_enable <= 1'b0;
-      bist_enable <= 1'b0;
+      fifo_west_enable <= 1'b1;
+      fifo_east_enable <= 1'b1;
+      merge_enable <= 1'b1;
+      bist_enable <= 1'b1;
     end else begin
       fifo_west_enable <= bist_mode | fifo_west_busy | writer_active[0] | writer_active[1];
       fifo_east_enable <= bist_mode | fifo_east_busy | writer_active[2] | writer_active[3];
@@ -167,7 +170,7 @@ module mrr_power_ctrl (
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       bist_past <= 1'b0;
-      clock_past <= '0;
+      clock_past <= '1;
       run_past1 <= '0;
       run_past2 <= '0;
       run_past3 <= '0;

@@ -1,0 +1,91 @@
+{
+  "top": "mrr_resolver",
+  "files": [
+    "rtl/mrr_pkg.sv",
+    "rtl/mrr_sync.sv",
+    "rtl/mrr_clock_gate.sv",
+    "rtl/mrr_sram_256x48.sv",
+    "rtl/mrr_sram_64x64.sv",
+    "rtl/mrr_hist_buffer.sv",
+    "rtl/mrr_matched_filter.sv",
+    "rtl/mrr_peak_finder.sv",
+    "rtl/mrr_feature_extractor.sv",
+    "rtl/mrr_classifier.sv",
+    "rtl/mrr_consistency.sv",
+    "rtl/mrr_edge_sender.sv",
+    "rtl/mrr_edge_receiver.sv",
+    "rtl/mrr_result_out.sv",
+    "rtl/mrr_mbist_engine.sv",
+    "rtl/mrr_resolver.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mrr_top_tb",
+    "files": [
+      "rtl/mrr_sram_256x64.sv",
+      "rtl/mrr_apb_regs.sv",
+      "rtl/mrr_config_sync.sv",
+      "rtl/mrr_frame_ctrl.sv",
+      "rtl/mrr_power_ctrl.sv",
+      "rtl/mrr_result_fifo.sv",
+      "rtl/mrr_result_merge.sv",
+      "rtl/mrr_mbist_ctrl.sv",
+      "rtl/mrr_test_ctrl.sv",
+      "rtl/mrr_top.sv",
+      "tb/mrr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_part1",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=single",
+      "+test=idle",
+      "+test=backpressure",
+      "+test=resets +verilator+rand+reset+2 +seed=3",
+      "+test=apb",
+      "+test=mbist",
+      "+test=sleep",
+      "+test=frames",
+      "+test=config"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mrr_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/mrr_resolver/config.mk",
+    "sdc": [
+      "constraints/mrr_resolver.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

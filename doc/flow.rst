@@ -1,0 +1,248 @@
+Physical flow
+=============
+
+The resolver partition ``mrr_resolver`` is hardened on its own and placed
+four times in ``mrr_top``. ORFS synthesizes both levels. The team's own Tcl
+stages in ``flow/scripts`` then take each level through floorplan, power
+grid, scan insertion and global placement, and write one OpenROAD database
+per stage under ``build/mrr_resolver`` or ``build/mrr_top``. The top reads
+a first abstract of the placed partition (LEF and Liberty).
+
+Running the flow
+----------------
+
+The targets live in ``flow/flow.mk``. Each one runs the stages before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Output
+     - Reads
+   * - ``synth-resolver``, ``synth-top``
+     - ``synth.v``
+     - ``rtl/*.sv``, ``flow/LEVEL/config.mk``, the functional SDC
+   * - ``floorplan-resolver``, ``floorplan-top``
+     - ``floorplan.odb``
+     - the netlist, ``flow/LEVEL/settings.tcl``, the functional SDC
+   * - ``pdn-resolver``, ``pdn-top``
+     - ``pdn.odb``
+     - the floorplan
+   * - ``scan-resolver``, ``scan-top``
+     - ``scan.odb``, ``scan_chains.txt``
+     - the power grid
+   * - ``place-resolver``, ``place-top``
+     - ``placed.odb``, ``placed.png``, ``reports/place_setup.rpt``
+     - the scan database, the functional SDC
+   * - ``abstract-resolver``
+     - ``abstract/mrr_resolver.lef``, ``abstract/mrr_resolver_{slow,typ,fast}.lib``
+     - the placed partition
+   * - ``check-floorplan-resolver``, ``check-floorplan-top``
+     - a pass or fail line for each target
+     - the placed database and the settings
+
+A stage runs again only when the content of one of its inputs, or its
+command, has changed. ``flow/stage.sh`` keeps a SHA-256 of them beside the
+stage's log in ``build/LEVEL/logs``, so that a new date alone, or a netlist
+that synthesis wrote again unchanged, reruns nothing. Delete a stage's
+``.sha256`` file to force it. Every OpenROAD run uses 8 threads and ORFS
+gets ``NUM_CORES=8``. Run one flow at a time.
+
+The partition flow from RTL to ``check-floorplan-resolver`` took about
+10 minutes on this machine: synthesis 1, scan 1.5, placement 7.
+
+Stages
+------
+
+Synthesis
+   ORFS maps at the slow corner with ABC's area script, which maps for delay
+   on this kit and gives the faster netlist. The flow keeps ``1_2_yosys.v``
+   as ``synth.v``. At the top the partition is a black box.
+
+Floorplan
+   ABC's buffers are removed and tie cells are split. The outline is sized
+   from the cell area (below), macros are found by their master, placed and
+   fixed, keep-outs are drawn as placement blockages, and every pin is
+   placed by name.
+
+Power grid
+   The partition has Metal1 rails, TopMetal1 straps that are its supply pins,
+   and Metal5 straps over each SRAM that cross its Metal4 supply pins. The
+   top adds a ring (TopMetal2 along the north and south edges, TopMetal1
+   along the west and east edges), TopMetal1 column pairs in the channels and
+   over the band, TopMetal2 straps across the whole block, and a macro grid
+   that joins the partitions' TopMetal1 pins from TopMetal2. The top's only
+   supply pins are five taps per rail, alternately on the north and south
+   edges. A tap of the inner ring runs through a gap in the outer one.
+
+Scan
+   Every flop becomes its scan twin, its scan enable goes to ``scan_en``, and
+   every clock gate is an ``sg13g2_slgcp_1`` whose test enable is
+   ``test_mode``. A rough placement gives locations. Each clock's flops are
+   then cut into strips by x, one chain per strip, and each chain runs up the
+   west half of its strip and down the east half in 20 um bands, so that it
+   starts and ends near the south pins. No chain ends on the first stage of a
+   synchronizer. ``scan_chains.txt`` lists every chain in shift order.
+
+Placement
+   Ports are buffered, the design is placed timing-driven from the scan
+   stage's positions, then repaired, sized for setup and legalized.
+
+Abstract
+   Each Liberty view is written in a session with only its own corner
+   loaded, and without the SDC's driving cells, because
+   ``write_timing_model`` otherwise folds the slow clock-to-output into the
+   fast view and the driver's delay into every arc.
+
+What stops the flow
+-------------------
+
+The flow stops with an error on any of these, at the stage named:
+
+- a warning while the SDC is read, which includes a name that matches
+  nothing (every stage that reads it);
+- an unconstrained endpoint or an unclocked register (``check_setup`` at
+  placement);
+- an overlap or an illegal macro or cell placement (``check_placement``);
+- a supply pin on no net, or a grid shape or macro supply pin that does not
+  reach the grid (``check_power_grid`` in the power grid and placement
+  stages);
+- a flop without a scan twin, or a clock that cannot be traced to a port.
+
+The partition floorplan
+-----------------------
+
+The partition is a 3:2 die at 56% utilization, counting standard cells and
+macros over the core at placement. The floorplan stage sums the cell area
+after ABC's buffers are removed, counts every flop at its scan twin's area,
+and adds 6% for the port buffers and the repairs of the placement stage.
+The four SRAMs take 242,678 um2. With a core margin of 4.80 um in x and
+3.78 um in y, a 3:2 die needs a core height h that solves
+1.5 h^2 + 1.74 h = A, where A is the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cell area after synthesis, scan twins counted
+     - 508,912 um2 (4,564 flops)
+   * - expected cell area at placement
+     - 539,447 um2
+   * - core area at 56%
+     - 1,395,419 um2
+   * - core
+     - 1,447.68 x 963.90 um
+   * - die
+     - 1,457.28 x 971.46 um
+
+The histogram SRAMs (596.48 x 118.78 um) sit side by side in the north
+corners, pins facing south. With 10 um keep-outs on the channel side the
+north band needs a core at least 2 x 596.48 + 2 x 10 = 1,212.96 um wide,
+which holds while the cell area at placement is at least about 305,800 um2.
+The input channel between them is the core width less both SRAMs, 254.72 um.
+The list SRAMs (784.48 x 64.36 um) are stacked in the south-west corner,
+pins facing north, 80 um apart, with 10 um keep-outs on the facing edges,
+which leaves a 60 um strip for the lower SRAM's registers. Each SRAM pin edge
+that faces the logic has a 7.56 um keep-out (two rows) for pin access.
+
+``hist_*`` pins lie over the input channel, ``west_*`` on the west edge,
+``east_*`` on the east edge and all others on the south edge, east of the
+list SRAMs. Each ``east_out_*`` pin has the height of the ``west_in_*`` pin
+of the same name, and each ``east_in_*`` pin that of ``west_out_*``, so that
+the wires across a channel are straight.
+
+The top floorplan
+-----------------
+
+The four partitions sit in a row along the north edge of the core,
+``u_part0`` to the west. Channels are 29.76 um, the widest on the 0.48 um
+site grid that does not exceed 30 um, which keeps the partitions' pins on
+tracks. The band under the partitions is the FIFO SRAM height (118.78 um)
+plus a 7.56 um pin keep-out plus 30.24 um of rows for the FIFO and writer
+logic, rounded up to rows: 158.76 um. Each FIFO SRAM lies under the boundary
+of the two partitions that write it, pins facing north. The supply ring
+fills a 30.24 um margin on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 4 x 1,457.28 + 3 x 29.76 = 5,918.40 um by 158.76 + 971.46 = 1,130.22 um
+   * - die
+     - 5,978.88 x 1,190.70 um
+
+Each ``hist{q}_*`` pin sits on the north edge straight above the partition
+pin it feeds. Results, clock, resets, APB, scan and BIST pins are spread
+over the middle 1,200 um of the south edge, between the two FIFOs.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers, so that clock
+latency cancels. A path that crosses a boundary may use one period less the
+220 ps setup uncertainty, 7.05 ns. The budgets below are the time left
+outside the partition, given as its input or output delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Outside delay
+     - Left inside
+     - How the sum is kept
+   * - ``hist_*`` in and out
+     - 3.40 ns
+     - 3.65 ns
+     - 2.90 ns at the top's port plus 0.50 ns through the top's north margin
+   * - ``west_*``, ``east_*`` in and out
+     - 3.65 ns
+     - 3.40 ns
+     - both partitions' inside shares plus 0.25 ns across the channel make 7.05 ns
+   * - ``res_*``, ``cfg_*``, ``frame_*``, ``pwr_run``, ``pwr_idle``,
+       ``part_id``, ``west_en``, ``east_en``, test and BIST
+     - 4.00 ns
+     - 3.05 ns
+     - up to 4.00 ns for the top's registers and wires in the band, up to
+       about 2 mm away for a central register
+   * - ``core_rst_n``
+     - 3.00 ns
+     - 4.05 ns
+     - room for the reset tree inside the partition
+   * - ``pwr_clk_en``
+     - 2.00 ns
+     - 5.05 ns
+     - the top's enable flop sits beside the clock pin, and the root clock
+       gate inside has an early clock
+
+Every minimum delay is 0. In scan shift every port gets 16 ns of the 40 ns
+period outside. At the top the specification's budgets apply: histogram
+ports 2.9 ns, result ports 3.6 ns and APB ports 9 ns. Clock-domain crossings
+and the asynchronous resets are bounded by one period of the capturing
+clock with ``set_max_delay -ignore_clock_latency`` and have no hold check.
+
+The kit's SRAM Liberty gives ``A_DOUT`` a ``max_capacitance`` of 6.4e-14
+in a file whose unit is the picofarad, which stops ``repair_design``. The
+flow reads a copy under ``build/LEVEL/views`` with 0.064 pF, the last point
+of the pin's load table, and the SDC sets the same limit on those pins.
+
+Checking the floorplan
+----------------------
+
+``scripts/check_floorplan.py`` holds the placed database and the settings
+to the targets:
+
+.. code-block:: sh
+
+   openroad -python -exit scripts/check_floorplan.py build/mrr_resolver/placed.odb flow/mrr_resolver/settings.tcl
+
+It checks utilization (56% +- 2), the 3:2 outline, that every instance is
+placed and no cell sits on a macro or keep-out, the SRAM pin sides and
+corners, the north band floor, the input channel and list channel widths
+and keep-outs, that at least 90% of the lower list SRAM's registers lie in
+its channel, the pin edges and the paired edge heights, every scan flop and
+clock gate and their enables, every chain from ``scan_in`` to ``scan_out``
+and its balance, the chain ends, and the routing and supply pin layers. It
+prints one line per check and exits with 1 if any fails.
