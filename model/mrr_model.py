@@ -86,13 +86,16 @@ class Pick:
 
 # Matched filter
 
+# Taps of the design, as in the RTL package
+TAPS = 6
+
 def impulse_response(coef, taps):
     if not 6 <= taps <= 12:
         raise ValueError(f"TAPS must be 6 to 12, not {taps}")
     return [coef[min(k, taps - 1 - k)] for k in range(taps)]
 
 
-def matched_filter(x, coef, taps=8):
+def matched_filter(x, coef, taps=TAPS):
     h = impulse_response(coef, taps)
     offset = taps // 2
     padded = np.zeros(BINS + taps, dtype=np.int64)
@@ -155,7 +158,7 @@ def classify(centroid, width, amplitude, params):
     return TARGET
 
 
-def candidates(x, params, taps=8):
+def candidates(x, params, taps=TAPS):
     f = matched_filter(x, params.coef, taps)
     found = []
     for peak in find_peaks(f, params.peak_thr):
@@ -198,7 +201,7 @@ def consistency(cands, neighbors, params):
     return picks
 
 
-def resolve_pixel(x, params, neighbors=(), taps=8):
+def resolve_pixel(x, params, neighbors=(), taps=TAPS):
     return consistency(candidates(x, params, taps), neighbors, params)
 
 
@@ -279,7 +282,7 @@ def neighbor_lists(jobs, lists, quarter, row, column):
 
 # Resolve row by row across the quarters, because column 0 and column 63
 # read the row above from the neighboring quarter.
-def resolve_frames(jobs, taps=8):
+def resolve_frames(jobs, taps=TAPS):
     lists = {}
     words = {quarter: [] for quarter in jobs}
     rows = max((job.histograms.shape[0] for job in jobs.values()), default=0)

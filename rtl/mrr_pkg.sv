@@ -13,7 +13,7 @@ package mrr_pkg;
   endfunction
 
   // Matched filter sizing, 6 to 12 taps
-  localparam int TAPS = 8;
+  localparam int TAPS = 6;
   localparam int HALF_TAPS = (TAPS + 1) / 2;
   localparam int LEFT_REACH = TAPS / 2;
   localparam int RIGHT_REACH = TAPS - 1 - LEFT_REACH;

@@ -201,7 +201,7 @@ def generate(folder):
     start = time.time()
     scenario = json.loads((folder / "scenario.json").read_text())
     print(f"{folder.name}: test={scenario.get('test', folder.name)}")
-    taps = scenario.get("taps", 8)
+    taps = scenario.get("taps", mrr_model.TAPS)
     names, values, params = register_sets(scenario)
     streams = read_streams(scenario, names, params)
     resolve(streams, params, taps)

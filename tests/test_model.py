@@ -1,5 +1,6 @@
 # Reference model unit tests
 
+import re
 import sys
 from pathlib import Path
 
@@ -12,6 +13,9 @@ sys.path.insert(0, str(ROOT / "tests"))
 
 import gen_cases
 import mrr_model as mm
+
+# Taps of the hand-computed cases below
+HAND_TAPS = 8
 
 DEFAULT = mm.Params.from_registers({"ENABLE": 0xF})
 
@@ -70,20 +74,20 @@ def test_single_peak():
     x = histogram({99: 200, 100: 1000, 101: 700})
 
     # f[99..102] = 200, 1200, 1700, 700
-    assert mm.matched_filter(x, TWO_TAP.coef)[98:104].tolist() == [0, 200, 1200, 1700, 700, 0]
-    assert mm.find_peaks(mm.matched_filter(x, TWO_TAP.coef), TWO_TAP.peak_thr) == [101]
+    assert mm.matched_filter(x, TWO_TAP.coef, HAND_TAPS)[98:104].tolist() == [0, 200, 1200, 1700, 700, 0]
+    assert mm.find_peaks(mm.matched_filter(x, TWO_TAP.coef, HAND_TAPS), TWO_TAP.peak_thr) == [101]
 
     # Region 100..101 of window 72..135, S = 1700, M = 28*1000 + 29*700 = 48300
-    assert mm.candidates(x, TWO_TAP) == [mm.Return(101, 700, 2, 16 * 72 + 454, mm.TARGET)]
+    assert mm.candidates(x, TWO_TAP, HAND_TAPS) == [mm.Return(101, 700, 2, 16 * 72 + 454, mm.TARGET)]
 
     jobs = {2: mm.FrameJob(TWO_TAP, x.reshape(1, 1, mm.BINS).repeat(64, axis=1), 1)}
-    words = mm.resolve_frames(jobs)
+    words = mm.resolve_frames(jobs, HAND_TAPS)
     assert words == {2: [word(2, 0, 0, 0, 1, 3, 1606, 700, 2, 700 // 16)]}
 
 
 def test_flat_top_takes_first_bin():
     x = histogram({200: 500, 201: 500, 202: 500, 203: 500})
-    f = mm.matched_filter(x, TWO_TAP.coef)
+    f = mm.matched_filter(x, TWO_TAP.coef, HAND_TAPS)
     assert f[199:206].tolist() == [0, 500, 1000, 1000, 1000, 500, 0]
     assert mm.find_peaks(f, TWO_TAP.peak_thr) == [201]
 
@@ -93,7 +97,7 @@ def test_flat_top_takes_first_bin():
 
 def test_ties_keep_lower_bin():
     x = histogram({50: 800, 150: 800, 250: 800, 350: 800, 450: 900})
-    f = mm.matched_filter(x, TWO_TAP.coef)
+    f = mm.matched_filter(x, TWO_TAP.coef, HAND_TAPS)
     assert mm.find_peaks(f, TWO_TAP.peak_thr) == [450, 50, 150, 250]
 
 
@@ -101,16 +105,16 @@ def test_spike_peaks_at_its_bin():
     # The default response 1,2,3,4,4,3,2,1 spreads a spike at bin 10 over bins
     # 7 to 14, and the first bin of the flat top is the spike's own bin.
     x = histogram({10: 1000})
-    f = mm.matched_filter(x, DEFAULT.coef)
+    f = mm.matched_filter(x, DEFAULT.coef, HAND_TAPS)
     assert f[6:16].tolist() == [0, 1000, 2000, 3000, 4000, 4000, 3000, 2000, 1000, 0]
     assert mm.find_peaks(f, DEFAULT.peak_thr) == [10]
 
     # Only bin 10 reaches half of 1000: S = 1000, M = 10*1000, range 160
     expected = mm.Return(10, 1000, 1, 160, mm.WINDOW)
-    assert mm.candidates(x, DEFAULT) == [expected]
+    assert mm.candidates(x, DEFAULT, HAND_TAPS) == [expected]
 
     # The only pick scores floor(1000/16)
-    picks = mm.resolve_pixel(x, DEFAULT)
+    picks = mm.resolve_pixel(x, DEFAULT, taps=HAND_TAPS)
     assert [(p.ret.peak, p.score) for p in picks] == [(10, 62)]
 
 
@@ -118,19 +122,19 @@ def test_broad_hump_width_saturates():
     x = triangle(256, 5, 100)
 
     # f[255], f[256], f[257] = 10000 - 5*38, 10000 - 5*30, 10000 - 5*30
-    f = mm.matched_filter(x, DEFAULT.coef)
+    f = mm.matched_filter(x, DEFAULT.coef, HAND_TAPS)
     assert f[255:258].tolist() == [9810, 9850, 9850]
     assert mm.find_peaks(f, DEFAULT.peak_thr) == [256]
 
     # Window 228..291 lies above half, S = 26820 and M = 826980
-    assert mm.candidates(x, DEFAULT) == [mm.Return(256, 500, 64, 16 * 228 + 493, mm.RAIN)]
+    assert mm.candidates(x, DEFAULT, HAND_TAPS) == [mm.Return(256, 500, 64, 16 * 228 + 493, mm.RAIN)]
 
 
 def test_zero_sum_takes_peak_bin():
     x = histogram({})
     assert mm.extract(x, 300) == (0, 64, 16 * 300)
     assert mm.extract(x, 5) == (0, 64, 16 * 5)
-    assert mm.find_peaks(mm.matched_filter(x, DEFAULT.coef), 0) == []
+    assert mm.find_peaks(mm.matched_filter(x, DEFAULT.coef, HAND_TAPS), 0) == []
 
 
 def test_window_edges():
@@ -192,7 +196,7 @@ def neighbor_count(row, column, above_left_resolved, east_used):
 def test_lists_across_quarters_and_frame_end(east_enabled):
     # Every pixel holds the same target, so each neighbor list adds 4
     x = triangle(300, 100, 9)
-    assert mm.candidates(x, DEFAULT) == [mm.Return(300, 900, 9, 4800, mm.TARGET)]
+    assert mm.candidates(x, DEFAULT, HAND_TAPS) == [mm.Return(300, 900, 9, 4800, mm.TARGET)]
     frame = np.tile(x, (3, mm.COLUMNS, 1))
 
     # Quarter 0 restarts at row 1, column 10, so its column 63 list of row 1
@@ -222,3 +226,18 @@ def test_beat_packing():
     assert beats[0] == 1 << 52 | 9 << 48 | 3 << 36 | 2 << 24 | 1 << 12
     assert beats[127] == 9 << 48 | 511 << 36 | 510 << 24 | 509 << 12 | 508
     assert beats[129] == 9 << 48 | 7 << 36 | 6 << 24 | 5 << 12 | 4
+
+
+def test_taps_match_the_rtl_package():
+    package = (Path(__file__).resolve().parents[1] / "rtl" / "mrr_pkg.sv").read_text()
+    match = re.search(r"localparam int TAPS = (\d+);", package)
+    assert match is not None
+    assert int(match.group(1)) == mm.TAPS
+
+
+def test_spike_under_six_taps():
+    # With 6 taps the default response is 1,2,3,3,2,1 over x[n-3] to x[n+2]
+    x = histogram({10: 1000})
+    f = mm.matched_filter(x, DEFAULT.coef, 6)
+    assert f[7:15].tolist() == [0, 1000, 2000, 3000, 3000, 2000, 1000, 0]
+    assert mm.find_peaks(f, DEFAULT.peak_thr) == [10]
