@@ -1,0 +1,35 @@
+include = "signoff/mrr_top.limits.toml"
+design = "designs/mrr_top.json"
+patience = 4
+
+[files]
+synth = "build/mrr_top/1_synth.v"
+odb = "build/mrr_top/6_final.odb"
+gds = "build/mrr_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrr_top.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mrr_top.mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "mrr_resolver"
+lef = "build/mrr_resolver/abstract/mrr_resolver.lef"
+gds = "build/mrr_resolver/6_final.gds"
+lib = { slow = "build/mrr_resolver/abstract/mrr_resolver_slow.lib", typical = "build/mrr_resolver/abstract/mrr_resolver_typ.lib", fast = "build/mrr_resolver/abstract/mrr_resolver_fast.lib" }
