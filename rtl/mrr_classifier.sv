@@ -73,11 +73,15 @@ module mrr_classifier
     merged_range = collect_range;
     merged_amplitude = collect_amplitude;
     merged_width = collect_width;
-    if (feature_count != '0) begin
-      merged_class[feature_index * CLASS_BITS +: CLASS_BITS] = return_class;
-      merged_range[feature_index * RANGE_BITS +: RANGE_BITS] = feature_range;
-      merged_amplitude[feature_index * AMPLITUDE_BITS +: AMPLITUDE_BITS] = feature_amplitude;
-      merged_width[feature_index * WIDTH_BITS +: WIDTH_BITS] = feature_width;
+    // Write the slot with constant slices, since Yosys misplaces a
+    // part-select write whose offset is a product of a signal.
+    for (int slot = 0; slot < CANDIDATES; slot++) begin
+      if (feature_count != '0 && feature_index == 2'(slot)) begin
+        merged_class[slot * CLASS_BITS +: CLASS_BITS] = return_class;
+        merged_range[slot * RANGE_BITS +: RANGE_BITS] = feature_range;
+        merged_amplitude[slot * AMPLITUDE_BITS +: AMPLITUDE_BITS] = feature_amplitude;
+        merged_width[slot * WIDTH_BITS +: WIDTH_BITS] = feature_width;
+      end
     end
   end
 

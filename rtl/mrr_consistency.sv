@@ -508,6 +508,8 @@ module mrr_consistency
   assign last_pick = (index == 2'(count - 1'b1));
 
   // Record each pick
+  // Write the list entry with constant slices, since Yosys misplaces a
+  // part-select write whose offset is a product of a signal.
   always_ff @(posedge clk) begin
     if (state == START) begin
       picked <= '0;
@@ -516,7 +518,11 @@ module mrr_consistency
       picked <= picked | winner;
       pick_candidate[index] <= winner_index;
       pick_score[index] <= winner_score;
-      resolved[16*index +: 16] <= {1'b1, class_of[winner_index], range_of[winner_index]};
+      for (int entry_index = 0; entry_index < CANDIDATES; entry_index++) begin
+        if (index == 2'(entry_index)) begin
+          resolved[16*entry_index +: 16] <= {1'b1, class_of[winner_index], range_of[winner_index]};
+        end
+      end
     end
   end
 
