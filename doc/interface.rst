@@ -227,7 +227,10 @@ A pixel with ``count`` returns gives ``count`` words, with ``index`` 0 to
 ``count-1`` in that order. A pixel with no return gives one word with
 ``count`` 0 and ``index``, ``class``, ``range``, ``amplitude``, ``width`` and
 ``score`` all 0. Words of one quarter leave in the order of their pixels.
-Words of different quarters may interleave in any order.
+Words of different quarters may interleave in any order, with one rule of
+fairness: while both result FIFOs (quarters 0 and 1 in the west FIFO,
+quarters 2 and 3 in the east FIFO) hold words, the output takes them from
+the two FIFOs in turn.
 
 Result arithmetic
 -----------------
@@ -536,7 +539,8 @@ that returns other data than expected sets that SRAM's fail bit.
 numbered partition ``p`` SRAMs ``4p`` (``u_hist_ram0``), ``4p+1``
 (``u_hist_ram1``), ``4p+2`` (``u_list_ram0``), ``4p+3`` (``u_list_ram1``),
 then 16 (``u_fifo_west.u_ram``) and 17 (``u_fifo_east.u_ram``). Streams
-must be idle in ``mbist_mode``.
+must be idle in ``mbist_mode``. While ``mbist_mode`` is 1 every
+``hist{q}_ready`` is low.
 
 Partition ports
 ---------------
