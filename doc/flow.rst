@@ -48,8 +48,9 @@ that synthesis wrote again unchanged, reruns nothing. Delete a stage's
 ``.sha256`` file to force it. Every OpenROAD run uses 8 threads and ORFS
 gets ``NUM_CORES=8``. Run one flow at a time.
 
-The partition flow from RTL to ``check-floorplan-resolver`` took about
-10 minutes on this machine: synthesis 1, scan 1.5, placement 7.
+The partition flow from RTL to ``check-floorplan-resolver`` takes about
+12 minutes on 8 threads: synthesis 1, scan 2, placement 8 to 9. The top's
+stages after its synthesis take about 7 minutes.
 
 Stages
 ------
@@ -86,13 +87,20 @@ Scan
 
 Placement
    Ports are buffered, the design is placed timing-driven from the scan
-   stage's positions, then repaired, sized for setup and legalized.
+   stage's positions, then repaired, sized for setup and legalized. The
+   stages read the functional SDC but leave ``scan_en`` free, so that shift
+   paths are timed and repaired too. The timing report at the end is in
+   functional mode, with ideal clocks, at the slow corner.
 
 Abstract
    Each Liberty view is written in a session with only its own corner
    loaded, and without the SDC's driving cells, because
    ``write_timing_model`` otherwise folds the slow clock-to-output into the
-   fast view and the driver's delay into every arc.
+   fast view and the driver's delay into every arc. The session builds a
+   trial clock tree first, which it does not save, since the unbuffered
+   clock net of the placed partition would give a clock latency of tens of
+   nanoseconds. The views therefore carry a latency of about 1.6 to 2.0 ns
+   at the slow corner and are estimates until the partition is routed.
 
 What stops the flow
 -------------------
@@ -126,21 +134,24 @@ The four SRAMs take 242,678 um2. With a core margin of 4.80 um in x and
    * - Figure
      - Value
    * - cell area after synthesis, scan twins counted
-     - 508,912 um2 (4,564 flops)
+     - 481,217 um2 (4,408 flops)
    * - expected cell area at placement
-     - 539,447 um2
+     - 510,090 um2
    * - core area at 56%
-     - 1,395,419 um2
+     - 1,341,295 um2
    * - core
-     - 1,447.68 x 963.90 um
+     - 1,419.36 x 945.00 um
    * - die
-     - 1,457.28 x 971.46 um
+     - 1,428.96 x 952.56 um
+   * - utilization at placement
+     - 56.1%
 
 The histogram SRAMs (596.48 x 118.78 um) sit side by side in the north
 corners, pins facing south. With 10 um keep-outs on the channel side the
 north band needs a core at least 2 x 596.48 + 2 x 10 = 1,212.96 um wide,
 which holds while the cell area at placement is at least about 305,800 um2.
-The input channel between them is the core width less both SRAMs, 254.72 um.
+The input channel between them is the core width less both SRAMs, 226.40 um
+for the outline above.
 The list SRAMs (784.48 x 64.36 um) are stacked in the south-west corner,
 pins facing north, 80 um apart, with 10 um keep-outs on the facing edges,
 which leaves a 60 um strip for the lower SRAM's registers. Each SRAM pin edge
@@ -155,24 +166,27 @@ the wires across a channel are straight.
 The top floorplan
 -----------------
 
-The four partitions sit in a row along the north edge of the core,
-``u_part0`` to the west. Channels are 29.76 um, the widest on the 0.48 um
+The four partitions sit in a row at the north of the core, ``u_part0`` to
+the west. Channels are 29.76 um, the widest on the 0.48 um
 site grid that does not exceed 30 um, which keeps the partitions' pins on
 tracks. The band under the partitions is the FIFO SRAM height (118.78 um)
 plus a 7.56 um pin keep-out plus 30.24 um of rows for the FIFO and writer
-logic, rounded up to rows: 158.76 um. Each FIFO SRAM lies under the boundary
-of the two partitions that write it, pins facing north. The supply ring
-fills a 30.24 um margin on every side.
+logic, rounded up to rows: 158.76 um. Two rows (7.56 um) over the partitions
+hold the buffers of the histogram ports. Each FIFO SRAM lies under the
+boundary of the two partitions that write it, pins facing north. The supply
+ring fills a 30.24 um margin on every side.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - core
-     - 4 x 1,457.28 + 3 x 29.76 = 5,918.40 um by 158.76 + 971.46 = 1,130.22 um
+   * - core width
+     - 4 x 1,428.96 + 3 x 29.76 = 5,805.12 um
+   * - core height
+     - 158.76 + 952.56 + 7.56 = 1,118.88 um
    * - die
-     - 5,978.88 x 1,190.70 um
+     - 5,865.60 x 1,179.36 um
 
 Each ``hist{q}_*`` pin sits on the north edge straight above the partition
 pin it feeds. Results, clock, resets, APB, scan and BIST pins are spread
@@ -243,6 +257,11 @@ placed and no cell sits on a macro or keep-out, the SRAM pin sides and
 corners, the north band floor, the input channel and list channel widths
 and keep-outs, that at least 90% of the lower list SRAM's registers lie in
 its channel, the pin edges and the paired edge heights, every scan flop and
-clock gate and their enables, every chain from ``scan_in`` to ``scan_out``
-and its balance, the chain ends, and the routing and supply pin layers. It
-prints one line per check and exits with 1 if any fails.
+clock gate and their enables, every chain from ``scan_in`` to ``scan_out``,
+the balance of the chains of each clock, the chain ends, and the routing and
+supply pin layers. On the top it checks the partition row, the channels and
+their keep-outs, the band, each FIFO under the boundary of its writers, the
+histogram pins straight above the partition pins, every other pin on the
+south edge, and five taps per rail alternating between the north and south
+edges, with the same scan and layer checks. It prints one line per check and
+exits with 1 if any fails.

@@ -3,7 +3,7 @@ design = "designs/mrr_resolver.json"
 patience = 2
 
 [files]
-synth = "build/mrr_resolver/1_synth.v"
+synth = "build/mrr_resolver/synth.v"
 odb = "build/mrr_resolver/6_final.odb"
 gds = "build/mrr_resolver/6_final.gds"
 
@@ -28,3 +28,62 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # The top's FIFO SRAM, simulated by the top's bench that tests the partition
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage swaps every flop for its scan twin and stitches four chains after synthesis"
+
+[[timing.port]]
+name = ["pwr_clk_en"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["west_en", "east_en"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["hist_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["west_*", "east_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.65]
+output_ns = [0.0, 3.65]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -3,7 +3,7 @@ design = "designs/mrr_top.json"
 patience = 4
 
 [files]
-synth = "build/mrr_top/1_synth.v"
+synth = "build/mrr_top/synth.v"
 odb = "build/mrr_top/6_final.odb"
 gds = "build/mrr_top/6_final.gds"
 
@@ -33,3 +33,32 @@ name = "mrr_resolver"
 lef = "build/mrr_resolver/abstract/mrr_resolver.lef"
 gds = "build/mrr_resolver/6_final.gds"
 lib = { slow = "build/mrr_resolver/abstract/mrr_resolver_slow.lib", typical = "build/mrr_resolver/abstract/mrr_resolver_typ.lib", fast = "build/mrr_resolver/abstract/mrr_resolver_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage swaps the top's flops for scan twins and stitches chains 16 to 19 after synthesis"
+
+[[timing.port]]
+name = ["core_rst_n", "apb_presetn"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

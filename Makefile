@@ -1,0 +1,36 @@
+# Salzwedel-MRR build
+
+.PHONY: all vectors model-test bench bench-resolver bench-top early ci signoff clean
+
+all: place-resolver
+
+include flow/flow.mk
+
+# Generate the bench's vectors from the reference model
+vectors:
+	python3 tests/gen_cases.py
+
+# Unit tests of the reference model
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# Bench on the RTL at both levels
+bench-resolver:
+	signoff run signoff/mrr_resolver.toml --only lock,design,bench
+
+bench-top:
+	signoff run signoff/mrr_top.toml --only lock,design,bench
+
+bench: bench-resolver bench-top
+
+# Constraints and taps before routing
+early: place-resolver
+	signoff run signoff/mrr_resolver.toml --early build/mrr_resolver/placed.odb
+	signoff run signoff/mrr_top.toml --early build/mrr_top/synth.v
+
+# Continuous integration
+ci:
+	python3 scripts/ci.py
+
+clean:
+	rm -rf build/mrr_resolver build/mrr_top build/signoff

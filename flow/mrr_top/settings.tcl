@@ -1,0 +1,55 @@
+# Top-level flow settings
+
+# Views
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set blocks {mrr_resolver}
+set sdc constraints/mrr_top.func.sdc
+
+# Floorplan
+set partition_master mrr_resolver
+set fifo_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set partition_channel 30.0
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 5.0
+set logic_strip 30.24
+set port_strip 7.56
+set pin_edge_halo 7.56
+set side_halo 10.0
+set south_pin_span 1200.0
+set edge_pin_layer Metal2
+set hist_pin_layer Metal4
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal2
+set strap_width 10.0
+set strap_spacing 5.0
+set strap_pitch 60.0
+set column_layer TopMetal1
+set column_width 6.0
+set column_spacing 6.0
+set column_count 20
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 10.0
+set taps 5
+set tap_width 20.0
+set tap_clearance 5.0
+
+# Scan
+set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_chains {16 core_clk 17 core_clk 18 core_clk 19 apb_pclk}
+set scan_in scan_in
+set scan_out scan_out
+set scan_enable scan_en
+set test_enable test_mode
+set sync_first_stage {*.stage1*}
+
+# Placement
+set place_density 0.60
+set repair_setup 1
+# Repair buffers dropped over a partition must reach the rows of the band or the port strip.
+set max_displacement {1000 600}
+set min_routing_layer Metal2
+set max_routing_layer TopMetal2
