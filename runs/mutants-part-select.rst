@@ -1,0 +1,39 @@
+Mutant check, first draw
+========================
+
+``signoff run signoff/mrr_top.toml --only mutants`` first stopped before
+drawing any mutant, because the RTL as Yosys reads it failed the workload
+with no mutant on::
+
+    error run: with no mutant on, run test=workload of mrr_top_tb does not pass on the RTL as Yosys reads it:
+    BENCH FAIL: 20 errors in test=workload, stopped, after: [2730.6 ns] ERROR quarter 2 frame 1 word 1:
+    expected 8000620357401074, got 8000600000000000
+
+The second return of each pixel had every field at 0. Each partition module
+was then passed through Yosys (``read_slang``, ``proc``) alone and put back
+among the other modules' RTL for a workload run. Two modules failed that
+way, ``mrr_classifier`` and ``mrr_consistency``. Both wrote a slice of a
+packed vector at an offset that is a signal times a constant, such as
+``merged_range[feature_index * RANGE_BITS +: RANGE_BITS]``, and Yosys placed
+the write at the wrong bits. Verilator read the same lines correctly. The
+writes now go through a loop over the slots with constant offsets, and both
+modules pass as Yosys reads them. Synthesis reads the RTL the same way, so
+every netlist made before this fix was wrong in these two units.
+
+With the fix the check drew its mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - all modules, 30
+     - 20 (66.7%)
+     - 26 (85%)
+   * - control logic, 20
+     - 16 (80%)
+     - 14 (70%)
+
+The survivors over all modules are listed in ``signoff/pending`` and are
+answered by better tests, never by changing the design.
