@@ -241,7 +241,7 @@ is raw bin ``n`` of the pixel (0 to 511) and is 0 outside that range.
 Matched filter
 ~~~~~~~~~~~~~~
 
-``TAPS`` is the number of filter taps (8 in this design) and
+``TAPS`` is the number of filter taps (6 in this design) and
 ``H = ceil(TAPS/2)``. The coefficients ``c[0]`` to ``c[H-1]`` are 4 bits each
 (register ``COEF``). The symmetric impulse response is
 ``h[k] = c[min(k, TAPS-1-k)]`` for ``k`` = 0 to ``TAPS-1``, so ``c[0]`` is
@@ -249,7 +249,7 @@ the outer pair. The filtered bin is::
 
     f[n] = sum over k = 0 .. TAPS-1 of h[k] * x[n + k - floor(TAPS/2)]
 
-for ``n`` = 0 to 511. With 8 taps, ``f[n]`` spans ``x[n-4]`` to ``x[n+3]``
+for ``n`` = 0 to 511. With 6 taps, ``f[n]`` spans ``x[n-3]`` to ``x[n+2]``
 and needs 19 bits.
 
 Peak finder
@@ -350,7 +350,7 @@ staging values of that moment. A second commit in that time adds nothing.
      - ``COEF``
      - 23:0
      - 0x00_4321
-     - ``c[i]`` in bits ``4i+3:4i``; with 8 taps only ``c[0]`` to ``c[3]``
+     - ``c[i]`` in bits ``4i+3:4i``; with 6 taps only ``c[0]`` to ``c[2]``
        are used
    * - 0x00C
      - ``PEAK_THR``

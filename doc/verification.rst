@@ -48,8 +48,10 @@ Runs
      - All four quarters, rain scene with four returns per pixel, three
        frames of 3, 2 and 3 rows back to back at full rate, ``res_ready``
        always high. Nothing else runs, so its activity gives full-load power.
-     - Every word. ``hist_ready`` never low for more than two pixel periods.
-       Prints ``FIGURE cycles_per_pixel``.
+     - Every word. ``hist_ready`` never low for more than two pixel periods,
+       and never low at all once the first frame of a quarter is in, because
+       the block never throttles a full-rate stream. Prints
+       ``FIGURE cycles_per_pixel``.
      - DR-3, DR-18 throughput
    * - ``partial``
      - Quarter 1 alone, one frame of four rows. Its activity gives
@@ -58,8 +60,9 @@ Runs
      - DR-1
    * - ``single``
      - Quarter 0 alone, then quarter 2, then quarter 3, four rows each, then
-       quarters 1 and 2 together for three rows. ``ENABLE`` changes between
-       the phases.
+       quarters 1 and 2 together for three rows of the glass scene, whose
+       window returns lie close enough for ``AGREE_TOL`` to count.
+       ``ENABLE`` changes between the phases.
      - Every word, the ``hist_ready`` bound in each phase.
      - DR-1
    * - ``idle``
@@ -74,7 +77,9 @@ Runs
        50%, then low for 6,000 cycles so that the FIFOs fill and the
        streams stall, then random at 30% and 90%.
      - Every word, ``res_valid`` and ``res_data`` held until accepted.
-     -
+       After the long stall, consecutive words come from the two FIFOs in
+       turn while both hold words (see below).
+     - merge fairness
    * - ``resets``
      - Core reset alone at beat 60 of column 20, minimum length, with the beat
        held. Core and APB reset together at a random beat, the core reset a
@@ -101,18 +106,24 @@ Runs
        and the core set kept through both.
      - DR-19
    * - ``mbist``
-     - ``mbist_mode`` high from the start, reset, 3,000 idle cycles, then two
-       marches started by ``mbist_start``.
+     - ``mbist_mode`` high from the start, reset, ``ENABLE`` committed as
+       0xF, junk beats offered on every quarter throughout, 3,000 idle
+       cycles, then two marches started by ``mbist_start``.
      - ``mbist_done`` rises, ``mbist_fail`` is 0, both hold for 3,000
        cycles, ``mbist_done`` falls at the second start and at a core reset.
+       Every ``hist_ready`` stays low.
      - DR-8
    * - ``sleep``
-     - Quarters 1 and 2, three rows. Quarter 2 pauses at row 0 column 20
-       while quarter 1 finishes the row, then pauses nine more times in row
-       1. Each of those pauses ends between four cycles before and four
-       cycles after the cycle in which ``hist2_ready`` fell in the pause
-       before it, which is the cycle in which the partition reports idle.
-     - Every word.
+     - Quarters 1, 2 and 3, three rows. Quarter 2 pauses at row 0 column 20
+       while quarter 1 finishes the row, and quarter 3 stops in the middle
+       of its first pixel. Once quarter 2 sleeps, quarter 3 completes that
+       pixel, so its column 0 list wakes quarter 2. Quarter 2 then pauses
+       nine more times in row 1. Each of those pauses ends between four
+       cycles before and four cycles after the cycle in which
+       ``hist2_ready`` fell in the pause before it, which is the cycle in
+       which the partition reports idle.
+     - Every word. ``hist2_ready`` falls in the first pause, in which
+       quarter 2 holds nothing.
      - DR-2, DR-17
    * - ``frames``
      - Quarter 1 alone for three frames, then all four for two (frames 3 and
@@ -127,7 +138,11 @@ Runs
        quarter and frame 11 is exact.
      - DR-4, DR-5, DR-9, DR-14, DR-15, DR-16
    * - ``config``
-     - All four quarters, six frames of one row back to back. In mid-frame:
+     - All four quarters, six frames of one row back to back, the mixed
+       scene in quarters 0 and 2 and the noise scene in quarters 1 and 3.
+       The thresholds sit near the noise level and the penalties below the
+       noise totals, so that every field of every set changes some words,
+       ``SEPARATION`` and ``PENALTY`` included. In mid-frame:
        ``PEAK_THR`` committed; ``COEF`` and ``WINDOW`` written without a
        commit; ``RAIN`` and ``SCORE`` written and all four committed once;
        ``PEAK_THR`` committed with ``WINDOW`` written in the next APB
@@ -152,6 +167,17 @@ These checks run in every run:
   an APB reset.
 - Every APB transfer completes without a wait state, except within six APB
   cycles after ``apb_presetn`` rises.
+- Every ``hist{q}_ready`` is low while ``mbist_mode`` is 1.
+
+Merge fairness is checked at the end of the long ``res_ready`` stall in
+``backpressure``. The testbench cannot see the FIFOs, so it takes every
+pixel whose last beat was accepted 2,000 cycles before the release as
+resolved. From those words, less the words already taken and the two that the
+merge holds, it sets a lower bound on each FIFO's contents, capped at the
+depth of 256 words. Starting with the third word after the release, two
+consecutive words from the same FIFO are an error while both bounds are at
+least 3. The run fails when either bound starts below 8, because the check
+would then test nothing.
 
 Expected results
 ----------------
@@ -196,7 +222,7 @@ The model is ``model/mrr_model.py``. It resolves each frame in every quarter
 that streams it, row by row across the quarters, and keeps the resolved list
 of every pixel, so that the consistency stage of a later pixel in the same or
 a neighboring quarter can read it. ``TAPS`` is a parameter of the model and may be set from 6 to
-12. The design itself is built with 8 taps.
+12. The design itself is built with 6 taps.
 
 Synthetic scenes come from ``model/scene.py``. Every histogram is made from
 integers and a seed by a counter hash, so a scenario gives the same vectors on

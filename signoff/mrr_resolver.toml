@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/mrr_resolver/synth.v"
-odb = "build/mrr_resolver/6_final.odb"
-gds = "build/mrr_resolver/6_final.gds"
+odb = "build/mrr_resolver/final.odb"
+gds = "build/mrr_resolver/final.gds"
 
 [[mode]]
 name = "func"

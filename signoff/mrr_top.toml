@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/mrr_top/synth.v"
-odb = "build/mrr_top/6_final.odb"
-gds = "build/mrr_top/6_final.gds"
+odb = "build/mrr_top/final.odb"
+gds = "build/mrr_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +31,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "mrr_resolver"
 lef = "build/mrr_resolver/abstract/mrr_resolver.lef"
-gds = "build/mrr_resolver/6_final.gds"
+gds = "build/mrr_resolver/final.gds"
 lib = { slow = "build/mrr_resolver/abstract/mrr_resolver_slow.lib", typical = "build/mrr_resolver/abstract/mrr_resolver_typ.lib", fast = "build/mrr_resolver/abstract/mrr_resolver_fast.lib" }
 
 [[inserted]]
