@@ -37,3 +37,46 @@ With the fix the check drew its mutants:
 
 The survivors over all modules are listed in ``signoff/pending`` and are
 answered by better tests, never by changing the design.
+
+Survivors answered
+------------------
+
+The bench then gained checks that follow the interface page: the merge's
+alternation while both FIFOs hold words, every ``hist{q}_ready`` low in
+``mbist_mode``, no throttling of a full-rate stream after the first frame,
+and a sleeping quarter woken by its neighbor's list. The ``config`` and
+``single`` scenarios were changed so that every score parameter alters some
+words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - all modules, 30
+     - 20
+     - 26 (86.7%)
+     - 26
+   * - control logic, 20
+     - 16
+     - 18 (90%)
+     - 14
+
+Survivors left, each with the reason it is not seen at the ports:
+
+- 16, BIST read enable held during BIST writes: adds reads that nothing
+  uses, and the march still passes.
+- 17, the alignment target follows a new ``ENABLE`` during an alignment
+  already running: shows only when a second change of ``ENABLE`` arrives
+  during an alignment, which the interface page does not yet define.
+- 18, a root clock gate that never stops: power only.
+- 27, ``stop_sent`` never reset: the clock runs during a core reset and the
+  registered ``frame_stop`` is 0, so the first edge of any reset of the
+  stated length clears it.
+- 103 (control), the penalty taken in every cycle: shows only with the
+  stream backed up exactly at a frame boundary with a change of
+  ``PENALTY``; no run arranges that yet.
+- 112 (control), ``beat_count`` never reset: ``frame_stop`` and the
+  alignment's ``frame_clear`` clear it before it reaches a port.

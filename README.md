@@ -18,21 +18,22 @@ not been made yet.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`, made at the commit that
-last changed this table.
+Figures come from the runs named in `runs/runs.rst`, made on the RTL of
+commit 302c61c (bench and mutants) and c041607 (synthesis and placement).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 128 cycles per pixel | 128.02 (first alignment after reset adds 8 cycles) | bench `test=workload` |
 | Partition size | about 16,000 cells | 25,443 cells at first synthesis, `TAPS` = 6 | `runs/synthesis-taps.rst` |
-| Top size | about 12,000 cells of its own | see `runs/runs.rst` | |
-| Partition utilization | 56% | see `runs/runs.rst` | placed partition |
-| Placed WNS, slow corner | within 5% of 7.2727 ns (-0.36 ns) | see `runs/runs.rst` | placement |
-| Channels | at most 30 um | 30 um | top floorplan |
+| Top size | about 12,000 cells of its own | 5,997 cells at synthesis | `runs/placement-trial.rst` |
+| Partition utilization | 56%, 3:2 | 56.1%, 1428.96 x 952.56 um | `runs/placement-trial.rst` |
+| Placed WNS, slow corner | within 5% of 7.2727 ns (-0.36 ns) | partition +0.193 ns, top -0.129 ns | `runs/placement-trial.rst` |
+| Channels | at most 30 um | 30 um | top floorplan settings |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `runs/mutants-part-select.rst` |
 | Static IR drop | 2% at 1.25 x full load | not measured yet | |
 | Idle power | 15% of full load | not measured yet | |
 | Partial-load power | 35% of full load | not measured yet | |
-| SRAM enables idle | none in idle cycles | checked in the partition's own bench only | |
+| SRAM enables idle | none in idle cycles | not checked yet by a project script | |
 
 ## Layout of the repository
 
@@ -69,3 +70,13 @@ Make `build/` a link to a folder outside the checkout, then:
     make ci               # what CI runs
 
 The test command is `make ci`, which `.ci/run` calls.
+
+## Open items
+
+`signoff/pending` lists what a sign-off run is known to miss, with its
+figure. The throughput figure misses its bound by the first alignment after
+reset (128.02 against 128). The top's early run in CI has no Liberty of the
+partition, since CI does not build its abstract, so paths into the
+partitions are not judged there. Clock trees, routing, GDS, the whole
+sign-off runs and the project's own power, IR, scan-shift, four-state and
+flat-timing scripts are the next work.
