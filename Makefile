@@ -5,6 +5,7 @@
 all: place-resolver
 
 include flow/flow.mk
+include flow/back.mk
 
 # Generate the bench's vectors from the reference model
 vectors:

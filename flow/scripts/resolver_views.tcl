@@ -1,0 +1,44 @@
+# Resolver hand-off views
+
+source flow/scripts/load.tcl
+
+# Load one corner
+# With several corners loaded, the fast view gets the slow corner's clock-to-output and hides hold misses at the top.
+set corner $::env(CORNER)
+read_db $build/final.odb
+read_libraries $corner
+
+# Read the constraints without drivers
+# write_timing_model would count the input driver's delay into every arc.
+set ::clock_tree_built 1
+set ::writing_timing_views 1
+strict read_sdc $sdc
+source $platform/setRC.tcl
+
+# Extract parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts [format "View %s: setup wns %.3f, hold wns %.3f ns" $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Write the Liberty view
+# The arcs keep the tree's internal latency, and the top supplies the source latency.
+set_clock_latency -source 0 [all_clocks]
+file mkdir $build/abstract
+write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
+puts "View $corner written to $build/abstract/${design}_$corner.lib"
+
+# Write the abstract and netlist once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $build/abstract/$design.v
+  puts "Abstract and netlist written to $build/abstract"
+}
