@@ -69,3 +69,13 @@ does not give.
      - \-
      - die 6,917,654 (5865.60 x 1179.36)
      - ``placement-trial.rst``
+   * - back-end trial, earlier placement
+     - partition
+     - detailed route
+     - -1.415
+     - -7.302
+     - +0.000 slow, -0.036 fast
+     - not recorded
+     - 0
+     - \-
+     - ``backend-first.rst``
