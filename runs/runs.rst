@@ -79,3 +79,13 @@ does not give.
      - 0
      - \-
      - ``backend-first.rst``
+   * - back end on the current placement
+     - partition
+     - GDS and views
+     - +0.351
+     - 0
+     - +0.193 slow, +0.071 fast
+     - 0
+     - 0 (router), 0 antennas
+     - 790,901 (59%)
+     - ``backend-routed.rst``

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {A_CLK A_BIST_CLK} {
     set iterm [$inst findITerm $pin]
-    dict lappend sram_clocks $inst [list $iterm [[$iterm getNet] getName]]
+    dict lappend sram_clocks $inst $iterm
     $iterm disconnect
   }
 }
@@ -126,7 +126,7 @@ dict for {inst pins} $sram_clocks {
   [$buffer findITerm A] connect $branch
   [$buffer findITerm X] connect $net
   foreach pin $pins {
-    [lindex $pin 0] connect $net
+    $pin connect $net
   }
   incr sram_buffers
 }

@@ -84,11 +84,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repair on the global routes
 # Nets between the list channel and the logic north of the upper list SRAM go round its east end, far longer than
 # placement estimated, so slew and setup are repaired once the routes are known. Against extraction, the estimate
-# here reads nets above 0.05 pF about 20% light (some by half) and short nets twice too heavy, so setup and slew get
-# a margin and hold a larger one than after the tree.
-set slew_margin 20
+# here reads nets above 0.05 pF about 20% light (some by half) and short nets twice too heavy, so setup, slew and
+# capacitance get a margin and hold a larger one than after the tree.
+set slew_margin 40
 set setup_margin 0.3
-set route_hold_margin 0.1
+set route_hold_margin 0.15
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
@@ -109,14 +109,16 @@ check_placement -verbose
 check_antennas -report_file $build/reports/global_route_antennas.rpt
 
 # Route in detail
+# A clean run here converges in under 10 iterations, so the router stops at 20 rather than grinding on.
 set drc_report $build/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+set last_iteration 20
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
 
 # Repair the antennas that are left and route again
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
   incr rounds
 }
 set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
@@ -145,3 +147,8 @@ report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Stop on what the router left
+if {$violations || $antennas} {
+  error "routing left $violations router violations and $antennas antenna violations"
+}

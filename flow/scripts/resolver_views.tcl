@@ -16,15 +16,18 @@ strict read_sdc $sdc
 source $platform/setRC.tcl
 
 # Extract parasitics
+# The timer sees the extracted values only once they are read back from a SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/abstract $build/reports
+write_spef $build/reports/views_$corner.spef
+read_spef $build/reports/views_$corner.spef
 puts [format "View %s: setup wns %.3f, hold wns %.3f ns" $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Write the Liberty view
 # The arcs keep the tree's internal latency, and the top supplies the source latency.
 set_clock_latency -source 0 [all_clocks]
-file mkdir $build/abstract
 write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
 puts "View $corner written to $build/abstract/${design}_$corner.lib"
 

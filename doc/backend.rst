@@ -1,0 +1,196 @@
+Partition back end
+==================
+
+The back end takes the placed resolver partition, with its scan chains and
+power grid, through the clock tree, routing and fill to a GDS, and writes
+the views that the top reads. It runs as four OpenROAD stages of the team's
+own, each of which starts from the database that the one before it saved in
+``build/mrr_resolver``.
+
+Running the back end
+--------------------
+
+The targets are in ``flow/back.mk``. Each one runs the stages before it,
+placement included, and a stage runs again only when the content of one of
+its inputs has changed, as described in the physical flow page.
+
+.. code-block:: sh
+
+   make views-resolver
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Output
+   * - ``cts-resolver``
+     - ``resolver_cts.tcl``
+     - ``cts.odb``, ``reports/cts_setup.rpt``, ``reports/cts_hold.rpt``
+   * - ``route-resolver``
+     - ``resolver_route.tcl``
+     - ``route.odb``, ``reports/route_drc.rpt``, the congestion, antenna and
+       timing reports
+   * - ``final-resolver``
+     - ``resolver_finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.gds``
+   * - ``views-resolver``
+     - ``resolver_views.tcl``
+     - ``abstract/mrr_resolver.lef``, ``abstract/mrr_resolver.v``,
+       ``abstract/mrr_resolver_{slow,typ,fast}.lib``
+
+Every stage uses 8 threads. On the current placement the clock tree took
+about 2 minutes, routing about 25 (most of it in detailed routing), fill
+and GDS under a minute, and the three views about 1.5.
+
+The clock-tree and route stages write their slack at the slow and the fast
+corner to the stage's log in ``build/mrr_resolver/logs``, as lines that begin
+with ``Timing``. The clock-tree stage also gives the clock arrival at every
+SRAM beside the mean over the registers, the route stage the router's
+violation and antenna counts, and the views stage the slack that each view
+was written with.
+
+Clock tree
+----------
+
+The clock enters at ``core_clk`` and passes the root gate ``u_root_gate``
+(an ``sg13g2_slgcp_1``), which sits beside the clock pin. The tree is built
+from the gate's output, so every register and all eight SRAM clock pins are
+on the gated tree. ``u_bist_gate`` gets a tree of its own, fed from the
+main tree.
+
+Before the tree is built, the SRAMs' ``A_CLK`` and ``A_BIST_CLK`` pins are
+taken off the clock net. Left on it, the tree builder would give the SRAMs
+a short macro tree of their own and clock them well ahead of the registers
+that capture ``A_DOUT``. Once the register tree stands, each SRAM gets a
+clock buffer of its own, fed from the branch above the leaf buffer nearest
+its pins, so that it is as deep in the tree as those registers.
+
+The SDC is then read again with ``clock_tree_built`` set, so that the port
+budgets count from the register nearest the mean clock arrival, and setup
+and hold are repaired at the slow and the fast corner together before the
+cells are legalized.
+
+Routing
+-------
+
+An ``sg13g2_antennanp`` diode is placed beside every gate that an input port
+drives. The partition's abstract carries no antenna figures, so the top
+cannot see the wire that it brings to these gates. The stage then stops
+unless the slow-corner setup slack is at least -0.3 ns, because a detailed
+route is not worth running on a design that misses by more.
+
+Metal4 is blocked over the four SRAMs. Their own Metal4 obstructions leave
+gaps between their supply pins, and the router threads wires through them
+that it cannot clear of the pins and the grid's vias. The blockages are
+removed again before fill, so that they do not reach the GDS.
+
+After global routing, slew, capacitance, setup and hold are repaired on the
+estimated routes, and the changed nets are routed globally again. Antennas
+are repaired on the global routes and again after detailed routing, which
+runs once more after each repair, at most three times. The stage fails if
+global routing leaves any overflow, or if the router leaves any violation or
+antenna.
+
+Finish and views
+----------------
+
+Only the plain fillers ``sg13g2_fill_{8,4,2,1}`` fill the rows. Decap cells
+placed after routing can break Metal1 spacing to the wires. The GDS is
+streamed by KLayout with ORFS's ``def2stream.py``, from a copy of the
+platform's ``sg13g2.lyt`` whose LEF paths are made relative to
+``build/mrr_resolver``, the DEF's folder. KLayout reads them from there, and
+with a wrong path the GDS loses its vias with no more than a warning, so
+the stage fails on any warning in the stream log other than the kit's empty
+SRAM bit cells and the placement blockages.
+
+Each Liberty view is written in an OpenROAD session with only its own corner
+loaded, on parasitics extracted with the platform's rules, and from the
+functional SDC without its driving cells. With several corners loaded the
+fast view would get the slow clock-to-output, and ``write_timing_model``
+would count the driver's delay into every arc. The arcs keep the tree's
+internal latency. The netlist leaves out fillers and antenna diodes.
+
+Settings
+--------
+
+The settings are set in the stage scripts, next to their first use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Setting
+     - Value
+     - Reason
+   * - sink cluster size
+     - 8
+     - The kit's Liberty limits every net, clock nets included, to a fanout
+       of 8.
+   * - sink cluster diameter
+     - 50 um
+     - Keeps leaf wires short. Every cluster of 8 fits within it at this
+       density (CTS-0204).
+   * - distance between tree buffers
+     - 100 um
+     - Repeats the trunk from the root gate to the far corners of a
+       1,457 um die.
+   * - tree buffers
+     - ``sg13g2_buf_2``, ``_4``, ``_8``
+     - Without a list the tree builder takes ``sg13g2_buf_16`` for every
+       buffer.
+   * - dummy loads
+     - off
+     - With two corners loaded the tree builder finds no master for them
+       (CTS-0118).
+   * - hold margin after the tree
+     - 0.05 ns
+     - Small, to add no delay cells that the routed design does not need.
+       Hold is repaired again on the global routes.
+   * - global route adjustment
+     - Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15
+     - Metal2 carries most pin access, and crowding it slows detailed routing
+       most.
+   * - TopMetal1 adjustment
+     - 0.5
+     - Its tracks lie 2.28 um apart, but a wire needs 1.64 um and 1.64 um
+       of spacing, so only about half of them can be used.
+   * - slew and capacitance margin on the global routes
+     - 40%
+     - Against extraction, the estimate reads nets above 0.05 pF about 20%
+       light, and some by half.
+   * - setup margin on the global routes
+     - 0.3 ns
+     - Covers the same gap on the long nets.
+   * - hold margin on the global routes
+     - 0.15 ns
+     - The estimate reads short nets about twice too heavy, so hold paths
+       are faster once routed.
+   * - antenna repair
+     - ratio margin 30, 5 rounds on the global routes, 3 after detailed
+       routing
+     - Repairs to 30% below the limit, which covers the difference between
+       global and detailed routes. The round limit ends the loop if the
+       router keeps making new violations.
+   * - detailed routing iterations
+     - 20
+     - A run that has not converged by then does not converge. One that
+       stalled over the list SRAMs held 338 violations from its fourth
+       iteration on.
+   * - detailed routing threads
+     - 8
+     - The same limit as every other stage of the flow.
+
+Known limits
+------------
+
+The placer fills the channel between the list SRAMs with logic that does
+not belong there, and about 170 nets then join the channel to cells north
+of the upper list SRAM. The channel opens only to the east, so these nets go
+round the SRAM and are far longer than placement estimates. The margins on
+the global routes cover this, but the nets remain the slowest in the
+partition until the placement keeps other logic out of the channel.
+
+The abstract LEF has no antenna figures. The inputs are protected inside
+the partition, but the top must place diodes beside the gates that the
+partition's outputs drive.

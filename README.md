@@ -13,8 +13,10 @@ holds the APB register file, power control, memory BIST and test access.
 
 **Status: not signed off.** The design is at the trial-netlist stage: RTL,
 reference model and testbench are complete, and both levels are placed at
-full size with all 18 SRAMs. Routing, GDS and the whole sign-off run have
-not been made yet.
+full size with all 18 SRAMs. The partition has also been routed to a GDS
+with timing views, meeting setup and hold at slow and fast in its own stage
+reports (``runs/backend-routed.rst``); no sign-off check has read it yet.
+The top is not routed, and no whole sign-off run has been made.
 
 ## Targets and results
 
