@@ -199,3 +199,46 @@ Second review
        commit transfers the whole set; a commit during a transfer is held
        until it ends.
      - ``config`` run: a change over several registers committed once.
+
+Simulation of the RTL
+---------------------
+
+The cases below were found after both reviews and shown in simulation of
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - Quarters 1 and 2 run a five-row frame, and quarter 2 is disabled at
+       row 0, column 10. Quarter 2 stays in the applied set until the
+       alignment ends, so quarter 1 keeps sending its column 63 lists to a
+       partition that consumes none. Both slots fill, quarter 1's sender
+       blocks, and ``hist1_ready`` stays low from row 4 on.
+     - serious
+     - Once a disabled partition has sent the end message of its frame, its
+       receivers raise ready without a free slot and drop every message
+       until it is enabled again. A pending message wakes it as any edge
+       valid does, so the power rules are unchanged.
+     - ``frames`` run: mid-frame disable with three or more rows left.
+   * - DR-21
+     - Quarters 1 and 2 start frame 3, and quarter 2 is disabled 11 beats
+       into its first pixel, or stalls after its frame start beat and is
+       disabled later. No pixel of the frame has reached its consistency
+       stage, so it sends no end message and its receivers never start to
+       drop. Quarter 1 waits at row 1, column 63 forever. With frames back
+       to back, a disable in the first pixel of frame 4 sends the end
+       message of frame 3 only, with the same result.
+     - serious
+     - A disabled partition sends the end message of the newest frame that
+       it has started, at ``frame_go`` or at a ``hist_sof`` that it did not
+       hold, whether or not its consistency stage has started that frame.
+       The drop rule of DR-20 then applies.
+     - ``frames`` run: disable within two pixels of the frame start, after
+       ``frame_go`` and with frames back to back.

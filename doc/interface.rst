@@ -418,6 +418,14 @@ If a stream that must deliver a ``hist_sof`` never does, the other quarters
 wait. A restart in one quarter (a ``hist_sof`` while running) does not align
 the others; the edge-list exchange lets them finish their frame.
 
+If ``ENABLE`` changes again before the partitions start their frames in step
+4, the alignment starts again at step 1 with the newest value, counted from
+the set that applied before the first change. The earlier value is never
+applied, and a quarter that only the earlier value enabled is stopped. A
+partition that the earlier value stopped has lost the rest of its frame, so
+if the newest value enables it again it waits for a ``hist_sof`` like a newly
+enabled one.
+
 Edge-list exchange
 ------------------
 
@@ -442,17 +450,29 @@ column 0 (on ``west_out``) of one row, in the layout of the resolved list
 above. An end message ``F`` tells the receiver that the sender will send no
 more lists of frame ``F`` or of any frame before it (1 to 7 behind, modulo
 16). A partition sends the end message ``F-1`` when its consistency stage
-starts the first pixel of frame ``F``, and the end message of its current
-frame when it is disabled. It sends nothing toward a disabled neighbor.
+starts the first pixel of frame ``F``. When it is disabled, it sends after
+its last list the end message of the newest frame that it has started (at
+``frame_go`` or at a ``hist_sof`` beat that it did not hold), even if no
+pixel of that frame has reached its consistency stage. A partition that has
+started no frame since its last ``frame_clear`` sends no end message. It
+sends nothing toward a disabled neighbor.
 
 The receiver keeps two list slots and the latest end message for each side.
-It accepts a message while it has a free slot. A list of a frame older than
-the frame its consistency stage is in is accepted and dropped. When the
-consistency stage needs the list of frame ``F`` and row ``r`` from a side,
-it takes the slot that holds it and frees the slot; if no slot holds it and
-the latest end message from that side covers ``F``, it uses an empty list;
-otherwise it waits. When it starts the first pixel of a new frame it frees
+It takes every message into a register at its port and files it in the next
+cycle. It raises ready while it has a free slot, and holds ready low in the
+cycle after each message that it accepts. A list of a frame older than the
+frame that its consistency stage is in when the list is filed is dropped.
+When the consistency stage needs the list of frame ``F`` and row ``r`` from
+a side, it takes the slot that holds it and frees the slot; if no slot holds
+it and the latest end message from that side covers ``F``, it uses an empty
+list; otherwise it waits. When it starts the first pixel of a new frame it frees
 every slot that holds a list of another frame.
+
+A partition that a change of ``ENABLE`` disables raises ready without a free
+slot once it has sent the end message of its frame, and drops every message
+that it then accepts until it is enabled again. A pending message wakes it
+for this like any other edge valid, so a neighbor that runs on to the end of
+its frame never waits for it.
 
 Power states
 ------------

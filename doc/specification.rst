@@ -190,7 +190,12 @@ Timing budgets
 At the top, histogram ports carry 2.9 ns of outside delay, result ports
 3.6 ns and APB ports 9 ns, against ``apb_clk`` for APB and ``core_clk``
 otherwise. Every partition port is registered inside the partition, except
-``pwr_clk_en``, which drives the root clock gate's enable. Port budgets
+``pwr_clk_en``, which drives the root clock gate's enable. The edge-list
+receivers capture valid, tag and data at the port and decode the tag one
+cycle later. In the top, the partitions' ``frame_wait``, ``frame_number``
+and ``frame_empty`` pass through a register before the frame-number
+compare, so that no path runs from a partition pin through that compare.
+Port budgets
 count from the mean clock arrival at the registers, so clock latency cancels
 in them. The top's tree balances its own registers with the partitions'
 clock pins, and the partitions' timing views carry their internal latency in

@@ -28,6 +28,9 @@ module mrr_consistency
   input  logic                                  frame_stop,
   input  logic                                  frame_clear,
   input  logic                                  upstream_idle,
+  input  logic                                  input_known,
+  input  logic [FRAME_BITS-1:0]                 input_frame,
+  output logic                                  stopped,
 
   output logic                                  list0_enable,
   output logic                                  list1_enable,
@@ -172,11 +175,13 @@ module mrr_consistency
   endfunction
 
   // Gate the pixel handshake
-  assign stop_pending = frame_stop & frame_known & ~stop_sent;
+  // A stop is due once the input has started a frame, even if no pixel of it has arrived here yet.
+  assign stop_pending = frame_stop & input_known & ~stop_sent;
   assign stop_due = stop_pending & upstream_idle & ~pixel_valid;
   assign pixel_ready = (state == IDLE) & ~stop_due;
   assign accept = pixel_valid & pixel_ready;
   assign busy = (state != IDLE) | stop_pending;
+  assign stopped = frame_stop & stop_sent;
 
   assign need_west = (column == '0) & used[1];
   assign need_east = (column == LAST_COLUMN) & used[3];
@@ -193,6 +198,7 @@ module mrr_consistency
       IDLE: begin
         send_west = stop_due & west_en;
         send_east = stop_due & east_en;
+        end_frame = input_frame;
       end
       START: begin
         send_west = new_frame & west_en;

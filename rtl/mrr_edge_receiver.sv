@@ -11,6 +11,7 @@ module mrr_edge_receiver (
 
   input  logic        ready_allow,
   input  logic        clear,
+  input  logic        drop,
 
   input  logic        frame_known,
   input  logic [3:0]  frame_current,
@@ -24,6 +25,11 @@ module mrr_edge_receiver (
 
   output logic        input_valid
 );
+
+  // Port registers
+  logic message_valid;
+  logic [12:0] message_tag;
+  logic [63:0] message_data;
 
   logic [1:0] slot_valid;
   logic [3:0] slot_frame [2];
@@ -46,16 +52,33 @@ module mrr_edge_receiver (
   logic [1:0] valid_next;
 
   assign accept = in_valid & in_ready;
-  assign is_end = in_tag[12];
-  assign tag_frame = in_tag[11:8];
+
+  // Capture every message at the port
+  // Ready stays low for the cycle after an accept, so a message waits in the port register for exactly one cycle and always finds a free slot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      message_valid <= 1'b0;
+    end else begin
+      message_valid <= accept & ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    message_tag <= in_tag;
+    message_data <= in_data;
+  end
+
+  // Decode the registered message
+  assign is_end = message_tag[12];
+  assign tag_frame = message_tag[11:8];
 
   // Drop lists of frames 1 to 7 behind the current one
   assign behind = frame_current - tag_frame;
   assign stale = frame_known & (behind != 4'd0) & (behind < 4'd8);
 
   // Store a list in the first free slot
-  assign store[0] = accept & ~is_end & ~stale & ~slot_valid[0];
-  assign store[1] = accept & ~is_end & ~stale & slot_valid[0];
+  assign store[0] = message_valid & ~drop & ~is_end & ~stale & ~slot_valid[0];
+  assign store[1] = message_valid & ~drop & ~is_end & ~stale & slot_valid[0];
 
   // Look up the list the consistency stage needs
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
@@ -90,24 +113,26 @@ module mrr_edge_receiver (
       input_valid <= 1'b0;
     end else begin
       slot_valid <= valid_next;
-      in_ready <= ready_allow & ~(&valid_next);
+      // Once the partition has left and drained, take every message and file none, because a neighbor
+      // that still runs its frame keeps sending to it until the new enable set is applied.
+      in_ready <= ready_allow & ~accept & (drop | ~(&valid_next));
       input_valid <= in_valid;
       if (clear) begin
         end_valid <= 1'b0;
-      end else if (accept && is_end) begin
+      end else if (message_valid && is_end && !drop) begin
         end_valid <= 1'b1;
         end_frame <= tag_frame;
       end
     end
   end
 
-  // Capture list payloads straight from the port
+  // Move list payloads from the port register into a slot
   for (genvar slot = 0; slot < 2; slot++) begin : g_store
     always_ff @(posedge clk) begin
       if (store[slot]) begin
         slot_frame[slot] <= tag_frame;
-        slot_row[slot] <= in_tag[7:0];
-        slot_data[slot] <= in_data;
+        slot_row[slot] <= message_tag[7:0];
+        slot_data[slot] <= message_data;
       end
     end
   end

@@ -33,6 +33,8 @@ module mrr_hist_buffer
   input  logic                        frame_clear,
   output logic                        frame_wait,
   output logic [FRAME_BITS-1:0]       frame_number,
+  output logic                        input_known,
+  output logic [FRAME_BITS-1:0]       input_frame,
 
   // Histogram SRAM ports
   output logic                        ram0_enable,
@@ -124,6 +126,12 @@ module mrr_hist_buffer
   logic bank_free;
   logic pixel_complete;
 
+  // Stop taking beats behind a start beat that the alignment holds
+  logic hold_start;
+
+  assign hold_start = (held & ~clear_held) | set_held
+                    | (frame_hold & ~sof_pass & ((push & hist_sof) | (slot0_valid & slot0_sof) | (slot1_valid & slot1_sof)));
+
   // Gate the registered ready so that it falls in the same cycle as ready_allow
   assign hist_ready = ready_q & ready_allow;
   assign push = hist_valid & hist_ready & ~frame_stop;
@@ -200,7 +208,7 @@ module mrr_hist_buffer
         slot0_valid <= slot0_valid | push;
         slot1_valid <= slot1_valid | (slot0_valid & push);
       end
-      ready_q <= ~frame_stop & ~(flush_all ? 1'b0 : (pop ? (slot1_valid & push) : (slot1_valid | (slot0_valid & push))));
+      ready_q <= ~frame_stop & ~hold_start & ~(flush_all ? 1'b0 : (pop ? (slot1_valid & push) : (slot1_valid | (slot0_valid & push))));
     end
   end
 
@@ -244,6 +252,7 @@ module mrr_hist_buffer
       write_bank <= 1'b0;
       bank_owned <= 2'b00;
       frame_id <= '0;
+      input_known <= 1'b0;
     end else begin
       if (enter_discard) begin
         running <= 1'b0;
@@ -270,6 +279,18 @@ module mrr_hist_buffer
         beat_count <= BEAT_INDEX_BITS'(1);
       end else if (write_beat) begin
         beat_count <= beat_count + 1'b1;
+      end
+
+      // Record the newest frame started here, at frame_go as well
+      // A stop can follow frame_go before the held beat is written, and the end message must still name that frame.
+      if (start_frame || set_pass) begin
+        input_known <= 1'b1;
+      end else if (frame_clear) begin
+        input_known <= 1'b0;
+      end
+
+      if (set_pass) begin
+        frame_id <= held_frame;
       end
 
       if (start_frame) begin
@@ -370,6 +391,7 @@ module mrr_hist_buffer
   // Report alignment and status
   assign frame_wait = held;
   assign frame_number = held_frame;
+  assign input_frame = frame_id;
   assign input_busy = slot0_valid | slot1_valid | out_valid | held | sof_pass | (beat_count != '0);
   assign pixel_pending = |bank_owned;
 

@@ -219,6 +219,9 @@ module mrr_resolver
   logic result_busy;
   logic consistency_busy;
   logic upstream_idle;
+  logic input_known;
+  logic [FRAME_BITS-1:0] input_frame;
+  logic stopped;
 
   // BIST
   logic bist_hist_enable;
@@ -360,6 +363,8 @@ module mrr_resolver
     .frame_clear     (frame_clear_q),
     .frame_wait      (frame_wait),
     .frame_number    (frame_number),
+    .input_known     (input_known),
+    .input_frame     (input_frame),
     .ram0_enable     (hist_ram0_enable),
     .ram0_write      (hist_ram0_write),
     .ram0_address    (hist_ram0_address),
@@ -523,6 +528,9 @@ module mrr_resolver
     .frame_stop         (frame_stop_q),
     .frame_clear        (frame_clear_q),
     .upstream_idle      (upstream_idle),
+    .input_known        (input_known),
+    .input_frame        (input_frame),
+    .stopped            (stopped),
     .list0_enable       (list0_enable),
     .list1_enable       (list1_enable),
     .list_write         (list_write),
@@ -591,6 +599,7 @@ module mrr_resolver
     .in_ready      (west_in_ready),
     .ready_allow   (allow_next),
     .clear         (frame_clear_q),
+    .drop          (stopped),
     .frame_known   (frame_known),
     .frame_current (frame_current),
     .frame_start   (frame_start),
@@ -611,6 +620,7 @@ module mrr_resolver
     .in_ready      (east_in_ready),
     .ready_allow   (allow_next),
     .clear         (frame_clear_q),
+    .drop          (stopped),
     .frame_known   (frame_known),
     .frame_current (frame_current),
     .frame_start   (frame_start),
