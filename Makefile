@@ -1,11 +1,12 @@
 # Salzwedel-MRR build
 
-.PHONY: all vectors model-test bench bench-resolver bench-top early ci signoff clean
+.PHONY: all vectors model-test bench bench-resolver bench-top early ci signoff signoff-resolver signoff-top clean
 
 all: place-resolver
 
 include flow/flow.mk
 include flow/back.mk
+include flow/checks.mk
 
 # Generate the bench's vectors from the reference model
 vectors:
@@ -23,6 +24,16 @@ bench-top:
 	signoff run signoff/mrr_top.toml --only lock,design,bench
 
 bench: bench-resolver bench-top
+
+# Both levels to GDS, the sign-off command at each level, then the project's own checks
+# The partition's run must end before the top's, whose check 'levels' reads its report.
+signoff-resolver: views-resolver
+	signoff run signoff/mrr_resolver.toml
+
+signoff-top: final-top signoff-resolver
+	signoff run signoff/mrr_top.toml
+
+signoff: signoff-resolver signoff-top
 
 # Constraints and taps before routing
 early: place-resolver

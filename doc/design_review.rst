@@ -226,7 +226,8 @@ the RTL.
        receivers raise ready without a free slot and drop every message
        until it is enabled again. A pending message wakes it as any edge
        valid does, so the power rules are unchanged.
-     - ``frames`` run: mid-frame disable with three or more rows left.
+     - ``single`` run, frame 6: quarter 2 disabled at row 0, column 10
+       of five rows, with quarter 1's ``hist_ready`` bound checked.
    * - DR-21
      - Quarters 1 and 2 start frame 3, and quarter 2 is disabled 11 beats
        into its first pixel, or stalls after its frame start beat and is
@@ -240,5 +241,37 @@ the RTL.
        it has started, at ``frame_go`` or at a ``hist_sof`` that it did not
        hold, whether or not its consistency stage has started that frame.
        The drop rule of DR-20 then applies.
-     - ``frames`` run: disable within two pixels of the frame start, after
-       ``frame_go`` and with frames back to back.
+     - ``single`` run, frames 10 to 13: quarter 2 disabled 11 beats into
+       its first pixel after ``frame_go``, after its frame start beat
+       alone, and 60 beats into a frame that follows the last back to
+       back.
+
+Physical design
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - The plan had the top's tree balance its own registers with the
+       partitions' clock pins. The partitions' registers then sit one
+       internal tree (2.1 ns at slow, 1.0 ns at fast) behind the top's. In
+       the first top clock tree 706 endpoints inside the partitions missed
+       hold by up to 1.76 ns, mostly on histogram inputs whose outside
+       minimum delay is 0, and the 1,280 hold buffers that repair added
+       could not be legalized in the rows at the partitions' edges.
+     - serious
+     - The top's tree balances its registers with the partitions'
+       registers. The partitions' clock pins stay on the tree, and the tree
+       builder clocks each one early by the clock-tree latency that the
+       partition's Liberty view states. Port budgets still count from the
+       mean arrival at the top's registers.
+     - The top's clock-tree stage log, which prints each partition's clock
+       pin and estimated register arrival beside the top's mean; top
+       sign-off and flat timing.

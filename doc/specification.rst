@@ -198,8 +198,9 @@ compare, so that no path runs from a partition pin through that compare.
 Port budgets
 count from the mean clock arrival at the registers, so clock latency cancels
 in them. The top's tree balances its own registers with the partitions'
-clock pins, and the partitions' timing views carry their internal latency in
-their arcs.
+registers. Each partition's clock pin is clocked earlier than the top's
+registers by the clock-tree latency that its Liberty view states, and the
+views carry that latency in their arcs (DR-22).
 
 Power
 -----

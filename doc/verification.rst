@@ -62,9 +62,29 @@ Runs
      - Quarter 0 alone, then quarter 2, then quarter 3, four rows each, then
        quarters 1 and 2 together for three rows of the glass scene, whose
        window returns lie close enough for ``AGREE_TOL`` to count.
-       ``ENABLE`` changes between the phases.
-     - Every word, the ``hist_ready`` bound in each phase.
-     - DR-1
+       ``ENABLE`` changes between the phases. Quarters 1 and 2 go on with
+       these frames:
+
+       - Frame 4 (narrow scene) starts in quarter 2 only after quarter 1's
+         first pixel of frame 5 has passed its classifier, so quarter 1's
+         last pixel of frame 4 waits for its list with the next frame's
+         ``PENALTY`` behind it.
+       - Frame 6 has five rows, and quarter 2 is disabled at row 0,
+         column 10.
+       - Frames 7 to 9 run on quarter 1 alone. ``ENABLE`` goes to 0x3 and
+         back to 0x2 within frame 7. In frame 8 it goes to 0x3 while
+         quarter 0 is offered beats without ``hist_sof``, and back to 0x2
+         once quarter 1 has held its frame 9 start for 2,000 cycles.
+       - Quarter 2 is disabled early in frames 10 to 13: 11 beats into
+         frame 10 after alignment, after its frame 11 start beat alone, and
+         60 beats into frame 13, which follows frame 12 back to back.
+     - Every word, the ``hist_ready`` bound in each phase and for quarter 1
+       after every disable of quarter 2. Quarter 1's last pixel of frame 4
+       is still unresolved when quarter 2 starts. While the alignment waits
+       for quarter 0, quarter 1 takes its ``hist_sof`` beat and no further
+       beat, and quarter 0 accepts beats. ``hist0_ready`` is low once
+       ``ENABLE`` is back at 0x2.
+     - DR-1, DR-6, DR-20, DR-21, repeated ``ENABLE`` change
    * - ``idle``
      - All quarters enabled, no beat offered, for 6,000 cycles after the
        configuration has settled. The window is printed for the power script.
@@ -114,7 +134,8 @@ Runs
        Every ``hist_ready`` stays low.
      - DR-8
    * - ``sleep``
-     - Quarters 1, 2 and 3, three rows. Quarter 2 pauses at row 0 column 20
+     - Quarters 1, 2 and 3, frame 0 of three rows and frames 1 and 2 of one
+       row. Quarter 2 pauses at row 0 column 20 of frame 0
        while quarter 1 finishes the row, and quarter 3 stops in the middle
        of its first pixel. Once quarter 2 sleeps, quarter 3 completes that
        pixel, so its column 0 list wakes quarter 2. Quarter 2 then pauses
@@ -122,9 +143,15 @@ Runs
        cycles before and four cycles after the cycle in which
        ``hist2_ready`` fell in the pause before it, which is the cycle in
        which the partition reports idle.
+       In frame 1 all three quarters pause at beat 60 of column 5, and the
+       core is reset in the pause. They go on up to column 7 without
+       ``hist_sof``, pause again, and then run to the end of frame 2.
      - Every word. ``hist2_ready`` falls in the first pause, in which
-       quarter 2 holds nothing.
-     - DR-2, DR-17
+       quarter 2 holds nothing. Every ``hist_ready`` stays low for 2,000
+       cycles after the core reset and for the last 1,000 cycles of the
+       second pause, since the partitions hold nothing then. Frame 2 is
+       exact.
+     - DR-2, DR-9, DR-17
    * - ``frames``
      - Quarter 1 alone for three frames, then all four for two (frames 3 and
        4). Frame 5: quarter 0 starts half a row late and restarts with
@@ -211,9 +238,103 @@ in the RTL or to the project's scripts:
   ports;
 - scan chains and ``test_mode``, which stay 0 in every run.
 
-``ENABLE`` changes that arrive while an earlier change still waits for a
-``hist_sof`` are not checked, because the interface specification does not
-say how they combine.
+Coverage and mutants
+--------------------
+
+Sign-off also measures how much of the RTL the runs reach and how many
+injected faults they catch. Together the runs must reach 90% of the lines and
+of the branches, counting every module once however many instances it has.
+They must also catch 26 of 30 mutants drawn over all modules and 14 of 20
+drawn from the control logic. CI runs these checks on every landing:
+
+.. code-block:: sh
+
+    signoff run signoff/mrr_resolver.toml --only coverage
+    signoff run signoff/mrr_top.toml --only coverage
+    signoff run signoff/mrr_top.toml --only mutants
+
+The partition configuration replays the same eleven runs but counts only the
+partition's modules, so the top's own logic does not enter its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants
+   * - ``mrr_resolver``
+     - 99.3% (1,078 of 1,086)
+     - 98.3% (399 of 406)
+     - not run in CI
+   * - ``mrr_top``
+     - 99.3% (1,416 of 1,426)
+     - 98.0% (543 of 554)
+     - 27 of 30, and 19 of 20 in control
+
+Four mutants of the current draw survive. None of them changes what the
+ports show, so no run can catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no port shows it
+   * - ``mrr_sram_256x48``, BIST read strobe held high during BIST writes
+     - The macro then writes through to its read register, but the march
+       compares only data that a read operation returned.
+   * - ``mrr_clock_gate``, test enable stuck at 1
+     - The partition's clock never stops, which shows only in power.
+   * - ``mrr_consistency``, ``stop_sent`` never reset
+     - The clock runs during a core reset while the registered
+       ``frame_stop`` is 0, so the first clock edge of a reset of the stated
+       length clears it.
+   * - ``mrr_hist_buffer``, ``beat_count`` never reset
+     - The alignment after a core reset clears the count with
+       ``frame_clear`` before the partition raises a ready. Until then it
+       only delays the idle report, and a quarter that stays disabled is
+       off anyway.
+
+The file ``coverage/uncovered.txt`` in the output folder lists every point
+that no run reaches. No exclusion is configured, because both figures pass
+without one. The points left on this RTL are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Why no run reaches it
+   * - ``mrr_consistency``, ``default`` arm of the pixel sequence
+     - Unused state code. No input leads to it.
+   * - ``mrr_feature_extractor``, ``default`` arm of the divider
+     - Unused state code. No input leads to it.
+   * - ``mrr_feature_extractor``, ``divide_empty`` set
+     - No input leads to it. A peak needs ``f[p] > 0``, so a raw bin inside
+       the window is nonzero. That bin lies in the region when ``x[p]`` is 0,
+       because ``half`` is then 0, and otherwise ``x[p]`` itself is, so
+       ``S`` is never 0.
+   * - ``mrr_power_ctrl``, SLEEP while the quarter is disabled
+     - The frame alignment wakes every partition that it is about to
+       disable, so ``part_enable`` never falls in SLEEP.
+   * - ``mrr_power_ctrl``, WAKE held with ``wake_count`` at 2
+     - WAKE always moves on once ``wake_count`` is 2.
+   * - ``mrr_test_ctrl``, ``test_mode`` arms of the reset bypass
+     - Reachable, but ``test_mode`` is 0 in every run (see Not checked).
+   * - ``mrr_feature_extractor``, divider result waiting for the output
+       register
+     - Probably unreachable. Only a pixel's last return can stall in the
+       output register, and the extractor takes the next pixel only after
+       that return has left.
+   * - ``mrr_consistency``, frame start waiting for the edge-list sender
+     - Reachable. It needs a frame start while the last list of the frame
+       before still waits for a free slot in a neighbor, which no run does.
+   * - ``mrr_hist_buffer``, ``hist_sof`` beat with no bank free
+     - Reachable. No run starts a frame while both banks are occupied.
+   * - ``mrr_peak_finder``, more than four peaks pass
+     - Reachable. It needs five peaks at or above ``PEAK_THR``, one of them at
+       bin 511, which no scene generates.
 
 Reference model
 ---------------

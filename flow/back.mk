@@ -1,6 +1,6 @@
-# Partition back end
+# Back end
 
-.PHONY: cts-resolver route-resolver final-resolver views-resolver
+.PHONY: cts-resolver route-resolver eco-resolver final-resolver views-resolver
 
 RESOLVER_VIEWS = $(RESOLVER)/abstract/mrr_resolver.lef $(RESOLVER)/abstract/mrr_resolver.v \
   $(foreach corner,slow typ fast,$(RESOLVER)/abstract/mrr_resolver_$(corner).lib)
@@ -15,13 +15,42 @@ route-resolver: cts-resolver
 	  "$(RESOLVER)/cts.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/resolver_route.tcl constraints/mrr_resolver.func.sdc" \
 	  $(call openroad,mrr_resolver,resolver_route)
 
-final-resolver: route-resolver
+# Repair what the slow corner's wider wires break, on the routed database
+eco-resolver: route-resolver
+	@$(STAGE) $@ $(RESOLVER)/logs/eco.log $(RESOLVER)/eco.odb \
+	  "$(RESOLVER)/route.odb $(RESOLVER)/reports/route.spef flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/eco.tcl constraints/mrr_resolver.func.sdc" \
+	  $(call openroad,mrr_resolver,eco)
+
+final-resolver: eco-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/final.log "$(RESOLVER)/final.odb $(RESOLVER)/final.def $(RESOLVER)/final.gds" \
-	  "$(RESOLVER)/route.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/resolver_finish.tcl" \
-	  $(call openroad,mrr_resolver,resolver_finish)
+	  "$(RESOLVER)/eco.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/finish.tcl" \
+	  $(call openroad,mrr_resolver,finish)
 
 # Write each corner's view in a session of its own
 views-resolver: final-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/views.log "$(RESOLVER_VIEWS)" \
 	  "$(RESOLVER)/final.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/resolver_views.tcl constraints/mrr_resolver.func.sdc" \
 	  sh -c 'for corner in slow typ fast; do CORNER=$$corner $(call openroad,mrr_resolver,resolver_views) || exit 1; done'
+
+# Top level
+.PHONY: cts-top route-top eco-top final-top
+
+cts-top: place-top
+	@$(STAGE) $@ $(TOP)/logs/cts.log $(TOP)/cts.odb \
+	  "$(TOP)/placed.odb $(RESOLVER_VIEWS) flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/top_cts.tcl constraints/mrr_top.func.sdc" \
+	  $(call openroad,mrr_top,top_cts)
+
+route-top: cts-top
+	@$(STAGE) $@ $(TOP)/logs/route.log $(TOP)/route.odb \
+	  "$(TOP)/cts.odb $(RESOLVER_VIEWS) flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/top_route.tcl constraints/mrr_top.func.sdc" \
+	  $(call openroad,mrr_top,top_route)
+
+eco-top: route-top
+	@$(STAGE) $@ $(TOP)/logs/eco.log $(TOP)/eco.odb \
+	  "$(TOP)/route.odb $(TOP)/reports/route.spef $(RESOLVER_VIEWS) flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/eco.tcl constraints/mrr_top.func.sdc" \
+	  $(call openroad,mrr_top,eco)
+
+final-top: eco-top
+	@$(STAGE) $@ $(TOP)/logs/final.log "$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds" \
+	  "$(TOP)/eco.odb $(RESOLVER)/final.gds $(RESOLVER)/abstract/mrr_resolver.lef flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/finish.tcl" \
+	  $(call openroad,mrr_top,finish)

@@ -18,7 +18,7 @@ define openroad
 env DESIGN=$(1) BUILD=$(BUILD_ROOT)/$(1) $(OPENROAD) flow/scripts/$(2).tcl
 endef
 
-.PHONY: synth-resolver floorplan-resolver pdn-resolver scan-resolver place-resolver abstract-resolver check-floorplan-resolver
+.PHONY: synth-resolver floorplan-resolver pdn-resolver scan-resolver place-resolver check-floorplan-resolver
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top check-floorplan-top
 
 # Resolver partition
@@ -47,12 +47,6 @@ place-resolver: scan-resolver
 	  "$(RESOLVER)/scan.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/place.tcl flow/scripts/picture.tcl constraints/mrr_resolver.func.sdc" \
 	  sh -c '$(call openroad,mrr_resolver,place) && $(call openroad,mrr_resolver,picture)'
 
-abstract-resolver: place-resolver
-	@$(STAGE) $@ $(RESOLVER)/logs/abstract.log \
-	  "$(RESOLVER)/abstract/mrr_resolver.lef $(foreach corner,slow typ fast,$(RESOLVER)/abstract/mrr_resolver_$(corner).lib)" \
-	  "$(RESOLVER)/placed.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/abstract.tcl constraints/mrr_resolver.func.sdc" \
-	  sh -c 'for corner in slow typ fast; do CORNER=$$corner $(call openroad,mrr_resolver,abstract) || exit 1; done'
-
 check-floorplan-resolver: place-resolver
 	openroad -python -exit scripts/check_floorplan.py $(RESOLVER)/placed.odb flow/mrr_resolver/settings.tcl
 
@@ -62,7 +56,7 @@ synth-top:
 	  "$(RTL) flow/mrr_top/config.mk constraints/mrr_top.func.sdc" \
 	  $(call synthesize,mrr_top)
 
-floorplan-top: synth-top abstract-resolver
+floorplan-top: synth-top views-resolver
 	@$(STAGE) $@ $(TOP)/logs/floorplan.log $(TOP)/floorplan.odb \
 	  "$(TOP)/synth.v $(RESOLVER)/abstract/mrr_resolver.lef flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/top_floorplan.tcl constraints/mrr_top.func.sdc" \
 	  $(call openroad,mrr_top,top_floorplan)

@@ -12,6 +12,8 @@ STEPS = [
     ("vectors match their generator", ["sh", "-c", "python3 tests/gen_cases.py >/dev/null && git diff --exit-code --stat -- tests/cases"]),
     ("partition bench", ["make", "--no-print-directory", "bench-resolver"]),
     ("top bench", ["make", "--no-print-directory", "bench-top"]),
+    ("partition coverage", ["signoff", "run", "signoff/mrr_resolver.toml", "--only", "coverage"]),
+    ("top coverage", ["signoff", "run", "signoff/mrr_top.toml", "--only", "coverage"]),
     ("mutants", ["signoff", "run", "signoff/mrr_top.toml", "--only", "mutants"]),
     ("partition flow to global placement and floorplan targets", ["make", "--no-print-directory", "check-floorplan-resolver"]),
     ("floorplan check fails on a bad input", ["sh", "-c",

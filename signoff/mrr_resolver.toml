@@ -29,6 +29,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The coefficient port carries the six coefficients of the largest filter (12 taps); at 6 taps three are used.
+[[allow]]
+what = "unread_input"
+names = ["cfg_coef[12]", "cfg_coef[13]", "cfg_coef[14]", "cfg_coef[15]", "cfg_coef[16]", "cfg_coef[17]", "cfg_coef[18]", "cfg_coef[19]", "cfg_coef[20]", "cfg_coef[21]", "cfg_coef[22]", "cfg_coef[23]"]
+reason = "COEF holds six 4-bit coefficients for the largest planned filter; with TAPS = 6 the filter reads the first three, so cfg_coef[23:12] is unread by design"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -107,3 +107,25 @@ proc microns {dbu} {
 proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
+
+# Read extracted parasitics for each loaded corner
+# The extraction rules are nominal. Sign-off takes 1.12 times their capacitance at the slow corner and 0.88 times at
+# the fast one, so each corner reads a copy whose capacitance unit is scaled to match.
+set capacitance_scale {slow 1.12 typ 1 fast 0.88}
+
+proc read_corner_parasitics {spef corners} {
+  global capacitance_scale
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach corner $corners {
+    set scaled [file rootname $spef]_$corner.spef
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $capacitance_scale $corner] PF" copy]} {
+      error "$spef has no capacitance unit of 1 PF"
+    }
+    set file [open $scaled w]
+    puts -nonewline $file $copy
+    close $file
+    read_spef -corner $corner $scaled
+  }
+}

@@ -138,7 +138,7 @@ write_db $build/route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/reports/route.spef
-read_spef $build/reports/route.spef
+read_corner_parasitics $build/reports/route.spef {slow fast}
 report_corners
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/route_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/route_hold.rpt

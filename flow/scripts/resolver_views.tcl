@@ -16,12 +16,12 @@ strict read_sdc $sdc
 source $platform/setRC.tcl
 
 # Extract parasitics
-# The timer sees the extracted values only once they are read back from a SPEF.
+# The timer sees the extracted values only once they are read back from a SPEF, scaled for the corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir $build/abstract $build/reports
 write_spef $build/reports/views_$corner.spef
-read_spef $build/reports/views_$corner.spef
+read_corner_parasitics $build/reports/views_$corner.spef $corner
 puts [format "View %s: setup wns %.3f, hold wns %.3f ns" $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

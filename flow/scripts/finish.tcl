@@ -1,8 +1,8 @@
-# Resolver fill and stream out
+# Fill and stream out
 
 source flow/scripts/load.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # Remove the routing obstructions over the SRAMs
 # They would otherwise stream into the GDS as shapes of their own.
@@ -31,6 +31,10 @@ set gds_files [list $platform/gds/sg13g2_stdcell.gds]
 foreach sram $srams {
   lappend lefs $platform/lef/$sram.lef
   lappend gds_files $platform/gds/$sram.gds
+}
+foreach block $blocks {
+  lappend lefs [file dirname $build]/$block/abstract/$block.lef
+  lappend gds_files [file dirname $build]/$block/final.gds
 }
 set technology $build/klayout.lyt
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/sg13g2.lyt \

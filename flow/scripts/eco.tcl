@@ -1,0 +1,145 @@
+# Timing and electrical ECO on the routed database
+
+source flow/scripts/load.tcl
+
+read_db $build/route.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints
+# Leave scan_en out of setup into the APB registers at the top
+# The flow times scan_en against core_clk, whose tree is about 4 ns longer than apb_clk's, and at the functional
+# period that gap fails every APB register. Shift mode runs both clocks at 40 ns and times these paths.
+if {[llength [get_clocks -quiet apb_clk]]} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
+}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+proc report_corners {} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "Timing %s: setup wns %.3f tns %.3f, hold wns %.3f ns" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# Read the routed wires' parasitics
+# The route stage extracted them after saving its database. Extraction here would change the wires that the router
+# reads again below (DRT-1010).
+read_corner_parasitics $build/reports/route.spef {slow fast}
+report_corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Note each cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Give every register on a branch net a clock buffer of its own
+# The tree builder leaves a few registers on nets that also drive the next level's buffers across hundreds of
+# microns, and their clock pins then see a slow edge. A buffer beside each one makes it a leaf.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set clock_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers} continue
+  foreach iterm $registers {
+    set register [$iterm getInst]
+    set name [string map {. _ / _ \\ _ \[ _ \] _ $ _} [$register getName]]
+    set buffer [odb::dbInst_create $block $clock_buffer clock_leaf_$name]
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clock_leaf_net_$name]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    incr clock_leaves
+  }
+}
+global_connect
+puts "Clock buffers for registers on branch nets: $clock_leaves"
+
+# Repair on the corners' parasitics
+# The margins cover the wires that the ECO itself adds, which are timed on estimates until they are routed. Hold
+# gets the larger one because the new clock leaves move their registers' clocks by up to 0.1 ns, which a first
+# round with 0.03 ns left as a 3 ps miss on a scan path.
+set electrical_margin 10
+set setup_margin 0.05
+set hold_margin 0.08
+global_route -start_incremental
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# Unroute the nets of every new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO cells: [expr {[llength [$block getInsts]] - [dict size $before]}] added, nets rerouted: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# Route the touched nets and repair antennas
+set drc_report $build/reports/eco_drc.rpt
+set last_iteration 20
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
+  incr rounds
+}
+set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "Router violations: $violations, antenna violations: $antennas after $rounds rounds of repair"
+check_placement -verbose
+report_design_area
+write_db $build/eco.odb
+
+# Report timing on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/eco.spef
+read_corner_parasitics $build/reports/eco.spef {slow fast}
+report_corners
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+if {$violations || $antennas} {
+  error "the ECO left $violations router violations and $antennas antenna violations"
+}

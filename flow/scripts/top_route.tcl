@@ -1,0 +1,198 @@
+# Top-level routing
+
+source flow/scripts/load.tcl
+
+read_db $build/cts.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints
+# Leave scan_en out of setup into the APB registers
+# The flow times scan_en against core_clk, whose tree is about 4 ns longer than apb_clk's, and at the functional
+# period that gap fails every APB register. Shift mode runs both clocks at 40 ns and times these paths.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+proc report_corners {} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "Timing %s: setup wns %.3f tns %.3f, hold wns %.3f ns" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# Place an antenna diode beside a pin
+# detailed_placement moves it to the nearest free site, so a pin on a partition's edge gets it in the band or the port rows.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode diodes
+  set inst [odb::dbInst_create $block $diode antenna_diode_$diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr diodes
+}
+
+proc is_block {iterm} {
+  return [[[$iterm getInst] getMaster] isBlock]
+}
+
+# Guard the input ports' gates
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_block $iterm]} {
+      set box [[$iterm getInst] getBBox]
+      add_diode $net [$box xMin] [$box yMin]
+    }
+  }
+}
+set port_diodes $diodes
+
+# Guard the partitions' pins and the gates that they drive
+# The abstract carries no antenna figures, so neither the wire that the top brings to a partition's input nor a gate
+# of the top behind a partition's output is seen by the antenna check. Nets between two partitions cross a plain
+# channel and rely on the diodes inside the receiving partition.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $partition_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      set from_block 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [is_block $other]} {
+          set from_block 1
+        }
+      }
+      if {!$from_block} {
+        set box [$iterm getBBox]
+        add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && ![is_block $other]} {
+          set box [[$other getInst] getBBox]
+          add_diode $net [$box xMin] [$box yMin]
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+puts "Antenna diodes: $port_diodes at input ports, [expr {$diodes - $port_diodes}] at partition pins and their loads"
+
+# Check the timing that the tree left
+# Detailed routing is not worth its hour while the slow corner misses by more than this. The estimate follows the
+# diodes' placement, since global routing after a moved cell and an older estimate stops repair_design (EST-0104).
+set setup_floor -0.3
+estimate_parasitics -placement
+report_corners
+set slow_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+if {$slow_wns < $setup_floor} {
+  error [format "setup wns %.3f ns at slow after the tree is below %.1f ns" $slow_wns $setup_floor]
+}
+
+# Keep signal wires off Metal4 over the FIFO SRAMs
+# The SRAMs leave gaps in Metal4 between their supply pins, which the router cannot use without shorts.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $srams} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Set the routing layers
+# Metal2 carries most pin access and is kept the least full, since crowding it slows detailed routing most.
+# TopMetal1 and TopMetal2 carry the grid's straps and columns over most of their area.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.5
+set_global_routing_layer_adjustment TopMetal2 0.3
+
+# Route globally
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair on the global routes
+# Against extraction, the route estimate reads long nets light, as in the partition, so setup, slew and capacitance
+# get a margin and hold a larger one than after the tree.
+set slew_margin 40
+set setup_margin 0.3
+set route_hold_margin 0.15
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_corners
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/global_route_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair antennas on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/reports/global_route_antennas.rpt
+
+# Route in detail
+# A clean run here converges in under 10 iterations, so the router stops at 20 rather than grinding on.
+set drc_report $build/reports/route_drc.rpt
+set last_iteration 20
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
+
+# Repair the antennas that are left and route again
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
+  incr rounds
+}
+set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "Router violations: $violations, antenna violations: $antennas after $rounds rounds of repair"
+check_placement -verbose
+report_design_area
+write_db $build/route.odb
+
+# Report timing on extracted parasitics
+# This comes after the database is written, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/route.spef
+read_corner_parasitics $build/reports/route.spef {slow fast}
+report_corners
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/route_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Stop on what the router left
+if {$violations || $antennas} {
+  error "routing left $violations router violations and $antennas antenna violations"
+}
