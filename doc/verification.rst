@@ -264,8 +264,8 @@ partition's modules, so the top's own logic does not enter its figure.
      - Branches
      - Mutants
    * - ``mrr_resolver``
-     - 99.3% (1,078 of 1,086)
-     - 98.3% (399 of 406)
+     - 99.3% (1,086 of 1,094)
+     - 98.3% (404 of 411)
      - not run in CI
    * - ``mrr_top``
      - 99.3% (1,416 of 1,426)
