@@ -12,7 +12,9 @@ set partition_channel 30.0
 set ring_width 10.0
 set ring_spacing 5.0
 set ring_offset 5.0
-set logic_strip 30.24
+# About 370 nets run along the band, and beside the FIFO SRAMs only the strip above them and Metal5 carry them.
+# With 30.24 um of rows there, global routing overflowed and spilled over the partitions.
+set logic_strip 90.72
 set port_strip 7.56
 set pin_edge_halo 7.56
 set side_halo 10.0

@@ -39,9 +39,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Give every register on a branch net a clock buffer of its own
+# Track the edits for incremental global routing
+# Nets made before this point get no guides and stay unrouted.
+global_route -start_incremental
+
+# Give a register with a slow clock edge on a branch net a clock buffer of its own
 # The tree builder leaves a few registers on nets that also drive the next level's buffers across hundreds of
-# microns, and their clock pins then see a slow edge. A buffer beside each one makes it a leaf.
+# microns. Sign-off allows 150 ps of clock slew at the typical corner, which is about 0.18 ns at slow here. A buffer
+# beside such a register makes it a leaf. The others stay, since a buffer delays their clock by up to 0.2 ns and
+# opens hold misses on their scan paths.
+set clock_slew_limit 0.17
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set clock_leaves 0
 foreach net [$block getNets] {
@@ -60,6 +67,8 @@ foreach net [$block getNets] {
   if {!$buffers} continue
   foreach iterm $registers {
     set register [$iterm getInst]
+    set slew [get_property [get_pins [$register getName]/CLK] slew_max]
+    if {$slew <= $clock_slew_limit} continue
     set name [string map {. _ / _ \\ _ \[ _ \] _ $ _} [$register getName]]
     set buffer [odb::dbInst_create $block $clock_buffer clock_leaf_$name]
     $buffer setLocation {*}[$register getLocation]
@@ -74,16 +83,14 @@ foreach net [$block getNets] {
   }
 }
 global_connect
-puts "Clock buffers for registers on branch nets: $clock_leaves"
+puts "Clock buffers for registers with slow clock edges: $clock_leaves"
 
 # Repair on the corners' parasitics
 # The margins cover the wires that the ECO itself adds, which are timed on estimates until they are routed. Hold
-# gets the larger one because the new clock leaves move their registers' clocks by up to 0.1 ns, which a first
-# round with 0.03 ns left as a 3 ps miss on a scan path.
+# gets the larger one because a new clock leaf moves its register's clock by up to 0.2 ns.
 set electrical_margin 10
 set setup_margin 0.05
 set hold_margin 0.08
-global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 detailed_placement
@@ -127,6 +134,16 @@ if {[file exists $drc_report]} {
   close $file
 }
 puts "Router violations: $violations, antenna violations: $antennas after $rounds rounds of repair"
+
+# Check that every net with a driver and a load has wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "Unrouted nets: [llength $unrouted]"
 check_placement -verbose
 report_design_area
 write_db $build/eco.odb
@@ -140,6 +157,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout 
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-if {$violations || $antennas} {
-  error "the ECO left $violations router violations and $antennas antenna violations"
+if {$violations || $antennas || [llength $unrouted]} {
+  error "the ECO left $violations router violations, $antennas antenna violations and [llength $unrouted] unrouted nets: [lrange $unrouted 0 9]"
 }

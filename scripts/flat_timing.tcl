@@ -1,0 +1,274 @@
+# Flat timing session
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set design $::env(FLAT_DESIGN)
+set out $::env(FLAT_OUT)
+set dry_run [expr {[info exists ::env(FLAT_DRY_RUN)] && $::env(FLAT_DRY_RUN)}]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set partitions {}
+if {$design eq "mrr_top"} {
+  set partitions {u_part0 u_part1 u_part2 u_part3}
+}
+file mkdir $out
+
+proc fail {message} {
+  puts "RESULT FAIL $message"
+  exit 1
+}
+
+# Run a command and stop on any warning or error it reports
+proc strict {label args} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $args} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    fail "$label: $message"
+  }
+  set warnings [regexp -all -line {^Warning} $log]
+  if {$warnings} {
+    fail "$label: $warnings warnings"
+  }
+}
+
+# Read the corner's Liberty
+set views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $views $corner] cell_view sram_view
+puts "Reading the $corner Liberty"
+strict "Liberty" read_liberty $platform/lib/$cell_view.lib
+foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  strict "Liberty" read_liberty $platform/lib/${sram}_$sram_view.lib
+}
+
+# Read and link the netlists
+# Linking stops on an instance without a definition rather than making it a black box.
+if {[llength $partitions]} {
+  puts "Reading $::env(FLAT_PART_NETLIST)"
+  strict "partition netlist" read_verilog $::env(FLAT_PART_NETLIST)
+}
+puts "Reading $::env(FLAT_NETLIST)"
+strict "netlist" read_verilog $::env(FLAT_NETLIST)
+strict "link" link_design -no_black_boxes $design
+
+set leaves [get_cells -hierarchical * -filter "is_hierarchical==0"]
+puts "Linked $design: [llength $leaves] leaf instances"
+set counts [dict create]
+foreach leaf $leaves {
+  if {[regexp {^(u_part\d)/} [get_full_name $leaf] -> instance]} {
+    dict incr counts $instance
+  }
+}
+foreach instance $partitions {
+  set cell [get_cells -quiet $instance]
+  if {$cell eq "" || ![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "mrr_resolver"} {
+    fail "$instance is not linked to the mrr_resolver netlist"
+  }
+  set count [expr {[dict exists $counts $instance] ? [dict get $counts $instance] : 0}]
+  puts "  $instance: $count leaf instances"
+  if {$count == 0} {
+    fail "$instance holds no cells"
+  }
+}
+
+# Read the parasitics
+# The top's SPEF is read first. Read after a partition's, it would cut the nets that cross the partition's pins.
+if {$::env(FLAT_SPEF) ne ""} {
+  puts "Reading $::env(FLAT_SPEF)"
+  strict "SPEF" read_spef $::env(FLAT_SPEF)
+}
+foreach instance $partitions {
+  if {$::env(FLAT_PART_SPEF) eq ""} break
+  puts "Reading $::env(FLAT_PART_SPEF) into $instance"
+  strict "SPEF of $instance" read_spef -path $instance $::env(FLAT_PART_SPEF)
+}
+
+# Check that every loaded net is annotated
+# A dry run has no SPEF of the top, so it holds only the nets inside the partitions to it.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set missing {}
+set unloaded 0
+set partial 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partly]} {
+    set section [expr {$partly ne "" ? "partial" : "none"}]
+    continue
+  }
+  # Skip the loads that the report lists under a partly annotated driver
+  if {![regexp {^ (\S.*)$} $line -> name] || $section eq ""} continue
+  if {$dry_run && ![regexp {^u_part\d/} $name]} continue
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  set loads 0
+  set crosses 0
+  if {$net ne ""} {
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      set other_name [get_full_name $other]
+      if {[get_property $other is_hierarchical]} {
+        set crosses 1
+      } elseif {$other_name ne $name && ([get_property $other direction] eq "input" || [string first / $other_name] < 0)} {
+        incr loads
+      }
+    }
+    $connected finish
+  }
+  if {!$loads} {
+    incr unloaded
+    continue
+  }
+  if {$dry_run && $crosses} continue
+  if {$section eq "partial"} {
+    incr partial
+  }
+  lappend missing $name
+}
+puts "Parasitics: [llength $missing] loaded drivers unannotated ($partial partly), $unloaded drivers without loads"
+if {[llength $missing]} {
+  set file [open $out/unannotated.txt w]
+  puts $file [join $missing "\n"]
+  close $file
+  fail "[llength $missing] loaded nets without parasitics, first [lindex $missing 0]"
+}
+
+# Read the mode's constraints
+# With the tree built, the SDC propagates the clocks and counts the port budgets from the mean register clock arrival.
+if {!([info exists ::env(FLAT_IDEAL)] && $::env(FLAT_IDEAL))} {
+  set ::clock_tree_built 1
+}
+puts "Reading $::env(FLAT_SDC)"
+strict "SDC" read_sdc $::env(FLAT_SDC)
+foreach clock [all_clocks] {
+  puts [format "  clock %s period %.4f ns, %s" [get_name $clock] [get_property $clock period] \
+    [expr {[get_property $clock is_propagated] ? "propagated" : "ideal"}]]
+}
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  puts "  port budgets of [lindex [split $key ,] 0] count from [get_full_name $pin]"
+}
+
+# Check that every endpoint is constrained
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+set unconstrained [sta::redirect_string_end]
+set file [open $out/check_setup.txt w]
+puts -nonewline $file $unconstrained
+close $file
+if {[string trim $unconstrained] ne ""} {
+  fail "check_setup reports unclocked or unconstrained paths (see $out/check_setup.txt)"
+}
+
+# Measure slack
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+puts [format "Setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" $setup_wns $setup_tns $hold_wns $hold_tns]
+puts [format "RESULT SLACK %s %s %.6f %.6f %.6f %.6f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# Write the worst paths
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin} -digits 3 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin} -digits 3 > $out/hold.rpt
+report_check_types -violators -max_delay -min_delay -recovery -removal -clock_gating_setup -clock_gating_hold \
+  -min_pulse_width -digits 3 > $out/violators.rpt
+foreach side {max min} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1] {
+    lappend ends [list [sta::time_sta_ui [$path_end slack]] [$path_end check_role] [get_full_name [$path_end pin]]]
+  }
+  foreach entry [lrange [lsort -real -index 0 $ends] 0 4] {
+    puts [format "  worst %-8s %8.3f ns at %s" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
+  }
+}
+
+# Name where a pin lies: a top port, the top's logic or a partition
+proc owner {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_part\d)/} $name -> instance]} {
+    return $instance
+  }
+  if {[string first / $name] < 0} {
+    return port
+  }
+  return top
+}
+
+# Name the kind of crossing from the owners of its start and end
+proc crossing {from to} {
+  set names {port "input port" top top}
+  set source [expr {[dict exists $names $from] ? [dict get $names $from] : "partition"}]
+  set names {port "output port" top top}
+  set target [expr {[dict exists $names $to] ? [dict get $names $to] : "partition"}]
+  if {$from eq $to && $from eq "top"} {
+    return "top through partition"
+  }
+  if {$from eq $to && $from ne "port"} {
+    return "partition through top"
+  }
+  return "$source to $target"
+}
+
+# Report the paths that cross a partition boundary
+# These paths are timed here on both levels' cells and wires at once, which the partition's views can hide.
+if {[llength $partitions]} {
+  set boundary {}
+  foreach instance $partitions {
+    foreach pin [get_pins $instance/*] {
+      if {[get_full_name $pin] ne "$instance/core_clk"} {
+        lappend boundary $pin
+      }
+    }
+  }
+  puts "Crossing paths through [llength $boundary] partition pins"
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst [dict create]
+    set count [dict create]
+    set total [dict create]
+    foreach path_end [find_timing_paths -through $boundary -path_delay $side \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set start [[[$path_end path] start_path] pin]
+      set end [$path_end pin]
+      set kind [crossing [owner $start] [owner $end]]
+      set role [$path_end check_role]
+      if {$role ni {setup hold "output setup" "output hold"}} {
+        append kind " ($role)"
+      }
+      set slack [sta::time_sta_ui [$path_end slack]]
+      dict incr count $kind
+      if {![dict exists $total $kind]} {
+        dict set total $kind 0.0
+      }
+      if {$slack < 0} {
+        dict set total $kind [expr {[dict get $total $kind] + $slack}]
+      }
+      if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slack $start $end]
+      }
+    }
+    set report $out/crossing_$check.rpt
+    file delete $report
+    foreach kind [lsort [dict keys $worst]] {
+      lassign [dict get $worst $kind] slack start end
+      puts [format "  %-5s %-35s %5d endpoints, worst %8.3f ns, TNS %8.3f ns: %s to %s" $check $kind \
+        [dict get $count $kind] $slack [dict get $total $kind] [get_full_name $start] [get_full_name $end]]
+      puts [format "RESULT CROSSING %s %s %s %s %d %.6f %.6f %s %s" $mode $corner $check [string map {" " _} $kind] \
+        [dict get $count $kind] $slack [dict get $total $kind] [get_full_name $start] [get_full_name $end]]
+      set file [open $report a]
+      puts $file "$kind, $check"
+      close $file
+      report_checks -from $start -to $end -through $boundary -path_delay $side -format full_clock_expanded \
+        -fields {slew capacitance fanout input_pin} -digits 3 >> $report
+    }
+  }
+}
+
+puts "RESULT DONE $mode $corner"
