@@ -1,12 +1,14 @@
 # Salzwedel-MRR build
 
-.PHONY: all vectors model-test bench bench-resolver bench-top early ci signoff signoff-resolver signoff-top clean
+.PHONY: all vectors model-test bench bench-resolver bench-top early ci signoff signoff-resolver signoff-top own-checks clean
 
 all: place-resolver
 
 include flow/flow.mk
 include flow/back.mk
 include flow/checks.mk
+include flow/signoff_checks.mk
+include flow/power.mk
 
 # Generate the bench's vectors from the reference model
 vectors:
@@ -33,7 +35,11 @@ signoff-resolver: views-resolver
 signoff-top: final-top signoff-resolver
 	signoff run signoff/mrr_top.toml
 
+# The project's own checks run after both sign-off runs, whatever their verdicts, and each one is reported
 signoff: signoff-resolver signoff-top
+	$(MAKE) --no-print-directory -k own-checks
+
+own-checks: flat-timing check-outline scan-shift-resolver scan-shift-top four-state power ir-maps sram-enable
 
 # Constraints and taps before routing
 early: place-resolver

@@ -1,11 +1,13 @@
-Partition back end
-==================
+Back end
+========
 
-The back end takes the placed resolver partition, with its scan chains and
-power grid, through the clock tree, routing and fill to a GDS, and writes
-the views that the top reads. It runs as four OpenROAD stages of the team's
-own, each of which starts from the database that the one before it saved in
-``build/mrr_resolver``.
+The back end takes each placed level, with its scan chains and power grid,
+through the clock tree, routing, an ECO on the routed database, and fill to
+a GDS. For the partition it also writes the views that the top reads. Each
+stage is an OpenROAD script of the team's own that starts from the database
+that the stage before it saved in ``build/mrr_resolver`` or
+``build/mrr_top``. The partition must be finished before the top's
+floorplan, which reads its abstract.
 
 Running the back end
 --------------------
@@ -17,6 +19,7 @@ its inputs has changed, as described in the physical flow page.
 .. code-block:: sh
 
    make views-resolver
+   make final-top
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +34,19 @@ its inputs has changed, as described in the physical flow page.
      - ``resolver_route.tcl``
      - ``route.odb``, ``reports/route_drc.rpt``, the congestion, antenna and
        timing reports
+   * - ``eco-resolver``
+     - ``eco.tcl``
+     - ``eco.odb``, ``reports/eco_setup.rpt``, ``reports/eco_hold.rpt``
    * - ``final-resolver``
-     - ``resolver_finish.tcl``
+     - ``finish.tcl``
      - ``final.odb``, ``final.def``, ``final.gds``
    * - ``views-resolver``
      - ``resolver_views.tcl``
      - ``abstract/mrr_resolver.lef``, ``abstract/mrr_resolver.v``,
        ``abstract/mrr_resolver_{slow,typ,fast}.lib``
+   * - ``cts-top``, ``route-top``, ``eco-top``, ``final-top``
+     - ``top_cts.tcl``, ``top_route.tcl``, ``eco.tcl``, ``finish.tcl``
+     - the same files in ``build/mrr_top``
 
 Every stage uses 8 threads. On the current placement the clock tree took
 about 2 minutes, routing about 25 (most of it in detailed routing), fill
@@ -92,10 +101,54 @@ runs once more after each repair, at most three times. The stage fails if
 global routing leaves any overflow, or if the router leaves any violation or
 antenna.
 
+ECO on the routed database
+--------------------------
+
+Sign-off times the slow corner with 1.12 times the capacitance that the
+platform's extraction rules give, and the fast corner with 0.88 times. The
+route stage repairs on nominal parasitics, so the routed partition met setup
+there by 0.35 ns and missed it at sign-off by 0.02 ns. The ECO stage reads
+the route stage's SPEF through copies whose capacitance unit is scaled in
+the same way, and its timing then equals sign-off's to the picosecond.
+
+The stage first gives a clock buffer of its own to each register that the
+tree builder left on a branch net and whose clock slew at slow exceeds
+0.17 ns. Sign-off allows 150 ps of clock slew at the typical corner, which
+is about 0.18 ns at slow. It then repairs slew, capacitance, setup and hold
+with margins of 10%, 0.05 ns and 0.08 ns, legalizes, removes the wires of
+every net whose cells were added, resized or moved, and routes them again.
+Incremental global routing must start before the first edit, because a net
+made earlier gets no guides and stays unrouted. The stage fails on any
+router violation, antenna or unrouted net.
+
+Top clock tree
+--------------
+
+The top's registers are balanced with the partitions' registers, not with
+their clock pins (DR-22). The partitions' ``core_clk`` pins stay on the
+clock net, and the tree builder clocks each one early by the latency that
+the partition's Liberty view gives as its minimum and maximum clock-tree
+paths. The FIFO SRAMs' clock pins are taken off before the tree is built
+and hung on the gated trees of their FIFOs afterwards, as in the partition.
+The stage prints, for each partition, its clock pin's arrival, the estimated
+arrival at its registers and the top's mean.
+
+Top routing
+-----------
+
+An ``sg13g2_antennanp`` diode is placed beside every gate that a top input
+port drives, beside every partition input that the top drives, and beside
+every top gate that a partition output drives, because the abstract has no
+antenna figures. Nets between two partitions cross a plain channel and rely
+on the diodes inside the receiving partition. The TopMetal2 adjustment is
+0.3, since the grid's straps take much of that layer. The other settings
+are the partition's.
+
 Finish and views
 ----------------
 
-Only the plain fillers ``sg13g2_fill_{8,4,2,1}`` fill the rows. Decap cells
+Only the plain fillers ``sg13g2_fill_{8,4,2,1}`` fill the rows. At the top
+the stream merges the partition's GDS. Decap cells
 placed after routing can break Metal1 spacing to the wires. The GDS is
 streamed by KLayout with ORFS's ``def2stream.py``, from a copy of the
 platform's ``sg13g2.lyt`` whose LEF paths are made relative to
@@ -188,9 +241,12 @@ The placer fills the channel between the list SRAMs with logic that does
 not belong there, and about 170 nets then join the channel to cells north
 of the upper list SRAM. The channel opens only to the east, so these nets go
 round the SRAM and are far longer than placement estimates. The margins on
-the global routes cover this, but the nets remain the slowest in the
-partition until the placement keeps other logic out of the channel.
+the global routes and the ECO cover this (one such net cost 0.92 ns after
+detailed routing of the frozen partition, which the ECO repaired), but the
+nets remain the slowest in the partition until the placement keeps other
+logic out of the channel.
 
 The abstract LEF has no antenna figures. The inputs are protected inside
-the partition, but the top must place diodes beside the gates that the
-partition's outputs drive.
+the partition, and the top places diodes beside the gates that the
+partition's outputs drive. The kit's antenna deck in sign-off does not see
+these either.

@@ -6,7 +6,8 @@ four times in ``mrr_top``. ORFS synthesizes both levels. The team's own Tcl
 stages in ``flow/scripts`` then take each level through floorplan, power
 grid, scan insertion and global placement, and write one OpenROAD database
 per stage under ``build/mrr_resolver`` or ``build/mrr_top``. The top reads
-a first abstract of the placed partition (LEF and Liberty).
+the views of the routed partition (LEF and Liberty), which the back end
+writes (see the back-end page).
 
 Running the flow
 ----------------
@@ -34,9 +35,6 @@ The targets live in ``flow/flow.mk``. Each one runs the stages before it.
    * - ``place-resolver``, ``place-top``
      - ``placed.odb``, ``placed.png``, ``reports/place_setup.rpt``
      - the scan database, the functional SDC
-   * - ``abstract-resolver``
-     - ``abstract/mrr_resolver.lef``, ``abstract/mrr_resolver_{slow,typ,fast}.lib``
-     - the placed partition
    * - ``check-floorplan-resolver``, ``check-floorplan-top``
      - a pass or fail line for each target
      - the placed database and the settings
@@ -49,8 +47,8 @@ that synthesis wrote again unchanged, reruns nothing. Delete a stage's
 gets ``NUM_CORES=8``. Run one flow at a time.
 
 The partition flow from RTL to ``check-floorplan-resolver`` takes about
-12 minutes on 8 threads: synthesis 1, scan 2, placement 8 to 9. The top's
-stages after its synthesis take about 7 minutes.
+10 minutes on 8 threads: synthesis 1, scan 4, placement 4 to 5. The top's
+stages after its synthesis take about 12 minutes, most of it placement.
 
 Stages
 ------
@@ -92,16 +90,6 @@ Placement
    paths are timed and repaired too. The timing report at the end is in
    functional mode, with ideal clocks, at the slow corner.
 
-Abstract
-   Each Liberty view is written in a session with only its own corner
-   loaded, and without the SDC's driving cells, because
-   ``write_timing_model`` otherwise folds the slow clock-to-output into the
-   fast view and the driver's delay into every arc. The session builds a
-   trial clock tree first, which it does not save, since the unbuffered
-   clock net of the placed partition would give a clock latency of tens of
-   nanoseconds. The views therefore carry a latency of about 1.6 to 2.0 ns
-   at the slow corner and are estimates until the partition is routed.
-
 What stops the flow
 -------------------
 
@@ -134,23 +122,23 @@ The four SRAMs take 242,678 um2. With a core margin of 4.80 um in x and
    * - Figure
      - Value
    * - cell area after synthesis, scan twins counted
-     - 481,217 um2 (4,408 flops)
+     - 493,352 um2 (4,565 flops)
    * - expected cell area at placement
-     - 510,090 um2
+     - 522,953 um2
    * - core area at 56%
-     - 1,341,295 um2
+     - 1,367,198 um2
    * - core
-     - 1,419.36 x 945.00 um
+     - 1,430.40 x 952.56 um
    * - die
-     - 1,428.96 x 952.56 um
+     - 1,440.00 x 960.12 um
    * - utilization at placement
-     - 56.1%
+     - 56.2%
 
 The histogram SRAMs (596.48 x 118.78 um) sit side by side in the north
 corners, pins facing south. With 10 um keep-outs on the channel side the
 north band needs a core at least 2 x 596.48 + 2 x 10 = 1,212.96 um wide,
 which holds while the cell area at placement is at least about 305,800 um2.
-The input channel between them is the core width less both SRAMs, 226.40 um
+The input channel between them is the core width less both SRAMs, 237.44 um
 for the outline above.
 The list SRAMs (784.48 x 64.36 um) are stacked in the south-west corner,
 pins facing north, 80 um apart, with 10 um keep-outs on the facing edges,
@@ -170,8 +158,11 @@ The four partitions sit in a row at the north of the core, ``u_part0`` to
 the west. Channels are 29.76 um, the widest on the 0.48 um
 site grid that does not exceed 30 um, which keeps the partitions' pins on
 tracks. The band under the partitions is the FIFO SRAM height (118.78 um)
-plus a 7.56 um pin keep-out plus 30.24 um of rows for the FIFO and writer
-logic, rounded up to rows: 158.76 um. Two rows (7.56 um) over the partitions
+plus a 7.56 um pin keep-out plus 90.72 um of rows for the FIFO and writer
+logic, rounded up to rows: 219.24 um. About 370 nets run along the band,
+and beside each FIFO SRAM only these rows and Metal5 over the SRAM carry
+them. With 30.24 um of rows global routing overflowed there and spilled
+over the partitions. Two rows (7.56 um) over the partitions
 hold the buffers of the histogram ports. Each FIFO SRAM lies under the
 boundary of the two partitions that write it, pins facing north. The supply
 ring fills a 30.24 um margin on every side.
@@ -182,11 +173,11 @@ ring fills a 30.24 um margin on every side.
    * - Figure
      - Value
    * - core width
-     - 4 x 1,428.96 + 3 x 29.76 = 5,805.12 um
+     - 4 x 1,440.00 + 3 x 29.76 = 5,849.28 um
    * - core height
-     - 158.76 + 952.56 + 7.56 = 1,118.88 um
+     - 219.24 + 960.12 + 7.56 = 1,186.92 um
    * - die
-     - 5,865.60 x 1,179.36 um
+     - 5,909.76 x 1,247.40 um
 
 Each ``hist{q}_*`` pin sits on the north edge straight above the partition
 pin it feeds. Results, clock, resets, APB, scan and BIST pins are spread

@@ -16,6 +16,9 @@ set ring_offset 5.0
 # With 30.24 um of rows there, global routing overflowed and spilled over the partitions.
 set logic_strip 90.72
 set port_strip 7.56
+# Rows beside the outer partitions' west and east edges hold the ties and diodes of their unused edge-list inputs.
+# Without them the ties sat in the port strip and their wires ran down the margin inside the ring, which overflowed.
+set end_strip 7.68
 set pin_edge_halo 7.56
 set side_halo 10.0
 set south_pin_span 1200.0

@@ -41,13 +41,15 @@ set fifo_width [microns [[$fifo_west getMaster] getWidth]]
 set fifo_height [microns [[$fifo_west getMaster] getHeight]]
 
 # Size the outline
-# The supply ring fills the margins. Two rows over the partitions hold the histogram port buffers. Channels keep to the 0.48 um site grid, so that the partitions' pins stay on tracks.
+# The supply ring fills the margins. Two rows over the partitions hold the histogram port buffers, and a strip of rows
+# beside each outer partition the ties of its unused edge-list inputs. Channels keep to the 0.48 um site grid, so that
+# the partitions' pins stay on tracks.
 set ring [expr {$ring_offset + 2 * $ring_width + $ring_spacing}]
 set margin_x [expr {ceil($ring / 0.48) * 0.48}]
 set margin_y [expr {ceil($ring / 3.78) * 3.78}]
 set channel [expr {floor($partition_channel / 0.48) * 0.48}]
 set band [expr {ceil(($fifo_height + $pin_edge_halo + $logic_strip) / 3.78) * 3.78}]
-set core_width [expr {4 * $partition_width + 3 * $channel}]
+set core_width [expr {4 * $partition_width + 3 * $channel + 2 * $end_strip}]
 set core_height [expr {$band + $partition_height + $port_strip}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -81,20 +83,20 @@ proc keepout {x1 y1 x2 y2} {
 # Place the partitions in a row under the port rows, u_part0 to the west
 set index 0
 foreach inst $partitions {
-  place_macro_at $inst [expr {$core_left + $index * ($partition_width + $channel)}] $band_top R0
+  place_macro_at $inst [expr {$core_left + $end_strip + $index * ($partition_width + $channel)}] $band_top R0
   incr index
 }
 
 # Keep the channels plain
 for {set index 1} {$index < 4} {incr index} {
-  set left [expr {$core_left + $index * $partition_width + ($index - 1) * $channel}]
+  set left [expr {$core_left + $end_strip + $index * $partition_width + ($index - 1) * $channel}]
   keepout $left $band_top [expr {$left + $channel}] $partition_top
 }
 
 # Place each FIFO under the boundary of the partitions that write it, pins facing north
 # Their registers and the writers' logic sit in the strip between the SRAM and the partitions.
 foreach inst [list $fifo_west $fifo_east] boundary {1 3} {
-  set middle [expr {$core_left + $boundary * $partition_width + ($boundary - 0.5) * $channel}]
+  set middle [expr {$core_left + $end_strip + $boundary * $partition_width + ($boundary - 0.5) * $channel}]
   set left [snap [expr {$middle - $fifo_width / 2}] 0.48]
   place_macro_at $inst $left $core_bottom MX
   set right [expr {$left + $fifo_width}]

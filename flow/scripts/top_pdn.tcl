@@ -30,7 +30,7 @@ set partition_width [microns [[[$block findInst u_part0] getMaster] getWidth]]
 set core_left [microns [[$block getCoreArea] xMin]]
 set pair [expr {2 * $column_width + $column_spacing}]
 set column_pitch [snap [expr {$partition_pitch / $column_count}] 0.01]
-set channel_middle [expr {$partition_width + ($partition_pitch - $partition_width) / 2}]
+set channel_middle [expr {[lindex $partitions 0] - $core_left + $partition_width + ($partition_pitch - $partition_width) / 2}]
 set column_offset [snap [expr {fmod($channel_middle - $pair / 2 - $column_spacing - $column_width / 2 + $column_pitch, $column_pitch)}] 0.01]
 
 # Build the ring and the cell grid
