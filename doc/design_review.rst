@@ -203,8 +203,8 @@ Second review
 Simulation of the RTL
 ---------------------
 
-The cases below were found after both reviews and shown in simulation of
-the RTL.
+The cases below were found after both reviews, in simulation of the RTL or
+by reading it against the interface page.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +245,18 @@ the RTL.
        its first pixel after ``frame_go``, after its frame start beat
        alone, and 60 beats into a frame that follows the last back to
        back.
+   * - DR-23
+     - Quarter 2 is stopped in mid-frame by an ``ENABLE`` change while
+       quarter 1 has rows left, and a further change enables quarter 2
+       again before the alignment ends. Quarter 2 then stops dropping edge
+       messages but consumes none while it waits for a ``hist_sof`` beat, so
+       quarter 1 can block on its slots before reaching its own frame start.
+       Found by reading the RTL, not simulated.
+     - serious
+     - Open. A partition that has stopped should keep dropping messages of
+       the stopped frame until the alignment clears its slots.
+     - None yet.
+
 
 Physical design
 ---------------

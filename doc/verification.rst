@@ -26,7 +26,7 @@ Each run prints a line for every step and for every frame whose words have
 all been checked. A failed check prints a line with ``ERROR``, the time and,
 for a result word, the quarter, frame, expected word, word seen and both
 decoded. After 20 errors, or when an enabled stream has not moved for 20,000
-cycles, the run stops. The last line is ``BENCH PASS`` or ``BENCH FAIL``. A
+cycles outside ``mbist_mode``, the run stops. The last line is ``BENCH PASS`` or ``BENCH FAIL``. A
 watchdog ends a run after 3 ms of simulated time, 6 ms for ``frames`` and
 ``resets``.
 
@@ -128,10 +128,13 @@ Runs
    * - ``mbist``
      - ``mbist_mode`` high from the start, reset, ``ENABLE`` committed as
        0xF, junk beats offered on every quarter throughout, 3,000 idle
-       cycles, then two marches started by ``mbist_start``.
-     - ``mbist_done`` rises, ``mbist_fail`` is 0, both hold for 3,000
-       cycles, ``mbist_done`` falls at the second start and at a core reset.
-       Every ``hist_ready`` stays low.
+       cycles, then two marches. The first is started by a one-cycle pulse
+       on ``mbist_start``. For the second, ``mbist_start`` stays high until
+       3,000 cycles after ``mbist_done`` has risen.
+     - ``mbist_done`` rises within 20,000 cycles of each start, ``mbist_fail``
+       is 0, and both hold for 3,000 cycles and after ``mbist_start`` falls.
+       ``mbist_done`` falls at the second start and at a core reset. Every
+       ``hist_ready`` stays low.
      - DR-8
    * - ``sleep``
      - Quarters 1, 2 and 3, frame 0 of three rows and frames 1 and 2 of one
@@ -144,7 +147,12 @@ Runs
        ``hist2_ready`` fell in the pause before it, which is the cycle in
        which the partition reports idle.
        In frame 1 all three quarters pause at beat 60 of column 5, and the
-       core is reset in the pause. They go on up to column 7 without
+       core is reset in the pause. ``WINDOW`` is 96 bins and ``AGREE_TOL``
+       4 bins, so that the third entry of some edge lists is a window
+       return. Quarter 1 runs more than a row ahead of quarter 2, so quarter
+       2 takes the west list for row 2 column 0 from its second slot. The
+       first entry of that list lies exactly ``AGREE_TOL`` from a return of
+       that pixel. They go on up to column 7 without
        ``hist_sof``, pause again, and then run to the end of frame 2.
      - Every word. ``hist2_ready`` falls in the first pause, in which
        quarter 2 holds nothing. Every ``hist_ready`` stays low for 2,000
@@ -154,15 +162,19 @@ Runs
      - DR-2, DR-9, DR-17
    * - ``frames``
      - Quarter 1 alone for three frames, then all four for two (frames 3 and
-       4). Frame 5: quarter 0 starts half a row late and restarts with
+       4). In frame 3 quarter 0 stops before column 63 of row 0 until
+       quarter 1 has taken row 1 column 0 and 600 more cycles have passed.
+       Frame 5: quarter 0 starts half a row late and restarts with
        ``hist_sof`` at beat 70 of column 40, while quarter 1 waits for its
        list. Frame 7: all quarters pause at column 40 and quarters 2 and 3
        are disabled in the pause. Frame 8 runs on quarters 0 and 1, and all
        four are enabled again from frame 9. In frame 9 quarter 1 pauses for
        150 cycles, and a core reset falls between the frame 10 starts of
        quarters 0 and 1.
-     - Every word, row and column included. Frame 10 is dropped in every
-       quarter and frame 11 is exact.
+     - Every word, row and column included. Quarter 1 gives no word of row 1
+       column 0 of frame 3 while it waits for quarter 0's list, because the
+       end message of frame 2 does not cover frame 3. Frame 10 is dropped in
+       every quarter and frame 11 is exact.
      - DR-4, DR-5, DR-9, DR-14, DR-15, DR-16
    * - ``config``
      - All four quarters, six frames of one row back to back, the mixed
@@ -233,10 +245,87 @@ in the RTL or to the project's scripts:
   ``pwr_clk_en`` of disabled partitions (DR-2, DR-10);
 - ``pwr_clk_en`` high in ``mbist_mode`` (DR-8), beyond ``mbist_done``
   rising;
-- SRAM enables in idle cycles, and power itself;
+- SRAM enables in idle cycles, and power itself (see the project checks
+  below);
 - ``mbist_fail`` for a faulty SRAM, since no fault can be injected from the
   ports;
-- scan chains and ``test_mode``, which stay 0 in every run.
+- scan chains and ``test_mode``, which stay 0 in every run (scan shift is
+  a project check below).
+
+Project checks beside sign-off
+------------------------------
+
+The sign-off command does not measure everything that the specification
+asks for. The project's own checks below run after both sign-off runs, with
+``make signoff`` or alone with ``make own-checks``. Each prints its progress
+and a last line with ``PASS`` or ``FAIL`` and its figures, and fails when an
+input is missing, a tool stops or a report cannot be read. A miss stands in
+``signoff/pending`` under the target's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - What it does
+     - How it was seen to fail
+   * - ``scan-shift-resolver``, ``scan-shift-top``
+     - Simulates the final netlist in Icarus with the kit's cell models,
+       ``test_mode`` and ``scan_en`` high, both clocks at 40 ns, and shifts a
+       walking one, a walking zero and random bits through every chain. The
+       delay from ``scan_in`` to ``scan_out`` must equal the length in
+       ``scan_chains.txt``, every bit must match, and every flop must be a
+       scan flop on a chain. At the top the partitions' netlists are linked
+       in, so chains 0 to 15 run through them.
+     - A netlist with one scan input cut (chain 2 failed, the others
+       passed), a chain file one flop short, and chain files newer than the
+       database.
+   * - ``four-state``
+     - Simulates the top's and the partition's final netlists in Icarus from
+       unknown register values, holds both resets for four cycles of their
+       own clocks, reads two registers, enables quarter 0 and streams 384
+       beats. Every ``hist*_ready``, ``res_valid``, ``apb_pready``,
+       ``apb_pslverr``, ``mbist_done`` and ``mbist_fail`` bit must be 0 or 1
+       from the first sample on, and ``res_data`` must be known whenever
+       ``res_valid`` is high. ``scan_out`` is reported only, because a chain
+       can end on a data register without a reset.
+     - A netlist in which the ``mbist_done`` register had its reset tied
+       off.
+   * - ``flat-timing``
+     - Times the top with the four partitions' netlists linked in, on the
+       netlists and parasitics of both sign-off runs, in every mode at the
+       slow and the fast corner, one ``sta`` session each. It fails on any
+       negative slack, an unlinked cell, a loaded net without parasitics or
+       a warning while the SDC is read, and lists the worst paths across the
+       partition boundary.
+     - A period cut to 4.0 ns, a SPEF cut short, a misspelt port in the SDC
+       and a renamed partition module.
+   * - ``check-outline``
+     - Reads the placed and final partition and the final top: utilization
+       at placement (56%), the 3:2 outline, the three channels (at most
+       30 um) and that no cell sits in them, the band, the FIFOs under their
+       writers' boundary, and the pin edges.
+     - A partition moved 5 um east, a die 10 um wider and 5% of the cells
+       removed.
+   * - ``power``
+     - Simulates the routed netlists in Verilator with the kit's Liberty
+       functions for the ``workload``, ``partial`` and ``idle`` runs, traces
+       a window of each to VCD, and reports power in OpenSTA with
+       parasitics at the typical corner. Idle must be at most 15% and
+       partial load at most 35% of full-load standard-cell power.
+     - A partial-load bound of 20%, and a window moved between the RTL and
+       netlist runs.
+   * - ``ir-maps``
+     - Writes the static drop maps of each level for the three workloads,
+       from the power of each run. The sign-off command judges the
+       full-load drop; these maps are the hand-off figures.
+     - A missing database.
+   * - ``sram-enable``
+     - From the same simulations, checks that no ``A_MEN`` of the 18 SRAMs is
+       high in a cycle in which its partition reports ``pwr_idle``, none in
+       partitions 0, 2 and 3 during the partial run, and none while the
+       partition's ``pwr_clk_en`` is low.
+     - A copy of the idle trace with one ``A_MEN`` pulse added.
 
 Coverage and mutants
 --------------------

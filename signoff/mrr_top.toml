@@ -19,6 +19,11 @@ sdc = ["constraints/mrr_top.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mrr_top.mbist.sdc"]
 
+# The top with its four partitions holds about 76,000 cells. The kit's extra rules run on one core and take hours at
+# this size, so the top runs the main deck, as a release run of a design over 10,000 cells does.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 

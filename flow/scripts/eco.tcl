@@ -2,7 +2,12 @@
 
 source flow/scripts/load.tcl
 
-read_db $build/route.odb
+# Take the database of the stage or round before
+# A round's own wires are timed on estimates until they are routed, so a second round repairs what the first one
+# left, on its extracted parasitics.
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+read_db $build/$from.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints
@@ -27,9 +32,9 @@ proc report_corners {} {
 }
 
 # Read the routed wires' parasitics
-# The route stage extracted them after saving its database. Extraction here would change the wires that the router
+# The stage before extracted them after saving its database. Extraction here would change the wires that the router
 # reads again below (DRT-1010).
-read_corner_parasitics $build/reports/route.spef {slow fast}
+read_corner_parasitics $build/reports/$from.spef {slow fast}
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -114,19 +119,22 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO cells: [expr {[llength [$block getInsts]] - [dict size $before]}] added, nets rerouted: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$to.rpt
 
 # Route the touched nets and repair antennas
-set drc_report $build/reports/eco_drc.rpt
+set drc_report $build/reports/${to}_drc.rpt
+file delete $drc_report
 set last_iteration 20
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 1
+if {[dict size $touched]} {
   detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
-  incr rounds
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
+    incr rounds
+  }
 }
-set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
+set antennas [check_antennas -report_file $build/reports/${to}_antennas.rpt]
 set violations 0
 if {[file exists $drc_report]} {
   set file [open $drc_report]
@@ -146,15 +154,15 @@ foreach net [$block getNets] {
 puts "Unrouted nets: [llength $unrouted]"
 check_placement -verbose
 report_design_area
-write_db $build/eco.odb
+write_db $build/$to.odb
 
 # Report timing on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/eco.spef
-read_corner_parasitics $build/reports/eco.spef {slow fast}
+write_spef $build/reports/$to.spef
+read_corner_parasitics $build/reports/$to.spef {slow fast}
 report_corners
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/eco_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/eco_hold.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/${to}_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/${to}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 if {$violations || $antennas || [llength $unrouted]} {
