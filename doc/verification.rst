@@ -26,9 +26,9 @@ Each run prints a line for every step and for every frame whose words have
 all been checked. A failed check prints a line with ``ERROR``, the time and,
 for a result word, the quarter, frame, expected word, word seen and both
 decoded. After 20 errors, or when an enabled stream has not moved for 20,000
-cycles outside ``mbist_mode``, the run stops. The last line is ``BENCH PASS`` or ``BENCH FAIL``. A
-watchdog ends a run after 3 ms of simulated time, 6 ms for ``frames`` and
-``resets``.
+cycles outside ``mbist_mode``, the run stops. The last line is
+``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 3 ms of
+simulated time, 6 ms for ``frames`` and ``resets``.
 
 When you change a ``scenario.json``, generate the vectors again before you
 run the testbench.
@@ -355,14 +355,19 @@ partition's modules, so the top's own logic does not enter its figure.
    * - ``mrr_resolver``
      - 99.3% (1,086 of 1,094)
      - 98.3% (404 of 411)
-     - not run in CI
+     - 27 of 30, and 15 of 20 in control
    * - ``mrr_top``
      - 99.3% (1,416 of 1,426)
      - 98.0% (543 of 554)
      - 27 of 30, and 19 of 20 in control
 
-Four mutants of the current draw survive. None of them changes what the
-ports show, so no run can catch them:
+The partition's mutants are not run in CI. You run them, in about six
+minutes on four cores, with::
+
+    signoff run signoff/mrr_resolver.toml --only mutants -j 4
+
+Four mutants of the top's draw survive. None of them changes what the ports
+show, so no run can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -384,6 +389,38 @@ ports show, so no run can catch them:
        ``frame_clear`` before the partition raises a ready. Until then it
        only delays the idle report, and a quarter that stays disabled is
        off anyway.
+
+Three mutants of the partition's draw over all modules survive, for the same
+reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no port shows it
+   * - ``mrr_feature_extractor``, ``alive_left`` never reset
+     - Every candidate's reads start with its peak word, which loads
+       ``alive_left`` before any word left of the peak uses it. A core reset
+       clears the read pipeline's valid bits, so the first word after it is
+       again a peak word.
+   * - ``mrr_sram_256x48`` in ``u_hist_ram1``, read strobe high during
+       writes
+     - Each write then also loads the written beat into the read register.
+       The feature extractor rereads a bank only while the histogram buffer
+       owns it for that pixel, and a new pixel is written into it only after
+       the extractor has released it, so no reread ever returns that beat.
+   * - ``mrr_hist_buffer``, ``clear_pass`` set in every cycle
+     - ``sof_pass`` then lasts one cycle after ``frame_go``. The top gives
+       ``frame_go`` only when every partition involved reports
+       ``frame_empty``, so both histogram banks are free and the held beat
+       is written in that cycle anyway. ``frame_hold`` falls with
+       ``frame_go``, so the beat is never held again.
+
+The partition's control draw passes with five survivors (``lock_held`` and
+the BIST engine's ``state`` never reset, bit 77 of the classifier's pixel
+record stuck at 0, the divisor loaded in every idle cycle, and a BIST write
+strobe of ``u_hist_ram1`` stuck high), which have not been examined yet.
 
 The file ``coverage/uncovered.txt`` in the output folder lists every point
 that no run reaches. No exclusion is configured, because both figures pass
