@@ -55,16 +55,9 @@ final-top: eco-top
 	  "$(TOP)/eco.odb $(RESOLVER)/final.gds $(RESOLVER)/abstract/mrr_resolver.lef flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/finish.tcl" \
 	  $(call openroad,mrr_top,finish)
 
-# Pictures for the run records
+# Pictures for the run records: the routed layout and a map of routing usage
 .PHONY: pictures-resolver pictures-top
 
-define pictures
-env PICTURE_STAGE=final $(call openroad,$(1),layout_picture) && \
-env PICTURE_STAGE=route PICTURE_CONGESTION="$(2)" $(call openroad,$(1),layout_picture)
-endef
-
-pictures-resolver:
-	$(call pictures,mrr_resolver,Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5)
-
-pictures-top:
-	$(call pictures,mrr_top,Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5 TopMetal2 0.3)
+pictures-resolver pictures-top: pictures-%:
+	$(call openroad,mrr_$*,layout_picture)
+	openroad -python -exit scripts/route_map.py $(BUILD_ROOT)/mrr_$*/final.odb $(BUILD_ROOT)/mrr_$*/route_usage.png
