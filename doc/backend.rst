@@ -111,10 +111,14 @@ there by 0.35 ns and missed it at sign-off by 0.02 ns. The ECO stage reads
 the route stage's SPEF through copies whose capacitance unit is scaled in
 the same way, and its timing then equals sign-off's to the picosecond.
 
-The stage first gives a clock buffer of its own to each register that the
-tree builder left on a branch net and whose clock slew at slow exceeds
-0.17 ns. Sign-off allows 150 ps of clock slew at the typical corner, which
-is about 0.18 ns at slow. It then repairs slew, capacitance, setup and hold
+The stage first gives a clock buffer of its own to each register whose
+clock slew at slow exceeds 0.17 ns, most of them left by the tree builder
+on branch nets or on long leaf nets. Sign-off allows 150 ps of clock slew
+at the typical corner, which is about 0.18 ns at slow. It then puts an
+``sg13g2_buf_8`` at each macro output whose net breaks a slew or load
+limit, because the resizer neither sizes nor buffers a net that a macro
+drives (a partition output at the top, an SRAM read pin in the partition).
+It then repairs slew, capacitance, setup and hold
 with margins of 10%, 0.05 ns and 0.08 ns, legalizes, removes the wires of
 every net whose cells were added, resized or moved, and routes them again.
 Incremental global routing must start before the first edit, because a net
@@ -141,8 +145,11 @@ port drives, beside every partition input that the top drives, and beside
 every top gate that a partition output drives, because the abstract has no
 antenna figures. Nets between two partitions cross a plain channel and rely
 on the diodes inside the receiving partition. The TopMetal2 adjustment is
-0.3, since the grid's straps take much of that layer. The other settings
-are the partition's.
+0.3, since the grid's straps take much of that layer. The kit's rule
+TM2.bR asks 5 um of space beside a TopMetal2 line wider than 2.5 um over a
+parallel run of 50 um, which the router's rules leave out, so every wide
+TopMetal2 supply shape gets a routing obstruction 3 um wider on each side.
+The other settings are the partition's.
 
 Finish and views
 ----------------

@@ -2,9 +2,11 @@ Runs
 ====
 
 One line for each run that decided something. Slack is at the slow corner
-(1.08 V, 125 C) with 5% OCV and 220 ps setup uncertainty, in the func mode,
-before the clock tree (ideal clocks). A dash marks a figure that the stage
-does not give.
+(1.08 V, 125 C) with 5% OCV and 220 ps setup uncertainty, in the func mode.
+Placement rows use ideal clocks; later rows use the built tree and, after
+routing, parasitics scaled as sign-off scales them. Hold is at the slow
+corner unless marked. Area is the cell area, or the die where marked. A
+dash marks a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +91,73 @@ does not give.
      - 0 (router), 0 antennas
      - 790,901 (59%)
      - ``backend-routed.rst``
+   * - whole sign-off, earlier database
+     - partition
+     - sign-off
+     - -0.023
+     - -0.023
+     - +0.069
+     - 0
+     - 0
+     - 548,220
+     - ``partition-eco.rst``
+   * - frozen RTL, after detailed routing
+     - partition
+     - detailed route
+     - -0.920
+     - -1.205
+     - +0.089 fast
+     - 0
+     - 0 (router)
+     - 804,128 (59%)
+     - ``partition-eco.rst``
+   * - frozen RTL, two ECO rounds, whole sign-off
+     - partition
+     - sign-off
+     - +0.078
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 561,560
+     - ``partition-eco.rst``
+   * - top tree on the partitions' clock pins
+     - top
+     - clock tree (failed)
+     - -3.149
+     - -781.5
+     - -1.761
+     - \-
+     - \-
+     - \-
+     - ``top-backend.rst``
+   * - top, band of 158.76 um
+     - top
+     - global route (failed)
+     - -0.190
+     - -2.888
+     - -0.423
+     - 20,000 cells
+     - \-
+     - \-
+     - ``top-backend.rst``
+   * - top, band of 219.24 um
+     - top
+     - global route (failed)
+     - \-
+     - \-
+     - \-
+     - 110
+     - \-
+     - \-
+     - ``top-backend.rst``
+   * - top, strips beside the outer partitions
+     - top
+     - GDS
+     - -0.110 (flow)
+     - -0.494 (flow)
+     - +0.091
+     - 0
+     - 0 (router)
+     - die 7,390,950
+     - ``top-backend.rst``

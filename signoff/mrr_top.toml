@@ -39,6 +39,38 @@ lef = "build/mrr_resolver/abstract/mrr_resolver.lef"
 gds = "build/mrr_resolver/final.gds"
 lib = { slow = "build/mrr_resolver/abstract/mrr_resolver_slow.lib", typical = "build/mrr_resolver/abstract/mrr_resolver_typ.lib", fast = "build/mrr_resolver/abstract/mrr_resolver_fast.lib" }
 
+# Clock-domain crossings and asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_test.u_core_reset_sync.q", "u_test.u_core_reset_sync.stage1"]
+modes = ["func", "mbist"]
+reason = "the core reset is released through the two-stage synchronizer in mrr_test_ctrl"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_test.u_apb_reset_sync.q", "u_test.u_apb_reset_sync.stage1"]
+modes = ["func", "mbist"]
+reason = "the APB reset is released through the two-stage synchronizer in mrr_test_ctrl"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset directly and holds it still during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ack", "u_config.reload_needed", "u_config.request"]
+reason = "four-phase request and acknowledge of the configuration transfer, each through mrr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.transfer"]
+to = ["u_config.shadow"]
+reason = "the transfer register holds still from the request until the acknowledge, and the core loads its shadow registers only on the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -48,28 +48,24 @@ foreach inst [$block getInsts] {
 # Nets made before this point get no guides and stay unrouted.
 global_route -start_incremental
 
-# Give a register with a slow clock edge on a branch net a clock buffer of its own
-# The tree builder leaves a few registers on nets that also drive the next level's buffers across hundreds of
-# microns. Sign-off allows 150 ps of clock slew at the typical corner, which is about 0.18 ns at slow here. A buffer
-# beside such a register makes it a leaf. The others stay, since a buffer delays their clock by up to 0.2 ns and
-# opens hold misses on their scan paths.
+# Give a register with a slow clock edge a clock buffer of its own
+# The tree builder leaves a few registers on nets that also drive the next level's buffers, or on leaf nets that
+# span hundreds of microns. Sign-off allows 150 ps of clock slew at the typical corner, which is about 0.18 ns at slow
+# here. A buffer beside such a register gives it a sharp edge. The others stay, since a buffer delays their clock by
+# up to 0.2 ns and opens hold misses on their scan paths.
 set clock_slew_limit 0.17
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set clock_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set buffers 0
   set registers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]]} {
-      incr buffers
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [$master getName]]} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [$master getName]]} {
       lappend registers $iterm
     }
   }
-  if {!$buffers} continue
   foreach iterm $registers {
     set register [$iterm getInst]
     set slew [get_property [get_pins [$register getName]/CLK] slew_max]
@@ -89,6 +85,51 @@ foreach net [$block getNets] {
 }
 global_connect
 puts "Clock buffers for registers with slow clock edges: $clock_leaves"
+
+# Buffer each macro output whose net breaks a slew or load limit
+# The resizer neither sizes nor buffers a net that a macro drives, so a partition output or an SRAM read pin with a
+# long net keeps its slow edge. A buffer at the driving pin takes the whole net, and the repair below can then
+# split it further.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set violators [utl::teeStringEnd]
+set heavy {}
+foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+  set split [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
+      dict set heavy [[$iterm getNet] getName] $other
+    }
+  }
+}
+set output_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {name driver} $heavy {
+  set net [$driver getNet]
+  set label [string map {. _ / _ \\ _ \[ _ \] _ $ _} $name]
+  set buffer [odb::dbInst_create $block $output_buffer output_buffer_$label]
+  set box [$driver getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block output_net_$label]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+}
+global_connect
+puts "Buffers at macro outputs: [dict size $heavy]"
 
 # Repair on the corners' parasitics
 # The margins cover the wires that the ECO itself adds, which are timed on estimates until they are routed. Hold

@@ -110,6 +110,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep signal wires 5 um from the wide TopMetal2 supply shapes
+# The kit's rule TM2.bR asks 5 um next to a line wider than 2.5 um over a parallel run of 50 um, which the router's
+# rules leave out; it kept 2 um and the first top GDS broke the rule eight times. Obstructions 3 um wider than each
+# strap and ring side keep wires out of that space. They are removed again before fill.
+set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
+set clearance [dbu 3.0]
+set wide [dbu 2.5]
+set wide_shapes 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $topmetal2} continue
+      if {min([$sbox getDX], [$sbox getDY]) <= $wide} continue
+      odb::dbObstruction_create $block $topmetal2 [expr {[$sbox xMin] - $clearance}] [expr {[$sbox yMin] - $clearance}] \
+        [expr {[$sbox xMax] + $clearance}] [expr {[$sbox yMax] + $clearance}]
+      incr wide_shapes
+    }
+  }
+}
+puts "TopMetal2 supply shapes kept clear: $wide_shapes"
+
 # Set the routing layers
 # Metal2 carries most pin access and is kept the least full, since crowding it slows detailed routing most.
 # TopMetal1 and TopMetal2 carry the grid's straps and columns over most of their area.
