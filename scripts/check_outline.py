@@ -122,6 +122,34 @@ def on_histogram_net(inst):
     return False
 
 
+def histogram_nets(block):
+    # Follow the histogram nets through buffers and diodes from the ports and the partitions' hist_ pins
+    found = set()
+    pending = []
+    for net in block.getNets():
+        if any(bterm.getName().startswith("hist") for bterm in net.getBTerms()) or any(
+                iterm.getInst().getMaster().getName() == PARTITION_MASTER and iterm.getMTerm().getName().startswith("hist_")
+                for iterm in net.getITerms()):
+            found.add(net.getName())
+            pending.append(net)
+    while pending:
+        net = pending.pop()
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster()
+            if master.isBlock() or not (master.getName().startswith("sg13g2_buf") or master.getName().startswith("sg13g2_dly")):
+                continue
+            for other in iterm.getInst().getITerms():
+                other_net = other.getNet()
+                if other_net is not None and other_net.getSigType() not in ("POWER", "GROUND") and other_net.getName() not in found:
+                    found.add(other_net.getName())
+                    pending.append(other_net)
+    return found
+
+
+def on_nets(inst, names):
+    return any(iterm.getNet() is not None and iterm.getNet().getName() in names for iterm in inst.getITerms())
+
+
 def ties_partition_pin(inst):
     if not inst.getMaster().getName().startswith("sg13g2_tie"):
         return False
@@ -130,7 +158,8 @@ def ties_partition_pin(inst):
         net = iterm.getNet()
         if net is None or net.getSigType() in ("POWER", "GROUND") or not iterm.isOutputSignal():
             continue
-        loads += [other for other in net.getITerms() if other.isInputSignal()]
+        loads += [other for other in net.getITerms() if other.isInputSignal()
+                  and not other.getInst().getMaster().getName().startswith("sg13g2_antenna")]
     return bool(loads) and all(other.getInst().getMaster().getName() == PARTITION_MASTER for other in loads)
 
 
@@ -191,14 +220,19 @@ def check_top(top_path, partition_size):
             north.append(inst)
         else:
             elsewhere.append(inst.getName())
-    # A tie cell of an unused partition input may sit beside that pin
-    stray = [inst for inst in north if not on_histogram_net(inst) and not ties_partition_pin(inst)]
+    # A tie cell of an unused partition input, and its diode, may sit beside that pin
+    hist_nets = histogram_nets(block)
+    ties = [inst for inst in logic if ties_partition_pin(inst)]
+    tie_nets = {iterm.getNet().getName() for inst in ties for iterm in inst.getITerms()
+                if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")}
+    stray = [inst for inst in north if not on_nets(inst, hist_nets) and not on_nets(inst, tie_nets)]
+    elsewhere = [name for name in elsewhere if not on_nets(block.findInst(name), tie_nets)]
     kinds = {}
     for inst in stray:
         kinds[inst.getMaster().getName()] = kinds.get(inst.getMaster().getName(), 0) + 1
     report(not elsewhere, "band", f"{len(band)} of {len(logic)} cells under the partitions, "
-           f"{len(north)} over them, {len(elsewhere)} beside them {' '.join(elsewhere[:5])}")
-    report(not stray, "north strip", f"{len(north) - len(stray)} cells on histogram nets or tying partition pins, {len(stray)} others "
+           f"{len(north)} over them, {len(elsewhere)} beside them other than ties of partition pins {' '.join(elsewhere[:5])}")
+    report(not stray, "north strip", f"{len(north) - len(stray)} cells on histogram paths or tying partition pins, {len(stray)} others "
            + " ".join(f"{count} {master}" for master, count in sorted(kinds.items()))
            + (f" (first {stray[0].getName()})" if stray else ""))
 

@@ -1,0 +1,91 @@
+Project checks on the final databases
+=====================================
+
+The project's own checks ran on the final databases of both levels after
+their sign-off runs (partition: RTL freeze with the two-round ECO; top:
+commit 4186324). Each check was first seen to fail on a bad input, as the
+verification page lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Check
+     - Result
+     - Figures
+   * - ``scan-shift-resolver``
+     - pass
+     - chains 0 to 3 of 1,141, 1,141, 1,141 and 1,142 flops, 4,565 scan
+       flops and none without scan; every bit out after exactly the chain's
+       length
+   * - ``scan-shift-top``
+     - pass
+     - 20 chains: 0 to 15 through the partitions (1,141 or 1,142 flops),
+       16 to 18 of 372, 372 and 373 flops, 19 of 256 flops on ``apb_clk``;
+       2,484 shift cycles
+   * - ``four-state``
+     - pass
+     - every control output known from the first sample; ``hist0_ready``
+       high in 458 cycles and ``res_valid`` in 3 after the ``ENABLE``
+       commit
+   * - ``check-outline``
+     - fail
+     - partition utilization 56.11% at placement (59.03% after routing),
+       die 1,440.00 x 960.12 um (1.4998), channels 29.76 um each and empty;
+       nine cells in the port strip over the partitions are neither on a
+       histogram path nor ties (five diodes, four repair buffers)
+   * - ``sram-enable``
+     - pass (RTL)
+     - 26 of 26 rules, 6,793 idle cycles and 33,238 partial-load cycles;
+       the gate-level run on the final top is in ``power``
+   * - ``flat-timing``
+     - see below
+     -
+   * - ``power``, ``ir-maps``
+     - see below
+     -
+
+Flat timing
+-----------
+
+The top was timed in ``sta`` with the four partitions' netlists linked in,
+on both sign-off runs' netlists and parasitics. At slow, func mode: setup
+-0.049 ns (TNS -0.147 ns), hold +0.107 ns; shift mode: hold -0.010 ns, a
+miss that the partition's Liberty view does not show at the top.
+
+Power
+-----
+
+An estimate made on the routed partitions and the top after its clock tree
+(no parasitics at the top) gave, at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Total, mW
+     - SRAMs, mW
+     - Standard cells, mW
+     - Ratio to full load
+   * - ``workload``
+     - 209.56
+     - 25.93
+     - 183.63
+     - 100%
+   * - ``partial``
+     - 56.78
+     - 6.27
+     - 50.52
+     - 27.5% (at most 35%)
+   * - ``idle``
+     - 4.35
+     - 0.00
+     - 4.35
+     - 2.4% (at most 15%)
+
+The IR maps of the partition from the same activity read 0.60% on VDD at
+full load, at the west end of the first rail in the input channel, which
+meets its first TopMetal1 strap 58 um away. Sign-off reads 0.13% for the
+same partition. The project's script fed each rail from a single source
+point (its table shows one source per net), against sign-off's 57 pin
+shapes, which likely explains the difference; it was not confirmed.

@@ -9,33 +9,34 @@ neighboring pixels. Four copies of the hardened partition `mrr_resolver`
 sit in a row in the top level `mrr_top`, which merges their results and
 holds the APB register file, power control, memory BIST and test access.
 
-![Placed partition mrr_resolver](runs/img/mrr_resolver-placed.png)
+![Routed partition mrr_resolver](runs/img/mrr_resolver-routed.png)
 
-**Status: not signed off.** The design is at the trial-netlist stage: RTL,
-reference model and testbench are complete, and both levels are placed at
-full size with all 18 SRAMs. The partition has also been routed to a GDS
-with timing views, meeting setup and hold at slow and fast in its own stage
-reports (``runs/backend-routed.rst``); no sign-off check has read it yet.
-The top is not routed, and no whole sign-off run has been made.
+**Status: not signed off.** Both levels are built from RTL to GDS with all
+18 SRAMs, and each has had a whole `signoff run` in all three modes
+(`func`, `shift`, `mbist`). The RTL is frozen at commit 3783bc5. The open
+items are listed under `signoff/pending` and below.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`, made on the RTL of
-commit 302c61c (bench and mutants) and c041607 (synthesis and placement).
+Figures come from the runs named in `runs/runs.rst` on the frozen RTL.
+Sign-off figures are from `signoff run` of each level (`runs/signoff.csv`);
+power ratios are estimates where marked.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Throughput | 128 cycles per pixel | 128.02 (first alignment after reset adds 8 cycles) | bench `test=workload` |
-| Partition size | about 16,000 cells | 25,443 cells at first synthesis, `TAPS` = 6 | `runs/synthesis-taps.rst` |
-| Top size | about 12,000 cells of its own | 5,997 cells at synthesis | `runs/placement-trial.rst` |
-| Partition utilization | 56%, 3:2 | 56.1%, 1428.96 x 952.56 um | `runs/placement-trial.rst` |
-| Placed WNS, slow corner | within 5% of 7.2727 ns (-0.36 ns) | partition +0.193 ns, top -0.129 ns | `runs/placement-trial.rst` |
-| Channels | at most 30 um | 30 um | top floorplan settings |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `runs/mutants-part-select.rst` |
-| Static IR drop | 2% at 1.25 x full load | not measured yet | |
-| Idle power | 15% of full load | not measured yet | |
-| Partial-load power | 35% of full load | not measured yet | |
-| SRAM enables idle | none in idle cycles | not checked yet by a project script | |
+| Throughput | 128 cycles per pixel | 128.02 (the first alignment after reset adds 8 cycles) | bench `test=workload` |
+| Partition size | about 16,000 cells | 25,739 cells at synthesis, `TAPS` = 6 | sign-off `size` |
+| Top size | about 12,000 cells of its own | 6,078 cells at synthesis; 11,589 placed with the ECO buffers, port buffers and 1,499 antenna diodes | sign-off `size` |
+| Partition utilization and outline | 56%, 3:2 | 56.2% at placement (59% after routing), 1,440.00 x 960.12 um | `runs/partition-eco.rst` |
+| Top outline | four partitions in a row | 5,925.12 x 1,247.40 um (7.39 mm2) | `runs/top-backend.rst` |
+| Channels | at most 30 um | 29.76 um | `check-outline` |
+| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.078 ns, hold +0.092 ns; top setup -0.060 ns at slow (4 endpoints, pending), hold met | sign-off `slack` |
+| Static IR drop | 2% at 1.25 x full load (0.48% partition, 1.12% top at full load) | partition 0.127% (sign-off); top VDD 1.41%, VSS 2.20% (pending) | sign-off `ir` |
+| Idle power | 15% of full load | 2.4%, estimate on the routed partitions and the top after its clock tree (`runs/own-checks.rst`) | `make power` |
+| Partial-load power | 35% of full load | 27.5%, the same estimate | `make power` |
+| SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the RTL and on the gate-level netlists | `make sram-enable` |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20; partition 27 of 30 and 15 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.3% and 98.0% | sign-off `coverage` |
 
 ## Layout of the repository
 
@@ -46,10 +47,10 @@ commit 302c61c (bench and mutants) and c041607 (synthesis and placement).
 | `model/` | the bit-exact Python reference model and scene generator |
 | `tests/` | model unit tests, the vector generator `gen_cases.py`, and the vectors it writes in `tests/cases/` |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | the floorplan check and the CI driver |
+| `flow/` | ORFS synthesis settings, the project's Tcl stages and the make files of the checks |
+| `scripts/` | the project's own checks, the floorplan check and the CI driver |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
-| `doc/` | specification, interface, design review, verification and flow |
+| `doc/` | specification, interface, design review, verification, physical flow and back end |
 | `runs/` | run records |
 
 ## Tools
@@ -67,18 +68,48 @@ Make `build/` a link to a folder outside the checkout, then:
     make model-test       # reference model unit tests
     make vectors          # regenerate tests/cases from the model
     make bench            # signoff run --only lock,design,bench at both levels
-    make place-resolver   # partition from RTL to global placement
-    make place-top        # top level from RTL to global placement
+    make views-resolver   # partition from RTL to GDS and its views for the top
+    make final-top        # top level to GDS, after the partition
+    make signoff          # both levels to GDS, signoff run at each, then every own check
+    make own-checks       # the project's own checks alone, on built databases
     make ci               # what CI runs
 
-The test command is `make ci`, which `.ci/run` calls.
+The test command is `make ci`, which `.ci/run` calls. `make signoff` takes
+about three hours on 15 cores: the partition about 70 minutes to GDS and 45
+to sign off, the top about 50 and 20, and the own checks about an hour,
+most of it building the gate-level power simulation. The hand-off views are
+in `build/mrr_resolver/abstract/` (LEF, Liberty at slow, typical and fast,
+netlist), the GDS of each level in `build/LEVEL/final.gds`, and the
+netlists and SPEF of each level in `build/signoff/LEVEL/layout/` and
+`parasitics/` after its sign-off run.
 
 ## Open items
 
-`signoff/pending` lists what a sign-off run is known to miss, with its
-figure. The throughput figure misses its bound by the first alignment after
-reset (128.02 against 128). The top's early run in CI has no Liberty of the
-partition, since CI does not build its abstract, so paths into the
-partitions are not judged there. Clock trees, routing, GDS, the whole
-sign-off runs and the project's own power, IR, scan-shift, four-state and
-flat-timing scripts are the next work.
+`signoff/pending` lists every miss of the last sign-off runs with its
+figure. In short:
+
+- The top's static IR drop is 1.41% (VDD) and 2.20% (VSS) at full load
+  against its 1.12% share. Five taps per rail on the north and south edges
+  feed a 5.9 mm die through 10 um TopMetal2 straps; the grid needs wider or
+  denser straps over the partitions.
+- The top's flow reads only the functional SDC, where ``mbist_mode`` is held
+  at 0, so the resizer never repairs the ``mbist_mode`` fan-out (25 loads
+  over 4.5 mm, 15.5 ns slew at slow). The flow must leave ``mbist_mode``
+  free as it does ``scan_en``.
+- The top misses setup by 0.060 ns from the east FIFO SRAM to BIST capture
+  registers 1.5 mm away, and one repair buffer drives 347 fF against 300.
+- The partition has one load miss at an SRAM output (80.5 fF against 64).
+  It was built before the ECO learned to buffer macro outputs, which now
+  clears such nets at the top, so a rebuild from these scripts reruns the
+  partition's ECO and its views, and the top after them.
+- Throughput is 128.02 cycles per pixel against 128, from the first frame
+  alignment after reset.
+- Nine cells of the top's logic sit in the port strip over the partitions.
+- DR-23 (a quarter enabled again during the alignment that stopped it) is
+  open and not simulated.
+- The partition's own IR map script reads 0.60% on VDD at full load, against
+  sign-off's 0.13%, at one rail end in the input channel that reaches its
+  first TopMetal1 strap 58 um away; sign-off judges the drop, and the
+  difference is not explained yet.
+- The flat timing, the top's scan shift and the power scripts on the final
+  top are recorded in `runs/own-checks.rst`.
