@@ -161,3 +161,33 @@ dash marks a figure that the stage does not give.
      - 0 (router)
      - die 7,390,950
      - ``top-backend.rst``
+   * - whole sign-off, first top
+     - top
+     - sign-off
+     - -0.110
+     - -0.494
+     - met
+     - 0
+     - 8 (TM2.bR)
+     - \-
+     - ``top-signoff.rst``
+   * - whole sign-off, final top
+     - top
+     - sign-off
+     - -0.060
+     - -0.191
+     - met
+     - 0
+     - 0
+     - die 7,390,950
+     - ``top-signoff.rst``
+   * - project checks on the final databases
+     - both
+     - own checks
+     - -0.049 (flat)
+     - -0.147 (flat)
+     - -0.010 (flat, shift)
+     - \-
+     - \-
+     - \-
+     - ``own-checks.rst``
