@@ -39,8 +39,8 @@ verification page lists.
      - 26 of 26 rules, 6,793 idle cycles and 33,238 partial-load cycles;
        the gate-level run on the final top is in ``power``
    * - ``flat-timing``
-     - see below
-     -
+     - fail
+     - setup -0.049 ns (func, slow), hold -0.010 ns (shift, slow); below
    * - ``power``, ``ir-maps``
      - see below
      -
@@ -49,9 +49,42 @@ Flat timing
 -----------
 
 The top was timed in ``sta`` with the four partitions' netlists linked in,
-on both sign-off runs' netlists and parasitics. At slow, func mode: setup
--0.049 ns (TNS -0.147 ns), hold +0.107 ns; shift mode: hold -0.010 ns, a
-miss that the partition's Liberty view does not show at the top.
+on both sign-off runs' netlists and parasitics, one session per mode and
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS slow, ns
+     - Hold WNS slow, ns
+     - Setup WNS fast, ns
+     - Hold WNS fast, ns
+   * - ``func``
+     - -0.049
+     - +0.107
+     - +2.150
+     - +0.065
+   * - ``shift``
+     - +13.191
+     - -0.010
+     - +19.863
+     - +0.057
+   * - ``mbist``
+     - -0.049
+     - +0.107
+     - +2.150
+     - +0.011
+
+The setup miss is the east FIFO SRAM to BIST capture path that the top's
+own run also fails. The shift hold miss runs from ``scan_en`` to
+``u_fifo_east.dout_data[63]``; the flat session counts port delays from the
+mean arrival over all registers, the partitions' included, while the top's
+run counts from its own registers, so port paths differ between the two.
+Every path across a partition boundary meets at slow: input port to
+partition +0.204 ns, partition to top +0.317 ns, top to partition
++0.198 ns, partition to partition +2.696 ns, with hold at least +0.41 ns on
+histogram inputs.
 
 Power
 -----

@@ -13,16 +13,16 @@ mrr_resolver,synth_cells,25739
 mrr_resolver,timed_endpoints,36170
 mrr_resolver,wire_length_um,1.66808e+06
 mrr_top,bench_cycles_per_pixel,128.02
-mrr_top,cell_area_um2,181320
+mrr_top,cell_area_um2,181513
 mrr_top,core_area_um2,6.96086e+06
 mrr_top,die_area_um2,7.39099e+06
 mrr_top,excepted_endpoints,2326
 mrr_top,exceptions,28
-mrr_top,hold_slack_ns,0.090887
+mrr_top,hold_slack_ns,0.072517
 mrr_top,max_delays_ns,67.2727
 mrr_top,period_ns,7.2727
-mrr_top,power_mw,207.162
-mrr_top,setup_slack_ns,-0.109607
+mrr_top,power_mw,207.203
+mrr_top,setup_slack_ns,-0.060124
 mrr_top,synth_cells,6072
 mrr_top,timed_endpoints,15932
-mrr_top,wire_length_um,1.65786e+06
+mrr_top,wire_length_um,1.65938e+06
