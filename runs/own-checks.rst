@@ -35,13 +35,16 @@ verification page lists.
        nine cells in the port strip over the partitions are neither on a
        histogram path nor ties (five diodes, four repair buffers)
    * - ``sram-enable``
-     - pass (RTL)
-     - 26 of 26 rules, 6,793 idle cycles and 33,238 partial-load cycles;
-       the gate-level run on the final top is in ``power``
+     - pass
+     - 26 of 26 rules on the RTL and on the routed netlists, 6,793 idle
+       cycles and 33,238 partial-load cycles
    * - ``flat-timing``
      - fail
      - setup -0.049 ns (func, slow), hold -0.010 ns (shift, slow); below
-   * - ``power``, ``ir-maps``
+   * - ``power``
+     - pass
+     - idle 2.8%, partial load 27.8% of full-load standard-cell power
+   * - ``ir-maps``
      - see below
      -
 
@@ -89,8 +92,13 @@ histogram inputs.
 Power
 -----
 
-An estimate made on the routed partitions and the top after its clock tree
-(no parasitics at the top) gave, at the typical corner:
+``make power`` simulated the routed netlists of both levels in Verilator
+(all three runs passed on the netlists), traced each run's window and read
+it into OpenSTA with the extracted parasitics of each level, at the typical
+corner. Every pin and register output got its activity from the trace.
+The windows are rows 1 and 2 of quarter 1's first frame for the workload
+and partial runs (steady rows that read the lists of the row above) and the
+testbench's own idle window.
 
 .. list-table::
    :header-rows: 1
@@ -99,25 +107,86 @@ An estimate made on the routed partitions and the top after its clock tree
      - Total, mW
      - SRAMs, mW
      - Standard cells, mW
+     - Top's cells, mW
      - Ratio to full load
    * - ``workload``
-     - 209.56
+     - 210.93
      - 25.93
-     - 183.63
+     - 185.00
+     - 11.22
      - 100%
    * - ``partial``
-     - 56.78
+     - 57.78
      - 6.27
-     - 50.52
-     - 27.5% (at most 35%)
+     - 51.51
+     - 7.93
+     - 27.8% (at most 35%)
    * - ``idle``
-     - 4.35
+     - 5.20
      - 0.00
-     - 4.35
-     - 2.4% (at most 15%)
+     - 5.19
+     - 5.16
+     - 2.8% (at most 15%)
 
-The IR maps of the partition from the same activity read 0.60% on VDD at
-full load, at the west end of the first rail in the input channel, which
+Each partition draws 43.4 to 43.5 mW at full load and 9 uW when it is off.
+Sign-off's own power check reads 207.2 mW for the top's workload with each
+partition counted at 48.9 mW from its own run, over the whole run rather
+than the window. The SRAM-enable check passed on the same gate-level runs
+(26 of 26 rules).
+
+IR maps
+-------
+
+``make ir-maps`` ran OpenROAD's static analysis on each level with the
+power of each run's window, the partition with the busiest partition's
+activity and fed from its TopMetal1 pins, the top with each partition's
+power and fed from its five taps per rail. The maps are in
+``build/power/ir/LEVEL/RUN/`` (``img/mrr_top-ir-vss-workload.png`` and
+``img/mrr_resolver-ir-vdd-workload.png`` here).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Power, mW
+     - VDD drop
+     - VSS drop
+   * - partition
+     - ``workload``
+     - 49.90
+     - 0.597%
+     - 0.209%
+   * - partition
+     - ``partial``
+     - 49.80
+     - 0.598%
+     - 0.209%
+   * - partition
+     - ``idle``
+     - 0.01
+     - 0.002%
+     - 0.001%
+   * - top
+     - ``workload``
+     - 211.00
+     - 1.133%
+     - 1.625%
+   * - top
+     - ``partial``
+     - 57.90
+     - 0.477%
+     - 0.507%
+   * - top
+     - ``idle``
+     - 5.28
+     - 0.365%
+     - 0.343%
+
+Sign-off judges the full-load drop and reads 0.127% for the partition and
+1.41% (VDD) and 2.20% (VSS) for the top, against shares of 0.48% and
+1.12%. The top misses on both readings. For the partition the two readings differ: the project's script reads 0.60%
+on VDD at full load, at the west end of the first rail in the input channel, which
 meets its first TopMetal1 strap 58 um away. Sign-off reads 0.13% for the
 same partition. The project's script fed each rail from a single source
 point (its table shows one source per net), against sign-off's 57 pin

@@ -32,8 +32,8 @@ power ratios are estimates where marked.
 | Channels | at most 30 um | 29.76 um | `check-outline` |
 | Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.078 ns, hold +0.092 ns; top setup -0.060 ns at slow (4 endpoints, pending), hold met | sign-off `slack` |
 | Static IR drop | 2% at 1.25 x full load (0.48% partition, 1.12% top at full load) | partition 0.127% (sign-off); top VDD 1.41%, VSS 2.20% (pending) | sign-off `ir` |
-| Idle power | 15% of full load | 2.4%, estimate on the routed partitions and the top after its clock tree (`runs/own-checks.rst`) | `make power` |
-| Partial-load power | 35% of full load | 27.5%, the same estimate | `make power` |
+| Idle power | 15% of full load | 2.8% (5.19 of 185.0 mW of standard cells), routed netlists | `make power`, `runs/own-checks.rst` |
+| Partial-load power | 35% of full load | 27.8% (51.5 mW), routed netlists | `make power` |
 | SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the RTL and on the gate-level netlists | `make sram-enable` |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20; partition 27 of 30 and 15 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.3% and 98.0% | sign-off `coverage` |
@@ -111,5 +111,6 @@ figure. In short:
   sign-off's 0.13%, at one rail end in the input channel that reaches its
   first TopMetal1 strap 58 um away; sign-off judges the drop, and the
   difference is not explained yet.
-- The flat timing, the top's scan shift and the power scripts on the final
-  top are recorded in `runs/own-checks.rst`.
+- Flat timing misses setup by 49 ps on the same FIFO-to-BIST path and
+  hold by 10 ps on a shift-mode port path; every path across a partition
+  boundary meets (`runs/own-checks.rst`).
