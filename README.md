@@ -26,7 +26,7 @@ power ratios are estimates where marked.
 |---|---|---|---|
 | Throughput | 128 cycles per pixel | 128.02 (the first alignment after reset adds 8 cycles) | bench `test=workload` |
 | Partition size | about 16,000 cells | 25,739 cells at synthesis, `TAPS` = 6 | sign-off `size` |
-| Top size | about 12,000 cells of its own | 6,078 cells at synthesis; 11,589 placed with the ECO buffers, port buffers and 1,499 antenna diodes | sign-off `size` |
+| Top size | about 12,000 cells of its own | 6,072 cells at synthesis; 11,589 placed with the ECO buffers, port buffers and 1,499 antenna diodes | sign-off `size` |
 | Partition utilization and outline | 56%, 3:2 | 56.2% at placement (59% after routing), 1,440.00 x 960.12 um | `runs/partition-eco.rst` |
 | Top outline | four partitions in a row | 5,925.12 x 1,247.40 um (7.39 mm2) | `runs/top-backend.rst` |
 | Channels | at most 30 um | 29.76 um | `check-outline` |
