@@ -63,7 +63,8 @@
       "+test=mbist",
       "+test=sleep",
       "+test=frames",
-      "+test=config"
+      "+test=config",
+      "+test=reenable +case=single"
     ]
   },
   "spec": "doc/interface.rst",

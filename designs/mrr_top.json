@@ -67,6 +67,7 @@
       "+test=workload",
       "+test=partial",
       "+test=single",
+      "+test=reenable +case=single",
       "+test=idle",
       "+test=backpressure",
       "+test=resets +verilator+rand+reset+2 +seed=3",

@@ -125,6 +125,14 @@ Incremental global routing must start before the first edit, because a net
 made earlier gets no guides and stays unrouted. The stage fails on any
 router violation, antenna or unrouted net.
 
+The stage runs three rounds, each on the database and the extracted
+parasitics of the round before. A round times its own new wires on
+estimates until they are routed, and at the top one repair buffer of the
+second round drove 347 fF once routed against a limit of 300 fF. The third
+round repairs such misses on the routed parasitics of the second round's
+wires, and when nothing is left to repair it routes nothing and takes a few
+minutes.
+
 Top clock tree
 --------------
 
@@ -133,7 +141,13 @@ their clock pins (DR-22). The partitions' ``core_clk`` pins stay on the
 clock net, and the tree builder clocks each one early by the latency that
 the partition's Liberty view gives as its minimum and maximum clock-tree
 paths. The FIFO SRAMs' clock pins are taken off before the tree is built
-and hung on the gated trees of their FIFOs afterwards, as in the partition.
+and hung on the gated trees of their FIFOs afterwards. Each pin goes on the
+branch of its FIFO's gate whose arrival, plus one buffer, comes nearest the
+earliest register that captures the SRAM's read data. The BIST capture
+registers under ``u_bist_gate`` sit about 1.2 ns higher in the tree than
+the FIFO's own registers, and an SRAM hung as deep as the FIFO's registers
+missed setup into them by 0.06 ns, since its read access takes 5.5 ns of
+the 7.27 ns cycle at slow.
 The stage prints, for each partition, its clock pin's arrival, the estimated
 arrival at its registers and the top's mean.
 
@@ -150,6 +164,208 @@ TM2.bR asks 5 um of space beside a TopMetal2 line wider than 2.5 um over a
 parallel run of 50 um, which the router's rules leave out, so every wide
 TopMetal2 supply shape gets a routing obstruction 3 um wider on each side.
 The other settings are the partition's.
+
+Top-level power grid
+--------------------
+
+The top's grid carries the current of the four partitions and the band from
+five taps per rail to the partitions' TopMetal1 supply pins. It has a ring
+(TopMetal2 along the north and south edges, TopMetal1 along the west and
+east edges), a TopMetal1 column pair in each channel, TopMetal1 columns over
+the band, and 10 um TopMetal2 straps at 60 um that cross every partition
+pin. Each tap runs on TopMetal2, 20 um wide like the tap itself, from the
+die edge across both ring sides to the nearest strap of its own rail over
+the partitions. Where it crosses the other rail's ring side or straps, these
+get a gap of 5 um on each side (rule TM2.bR). The tap pin itself stays
+between the die edge and its own ring side.
+
+Load and budget
+~~~~~~~~~~~~~~~
+
+Sign-off puts the top at 207.2 mW at full load: 48.9 mW for each partition
+and 11.6 mW for the top's own cells and FIFO SRAMs. At 1.2 V each rail
+carries 172.7 mA, of which each partition draws 40.8 mA, and the five taps
+of a rail carry 34.5 mA each on average. The top's share of the drop is
+1.28% (15.4 mV). The grid is designed for 1.0% (12 mV), so the path from a
+tap to the partition it feeds may have about 0.35 ohm.
+
+The resistances are those of the platform's technology LEF, which sign-off
+also uses. The kit's typical extraction figures are lower, so the design
+has some margin against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Technology LEF
+     - Kit's typical extraction
+   * - Metal1
+     - 0.135 ohm/sq
+     - 0.110 ohm/sq
+   * - Metal2 to Metal5
+     - 0.103 ohm/sq
+     - 0.088 ohm/sq
+   * - TopMetal1
+     - 0.021 ohm/sq
+     - 0.018 ohm/sq
+   * - TopMetal2
+     - 0.0145 ohm/sq
+     - 0.011 ohm/sq
+   * - Via1 to Via4, one cut
+     - 20 ohm
+     - 9 ohm
+   * - TopVia1, one cut
+     - 4 ohm
+     - 2.2 ohm
+   * - TopVia2, one cut
+     - 2.2 ohm
+     - 1.1 ohm
+
+Note that the flow's databases hold other values, because the platform's
+extraction settings (``set_layer_rc``) overwrite the layer resistances when
+a stage reads its constraints. Metal1 then reads 1.37 ohm/sq and the vias
+a tenth of the figures above. The IR maps set the LEF's figures back before
+they solve.
+
+Paths from a tap
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Layer and width
+     - Length
+     - Resistance
+   * - north VSS tap to the strap at y 1,195.24 um
+     - TopMetal2, 20 um
+     - 52 um
+     - 0.04 ohm
+   * - north VDD tap to the strap at y 1,150.24 um
+     - TopMetal2, 20 um
+     - 97 um
+     - 0.07 ohm
+   * - south VDD tap across the band to the strap at y 260.24 um
+     - TopMetal2, 20 um
+     - 260 um
+     - 0.19 ohm
+   * - south VSS tap across the band to the strap at y 305.24 um
+     - TopMetal2, 20 um
+     - 305 um
+     - 0.22 ohm
+   * - strap into the pins it crosses, both ways from the tap
+     - TopMetal2, 10 um, with a five-cut TopVia2 (0.44 ohm) every 75.6 um
+     - ladder
+     - 0.11 ohm
+   * - ring side from the north VSS tap at x 1,777.44 um to channel 1
+     - TopMetal2, 10 um
+     - 285 um
+     - 0.41 ohm
+   * - ring side from the same tap to the ring's west side
+     - TopMetal2, 10 um
+     - 1,757 um
+     - 2.55 ohm
+   * - channel column from the ring down to the middle of a partition
+     - TopMetal1, 6 um
+     - 497 um
+     - 1.74 ohm
+   * - strap from channel 1 to the middle of ``u_part1``
+     - TopMetal2, 10 um
+     - 735 um
+     - 1.07 ohm
+   * - partition pin from its edge to its middle
+     - TopMetal1, 2.2 um, 19 in parallel
+     - 480 um
+     - 0.24 ohm
+
+Each tap therefore reaches the pins of the partition at its x through 0.15
+to 0.33 ohm, which is below the 0.35 ohm target even before the ring,
+columns and other straps share the current. The taps at x 592.32, 1,777.44,
+4,147.68 and 5,332.80 um lie over ``u_part0`` to ``u_part3``, so every
+partition has a tap of each rail straight above or below it. The two taps at
+x 2,962.56 um lie over channel 2 and feed ``u_part1`` and ``u_part2``, which
+are farthest from the die's ends.
+
+The first grid ended every tap at its ring side. From there the current
+reached the straps only through the three channel columns and the ring's
+west and east sides, and every such path has 0.4 to 2.6 ohm in series. With
+a tap's 35 mA each of them would drop 14 mV or more, and only their number
+kept the drop at sign-off's 1.41% (VDD) and 2.20% (VSS). VSS dropped more
+because pdngen stops the inner ring's columns at the last Metal1 rail,
+4.4 um short of the ring's north side, while the VDD columns reach both
+sides of the outer ring. The two north VSS taps lie over ``u_part1`` and
+``u_part2`` but reached the straps only along the ring to its west and east
+sides (2.55 ohm and more). In a solve of the signed-off layout they carried
+11 mA of the 163 mA that the partitions draw, so the three south VSS taps
+fed the block from the south ring, 230 um below the partitions. The
+three north VDD taps carried 48 mA, the one at x 2,962.56 um straight down
+channel 2's column. The power grid stage now also joins the VSS columns in
+channels 1 and 3 to the ring's north side. In channel 2 the north VDD tap
+crosses that side.
+
+Results
+~~~~~~~
+
+You can judge a grid with ``make ir-grid``, which maps the power grid
+stage's database at full-load power (211.0 mW from the power flow's workload
+run) and fails above the top's limit. The partitions get their power as
+instance power. The top's own cells have no legal place yet, so their 11.2
+mW is spread evenly over stand-in loads every 20 um on the rows south of the
+partitions, and the two FIFO SRAMs share their 0.3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - taps end at the ring (first grid)
+     - 1.483%
+     - 2.275%
+   * - VSS columns joined to the ring
+     - 1.483%
+     - 1.592%
+   * - taps run to the straps on the north edge only
+     - 0.598%
+     - 0.689%
+   * - taps run to the straps on both edges (this grid)
+     - 0.438%
+     - 0.435%
+   * - this grid with 15 um straps
+     - 0.365%
+     - 0.340%
+
+On the signed-off layout the same map reads 1.44% and 2.24% against
+sign-off's 1.41% and 2.20%, the difference being the workload window's
+1.8% higher power. The straps stay at 10 um. Wider ones gain little and
+would take TopMetal2 tracks from the band.
+
+OpenROAD ties every supply pin rectangle of a partition to one terminal
+node with almost no resistance, so the top's analysis treats each partition
+as a single node per rail. Current can cross a partition through that node
+rather than along its pins, and widening the partition's TopMetal1 straps
+from 2.2 um to 6.6 um lowered the top's VSS drop only from 2.17% to 2.10%
+on the signed-off layout. To check the
+grid without that node, each partition was replaced by 304 loads per rail,
+one on every 60 um piece of its pins, with no conduction between the
+pieces. This grid then dropped 0.63% (VDD) and 0.68% (VSS), against 1.55%
+and 2.57% for the first grid. Feeding the partitions from one edge only
+gave 1.03% on VSS in that check, which is why the south taps also run to
+the straps.
+
+Routing room
+~~~~~~~~~~~~
+
+The tap runs use TopMetal2 only, so the histogram pins (Metal4) and the
+result and APB pins (Metal2) are reached as before, and lower layers pass
+under the runs. North of the partitions the runs cross the port strip. To
+the south they cross the band at the five tap positions, two of them over
+the FIFO SRAMs. In the signed-off top about 20 of the 49 TopMetal2 signal
+segments crossed the band at these positions, and they have to move to
+Metal5 or go round. Each run, like every wide TopMetal2 supply shape, gets
+the router's 3 um obstruction on both sides. The straps keep their width and
+pitch, so the TopMetal2 tracks over the partitions and the band are
+unchanged.
 
 Finish and views
 ----------------
@@ -243,15 +459,6 @@ The settings are set in the stage scripts, next to their first use.
 
 Known limits
 ------------
-
-The placer fills the channel between the list SRAMs with logic that does
-not belong there, and about 170 nets then join the channel to cells north
-of the upper list SRAM. The channel opens only to the east, so these nets go
-round the SRAM and are far longer than placement estimates. The margins on
-the global routes and the ECO cover this (one such net cost 0.92 ns after
-detailed routing of the frozen partition, which the ECO repaired), but the
-nets remain the slowest in the partition until the placement keeps other
-logic out of the channel.
 
 The abstract LEF has no antenna figures. The inputs are protected inside
 the partition, and the top places diodes beside the gates that the

@@ -251,11 +251,19 @@ by reading it against the interface page.
        again before the alignment ends. Quarter 2 then stops dropping edge
        messages but consumes none while it waits for a ``hist_sof`` beat, so
        quarter 1 can block on its slots before reaching its own frame start.
-       Found by reading the RTL, not simulated.
+       Found by reading the RTL. In simulation quarter 1's lists of rows 0
+       and 1 filled quarter 2's west slots, quarter 1 blocked at row 3,
+       column 63, and the alignment waited in its drain step for a frame
+       start that never came.
      - serious
-     - Open. A partition that has stopped should keep dropping messages of
-       the stopped frame until the alignment clears its slots.
-     - None yet.
+     - A partition that has stopped keeps dropping edge lists, whatever
+       ``frame_stop`` does, until the next ``frame_clear``. The alignment
+       sends that clear just before it releases the new set, so no list of
+       the stopped frame is kept.
+     - ``reenable`` run: quarter 2 stopped at row 0, column 10 of frame 6
+       with four rows of quarter 1 left, and enabled again while the
+       alignment waits, then frames 10 to 12 on both quarters with every
+       word checked.
 
 
 Physical design

@@ -72,7 +72,9 @@ Power grid
    over the band, TopMetal2 straps across the whole block, and a macro grid
    that joins the partitions' TopMetal1 pins from TopMetal2. The top's only
    supply pins are five taps per rail, alternately on the north and south
-   edges. A tap of the inner ring runs through a gap in the outer one.
+   edges. Each tap runs on across both ring sides to the nearest strap of its
+   rail over the partitions, through gaps in the other rail's shapes. The
+   back-end page derives the grid.
 
 Scan
    Every flop becomes its scan twin, its scan enable goes to ``scan_en``, and
@@ -142,8 +144,19 @@ The input channel between them is the core width less both SRAMs, 237.44 um
 for the outline above.
 The list SRAMs (784.48 x 64.36 um) are stacked in the south-west corner,
 pins facing north, 80 um apart, with 10 um keep-outs on the facing edges,
-which leaves a 60 um strip for the lower SRAM's registers. Each SRAM pin edge
-that faces the logic has a 7.56 um keep-out (two rows) for pin access.
+which leaves a 60 um strip for the lower SRAM's registers. That strip is a
+fence (an exclusive region): only the lower SRAM's wrapper cells and the
+cells on its own nets are placed in it, and every other cell is kept out.
+Left open, it filled with unrelated logic whose nets went round the upper
+SRAM's east end. Each SRAM pin edge that faces the logic has a 7.56 um
+keep-out (two rows) for pin access.
+
+The global placer does not accept a fence that shares its rows with the
+rest of the core (GPL-0301 counts most of its area as fixed). The
+placement stage therefore takes the fences off for global placement and
+puts them back for legalization, which moves the cells in and out. Every
+stage that adds cells adds those on a fence's nets to it before it
+legalizes.
 
 ``hist_*`` pins lie over the input channel, ``west_*`` on the west edge,
 ``east_*`` on the east edge and all others on the south edge, east of the
@@ -163,7 +176,16 @@ logic, rounded up to rows: 219.24 um. About 370 nets run along the band,
 and beside each FIFO SRAM only these rows and Metal5 over the SRAM carry
 them. With 30.24 um of rows global routing overflowed there and spilled
 over the partitions. Two rows (7.56 um) over the partitions
-hold the buffers of the histogram ports. Each FIFO SRAM lies under the
+hold the buffers of the histogram ports. These rows are a fence for the
+cells on histogram nets and the ties of partition pins, so that repair
+buffers and diodes of other nets that run over a partition are legalized
+into the band.
+
+Every net that reaches two or more partitions (the configuration bus, the
+test and BIST controls and the core reset) gets one ``sg13g2_buf_2`` for
+each partition, placed under that partition's pins and driving them alone.
+Before this, a repair buffer in the band drove one configuration bit into
+two partitions and carried 347 fF against its 300 fF limit. Each FIFO SRAM lies under the
 boundary of the two partitions that write it, pins facing north. The supply
 ring fills a 30.24 um margin on every side.
 
@@ -256,3 +278,48 @@ histogram pins straight above the partition pins, every other pin on the
 south edge, and five taps per rail alternating between the north and south
 edges, with the same scan and layer checks. It prints one line per check and
 exits with 1 if any fails.
+
+IR maps
+-------
+
+``make ir-maps`` solves the static drop of both levels for the workload,
+partial and idle runs on the routed databases, with the power of each run's
+window. ``make ir-grid`` solves the top's power grid database alone at the
+workload's full-load power, so that you can judge a grid before placement.
+It stands in for the top's own cells, which have no place yet, with loads
+spread over the rows south of the partitions, and fails above the top's
+limit.
+
+Both feed and load the grid as sign-off does. Each net is fed from its pin
+shapes on its highest layer (the 57 TopMetal1 rectangles of each rail in the
+partition, the five taps of each rail at the top), and every pin shape on a
+lower layer becomes a plain wire. Each partition at the top gets its power
+as instance power. Before solving, the maps set the layer resistances of
+the technology LEF, because the flow's stages leave the platform's
+extraction values in the database (Metal1 ten times higher, vias ten times
+lower). With the database's values the partition read 0.597% instead of
+0.128%. On the signed-off layouts the maps read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - VDD drop
+     - VSS drop
+     - Sign-off
+   * - partition
+     - 49.90 mW
+     - 0.128% (1.54 mV)
+     - 0.087% (1.05 mV)
+     - 48.9 mW, 1.53 mV and 1.04 mV
+   * - top
+     - 211.0 mW
+     - 1.442% (17.30 mV)
+     - 2.242% (26.90 mV)
+     - 207.2 mW, 17.0 mV and 26.4 mV
+
+The maps take the power of the workload run's window, which is 1.8% to 2%
+above sign-off's whole-run figure, and their drops are up to 2% higher. A
+map that cannot run (a missing database, trace or power figure, a net
+without pin shapes, or a grid that does not reach every instance) fails.

@@ -183,6 +183,16 @@ beat with ``hist_sof`` arrives, as the section on frame alignment describes.
 Processing parameters are sampled at each accepted ``hist_sof`` beat and
 apply to every pixel of that frame.
 
+Each partition sustains one pixel every 128 cycles. From beat 1 of the first
+pixel after an alignment on, it keeps ``hist{q}_ready`` high in every cycle
+in which its stream offers a beat, as long as ``res_ready`` stays high, so
+frames back to back never slow it down. The sustained rate of a quarter is
+the number of cycles from the acceptance of the first beat of its second
+pixel to the acceptance of the first beat of its last pixel, divided by the
+number of pixel periods between them (the pixels of the stream less two). It
+must not exceed 128. The first pixel is left out because the alignment holds
+its ``hist_sof`` beat, and the section on frame alignment bounds that delay.
+
 Result word
 -----------
 
@@ -424,7 +434,47 @@ the set that applied before the first change. The earlier value is never
 applied, and a quarter that only the earlier value enabled is stopped. A
 partition that the earlier value stopped has lost the rest of its frame, so
 if the newest value enables it again it waits for a ``hist_sof`` like a newly
-enabled one.
+enabled one. It also goes on dropping every edge-list message until the
+slots are cleared in step 4, because its neighbors' lists of the stopped
+frame would otherwise fill its slots and block them before they reach their
+own frame start (DR-23).
+
+Latency after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``ENABLE`` has been committed before a core reset and every enabled
+stream offers its ``hist_sof`` beat from the release on, each enabled
+partition accepts beat 1 of its first pixel at most 49 ``core_clk`` cycles
+after ``core_rst_n`` rises, with ``apb_pclk`` at 50 MHz. The cycles are the
+rising edges of ``core_clk`` after the release, up to and including the one
+at which beat 1 is accepted. The ``hist_sof`` beat itself is accepted earlier
+and held, and from beat 1 on the stream runs at full rate. A front end that
+starts its first frame at the release therefore waits at most this long
+before the block takes its beats at full rate. The bound is the sum of the
+steps below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``core_clk`` cycles
+   * - Release of the core reset through its two-stage synchronizer, with one
+       cycle for the asynchronous edge
+     - 3
+   * - Reload of the committed set. In the worst case the reset has cut a
+       reload handshake short, and that handshake must end before the next
+       one loads the set: 8 ``apb_pclk`` cycles (22 at 50 MHz) and 8
+       ``core_clk`` cycles
+     - 30
+   * - Alignment: start, wake, eight cycles for the partitions' status to
+       settle, compare and clear, ``frame_go``
+     - 12
+   * - Partition: ``frame_go`` register, held beat written, ready raised,
+       beat 1 accepted
+     - 4
+   * - Total
+     - 49
 
 Edge-list exchange
 ------------------

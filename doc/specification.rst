@@ -206,9 +206,16 @@ Power
 -----
 
 Static IR drop must stay within 2% at 1.25 times full-load power. The
-levels' drops add, so the partition is given 0.6% and the top 1.4% at that
-power. Sign-off measures the drop at the workload's own power, so its limits
-are 0.48% and 1.12%.
+levels' drops add, so the budget is shared between them: 0.4% to the
+partition and 1.6% to the top at that power. Static drop scales with the
+current, so at full-load power, where sign-off measures it, the limits are
+0.4 / 1.25 = 0.32% for the partition and 1.6 / 1.25 = 1.28% for the top.
+
+The first share was 0.6% and 1.4%. The routed partition dropped only 0.13%
+at full load against its 0.48%, because its TopMetal1 straps lie 75.6 um
+apart over a 1.4 mm die and each strap is a supply pin. The top feeds a
+5.9 mm row from five taps per rail, so most of the drop arises there, and
+the budget was moved to it.
 
 The idle target (15% of full load) and the partial-load target (35%, one
 quarter streaming) count standard-cell power on the routed netlists. Idle

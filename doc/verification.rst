@@ -12,7 +12,7 @@ Running the testbench
 
 The testbench is ``tb/mrr_top_tb.sv``. It instantiates ``mrr_top`` once as
 ``dut`` and reads its vectors from ``tests/cases/<run>/``, where ``<run>`` is
-the value of ``+test``. You run every entry of the design file, on the RTL,
+the value of ``+case``, or of ``+test`` where a run gives no ``+case``. You run every entry of the design file, on the RTL,
 with::
 
     signoff run signoff/mrr_top.toml --only design,bench
@@ -47,12 +47,19 @@ Runs
    * - ``workload``
      - All four quarters, rain scene with four returns per pixel, three
        frames of 3, 2 and 3 rows back to back at full rate, ``res_ready``
-       always high. Nothing else runs, so its activity gives full-load power.
+       always high. ``ENABLE`` is committed first, and the core is then
+       reset for the minimum length with every stream offering its first
+       beat, so that the reload and the alignment follow the release.
+       Nothing else runs, so its activity gives full-load power.
      - Every word. ``hist_ready`` never low for more than two pixel periods,
-       and never low at all once the first frame of a quarter is in, because
-       the block never throttles a full-rate stream. Prints
-       ``FIGURE cycles_per_pixel``.
-     - DR-3, DR-18 throughput
+       and never low at all from beat 1 of the first pixel on, because the
+       block never throttles a full-rate stream. Prints
+       ``FIGURE alignment_cycles``, the latency after a core reset as the
+       interface page defines it, for the slowest quarter, and fails when it
+       exceeds the bound given there. Prints ``FIGURE cycles_per_pixel``, the
+       sustained rate of the interface page for the slowest quarter, which
+       sign-off reads as the goal ``bench_cycles_per_pixel``.
+     - DR-3, DR-18 throughput, alignment latency
    * - ``partial``
      - Quarter 1 alone, one frame of four rows. Its activity gives
        partial-load power.
@@ -85,6 +92,24 @@ Runs
        beat, and quarter 0 accepts beats. ``hist0_ready`` is low once
        ``ENABLE`` is back at 0x2.
      - DR-1, DR-6, DR-20, DR-21, repeated ``ENABLE`` change
+   * - ``reenable``
+     - The vectors of ``single`` (``+case=single``) from frame 6 on.
+       Quarters 1 and 2 start frame 6 of five rows together. ``ENABLE`` goes
+       to 0x2 with quarter 2 at row 0, column 10. Once quarter 2 has
+       resolved its ten pixels and declared its frame ended, ``ENABLE`` goes
+       back to 0x6 while quarter 1 is still in frame 6, and quarter 2 is
+       offered its frame 10 start. Quarter 1 finishes frame 6 and holds frame
+       7 against quarter 2's frame 10, so it drops frames 7 to 9. Both
+       quarters then start frame 10 and run to the end of frame 12.
+     - Every word, and no word of quarter 1's frames 7 to 9. Quarter 1's
+       ``hist_ready`` bound through the rest of frame 6. Quarter 2 takes no
+       beat while it is stopped and takes its start beat once enabled
+       again. The second change must arrive while at least three rows of
+       quarter 1 follow, so that its lists can fill both of quarter 2's
+       slots, and before quarter 1 takes its frame 7 start, without which
+       the first alignment cannot end. A wait in which nothing moves stops
+       the run and prints the state of every stream.
+     - DR-23
    * - ``idle``
      - All quarters enabled, no beat offered, for 6,000 cycles after the
        configuration has settled. The window is printed for the power script.
@@ -295,11 +320,14 @@ input is missing, a tool stops or a report cannot be read. A miss stands in
      - Times the top with the four partitions' netlists linked in, on the
        netlists and parasitics of both sign-off runs, in every mode at the
        slow and the fast corner, one ``sta`` session each. It fails on any
-       negative slack, an unlinked cell, a loaded net without parasitics or
-       a warning while the SDC is read, and lists the worst paths across the
-       partition boundary.
-     - A period cut to 4.0 ns, a SPEF cut short, a misspelt port in the SDC
-       and a renamed partition module.
+       negative slack, an unlinked cell, a loaded net without parasitics, a
+       warning while the SDC is read, or port budgets that count from
+       another clock arrival than sign-off's. It lists the worst path of
+       each session and the worst paths across the partition boundary.
+     - A period cut to 4.0 ns, a SPEF cut short, a misspelt port in the SDC,
+       a renamed partition module, an input delay of 7.0 ns on
+       ``res_ready``, a sign-off record with the ``core_clk`` reference
+       0.1 ns later, and a sign-off run without its timing records.
    * - ``check-outline``
      - Reads the placed and final partition and the final top: utilization
        at placement (56%), the 3:2 outline, the three channels (at most
@@ -327,6 +355,67 @@ input is missing, a tool stops or a report cannot be read. A miss stands in
        partition's ``pwr_clk_en`` is low.
      - A copy of the idle trace with one ``A_MEN`` pulse added.
 
+Flat timing beside sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the top with each partition as a macro by its Liberty view.
+The flat check links in the partitions' routed netlists and their sign-off
+parasitics instead, so a path that crosses a partition pin is timed on the
+cells and wires of both levels with the same derates. The other settings
+follow the top's sign-off timing, and the two results should differ mainly
+on paths through a partition.
+
+Port budgets count from the clock arrival at one register, the one nearest
+the mean arrival at the registers, chosen afresh at each corner. Sign-off
+leaves macros out of the mean, so at the top it averages the top's registers
+and none inside a partition or an SRAM. Linked flat, the registers inside the
+partitions would enter the mean too, although their clock arrives at other
+times than the top's. The flat session therefore leaves out the registers
+inside the partitions and the SRAMs, as sign-off does.
+
+The flat session times the top's clock tree into each partition on the
+partition's nets rather than on the view's pin, which moves the top's
+registers by a few picoseconds. Its reference can therefore be another
+register than sign-off's. The check reads the reference that sign-off
+recorded for the same mode and corner and fails when the two arrivals, each
+taken midway between early and late, differ by more than 20 ps. You find
+both registers and arrivals in the table of references that
+``make flat-timing`` prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Sign-off of the top
+     - Flat check
+   * - Partitions
+     - Liberty view of the corner
+     - Routed netlist and the partition's sign-off SPEF, in each of the four
+       instances
+   * - Top
+     - Layout database, parasitics extracted in the run
+     - The netlist and the same SPEF, as the sign-off run wrote them
+   * - Corners
+     - Slow, typical and fast
+     - Slow and fast
+   * - Constraints
+     - The mode's SDC, clocks propagated, on-chip variation, recovery,
+       removal and clock-gating checks
+     - The same
+   * - Port budgets
+     - Register nearest the mean arrival of the top's registers
+     - The same registers, compared with sign-off's reference
+   * - Judged
+     - Setup, hold, recovery, removal, gating, pulse width, slew,
+       capacitance, fanout, unconstrained endpoints, clock and SDC rules
+     - Setup, hold, recovery, removal, gating and unconstrained endpoints
+
+Sign-off reads the top's SPEF again after the SDC, because a load set after
+the first arrival would otherwise be timed wrongly. The flat session reads
+the parasitics before the SDC, and every SDC of the top sets its loads
+before it asks for an arrival, so one reading is enough.
+
 Coverage and mutants
 --------------------
 
@@ -342,7 +431,7 @@ drawn from the control logic. CI runs these checks on every landing:
     signoff run signoff/mrr_top.toml --only coverage
     signoff run signoff/mrr_top.toml --only mutants
 
-The partition configuration replays the same eleven runs but counts only the
+The partition configuration replays the same twelve runs but counts only the
 partition's modules, so the top's own logic does not enter its figure.
 
 .. list-table::

@@ -15,11 +15,12 @@ route-resolver: cts-resolver
 	  "$(RESOLVER)/cts.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/resolver_route.tcl constraints/mrr_resolver.func.sdc" \
 	  $(call openroad,mrr_resolver,resolver_route)
 
-# Repair what the slow corner's wider wires break, on the routed database, in two rounds
+# Repair what the slow corner's wider wires break, on the routed database, in three rounds
+# Each round repairs on the routed parasitics of the wires that the round before added.
 eco-resolver: route-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/eco.log $(RESOLVER)/eco.odb \
 	  "$(RESOLVER)/route.odb $(RESOLVER)/reports/route.spef flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/eco.tcl constraints/mrr_resolver.func.sdc" \
-	  sh -c 'ECO_FROM=route ECO_TO=eco_first $(call openroad,mrr_resolver,eco) && ECO_FROM=eco_first ECO_TO=eco $(call openroad,mrr_resolver,eco)'
+	  sh -c 'ECO_FROM=route ECO_TO=eco_first $(call openroad,mrr_resolver,eco) && ECO_FROM=eco_first ECO_TO=eco_second $(call openroad,mrr_resolver,eco) && ECO_FROM=eco_second ECO_TO=eco $(call openroad,mrr_resolver,eco)'
 
 final-resolver: eco-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/final.log "$(RESOLVER)/final.odb $(RESOLVER)/final.def $(RESOLVER)/final.gds" \
@@ -48,7 +49,7 @@ route-top: cts-top
 eco-top: route-top
 	@$(STAGE) $@ $(TOP)/logs/eco.log $(TOP)/eco.odb \
 	  "$(TOP)/route.odb $(TOP)/reports/route.spef $(RESOLVER_VIEWS) flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/eco.tcl constraints/mrr_top.func.sdc" \
-	  sh -c 'ECO_FROM=route ECO_TO=eco_first $(call openroad,mrr_top,eco) && ECO_FROM=eco_first ECO_TO=eco $(call openroad,mrr_top,eco)'
+	  sh -c 'ECO_FROM=route ECO_TO=eco_first $(call openroad,mrr_top,eco) && ECO_FROM=eco_first ECO_TO=eco_second $(call openroad,mrr_top,eco) && ECO_FROM=eco_second ECO_TO=eco $(call openroad,mrr_top,eco)'
 
 final-top: eco-top
 	@$(STAGE) $@ $(TOP)/logs/final.log "$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds" \

@@ -1,6 +1,6 @@
 # Power, IR drop and SRAM enables on the routed design
 
-.PHONY: power-netlists power-sim-rtl power-sim power ir-maps sram-enable sram-enable-rtl power-figures
+.PHONY: power-netlists power-sim-rtl power-sim power ir-maps ir-grid sram-enable sram-enable-rtl power-figures
 
 POWER_BUILD = $(BUILD_ROOT)/power
 POWER_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads 3 -no_init -exit
@@ -39,6 +39,10 @@ power: power-sim
 # The IR maps do not wait for the power ratios to pass, so run both with make -k.
 ir-maps: power-sim
 	python3 scripts/ir_maps.py --build $(POWER_BUILD)
+
+# Map the top's power grid alone, before placement, at the full-load power of the last power run
+ir-grid: pdn-top
+	python3 scripts/ir_maps.py --build $(POWER_BUILD) --grid $(TOP)/pdn.odb
 
 sram-enable: power-sim
 	python3 scripts/sram_enable.py $(POWER_BUILD)/sim/gate --report $(POWER_BUILD)/sram_enable.txt

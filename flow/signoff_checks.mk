@@ -6,6 +6,7 @@ SIGNOFF_OUT = $(BUILD_ROOT)/signoff
 CHECKS_OUT = $(BUILD_ROOT)/checks
 
 # Time the top flat with the four partitions, on the netlists and parasitics of both sign-off runs
+# and against the port references that the top's sign-off timing recorded
 flat-timing:
 	python3 scripts/flat_timing.py --build $(BUILD_ROOT) --signoff-out $(SIGNOFF_OUT) --out $(CHECKS_OUT)/flat
 

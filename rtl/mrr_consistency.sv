@@ -122,6 +122,7 @@ module mrr_consistency
   logic [63:0] resolved;
 
   logic stop_sent;
+  logic stop_held;
   logic stop_pending;
   logic stop_due;
   logic accept;
@@ -181,7 +182,20 @@ module mrr_consistency
   assign pixel_ready = (state == IDLE) & ~stop_due;
   assign accept = pixel_valid & pixel_ready;
   assign busy = (state != IDLE) | stop_pending;
-  assign stopped = frame_stop & stop_sent;
+  assign stopped = (frame_stop & stop_sent) | stop_held;
+
+  // Keep dropping edge lists of a stopped frame until the alignment clears the slots
+  // An ENABLE change can take frame_stop away again before the alignment ends. The neighbors' lists of the stopped
+  // frame would then fill both slots, which no pixel of this partition consumes, and block their senders (DR-23).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_held <= 1'b0;
+    end else if (frame_clear) begin
+      stop_held <= 1'b0;
+    end else if (frame_stop && stop_sent) begin
+      stop_held <= 1'b1;
+    end
+  end
 
   assign need_west = (column == '0) & used[1];
   assign need_east = (column == LAST_COLUMN) & used[3];

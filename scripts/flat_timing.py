@@ -15,6 +15,9 @@ SESSION = os.path.join(HERE, "flat_timing.tcl")
 EXTRACT = os.path.join(HERE, "flat_timing_extract.tcl")
 PARTITION = "mrr_resolver"
 TOP = "mrr_top"
+# The flat run times the top's tree into the partitions on their own nets rather than on the abstract's pin,
+# which moves the top's registers by a few picoseconds; a larger gap means other registers were averaged.
+REFERENCE_TOLERANCE = 0.020
 print_lock = threading.Lock()
 
 
@@ -72,10 +75,21 @@ def own_views(level, database, extract, args):
     return netlist, spef if extract else ""
 
 
+# Find the record of a sign-off timing session, which names the register that its port budgets count from
+def signoff_record(level, mode, spef, netlist, args):
+    corner_folder = os.path.splitext(os.path.basename(spef))[0]
+    record = os.path.join(args.signoff_out, level, "timing", mode, corner_folder, "sta.tsv")
+    if not os.path.isfile(record):
+        return None, f"{record} does not exist"
+    if not newer(record, netlist):
+        return None, f"{record} is older than {netlist}; run signoff on {level} again"
+    return record, None
+
+
 # Run one sta session for a mode and a corner
 def session(mode, corner, environment, folder):
     os.makedirs(folder, exist_ok=True)
-    results = {"slack": None, "crossing": [], "failure": None, "done": False}
+    results = {"slack": None, "crossing": [], "reference": [], "worst": [], "failure": None, "done": False}
     tag = f"[{mode} {corner}]"
     say(f"{tag} starting sta")
     with open(os.path.join(folder, "sta.log"), "w") as log:
@@ -90,6 +104,12 @@ def session(mode, corner, environment, folder):
             elif line.startswith("RESULT CROSSING"):
                 fields = line.split()[4:]
                 results["crossing"].append([fields[0], " ".join(fields[1:-5]).replace("_", " ")] + fields[-5:])
+            elif line.startswith("RESULT WORST"):
+                side, slack, role, start, end = line.split()[4:9]
+                results["worst"].append((side, float(slack), role.replace("_", " "), start, end))
+            elif line.startswith("RESULT REFERENCE"):
+                clock, pin, arrival, signoff_pin, signoff_arrival = line.split()[4:9]
+                results["reference"].append((clock, pin, float(arrival), signoff_pin, float(signoff_arrival)))
             elif line.startswith("RESULT FAIL"):
                 results["failure"] = line[len("RESULT FAIL "):]
             elif line.startswith("RESULT DONE"):
@@ -166,6 +186,21 @@ def main():
         say(f"{corner}: netlist {top[0]}, SPEF {top[1] or 'none'}"
             + (f"; partition netlist {partition[0]}, SPEF {partition[1]}" if design == TOP else ""))
 
+    # Find sign-off's timing record of each mode and corner
+    # Only a run on sign-off's own netlists and parasitics is held to sign-off's references.
+    compared = args.parasitics == "signoff" and not args.dry_run
+    records = {}
+    for corner in corners:
+        for mode in modes:
+            records[(mode, corner)] = ""
+            if compared:
+                (netlist, spef), _ = views[corner]
+                record, problem = signoff_record(design, mode, spef, netlist, args)
+                if problem:
+                    finish(False, f"flat timing can't run: {problem}")
+                records[(mode, corner)] = record
+                say(f"{mode} {corner}: port budgets compared with {record}")
+
     # Time every mode at every corner, one sta session each
     jobs = {}
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -177,7 +212,8 @@ def main():
             for mode in modes:
                 folder = os.path.join(args.out, design, f"{mode}_{corner}")
                 jobs[(mode, corner)] = pool.submit(session, mode, corner,
-                                                   dict(environment, FLAT_SDC=sdc_files[mode]), folder)
+                                                   dict(environment, FLAT_SDC=sdc_files[mode],
+                                                        FLAT_SIGNOFF_TIMING=records[(mode, corner)]), folder)
     results = {key: job.result() for key, job in jobs.items()}
 
     # Summarize slack and the crossing paths
@@ -196,6 +232,26 @@ def main():
                 worst[check] = (slack, mode, corner)
             if slack < 0:
                 failures.append(f"{check} {slack:.3f} ns in {mode} at {corner}")
+    worst_paths = [(mode, corner, *fields) for (mode, corner), result in results.items() for fields in result["worst"]]
+    if worst_paths:
+        print("Worst path of each session:")
+        print(f"{'mode':6} {'corner':6} {'check':14} {'slack':>8}  start to end")
+    for mode, corner, side, slack, role, start, end in worst_paths:
+        print(f"{mode:6} {corner:6} {role:14} {slack:8.3f}  {start} to {end}")
+
+    # Compare the port budgets' reference with sign-off's
+    references = [(mode, corner, *fields) for (mode, corner), result in results.items() for fields in result["reference"]]
+    if references:
+        print("Port budgets count from the register nearest the mean clock arrival:")
+        print(f"{'mode':6} {'corner':6} {'clock':8} {'arrival':>8} {'sign-off':>8} {'apart':>7}  register (sign-off's register)  ns")
+    for mode, corner, clock, pin, arrival, signoff_pin, signoff_arrival in references:
+        apart = arrival - signoff_arrival
+        same = "same" if pin == signoff_pin else signoff_pin
+        print(f"{mode:6} {corner:6} {clock:8} {arrival:8.3f} {signoff_arrival:8.3f} {apart:+7.3f}  {pin} ({same})")
+        if compared and not abs(apart) <= REFERENCE_TOLERANCE:
+            failures.append(f"port budgets of {clock} in {mode} at {corner} count from {arrival:.3f} ns, "
+                            f"sign-off's from {signoff_arrival:.3f} ns")
+
     crossing = [(mode, corner, *fields) for (mode, corner), result in results.items() for fields in result["crossing"]]
     if crossing:
         print("Worst paths across a partition boundary:")

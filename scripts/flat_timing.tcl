@@ -38,9 +38,10 @@ set views {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $views $corner] cell_view sram_view
+set macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 puts "Reading the $corner Liberty"
 strict "Liberty" read_liberty $platform/lib/$cell_view.lib
-foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+foreach sram $macros {
   strict "Liberty" read_liberty $platform/lib/${sram}_$sram_view.lib
 }
 
@@ -138,19 +139,90 @@ if {[llength $missing]} {
   fail "[llength $missing] loaded nets without parasitics, first [lindex $missing 0]"
 }
 
+# Count the port budgets from the level's own registers
+# Sign-off sees each partition and SRAM as a macro, and its mean clock arrival leaves macros out. Linked flat, the
+# registers inside the partitions would enter the mean, so each time the SDC sources the arrival helper, its
+# register list is narrowed to the registers that sign-off averages.
+proc own_registers {command code result operation} {
+  if {$code || [file tail [lindex $command end]] ne "sdc.tcl" || [info procs ::clock_arrival::latencies] eq ""} return
+  catch {rename ::clock_arrival::all_latencies {}}
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [all_latencies [concat $skip $::macros]] {
+      dict for {pin corners} $pins {
+        if {[lindex [split [get_full_name $pin] /] 0] ni $::partitions} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave own_registers
+
 # Read the mode's constraints
 # With the tree built, the SDC propagates the clocks and counts the port budgets from the mean register clock arrival.
-if {!([info exists ::env(FLAT_IDEAL)] && $::env(FLAT_IDEAL))} {
+set ideal [expr {[info exists ::env(FLAT_IDEAL)] && $::env(FLAT_IDEAL)}]
+if {!$ideal} {
   set ::clock_tree_built 1
 }
 puts "Reading $::env(FLAT_SDC)"
 strict "SDC" read_sdc $::env(FLAT_SDC)
+trace remove execution source leave own_registers
+
+# Set the analysis as sign-off does
+foreach clock [all_clocks] {
+  if {!$ideal && ![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 foreach clock [all_clocks] {
   puts [format "  clock %s period %.4f ns, %s" [get_name $clock] [get_property $clock period] \
     [expr {[get_property $clock is_propagated] ? "propagated" : "ideal"}]]
 }
-foreach {key pin} [array get ::clock_arrival::chosen] {
-  puts "  port budgets of [lindex [split $key ,] 0] count from [get_full_name $pin]"
+
+# Read the references that sign-off chose
+set signoff_references [dict create]
+if {[info exists ::env(FLAT_SIGNOFF_TIMING)] && $::env(FLAT_SIGNOFF_TIMING) ne ""} {
+  set file [open $::env(FLAT_SIGNOFF_TIMING)]
+  foreach line [split [read $file] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "reference"} {
+      dict set signoff_references [lindex $fields 1] [lrange $fields 2 3]
+    }
+  }
+  close $file
+}
+
+# Report each clock's reference beside sign-off's
+# The arrival is midway between early and late at the register, as sign-off records it.
+set references 0
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set clock [lindex [split $key ,] 0]
+  set pin $::clock_arrival::chosen($key)
+  set name [get_full_name $pin]
+  incr references
+  if {[lindex [split $name /] 0] in $partitions || [get_property [$pin instance] ref_name] in $macros} {
+    fail "port budgets of $clock count from $name, which sign-off does not average"
+  }
+  lassign [::clock_arrival::measure $clock] - registers means
+  set mean [sta::time_sta_ui [lindex $means 1]]
+  set arrival [sta::time_sta_ui [lindex [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock] 1]]
+  puts [format "  port budgets of %s count from %s at %.3f ns, mean of %d registers %.3f ns" \
+    $clock $name $arrival [dict size $registers] $mean]
+  if {[dict exists $signoff_references $clock]} {
+    lassign [dict get $signoff_references $clock] signoff_pin signoff_arrival
+  } else {
+    lassign {- nan} signoff_pin signoff_arrival
+  }
+  puts [format "RESULT REFERENCE %s %s %s %s %.6f %s %s" $mode $corner $clock $name $arrival $signoff_pin $signoff_arrival]
+}
+if {!$ideal && $references == 0} {
+  fail "the SDC sets no port budget against a register"
 }
 
 # Check that every endpoint is constrained
@@ -182,10 +254,16 @@ report_check_types -violators -max_delay -min_delay -recovery -removal -clock_ga
 foreach side {max min} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1] {
-    lappend ends [list [sta::time_sta_ui [$path_end slack]] [$path_end check_role] [get_full_name [$path_end pin]]]
+    lappend ends [list [sta::time_sta_ui [$path_end slack]] [$path_end check_role] [get_full_name [$path_end pin]] \
+      [get_full_name [[[$path_end path] start_path] pin]]]
   }
-  foreach entry [lrange [lsort -real -index 0 $ends] 0 4] {
+  set ends [lsort -real -index 0 $ends]
+  foreach entry [lrange $ends 0 4] {
     puts [format "  worst %-8s %8.3f ns at %s" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
+  }
+  if {[llength $ends]} {
+    lassign [lindex $ends 0] slack role end start
+    puts [format "RESULT WORST %s %s %s %.6f %s %s %s" $mode $corner $side $slack [string map {" " _} $role] $start $end]
   }
 }
 

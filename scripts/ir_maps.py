@@ -21,6 +21,9 @@ BUILD = Path("build/power")
 SUPPLY_V = 1.20
 SCOPE = "power_tb/u_bench/dut"
 PARALLEL = 3
+LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+          "TopVia2", "TopMetal2"]
+STANDIN_PITCH_UM = 20.0
 
 
 def libraries(level):
@@ -32,6 +35,27 @@ def libraries(level):
         names += [platform / "RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib",
                   Path("build/mrr_resolver/abstract/mrr_resolver_typ.lib")]
     return names
+
+
+def kit_resistance():
+    """Sheet resistance of each routing layer and resistance of one cut, from the technology LEF."""
+    path = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
+    ohms = {}
+    layer = None
+    for line in path.read_text().splitlines():
+        line = line.split("#")[0].strip()
+        start = re.fullmatch(r"LAYER (\S+)", line)
+        value = re.fullmatch(r"RESISTANCE (?:RPERSQ )?([0-9.]+) ;", line)
+        if start:
+            layer = start.group(1)
+        elif layer and line == f"END {layer}":
+            layer = None
+        elif layer and value:
+            ohms[layer] = float(value.group(1))
+    missing = [name for name in LAYERS if name not in ohms]
+    if missing:
+        raise RuntimeError(f"{path} gives no resistance for {', '.join(missing)}")
+    return {name: ohms[name] for name in LAYERS}
 
 
 def limit(path):
@@ -95,14 +119,18 @@ def drop_map(voltage_csv, net, bin_um, out_stem):
     return worst
 
 
-def solve(level, run, inputs):
-    out = BUILD / "ir" / level / run
+def solve(level, run, inputs, out):
     out.mkdir(parents=True, exist_ok=True)
+    activity = inputs["spef"] is not None
     env = dict(os.environ, IR_OUT=str(out), IR_ODB=str(inputs["odb"]), IR_SDC=inputs["sdc"],
-               IR_SPEF=str(inputs["spef"]), IR_VCD=str(inputs["vcd"][run]), IR_SCOPE=inputs["scope"][run],
-               IR_LIBERTY=" ".join(str(name) for name in libraries(level)), IR_SUPPLY=str(SUPPLY_V),
-               IR_BLOCK_POWER=" ".join(f"{inst} {mw:.6f}" for inst, mw in inputs["blocks"][run].items()),
-               QT_QPA_PLATFORM="offscreen")
+               IR_SPEF=str(inputs["spef"]) if activity else "", IR_VCD=str(inputs["vcd"][run]) if activity else "",
+               IR_SCOPE=inputs["scope"][run], IR_LIBERTY=" ".join(str(name) for name in libraries(level)),
+               IR_SUPPLY=str(SUPPLY_V),
+               IR_RESISTANCE=" ".join(f"{name} {ohms:g}" for name, ohms in kit_resistance().items()),
+               IR_INST_POWER=" ".join(f"{inst} {mw:.6f}" for inst, mw in inputs["blocks"][run].items()),
+               IR_STANDIN_MW=f"{inputs['standin_mw']:.6f}" if "standin_mw" in inputs else "",
+               IR_SRAM_MW=f"{inputs.get('sram_mw', 0.0):.6f}",
+               IR_STANDIN_PITCH=str(STANDIN_PITCH_UM), IR_PARTITION="mrr_resolver", QT_QPA_PLATFORM="offscreen")
     log = out / "ir.log"
     start = time.time()
     with open(log, "w") as output:
@@ -113,20 +141,66 @@ def solve(level, run, inputs):
         raise RuntimeError(f"{level} {run}: OpenROAD failed, see {log}")
     powers = re.findall(r"^Total power\s*:\s*(\S+) W", text, re.M)
     drops = re.findall(r"^Worstcase IR drop:\s*(\S+) V", text, re.M)
-    sources = re.findall(r"^Net (\S+) fed from (\d+) pins", text, re.M)
+    sources = re.findall(r"^Net (\S+) fed from (\d+) pin shapes on (\S+)", text, re.M)
     annotated = re.search(r"^vcd\s+(\d+)$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)$", text, re.M)
-    if len(drops) != len(NETS) or not powers or not annotated or not unannotated:
+    if len(drops) != len(NETS) or not powers or (inputs["spef"] is not None and not (annotated and unannotated)):
         raise RuntimeError(f"{level} {run}: no IR report in {log}")
+    if [net for net, _, _ in sources] != NETS or any(int(count) == 0 for _, count, _ in sources):
+        raise RuntimeError(f"{level} {run}: a net was not fed from its pins, see {log}")
     figures = {"power_mw": float(powers[0]) * 1000, "seconds": time.time() - start,
-               "sources": {net: int(count) for net, count in sources},
+               "sources": {net: int(count) for net, count, _ in sources},
+               "source_layer": {net: layer for net, _, layer in sources},
                "annotated_pct": 100.0 * int(annotated.group(1))
-               / max(int(annotated.group(1)) + int(unannotated.group(1)), 1)}
+               / max(int(annotated.group(1)) + int(unannotated.group(1)), 1) if annotated else 0.0}
     for net, drop in zip(NETS, drops):
         worst = drop_map(out / f"{net}.voltage.csv", net, inputs["bin_um"], out / f"{net}.drop")
         figures[net] = {"drop_mv": float(drop) * 1000, "drop_pct": 100.0 * float(drop) / SUPPLY_V,
                         "map_mv": worst * 1000}
     return figures
+
+
+def grid(odb, top_limit):
+    """Solve the top's grid database at full-load power, before anything is placed."""
+    try:
+        levels = json.loads((BUILD / "power/power.json").read_text())["workload"]["levels"]
+        inputs = {"odb": odb, "sdc": "", "spef": None, "bin_um": 25.0, "scope": {"workload": ""},
+                  "blocks": {"workload": {name: level["cells_mw"] + level["sram_mw"]
+                                          for name, level in levels.items() if name.startswith("u_part")}},
+                  "standin_mw": levels["top"]["cells_mw"], "sram_mw": levels["top"]["sram_mw"]}
+        if len(inputs["blocks"]["workload"]) != 4:
+            raise RuntimeError("the workload's power gives no figure for each of the four partitions")
+        missing = [name for name in [odb] + libraries("mrr_top") if not Path(name).exists()]
+        if missing:
+            raise RuntimeError(f"{missing[0]} is missing")
+        print(f"ir-grid: solving {odb} at full load, logs in {BUILD / 'ir' / 'grid'}", flush=True)
+        figures = solve("mrr_top", "workload", inputs, BUILD / "ir" / "grid")
+    except (RuntimeError, OSError, KeyError, ValueError) as error:
+        print(f"ir-grid: {error}")
+        print("IR GRID FAIL: the analysis could not run")
+        return 1
+
+    worst = max(figures[net]["drop_pct"] for net in NETS)
+    lines = [f"Static IR drop of the top's grid before placement, typical corner {SUPPLY_V:.2f} V, full-load power",
+             "",
+             f"{'power mW':>9s} {'VDD mV':>8s} {'VDD %':>7s} {'VSS mV':>8s} {'VSS %':>7s} {'limit %':>8s} "
+             f"{'sources':>8s}",
+             f"{figures['power_mw']:9.2f} {figures['VDD']['drop_mv']:8.2f} {figures['VDD']['drop_pct']:7.3f} "
+             f"{figures['VSS']['drop_mv']:8.2f} {figures['VSS']['drop_pct']:7.3f} {top_limit:8.2f} "
+             f"{figures['sources']['VDD']:4d}/{figures['sources']['VSS']:<3d}",
+             "",
+             f"Partitions {', '.join(f'{name} {mw:.2f} mW' for name, mw in inputs['blocks']['workload'].items())}, "
+             f"FIFO SRAMs {inputs['sram_mw']:.2f} mW, the top's own cells {inputs['standin_mw']:.2f} mW spread over "
+             "the rows south of the partitions.",
+             "Maps: ir/grid/NET.drop.png and .csv, worst drop per square."]
+    (BUILD / "ir_grid.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    figures = f"{odb} VDD {figures['VDD']['drop_pct']:.3f}%, VSS {figures['VSS']['drop_pct']:.3f}% (max {top_limit:g})"
+    if worst > top_limit:
+        print(f"IR GRID FAIL: {figures}")
+        return 1
+    print(f"IR GRID PASS: {figures}")
+    return 0
 
 
 def main():
@@ -135,8 +209,17 @@ def main():
     parser.add_argument("--build", default=str(BUILD), help="folder for the power flow's files")
     parser.add_argument("--partition-limits", default="signoff/mrr_resolver.limits.toml")
     parser.add_argument("--top-limits", default="signoff/mrr_top.limits.toml")
+    parser.add_argument("--grid", help="solve only this grid database of the top at full-load power")
     args = parser.parse_args()
     BUILD = Path(args.build)
+    if args.grid:
+        try:
+            top_limit = limit(args.top_limits)
+        except (OSError, KeyError, ValueError) as error:
+            print(f"ir-grid: {error}")
+            print("IR GRID FAIL: the analysis could not run")
+            return 1
+        return grid(Path(args.grid), top_limit)
     sim = BUILD / "sim/gate"
     netlists = BUILD / "netlist"
 
@@ -182,7 +265,8 @@ def main():
 
         # Solve every level and run, three sessions at a time
         with concurrent.futures.ThreadPoolExecutor(PARALLEL) as pool:
-            futures = {pool.submit(solve, level, run, levels[level]): (level, run) for level, run in jobs}
+            futures = {pool.submit(solve, level, run, levels[level], BUILD / "ir" / level / run): (level, run)
+                       for level, run in jobs}
             print(f"ir-maps: {len(jobs)} OpenROAD sessions started, logs in {BUILD / 'ir'}", flush=True)
             for future in concurrent.futures.as_completed(futures):
                 level, run = futures[future]

@@ -139,6 +139,7 @@ set setup_margin 0.05
 set hold_margin 0.08
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+fence_cells
 detailed_placement
 check_placement -verbose
 

@@ -72,12 +72,182 @@ proc strict {args} {
 }
 
 # Read the functional constraints
-# The flow leaves scan_en free, so that shift paths are repaired along with the functional ones.
+# The flow leaves scan_en and mbist_mode free, which the functional SDC holds at 0, so that the shift and BIST paths
+# and the mode nets' own fan-out are repaired along with the functional ones.
 proc read_constraints {} {
   global platform sdc
   strict read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports mbist_mode]
+  # mbist_mode is a static mode pin, which every mode's SDC holds constant. Its paths are therefore not timed, while
+  # its nets are still repaired for slew and load.
+  set_false_path -from [get_ports mbist_mode]
   source $platform/setRC.tcl
+}
+
+# Fence cells into the regions that the floorplan keeps for them
+# Cells that a stage adds join no group, so each stage calls this before it legalizes. A region's members are the
+# cells on the nets that its rule names, and every other cell is kept out of it.
+proc fence_cells {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    set rule [fence_rule [$group getName]]
+    set added 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      if {[{*}$rule $inst]} {
+        $group addInst $inst
+        incr added
+      }
+    }
+    # Add the buffers whose every load is a member, such as a hold buffer in front of a member
+    set growing 1
+    while {$growing} {
+      set growing 0
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+            && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {![llength $loads] || [llength [$output getBTerms]]} continue
+        if {[lsearch -exact [lmap load $loads {expr {[$load getGroup] eq $group}}] 0] < 0} {
+          $group addInst $inst
+          incr added
+          set growing 1
+        }
+      }
+    }
+    set moved [seat_members $group]
+    puts "Fence [$group getName]: $added cells added, [llength [$group getInsts]] in all, $moved moved into it"
+  }
+}
+
+# Move the members of a fence that lie outside it to its nearest point
+# A member on a macro pin goes opposite that pin, so that legalization spreads the members along the macro's pin
+# edge rather than piling them up where the fence is nearest to where the global placer left them.
+proc seat_members {group} {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set moved 0
+  foreach inst [$group getInsts] {
+    set location [$inst getLocation]
+    lassign $location x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} {
+          set pin [$other getBBox]
+          set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+          set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        }
+      }
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+    set inside [expr {[lindex $location 0] >= [$box xMin] && [lindex $location 0] + $width <= [$box xMax]
+      && [lindex $location 1] >= [$box yMin] && [lindex $location 1] + $height <= [$box yMax]}]
+    if {!$inside} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Take the fences off around global placement and put them back
+# The global placer rejects a fence whose rows it shares with the rest of the core (GPL-0301, most of its area counted
+# as fixed), so only legalization sees them.
+proc lift_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    lappend fences [list [$group getName] [$region getRegionType] $boxes [$group getInsts]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  return $fences
+}
+
+proc restore_fences {fences} {
+  set block [ord::get_db_block]
+  foreach fence $fences {
+    lassign $fence name type boxes members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+  }
+}
+
+proc fence_rule {name} {
+  switch $name {
+    port_strip {return on_histogram_net}
+    list_channel {return on_lower_list_sram}
+  }
+  error "no rule for the fence $name"
+}
+
+# Tell whether a cell is on a histogram net or ties a partition pin
+proc on_histogram_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach bterm [$net getBTerms] {
+      if {[string match hist* [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} continue
+      if {[string match hist_* [[$other getMTerm] getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Tell whether a cell belongs to the lower list SRAM alone
+# The wrapper's cells and every cell on the SRAM's own nets count, unless they also reach the upper SRAM.
+proc on_lower_list_sram {inst} {
+  global list_master list_lower_name list_upper_name
+  if {![info exists list_lower_name]} {
+    set found {}
+    foreach sram [[ord::get_db_block] getInsts] {
+      if {[[$sram getMaster] getName] eq $list_master} {
+        lappend found [list [[$sram getBBox] yMin] [$sram getName]]
+      }
+    }
+    lassign [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}] list_lower_name list_upper_name
+  }
+  set lower 0
+  if {[string first [file rootname $list_lower_name]. [$inst getName]] == 0} {
+    set lower 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set name [[$other getInst] getName]
+      if {$name eq $list_upper_name} {
+        return 0
+      }
+      if {$name eq $list_lower_name} {
+        set lower 1
+      }
+    }
+  }
+  return $lower
 }
 
 # Check that every endpoint is constrained

@@ -12,7 +12,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Buffer the ports and place from the scan stage's positions
 buffer_ports
+fence_cells
+set fences [lift_fences]
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+restore_fences $fences
+fence_cells
 estimate_parasitics -placement
 
 # Repair and legalize
@@ -20,6 +24,7 @@ repair_design
 if {$repair_setup} {
   repair_timing -setup -skip_last_gasp -repair_tns 0
 }
+fence_cells
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose

@@ -158,6 +158,7 @@ repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 report_corners
 
 # Legalize
+fence_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

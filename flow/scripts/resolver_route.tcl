@@ -38,6 +38,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 global_connect
+fence_cells
 detailed_placement
 check_placement -verbose
 puts "Input diodes: $diodes"
@@ -91,11 +92,13 @@ set setup_margin 0.3
 set route_hold_margin 0.15
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
+fence_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -repair_tns 100
 global_route -start_incremental
+fence_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing

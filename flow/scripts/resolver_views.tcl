@@ -29,6 +29,32 @@ puts [format "View %s: setup wns %.3f, hold wns %.3f ns" $corner \
 # The arcs keep the tree's internal latency, and the top supplies the source latency.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
+
+# Limit the input slew that the view holds for
+# The arcs are scalars taken with the partition's own input drivers, so they take no input slew into account. A pin
+# that the top drove with a 0.63 ns edge timed 0.24 ns worse flat than against the view. The limit makes the top's
+# repair and its sign-off keep every data input sharp.
+set input_slew_limit 0.20
+set file [open $build/abstract/${design}_$corner.lib]
+set text [read $file]
+close $file
+set pins 0
+set limited {}
+foreach line [split $text \n] {
+  lappend limited $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set current $pin
+  }
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && [info exists current] && $current ne "core_clk"} {
+    lappend limited "${indent}max_transition : $input_slew_limit;"
+    incr pins
+    unset current
+  }
+}
+set file [open $build/abstract/${design}_$corner.lib w]
+puts -nonewline $file [join $limited \n]
+close $file
+puts "View $corner: input slew limited to $input_slew_limit ns on $pins pins"
 puts "View $corner written to $build/abstract/${design}_$corner.lib"
 
 # Write the abstract and netlist once

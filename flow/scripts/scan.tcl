@@ -168,7 +168,9 @@ foreach inst $flops {
 puts "Synchronizer first stages: [dict size $first_stages]"
 
 # Place roughly, to stitch by location
+set fences [lift_fences]
 global_placement -density $place_density -overflow 0.3
+restore_fences $fences
 
 proc center {inst} {
   set box [$inst getBBox]

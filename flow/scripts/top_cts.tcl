@@ -109,48 +109,7 @@ dict for {root buffers} $leaves {
   puts "Leaf buffers under $root: [llength $buffers]"
 }
 
-# Hang each SRAM clock pin on a buffer of its own
-# The buffer hangs from the branch above the leaf nearest the pin, so the SRAM is as deep in the tree as the
-# registers under the same gate.
-set macro_buffers 0
-dict for {root pins} $macro_clocks {
-  if {![dict exists $leaves $root]} {
-    error "no leaf buffer under $root for its SRAM clock pins"
-  }
-  foreach pin $pins {
-    lassign [center $pin] x y
-    set ranked [lsort -integer -index 0 [lmap leaf [dict get $leaves $root] {
-      lassign [center $leaf] leaf_x leaf_y
-      list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf
-    }]]
-    set branch NULL
-    foreach entry $ranked {
-      set leaf [lindex $entry 1]
-      set candidate [[$leaf findITerm A] getNet]
-      if {[llength [$candidate getITerms]] <= $cluster_size} {
-        set branch $candidate
-        break
-      }
-    }
-    if {$branch eq "NULL"} {
-      error "no branch with room for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    }
-    set name [string map {. _ / _} [[$pin getInst] getName]]_[[$pin getMTerm] getName]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] clock_$name]
-    $buffer setLocation {*}[center $leaf]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_net_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $branch
-    [$buffer findITerm X] connect $net
-    $pin connect $net
-    incr macro_buffers
-  }
-}
-global_connect
-puts "SRAM clock buffers: $macro_buffers"
-
-# Read the constraints again on the built tree
+# Read the constraints on the built tree
 # The port budgets now count from the register nearest the mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
@@ -158,6 +117,127 @@ read_constraints
 # The flow times scan_en against core_clk, whose tree is about 4 ns longer than apb_clk's, and at the functional
 # period that gap fails every APB register. Shift mode runs both clocks at 40 ns and times these paths.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
+estimate_parasitics -placement
+
+# Give the core clock's arrival at a pin at slow, or nothing where the core clock does not reach it
+proc slow_arrival {pin} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $arrival core_clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrival core_clk slow]]
+}
+
+# List the clock nets under a gate or port, with the arrival at each net's driver
+proc branches_of {root} {
+  global block
+  set inst [$block findInst $root]
+  if {$inst ne "NULL"} {
+    set nets [list [[$inst findITerm GCLK] getNet]]
+  } else {
+    set nets [list [[$block findBTerm $root] getNet]]
+  }
+  set branches {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    if {$driver ne "NULL"} {
+      set arrival [slow_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {$arrival ne ""} {
+        lappend branches [list $net $arrival $driver]
+      }
+    }
+  }
+  return $branches
+}
+
+# Find the registers that capture a macro's outputs, through up to three levels of logic
+proc capture_registers {macro} {
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set registers {}
+  set seen {}
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        dict set seen [$inst getName] 1
+        if {[$inst findITerm CLK] ne "NULL"} {
+          lappend registers [$inst getName]
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
+# Hang each SRAM clock pin at the depth of the registers that capture its read data
+# The SRAM's access takes most of the cycle, so a clock later than its capture registers' fails setup. Its gate
+# clocks the FIFO, whose registers sit deeper than the BIST capture registers under the BIST gate. The pin goes on the
+# branch whose arrival, plus one buffer, comes nearest the earliest capture register.
+set buffer_delay 0.15
+set macro_buffers 0
+sta::worst_slack_cmd max
+dict for {root pins} $macro_clocks {
+  set branches [branches_of $root]
+  foreach pin $pins {
+    set sram [[$pin getInst] getName]
+    set captures [lmap register [capture_registers [$pin getInst]] {slow_arrival $register/CLK}]
+    set captures [lsearch -all -inline -not $captures {}]
+    if {![llength $captures]} {
+      error "no register captures the read data of $sram"
+    }
+    set target [tcl::mathfunc::min {*}$captures]
+    set best {}
+    foreach branch $branches {
+      lassign $branch net arrival driver
+      if {[llength [$net getITerms]] > $cluster_size} continue
+      set error [expr {abs($arrival + $buffer_delay - $target)}]
+      if {![llength $best] || $error < [lindex $best 0]} {
+        set best [list $error $net $driver $arrival]
+      }
+    }
+    if {![llength $best]} {
+      error "no branch under $root with room for $sram/[[$pin getMTerm] getName]"
+    }
+    lassign $best error branch driver arrival
+    set name [string map {. _ / _} $sram]_[[$pin getMTerm] getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_$name]
+    $buffer setLocation {*}[center [$driver getInst]]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_net_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    puts [format "SRAM clock %s/%s: capture registers from %.3f ns at slow, branch %s at %.3f ns" \
+      $sram [[$pin getMTerm] getName] $target [$branch getName] $arrival]
+    incr macro_buffers
+  }
+}
+global_connect
+puts "SRAM clock buffers: $macro_buffers"
 estimate_parasitics -placement
 
 # Compare the SRAM clock pins and the partitions' registers with the top's registers
@@ -201,6 +281,7 @@ repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 report_corners
 
 # Legalize
+fence_cells
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose

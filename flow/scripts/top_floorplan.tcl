@@ -106,7 +106,53 @@ foreach inst [list $fifo_west $fifo_east] boundary {1 3} {
   keepout $right $core_bottom [expr {$right + $side_halo}] $top
 }
 
+# Give each partition its own driver for every net that reaches several partitions
+# A configuration or test net that runs to all four partitions spans the die, and a repair buffer on it drove two
+# partitions from the band with over 300 fF. A buffer under each partition's pins splits the net, and the resizer
+# then only buffers the trunk along the band.
+set driver_master [[ord::get_db] findMaster sg13g2_buf_2]
+set shared_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $partition_master} {
+      dict lappend loads [[$iterm getInst] getName] $iterm
+    }
+  }
+  if {[dict size $loads] < 2} continue
+  dict for {name iterms} $loads {
+    set x 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set label [string map {. _ / _ \\ _ \[ _ \] _ $ _} [$net getName]]
+    set buffer [odb::dbInst_create $block $driver_master partition_driver_${name}_$label]
+    $buffer setLocation [expr {$x / [llength $iterms]}] [dbu [expr {$band_top - 3.78}]]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block partition_net_${name}_$label]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
+  incr shared_nets
+}
+global_connect
+puts "Partition drivers: one for each partition on $shared_nets shared nets"
+
+# Fence the port strip over the partitions for the histogram buffers and the ties of partition pins
+# Repair buffers and diodes of other nets, dropped over a partition, would otherwise be legalized into it.
+set fence [odb::dbRegion_create $block port_strip]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [dbu $core_left] [dbu $partition_top] [dbu [expr {$core_left + $core_width}]] [dbu $core_top]
+odb::dbGroup_create $fence port_strip
+
 cut_rows
+fence_cells
 
 # Place each histogram pin straight above the partition pin it feeds
 set placed {}

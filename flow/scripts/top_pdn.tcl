@@ -72,27 +72,67 @@ proc ring_side {net edge x} {
   error "no $net ring side on the $edge edge at $x"
 }
 
-# Cut a gap into a ring side, with the vias that land in it
+# Find the strap of a net over the partitions that lies nearest to an edge and spans x
+set partition_south [$die yMax]
+set partition_north [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set partition_south [expr {min($partition_south, [[$inst getBBox] yMin])}]
+    set partition_north [expr {max($partition_north, [[$inst getBBox] yMax])}]
+  }
+}
+proc edge_strap {net edge x} {
+  global block strap_layer partition_south partition_north
+  set found {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $strap_layer || [$sbox getWireShapeType] ne "STRIPE"} continue
+      if {[$sbox xMin] > $x || [$sbox xMax] < $x} continue
+      if {[$sbox yMax] <= $partition_south || [$sbox yMin] >= $partition_north} continue
+      if {$found eq {}} {
+        set found $sbox
+      } elseif {$edge eq "north" ? [$sbox yMin] > [$found yMin] : [$sbox yMax] < [$found yMax]} {
+        set found $sbox
+      }
+    }
+  }
+  if {$found eq {}} {
+    error "no $net strap over the partitions at $x"
+  }
+  return $found
+}
+
+# Cut a gap into a TopMetal2 shape, with the vias that land on it there
 proc cut_gap {sbox left right} {
   set swire [$sbox getSWire]
   set layer [$sbox getTechLayer]
+  set type [$sbox getWireShapeType]
   lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x1 y1 x2 y2
   odb::dbSBox_destroy $sbox
-  odb::dbSBox_create $swire $layer $x1 $y1 $left $y2 RING
-  odb::dbSBox_create $swire $layer $right $y1 $x2 $y2 RING
-  foreach via [$swire getWires] {
-    if {[$via isVia] && [$via xMax] > $left && [$via xMin] < $right && [$via yMax] > $y1 && [$via yMin] < $y2} {
-      odb::dbSBox_destroy $via
+  if {$left > $x1} {
+    odb::dbSBox_create $swire $layer $x1 $y1 $left $y2 $type
+  }
+  if {$right < $x2} {
+    odb::dbSBox_create $swire $layer $right $y1 $x2 $y2 $type
+  }
+  foreach other [[$swire getNet] getSWires] {
+    foreach via [$other getWires] {
+      if {![$via isVia] || [$via getBlockVia] eq "NULL" || [[$via getBlockVia] getTopLayer] ne $layer} continue
+      if {[$via xMax] > $left && [$via xMin] < $right && [$via yMax] > $y1 && [$via yMin] < $y2} {
+        odb::dbSBox_destroy $via
+      }
     }
   }
 }
 
 # Add the supply taps, the block's only supply pins
-# Each rail has its taps alternately on the north and south edges. A tap of the inner ring passes through a gap in the outer one.
+# Each rail has its taps alternately on the north and south edges. A tap runs on TopMetal2 across both ring sides to
+# the nearest strap of its own net over the partitions, through gaps in the other net's ring side and straps.
 set layer [$tech findLayer $strap_layer]
 set half [dbu [expr {$tap_width / 2}]]
 set clearance [dbu $tap_clearance]
 foreach net {VDD VSS} first {north south} {
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
   set bterm [odb::dbBTerm_create [$block findNet $net] $net]
   $bterm setIoType INOUT
   $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
@@ -101,23 +141,74 @@ foreach net {VDD VSS} first {north south} {
     set edge [expr {$k % 2 ? ($first eq "north" ? "south" : "north") : $first}]
     set x [dbu [snap [expr {[microns [$die dx]] * (2 * $k + 1) / (2 * $taps)}] 0.48]]
     set own [ring_side $net $edge $x]
-    set other [ring_side [expr {$net eq "VDD" ? "VSS" : "VDD"}] $edge $x]
-    set outer [expr {$edge eq "north" ? [$own yMax] > [$other yMax] : [$own yMin] < [$other yMin]}]
-    if {!$outer} {
-      cut_gap $other [expr {$x - $half - $clearance}] [expr {$x + $half + $clearance}]
-    }
+    set strap [edge_strap $net $edge $x]
     if {$edge eq "north"} {
-      set y1 [$own yMin]
+      set y1 [$strap yMin]
       set y2 [$die yMax]
+      set pin_y1 [$own yMin]
+      set pin_y2 $y2
     } else {
       set y1 [$die yMin]
-      set y2 [$own yMax]
+      set y2 [$strap yMax]
+      set pin_y1 $y1
+      set pin_y2 [$own yMax]
     }
+
+    # Cut the other net's shapes that the tap crosses
+    set crossed {}
+    foreach swire [[$block findNet $other] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
+        if {[$sbox xMax] > $x - $half - $clearance && [$sbox xMin] < $x + $half + $clearance
+            && [$sbox yMax] > $y1 && [$sbox yMin] < $y2} {
+          lappend crossed $sbox
+        }
+      }
+    }
+    foreach sbox $crossed {
+      cut_gap $sbox [expr {$x - $half - $clearance}] [expr {$x + $half + $clearance}]
+    }
+
     odb::dbSBox_create $stubs $layer [expr {$x - $half}] $y1 [expr {$x + $half}] $y2 STRIPE
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer [expr {$x - $half}] $y1 [expr {$x + $half}] $y2
+    odb::dbBox_create $bpin $layer [expr {$x - $half}] $pin_y1 [expr {$x + $half}] $pin_y2
     $bpin setPlacementStatus FIRM
-    puts [format "Tap %s on the %s edge at x %.2f um" $net $edge [microns $x]]
+    puts [format "Tap %s on the %s edge at x %.2f um, run to the strap at y %.2f um across %d %s shapes" $net $edge \
+      [microns $x] [microns [expr {$edge eq "north" ? [$strap yMin] : [$strap yMax]}]] [llength $crossed] $other]
+  }
+}
+
+# Join the channel columns to their own ring sides
+# pdngen stops the inner ring's columns at the last Metal1 rail, 4.4 um short of the ring. Before the taps ran on to
+# the straps, that left the VSS taps on the north edge joined to the grid only through the ring's west and east sides.
+# A column under a gap that a tap of the other net cut into its ring side stays as it is.
+set layer [$tech findLayer $column_layer]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $layer || [$sbox getWireShapeType] ne "STRIPE"} continue
+      if {[$sbox yMin] > $partition_south || [$sbox yMax] < $partition_north} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      if {[catch {ring_side $net north $x} north] || [$sbox yMax] >= [$north yMax]} continue
+      set via {}
+      foreach other [[$block findNet $net] getSWires] {
+        foreach crossing [$other getWires] {
+          if {![$crossing isVia] || [$crossing getBlockVia] eq "NULL"} continue
+          if {[$crossing xMin] == [$sbox xMin] && [$crossing xMax] == [$sbox xMax]
+              && [[[$crossing getBlockVia] getBottomLayer] getName] eq $column_layer} {
+            set via [$crossing getBlockVia]
+          }
+        }
+      }
+      if {$via eq {}} {
+        error "no via from the $net column at [microns $x] um to its straps"
+      }
+      lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax]] x1 y1 x2
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 [$north yMax] STRIPE
+      odb::dbSBox_create $swire $via $x [expr {([$north yMin] + [$north yMax]) / 2}] STRIPE
+      puts [format "Column %s at x %.2f um joined to the north ring" $net [microns $x1]]
+    }
   }
 }
 
