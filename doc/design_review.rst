@@ -256,14 +256,21 @@ by reading it against the interface page.
        column 63, and the alignment waited in its drain step for a frame
        start that never came.
      - serious
-     - A partition that has stopped keeps dropping edge lists, whatever
-       ``frame_stop`` does, until the next ``frame_clear``. The alignment
-       sends that clear just before it releases the new set, so no list of
-       the stopped frame is kept.
+     - A stop of a frame that the partition has started stays in force
+       until the next ``frame_clear``, whatever ``frame_stop`` does in
+       between. The partition still sends the end message of the stopped
+       frame and then drops every edge list, and a start beat that it holds
+       for the next frame does not delay that end message. The alignment
+       sends the clear just before it releases the new set. The change was
+       reviewed against the specification alone, and the first version,
+       which only held the dropping, hung when the second change came
+       before the end message or in the cycle after it.
      - ``reenable`` run: quarter 2 stopped at row 0, column 10 of frame 6
        with four rows of quarter 1 left, and enabled again while the
        alignment waits, then frames 10 to 12 on both quarters with every
-       word checked.
+       word checked. Two more phases enable it again before it sends its
+       end message and in the cycle after, each checked at the ports to
+       fall in that window.
 
 
 Physical design

@@ -123,6 +123,7 @@ module mrr_consistency
 
   logic stop_sent;
   logic stop_held;
+  logic stop_active;
   logic stop_pending;
   logic stop_due;
   logic accept;
@@ -177,25 +178,27 @@ module mrr_consistency
 
   // Gate the pixel handshake
   // A stop is due once the input has started a frame, even if no pixel of it has arrived here yet.
-  assign stop_pending = frame_stop & input_known & ~stop_sent;
+  assign stop_pending = stop_active & input_known & ~stop_sent;
   assign stop_due = stop_pending & upstream_idle & ~pixel_valid;
   assign pixel_ready = (state == IDLE) & ~stop_due;
   assign accept = pixel_valid & pixel_ready;
   assign busy = (state != IDLE) | stop_pending;
-  assign stopped = (frame_stop & stop_sent) | stop_held;
+  assign stopped = stop_active & stop_sent;
 
-  // Keep dropping edge lists of a stopped frame until the alignment clears the slots
-  // An ENABLE change can take frame_stop away again before the alignment ends. The neighbors' lists of the stopped
-  // frame would then fill both slots, which no pixel of this partition consumes, and block their senders (DR-23).
+  // Hold a stop of a started frame until the alignment clears the slots
+  // An ENABLE change can take frame_stop away again before the alignment ends. The frame is lost all the same, so the
+  // end message must still go out and the neighbors' lists of that frame must still be dropped, or they fill both slots,
+  // which no pixel of this partition consumes, and block their senders (DR-23).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_held <= 1'b0;
     end else if (frame_clear) begin
       stop_held <= 1'b0;
-    end else if (frame_stop && stop_sent) begin
+    end else if (frame_stop && input_known) begin
       stop_held <= 1'b1;
     end
   end
+  assign stop_active = frame_stop | stop_held;
 
   assign need_west = (column == '0) & used[1];
   assign need_east = (column == LAST_COLUMN) & used[3];
@@ -248,7 +251,7 @@ module mrr_consistency
       frame_current <= '0;
       stop_sent <= 1'b0;
     end else begin
-      if (!frame_stop) begin
+      if (!stop_active) begin
         stop_sent <= 1'b0;
       end else if (state == IDLE && stop_due && send_go) begin
         stop_sent <= 1'b1;

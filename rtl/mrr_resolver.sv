@@ -326,12 +326,14 @@ module mrr_resolver
 
   // Report an empty partition
   // The drained flag may lag by a cycle, because no pixel can reach the consistency stage from an idle histogram path.
+  // A held start beat belongs to the next frame, so it does not keep the stopped frame's end message waiting (DR-23).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upstream_idle <= 1'b0;
       frame_empty <= 1'b1;
     end else begin
-      upstream_idle <= ~(input_busy | filter_busy | pixel_pending | peak_busy | extractor_busy | classifier_busy);
+      upstream_idle <= ~((input_busy & ~frame_wait) | filter_busy | pixel_pending | peak_busy | extractor_busy
+          | classifier_busy);
       frame_empty <= ~(pixel_pending | peak_busy | extractor_busy | classifier_busy | consistency_busy
           | result_busy | west_sender_busy | east_sender_busy);
     end

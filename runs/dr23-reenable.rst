@@ -40,22 +40,60 @@ left. On the frozen RTL it hung:
      - the bench's time-out ends the run; the alignment waits in its drain
        step for quarter 1's frame 7 start
 
+First fix and its review
+------------------------
+
+The first fix kept ``stopped``, which makes both edge receivers drop
+incoming lists, from the stop until the next ``frame_clear``. With it the
+``reenable`` run passed. The change was then reviewed against the
+specification and the patch alone. The review swept the delay between the
+two ``ENABLE`` commits from 0 to 600 ns in 10 ns steps in a scratch copy of
+the bench and found two more hangs of the same finding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay between the commits
+     - Frozen RTL
+     - First fix
+     - Cause
+   * - 0 to 530 ns
+     - hangs
+     - hangs
+     - the second change reaches quarter 2 before it sends its end message,
+       and the end message is gated by ``frame_stop``, so it never goes
+   * - 540 and 550 ns
+     - hangs
+     - hangs
+     - ``frame_stop`` falls at the edge where ``stop_sent`` rises, so the
+       first fix never held the dropping
+   * - 560 to 600 ns
+     - hangs
+     - passes
+     - the case of the first ``reenable`` phase
+
 Fix
 ---
 
-``mrr_consistency`` keeps ``stopped``, which makes both edge receivers drop
-incoming lists, from the stop until the next ``frame_clear``, whatever
-``frame_stop`` does in between. The alignment sends that clear to every
-partition involved just before it releases the new set, so no list of the
-stopped frame can stay in a slot. The cost is one flop per partition.
+In ``mrr_consistency`` a stop of a frame that the partition has started
+(``frame_stop`` with ``input_known``) stays in force until the next
+``frame_clear``, whatever ``frame_stop`` does in between. The stop's end
+message therefore still goes out, and the receivers drop from then on. In
+``mrr_resolver`` a start beat that the input holds for the next frame no
+longer counts as upstream work, because with the stop gone the input holds
+quarter 2's frame 10 start, and the end message of frame 6 waited for it.
+The alignment sends the clear to every partition involved just before it
+releases the new set, so no list of the stopped frame can stay in a slot.
+The cost is one flop and a gate per partition.
 
 Result
 ------
 
-With the change all twelve bench runs pass on the RTL (``signoff run
---only lock,design,bench``), ``reenable`` in about 1.3 s. A scratch variant
-with the second change at row 3 also hung the frozen RTL, in a different
-way: quarter 1 held its frame 7 start but its last-row list stayed in its
-sender. That variant was not run on the changed RTL, and the bench keeps the
-row 0 case only. Coverage, mutants and the gate-level runs are counted by the whole
-sign-off runs of both levels that follow the rebuild.
+With the fix every one of the 61 delays of the sweep passes, and all twelve
+bench runs pass on the RTL (``signoff run --only lock,design,bench``). The
+sweep ran on the review's scratch copy of the bench. A scratch variant with
+the second change at row 3 also hung the frozen RTL, in yet another way:
+quarter 1 held its frame 7 start but its last-row list stayed in its
+sender. That variant was not run on the changed RTL. Coverage, mutants and
+the gate-level runs are counted by the whole sign-off runs of both levels
+that follow the rebuild.

@@ -79,9 +79,9 @@ proc read_constraints {} {
   strict read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports mbist_mode]
-  # mbist_mode is a static mode pin, which every mode's SDC holds constant. Its paths are therefore not timed, while
-  # its nets are still repaired for slew and load.
-  set_false_path -from [get_ports mbist_mode]
+  # mbist_mode is a static mode pin, which every mode's SDC holds constant, so its paths need no setup repair while
+  # its nets are still repaired for slew and load. Hold stays timed, so that no endpoint is left unconstrained.
+  set_false_path -setup -from [get_ports mbist_mode]
   source $platform/setRC.tcl
 }
 
