@@ -460,6 +460,16 @@ The settings are set in the stage scripts, next to their first use.
 Known limits
 ------------
 
+The placer fills the channel between the list SRAMs with logic that does
+not belong there, and nets then join the channel to cells north of the
+upper list SRAM. The channel opens only to the east, so these nets go round
+the SRAM and are far longer than placement estimates. One such net cost
+0.92 ns after detailed routing of the frozen partition, which the ECO
+repaired. A fence that kept the channel for the lower SRAM's own cells
+overflowed global routing over the upper SRAM, because the capture
+registers' outputs must then cross it on TopMetal1 alone, so the channel is
+open again (``runs/closure-pass.rst``).
+
 The abstract LEF has no antenna figures. The inputs are protected inside
 the partition, and the top places diodes beside the gates that the
 partition's outputs drive. The kit's antenna deck in sign-off does not see

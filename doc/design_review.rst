@@ -268,9 +268,10 @@ by reading it against the interface page.
      - ``reenable`` run: quarter 2 stopped at row 0, column 10 of frame 6
        with four rows of quarter 1 left, and enabled again while the
        alignment waits, then frames 10 to 12 on both quarters with every
-       word checked. Two more phases enable it again before it sends its
-       end message and in the cycle after, each checked at the ports to
-       fall in that window.
+       word checked. Three more phases enable it again before it sends its
+       end message, in the cycle after, and before it with its frame 10
+       start beat already taken and held, each checked at the ports to
+       fall in its window.
 
 
 Physical design

@@ -144,19 +144,11 @@ The input channel between them is the core width less both SRAMs, 237.44 um
 for the outline above.
 The list SRAMs (784.48 x 64.36 um) are stacked in the south-west corner,
 pins facing north, 80 um apart, with 10 um keep-outs on the facing edges,
-which leaves a 60 um strip for the lower SRAM's registers. That strip is a
-fence (an exclusive region): only the lower SRAM's wrapper cells and the
-cells on its own nets are placed in it, and every other cell is kept out.
-Left open, it filled with unrelated logic whose nets went round the upper
-SRAM's east end. Each SRAM pin edge that faces the logic has a 7.56 um
-keep-out (two rows) for pin access.
-
-The global placer does not accept a fence that shares its rows with the
-rest of the core (GPL-0301 counts most of its area as fixed). The
-placement stage therefore takes the fences off for global placement and
-puts them back for legalization, which moves the cells in and out. Every
-stage that adds cells adds those on a fence's nets to it before it
-legalizes.
+which leaves a 60 um strip for the lower SRAM's registers. Each SRAM pin
+edge that faces the logic has a 7.56 um keep-out (two rows) for pin access.
+The strip is open to every cell, since a fence that kept it for the lower
+SRAM's own cells overflowed global routing over the upper SRAM
+(``runs/closure-pass.rst``).
 
 ``hist_*`` pins lie over the input channel, ``west_*`` on the west edge,
 ``east_*`` on the east edge and all others on the south edge, east of the
@@ -176,10 +168,16 @@ logic, rounded up to rows: 219.24 um. About 370 nets run along the band,
 and beside each FIFO SRAM only these rows and Metal5 over the SRAM carry
 them. With 30.24 um of rows global routing overflowed there and spilled
 over the partitions. Two rows (7.56 um) over the partitions
-hold the buffers of the histogram ports. These rows are a fence for the
-cells on histogram nets and the ties of partition pins, so that repair
-buffers and diodes of other nets that run over a partition are legalized
-into the band.
+hold the buffers of the histogram ports. These rows are a fence (an
+exclusive region) for the cells on histogram nets, the buffers that drive
+only such cells, and the ties of partition pins, so that repair buffers and
+diodes of other nets that run over a partition are legalized into the band.
+The global placer does not accept a fence that shares its rows with the
+rest of the core (GPL-0301 counts most of its area as fixed), so the scan
+and placement stages take the fences off for global placement and put them
+back for legalization. Every stage that adds cells adds those on a fence's
+nets to it, and moves members that lie outside it opposite the macro pin
+that they serve, before it legalizes.
 
 Every net that reaches two or more partitions (the configuration bus, the
 test and BIST controls and the core reset) gets one ``sg13g2_buf_2`` for

@@ -102,7 +102,7 @@ Runs
        7 against quarter 2's frame 10, so it drops frames 7 to 9. Both
        quarters then start frame 10 and run to the end of frame 12.
 
-       Two more phases follow, each after a minimum core reset that brings
+       Three more phases follow, each after a minimum core reset that brings
        both quarters back to frame 6. Quarter 1 pauses at row 0, column 5,
        and quarter 2's last beat of column 9 is timed from an APB edge. The
        first phase commits ``ENABLE`` 0x2 and 0x6 160 ns apart, so that the
@@ -110,9 +110,14 @@ Runs
        its pipeline. The second phase first stops quarter 2 alone to find
        where its end message falls, then repeats the frame with the second
        commit aimed at the cycle after the end message, up to three tries.
-       In both, quarter 2 is offered its frame 10 start only after its last
-       word of frame 6, and quarter 1 then runs to the end of frame 10.
-       ``+phase=after``, ``before`` or ``at`` runs one phase alone.
+       In these two, quarter 2 is offered its frame 10 start only after its
+       last word of frame 6. The third phase repeats the first, but quarter
+       2 is offered its frame 10 start as soon as ``hist2_ready`` falls for
+       the stop. Quarter 2 then takes that beat when the second change
+       raises ``hist2_ready`` and holds it while its last pixels drain, and
+       the end message of frame 6 must still go out. In all three, quarter 1 then runs to the end of
+       frame 10. ``+phase=after``, ``before``, ``at`` or ``early_start``
+       runs one phase alone.
      - Every word, and no word of quarter 1's frames 7 to 9. Quarter 1's
        ``hist_ready`` bound through the rest of frame 6. Quarter 2 takes no
        beat while it is stopped and takes its start beat once enabled
@@ -122,14 +127,16 @@ Runs
        the first alignment cannot end. A wait in which nothing moves stops
        the run and prints the state of every stream.
 
-       In the two later phases, the cycles in which the stop and the second
-       change reach quarter 2 are read from the fall and the rise of
+       In the three later phases, the cycles in which the stop and the
+       second change reach quarter 2 are read from the fall and the rise of
        ``hist2_ready`` one cycle later, and its end message from its last
        word of frame 6, which reaches ``res_data`` six cycles later. The
-       first of them fails unless the second change falls between the stop
-       and the end message, the second unless it falls in the cycle after
-       the end message. Both lags are taken from the RTL. A change in
-       either makes these phases fail rather than pass unchecked.
+       first and the third fail unless the second change falls between the
+       stop and the end message, the second unless it falls in the cycle
+       after the end message. The third also fails unless the handshake of
+       quarter 2's ``hist_sof`` beat falls between the stop and the end
+       message. Both lags are taken from the RTL. A change in either makes
+       these phases fail rather than pass unchecked.
      - DR-23
    * - ``idle``
      - All quarters enabled, no beat offered, for 6,000 cycles after the

@@ -139,6 +139,24 @@ set setup_margin 0.05
 set hold_margin 0.08
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+
+# Size up the buffers on reset paths that miss recovery
+# repair_timing leaves recovery checks alone, and a reset port buffer of the partition drove 0.22 pF with a 1.4 ns edge.
+sta::redirect_string_begin
+report_checks -path_delay max -path_group asynchronous -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $setup_margin -scenes slow
+set reset_paths [sta::redirect_string_end]
+set sized {}
+foreach {match inst master} [regexp -all -inline {(\S+)/X \((sg13g2_buf_[124])\)} $reset_paths] {
+  if {$inst ni $sized} {
+    if {[catch {replace_cell $inst sg13g2_buf_8} message]} {
+      puts "Reset path buffer $inst kept: $message"
+      continue
+    }
+    lappend sized $inst
+  }
+}
+puts "Buffers sized up on reset paths: [llength $sized]"
 fence_cells
 detailed_placement
 check_placement -verbose

@@ -192,7 +192,6 @@ proc restore_fences {fences} {
 proc fence_rule {name} {
   switch $name {
     port_strip {return on_histogram_net}
-    list_channel {return on_lower_list_sram}
   }
   error "no rule for the fence $name"
 }
@@ -215,39 +214,6 @@ proc on_histogram_net {inst} {
     }
   }
   return 0
-}
-
-# Tell whether a cell belongs to the lower list SRAM alone
-# The wrapper's cells and every cell on the SRAM's own nets count, unless they also reach the upper SRAM.
-proc on_lower_list_sram {inst} {
-  global list_master list_lower_name list_upper_name
-  if {![info exists list_lower_name]} {
-    set found {}
-    foreach sram [[ord::get_db_block] getInsts] {
-      if {[[$sram getMaster] getName] eq $list_master} {
-        lappend found [list [[$sram getBBox] yMin] [$sram getName]]
-      }
-    }
-    lassign [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}] list_lower_name list_upper_name
-  }
-  set lower 0
-  if {[string first [file rootname $list_lower_name]. [$inst getName]] == 0} {
-    set lower 1
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    foreach other [$net getITerms] {
-      set name [[$other getInst] getName]
-      if {$name eq $list_upper_name} {
-        return 0
-      }
-      if {$name eq $list_lower_name} {
-        set lower 1
-      }
-    }
-  }
-  return $lower
 }
 
 # Check that every endpoint is constrained

@@ -128,16 +128,7 @@ keepout $core_left [expr {$core_bottom + $list_height}] $list_right [expr {$core
 keepout $core_left [expr {$upper_bottom - $channel_halo}] $list_right $upper_bottom
 keepout $core_left $list_top $list_right [expr {$list_top + $pin_edge_halo}]
 
-# Fence the channel for the lower SRAM's own cells
-# Left open, the placer filled it with unrelated logic, whose nets then crossed the SRAM's pin rows.
-set fence [odb::dbRegion_create $block list_channel]
-$fence setRegionType EXCLUSIVE
-odb::dbBox_create $fence [dbu $core_left] [dbu [expr {$core_bottom + $list_height + $channel_halo}]] \
-  [dbu $list_right] [dbu [expr {$upper_bottom - $channel_halo}]]
-odb::dbGroup_create $fence list_channel
-
 cut_rows
-fence_cells
 
 # Sort ports by bus and bit
 proc port_key {name} {
