@@ -131,20 +131,35 @@ dict for {name driver} $heavy {
 global_connect
 puts "Buffers at macro outputs: [dict size $heavy]"
 
-# Repair on the corners' parasitics
-# The margins cover the wires that the ECO itself adds, which are timed on estimates until they are routed. Hold
-# gets the larger one because a new clock leaf moves its register's clock by up to 0.2 ns.
-set electrical_margin 10
-set setup_margin 0.05
-set hold_margin 0.08
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+# Size up the buffers that drive a net breaking a slew or load limit once routed
+# repair_design judges a net that it has touched on an estimate of its wire, which misses a route round an SRAM. A
+# buffer driving both list SRAMs' A_DIN pins round the upper one kept a 0.89 ns edge through three rounds.
+set weak {}
+foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+  set split [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  foreach other [[$iterm getNet] getITerms] {
+    set driver [$other getInst]
+    if {[$other isOutputSignal] && [regexp {^sg13g2_buf_[124]$} [[$driver getMaster] getName]]} {
+      if {[$driver getName] ni $weak && ![catch {replace_cell [$driver getName] sg13g2_buf_8}]} {
+        lappend weak [$driver getName]
+      }
+    }
+  }
+}
+puts "Buffers sized up on nets over a limit: [llength $weak]"
 
 # Size up the buffers on reset paths that miss recovery
-# repair_timing leaves recovery checks alone, and a reset port buffer of the partition drove 0.22 pF with a 1.4 ns edge.
+# A reset port buffer of the partition drove 0.22 pF of routed wire with a 1.4 ns edge. repair_timing sized it once, on
+# an estimate of the wire that reads far lighter, and the path missed again once routed. The sizing here reads the
+# routed parasitics, so it comes before the repairs that touch the nets.
+set recovery_margin 0.05
 sta::redirect_string_begin
 report_checks -path_delay max -path_group asynchronous -group_path_count 200 -endpoint_path_count 1 \
-  -slack_max $setup_margin -scenes slow
+  -slack_max $recovery_margin -scenes slow
 set reset_paths [sta::redirect_string_end]
 set sized {}
 foreach {match inst master} [regexp -all -inline {(\S+)/X \((sg13g2_buf_[124])\)} $reset_paths] {
@@ -157,6 +172,16 @@ foreach {match inst master} [regexp -all -inline {(\S+)/X \((sg13g2_buf_[124])\)
   }
 }
 puts "Buffers sized up on reset paths: [llength $sized]"
+
+# Repair on the corners' parasitics
+# The margins cover the wires that the ECO itself adds, which are timed on estimates until they are routed. Hold
+# gets the larger one because a new clock leaf moves its register's clock by up to 0.2 ns.
+set electrical_margin 10
+set setup_margin 0.05
+set hold_margin 0.08
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+
 fence_cells
 detailed_placement
 check_placement -verbose

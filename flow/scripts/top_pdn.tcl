@@ -126,8 +126,10 @@ proc cut_gap {sbox left right} {
 }
 
 # Add the supply taps, the block's only supply pins
-# Each rail has its taps alternately on the north and south edges. A tap runs on TopMetal2 across both ring sides to
-# the nearest strap of its own net over the partitions, through gaps in the other net's ring side and straps.
+# Each rail has its taps alternately on the north and south edges. A north tap runs on TopMetal2 across both ring
+# sides to the nearest strap of its own net over the partitions, through gaps in the other net's ring side and straps.
+# A south tap ends on its own ring side. Run on across the band, the south taps cut every TopMetal2 track along it,
+# and global routing of the band did not converge in 50 minutes.
 set layer [$tech findLayer $strap_layer]
 set half [dbu [expr {$tap_width / 2}]]
 set clearance [dbu $tap_clearance]
@@ -149,7 +151,7 @@ foreach net {VDD VSS} first {north south} {
       set pin_y2 $y2
     } else {
       set y1 [$die yMin]
-      set y2 [$strap yMax]
+      set y2 [$own yMax]
       set pin_y1 $y1
       set pin_y2 [$own yMax]
     }
@@ -173,8 +175,8 @@ foreach net {VDD VSS} first {north south} {
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer [expr {$x - $half}] $pin_y1 [expr {$x + $half}] $pin_y2
     $bpin setPlacementStatus FIRM
-    puts [format "Tap %s on the %s edge at x %.2f um, run to the strap at y %.2f um across %d %s shapes" $net $edge \
-      [microns $x] [microns [expr {$edge eq "north" ? [$strap yMin] : [$strap yMax]}]] [llength $crossed] $other]
+    puts [format "Tap %s on the %s edge at x %.2f um, run to y %.2f um across %d %s shapes" $net $edge \
+      [microns $x] [microns [expr {$edge eq "north" ? $y1 : $y2}]] [llength $crossed] $other]
   }
 }
 
