@@ -11,7 +11,11 @@ holds the APB register file, power control, memory BIST and test access.
 
 ![Routed partition mrr_resolver](runs/img/mrr_resolver-routed.png)
 
-**Status: not signed off.** Both levels are built from RTL to GDS with all
+**Status: not signed off.** The rebuilt partition passes every check of its
+whole sign-off run (`runs/closure-pass.rst`); the top is being rebuilt on the
+new grid and flow, and its last whole run predates them.
+
+ Both levels are built from RTL to GDS with all
 18 SRAMs, and each has had a whole `signoff run` in all three modes
 (`func`, `shift`, `mbist`). The RTL is frozen at commit 3783bc5. The open
 items are listed under `signoff/pending` and below.
@@ -24,14 +28,14 @@ power ratios are estimates where marked.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Throughput | 128 cycles per pixel | 128.02 (the first alignment after reset adds 8 cycles) | bench `test=workload` |
+| Throughput | 128 cycles per pixel | 128.00 sustained, from the second pixel to the last; alignment after reset 23 cycles against a bound of 49 | bench `test=workload` |
 | Partition size | about 16,000 cells | 25,739 cells at synthesis, `TAPS` = 6 | sign-off `size` |
 | Top size | about 12,000 cells of its own | 6,072 cells at synthesis; 11,589 placed with the ECO buffers, port buffers and 1,499 antenna diodes | sign-off `size` |
 | Partition utilization and outline | 56%, 3:2 | 56.2% at placement (59% after routing), 1,440.00 x 960.12 um | `runs/partition-eco.rst` |
 | Top outline | four partitions in a row | 5,925.12 x 1,247.40 um (7.39 mm2) | `runs/top-backend.rst` |
 | Channels | at most 30 um | 29.76 um | `check-outline` |
-| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.078 ns, hold +0.092 ns; top setup -0.060 ns at slow (4 endpoints, pending), hold met | sign-off `slack` |
-| Static IR drop | 2% at 1.25 x full load (0.48% partition, 1.12% top at full load) | partition 0.127% (sign-off); top VDD 1.41%, VSS 2.20% (pending) | sign-off `ir` |
+| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.085 ns, hold +0.090 ns; top: last whole run -0.060 ns, rebuild in progress | sign-off `slack` |
+| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition passes sign-off; top grid map before placement VDD 0.598%, VSS 0.703% (top sign-off pending) | sign-off `ir`, `make ir-grid` |
 | Idle power | 15% of full load | 2.8% (5.19 of 185.0 mW of standard cells), routed netlists | `make power`, `runs/own-checks.rst` |
 | Partial-load power | 35% of full load | 27.8% (51.5 mW), routed netlists | `make power` |
 | SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the RTL and on the gate-level netlists | `make sram-enable` |
@@ -105,8 +109,8 @@ figure. In short:
 - Throughput is 128.02 cycles per pixel against 128, from the first frame
   alignment after reset.
 - Nine cells of the top's logic sit in the port strip over the partitions.
-- DR-23 (a quarter enabled again during the alignment that stopped it) is
-  open and not simulated.
+- DR-23 is fixed in the RTL and covered by the `reenable` run
+  (`runs/dr23-reenable.rst`).
 - The partition's own IR map script reads 0.60% on VDD at full load, against
   sign-off's 0.13%, at one rail end in the input channel that reaches its
   first TopMetal1 strap 58 um away; sign-off judges the drop, and the
