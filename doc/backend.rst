@@ -173,11 +173,14 @@ five taps per rail to the partitions' TopMetal1 supply pins. It has a ring
 (TopMetal2 along the north and south edges, TopMetal1 along the west and
 east edges), a TopMetal1 column pair in each channel, TopMetal1 columns over
 the band, and 10 um TopMetal2 straps at 60 um that cross every partition
-pin. Each tap runs on TopMetal2, 20 um wide like the tap itself, from the
-die edge across both ring sides to the nearest strap of its own rail over
-the partitions. Where it crosses the other rail's ring side or straps, these
-get a gap of 5 um on each side (rule TM2.bR). The tap pin itself stays
-between the die edge and its own ring side.
+pin. Each rail has its five taps alternately on the north and south edges:
+VDD three on the north edge and two on the south, VSS two and three. A north
+tap runs on TopMetal2, 20 um wide like the tap itself, from the die edge
+across both ring sides to the nearest strap of its own rail over the
+partitions. Where it crosses the other rail's ring side or straps, these
+get a gap of 5 um on each side (rule TM2.bR). A south tap ends on its own
+ring side, for the reason given under Routing room. The tap pin itself
+stays between the die edge and its own ring side.
 
 Load and budget
 ~~~~~~~~~~~~~~~
@@ -245,14 +248,10 @@ Paths from a tap
      - TopMetal2, 20 um
      - 97 um
      - 0.07 ohm
-   * - south VDD tap across the band to the strap at y 260.24 um
+   * - south tap to its ring side (VDD at y 10.24 um, VSS at y 25.24 um)
      - TopMetal2, 20 um
-     - 260 um
-     - 0.19 ohm
-   * - south VSS tap across the band to the strap at y 305.24 um
-     - TopMetal2, 20 um
-     - 305 um
-     - 0.22 ohm
+     - 10 to 25 um
+     - 0.01 to 0.02 ohm
    * - strap into the pins it crosses, both ways from the tap
      - TopMetal2, 10 um, with a five-cut TopVia2 (0.44 ohm) every 75.6 um
      - ladder
@@ -278,13 +277,15 @@ Paths from a tap
      - 480 um
      - 0.24 ohm
 
-Each tap therefore reaches the pins of the partition at its x through 0.15
-to 0.33 ohm, which is below the 0.35 ohm target even before the ring,
-columns and other straps share the current. The taps at x 592.32, 1,777.44,
-4,147.68 and 5,332.80 um lie over ``u_part0`` to ``u_part3``, so every
-partition has a tap of each rail straight above or below it. The two taps at
-x 2,962.56 um lie over channel 2 and feed ``u_part1`` and ``u_part2``, which
-are farthest from the die's ends.
+Each north tap therefore reaches the pins of the partition at its x
+through 0.15 to 0.2 ohm, which is below the 0.35 ohm target even before the
+ring, columns and other straps share the current. A south tap reaches the
+partitions only through the south ring side, the channel and band columns
+and the ring's west and east sides, each 0.4 ohm or more in series, so the
+south taps carry less of the load than the north ones. The taps at x 592.32,
+1,777.44, 4,147.68 and 5,332.80 um lie over ``u_part0`` to ``u_part3``. The
+north VDD tap at x 2,962.56 um lies over channel 2 and feeds ``u_part1``
+and ``u_part2``, which are farthest from the die's ends.
 
 The first grid ended every tap at its ring side. From there the current
 reached the straps only through the three channel columns and the ring's
@@ -325,20 +326,28 @@ partitions, and the two FIFO SRAMs share their 0.3 mW.
    * - VSS columns joined to the ring
      - 1.483%
      - 1.592%
-   * - taps run to the straps on the north edge only
+   * - taps run to the straps on the north edge only, trial
      - 0.598%
      - 0.689%
-   * - taps run to the straps on both edges (this grid)
+   * - taps run to the straps on both edges, trial
      - 0.438%
      - 0.435%
-   * - this grid with 15 um straps
+   * - that grid with 15 um straps, trial
      - 0.365%
      - 0.340%
+   * - north taps run to the straps, south taps end on the ring, VSS
+       columns joined (this grid)
+     - 0.598%
+     - 0.703%
 
-On the signed-off layout the same map reads 1.44% and 2.24% against
-sign-off's 1.41% and 2.20%, the difference being the workload window's
-1.8% higher power. The straps stay at 10 um. Wider ones gain little and
-would take TopMetal2 tracks from the band.
+The last row is ``make ir-grid`` on this grid's power grid database. VSS
+drops more than VDD in it because VSS has only two taps that run straight
+to the straps (VDD has three), and its three south taps feed the partitions
+through the ring and the columns. On the first grid's signed-off layout the
+same map read 1.44% and 2.24% against sign-off's 1.41% and 2.20%, the
+difference being the workload window's 1.8% higher power. The straps stay
+at 10 um. Wider ones gain little and would take TopMetal2 tracks from the
+band.
 
 OpenROAD ties every supply pin rectangle of a partition to one terminal
 node with almost no resistance, so the top's analysis treats each partition
@@ -350,20 +359,22 @@ grid without that node, each partition was replaced by 304 loads per rail,
 one on every 60 um piece of its pins, with no conduction between the
 pieces. This grid then dropped 0.63% (VDD) and 0.68% (VSS), against 1.55%
 and 2.57% for the first grid. Feeding the partitions from one edge only
-gave 1.03% on VSS in that check, which is why the south taps also run to
-the straps.
+gave 1.03% on VSS in that check. The south taps nevertheless end on the
+ring, since their runs could not be routed round (below), and the grid
+keeps a margin of 0.58 points on VSS against the limit with them there.
 
 Routing room
 ~~~~~~~~~~~~
 
 The tap runs use TopMetal2 only, so the histogram pins (Metal4) and the
 result and APB pins (Metal2) are reached as before, and lower layers pass
-under the runs. North of the partitions the runs cross the port strip. To
-the south they cross the band at the five tap positions, two of them over
-the FIFO SRAMs. In the signed-off top about 20 of the 49 TopMetal2 signal
-segments crossed the band at these positions, and they have to move to
-Metal5 or go round. Each run, like every wide TopMetal2 supply shape, gets
-the router's 3 um obstruction on both sides. The straps keep their width and
+under the runs. North of the partitions the runs cross the port strip. A
+grid whose south taps also ran across the band to the straps (0.438% and
+0.435% in the trial above) cut every TopMetal2 track along the band at the
+five tap positions, two of them over the FIFO SRAMs; detailed routing's
+global route on it had not converged after 50 minutes of extra iterations,
+so the south taps end on their ring side. Each run, like every wide
+TopMetal2 supply shape, gets the router's 3 um obstruction on both sides. The straps keep their width and
 pitch, so the TopMetal2 tracks over the partitions and the band are
 unchanged.
 

@@ -196,8 +196,18 @@ proc fence_rule {name} {
   error "no rule for the fence $name"
 }
 
-# Tell whether a cell is on a histogram net or ties a partition pin
+# Tell whether a cell is a buffer or diode on a histogram net or ties a partition pin on the partition's north edge
+# Only such cells go into the strip. Drawn into it, the ties of the FIFO SRAMs' BIST pins and of the west partition's
+# unused inputs, and the power controller's registers that watch hist_valid, pulled their nets, clocks and scan
+# chains 1 mm north across the partitions, and global routing overflowed.
 proc on_histogram_net {inst} {
+  global partition_master
+  set master [[$inst getMaster] getName]
+  set tie [string match sg13g2_tie* $master]
+  if {!$tie && ![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]
+      && $master ne "sg13g2_antennanp"} {
+    return 0
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -207,8 +217,13 @@ proc on_histogram_net {inst} {
       }
     }
     foreach other [$net getITerms] {
-      if {![[[$other getInst] getMaster] isBlock]} continue
-      if {[string match hist_* [[$other getMTerm] getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      set macro [$other getInst]
+      if {![[$macro getMaster] isBlock]} continue
+      if {[string match hist_* [[$other getMTerm] getName]]} {
+        return 1
+      }
+      if {$tie && [[$macro getMaster] getName] eq $partition_master
+          && [[$other getBBox] yMax] >= [[$macro getBBox] yMax]} {
         return 1
       }
     }
