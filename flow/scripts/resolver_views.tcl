@@ -33,7 +33,12 @@ write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$co
 # Limit the input slew that the view holds for
 # The arcs are scalars taken with the partition's own input drivers, so they take no input slew into account. A pin
 # that the top drove with a 0.63 ns edge timed 0.24 ns worse flat than against the view. The limit makes the top's
-# repair and its sign-off keep every data input sharp.
+# repair and its sign-off keep every input that the top drives sharp. The pins that a neighbor partition drives
+# straight across a channel (west_in_*, east_in_*) have no limit: their edge is that partition's output driver into
+# this pin's load, 0.62 ns at slow, which the top cannot sharpen without a cell in the plain channel. Against the
+# limit, the top's repair after global routing inserted 455 buffers in 647 nets, and its incremental global route
+# had not ended 20 minutes later.
+# Flat timing checks the paths through these pins without the views.
 set input_slew_limit 0.20
 set file [open $build/abstract/${design}_$corner.lib]
 set text [read $file]
@@ -45,7 +50,8 @@ foreach line [split $text \n] {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set current $pin
   }
-  if {[regexp {^(\s*)direction : input;} $line -> indent] && [info exists current] && $current ne "core_clk"} {
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && [info exists current] && $current ne "core_clk"
+      && ![string match west_in_* $current] && ![string match east_in_* $current]} {
     lappend limited "${indent}max_transition : $input_slew_limit;"
     incr pins
     unset current
