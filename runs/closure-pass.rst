@@ -75,18 +75,35 @@ after detailed routing, with sign-off's parasitic scaling.
    * - the same, members moved opposite their SRAM pins
      - 140, over the upper SRAM
      - not routed
-   * - fence with the SRAM's input-side and wrapper cells only (scratch run)
+   * - fence with the SRAM's input-side and wrapper cells only, first
+       scratch run
      - 0
      - -0.177 ns on the global routes after repair, not routed in detail
+   * - fence with the wrapper's cells and the drivers of the SRAM's input
+       pins (145 to 208 cells), second scratch run at 4 threads
+     - 0
+     - -0.451 ns on the global routes after repair, -1.161 ns after
+       detailed routing (10 endpoints); the first ECO round could not
+       repair it (RSZ-0062) and the run was stopped there
    * - channel open (this build)
      - 0
-     - -0.169 ns
+     - -0.169 ns, +0.085 ns after the ECO
 
 The read-data registers of the lower SRAM feed the consistency stage north
 of the upper SRAM. Kept in the channel, all their outputs must cross the
-upper SRAM, where only TopMetal1 runs north. The partition was built with
-the channel open. The input-side fence routes globally and is the next
-candidate, but it was not taken through detailed routing and sign-off.
+upper SRAM, where only TopMetal1 runs north. Fenced with the input side
+only, the channel kept its cells, but the lower SRAM's read data then ran
+through five buffers to the partition's BIST capture registers, clocked
+0.43 ns before the SRAM (-0.451 ns at global route), and after detailed
+routing the worst path was a register in the peak finder whose net had
+been strung through six ``sg13g2_buf_1`` with edges up to 1.6 ns. These
+three fences are the three attempts that the closure rule asks for; the
+partition is built and signed off with the channel open, and the channel
+item stays open with its best figure, -0.169 ns before the ECO and +0.085
+ns after it. What limits it is that the lower SRAM's read side must reach
+logic north of the upper SRAM, so a fence that holds it in the channel
+lengthens those nets, and one that leaves it out leaves the channel to
+cells that the placer chooses.
 
 Partition sign-off
 ------------------
@@ -96,7 +113,15 @@ pass's flow. Its whole ``signoff run --record`` passed 28 checks (DRC, LVS,
 IR, slack, electrical items, gatesim, equivalence, mutants, coverage and
 the rest). Its one failed item was a stale pending row for the old
 ``A_DOUT`` load miss, under which nothing fails any more, and the row is
-removed.
+removed. A second whole ``signoff run signoff/mrr_resolver.toml`` on the
+same build, after the row's removal, ended ``SIGNOFF PASS mrr_resolver:
+30 passed; not applicable: frozen, rebuilt, levels, faults``, with the
+record check within bounds of ``runs/signoff.csv`` (16 of 16 figures).
+
+A later rerun of the partition's stages from the floorplan, made when a
+shared script changed, gave the same figures at every stage that it reached
+(after the tree +0.155 ns and +0.047 ns, at global route -0.233 ns and
++0.244 ns after repair), as the flow is run at a fixed eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +152,72 @@ SRAM; the ECO now sizes up such drivers on the routed parasitics.
 Top level
 ---------
 
-The top's first rebuild on this pass's flow reached detailed routing's
-global route, which had not converged after 50 minutes of extra iterations.
-The south taps' TopMetal2 runs across the band cut every TopMetal2 track
-along it, so the south taps now end on their ring side again, and only the
-north taps run to the straps. The project's map on that grid reads VDD
-0.598% and VSS 0.703% at full load against 1.28%. The top's rebuild from
-its grid was started on this flow; its sign-off is not part of this record.
+The top has not reached sign-off on this pass's flow. Each rebuild stopped
+in global routing or in the incremental global routes after repair, and each
+stop was traced to a cause before the next run. The runs below start from
+the grid (``make ir-grid``: VDD 0.598%, VSS 0.703% against 1.28%) on the
+signed-off partition, with eight threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - What stopped it
+     - Cause and change
+   * - south taps run across the band to the straps
+     - detailed routing's global route had not converged after 50 minutes
+     - taken at first for the south tap runs, which cut the band's
+       TopMetal2 tracks; the south taps now end on the ring
+   * - south taps on the ring
+     - first global route: extra iterations for 40 minutes, then again
+       with the clock nets' rules dropped; a trial with ten iterations
+       left 36,192 overflow, 17,965 on Metal2 and 17,164 on Metal4, in
+       vertical runs across the partitions
+     - the port strip's fence took every tie of any macro pin and every
+       cell on a histogram net: the ties of the FIFO SRAMs' BIST pins and
+       of the west partition's unused inputs, 1 mm from their pins, and
+       the power controller's ``hist_pending`` registers with their clock
+       and scan nets. The fence now takes only buffers, delay cells and
+       diodes on histogram nets and ties of partition pins on the north
+       edge (252 cells at placement)
+   * - narrowed fence
+     - global route without overflow after 13 extra iterations (-0.249
+       ns at slow), then 611 slew misses, 455 buffers in 647 nets, and
+       an incremental global route that had not ended after 20 minutes
+     - the views limit every data input to 0.20 ns, also the pins that a
+       neighbor partition drives across a channel, 0.62 ns at slow on
+       the placed top, which no top cell can sharpen in a plain channel.
+       Those pins (``west_in_*``, ``east_in_*``) now have no limit
+   * - views without the limit on neighbor-driven pins
+     - global route without overflow (-3.681 ns at slow on estimated
+       slews up to 6 ns), 388 buffers, then the incremental global route
+       after timing repair had not ended after 26 minutes
+     - 1,524 antenna diodes, 660 of them in the two rows of the port
+       strip beside the partitions' histogram pins, which lie 0.48 um
+       apart; the strip's cells were displaced by up to 800 um. Diodes
+       on wires under 50 um are now left out (the ratio of such a wire
+       on the smallest gate is 55 against 200, and each partition pin
+       has the partition's own input diode at its gate): 612 diodes,
+       259 cells in the strip
+   * - diodes on short wires left out
+     - global route without overflow (-1.282 ns at slow), 209 buffers in
+       231 nets with a cell displaced by 979 um, then the incremental
+       global route again dropped the BIST clock nets' rules for
+       congestion
+     - not found yet; repair buffers placed on nets over the partitions
+       are legalized into the band or the strip, up to 979 um away, and
+       their nets are the candidates
+
+What limits the top is therefore routing after repair, not the grid or the
+global route of the placed design, which now has no overflow. The next
+step is to find the cells behind the 979 um displacement and keep repair
+buffers off nets that cross the partitions.
+
+Clean sign-off run
+------------------
+
+The ``make signoff`` run from a clean checkout with an empty build folder
+was not started in this pass: it needs the top's figures recorded first
+(``signoff run --record``), since its record check compares every figure
+with ``runs/signoff.csv``, and the top has no sign-off run on this flow.

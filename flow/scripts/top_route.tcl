@@ -41,13 +41,32 @@ proc is_block {iterm} {
   return [[[$iterm getInst] getMaster] isBlock]
 }
 
-# Guard the input ports' gates
+# Tell whether two boxes lie within a short wire of each other
+# A wire under 50 um has at most 10 um2 of Metal2 to Metal5 at their minimum width, a ratio of 55 on the smallest
+# gate (0.18 um2 at sg13g2_buf_1) against the kit's cumulative limit of 200, so it needs no diode. The histogram
+# ports, their buffers and the partition pins they feed lie within a few um in the port strip, and their 660 diodes
+# there displaced the buffers by up to 800 um and overflowed the strip's horizontal tracks.
+set short_wire [dbu 50.0]
+proc near {a b} {
+  global short_wire
+  set dx [expr {max(0, max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax]))}]
+  set dy [expr {max(0, max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax]))}]
+  return [expr {$dx + $dy < $short_wire}]
+}
+
+# Guard the input ports' gates, unless a short wire joins them to the port
+set skipped 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set pin [$bterm getBBox]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![is_block $iterm]} {
       set box [[$iterm getInst] getBBox]
+      if {[near $pin $box] && [llength [$net getITerms]] == 1} {
+        incr skipped
+        continue
+      }
       add_diode $net [$box xMin] [$box yMin]
     }
   }
@@ -70,8 +89,13 @@ foreach inst [$block getInsts] {
           set from_block 1
         }
       }
-      if {!$from_block} {
-        set box [$iterm getBBox]
+      # A pin that a buffer beside it drives alone is left to the partition's own input diode
+      set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
+      set box [$iterm getBBox]
+      if {!$from_block && [llength [$net getITerms]] == 2 && [llength $drivers] == 1
+          && [near $box [[lindex $drivers 0] getBBox]] && ![llength [$net getBTerms]]} {
+        incr skipped
+      } elseif {!$from_block} {
         add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     } elseif {[$iterm isOutputSignal]} {
@@ -88,7 +112,7 @@ global_connect
 fence_cells
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
-puts "Antenna diodes: $port_diodes at input ports, [expr {$diodes - $port_diodes}] at partition pins and their loads"
+puts "Antenna diodes: $port_diodes at input ports, [expr {$diodes - $port_diodes}] at partition pins and their loads, $skipped left out on short wires"
 
 # Check the timing that the tree left
 # Detailed routing is not worth its hour while the slow corner misses by more than this. The estimate follows the

@@ -11,14 +11,19 @@ holds the APB register file, power control, memory BIST and test access.
 
 ![Routed partition mrr_resolver](runs/img/mrr_resolver-routed.png)
 
-**Status: not signed off.** The rebuilt partition passes every check of its
-whole sign-off run (`runs/closure-pass.rst`); the top is being rebuilt on the
-new grid and flow, and its last whole run predates them.
+**Status: not signed off.** The partition `mrr_resolver` ends its whole
+`signoff run` with `SIGNOFF PASS` (30 checks passed, `runs/closure-pass.rst`).
+The top `mrr_top` has not yet been rebuilt to GDS on the final partition and
+this pass's flow: its placed design now routes globally without overflow,
+but the incremental global routes after timing repair do not converge yet.
+Its last whole sign-off run predates this pass (`runs/top-signoff.rst`).
+No `make signoff` from a clean checkout has been run on this flow.
 
- Both levels are built from RTL to GDS with all
-18 SRAMs, and each has had a whole `signoff run` in all three modes
-(`func`, `shift`, `mbist`). The RTL is frozen at commit 3783bc5. The open
-items are listed under `signoff/pending` and below.
+Both levels have been built from RTL to GDS with all 18 SRAMs before, and
+each has had a whole `signoff run` in all three modes (`func`, `shift`,
+`mbist`). The RTL is frozen at commit 3783bc5, with the DR-23 change of
+`runs/dr23-reenable.rst`. The open items are listed under `signoff/pending`
+and below.
 
 ## Targets and results
 
@@ -34,8 +39,8 @@ power ratios are estimates where marked.
 | Partition utilization and outline | 56%, 3:2 | 56.2% at placement (59% after routing), 1,440.00 x 960.12 um | `runs/partition-eco.rst` |
 | Top outline | four partitions in a row | 5,925.12 x 1,247.40 um (7.39 mm2) | `runs/top-backend.rst` |
 | Channels | at most 30 um | 29.76 um | `check-outline` |
-| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.085 ns, hold +0.090 ns; top: last whole run -0.060 ns, rebuild in progress | sign-off `slack` |
-| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition passes sign-off; top grid map before placement VDD 0.598%, VSS 0.703% (top sign-off pending) | sign-off `ir`, `make ir-grid` |
+| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.085 ns, hold +0.090 ns; top: last whole run (before this pass) -0.060 ns, not rebuilt yet | sign-off `slack` |
+| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition passes sign-off; top grid map before placement VDD 0.598%, VSS 0.703%, not yet judged by sign-off | sign-off `ir`, `make ir-grid` |
 | Idle power | 15% of full load | 2.8% (5.19 of 185.0 mW of standard cells), routed netlists | `make power`, `runs/own-checks.rst` |
 | Partial-load power | 35% of full load | 27.8% (51.5 mW), routed netlists | `make power` |
 | SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the RTL and on the gate-level netlists | `make sram-enable` |
@@ -90,31 +95,25 @@ netlists and SPEF of each level in `build/signoff/LEVEL/layout/` and
 ## Open items
 
 `signoff/pending` lists every miss of the last sign-off runs with its
-figure. In short:
+figure and what this pass changed against it. In short:
 
-- The top's static IR drop is 1.41% (VDD) and 2.20% (VSS) at full load
-  against its 1.12% share. Five taps per rail on the north and south edges
-  feed a 5.9 mm die through 10 um TopMetal2 straps; the grid needs wider or
-  denser straps over the partitions.
-- The top's flow reads only the functional SDC, where ``mbist_mode`` is held
-  at 0, so the resizer never repairs the ``mbist_mode`` fan-out (25 loads
-  over 4.5 mm, 15.5 ns slew at slow). The flow must leave ``mbist_mode``
-  free as it does ``scan_en``.
-- The top misses setup by 0.060 ns from the east FIFO SRAM to BIST capture
-  registers 1.5 mm away, and one repair buffer drives 347 fF against 300.
-- The partition has one load miss at an SRAM output (80.5 fF against 64).
-  It was built before the ECO learned to buffer macro outputs, which now
-  clears such nets at the top, so a rebuild from these scripts reruns the
-  partition's ECO and its views, and the top after them.
-- Throughput is 128.02 cycles per pixel against 128, from the first frame
-  alignment after reset.
-- Nine cells of the top's logic sit in the port strip over the partitions.
+- The top's routing after repair does not converge on this pass's flow.
+  Four causes were found and fixed in turn (an over-wide port-strip fence,
+  the views' slew limit on pins that a neighbor partition drives, and 660
+  antenna diodes crowding the port strip); the last run still left a
+  repair buffer 979 um from where repair put it and the incremental global
+  route congested. Until the top is rebuilt, its misses from before this
+  pass stand as listed: setup -0.060 ns (FIFO SRAM to BIST capture), IR
+  drop VDD 1.41% and VSS 2.20% against 1.28%, the `mbist_mode` slew and
+  one 347 fF repair buffer. Each has a fix in the flow that no top
+  sign-off run has judged yet.
+- The partition's list-SRAM channel is open to the placer's choice of
+  cells. Three fences were tried (`runs/closure-pass.rst`); the best
+  figure is the open channel's -0.169 ns before the ECO and +0.085 ns
+  after it.
+- `check-outline` and `flat-timing` have not been run on a routed top of
+  this pass; their last figures are in `signoff/pending`.
+- The `make signoff` run from a clean checkout is still to be made, once
+  the top's figures are recorded.
 - DR-23 is fixed in the RTL and covered by the `reenable` run
   (`runs/dr23-reenable.rst`).
-- The partition's own IR map script reads 0.60% on VDD at full load, against
-  sign-off's 0.13%, at one rail end in the input channel that reaches its
-  first TopMetal1 strap 58 um away; sign-off judges the drop, and the
-  difference is not explained yet.
-- Flat timing misses setup by 49 ps on the same FIFO-to-BIST path and
-  hold by 10 ps on a shift-mode port path; every path across a partition
-  boundary meets (`runs/own-checks.rst`).
