@@ -158,7 +158,13 @@ An ``sg13g2_antennanp`` diode is placed beside every gate that a top input
 port drives, beside every partition input that the top drives, and beside
 every top gate that a partition output drives, because the abstract has no
 antenna figures. Nets between two partitions cross a plain channel and rely
-on the diodes inside the receiving partition. The TopMetal2 adjustment is
+on the diodes inside the receiving partition. A port whose only gate lies
+within 50 um, and a partition pin that one cell within 50 um drives alone,
+get no diode: such a wire has at most about 10 um2 of metal, a ratio of 55
+on the smallest gate (0.18 um2) against the kit's cumulative 200, and each
+partition input has the partition's own diode at its gate. This leaves out
+912 of 1,524 diodes, most of them in the port strip, whose cells they had
+displaced by up to 800 um. The TopMetal2 adjustment is
 0.3, since the grid's straps take much of that layer. The kit's rule
 TM2.bR asks 5 um of space beside a TopMetal2 line wider than 2.5 um over a
 parallel run of 50 um, which the router's rules leave out, so every wide
@@ -397,6 +403,17 @@ functional SDC without its driving cells. With several corners loaded the
 fast view would get the slow clock-to-output, and ``write_timing_model``
 would count the driver's delay into every arc. The arcs keep the tree's
 internal latency. The netlist leaves out fillers and antenna diodes.
+
+The arcs are scalars, taken with the partition's own input drivers, so they
+do not follow the edge that the top gives an input: a histogram pin that the
+top drove with a 0.63 ns edge timed 0.24 ns worse flat than against the
+view. Each view therefore limits every data input that the top drives to a
+0.20 ns edge (``max_transition``), which the top's repair and its sign-off
+hold. The pins that a neighbor partition drives straight across a channel
+(``west_in_*``, ``east_in_*``) have no such limit: their edge is that
+partition's output driver into this pin's load, 0.62 ns at slow, and no top
+cell may sit in the plain channel to sharpen it. Flat timing checks the
+paths through them without the views.
 
 Settings
 --------

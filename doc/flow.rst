@@ -169,9 +169,14 @@ and beside each FIFO SRAM only these rows and Metal5 over the SRAM carry
 them. With 30.24 um of rows global routing overflowed there and spilled
 over the partitions. Two rows (7.56 um) over the partitions
 hold the buffers of the histogram ports. These rows are a fence (an
-exclusive region) for the cells on histogram nets, the buffers that drive
-only such cells, and the ties of partition pins, so that repair buffers and
-diodes of other nets that run over a partition are legalized into the band.
+exclusive region) for the buffers, delay cells and diodes on histogram
+nets, the buffers that drive only such cells, and the ties of partition
+pins on the partitions' north edge, so that repair buffers and diodes of
+other nets that run over a partition are legalized into the band. Logic and
+registers that read a histogram net, such as the power controller's
+``hist_pending`` registers, stay in the band: in the fence they pulled their
+clock and scan nets 1 mm north across the partitions, and a tie of a FIFO
+SRAM pin drawn into it did the same to its net.
 The global placer does not accept a fence that shares its rows with the
 rest of the core (GPL-0301 counts most of its area as fixed), so the scan
 and placement stages take the fences off for global placement and put them
