@@ -205,14 +205,22 @@ signed-off partition, with eight threads.
        231 nets with a cell displaced by 979 um, then the incremental
        global route again dropped the BIST clock nets' rules for
        congestion
-     - not found yet; repair buffers placed on nets over the partitions
-       are legalized into the band or the strip, up to 979 um away, and
-       their nets are the candidates
+     - a copy of the stage that saved the database around each
+       legalization showed 21 ``sg13g2_dlygate4sd3_1`` hold cells that
+       repair put on nets from ``u_part1``'s west pins to ``u_part0``'s
+       east pins, in channel 1, moved 530 to 810 um into the band. Hold
+       through those pins read +0.35 ns at fast on the placed top, short
+       of the route stage's 0.15 ns hold margin on the global routes. The
+       459 nets that join only partition pins are now kept from repair
+       (``setDoNotTouch``), at global routing and in the ECO
+   * - nets between partitions kept from repair
+     - both incremental global routes end; after repair setup +0.124 ns
+       and hold +0.058 ns on the global routes, largest displacement
+       128.6 um
+     - taken on to detailed routing (below)
 
-What limits the top is therefore routing after repair, not the grid or the
-global route of the placed design, which now has no overflow. The next
-step is to find the cells behind the 979 um displacement and keep repair
-buffers off nets that cross the partitions.
+What limited the top was therefore routing after repair, not the grid or
+the global route of the placed design, which has no overflow.
 
 Clean sign-off run
 ------------------

@@ -191,3 +191,63 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``own-checks.rst``
+   * - whole sign-off, partition of the closure pass
+     - partition
+     - sign-off
+     - +0.085
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - die 1,382,573
+     - ``closure-pass.rst``
+   * - top of the closure pass, fence over every histogram-net cell
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - 36,192 (trial, 10 iterations)
+     - \-
+     - \-
+     - ``closure-pass.rst``
+   * - top, narrowed fence
+     - top
+     - global route, repair
+     - -0.249 (before repair)
+     - -5.221
+     - -0.516
+     - 0
+     - \-
+     - \-
+     - ``closure-pass.rst``
+   * - top, views without the limit on neighbor-driven pins
+     - top
+     - global route, repair
+     - -3.681 (before repair)
+     - -67.577
+     - +0.116
+     - 0
+     - \-
+     - \-
+     - ``closure-pass.rst``
+   * - top, no diodes on short wires
+     - top
+     - global route, repair
+     - -1.282 (before repair)
+     - -3.063
+     - -0.464
+     - 0
+     - \-
+     - \-
+     - ``closure-pass.rst``
+   * - top, nets between partitions kept from repair
+     - top
+     - global route, repair
+     - +0.124 (after repair)
+     - 0
+     - +0.058
+     - 0
+     - \-
+     - \-
+     - ``closure-pass.rst``

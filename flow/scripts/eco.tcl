@@ -173,6 +173,20 @@ foreach {match inst master} [regexp -all -inline {(\S+)/X \((sg13g2_buf_[124])\)
 }
 puts "Buffers sized up on reset paths: [llength $sized]"
 
+# Keep repair off the nets between two partitions
+# Such a net crosses a plain channel, where no cell may sit. Hold repair on the global routes put 21 delay cells on
+# them in channel 1, legalization moved those up to 810 um into the band, and the incremental global route that
+# followed did not end. Hold through these pins read +0.35 ns at fast on the placed top; sign-off times them.
+set between 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] || [llength [$net getITerms]] < 2} continue
+  if {[lsearch -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 0] < 0} {
+    $net setDoNotTouch 1
+    incr between
+  }
+}
+puts "Nets between partitions kept from repair: $between"
+
 # Repair on the corners' parasitics
 # The margins cover the wires that the ECO itself adds, which are timed on estimates until they are routed. Hold
 # gets the larger one because a new clock leaf moves its register's clock by up to 0.2 ns.

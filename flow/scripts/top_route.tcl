@@ -173,6 +173,20 @@ estimate_parasitics -global_routing
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Keep repair off the nets between two partitions
+# Such a net crosses a plain channel, where no cell may sit. Hold repair on the global routes put 21 delay cells on
+# them in channel 1, legalization moved those up to 810 um into the band, and the incremental global route that
+# followed did not end. Hold through these pins read +0.35 ns at fast on the placed top; sign-off times them.
+set between 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] || [llength [$net getITerms]] < 2} continue
+  if {[lsearch -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 0] < 0} {
+    $net setDoNotTouch 1
+    incr between
+  }
+}
+puts "Nets between partitions kept from repair: $between"
+
 # Repair on the global routes
 # Against extraction, the route estimate reads long nets light, as in the partition, so setup, slew and capacitance
 # get a margin and hold a larger one than after the tree.
