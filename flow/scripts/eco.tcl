@@ -228,7 +228,12 @@ set rounds 0
 if {[dict size $touched]} {
   detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
   while {[check_antennas] && $rounds < 3} {
+    # The diodes are legalized inside repair_antennas, where a fence keeps them out of its rows: on the top's
+    # histogram nets, whose pins lie in the port strip, eight of them found no site (DPL-0036). The fences are
+    # lifted around it.
+    set fences [lift_fences]
     repair_antennas sg13g2_antennanp -iterations 1
+    restore_fences $fences
     detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
     incr rounds
   }
