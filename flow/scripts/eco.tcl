@@ -48,6 +48,29 @@ foreach inst [$block getInsts] {
 # Nets made before this point get no guides and stay unrouted.
 global_route -start_incremental
 
+# Put each partition driver back beside the partition pin that it drives
+# The floorplan places one buffer under each partition's pins on every net shared by partitions, but the global
+# placer pulled some toward their source: the one for u_part3's test_mode sat 1.4 mm from its pin, and its wire
+# gave a 0.59 ns edge at slow against the view's 0.20 ns. Legalization below seats the moved drivers.
+set drivers_moved 0
+foreach inst [$block getInsts] {
+  if {![string match partition_driver_* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  foreach iterm [$output getITerms] {
+    set macro [$iterm getInst]
+    if {![[$macro getMaster] isBlock]} continue
+    set pin [$iterm getBBox]
+    lassign [$inst getLocation] x y
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    # Only pins on the partition's south edge face the band
+    if {[$pin yMin] > [[$macro getBBox] yMin] || abs($x - $pin_x) + abs($y - [$pin yMin]) < [dbu 50.0]} continue
+    $inst setLocation $pin_x [expr {[[$macro getBBox] yMin] - [dbu 15.0]}]
+    incr drivers_moved
+  }
+}
+puts "Partition drivers moved back beside their pins: $drivers_moved"
+
 # Give a register with a slow clock edge a clock buffer of its own
 # The tree builder leaves a few registers on nets that also drive the next level's buffers, or on leaf nets that
 # span hundreds of microns. Sign-off allows 150 ps of clock slew at the typical corner, which is about 0.18 ns at slow
@@ -190,7 +213,9 @@ puts "Nets between partitions kept from repair: $between"
 # Repair on the corners' parasitics
 # The margins cover the wires that the ECO itself adds, which are timed on estimates until they are routed. Hold
 # gets the larger one because a new clock leaf moves its register's clock by up to 0.2 ns.
-set electrical_margin 10
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance. The top's ECO repairs with 20%, above
+# that; the partition closed with 10%, and two top nets at 304 and 310 fF of 300 showed that 10% is too little there.
+set electrical_margin [expr {$design eq "mrr_top" ? 20 : 10}]
 set setup_margin 0.05
 set hold_margin 0.08
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin

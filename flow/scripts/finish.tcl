@@ -58,10 +58,10 @@ set log [exec klayout -zz -rd design_name=$design -rd in_def=$build/final.def -r
 puts $log
 
 # Check the stream log
-# Placement blockages have no GDS layer and are dropped, as intended.
+# Placement blockages and fence regions have no GDS layer and are dropped, as intended.
 set problems [lsearch -all -inline -regexp [split $log \n] {(?i)warning|error}]
 set problems [lsearch -all -inline -not -regexp $problems {LEF Cell 'RM_IHPSG13_\dP_BITKIT_.*' ignored}]
-set problems [lsearch -all -inline -not -regexp $problems {No mapping for purpose 'BLOCKAGE'}]
+set problems [lsearch -all -inline -not -regexp $problems {No mapping for purpose '(BLOCKAGE|REGION)'}]
 if {[llength $problems]} {
   error "GDS stream: [llength $problems] warnings or errors"
 }
