@@ -209,8 +209,9 @@ signed-off partition, with eight threads.
        legalization showed 21 ``sg13g2_dlygate4sd3_1`` hold cells that
        repair put on nets from ``u_part1``'s west pins to ``u_part0``'s
        east pins, in channel 1, moved 530 to 810 um into the band. Hold
-       through those pins read +0.35 ns at fast on the placed top, short
-       of the route stage's 0.15 ns hold margin on the global routes. The
+       through those pins read +0.35 ns at fast on the placed top; on the
+       global routes, repair with its 0.15 ns hold margin still buffered
+       them. The
        459 nets that join only partition pins are now kept from repair
        (``setDoNotTouch``), at global routing and in the ECO
    * - nets between partitions kept from repair
@@ -221,6 +222,100 @@ signed-off partition, with eight threads.
 
 What limited the top was therefore routing after repair, not the grid or
 the global route of the placed design, which has no overflow.
+
+Top ECO and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+The routed top went through the ECO's three rounds. Two more flow faults
+showed there and were fixed: ``repair_antennas`` legalizes its own diodes,
+and the port strip's fence kept eight of them out of the only rows near
+their histogram pins (DPL-0036), so the ECO lifts the fences around it; and
+the GDS stream reported the fence's region, which has no layer, so the
+stream check lets it through like a placement blockage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Top sign-off run (``signoff run signoff/mrr_top.toml``)
+     - Result
+     - Change for the next run
+   * - first, after the ECO's rounds with a 10% margin
+     - slack, IR (0.672%), DRC and LVS passed; setup +0.030 ns (func,
+       slow), hold +0.094 ns (fast). Electrical: 0.591 ns against the
+       view's 0.20 ns at ``u_part3/test_mode``, whose driver the global
+       placer had pulled 1.4 mm from its pin; 0.226 ns at a histogram
+       pin; 310.1 and 304.5 fF against 300 fF at two FIFO read registers.
+       Failed besides: the pending rows for setup, IR and levels, under
+       which nothing failed any more
+     - the ECO moves each partition driver more than 50 um from its
+       south-edge pin back beside it, and repairs the top with a 20%
+       margin over sign-off's 1.12 capacitance scaling; the stale rows
+       are removed
+   * - second
+     - slack passed (60 of 60); capacitance and ``test_mode`` passed;
+       one pin left, ``u_part0/hist_data[38]`` at 0.2388 ns against 0.20
+       ns at slow, whose ``sg13g2_buf_1`` port buffer sat 138 um from the
+       pin in the crowded strip
+     - tried: the ECO sized to ``sg13g2_buf_8`` every buffer driving a
+       partition pin over 80% of the view's limit (7, 5 and 1 buffers in
+       its three rounds), but the third round's antenna repair left one
+       diode without a site (DPL-0036). The change was not kept, and the
+       miss stays in ``signoff/pending``
+
+The second run is the top's signed-off state of this pass: its verdict was
+``SIGNOFF FAIL`` only through the stale pending row for capacitance, which
+is now removed, and the one slew miss above, which is now listed. A run
+with the pending list as committed, which would read ``SIGNOFF OPEN`` if
+nothing else moved, was not made. Its
+figures went into ``runs/signoff.csv`` (``--record``). DRC found no
+violation, LVS passed, and the static IR drop was 0.672% against 1.28%.
+
+.. list-table:: Top slack in the second sign-off run, ns
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - func
+     - +0.075
+     - +1.338
+     - +2.008
+     - +0.274
+     - +0.162
+     - +0.094
+   * - shift
+     - +13.149
+     - +17.494
+     - +19.918
+     - +0.260
+     - +0.162
+     - +0.094
+   * - mbist
+     - +0.094
+     - +1.338
+     - +2.008
+     - +0.274
+     - +0.162
+     - +0.094
+
+No margin of one class was given up for another here: the 20% ECO margin
+added buffers and sizing only, and setup rose from +0.030 ns in the first
+run to +0.075 ns in the second.
+
+The project's own checks on the top of this pass: ``check-outline`` passed
+every item on the second run's layout (the north strip holds 353 cells, all
+on histogram paths or tying partition pins). ``make power`` ran on the
+routed netlists of the first run's layout (the power flow's netlist stage
+took them before the second ECO): idle 2.9% and partial load 27.9% of full
+load (184.41 mW of cells), against 15% and 35%. Its IR maps on that layout
+read VDD 0.583% and VSS 0.685% on the top at the workload's 210.0 mW,
+against sign-off's 0.672%, and 0.070% on the partition.
+
 
 Clean sign-off run
 ------------------

@@ -251,3 +251,23 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``closure-pass.rst``
+   * - whole sign-off, top of the closure pass, first
+     - top
+     - sign-off
+     - +0.030
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - die 7,390,995
+     - ``closure-pass.rst``
+   * - whole sign-off, top of the closure pass, second (recorded)
+     - top
+     - sign-off
+     - +0.075
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - die 7,390,995
+     - ``closure-pass.rst``
