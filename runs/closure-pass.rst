@@ -324,3 +324,13 @@ The ``make signoff`` run from a clean checkout with an empty build folder
 was not started in this pass: it needs the top's figures recorded first
 (``signoff run --record``), since its record check compares every figure
 with ``runs/signoff.csv``, and the top has no sign-off run on this flow.
+
+Pictures
+~~~~~~~~
+
+The top's pictures in ``img/`` now show this pass's top and replace the
+earlier ones that older records name: ``mrr_top-routed.png`` and
+``mrr_top-route-usage.png`` (busiest bin at 60% of its layers' tracks) are
+of the second sign-off run's layout, ``mrr_top-placed.png`` of its
+placement, and ``mrr_top-ir-vdd-workload.png`` and
+``mrr_top-ir-vss-workload.png`` are the IR maps on the first run's layout.
