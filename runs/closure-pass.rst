@@ -325,6 +325,20 @@ was not started in this pass: it needs the top's figures recorded first
 (``signoff run --record``), since its record check compares every figure
 with ``runs/signoff.csv``, and the top has no sign-off run on this flow.
 
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` timed the second run's top flat with the four
+partitions' routed netlists and parasitics, in every mode at slow and fast,
+with the port references of the top's sign-off run (0.000 ns apart at
+every clock). It found one miss: setup -0.002 ns at slow in ``func`` from
+``u_part2/u_east_sender.busy`` to ``u_power.g_part[3].wake_count[0]``,
+a path from a partition into the top that sign-off, timing against the
+views, meets. The misses of the check before this pass (-0.049 ns on the
+FIFO-to-BIST path, -0.010 ns of hold in shift from ``scan_en``) are gone;
+the worst hold is +0.090 ns (shift, fast) and ``mbist`` setup is +0.024
+ns. The miss is listed in ``signoff/pending``.
+
 Pictures
 ~~~~~~~~
 

@@ -104,9 +104,12 @@ netlists and SPEF of each level in `build/signoff/LEVEL/layout/` and
   cells. Three fences were tried (`runs/closure-pass.rst`); the best
   figure is the open channel's -0.169 ns before the ECO and +0.085 ns
   after it.
-- `flat-timing` has not yet given a result on this pass's layouts, and
-  `sram-enable` could not run on this pass's gate-level trace (it reads the
-  core reset asserted again at 839 ns). Both are listed in
+- Flat timing of the top with the four partitions misses setup by 2 ps
+  at slow on one path from `u_part2` into the top's power controller,
+  which sign-off meets against the views; every hold path meets (+0.090
+  ns at worst).
+- `sram-enable` could not run on this pass's gate-level trace: it reads the
+  core reset asserted again at 839 ns. Both are listed in
   `signoff/pending`.
 - The `make signoff` run from a clean checkout is still to be made.
 - DR-23 is fixed in the RTL and covered by the `reenable` run
