@@ -250,8 +250,8 @@ stream check lets it through like a placement blockage.
        which nothing failed any more
      - the ECO moves each partition driver more than 50 um from its
        south-edge pin back beside it, and repairs the top with a 20%
-       margin over sign-off's 1.12 capacitance scaling; the stale rows
-       are removed
+       margin, since a round judges its own new wires on estimates until
+       they are routed; the stale rows are removed
    * - second
      - slack passed (60 of 60); capacitance and ``test_mode`` passed;
        one pin left, ``u_part0/hist_data[38]`` at 0.2388 ns against 0.20

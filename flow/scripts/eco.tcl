@@ -213,8 +213,8 @@ puts "Nets between partitions kept from repair: $between"
 # Repair on the corners' parasitics
 # The margins cover the wires that the ECO itself adds, which are timed on estimates until they are routed. Hold
 # gets the larger one because a new clock leaf moves its register's clock by up to 0.2 ns.
-# Sign-off reads the slow corner with 1.12 times the extracted capacitance. The top's ECO repairs with 20%, above
-# that; the partition closed with 10%, and two top nets at 304 and 310 fF of 300 showed that 10% is too little there.
+# A round judges the wires that it adds or moves on estimates until they are routed. With 10%, two of the top's FIFO
+# read registers ended at 310 and 305 fF against 300 fF once routed, and 20% closed them. The partition closed with 10%.
 set electrical_margin [expr {$design eq "mrr_top" ? 20 : 10}]
 set setup_margin 0.05
 set hold_margin 0.08
