@@ -118,12 +118,22 @@ at the typical corner, which is about 0.18 ns at slow. It then puts an
 ``sg13g2_buf_8`` at each macro output whose net breaks a slew or load
 limit, because the resizer neither sizes nor buffers a net that a macro
 drives (a partition output at the top, an SRAM read pin in the partition).
-It then repairs slew, capacitance, setup and hold
-with margins of 10%, 0.05 ns and 0.08 ns, legalizes, removes the wires of
+At the top it first puts each partition driver that lies more than 50 um
+from the south-edge partition pin it drives back beside that pin, since the
+global placer had pulled the one for ``u_part3``'s ``test_mode`` 1.4 mm away.
+The nets that join only partition pins are kept from repair, at the route
+stage and here: they cross plain channels, where no cell may sit, and hold
+cells that repair put there were legalized up to 810 um into the band. It
+then repairs slew, capacitance, setup and hold
+with margins of 10% (20% at the top, where two routed loads of a round's
+new wires ended at 310 and 305 fF with 10%), 0.05 ns and 0.08 ns, legalizes,
+removes the wires of
 every net whose cells were added, resized or moved, and routes them again.
 Incremental global routing must start before the first edit, because a net
 made earlier gets no guides and stays unrouted. The stage fails on any
-router violation, antenna or unrouted net.
+router violation, antenna or unrouted net. Antenna repair legalizes its own
+diodes, so the fences are lifted around it: the port strip's fence had kept
+eight diodes of histogram nets out of the only rows near their pins.
 
 The stage runs three rounds, each on the database and the extracted
 parasitics of the round before. A round times its own new wires on
