@@ -108,8 +108,9 @@ netlists and SPEF of each level in `build/signoff/LEVEL/layout/` and
   at slow on one path from `u_part2` into the top's power controller,
   which sign-off meets against the views; every hold path meets (+0.090
   ns at worst).
-- `sram-enable` could not run on this pass's gate-level trace: it reads the
-  core reset asserted again at 839 ns. Both are listed in
+- `sram-enable` could not run on this pass's gate-level trace: the bench
+  pulses the core reset again from 836 to 865 ns in the workload run, and
+  the check stops on a second reset. Both are listed in
   `signoff/pending`.
 - The `make signoff` run from a clean checkout is still to be made.
 - DR-23 is fixed in the RTL and covered by the `reenable` run
