@@ -9,6 +9,8 @@ include flow/back.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/power.mk
+include flow/march.mk
+include flow/handoff.mk
 
 # Generate the bench's vectors from the reference model
 vectors:
@@ -39,7 +41,7 @@ signoff-top: final-top signoff-resolver
 signoff: signoff-resolver signoff-top
 	$(MAKE) --no-print-directory -k own-checks
 
-own-checks: flat-timing check-outline scan-shift-resolver scan-shift-top four-state power ir-maps sram-enable
+own-checks: flat-timing check-outline scan-shift-resolver scan-shift-top four-state power ir-maps sram-enable march
 
 # Constraints and taps before routing
 early: place-resolver

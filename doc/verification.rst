@@ -301,7 +301,7 @@ in the RTL or to the project's scripts:
 - SRAM enables in idle cycles, and power itself (see the project checks
   below);
 - ``mbist_fail`` for a faulty SRAM, since no fault can be injected from the
-  ports;
+  ports (the ``march`` check below sticks one cell);
 - scan chains and ``test_mode``, which stay 0 in every run (scan shift is
   a project check below).
 
@@ -373,15 +373,33 @@ input is missing, a tool stops or a report cannot be read. A miss stands in
        netlist runs.
    * - ``ir-maps``
      - Writes the static drop maps of each level for the three workloads,
-       from the power of each run. The sign-off command judges the
-       full-load drop; these maps are the hand-off figures.
+       from the power of each run, and names the worst pin of each map. The
+       sign-off command judges the full-load drop; these maps are the
+       hand-off figures. A map that cannot be made fails the check, whatever
+       its workload.
      - A missing database.
    * - ``sram-enable``
      - From the same simulations, checks that no ``A_MEN`` of the 18 SRAMs is
        high in a cycle in which its partition reports ``pwr_idle``, none in
        partitions 0, 2 and 3 during the partial run, and none while the
-       partition's ``pwr_clk_en`` is low.
-     - A copy of the idle trace with one ``A_MEN`` pulse added.
+       partition's ``pwr_clk_en`` is low. Cycles in core reset are skipped,
+       and every release of the reset starts the rules again. A reset that
+       is unknown after its first release fails the check.
+     - A copy of the idle trace with one ``A_MEN`` pulse added, and a copy
+       of the workload trace with one pulse after its second core reset.
+   * - ``march``
+     - Simulates the routed netlists of the top and the partition in Icarus
+       with the kit's cell and SRAM models, resets with ``mbist_mode`` high
+       and pulses ``mbist_start``. ``mbist_done`` must rise within 4,000
+       cycles of the start and hold for 100 cycles, and every SRAM must take
+       five BIST writes and five reads of each word. The clean run must end
+       with ``mbist_fail`` 0. A second run uses a copy of the kit's SRAM
+       model in which one cell keeps a fixed value (by default word 37, bit
+       50 of ``u_part2.u_list_ram1`` at 0) and must set exactly that SRAM's
+       bit (11). The models carry no delays, so the BIST paths are timed
+       only by sign-off.
+     - A march bound of 1,000 cycles, a partition netlist with the list
+       SRAM's ``A_BIST_MEN`` tied low, and a missing netlist.
 
 Flat timing beside sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -99,6 +99,36 @@ def netlist(tag, source, work, name):
     return target
 
 
+def ports(path):
+    """Return the name and ports of the first module in a netlist."""
+    text = Path(path).read_text()
+    header = re.search(r"^module\s+(\S+)\s*\(", text, re.M)
+    if not header:
+        raise CheckError(f"no module in {path}")
+    declarations = text[header.end():text.find("endmodule", header.end())]
+    found = {}
+    for direction, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\b\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
+                                                  declarations, re.M):
+        width = abs(int(msb) - int(lsb)) + 1 if msb else 1
+        for name in names.split(","):
+            found[name.strip()] = (direction, width)
+    return header.group(1), found
+
+
+def instance(module, found, connections):
+    """Instantiate a netlist as dut with the named ports connected, its other inputs tied low and outputs open."""
+    lines = []
+    for name, (direction, width) in sorted(found.items()):
+        if name in connections:
+            signal = connections[name]
+        elif direction == "input":
+            signal = f"{width}'d0"
+        else:
+            signal = ""
+        lines.append(f"    .{name}({signal})")
+    return f"  {module} dut (\n" + ",\n".join(lines) + "\n  );\n"
+
+
 def compile_and_run(tag, sources, top, work, defines, timeout, show):
     """Compile with Icarus and simulate in work, where the bench finds its files."""
     image = Path(work, "sim.vvp")

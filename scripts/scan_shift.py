@@ -10,13 +10,14 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from gate_sim import CheckError, cell_models, compile_and_run, finish, netlist, say
+from gate_sim import CheckError, cell_models, compile_and_run, finish, instance, netlist, ports, say
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "scan" / "scan_shift_tb.v"
 TAG = "scan shift"
 CLOCKS = {"core_clk", "apb_pclk"}
 RESETS = {"core_rst_n", "apb_presetn"}
+TEST_PORTS = {"test_mode", "scan_en", "scan_in", "scan_out"}
 PARTITIONS = 4
 PARTITION_CHAINS = 4
 
@@ -49,45 +50,6 @@ def flops(path):
     cells = re.findall(r"^\s*(sg13g2_s?df\w*)\s", Path(path).read_text(), re.M)
     scan = sum(cell.startswith("sg13g2_sdf") for cell in cells)
     return scan, len(cells) - scan
-
-
-def ports(path):
-    """Return the name and ports of the first module in a netlist."""
-    text = Path(path).read_text()
-    header = re.search(r"^module\s+(\S+)\s*\(", text, re.M)
-    if not header:
-        raise CheckError(f"no module in {path}")
-    declarations = text[header.end():text.find("endmodule", header.end())]
-    found = {}
-    for direction, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\b\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
-                                                  declarations, re.M):
-        width = abs(int(msb) - int(lsb)) + 1 if msb else 1
-        for name in names.split(","):
-            found[name.strip()] = (direction, width)
-    if "scan_in" not in found or "scan_out" not in found:
-        raise CheckError(f"{header.group(1)} in {path} has no scan_in and scan_out ports")
-    return header.group(1), found
-
-
-def instance(module, found):
-    """Tie every input of the netlist low except clocks, resets and the test ports."""
-    lines = [f"  {module} dut ("]
-    connections = []
-    for name, (direction, width) in sorted(found.items()):
-        if name in CLOCKS:
-            signal = "clock"
-        elif name in RESETS:
-            signal = "reset_n"
-        elif name in {"test_mode", "scan_en", "scan_in", "scan_out"}:
-            signal = name
-        elif direction == "input":
-            signal = f"{width}'d0"
-        else:
-            signal = ""
-        connections.append(f"    .{name}({signal})")
-    lines.append(",\n".join(connections))
-    lines.append("  );")
-    return "\n".join(lines) + "\n"
 
 
 def patterns(chains, cycles, seed):
@@ -148,6 +110,8 @@ def main():
 
         # Scan ports
         module, found = ports(sources[0])
+        if "scan_in" not in found or "scan_out" not in found:
+            raise CheckError(f"{module} in {sources[0]} has no scan_in and scan_out ports")
         width = found["scan_in"][1]
         if found["scan_out"][1] != width:
             raise CheckError(f"scan_in has {width} bits but scan_out has {found['scan_out'][1]}")
@@ -163,7 +127,9 @@ def main():
         with open(work / "pattern.mem", "w") as out:
             for cycle in range(cycles):
                 out.write("".join(shifted_in[chain][cycle] for chain in reversed(range(width))) + "\n")
-        (work / "dut.vh").write_text(instance(module, found))
+        connections = {name: "clock" for name in CLOCKS} | {name: "reset_n" for name in RESETS}
+        connections |= {name: name for name in TEST_PORTS}
+        (work / "dut.vh").write_text(instance(module, found, connections))
         output = work / "shift_out.txt"
         output.unlink(missing_ok=True)
 
