@@ -325,4 +325,12 @@ lower). With the database's values the partition read 0.597% instead of
 The maps take the power of the workload run's window, which is 1.8% to 2%
 above sign-off's whole-run figure, and their drops are up to 2% higher. A
 map that cannot run (a missing database, trace or power figure, a net
-without pin shapes, or a grid that does not reach every instance) fails.
+without pin shapes, or a grid that does not reach every instance) fails,
+for the partial and idle runs as well.
+
+``build/power/ir.txt`` names the worst point of each map: the instance pin
+with the largest drop, its location and its pin layer. The solver gives
+Metal1 for every instance pin, so the layer of a macro's pin is taken from
+its LEF view instead. The maps read ``build/mrr_resolver/final.odb`` and
+``build/mrr_top/final.odb``, and you can point them at another routed
+database with ``--partition-odb`` and ``--top-odb``.

@@ -38,7 +38,7 @@ power: power-sim
 # Take each partition's power from the power target, which you run first
 # The IR maps do not wait for the power ratios to pass, so run both with make -k.
 ir-maps: power-sim
-	python3 scripts/ir_maps.py --build $(POWER_BUILD)
+	python3 scripts/ir_maps.py --build $(POWER_BUILD) --partition-odb $(RESOLVER)/final.odb --top-odb $(TOP)/final.odb
 
 # Map the top's power grid alone, before placement, at the full-load power of the last power run
 ir-grid: pdn-top

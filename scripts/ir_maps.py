@@ -89,9 +89,10 @@ def colour(fraction):
 
 
 def drop_map(voltage_csv, net, bin_um, out_stem):
-    """Bin the worst drop of every pin into squares and write a CSV and a PNG."""
+    """Bin the worst drop of every pin into squares and write a CSV and a PNG; return the worst pin."""
     nominal = SUPPLY_V if net == "VDD" else 0.0
     bins = {}
+    worst_pin = None
     with open(voltage_csv) as file:
         for row in csv.DictReader(file):
             x = float(row["X location"])
@@ -99,6 +100,12 @@ def drop_map(voltage_csv, net, bin_um, out_stem):
             drop = abs(nominal - float(row["Voltage"]))
             key = (int(x // bin_um), int(y // bin_um))
             bins[key] = max(bins.get(key, 0.0), drop)
+
+            # Prefer a cell that draws power to a filler on the same node
+            rank = (drop, not row["Instance"].startswith("FILLER_"))
+            if worst_pin is None or rank > worst_pin[0]:
+                worst_pin = (rank, {"instance": row["Instance"], "pin": row["Terminal"], "layer": row["Layer"],
+                                    "x_um": x, "y_um": y, "drop_mv": drop * 1000})
     if not bins:
         raise RuntimeError(f"{voltage_csv} holds no pin voltages")
     worst = max(bins.values())
@@ -116,7 +123,7 @@ def drop_map(voltage_csv, net, bin_um, out_stem):
     scale = max(1, 400 // max(columns, rows))
     pixels = [[pixel for pixel in row for _ in range(scale)] for row in pixels for _ in range(scale)]
     write_png(f"{out_stem}.png", pixels)
-    return worst
+    return worst, worst_pin[1]
 
 
 def solve(level, run, inputs, out):
@@ -153,10 +160,13 @@ def solve(level, run, inputs, out):
                "source_layer": {net: layer for net, _, layer in sources},
                "annotated_pct": 100.0 * int(annotated.group(1))
                / max(int(annotated.group(1)) + int(unannotated.group(1)), 1) if annotated else 0.0}
+    macro_layers = {(inst, pin): layers
+                    for inst, pin, layers in re.findall(r"^Macro pin (\S+) (\S+) (\S+)$", text, re.M)}
     for net, drop in zip(NETS, drops):
-        worst = drop_map(out / f"{net}.voltage.csv", net, inputs["bin_um"], out / f"{net}.drop")
+        worst, point = drop_map(out / f"{net}.voltage.csv", net, inputs["bin_um"], out / f"{net}.drop")
+        point["layer"] = macro_layers.get((point["instance"], point["pin"]), point["layer"])
         figures[net] = {"drop_mv": float(drop) * 1000, "drop_pct": 100.0 * float(drop) / SUPPLY_V,
-                        "map_mv": worst * 1000}
+                        "map_mv": worst * 1000, "worst": point, "map": str(out / f"{net}.drop.png")}
     return figures
 
 
@@ -210,6 +220,8 @@ def main():
     parser.add_argument("--partition-limits", default="signoff/mrr_resolver.limits.toml")
     parser.add_argument("--top-limits", default="signoff/mrr_top.limits.toml")
     parser.add_argument("--grid", help="solve only this grid database of the top at full-load power")
+    parser.add_argument("--partition-odb", default="build/mrr_resolver/final.odb", help="routed partition database")
+    parser.add_argument("--top-odb", default="build/mrr_top/final.odb", help="routed top database")
     args = parser.parse_args()
     BUILD = Path(args.build)
     if args.grid:
@@ -240,11 +252,11 @@ def main():
             partitions = [name for name in levels if name.startswith("u_part")]
             busiest[run] = max(partitions, key=lambda name: levels[name]["cells_mw"] + levels[name]["sram_mw"])
         levels = {
-            "mrr_resolver": {"odb": Path("build/mrr_resolver/final.odb"), "sdc": "constraints/mrr_resolver.func.sdc",
+            "mrr_resolver": {"odb": Path(args.partition_odb), "sdc": "constraints/mrr_resolver.func.sdc",
                              "spef": netlists / "mrr_resolver.spef", "vcd": traces, "bin_um": 10.0,
                              "scope": {run: f"{SCOPE}/{busiest[run]}" for run in RUNS},
                              "blocks": {run: {} for run in RUNS}},
-            "mrr_top": {"odb": Path("build/mrr_top/final.odb"), "sdc": "constraints/mrr_top.func.sdc",
+            "mrr_top": {"odb": Path(args.top_odb), "sdc": "constraints/mrr_top.func.sdc",
                         "spef": netlists / "mrr_top.spef", "vcd": traces, "bin_um": 25.0,
                         "scope": {run: SCOPE for run in RUNS},
                         "blocks": {run: {name: level["cells_mw"] + level["sram_mw"]
@@ -270,7 +282,12 @@ def main():
             print(f"ir-maps: {len(jobs)} OpenROAD sessions started, logs in {BUILD / 'ir'}", flush=True)
             for future in concurrent.futures.as_completed(futures):
                 level, run = futures[future]
-                figures = future.result()
+                try:
+                    figures = future.result()
+                except (RuntimeError, OSError, KeyError, ValueError) as error:
+                    misses.append(f"{level} {run}: no map, " + str(error).removeprefix(f"{level} {run}: "))
+                    print(f"ir-maps: {misses[-1]}", flush=True)
+                    continue
                 results.setdefault(level, {})[run] = figures
                 print(f"ir-maps: {level} {run}: {figures['power_mw']:.2f} mW, VDD {figures['VDD']['drop_pct']:.3f}%, "
                       f"VSS {figures['VSS']['drop_pct']:.3f}% in {figures['seconds']:.0f} s", flush=True)
@@ -285,9 +302,12 @@ def main():
     lines = [f"Static IR drop, typical corner {SUPPLY_V:.2f} V, activity of each run's window", ""]
     lines.append(f"{'level':13s} {'run':9s} {'power mW':>9s} {'VDD mV':>8s} {'VDD %':>7s} {'VSS mV':>8s} "
                  f"{'VSS %':>7s} {'limit %':>8s} {'sources':>8s}")
-    for level in results:
+    for level in levels:
         for run in RUNS:
-            figures = results[level][run]
+            figures = results.get(level, {}).get(run)
+            if not figures:
+                lines.append(f"{level:13s} {run:9s} no map")
+                continue
             verdict = ""
             if run == "workload":
                 worst = max(figures[net]["drop_pct"] for net in NETS)
@@ -301,17 +321,34 @@ def main():
     lines.append("")
     lines.append("The limits apply to the workload run, where the sign-off command judges them. "
                  "Maps: ir/LEVEL/RUN/NET.drop.png and .csv, worst drop per square.")
-    lines += [f"note: {item}" for item in over]
-    for level in results:
+
+    # Name the worst pin of each map
+    lines.append("")
+    lines.append("Worst point of each map (instance pin with the largest drop, its pin layer and location)")
+    lines.append(f"{'level':13s} {'run':9s} {'net':4s} {'drop mV':>8s} {'x um':>9s} {'y um':>9s} {'layer':10s} "
+                 "instance pin")
+    for level in levels:
         for run in RUNS:
-            lines.append(f"{level} {run}: {results[level][run]['annotated_pct']:.1f}% of pins annotated"
-                         + (f", activity of {busiest[run]}" if level == "mrr_resolver" else ""))
-    lines += [f"note: {miss}" for miss in misses if "not analysed" in miss]
+            for net in NETS if run in results.get(level, {}) else []:
+                point = results[level][run][net]["worst"]
+                lines.append(f"{level:13s} {run:9s} {net:4s} {point['drop_mv']:8.3f} {point['x_um']:9.2f} "
+                             f"{point['y_um']:9.2f} {point['layer']:10s} {point['instance']} {point['pin']}")
+    lines.append("")
+    lines += [f"note: {item}" for item in over]
+    for level in levels:
+        for run in RUNS:
+            if run in results.get(level, {}):
+                lines.append(f"{level} {run}: {results[level][run]['annotated_pct']:.1f}% of pins annotated"
+                             + (f", activity of {busiest[run]}" if level == "mrr_resolver" else ""))
+    lines.append(f"Databases: {levels['mrr_resolver']['odb']} and {levels['mrr_top']['odb']}")
+    lines += [f"note: {miss}" for miss in misses]
+    (BUILD / "ir").mkdir(parents=True, exist_ok=True)
     (BUILD / "ir.txt").write_text("\n".join(lines) + "\n")
     (BUILD / "ir" / "ir.json").write_text(json.dumps(results, indent=1) + "\n")
     print("\n".join(lines))
 
-    worst = {level: max(results[level]["workload"][net]["drop_pct"] for net in NETS) for level in results}
+    worst = {level: max(results[level]["workload"][net]["drop_pct"] for net in NETS)
+             for level in results if "workload" in results[level]}
     figures = ", ".join(f"{level} {worst[level]:.3f}% (max {limits[level]:g})" for level in worst)
     figures = f"full load {figures or 'nothing analysed'}"
     if misses:

@@ -138,5 +138,20 @@ foreach name {VDD VSS} {
   }
   $sources setPlacementStatus FIRM
   puts "Net $name fed from $count pin shapes on [[$tech findRoutingLayer $highest] getName]"
+
+  # List the pin layers of the macros on the net
+  # The solver's voltage file gives Metal1 for every instance pin, which is right only for the standard cells.
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+    puts "Macro pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] [join [lsort -unique $layers] /]"
+  }
   analyze_power_grid -net $name -voltage_file $out/$name.voltage.csv -error_file $out/$name.errors.txt
 }

@@ -214,10 +214,13 @@ def main():
         lines.append(f"{run:9s} {start:10.1f} {end:11.1f} {summary['total_mw']:9.3f} {summary['sram_mw']:8.3f} "
                      f"{summary['cells_mw']:9.3f} {summary['pins_annotated_pct']:5.1f}% "
                      f"{summary['registers_annotated_pct']:5.1f}%")
-    lines.append("")
-    lines.append(f"{'run':9s} " + " ".join(f"{level + ' mW':>12s}" for level in results["workload"]["levels"]))
-    for run in RUNS:
-        lines.append(f"{run:9s} " + " ".join(f"{level['cells_mw']:12.3f}" for level in results[run]["levels"].values()))
+    for kind, title in [("cells_mw", "Standard cells by level"), ("sram_mw", "SRAMs by level")]:
+        lines.append("")
+        lines.append(title)
+        lines.append(f"{'run':9s} " + " ".join(f"{level + ' mW':>12s}" for level in results["workload"]["levels"]))
+        for run in RUNS:
+            lines.append(f"{run:9s} " + " ".join(f"{results[run]['levels'][level][kind]:12.3f}"
+                                                 for level in results["workload"]["levels"]))
     lines.append("")
     lines.append(f"idle / full load    {idle_pct:5.1f}%  (at most {args.idle_max:g}%)")
     lines.append(f"partial / full load {partial_pct:5.1f}%  (at most {args.partial_max:g}%)")

@@ -109,19 +109,30 @@ class Rule:
         return f"{self.run:9s} {self.text:58s} {self.cycles:7d} cycles  {verdict}"
 
 
+def released_spans(run, edges):
+    """Split the clock edges into the spans between each release of the core reset and the next assertion."""
+    spans = []
+    span = None
+    for time, values in edges:
+        reset = values["core_rst_n"]
+        if reset == "1":
+            if span is None:
+                span = []
+                spans.append(span)
+            span.append((time, values))
+        elif reset == "0":
+            span = None
+        elif spans:
+            raise ValueError(f"{run}: core reset is {reset} at {time / 1000:.1f} ns, after its first release")
+    if not spans:
+        raise ValueError(f"{run}: the core reset is never released")
+    return spans
+
+
 def check_run(run, edges, idle_window):
     rules = []
-    after_reset = []
-    released = False
-    for time, values in edges:
-        if values["core_rst_n"] == "1":
-            released = True
-        elif values["core_rst_n"] == "0" and released:
-            raise ValueError(f"{run}: core reset asserted again at {time / 1000:.1f} ns")
-        if released:
-            after_reset.append((time, values))
-    if not after_reset:
-        raise ValueError(f"{run}: the core reset is never released")
+    spans = released_spans(run, edges)
+    after_reset = [edge for span in spans for edge in span]
 
     # Check idle partitions and stopped clocks in every run
     for p in range(PARTITIONS):
@@ -136,19 +147,24 @@ def check_run(run, edges, idle_window):
         rules += [idle_rule, gated_rule]
 
     # Check every SRAM once all partitions report idle in the idle run
+    # Each release of the core reset starts the rule afresh, and the idle window must lie in one span.
     if run == "idle":
         rule = Rule(run, "all 18 enables low once every partition is idle")
-        start = None
-        for time, values in after_reset:
-            idle = all(values[f"u_part{p}/pwr_idle"] == "1" for p in range(PARTITIONS))
-            if start is None and idle:
-                start = time
-            if start is None:
-                continue
-            if not idle:
-                rule.violations.append((time, "a partition left idle", "pwr_idle"))
-            rule.check(time, values, sram_names())
-        if start is None or start > idle_window[0] or after_reset[-1][0] < idle_window[1]:
+        covered = False
+        for span in spans:
+            start = None
+            for time, values in span:
+                idle = all(values[f"u_part{p}/pwr_idle"] == "1" for p in range(PARTITIONS))
+                if start is None and idle:
+                    start = time
+                if start is None:
+                    continue
+                if not idle:
+                    rule.violations.append((time, "a partition left idle", "pwr_idle"))
+                rule.check(time, values, sram_names())
+            if start is not None and start <= idle_window[0] and span[-1][0] >= idle_window[1]:
+                covered = True
+        if not covered:
             rule.violations.append((idle_window[0], "idle window not covered", "-"))
         rules.append(rule)
 
@@ -161,7 +177,7 @@ def check_run(run, edges, idle_window):
         if rule.cycles < PARTIAL_MIN_CYCLES:
             rule.violations.append((after_reset[-1][0], f"run shorter than {PARTIAL_MIN_CYCLES} cycles", "-"))
         rules.append(rule)
-    return rules
+    return rules, [span[0][0] for span in spans]
 
 
 def main():
@@ -172,13 +188,15 @@ def main():
     folder = Path(args.folder)
 
     rules = []
+    releases = {}
     try:
         for run in RUNS:
             print(f"sram-enable: reading {folder / (run + '.probe.vcd')}", flush=True)
             edges = read_edges(folder / f"{run}.probe.vcd")
             idle_window = read_idle_window(folder / f"{run}.log") if run == "idle" else None
-            run_rules = check_run(run, edges, idle_window)
-            print(f"sram-enable: {run}: {len(edges)} clock edges", flush=True)
+            run_rules, releases[run] = check_run(run, edges, idle_window)
+            print(f"sram-enable: {run}: {len(edges)} clock edges, core reset released at "
+                  + ", ".join(f"{time / 1000:.1f}" for time in releases[run]) + " ns", flush=True)
             for rule in run_rules:
                 print("  " + rule.line())
                 for time, sram, value in rule.violations[:5]:
@@ -198,6 +216,9 @@ def main():
         with open(args.report, "w") as report:
             report.write(f"SRAM enables, probe traces from {folder}\n\n")
             report.writelines(rule.line() + "\n" for rule in rules)
+            report.write("\n")
+            report.writelines(f"{run:9s} core reset released at "
+                              + ", ".join(f"{time / 1000:.1f}" for time in releases[run]) + " ns\n" for run in RUNS)
             report.write("\n" + summary + "\n")
     if failed:
         print(f"SRAM ENABLE FAIL: {summary}")
