@@ -425,6 +425,95 @@ partition's output driver into this pin's load, 0.62 ns at slow, and no top
 cell may sit in the plain channel to sharpen it. Flat timing checks the
 paths through them without the views.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their ``final.odb``
+and the parasitics of their last sign-off run, one folder per level under
+``build/handoff``. Run sign-off on a level first. Every step stops if
+sign-off's copy of the layout differs from ``final.odb``, since its
+parasitics would then belong to another layout.
+
+.. code-block:: sh
+
+   make -j2 handoff
+   make handoff-check
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written by
+   * - ``LEVEL.gds``
+     - a copy of ``final.gds``
+   * - ``LEVEL.lef``
+     - ``handoff_abstract.tcl``, with ``write_abstract_lef -bloat_occupied_layers``
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - ``handoff_abstract.tcl``, without and with supply pins, fillers left out
+   * - ``LEVEL_{slow,typ,fast}.lib``
+     - ``handoff_liberty.tcl``, one session per corner
+   * - ``LEVEL_{slow,typ,fast}.spef``
+     - copies of sign-off's parasitics
+   * - ``LEVEL.{func,shift,mbist}.{slow,typ,fast}.sdc``
+     - ``handoff_sdc.tcl``, one session per mode and corner
+
+The Liberty views are written as the partition's own views are, with one
+corner loaded and the functional SDC read without its drivers. The top's SDC
+sets its drivers unconditionally, so the script ignores
+``set_driving_cell`` while it reads the SDC. The top's views are timed with
+the partition's hand-off view of the same corner, which is identical to the
+one in ``build/mrr_resolver/abstract``. The netlists keep the antenna
+diodes, because the parasitics name their pins.
+
+The SDC of each mode reads without the sign-off command's helper, so each
+port budget becomes a plain number against the clock's edge at its port.
+That number depends on the corner, and there is one SDC for each mode and
+corner. An input delay with a reference pin starts at that register's late
+clock arrival for ``-max`` and at its early one for ``-min``, and an output
+delay is required against the same arrivals. The script reads the mode's
+SDC as sign-off does, measures both arrivals at the register that
+``at_mean_arrival`` chose, adds them to input budgets and subtracts them
+from output budgets. It stops unless that register and its arrival match
+the ``reference`` line of sign-off's timing record. The clocks are
+propagated with on-chip variation in the written SDC.
+
+``make handoff-check`` reads the views back as a user would and writes its
+results to ``build/handoff/check.txt``:
+
+- the LEF and GDS of each level must have the same outline (the DIEAREA
+  layer), the same pin shapes on every layer, and every pin label inside
+  the LEF pin of its name;
+- a fresh ``sta`` session reads each netlist with its SPEF and SDC in every
+  mode and corner, and must find every loaded net annotated, no warning
+  while reading the SDC and no unconstrained endpoint. It reports the worst
+  setup and hold slack and compares every endpoint with sign-off's record,
+  which it must match to 1 ps;
+- the top timed with the partition's Liberty is compared endpoint by
+  endpoint with flat timing (``scripts/flat_timing.py --endpoints``) at slow
+  and fast.
+
+To compare one LEF with a GDS alone, for example a changed copy, run
+``$PYTHON_EXE scripts/handoff_check.py --compare LEF GDS``.
+
+The partition's view differs from flat timing for two reasons. The view's
+arcs and checks are taken at nominal delays, because ``write_timing_model``
+leaves the 5% derates out, while flat timing derates the partition's clock
+latency (up to 2.03 ns at slow) and the data path behind each pin. At
+``cfg_agree_tol[5]`` this alone makes the view's hold check 0.135 ns
+optimistic. The scalar arcs also ignore the input edge, which adds up to
+about 0.08 ns within the views' 0.20 ns edge limit. The check therefore
+allows 0.30 ns at slow and 0.13 ns at fast (0.43 times slow, the ratio of
+the partition's clock latencies) at every endpoint of the top and every
+partition input, in the functional and BIST modes. The neighbor inputs
+(``west_in_*``, ``east_in_*``) have no edge limit and are reported apart,
+and shift mode is reported but not judged, since the views hold
+``test_mode`` and ``scan_en`` at 0.
+
+Neither abstract carries antenna figures, because ``write_abstract_lef``
+does not write them. The top's obstructions start 0.24 um inside its west
+edge and end 0.24 um inside its east edge, where the tool's bounding box of
+the used layers ends.
+
 Settings
 --------
 

@@ -114,7 +114,8 @@ def session(mode, corner, environment, folder):
                 results["failure"] = line[len("RESULT FAIL "):]
             elif line.startswith("RESULT DONE"):
                 results["done"] = True
-            elif re.match(r"(Reading|Linked|Parasitics|Setup WNS|Crossing|  (u_part|clock|port|worst|setup|hold))", line):
+            elif re.match(r"(Reading|Linked|Parasitics|Setup WNS|Endpoints|Crossing|  (u_part|clock|port|worst|setup|hold))",
+                          line):
                 say(f"{tag} {line.strip()}")
         process.wait()
     if process.returncode != 0 and not results["failure"]:
@@ -143,6 +144,9 @@ def main():
     parser.add_argument("--signoff-out", default="build/signoff")
     parser.add_argument("--out", default="build/h-sta/flat")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--endpoints", action="store_true",
+                        help="also write the slack of every endpoint of the top and of every partition input "
+                             "to endpoints.tsv in each session's folder")
     args = parser.parse_args()
 
     modes = args.modes.split(",")
@@ -208,7 +212,8 @@ def main():
             (netlist, spef), (part_netlist, part_spef) = views[corner]
             environment = dict(os.environ, FLAT_DESIGN=design, FLAT_NETLIST=netlist, FLAT_SPEF=spef,
                                FLAT_PART_NETLIST=part_netlist, FLAT_PART_SPEF=part_spef,
-                               FLAT_DRY_RUN="1" if args.dry_run else "0", FLAT_IDEAL="1" if ideal else "0")
+                               FLAT_DRY_RUN="1" if args.dry_run else "0", FLAT_IDEAL="1" if ideal else "0",
+                               FLAT_ENDPOINTS="1" if args.endpoints else "0")
             for mode in modes:
                 folder = os.path.join(args.out, design, f"{mode}_{corner}")
                 jobs[(mode, corner)] = pool.submit(session, mode, corner,

@@ -244,6 +244,44 @@ set hold_tns [total_negative_slack -min]
 puts [format "Setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" $setup_wns $setup_tns $hold_wns $hold_tns]
 puts [format "RESULT SLACK %s %s %.6f %.6f %.6f %.6f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 
+# Write the slack of each endpoint of the top and each partition input
+# A partition input takes the worst slack at the cells that it drives inside the partition, which is what the
+# partition's timing view checks at its pin.
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS)} {
+  set file [open $out/endpoints.tsv w]
+  foreach side {max min} {
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+      set name [get_full_name [$path_end pin]]
+      if {[lindex [split $name /] 0] ni $partitions} {
+        puts $file [format "%s\t%s\t%.6f" $side $name [sta::time_sta_ui [$path_end slack]]]
+      }
+    }
+  }
+  set inputs 0
+  foreach instance $partitions {
+    foreach pin [get_pins $instance/*] {
+      if {[get_property $pin direction] ne "input" || [get_full_name $pin] eq "$instance/core_clk"} continue
+      # Take the net inside the partition, which has the name of its pin
+      set loads {}
+      foreach other [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+        if {[string match $instance/* [get_full_name $other]] && ![get_property $other is_hierarchical]
+            && [get_property $other direction] eq "input"} {
+          lappend loads $other
+        }
+      }
+      incr inputs [expr {[llength $loads] > 0}]
+      foreach side {max min} {
+        set slacks [lmap load $loads {get_property $load slack_$side}]
+        if {[llength $slacks] && [tcl::mathfunc::min {*}$slacks] < 1e6} {
+          puts $file [format "%s\t%s\t%.6f" $side [get_full_name $pin] [tcl::mathfunc::min {*}$slacks]]
+        }
+      }
+    }
+  }
+  close $file
+  puts "Endpoints: slack written to $out/endpoints.tsv, $inputs partition inputs with loads"
+}
+
 # Write the worst paths
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew capacitance fanout input_pin} -digits 3 > $out/setup.rpt

@@ -1,0 +1,87 @@
+# Hand-off views and their read-back
+
+.PHONY: handoff handoff-resolver handoff-top handoff-check
+
+HANDOFF = $(BUILD_ROOT)/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift mbist
+HANDOFF_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads 2 -no_init -exit
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
+
+# Run a hand-off script on one level: design, script, corner, mode
+define handoff_session
+env DESIGN=$(1) BUILD=$(HANDOFF)/work/$(1) DATABASE=$(BUILD_ROOT)/$(1)/final.odb SIGNOFF_RUN=$(SIGNOFF_OUT)/$(1) \
+  HANDOFF=$(HANDOFF) CORNER=$(3) MODE=$(4) $(HANDOFF_OPENROAD) flow/scripts/$(2).tcl
+endef
+
+HANDOFF_LIBERTY_RESOLVER = $(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-resolver-$(corner))
+HANDOFF_LIBERTY_TOP = $(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-top-$(corner))
+HANDOFF_SDC_RESOLVER = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-resolver-$(mode)-$(corner)))
+HANDOFF_SDC_TOP = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-top-$(mode)-$(corner)))
+.PHONY: handoff-files-resolver handoff-files-top handoff-abstract-resolver handoff-abstract-top
+.PHONY: $(HANDOFF_LIBERTY_RESOLVER) $(HANDOFF_LIBERTY_TOP) $(HANDOFF_SDC_RESOLVER) $(HANDOFF_SDC_TOP)
+
+# Both levels from their routed databases and sign-off's parasitics
+# Run sign-off on a level before its hand-off: every view stops if sign-off read another database.
+handoff: handoff-resolver handoff-top
+	@echo "Hand-off views written to $(HANDOFF)/mrr_resolver and $(HANDOFF)/mrr_top"
+
+handoff-resolver: handoff-files-resolver handoff-abstract-resolver $(HANDOFF_LIBERTY_RESOLVER) $(HANDOFF_SDC_RESOLVER)
+
+handoff-top: handoff-files-top handoff-abstract-top $(HANDOFF_LIBERTY_TOP) $(HANDOFF_SDC_TOP)
+
+# Copy the GDS and sign-off's parasitics of each corner
+handoff-files-resolver handoff-files-top: handoff-files-%: final-%
+	@cmp -s $(SIGNOFF_OUT)/mrr_$*/layout/final.odb $(BUILD_ROOT)/mrr_$*/final.odb || \
+	  { echo "$@: $(SIGNOFF_OUT)/mrr_$* holds another layout than $(BUILD_ROOT)/mrr_$*/final.odb; run sign-off again" >&2; exit 1; }
+	@mkdir -p $(HANDOFF)/mrr_$*
+	cp $(BUILD_ROOT)/mrr_$*/final.gds $(HANDOFF)/mrr_$*/mrr_$*.gds
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo cp $(SIGNOFF_OUT)/mrr_$*/parasitics/$${corner}_*.spef $(HANDOFF)/mrr_$*/mrr_$*_$$corner.spef; \
+	  cp $(SIGNOFF_OUT)/mrr_$*/parasitics/$${corner}_*.spef $(HANDOFF)/mrr_$*/mrr_$*_$$corner.spef || exit 1; \
+	done
+
+# Write the abstract and both netlists
+handoff-abstract-resolver handoff-abstract-top: handoff-abstract-%: final-%
+	@$(STAGE) $@ $(HANDOFF)/logs/$@.log \
+	  "$(foreach view,lef v pg.v,$(HANDOFF)/mrr_$*/mrr_$*.$(view))" \
+	  "$(BUILD_ROOT)/mrr_$*/final.odb flow/scripts/load.tcl flow/mrr_$*/settings.tcl flow/scripts/handoff_abstract.tcl" \
+	  $(call handoff_session,mrr_$*,handoff_abstract)
+
+# Write the Liberty of each corner in a session of its own
+# The top's view is timed with the partition's view of the same corner.
+$(HANDOFF_LIBERTY_RESOLVER): handoff-liberty-resolver-%: final-resolver
+	@$(STAGE) $@ $(HANDOFF)/logs/$@.log $(HANDOFF)/mrr_resolver/mrr_resolver_$*.lib \
+	  "$(RESOLVER)/final.odb $(wildcard $(SIGNOFF_OUT)/mrr_resolver/parasitics/$*_*.spef) flow/scripts/load.tcl \
+	  flow/mrr_resolver/settings.tcl flow/scripts/handoff_liberty.tcl constraints/mrr_resolver.func.sdc" \
+	  $(call handoff_session,mrr_resolver,handoff_liberty,$*)
+
+$(HANDOFF_LIBERTY_TOP): handoff-liberty-top-%: final-top handoff-liberty-resolver-%
+	@$(STAGE) $@ $(HANDOFF)/logs/$@.log $(HANDOFF)/mrr_top/mrr_top_$*.lib \
+	  "$(TOP)/final.odb $(wildcard $(SIGNOFF_OUT)/mrr_top/parasitics/$*_*.spef) $(HANDOFF)/mrr_resolver/mrr_resolver_$*.lib \
+	  flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/handoff_liberty.tcl constraints/mrr_top.func.sdc" \
+	  $(call handoff_session,mrr_top,handoff_liberty,$*)
+
+# Write the SDC of each mode and corner, with the budgets as sign-off applied them
+handoff_mode = $(word 1,$(subst -, ,$(1)))
+handoff_corner = $(word 2,$(subst -, ,$(1)))
+
+$(HANDOFF_SDC_RESOLVER): handoff-sdc-resolver-%: final-resolver
+	@$(STAGE) $@ $(HANDOFF)/logs/$@.log $(HANDOFF)/mrr_resolver/mrr_resolver.$(subst -,.,$*).sdc \
+	  "$(RESOLVER)/final.odb $(wildcard $(SIGNOFF_OUT)/mrr_resolver/parasitics/$(call handoff_corner,$*)_*.spef) \
+	  $(wildcard $(SIGNOFF_OUT)/mrr_resolver/timing/$(call handoff_mode,$*)/$(call handoff_corner,$*)_*/sta.tsv) \
+	  flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/handoff_sdc.tcl \
+	  constraints/mrr_resolver.$(call handoff_mode,$*).sdc" \
+	  $(call handoff_session,mrr_resolver,handoff_sdc,$(call handoff_corner,$*),$(call handoff_mode,$*))
+
+$(HANDOFF_SDC_TOP): handoff-sdc-top-%: final-top $(HANDOFF_LIBERTY_RESOLVER)
+	@$(STAGE) $@ $(HANDOFF)/logs/$@.log $(HANDOFF)/mrr_top/mrr_top.$(subst -,.,$*).sdc \
+	  "$(TOP)/final.odb $(wildcard $(SIGNOFF_OUT)/mrr_top/parasitics/$(call handoff_corner,$*)_*.spef) \
+	  $(wildcard $(SIGNOFF_OUT)/mrr_top/timing/$(call handoff_mode,$*)/$(call handoff_corner,$*)_*/sta.tsv) \
+	  $(HANDOFF)/mrr_resolver/mrr_resolver_$(call handoff_corner,$*).lib \
+	  flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/handoff_sdc.tcl constraints/mrr_top.$(call handoff_mode,$*).sdc" \
+	  $(call handoff_session,mrr_top,handoff_sdc,$(call handoff_corner,$*),$(call handoff_mode,$*))
+
+# Read the views back as a user would, and time the top against flat timing
+handoff-check: handoff
+	$(HANDOFF_PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --build $(BUILD_ROOT) --signoff-out $(SIGNOFF_OUT)

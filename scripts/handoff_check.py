@@ -1,0 +1,400 @@
+#!/usr/bin/env python3
+# Hand-off read-back
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+import threading
+from concurrent.futures import ThreadPoolExecutor
+
+import klayout.db as kdb
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+SESSION = os.path.join(HERE, "handoff_check.tcl")
+FLAT = os.path.join(HERE, "flat_timing.py")
+LEVELS = ("mrr_resolver", "mrr_top")
+MODES = ("func", "shift", "mbist")
+CORNERS = ("slow", "typ", "fast")
+LAYER_MAP = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "sg13g2.map")
+# The hand-off SDC rounds each budget to 0.1 ps and reads the netlist, parasitics and Liberty that sign-off read.
+SIGNOFF_TOLERANCE = 0.001
+# The partition's view differs from flat timing at each endpoint by up to these, in ns. write_timing_model leaves the
+# 5% derates out of the view's arcs and checks, while flat timing derates the partition's clock latency (up to 2.03 ns
+# at slow) and its data path behind the pin, about 0.2 ns in all; cfg_agree_tol[5] alone loses 0.135 ns of hold. The
+# scalar arcs, taken with ideal edges, add up to about 0.08 ns for the 0.20 ns edges that the views allow. Fast delays
+# are 0.43 times the slow ones. The neighbor inputs (west_in_*, east_in_*) carry no edge limit in the views and are
+# reported apart, and shift mode is not judged, since the views hold test_mode and scan_en at 0.
+HIERARCHY_TOLERANCE = {"slow": 0.30, "fast": 0.13}
+JUDGED_MODES = ("func", "mbist")
+print_lock = threading.Lock()
+report = []
+
+
+def say(text=""):
+    with print_lock:
+        print(text, flush=True)
+        report.append(text)
+
+
+def views_of(handoff, level):
+    folder = os.path.join(handoff, level)
+    names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.pg.v"]
+    names += [f"{level}_{corner}.{kind}" for kind in ("lib", "spef") for corner in CORNERS]
+    names += [f"{level}.{mode}.{corner}.sdc" for mode in MODES for corner in CORNERS]
+    return [os.path.join(folder, name) for name in names]
+
+
+# Read the kit's layer map: pin shapes, pin labels and the outline by layer name
+def read_layer_map(path):
+    pins, labels, outline = {}, {}, None
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) != 4 or line.startswith("#"):
+                continue
+            name, kinds, layer, datatype = fields[0], fields[1].split(","), int(fields[2]), int(fields[3])
+            if name == "NAME" and kinds[0].endswith("/PIN"):
+                labels[kinds[0].split("/")[0]] = (layer, datatype)
+            elif name == "DIEAREA":
+                outline = (layer, datatype)
+            elif kinds == ["PIN", "LEFPIN"]:
+                pins[name] = (layer, datatype)
+    return pins, labels, outline
+
+
+# Read a macro's outline and pin shapes from a LEF abstract
+def read_lef(path):
+    macro = {"name": None, "origin": (0.0, 0.0), "size": None, "pins": {}}
+    pin = layer = None
+    in_obstruction = False
+    with open(path) as file:
+        for line in file:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro["name"] = words[1]
+            elif in_obstruction:
+                in_obstruction = words[0] != "END"
+            elif words[0] == "OBS":
+                in_obstruction = True
+            elif words[0] == "ORIGIN" and pin is None:
+                macro["origin"] = (float(words[1]), float(words[2]))
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                macro["pins"][pin] = {}
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = layer = None
+            elif words[0] == "LAYER" and pin is not None:
+                layer = words[1]
+            elif words[0] in ("RECT", "POLYGON") and pin is not None:
+                values = [float(word) for word in words[1:] if word != "MASK"]
+                macro["pins"][pin].setdefault(layer, []).append((words[0], values))
+    return macro
+
+
+def lef_polygon(kind, values, dbu):
+    points = [kdb.Point(round(x / dbu), round(y / dbu)) for x, y in zip(values[0::2], values[1::2])]
+    if kind == "RECT":
+        return kdb.Polygon(kdb.Box(points[0], points[1]))
+    return kdb.Polygon(points)
+
+
+# Compare a level's LEF with its GDS: outline, pin shapes by layer, and every pin label inside its pin
+def compare_layout(lef_path, gds_path):
+    problems = []
+    pin_layers, label_layers, outline_layer = read_layer_map(LAYER_MAP)
+    macro = read_lef(lef_path)
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    dbu = layout.dbu
+    cell = layout.cell(macro["name"]) if macro["name"] else None
+    if cell is None:
+        return [f"the GDS has no cell {macro['name']}"], ""
+
+    # Compare the outline
+    origin_x, origin_y = macro["origin"]
+    width, height = macro["size"]
+    lef_outline = kdb.Box(round(-origin_x / dbu), round(-origin_y / dbu),
+                          round((width - origin_x) / dbu), round((height - origin_y) / dbu))
+    gds_outline = kdb.Region(cell.shapes(layout.layer(*outline_layer))).bbox() if outline_layer else kdb.Box()
+    if gds_outline != lef_outline:
+        problems.append(f"outline: LEF {lef_outline.to_dtype(dbu)}, GDS {gds_outline.to_dtype(dbu)} um")
+
+    # Compare the pin shapes of each layer
+    layers = sorted({name for shapes in macro["pins"].values() for name in shapes} | set(pin_layers))
+    counts = []
+    for name in layers:
+        lef_region = kdb.Region()
+        for shapes in macro["pins"].values():
+            for kind, values in shapes.get(name, []):
+                lef_region.insert(lef_polygon(kind, values, dbu))
+        gds_region = kdb.Region()
+        if name in pin_layers:
+            gds_region = kdb.Region(cell.shapes(layout.layer(*pin_layers[name])))
+        if lef_region.is_empty() and gds_region.is_empty():
+            continue
+        if name not in pin_layers:
+            problems.append(f"{name}: LEF pins on a layer that has no pin layer in the map")
+            continue
+        differences = lef_region ^ gds_region
+        if not differences.is_empty():
+            box = differences.bbox().to_dtype(dbu)
+            problems.append(f"{name}: pin shapes differ in {differences.count()} places, within {box} um")
+        counts.append(f"{name} {gds_region.count()}")
+
+    # Check that every label lies inside the LEF pin of its name, and every LEF pin has a label
+    labelled = set()
+    label_count = 0
+    for name, (layer, datatype) in label_layers.items():
+        for shape in cell.shapes(layout.layer(layer, datatype)).each():
+            if not shape.is_text():
+                continue
+            label_count += 1
+            text = shape.text
+            point = kdb.Point(text.x, text.y)
+            shapes = macro["pins"].get(text.string, {}).get(name, [])
+            inside = any(lef_polygon(kind, values, dbu).inside(point) for kind, values in shapes)
+            if not inside:
+                where = f"({text.x * dbu:.3f}, {text.y * dbu:.3f})"
+                problems.append(f"label {text.string} on {name} at {where} lies in no LEF pin of that name")
+            else:
+                labelled.add(text.string)
+    unlabelled = sorted(set(macro["pins"]) - labelled)
+    if unlabelled:
+        problems.append(f"{len(unlabelled)} LEF pins without a GDS label inside them, first {unlabelled[0]}")
+    summary = (f"outline {width:.3f} x {height:.3f} um, {len(macro['pins'])} pins, "
+               f"{label_count} labels, pin shapes {', '.join(counts)}")
+    return problems, summary
+
+
+# Run one read-back session of a level in a mode and a corner
+def session(level, mode, corner, handoff, folder):
+    os.makedirs(folder, exist_ok=True)
+    result = {"slack": None, "failure": None}
+    environment = dict(os.environ, CHECK_DESIGN=level, CHECK_MODE=mode, CHECK_CORNER=corner, CHECK_VIEWS=handoff,
+                       CHECK_OUT=folder)
+    with open(os.path.join(folder, "sta.log"), "w") as log:
+        process = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", SESSION], env=environment,
+                                 stdout=log, stderr=subprocess.STDOUT)
+    with open(os.path.join(folder, "sta.log")) as log:
+        for line in log:
+            if line.startswith("RESULT SLACK"):
+                result["slack"] = [float(value) for value in line.split()[2:6]]
+            elif line.startswith("RESULT FAIL"):
+                result["failure"] = line[len("RESULT FAIL "):].strip()
+    if not result["failure"] and (process.returncode != 0 or result["slack"] is None):
+        result["failure"] = f"sta stopped with {process.returncode} (see {folder}/sta.log)"
+    state = f"failed: {result['failure']}" if result["failure"] else "setup WNS {:.3f}, hold WNS {:.3f} ns".format(
+        result["slack"][0], result["slack"][2])
+    say(f"  {level} {mode} {corner}: {state}")
+    return result
+
+
+# Read the worst slack of each endpoint: {(side, pin): slack}
+def read_endpoints(path):
+    slacks = {}
+    with open(path) as file:
+        for line in file:
+            side, pin, slack = line.rstrip("\n").split("\t")
+            key = (side, pin)
+            slacks[key] = min(float(slack), slacks.get(key, float("inf")))
+    return slacks
+
+
+def read_signoff_endpoints(path):
+    slacks = {}
+    with open(path) as file:
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "slack":
+                key = (fields[1], fields[5])
+                slacks[key] = min(float(fields[4]), slacks.get(key, float("inf")))
+    return slacks
+
+
+def neighbor_input(pin):
+    return re.match(r"u_part\d/(west|east)_in_", pin) is not None
+
+
+# Compare two endpoint tables: count, largest difference each way and where, worst slack of each side
+def compare_endpoints(ours, theirs, side, selected=lambda pin: True):
+    keys = [key for key in ours if key[0] == side and key in theirs and selected(key[1])]
+    if not keys:
+        return None
+    differences = sorted((ours[key] - theirs[key], key[1]) for key in keys)
+    return {
+        "count": len(keys),
+        "only_ours": sum(1 for key in ours if key[0] == side and key not in theirs),
+        "only_theirs": sum(1 for key in theirs if key[0] == side and key not in ours),
+        "low": differences[0],
+        "high": differences[-1],
+        "worst_ours": min(ours[key] for key in keys),
+        "worst_theirs": min(theirs[key] for key in keys),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Read the hand-off views back and check them.")
+    parser.add_argument("--handoff", default="build/handoff")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--signoff-out", default="build/signoff")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--report", help="default: HANDOFF/check.txt")
+    parser.add_argument("--compare", nargs=2, metavar=("LEF", "GDS"), help="only compare this LEF with this GDS")
+    args = parser.parse_args()
+
+    # Compare one LEF with one GDS alone
+    if args.compare:
+        lef, gds = args.compare
+        problems, summary = compare_layout(lef, gds)
+        print(f"{'PASS' if not problems else 'FAIL'} {lef} against {gds}: {summary}")
+        for problem in problems:
+            print(f"  {problem}")
+        sys.exit(1 if problems else 0)
+    check_folder = os.path.join(args.handoff, "check")
+    failures = []
+
+    # Check that every view is there
+    say(f"Hand-off check of {args.handoff}")
+    missing = [path for level in LEVELS for path in views_of(args.handoff, level) if not os.path.isfile(path)]
+    for path in missing:
+        failures.append(f"{path} is missing")
+    say(f"Views: {'all present' if not missing else f'{len(missing)} missing, first {missing[0]}'}")
+
+    # Compare each level's LEF and GDS
+    say()
+    say("LEF against GDS")
+    for level in LEVELS:
+        lef = os.path.join(args.handoff, level, f"{level}.lef")
+        gds = os.path.join(args.handoff, level, f"{level}.gds")
+        if not (os.path.isfile(lef) and os.path.isfile(gds)):
+            failures.append(f"{level}: LEF and GDS can't be compared")
+            continue
+        try:
+            problems, summary = compare_layout(lef, gds)
+        except Exception as error:
+            problems, summary = [f"the comparison stopped: {error}"], "could not be compared"
+        say(f"  {level}: {'PASS' if not problems else 'FAIL'} {summary}")
+        for problem in problems:
+            say(f"    {problem}")
+            failures.append(f"{level} layout: {problem}")
+
+    # Time every level, mode and corner in a session of its own
+    say()
+    say("Read-back timing: netlist, SPEF and SDC in a fresh sta session")
+    jobs = {}
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for level in LEVELS:
+            for mode in MODES:
+                for corner in CORNERS:
+                    folder = os.path.join(check_folder, level, f"{mode}_{corner}")
+                    jobs[(level, mode, corner)] = pool.submit(session, level, mode, corner, args.handoff, folder)
+    results = {key: job.result() for key, job in jobs.items()}
+
+    say()
+    say(f"{'level':13} {'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9}"
+        f"  {'sign-off apart':>14}  endpoints")
+    for (level, mode, corner), result in results.items():
+        if result["failure"]:
+            say(f"{level:13} {mode:6} {corner:6} could not be timed: {result['failure']}")
+            failures.append(f"{level} {mode} {corner}: {result['failure']}")
+            continue
+        setup_wns, setup_tns, hold_wns, hold_tns = result["slack"]
+
+        # Compare every endpoint with sign-off's record of the same mode and corner
+        folder = os.path.join(check_folder, level, f"{mode}_{corner}")
+        records = glob.glob(os.path.join(args.signoff_out, level, "timing", mode, f"{corner}_*", "sta.tsv"))
+        apart = "no record"
+        count = 0
+        if len(records) == 1:
+            ours = read_endpoints(os.path.join(folder, "endpoints.tsv"))
+            theirs = read_signoff_endpoints(records[0])
+            largest = 0.0
+            for side in ("max", "min"):
+                compared = compare_endpoints(ours, theirs, side)
+                if compared is None:
+                    continue
+                count += compared["count"]
+                largest = max(largest, -compared["low"][0], compared["high"][0])
+                if compared["only_ours"] or compared["only_theirs"]:
+                    failures.append(f"{level} {mode} {corner}: {compared['only_ours']} {side} endpoints only here, "
+                                    f"{compared['only_theirs']} only in sign-off")
+            apart = f"{largest:.4f}"
+            if largest > SIGNOFF_TOLERANCE:
+                failures.append(f"{level} {mode} {corner}: an endpoint's slack is {largest:.4f} ns from sign-off's")
+        else:
+            failures.append(f"{level} {mode} {corner}: no sign-off timing record to compare with")
+        say(f"{level:13} {mode:6} {corner:6} {setup_wns:10.3f} {setup_tns:10.3f} {hold_wns:9.3f} {hold_tns:9.3f}"
+            f"  {apart:>14}  {count}")
+        for check, slack in (("setup", setup_wns), ("hold", hold_wns)):
+            if slack < 0:
+                failures.append(f"{level} {mode} {corner}: {check} WNS {slack:.3f} ns")
+
+    # Time the top flat and compare it with the top against the partition's view
+    say()
+    say("Top against the partition's Liberty, beside flat timing of both netlists")
+    flat_out = os.path.join(check_folder, "flat")
+    command = [sys.executable, FLAT, "--build", args.build, "--signoff-out", args.signoff_out, "--out", flat_out,
+               "--corners", "slow,fast", "--jobs", str(args.jobs), "--endpoints"]
+    with open(os.path.join(check_folder, "flat.log"), "w") as log:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            log.write(line)
+            if re.match(r"(\[\S+ \S+\] (starting|done|failed)|PASS|FAIL)", line):
+                say(f"  flat: {line.rstrip()}")
+        process.wait()
+    say()
+    say(f"{'mode':6} {'corner':6} {'check':5} {'compared':>8} {'view WNS':>9} {'flat WNS':>9} {'view-flat':>17}"
+        f" {'tolerance':>9} {'neighbor inputs':>17}  largest difference at")
+    for mode in MODES:
+        for corner in ("slow", "fast"):
+            hierarchical = os.path.join(check_folder, "mrr_top", f"{mode}_{corner}", "endpoints.tsv")
+            flat = os.path.join(flat_out, "mrr_top", f"{mode}_{corner}", "endpoints.tsv")
+            if not (os.path.isfile(hierarchical) and os.path.isfile(flat)):
+                failures.append(f"hierarchical against flat, {mode} {corner}: an endpoint table is missing")
+                say(f"{mode:6} {corner:6} could not be compared")
+                continue
+            ours, theirs = read_endpoints(hierarchical), read_endpoints(flat)
+            for side, check in (("max", "setup"), ("min", "hold")):
+                compared = compare_endpoints(ours, theirs, side, lambda pin: not neighbor_input(pin))
+                neighbors = compare_endpoints(ours, theirs, side, neighbor_input)
+                if compared is None or neighbors is None:
+                    failures.append(f"hierarchical against flat, {mode} {corner} {check}: no endpoint in common")
+                    continue
+                low, high = compared["low"], compared["high"]
+                worst = low if -low[0] >= high[0] else high
+                judged = mode in JUDGED_MODES
+                tolerance = f"{HIERARCHY_TOLERANCE[corner]:.2f}" if judged else "not judged"
+                say(f"{mode:6} {corner:6} {check:5} {compared['count']:8d} {compared['worst_ours']:9.3f} "
+                    f"{compared['worst_theirs']:9.3f} {low[0]:+8.3f} {high[0]:+8.3f} {tolerance:>9} "
+                    f"{neighbors['low'][0]:+8.3f} {neighbors['high'][0]:+8.3f}  {worst[1]}")
+                if judged and abs(worst[0]) > HIERARCHY_TOLERANCE[corner]:
+                    failures.append(f"hierarchical against flat, {mode} {corner} {check}: {worst[0]:+.3f} ns at "
+                                    f"{worst[1]}, beyond {HIERARCHY_TOLERANCE[corner]:.2f} ns")
+                for count, label in ((compared["only_ours"], "only in the view's timing"),
+                                     (compared["only_theirs"], "only in flat timing")):
+                    if count and judged:
+                        failures.append(f"hierarchical against flat, {mode} {corner} {check}: {count} endpoints {label}")
+    say()
+
+    # Write the report
+    path = args.report or os.path.join(args.handoff, "check.txt")
+    if failures:
+        say(f"{len(failures)} failed:")
+        for failure in failures:
+            say(f"  {failure}")
+    say(f"{'PASS' if not failures else 'FAIL'} hand-off check: {len(failures)} failed")
+    with open(path, "w") as file:
+        file.write("\n".join(report) + "\n")
+    print(f"Report written to {path}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
