@@ -26,16 +26,66 @@ memory BIST and test access.
 
    * - Level
      - Module
-     - Planned cells
+     - Cells at synthesis
+     - Cells placed
      - SRAMs
    * - partition, four copies
      - ``mrr_resolver``
-     - 16,000 each
+     - 25,690 each
+     - 33,953 each
      - two 256x48, two 64x64
    * - top
      - ``mrr_top``
-     - 12,000 of its own
+     - 6,072 of its own
+     - 11,644 of its own
      - two 256x64
+   * - block
+     -
+     - 108,832
+     - 147,456
+     - 18
+
+The planned sizes are those of the synthesis at ``TAPS`` = 6. Cells are
+standard cells, without the SRAMs and, at the top, without the partitions.
+The synthesis figures come from the synthesis logs of the closure pass
+(run record *Closure pass on both levels*), which count 25,694 and 6,078
+instances with the macros. The trial synthesis of the run record *Partition
+size against TAPS* gave 25,443 cells for the partition, and the edge
+receivers' port registers of the RTL freeze raised that to 25,739 (run
+record *RTL freeze*). The placed figures are the routed layouts that the
+sign-off runs of the closure pass read, fillers aside.
+
+The first estimate was 16,000 cells for each partition and 12,000 at the
+top, or 76,000 placed cells for the block. The block places 147,456. The top
+stays below its estimate, and the partition came out larger for these
+reasons:
+
+- It holds 4,566 flip-flops, and sequential cells take 55% of its
+  standard-cell area at synthesis (223,683 of 410,387 um2). The SRAMs hold
+  only the raw histograms and the previous row's lists, so the data that a
+  stage needs at once is kept in registers: the filter window and adder
+  pipeline (794 flops), the peak finder's candidates (469), the extractor's
+  reads, accumulators and divider (806), the consistency stage's neighbor
+  entries and picks (645), the histogram input (388), the classifier (324),
+  two edge receivers with two slots and a port register each (239 each) and
+  the BIST engine's capture registers (265).
+- The kit's flip-flops all have an asynchronous reset, and every register
+  becomes a scan flop with reset. Each of the 3,927 registers that need no
+  reset gets a tie cell of its own on its reset pin, and the SRAMs' mask,
+  delay and unused address pins take 454 more, so a placed partition holds
+  4,381 tie cells.
+- Clocks are gated only at the partition root and for the BIST engine. The
+  kit's flip-flops have no enable, so the 2,795 registers with an enable
+  hold their value through feedback logic.
+- The back end adds 3,538 buffers and inverters for the clock tree and for
+  repair, net of the synthesis buffers that it removes, and 346 antenna
+  diodes. With the ties, they take the partition from 25,690 cells to
+  33,953.
+
+The tap count does not explain the difference. Six taps is the smallest
+value allowed, and eight would add about 2,300 cells at synthesis (run
+record *Partition size against TAPS*). No unit was reduced and no cell was
+added to meet the estimate.
 
 Partition pipeline
 ------------------

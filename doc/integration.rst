@@ -1,0 +1,770 @@
+Salzwedel-MRR integration
+=========================
+
+Salzwedel-MRR is delivered to the chip as one hard macro, ``mrr_top``. It
+holds four copies of the hardened partition ``mrr_resolver`` in a row, the
+two result FIFO SRAMs and the top's own logic in a band under the
+partitions. It has one supply pair (``VDD``, ``VSS``) fed through five taps
+per rail, two asynchronous clocks (``core_clk`` at 137.5 MHz and
+``apb_pclk`` at 50 MHz), two asynchronous active-low resets, and signal pins
+on its north and south edges only. What the ports do is specified in
+*Salzwedel-MRR interface*.
+
+The block is not signed off yet (see Known limitations). Each figure below
+names the run that made it, and the runs are listed at the end of this page.
+The figures of the final sign-off run will replace them.
+
+Placement
+---------
+
+Place ``mrr_top`` unrotated (R0), with its north edge toward the receiver
+front end and its south edge toward the fabric that takes the results and
+drives APB. The signal pins are on Metal2, whose preferred direction is
+vertical, so the macro must not be turned by 90 degrees. The layout has been
+checked only as built, at R0. Every pin centre lies on a multiple of 0.48 um
+from the origin, so place the origin on the chip's 0.48 um Metal2 track
+grid.
+
+.. list-table:: Outline (top sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - outline
+     - 5,925.12 x 1,247.40 um (7.391 mm2)
+   * - core, inside the supply ring
+     - 5,864.64 x 1,186.92 um, 30.24 um from every edge
+   * - layers used
+     - Metal1 to TopMetal2 over the whole outline
+
+No chip wiring may cross the block. Its supply ring lies inside the
+outline, and the outer ring sides, 10 um wide, run 0.24 um inside the edges
+(TopMetal2 along the north and south edges, TopMetal1 along the west and
+east edges). Chip metal that runs beside these edges on the same layer must
+keep the kit's spacing to a wide line, which is 5 um on TopMetal2 (rule
+TM2.bR).
+
+.. list-table:: Macros inside the top (routed top of the top sign-off)
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin x, y (um)
+     - Orientation
+     - Size (um)
+   * - ``u_part0``
+     - ``mrr_resolver``
+     - 37.92, 249.48
+     - R0
+     - 1,440.00 x 960.12
+   * - ``u_part1``
+     - ``mrr_resolver``
+     - 1,507.68, 249.48
+     - R0
+     - 1,440.00 x 960.12
+   * - ``u_part2``
+     - ``mrr_resolver``
+     - 2,977.44, 249.48
+     - R0
+     - 1,440.00 x 960.12
+   * - ``u_part3``
+     - ``mrr_resolver``
+     - 4,447.20, 249.48
+     - R0
+     - 1,440.00 x 960.12
+   * - ``u_fifo_west.u_ram.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1,100.64, 30.24
+     - MX
+     - 784.48 x 118.78
+   * - ``u_fifo_east.u_ram.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 4,040.16, 30.24
+     - MX
+     - 784.48 x 118.78
+
+The partitions stand 29.76 um apart in plain channels that hold no cell, all
+in the same orientation, so that the edge-list pins of neighbors face each
+other at equal heights. The band under them is 219.24 um high and holds the
+FIFO SRAMs and the top's logic, and the rows over the partitions (7.56 um)
+hold the histogram port buffers. The derivation is in *Physical flow*, section
+*The top floorplan*.
+
+Pins
+----
+
+Every signal pin of the top is a 0.20 x 1.00 um Metal2 rectangle on the
+outline. The north edge has 220 at a pitch of 3.84 um and the south edge 214
+at a pitch of 5.28 um. The west and east edges have no pins.
+
+.. list-table:: North edge, y = 1,247.40 um (routed top of the top sign-off)
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - x of the pin centres (um)
+   * - ``hist0_ready``, ``hist0_sof``, ``hist0_valid``
+     - out, in, in
+     - 654.24, 658.08, 661.92
+   * - ``hist0_data[47:0]``, ``hist0_frame[3:0]``
+     - in
+     - 665.76 to 861.60
+   * - ``hist1_*``, in the same order
+     - as above
+     - 2,124.00 to 2,331.36
+   * - ``hist2_*``, in the same order
+     - as above
+     - 3,593.76 to 3,801.12
+   * - ``hist3_*``, in the same order
+     - as above
+     - 5,063.52 to 5,270.88
+
+Within each quarter the data and frame pins alternate by bit (``data[0]``,
+``frame[0]``, ``data[1]`` and so on to ``frame[3]``), and ``data[4]`` to
+``data[47]`` follow. Each pin sits straight above the partition pin that it
+feeds.
+
+.. list-table:: South edge, y = 0 (routed top of the top sign-off)
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - x of the pin centres (um)
+   * - ``res_ready``, ``res_valid``
+     - in, out
+     - 2,400.48, 2,405.76
+   * - ``res_data[63:0]``
+     - out
+     - 2,411.04 to 2,743.68
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 2,748.96, 2,754.24
+   * - ``apb_pclk``, ``apb_penable``, ``apb_pready``, ``apb_presetn``,
+       ``apb_psel``, ``apb_pslverr``, ``apb_pwrite``
+     - ``apb_pready`` and ``apb_pslverr`` out, the rest in
+     - 2,759.52 to 2,791.20
+   * - ``apb_paddr[11:0]``, ``apb_prdata[31:0]``, ``apb_pwdata[31:0]``,
+       alternating by bit
+     - ``apb_prdata`` out, the rest in
+     - 2,796.48 to 3,192.48
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 3,197.76, 3,203.04
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``, alternating by bit
+     - ``scan_out`` out, ``scan_in`` in
+     - 3,208.32 to 3,414.24
+   * - ``mbist_done``, ``mbist_mode``, ``mbist_start``
+     - out, in, in
+     - 3,419.52, 3,424.80, 3,430.08
+   * - ``mbist_fail[17:0]``
+     - out
+     - 3,435.36 to 3,525.12
+
+Partition pins
+~~~~~~~~~~~~~~
+
+You need the partition's pins only to work on the top itself. The partition
+is 1,440.00 x 960.12 um and routes signals on Metal1 to TopMetal1, which
+its abstract obstructs over the whole outline. TopMetal2 stays free for the
+top's grid.
+
+.. list-table:: Partition pins (routed partition of the partition sign-off)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position along the edge (um)
+   * - north
+     - Metal2
+     - ``hist_ready``, ``hist_sof``, ``hist_valid``, then ``hist_data`` and
+       ``hist_frame`` by bit (55 pins)
+     - x 616.32 to 823.68, pitch 3.84
+   * - west
+     - Metal3
+     - ``west_in_data``, ``west_in_ready``, ``west_in_tag``,
+       ``west_in_valid`` (79 pins)
+     - y 261.24 to 523.32, pitch 3.36
+   * - west
+     - Metal3
+     - ``west_out_data``, ``west_out_ready``, ``west_out_tag``,
+       ``west_out_valid`` (79 pins)
+     - y 526.68 to 788.76
+   * - east
+     - Metal3
+     - ``east_out_*`` (79 pins)
+     - the heights of ``west_in_*``
+   * - east
+     - Metal3
+     - ``east_in_*`` (79 pins)
+     - the heights of ``west_out_*``
+   * - south
+     - Metal2
+     - scan, test and BIST, ``core_rst_n``, ``core_clk``, ``pwr_*``,
+       ``frame_*``, ``part_id``, ``west_en``, ``east_en``, ``cfg_*``
+       (137 pins)
+     - x 821.28 to 1,212.96, pitch 2.88
+   * - south
+     - Metal2
+     - ``res_ready``, ``res_valid``, ``res_data`` (66 pins)
+     - x 1,215.84 to 1,403.04
+
+The partition's supply pins are its TopMetal1 straps, 19 per rail, 2.2 um
+wide at a pitch of 75.6 um, each over the full height. The first VSS strap
+is centred at x 18.40 um and the first VDD strap at x 56.20 um. The top
+joins them from its TopMetal2 straps.
+
+Power
+-----
+
+The block has one supply domain and no power switch, isolation or
+retention cell. ``VDD`` feeds the cells and the SRAM arrays. The nominal
+supply is 1.20 V, and the timing views cover 1.08 V to 1.32 V.
+
+The taps are the top's only supply pins. Each is a 20 um wide TopMetal2
+rectangle that reaches from the edge over the ring side of its own rail.
+Join each tap to the chip's core ring on TopMetal2 over its full width.
+
+.. list-table:: Supply taps (routed top of the top sign-off)
+   :header-rows: 1
+
+   * - x of the tap centre (um)
+     - North edge
+     - South edge
+   * - 592.32
+     - ``VDD``, 20.00 x 10.24 um
+     - ``VSS``, 20.00 x 25.24 um
+   * - 1,777.44
+     - ``VSS``, 20.00 x 25.24 um
+     - ``VDD``, 20.00 x 10.24 um
+   * - 2,962.56
+     - ``VDD``, 20.00 x 10.24 um
+     - ``VSS``, 20.00 x 25.24 um
+   * - 4,147.68
+     - ``VSS``, 20.00 x 25.24 um
+     - ``VDD``, 20.00 x 10.24 um
+   * - 5,332.80
+     - ``VDD``, 20.00 x 10.24 um
+     - ``VSS``, 20.00 x 25.24 um
+
+Currents below are the power over 1.20 V at the typical corner. Full load is
+all four quarters streaming the rain scene with four returns per pixel.
+
+.. list-table:: Supply current
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current per rail (mA)
+     - Average per tap (mA)
+     - Run
+   * - full load, whole workload run
+     - 206.5
+     - 172.1
+     - 34.4
+     - top sign-off, each partition counted by its own sign-off run
+   * - full load, two steady rows
+     - 210.3
+     - 175.3
+     - 35.1
+     - power check
+   * - grid design point, 1.25 times full load
+     - 258.1
+     - 215.1
+     - 43.0
+     - top sign-off, scaled
+   * - one quarter streaming
+     - 57.7
+     - 48.1
+     - 9.6
+     - power check
+   * - idle, every quarter enabled and no beat offered
+     - 5.36
+     - 4.47
+     - 0.89
+     - power check
+
+The five taps of a rail do not share the current evenly. The north taps run
+on to the straps over the partitions, and the south taps end on the ring
+(*Back end*, section *Top-level power grid*). The share of each tap has not
+been solved on this grid, so do not size a tap's connection for the average
+alone.
+
+Sign-off solves the static drop with ideal supplies at the taps. At full
+load the top drops 0.572% on ``VDD`` and 0.672% (8.07 mV) on ``VSS``
+against the specification's 1.28%, and the partition drops 0.070% against
+0.32% (top sign-off, partition sign-off). The drop of the chip's own grid up
+to the taps adds to these. The IR maps of the hand-off give the drop of
+each workload, with the power of a window of steady rows.
+
+.. list-table:: Static drop at the top, IR maps of the power check
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - ``VDD``
+     - ``VSS``
+   * - full load
+     - 210.0
+     - 0.583%
+     - 0.685%
+   * - one quarter streaming
+     - 57.8
+     - 0.231%
+     - 0.211%
+   * - idle
+     - 5.44
+     - 0.090%
+     - 0.081%
+
+Clocks
+------
+
+.. list-table:: Clocks (periods from the SDC, arrivals from the top sign-off)
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, func and mbist
+     - Period, shift
+     - Insertion delay, slow / typical / fast
+     - Skew at the port registers, slow
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.2727 ns (137.5 MHz)
+     - 40 ns
+     - 4.33 / 2.67 / 1.78 ns
+     - 0.47 ns
+   * - ``apb_clk``
+     - ``apb_pclk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.63 / 0.39 / 0.26 ns
+     - 0.02 ns
+
+The insertion delay is the mean clock arrival at the top's own registers,
+counted from the clock pin. The registers inside the partitions are
+balanced with them, since the top's tree clocks each partition's clock pin
+early by the latency that the partition's view states (*Back end*, section
+*Top clock tree*). For the chip's clock tree, treat each clock pin as a sink
+with this insertion delay, so that the chip's registers that talk to the
+block are clocked together with the block's registers. The port budgets
+below assume this.
+
+Timing assumes 220 ps of setup and 50 ps of hold uncertainty on both clocks
+in every mode, and 5% early and late derates on cells and nets. Both clock
+pins are taken as driven by an ``sg13g2_buf_4``. The clock slew at the
+registers is at most 86.5 ps at the typical corner (top sign-off). The two
+clocks have no phase or frequency relation. Every crossing between them is
+a synchronized handshake (*Salzwedel-MRR specification*, section *Clocks,
+modes and resets*). Keep ``apb_pclk`` running whenever the core leaves a reset,
+because the core then reloads its configuration from the APB registers.
+
+Inside a partition the tree from its ``core_clk`` pin to its registers
+takes 1.60 to 2.04 ns at slow, 1.02 to 1.31 ns at typical and 0.69 to
+0.88 ns at fast. These are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the partition's Liberty views, written from
+the routed partition of the partition sign-off.
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum time low
+     - Clock while low
+   * - ``core_rst_n``
+     - ``core_clk``
+     - four ``core_clk`` cycles
+     - must run
+   * - ``apb_presetn``
+     - ``apb_clk``
+     - four ``apb_pclk`` cycles
+     - must run
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain, so you may release them at any time. The
+minimum lengths are those of *Salzwedel-MRR interface*, section *Resets*.
+While ``core_rst_n`` is low every clock gate of the block is open, and the
+gated registers and SRAMs are reset at clock edges, so the clock must run
+during the reset. No port accepts a transfer while the logic behind it is in
+reset: ``hist{q}_ready``, ``res_valid`` and ``apb_pready`` are low.
+
+A core reset keeps the APB registers, and the core reloads the last
+committed set from them before any quarter takes a beat. When ``ENABLE`` was
+committed before the reset and every enabled stream offers its ``hist_sof``
+beat from the release on, each enabled quarter takes beat 1 of its first
+pixel at most 49 ``core_clk`` cycles after the release, with ``apb_pclk`` at
+50 MHz. The bench's workload run measured 23 cycles (top sign-off). An APB
+reset returns the registers to their reset values and leaves the core
+running. A transfer in the first six ``apb_pclk`` cycles after its release
+can take one wait state.
+
+In ``test_mode`` the synchronizers are bypassed and the tester drives both
+resets directly. The SDC bounds each reset by one period of its own clock
+(40 ns in shift) with ``set_max_delay -ignore_clock_latency`` and checks no
+hold on it.
+
+Port budgets
+------------
+
+A budget is the time that the outside of the block may take within the
+cycle, given as an input or output delay. It counts from the mean clock
+arrival at the block's own registers, so the block's clock latency cancels
+in it. For an input it covers the launching register's clock-to-output and
+the wire to the pin, and for an output the wire from the pin and the setup
+of the capturing register. Every minimum delay is 0.
+
+.. list-table:: Top-level port budgets (mode SDCs of the top)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget, func and mbist
+     - Budget, shift
+   * - ``hist{q}_valid``, ``hist{q}_sof``, ``hist{q}_frame``,
+       ``hist{q}_data`` in, ``hist{q}_ready`` out
+     - ``core_clk``
+     - 2.9 ns
+     - 16 ns
+   * - ``res_ready`` in, ``res_valid`` and ``res_data`` out
+     - ``core_clk``
+     - 3.6 ns
+     - 16 ns
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata`` in, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+       out
+     - ``apb_clk``
+     - 9.0 ns
+     - 16 ns
+   * - ``test_mode``, ``scan_en``, ``mbist_mode``, ``mbist_start`` in,
+       ``mbist_done`` and ``mbist_fail`` out
+     - ``core_clk``
+     - 3.6 ns
+     - 16 ns
+   * - ``scan_in[18:0]`` in, ``scan_out[18:0]`` out
+     - ``core_clk``
+     - 3.6 ns
+     - 16 ns
+   * - ``scan_in[19]`` in, ``scan_out[19]`` out
+     - ``apb_clk``
+     - 9.0 ns
+     - 16 ns
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 0, bounded by a 7.2727 ns maximum delay
+     - 16 ns, bounded by 40 ns
+   * - ``apb_presetn``
+     - ``apb_clk``
+     - 0, bounded by a 20 ns maximum delay
+     - 16 ns, bounded by 40 ns
+
+The budgets assume an ``sg13g2_buf_4`` driving every input, 10 fF on every
+output and a fanout of at most 8. Between the two clocks the SDC sets a
+maximum delay of one ``core_clk`` period (40 ns in shift) with
+``-ignore_clock_latency`` and no hold check, in both directions. Every
+exception carries its reason in a comment.
+
+The mode SDCs of the repository, which sign-off reads, count each budget
+from the register nearest the mean arrival, found at every corner by the
+sign-off command's ``at_mean_arrival``. The hand-off SDCs stand alone, so
+there is one for each mode and corner. Each delay in them is a plain number
+against the named clock (``core_clk`` or ``apb_clk``), counted from the
+clock's edge at its pin, and the budget that it stands for is given as a
+comment at the end of its line. For an input the number is the budget plus
+the clock arrival at that register, and for an output the budget less it,
+with the late arrival for ``-max`` and the early one for ``-min``. A comment
+above each group names the register and its two arrivals. Clocks are
+propagated and on-chip variation is on, as in sign-off, and ``make
+handoff`` stops unless the register and its arrival equal those that
+sign-off recorded. At chip level, with the chip's tree balanced to the
+block's registers, the budgets in the comments are the chip's share of the
+cycle.
+
+The partition's own budgets are derived in *Physical flow*, section *Port
+budgets*. You need them only to time a partition on its own.
+
+Power states
+------------
+
+The block saves power by stopping clocks inside itself. It has no supply
+states, and the chip keeps both clocks running at the pins in every state.
+Each partition is OFF, SLEEP, WAKE or RUN as *Salzwedel-MRR interface*,
+section *Power states*, describes, and the top's power controller moves it
+between them without help from the chip.
+
+.. list-table:: Power of the block's states (power check)
+   :header-rows: 1
+
+   * - State
+     - How it is reached
+     - Standard cells (mW)
+     - With SRAMs (mW)
+   * - full load
+     - four quarters streaming
+     - 184.4
+     - 210.3
+   * - one quarter streaming
+     - one bit of ``ENABLE`` set
+     - 51.5
+     - 57.7
+   * - idle
+     - every quarter enabled, no beat offered
+     - 5.36
+     - 5.36
+
+A partition whose quarter is disabled stays OFF and draws 9 uW of
+standard-cell power (power check).
+
+A quarter starts and sleeps as follows:
+
+#. Software sets its bit of ``ENABLE`` and writes ``COMMIT``. The partition
+   leaves OFF at the frame alignment and starts at its stream's next
+   ``hist_sof`` beat (*Salzwedel-MRR interface*, section *Frame
+   alignment*).
+#. When it has nothing to do, it reports ``pwr_idle`` and drops its readys.
+   The controller withdraws ``pwr_run`` and then stops its clock (SLEEP).
+#. A histogram valid on its stream, a neighbor's edge-list valid, a frame
+   alignment or ``mbist_mode`` wakes it. The controller starts its clock
+   (WAKE) and raises ``pwr_run`` two cycles later (RUN), and the partition
+   raises its readys again. The front end only holds valid until ready.
+
+The top stops the clocks of each result FIFO, the merge and its BIST engine
+while they have nothing to do. While ``mbist_mode`` is 1 every clock runs,
+and while ``core_rst_n`` is low every clock gate is open. The wake time has
+not been measured as a figure of its own. The bench's ``sleep`` run covers
+sleep and wake in mid-row and wake by a neighbor's list.
+
+Scan
+----
+
+The design has full scan on 20 chains, all on the south edge. Every flop is
+a scan flop with an asynchronous reset pin, every clock gate takes
+``test_mode`` as its test enable, and no chain ends on the first stage of a
+synchronizer.
+
+.. list-table:: Scan chains (traced in the routed top and the routed
+   partition)
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Flops per chain
+     - Shift clock
+   * - 4p, 4p+2 (p = 0 to 3)
+     - partition ``u_part<p>``, on its ``scan_in[0]`` and ``scan_in[2]``
+     - 1,141
+     - ``core_clk``
+   * - 4p+1, 4p+3
+     - partition ``u_part<p>``, on its ``scan_in[1]`` and ``scan_in[3]``
+     - 1,142
+     - ``core_clk``
+   * - 16, 17, 18
+     - the top's core registers
+     - 372, 372, 373
+     - ``core_clk``
+   * - 19
+     - the APB registers
+     - 256
+     - ``apb_pclk``
+
+That is 19,637 scan flops. To shift, hold ``test_mode`` and ``scan_en`` at
+1 and ``mbist_mode`` at 0, hold both resets high, and clock ``core_clk`` and
+``apb_pclk`` at 40 ns (25 MHz). A full load takes 1,142 shift cycles
+(45.7 us). No chain mixes the two clocks. The shift SDC leaves ``scan_en``
+free, so capture is timed at the same 40 ns period. At-speed capture is not
+constrained. In the top sign-off, shift mode has +13.149 ns of setup slack
+at slow and +0.094 ns of hold slack at fast.
+
+The chain lists give every flop in shift order. They are written by the scan
+stage to ``build/mrr_top/scan_chains.txt`` and
+``build/mrr_resolver/scan_chains.txt``, and the names inside a partition
+take the instance prefix ``u_part<p>/``. Some chains end on data registers
+without a reset, so ``scan_out`` can be unknown until a full load has been
+shifted in. The four-state check of the run record *Project checks on the
+final databases* saw 6 of the 20 bits unknown in some cycle after the
+reset.
+
+Memory BIST
+-----------
+
+The BIST runs a March C- test (up w0, up r0 w1, up r1 w0, down r0 w1, down
+r1 w0, up r0) over every word of all 18 SRAMs at once, through their BIST
+ports at the full ``core_clk`` rate. To run it:
+
+#. Stop the streams. While ``mbist_mode`` is 1 every ``hist{q}_ready`` is
+   low and every clock of the block runs.
+#. Set ``mbist_mode`` to 1 and hold it for the whole test.
+#. Raise ``mbist_start``, as a pulse or as a level. A rising edge starts the
+   march.
+#. Wait for ``mbist_done``. The march took 2,569 ``core_clk`` cycles
+   (18.7 us at 137.5 MHz) in the bench's ``mbist`` run (top sign-off).
+#. Read ``mbist_fail[17:0]``. A bit at 1 marks an SRAM that returned other
+   data than expected. ``mbist_done`` and ``mbist_fail`` hold until the next
+   start or a core reset.
+
+.. list-table:: Fail bits
+   :header-rows: 1
+
+   * - Bit
+     - SRAM
+     - Macro
+   * - 4p (p = 0 to 3)
+     - ``u_part<p>.u_hist_ram0``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - 4p+1
+     - ``u_part<p>.u_hist_ram1``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - 4p+2
+     - ``u_part<p>.u_list_ram0``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+   * - 4p+3
+     - ``u_part<p>.u_list_ram1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+   * - 16
+     - ``u_fifo_west.u_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+   * - 17
+     - ``u_fifo_east.u_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+
+The march overwrites every SRAM. Apply a core reset before the streams start
+again, since no bench run returns to streaming from ``mbist_mode`` without
+one. The march passes on the RTL and on the synthesized and routed netlists
+in the top sign-off, but no run shows a fail bit set, because no fault can
+be injected from the ports.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/mrr_top/`` and ``build/handoff/mrr_resolver/``, from the
+routed database that the level's sign-off run read and the parasitics that
+it extracted. The chip needs those of ``mrr_top``. The partition's views are
+needed only to take the top apart or to time it flat. In the table,
+``<level>`` is ``mrr_top`` or ``mrr_resolver``, ``<corner>`` is ``slow``,
+``typ`` or ``fast``, and ``<mode>`` is ``func``, ``shift`` or ``mbist``.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Contents
+   * - GDS
+     - one for each level
+     - The full layout, with the kit's cell and SRAM layouts merged in, and
+       at the top the partition's GDS. The rows hold only plain fillers, and
+       no metal fill has been added.
+   * - LEF abstract
+     - ``<level>.lef``
+     - Outline, signal pins, supply pins (the taps at the top, the TopMetal1
+       straps in the partition), and every layer that the level routes on
+       as an obstruction over the whole outline, with the pins cut out. Read
+       it with the kit's technology LEF.
+   * - Liberty
+     - ``<level>_<corner>.lib``
+     - Slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. Scalar
+       arcs with the clock tree's latency in them, each view written with
+       its own corner alone and without input drivers.
+   * - Verilog
+     - ``<level>.v``, ``<level>.pg.v``
+     - The routed netlist without and with supply pins, fillers left out and
+       antenna diodes kept. The top instantiates ``mrr_resolver`` four times
+       and the FIFO SRAM twice, so link the partition's netlist for a flat
+       view.
+   * - SPEF
+     - ``<level>_<corner>.spef``
+     - Parasitics of the level's own nets, as sign-off extracted them. The
+       slow and fast files scale the capacitance in their unit
+       (``*C_UNIT 1.12 PF`` and ``0.88 PF``), so read them with a tool that
+       honours it.
+   * - SDC
+     - ``<level>.<mode>.<corner>.sdc``
+     - Clocks, case analysis, budgets as plain numbers (see Port budgets),
+       crossings, derates and the drivers and loads assumed.
+   * - IR maps and power figures
+     - from ``make power`` and ``make ir-maps``
+     - Static drop maps of each level and the power of each workload
+       (*Physical flow*, section *IR maps*).
+
+For placement and routing, read the top's LEF. For chip timing, the Liberty
+view of each corner stands for the block. Its arcs are scalars and do not
+follow the edge that the chip gives an input, so every view limits the edge
+at each data input to 0.20 ns (``max_transition``) at every corner. Drive
+each input of ``mrr_top`` with an edge of at most 0.20 ns. For the closest
+timing, link the netlists of both levels and read the SPEF of each level
+into its own instances, with the kit's Liberty for the cells and SRAMs, as
+the flat-timing check does (*Salzwedel-MRR verification*, section *Flat
+timing beside sign-off*). The kit's fast SRAM models are characterized at
+-55 C, and the fast corner pairs them with the cells at -40 C. For LVS, use
+the GDS with the netlist that has supply pins.
+
+Inside the top, the partition inputs that a neighbor partition drives
+across a channel (``west_in_*``, ``east_in_*``) have no such limit (*Back
+end*, section *Finish and views*). The abstracts carry no antenna figures.
+Inside the top, a diode sits beside every gate that a top input drives,
+unless that gate lies within 50 um of the pin (*Back end*, section *Top
+routing*).
+
+Known limitations
+-----------------
+
+The open items are kept with their figures in ``signoff/pending``, which
+sign-off reads, and summed up under *Open items* in the overview of the
+repository. Those that concern integration are these:
+
+- The block is not signed off. The top's last sign-off run missed one slew
+  limit, 0.2388 ns against the partition view's 0.20 ns at
+  ``u_part0/hist_data[38]`` at slow, whose port buffer sits 138 um from the
+  pin (top sign-off).
+- Flat timing of the top with the four partitions' netlists misses setup by
+  2 ps at slow in func, from ``u_part2/u_east_sender.busy`` into
+  ``u_power.g_part[3].wake_count[0]``. Sign-off against the views meets the
+  same path (+0.075 ns), and every hold path meets (+0.090 ns at worst).
+- The check that no SRAM enable is asserted in an idle cycle could not run on
+  the gate-level trace of this pass, because the workload run pulses the core
+  reset a second time.
+- No ``make signoff`` has yet been run from a clean checkout.
+- DRC at the top ran the kit's main deck only, and density was checked at
+  neither level. The GDS holds no metal fill.
+- The split of the supply current among the five taps has not been solved
+  on this grid.
+- The scan shift simulation ran on the databases of the run record *Project
+  checks on the final databases* and has not been repeated on the closure
+  pass's layouts. No test patterns are delivered.
+- No run shows a BIST fail bit set (see Memory BIST).
+- The power check ran on the routed netlists of the closure pass's first
+  top sign-off run, not on those of the second.
+
+Runs cited
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name on this page
+     - Run
+     - Record
+   * - top sign-off
+     - second whole ``signoff run`` of ``mrr_top`` in the closure pass, whose
+       figures were recorded with ``--record`` on 24 December 2026
+     - *Closure pass on both levels*, section *Top ECO and sign-off*
+   * - routed top
+     - the routed database that the top sign-off read
+     - the same
+   * - partition sign-off
+     - whole ``signoff run`` of ``mrr_resolver`` in the closure pass that
+       ended ``SIGNOFF PASS``, on 24 December 2026
+     - *Closure pass on both levels*, section *Partition sign-off*
+   * - routed partition
+     - the routed database that the partition sign-off read
+     - the same
+   * - power check
+     - ``make power`` and ``make ir-maps`` on the routed netlists and
+       layouts of the first top sign-off run of the closure pass, at the
+       typical corner
+     - *Closure pass on both levels*, section *Top ECO and sign-off*

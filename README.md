@@ -58,7 +58,7 @@ power ratios are estimates where marked.
 | `flow/` | ORFS synthesis settings, the project's Tcl stages and the make files of the checks |
 | `scripts/` | the project's own checks, the floorplan check and the CI driver |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
-| `doc/` | specification, interface, design review, verification, physical flow and back end |
+| `doc/` | specification, interface, integration notes, design review, verification, physical flow and back end |
 | `runs/` | run records |
 
 ## Tools
