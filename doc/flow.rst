@@ -160,15 +160,20 @@ The top floorplan
 -----------------
 
 The four partitions sit in a row at the north of the core, ``u_part0`` to
-the west. Channels are 29.76 um, the widest on the 0.48 um
+the west. A 7.68 um strip of rows beside each outer partition holds the
+ties and diodes of its unused neighbor inputs, which otherwise sat in the
+port strip with their wires down the margin inside the ring. Channels are 29.76 um, the widest on the 0.48 um
 site grid that does not exceed 30 um, which keeps the partitions' pins on
 tracks. The band under the partitions is the FIFO SRAM height (118.78 um)
-plus a 7.56 um pin keep-out plus 90.72 um of rows for the FIFO and writer
-logic, rounded up to rows: 219.24 um. About 370 nets run along the band,
+plus a 7.56 um pin keep-out plus 105.84 um of rows for the FIFO and writer
+logic, rounded up to rows: 234.36 um. About 370 nets run along the band,
 and beside each FIFO SRAM only these rows and Metal5 over the SRAM carry
 them. With 30.24 um of rows global routing overflowed there and spilled
-over the partitions. Two rows (7.56 um) over the partitions
-hold the buffers of the histogram ports. These rows are a fence (an
+over the partitions, and at 90.72 um it still overflowed east of the west
+FIFO in some placements (``runs/port-strip.rst``). Three rows (11.34 um)
+over the partitions hold the buffers of the histogram ports. ``cut_rows``
+takes away the row that touches the partitions' north edge, whose supply
+rail would lie on their obstructions, so two rows remain. These rows are a fence (an
 exclusive region) for the buffers, delay cells and diodes on histogram
 nets, the buffers that drive only such cells, and the ties of partition
 pins on the partitions' north edge, so that repair buffers and diodes of
@@ -198,11 +203,11 @@ ring fills a 30.24 um margin on every side.
    * - Figure
      - Value
    * - core width
-     - 4 x 1,440.00 + 3 x 29.76 = 5,849.28 um
+     - 4 x 1,440.00 + 3 x 29.76 + 2 x 7.68 = 5,864.64 um
    * - core height
-     - 219.24 + 960.12 + 7.56 = 1,186.92 um
+     - 234.36 + 960.12 + 11.34 = 1,205.82 um
    * - die
-     - 5,909.76 x 1,247.40 um
+     - 5,925.12 x 1,266.30 um
 
 Each ``hist{q}_*`` pin sits on the north edge straight above the partition
 pin it feeds. Results, clock, resets, APB, scan and BIST pins are spread

@@ -13,9 +13,15 @@ set ring_width 10.0
 set ring_spacing 5.0
 set ring_offset 5.0
 # About 370 nets run along the band, and beside the FIFO SRAMs only the strip above them and Metal5 carry them.
-# With 30.24 um of rows there, global routing overflowed and spilled over the partitions.
-set logic_strip 90.72
-set port_strip 7.56
+# With 30.24 um of rows there, global routing overflowed and spilled over the partitions. At 90.72 um it overflowed
+# east of the west FIFO in some placements (21 gcells after 50 extra iterations) and in others detoured band nets
+# 2 mm up the channels.
+set logic_strip 105.84
+# Rows over the partitions hold the histogram port buffers, their hold delay cells and diodes. cut_rows takes the row
+# that touches the partitions' north edge, whose rail would lie on their obstructions, so 7.56 um left one row: over
+# u_part0 it carried about 520 um of cells for ports spanning 207 um, and a buffer 137 um from its pin broke the
+# view's 0.20 ns input slew limit. Three rows leave two.
+set port_strip 11.34
 # Rows beside the outer partitions' west and east edges hold the ties and diodes of their unused edge-list inputs.
 # Without them the ties sat in the port strip and their wires ran down the margin inside the ring, which overflowed.
 set end_strip 7.68

@@ -129,6 +129,27 @@ foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+
     }
   }
 }
+# Add the top's SRAM read nets within 10% of their load limit
+# The next round's routing can add to a read net that this round judged: an east FIFO read pin ended at 64.9 fF
+# against 64 fF, which report_check_types did not list as a violator. The partition's read pins end under the limit.
+set read_load_limit 0.064
+if {$design eq "mrr_top"} {
+  foreach pin [get_pins -quiet -hierarchical */A_DOUT*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
+      error "no load read for [get_full_name $pin]"
+    }
+    if {$load <= 0.9 * $read_load_limit} continue
+    set name [get_full_name $pin]
+    set split [string last / $name]
+    set iterm [[$block findInst [string range $name 0 [expr {$split - 1}]]] findITerm [string range $name [expr {$split + 1}] end]]
+    dict set heavy [[$iterm getNet] getName] $iterm
+  }
+}
 set output_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 dict for {name driver} $heavy {
   set net [$driver getNet]
@@ -221,8 +242,15 @@ set hold_margin 0.08
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 
+# Legalize the new and resized cells
+# At the top, repair can drop a buffer on a wire that runs up a channel, a plain keep-out, and the band's rows lie up
+# to 960 um away: one on u_part1's west_out_ready sat 460 um up channel 1.
 fence_cells
-detailed_placement
+if {$design eq "mrr_top"} {
+  detailed_placement -max_displacement $max_displacement
+} else {
+  detailed_placement
+}
 check_placement -verbose
 
 # Unroute the nets of every new, resized or moved cell

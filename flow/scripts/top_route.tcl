@@ -255,6 +255,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Stop on what the router left
-if {$violations || $antennas} {
-  error "routing left $violations router violations and $antennas antenna violations"
+# Antenna violations that three rounds leave go on to the ECO, which repairs antennas after its own routing and
+# stops on any that remain. One east FIFO read-data net kept a ratio of 262 against 200 here.
+if {$violations} {
+  error "routing left $violations router violations"
+}
+if {$antennas} {
+  puts "Antenna violations left to the ECO: $antennas"
 }
