@@ -119,8 +119,8 @@ def drop_map(voltage_csv, net, bin_um, out_stem):
     for (i, j), drop in bins.items():
         pixels[rows - 1 - j][i] = colour(drop / worst if worst > 0 else 0.0)
 
-    # Enlarge each square to a block of pixels, about 400 pixels across
-    scale = max(1, 400 // max(columns, rows))
+    # Enlarge each square to a block of pixels, about 800 pixels across
+    scale = max(1, 800 // max(columns, rows))
     pixels = [[pixel for pixel in row for _ in range(scale)] for row in pixels for _ in range(scale)]
     write_png(f"{out_stem}.png", pixels)
     return worst, worst_pin[1]

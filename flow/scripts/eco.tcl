@@ -175,6 +175,44 @@ dict for {name driver} $heavy {
 global_connect
 puts "Buffers at macro outputs: [dict size $heavy]"
 
+# Split the top's slow long wires on critical paths with a repeater halfway
+# repair_design judges a wire by its slew and load limits, which a sg13g2_buf_16 meets on 1.5 mm of Metal3 while the
+# far end's 0.5 ns edge slows the next cell by 0.3 ns. scan_in[0] reached u_part0 0.102 ns late at slow through such a
+# net, which repair_timing could not buffer again (RSZ-0075); a repeater halfway gave +0.021 ns. Long wires on paths
+# with slack are left alone, since a repeater there only adds its own delay.
+set repeater [[ord::get_db] findMaster sg13g2_buf_16]
+set long_wire [dbu 1000.0]
+set critical_slack 0.05
+set slow_edge 0.3
+set repeaters 0
+if {$design eq "mrr_top"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [regexp {^(clk|clock|delaynet)} [$net getName]]} continue
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    lassign [$net getITerms] driver load
+    if {![$driver isOutputSignal]} {
+      lassign [list $load $driver] driver load
+    }
+    if {![$driver isOutputSignal] || ![$load isInputSignal] || [[[$driver getInst] getMaster] isBlock]} continue
+    set near_end [$driver getBBox]
+    set far_end [$load getBBox]
+    if {abs([$near_end xMin] - [$far_end xMin]) + abs([$near_end yMin] - [$far_end yMin]) < $long_wire} continue
+    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    if {[get_property $pin slack_max] >= $critical_slack || [get_property $pin slew_max] <= $slow_edge} continue
+    set buffer [odb::dbInst_create $block $repeater repeater_${to}_$repeaters]
+    $buffer setLocation [expr {([$near_end xMin] + [$far_end xMin]) / 2}] [expr {([$near_end yMin] + [$far_end yMin]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set far [odb::dbNet_create $block repeater_net_${to}_$repeaters]
+    $load disconnect
+    $load connect $far
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far
+    incr repeaters
+  }
+  global_connect
+}
+puts "Repeaters on slow long wires: $repeaters"
+
 # Size up the buffers that drive a net breaking a slew or load limit once routed
 # repair_design judges a net that it has touched on an estimate of its wire, which misses a route round an SRAM. A
 # buffer driving both list SRAMs' A_DIN pins round the upper one kept a 0.89 ns edge through three rounds.
