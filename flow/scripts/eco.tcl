@@ -179,7 +179,12 @@ puts "Buffers at macro outputs: [dict size $heavy]"
 # repair_design judges a wire by its slew and load limits, which a sg13g2_buf_16 meets on 1.5 mm of Metal3 while the
 # far end's 0.5 ns edge slows the next cell by 0.3 ns. scan_in[0] reached u_part0 0.102 ns late at slow through such a
 # net, which repair_timing could not buffer again (RSZ-0075); a repeater halfway gave +0.021 ns. Long wires on paths
-# with slack are left alone, since a repeater there only adds its own delay.
+# with slack are left alone, since a repeater there only adds its own delay, unless their far end breaks the slew
+# limit: a sg13g2_nand2_2 driving 1.2 mm kept a 2.78 ns edge through three rounds of repair_design.
+set over_limit {}
+foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+  dict set over_limit $name 1
+}
 set repeater [[ord::get_db] findMaster sg13g2_buf_16]
 set long_wire [dbu 1000.0]
 set critical_slack 0.05
@@ -197,8 +202,10 @@ if {$design eq "mrr_top"} {
     set near_end [$driver getBBox]
     set far_end [$load getBBox]
     if {abs([$near_end xMin] - [$far_end xMin]) + abs([$near_end yMin] - [$far_end yMin]) < $long_wire} continue
-    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    if {[get_property $pin slack_max] >= $critical_slack || [get_property $pin slew_max] <= $slow_edge} continue
+    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+    set pin [get_pins $name]
+    set critical [expr {[get_property $pin slack_max] < $critical_slack && [get_property $pin slew_max] > $slow_edge}]
+    if {!$critical && ![dict exists $over_limit $name]} continue
     set buffer [odb::dbInst_create $block $repeater repeater_${to}_$repeaters]
     $buffer setLocation [expr {([$near_end xMin] + [$far_end xMin]) / 2}] [expr {([$near_end yMin] + [$far_end yMin]) / 2}]
     $buffer setPlacementStatus PLACED
