@@ -118,6 +118,20 @@ at the typical corner, which is about 0.18 ns at slow. It then puts an
 ``sg13g2_buf_8`` at each macro output whose net breaks a slew or load
 limit, because the resizer neither sizes nor buffers a net that a macro
 drives (a partition output at the top, an SRAM read pin in the partition).
+At the top it also buffers every SRAM read net whose load exceeds 90% of
+64 fF, because the next round's routing can add to a net that this round
+judged: an east FIFO read pin ended at 64.9 fF, and
+``report_check_types -violators`` did not list it. It then puts an
+``sg13g2_buf_16`` halfway along each two-pin net of 1 mm or more whose load
+has under 0.05 ns of setup slack and an edge over 0.3 ns, or breaks its
+slew limit. ``repair_design`` judges such a wire only by its limits, and
+``repair_timing`` could not buffer again the net that left ``scan_in[0]``
+0.102 ns late at ``u_part0`` in the flow's timing. Sign-off read +0.179 ns
+on the same path: with both corners loaded, the flow's port reference
+register arrives 0.28 ns later than the one that sign-off finds at slow
+alone (4.706 against 4.425 ns), so the flow is that much stricter on input
+ports and more lenient on output ports. Long wires on paths with slack keep
+no repeater, since there it adds only its own delay.
 At the top it first puts each partition driver that lies more than 50 um
 from the south-edge partition pin it drives back beside that pin, since the
 global placer had pulled the one for ``u_part3``'s ``test_mode`` 1.4 mm away.
@@ -126,12 +140,16 @@ stage and here: they cross plain channels, where no cell may sit, and hold
 cells that repair put there were legalized up to 810 um into the band. It
 then repairs slew, capacitance, setup and hold
 with margins of 10% (20% at the top, where two routed loads of a round's
-new wires ended at 310 and 305 fF with 10%), 0.05 ns and 0.08 ns, legalizes,
+new wires ended at 310 and 305 fF with 10%), 0.05 ns and 0.08 ns, legalizes
+(at the top within 1,000 um, since repair can drop a buffer on a wire that
+runs up a channel),
 removes the wires of
 every net whose cells were added, resized or moved, and routes them again.
 Incremental global routing must start before the first edit, because a net
 made earlier gets no guides and stays unrouted. The stage fails on any
-router violation, antenna or unrouted net. Antenna repair legalizes its own
+router violation, antenna or unrouted net. The route stage hands the
+antenna violations that its own three rounds of repair leave to this
+stage. Antenna repair legalizes its own
 diodes, so the fences are lifted around it: the port strip's fence had kept
 eight diodes of histogram nets out of the only rows near their pins.
 

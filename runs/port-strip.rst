@@ -85,3 +85,25 @@ fixed:
   pin even at 64.8 fF, although ``-verbose`` reported it as violated. The
   ECO now reads the load of every SRAM read net at the top and buffers
   those over 90% of the limit.
+
+Kept floorplan
+--------------
+
+The top with three strip rows and the taller band, on the partition of the
+last sign-off, routed globally in 13 extra iterations with 1.87 m of wire
+(-0.385 ns at slow before repair, +0.235 ns and hold +0.146 ns at fast
+after it) and in detail with no violation. Its first sign-off run passed
+every check but two slew limits: ``place5920/A`` read 2.782 ns and
+``_8069_/Y`` 2.68 ns against 2.507 ns, a ``sg13g2_nand2_2`` driving 1.2 mm
+of the band that three rounds of ``repair_design`` had left. The ECO's
+third round also ended at -0.102 ns on ``scan_in[0]`` into ``u_part0``, a
+``sg13g2_buf_16`` driving 1.56 mm with a 0.5 ns edge at its far end, which
+sign-off read at +0.179 ns because its port reference register arrives
+0.28 ns earlier than the flow's (the flow loads both corners at once).
+
+The ECO now puts a repeater halfway on two-pin nets of 1 mm or more whose
+load breaks its slew limit, or has under 0.05 ns of setup slack behind an
+edge over 0.3 ns. A first version that split every two-pin net over 1.5 mm
+added 0.2 ns to ``scan_in[12]``, whose wire was fast, and was dropped.
+One round on the second round's database with the kept version put two
+repeaters and ended at setup +0.021 ns with no slew or load violator.
