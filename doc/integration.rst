@@ -31,9 +31,9 @@ grid.
    * - Figure
      - Value
    * - outline
-     - 5,925.12 x 1,247.40 um (7.391 mm2)
+     - 5,925.12 x 1,266.30 um (7.503 mm2)
    * - core, inside the supply ring
-     - 5,864.64 x 1,186.92 um, 30.24 um from every edge
+     - 5,864.64 x 1,205.82 um, 30.24 um from every edge
    * - layers used
      - Metal1 to TopMetal2 over the whole outline
 
@@ -54,22 +54,22 @@ TM2.bR).
      - Size (um)
    * - ``u_part0``
      - ``mrr_resolver``
-     - 37.92, 249.48
+     - 37.92, 264.60
      - R0
      - 1,440.00 x 960.12
    * - ``u_part1``
      - ``mrr_resolver``
-     - 1,507.68, 249.48
+     - 1,507.68, 264.60
      - R0
      - 1,440.00 x 960.12
    * - ``u_part2``
      - ``mrr_resolver``
-     - 2,977.44, 249.48
+     - 2,977.44, 264.60
      - R0
      - 1,440.00 x 960.12
    * - ``u_part3``
      - ``mrr_resolver``
-     - 4,447.20, 249.48
+     - 4,447.20, 264.60
      - R0
      - 1,440.00 x 960.12
    * - ``u_fifo_west.u_ram.u_macro``
@@ -85,10 +85,10 @@ TM2.bR).
 
 The partitions stand 29.76 um apart in plain channels that hold no cell, all
 in the same orientation, so that the edge-list pins of neighbors face each
-other at equal heights. The band under them is 219.24 um high and holds the
-FIFO SRAMs and the top's logic, and the rows over the partitions (7.56 um)
-hold the histogram port buffers. The derivation is in *Physical flow*, section
-*The top floorplan*.
+other at equal heights. The band under them is 234.36 um high and holds the
+FIFO SRAMs and the top's logic. The strip over the partitions is 11.34 um
+high, and its upper two rows hold the histogram port buffers. The derivation
+is in *Physical flow*, section *The top floorplan*.
 
 Pins
 ----
@@ -97,7 +97,7 @@ Every signal pin of the top is a 0.20 x 1.00 um Metal2 rectangle on the
 outline. The north edge has 220 at a pitch of 3.84 um and the south edge 214
 at a pitch of 5.28 um. The west and east edges have no pins.
 
-.. list-table:: North edge, y = 1,247.40 um (routed top of the top sign-off)
+.. list-table:: North edge, y = 1,266.30 um (routed top of the top sign-off)
    :header-rows: 1
 
    * - Pins
@@ -259,8 +259,8 @@ all four quarters streaming the rain scene with four returns per pixel.
      - Average per tap (mA)
      - Run
    * - full load, whole workload run
-     - 206.5
-     - 172.1
+     - 206.1
+     - 171.8
      - 34.4
      - top sign-off, each partition counted by its own sign-off run
    * - full load, two steady rows
@@ -269,9 +269,9 @@ all four quarters streaming the rain scene with four returns per pixel.
      - 35.1
      - power check
    * - grid design point, 1.25 times full load
-     - 258.1
-     - 215.1
-     - 43.0
+     - 257.7
+     - 214.7
+     - 42.9
      - top sign-off, scaled
    * - one quarter streaming
      - 57.7
@@ -291,7 +291,7 @@ been solved on this grid, so do not size a tap's connection for the average
 alone.
 
 Sign-off solves the static drop with ideal supplies at the taps. At full
-load the top drops 0.572% on ``VDD`` and 0.672% (8.07 mV) on ``VSS``
+load the top drops 0.471% on ``VDD`` and 0.784% (9.41 mV) on ``VSS``
 against the specification's 1.28%, and the partition drops 0.070% against
 0.32% (top sign-off, partition sign-off). The drop of the chip's own grid up
 to the taps adds to these. The IR maps of the hand-off give the drop of
@@ -333,13 +333,13 @@ Clocks
      - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40 ns
-     - 4.33 / 2.67 / 1.78 ns
-     - 0.47 ns
+     - 4.21 / 2.61 / 1.76 ns
+     - 0.26 ns (0.31 ns in shift)
    * - ``apb_clk``
      - ``apb_pclk``
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.63 / 0.39 / 0.26 ns
+     - 0.64 / 0.39 / 0.26 ns
      - 0.02 ns
 
 The insertion delay is the mean clock arrival at the top's own registers,
@@ -354,7 +354,7 @@ below assume this.
 Timing assumes 220 ps of setup and 50 ps of hold uncertainty on both clocks
 in every mode, and 5% early and late derates on cells and nets. Both clock
 pins are taken as driven by an ``sg13g2_buf_4``. The clock slew at the
-registers is at most 86.5 ps at the typical corner (top sign-off). The two
+registers is at most 106.5 ps at the typical corner (top sign-off). The two
 clocks have no phase or frequency relation. Every crossing between them is
 a synchronized handshake (*Salzwedel-MRR specification*, section *Clocks,
 modes and resets*). Keep ``apb_pclk`` running whenever the core leaves a reset,
@@ -576,8 +576,8 @@ That is 19,637 scan flops. To shift, hold ``test_mode`` and ``scan_en`` at
 ``apb_pclk`` at 40 ns (25 MHz). A full load takes 1,142 shift cycles
 (45.7 us). No chain mixes the two clocks. The shift SDC leaves ``scan_en``
 free, so capture is timed at the same 40 ns period. At-speed capture is not
-constrained. In the top sign-off, shift mode has +13.149 ns of setup slack
-at slow and +0.094 ns of hold slack at fast.
+constrained. In the top sign-off, shift mode has +14.037 ns of setup slack
+at slow and +0.037 ns of hold slack at fast.
 
 The chain lists give every flop in shift order. They are written by the scan
 stage to ``build/mrr_top/scan_chains.txt`` and
@@ -717,14 +717,15 @@ The open items are kept with their figures in ``signoff/pending``, which
 sign-off reads, and summed up under *Open items* in the overview of the
 repository. Those that concern integration are these:
 
-- The block is not signed off. The top's last sign-off run missed one slew
-  limit, 0.2388 ns against the partition view's 0.20 ns at
-  ``u_part0/hist_data[38]`` at slow, whose port buffer sits 138 um from the
-  pin (top sign-off).
-- Flat timing of the top with the four partitions' netlists misses setup by
-  2 ps at slow in func, from ``u_part2/u_east_sender.busy`` into
-  ``u_power.g_part[3].wake_count[0]``. Sign-off against the views meets the
-  same path (+0.075 ns), and every hold path meets (+0.090 ns at worst).
+- The block is not signed off. The top sign-off and the partition sign-off
+  each ended ``SIGNOFF PASS``, but as separate runs, and the items below are
+  still open.
+- Flat timing with the four partitions' netlists is recorded only for the
+  earlier top layout, where it missed setup by 2 ps at slow in func, from
+  ``u_part2/u_east_sender.busy`` into ``u_power.g_part[3].wake_count[0]``
+  (run record *Closure pass on both levels*, section *Flat timing*). The
+  top sign-off, which times against the views, meets the same endpoint by
+  +0.278 ns at slow, its worst setup slack.
 - The check that no SRAM enable is asserted in an idle cycle could not run on
   the gate-level trace of this pass, because the workload run pulses the core
   reset a second time.
@@ -735,10 +736,11 @@ repository. Those that concern integration are these:
   on this grid.
 - The scan shift simulation ran on the databases of the run record *Project
   checks on the final databases* and has not been repeated on the closure
-  pass's layouts. No test patterns are delivered.
+  pass's layouts or on the routed top. No test patterns are delivered.
 - No run shows a BIST fail bit set (see Memory BIST).
-- The power check ran on the routed netlists of the closure pass's first
-  top sign-off run, not on those of the second.
+- The power check ran on the routed netlists and layouts of the closure
+  pass's first top sign-off run, an earlier top layout, not on the routed
+  top.
 
 Runs cited
 ----------
@@ -750,9 +752,10 @@ Runs cited
      - Run
      - Record
    * - top sign-off
-     - second whole ``signoff run`` of ``mrr_top`` in the closure pass, whose
-       figures were recorded with ``--record`` on 24 December 2026
-     - *Closure pass on both levels*, section *Top ECO and sign-off*
+     - whole ``signoff run`` of the rebuilt ``mrr_top`` (three-row port strip,
+       band of 234.36 um) that ended ``SIGNOFF PASS``, whose figures were
+       recorded with ``--record`` on 25 December 2026
+     - *Port strip and band of the top*, section *Kept floorplan*
    * - routed top
      - the routed database that the top sign-off read
      - the same
@@ -765,6 +768,6 @@ Runs cited
      - the same
    * - power check
      - ``make power`` and ``make ir-maps`` on the routed netlists and
-       layouts of the first top sign-off run of the closure pass, at the
-       typical corner
+       layouts of the first top sign-off run of the closure pass, an earlier
+       top layout, at the typical corner
      - *Closure pass on both levels*, section *Top ECO and sign-off*
