@@ -271,3 +271,53 @@ dash marks a figure that the stage does not give.
      - 0
      - die 7,390,995
      - ``closure-pass.rst``
+   * - top, strip of five rows
+     - top
+     - global route
+     - -10.99
+     - \-
+     - \-
+     - 0 (35 extra iterations)
+     - \-
+     - \-
+     - ``port-strip.rst``
+   * - top, two strip rows, band unchanged
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - 21
+     - \-
+     - \-
+     - ``port-strip.rst``
+   * - top, put-back strip row and taller band
+     - top
+     - sign-off
+     - \-
+     - \-
+     - \-
+     - 0
+     - 4 shorts
+     - \-
+     - ``port-strip.rst``
+   * - top, three strip rows and taller band, first ECO (two slew misses)
+     - top
+     - sign-off
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``port-strip.rst``
+   * - whole sign-off, rebuilt top with repeaters (recorded)
+     - top
+     - sign-off
+     - +0.278
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0
+     - die 7,502,979
+     - ``port-strip.rst``
