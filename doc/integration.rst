@@ -10,9 +10,11 @@ per rail, two asynchronous clocks (``core_clk`` at 137.5 MHz and
 on its north and south edges only. What the ports do is specified in
 *Salzwedel-MRR interface*.
 
-The block is not signed off yet (see Known limitations). Each figure below
-names the run that made it, and the runs are listed at the end of this page.
-The figures of the final sign-off run will replace them.
+Both levels are signed off by one ``make signoff`` run from a clean
+checkout, which rebuilt them and ended ``SIGNOFF PASS`` at each (run record
+*Sign-off from a clean checkout*). Its routed databases equal those of the
+sign-off runs named below byte for byte. Each figure below names the run
+that made it, and the runs are listed at the end of this page.
 
 Placement
 ---------
@@ -634,8 +636,10 @@ ports at the full ``core_clk`` rate. To run it:
 The march overwrites every SRAM. Apply a core reset before the streams start
 again, since no bench run returns to streaming from ``mbist_mode`` without
 one. The march passes on the RTL and on the synthesized and routed netlists
-in the top sign-off, but no run shows a fail bit set, because no fault can
-be injected from the ports.
+in the top sign-off, and on the routed netlists of the clean run in 2,569
+cycles. In that run's second simulation, one cell of ``u_part2.u_list_ram1``
+(word 37, bit 50) held at 0 set exactly ``mbist_fail`` bit 11 (run record
+*Sign-off from a clean checkout*).
 
 Hand-off views
 --------------
@@ -713,34 +717,30 @@ routing*).
 Known limitations
 -----------------
 
-The open items are kept with their figures in ``signoff/pending``, which
-sign-off reads, and summed up under *Open items* in the overview of the
-repository. Those that concern integration are these:
+``signoff/pending`` lists no miss. These limitations concern integration:
 
-- The block is not signed off. The top sign-off and the partition sign-off
-  each ended ``SIGNOFF PASS``, but as separate runs, and the items below are
-  still open.
-- Flat timing with the four partitions' netlists is recorded only for the
-  earlier top layout, where it missed setup by 2 ps at slow in func, from
-  ``u_part2/u_east_sender.busy`` into ``u_power.g_part[3].wake_count[0]``
-  (run record *Closure pass on both levels*, section *Flat timing*). The
-  top sign-off, which times against the views, meets the same endpoint by
-  +0.278 ns at slow, its worst setup slack.
-- The check that no SRAM enable is asserted in an idle cycle could not run on
-  the gate-level trace of this pass, because the workload run pulses the core
-  reset a second time.
-- No ``make signoff`` has yet been run from a clean checkout.
+- The partition's Liberty views leave out the 5% derating inside the
+  partition, because ``write_timing_model`` does not carry it into the
+  arcs. Timed against them, the top differed from flat timing by up to
+  0.25 ns at slow on single endpoints (run record *Hand-off views, read
+  back*). Flat timing of the clean run met setup by +0.085 ns and hold by
+  +0.037 ns in every mode, so time the chip flat, or keep that much
+  margin at the block's pins.
+- Neither LEF carries antenna figures. Each partition input has the
+  partition's own diode at its gate. The top adds a diode beside a
+  partition input unless a single buffer within 50 um drives it, and beside
+  an input port's gates unless a single gate within 50 um takes it. Inputs
+  that the neighbor partition drives across a channel rely on the
+  receiving partition's diode.
 - DRC at the top ran the kit's main deck only, and density was checked at
   neither level. The GDS holds no metal fill.
 - The split of the supply current among the five taps has not been solved
   on this grid.
-- The scan shift simulation ran on the databases of the run record *Project
-  checks on the final databases* and has not been repeated on the closure
-  pass's layouts or on the routed top. No test patterns are delivered.
-- No run shows a BIST fail bit set (see Memory BIST).
-- The power check ran on the routed netlists and layouts of the closure
-  pass's first top sign-off run, an earlier top layout, not on the routed
-  top.
+- No test patterns are delivered. The scan shift simulation passes through
+  every chain of the clean run's layouts.
+- The top's hold margin is +0.037 ns at fast, on the path from
+  ``res_ready`` into ``u_merge``, so the chip must keep the input delay
+  budget of ``res_ready`` (0.0 ns minimum from the mean clock arrival).
 
 Runs cited
 ----------

@@ -11,40 +11,37 @@ holds the APB register file, power control, memory BIST and test access.
 
 ![Routed partition mrr_resolver](runs/img/mrr_resolver-routed.png)
 
-**Status: not signed off.** The partition `mrr_resolver` ends its whole
-`signoff run` with `SIGNOFF PASS` (30 checks passed). The top `mrr_top`,
-rebuilt on the final partition and this pass's flow, passed every check of
-its last whole `signoff run` except one slew miss, 0.2388 ns against the
-partition view's 0.20 ns at one histogram pin, and a stale pending row since
-removed: slack in every mode and corner, IR, DRC, LVS, equivalence, gate
-simulation, power and the rest (`runs/closure-pass.rst`). No `make signoff`
-from a clean checkout has been run on this flow yet.
+**Status: signed off.** `make signoff` from a clean checkout of commit
+854a2e8, with an empty `build/`, rebuilt both levels and ended
+`SIGNOFF PASS` for `mrr_resolver` (30 checks) and for `mrr_top` (31
+checks) in one run (`runs/clean-signoff.rst`). The RTL is frozen at commit
+3783bc5, with the DR-23 change of `runs/dr23-reenable.rst`.
 
-Both levels are built from RTL to GDS with all 18 SRAMs. The RTL is frozen
-at commit 3783bc5, with the DR-23 change of `runs/dr23-reenable.rst`. The
-open items are listed under `signoff/pending` and below.
+![Routed top mrr_top](runs/img/mrr_top-routed.png)
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst` on the frozen RTL.
-Sign-off figures are from `signoff run` of each level (`runs/signoff.csv`);
-power ratios are estimates where marked.
+Figures come from the clean `make signoff` run of commit 854a2e8
+(`runs/clean-signoff.rst`), from its sign-off reports (`runs/signoff.csv`)
+and its own checks.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 128 cycles per pixel | 128.00 sustained, from the second pixel to the last; alignment after reset 23 cycles against a bound of 49 | bench `test=workload` |
-| Partition size | about 16,000 cells | 25,690 cells at synthesis, `TAPS` = 6 | sign-off `size` |
-| Top size | about 12,000 cells of its own | 6,072 cells at synthesis; 11,644 placed with the ECO buffers, port buffers and antenna diodes | sign-off `size` |
-| Partition utilization and outline | 56%, 3:2 | 56.2% at placement (59% after routing), 1,440.00 x 960.12 um | `runs/partition-eco.rst` |
-| Top outline | four partitions in a row | 5,925.12 x 1,247.40 um (7.39 mm2) | `runs/top-backend.rst` |
+| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,690 at synthesis, 33,953 placed, `TAPS` = 6 | sign-off `size` |
+| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,072 at synthesis, 11,443 placed with the ECO buffers, port buffers and antenna diodes | sign-off `size` |
+| Partition utilization and outline | 56%, 3:2 | 56.1% at placement (59.0% after routing), 1,440.00 x 960.12 um | `check-outline` |
+| Top outline | four partitions in a row | 5,925.12 x 1,266.30 um (7.50 mm2) | sign-off `size`, `runs/port-strip.rst` |
 | Channels | at most 30 um | 29.76 um | `check-outline` |
-| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.085 ns, hold +0.090 ns; top setup +0.075 ns, hold +0.094 ns | sign-off `slack` |
-| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition passes sign-off; top 0.672% in sign-off | sign-off `ir` |
-| Idle power | 15% of full load | 2.9% (5.36 of 184.41 mW of standard cells), routed netlists of this pass | `make power`, `runs/closure-pass.rst` |
-| Partial-load power | 35% of full load | 27.9% (51.47 mW), routed netlists of this pass | `make power` |
-| SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the RTL and on the gate-level netlists | `make sram-enable` |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20; partition 27 of 30 and 15 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.3% and 98.0% | sign-off `coverage` |
+| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.085 ns, hold +0.090 ns; top setup +0.278 ns, hold +0.037 ns | sign-off `slack` |
+| Flat timing of the top with four partitions | no negative slack | setup +0.085 ns, hold +0.037 ns | `flat-timing` |
+| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.070%, top 0.784% | sign-off `ir` |
+| Idle power | 15% of full load | 2.9% (5.34 of 184.39 mW of standard cells) on the routed netlists of an earlier top layout; the clean run's figure follows | `make power` |
+| Partial-load power | 35% of full load | 27.9% (51.45 mW) on the same earlier netlists; the clean run's figure follows | `make power` |
+| SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the RTL and gate-level traces, each reset included, of the earlier netlists; the clean run's figure follows | `make sram-enable` |
+| Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
+| Mutants | 85% of 30, 70% of 20 in control | top 90% and 95% in control; partition 90% and 80% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | top 99.3% and 98.0%; partition 99.3% and 98.3% | sign-off `coverage` |
 
 ## Layout of the repository
 
@@ -80,38 +77,38 @@ Make `build/` a link to a folder outside the checkout, then:
     make final-top        # top level to GDS, after the partition
     make signoff          # both levels to GDS, signoff run at each, then every own check
     make own-checks       # the project's own checks alone, on built databases
+    make march            # memory BIST on the routed netlists, clean and with a stuck cell
+    make handoff          # hand-off views of both levels into build/handoff/
+    make handoff-check    # read the views back, time them, compare with flat timing
     make ci               # what CI runs
 
-The test command is `make ci`, which `.ci/run` calls. `make signoff` takes
-about three hours on 15 cores: the partition about 70 minutes to GDS and 45
-to sign off, the top about 50 and 20, and the own checks about an hour,
-most of it building the gate-level power simulation. The hand-off views are
-in `build/mrr_resolver/abstract/` (LEF, Liberty at slow, typical and fast,
-netlist), the GDS of each level in `build/LEVEL/final.gds`, and the
-netlists and SPEF of each level in `build/signoff/LEVEL/layout/` and
-`parasitics/` after its sign-off run.
+The test command is `make ci`, which `.ci/run` calls. `make signoff` took
+about three hours on 15 cores in the clean run: the partition 57 minutes to
+GDS and its views and about 25 to sign off, the top 34 minutes to GDS and
+about 12 to sign off, and the own checks about an hour, most of it building
+the gate-level power simulation. `make handoff` writes into
+`build/handoff/mrr_resolver/` and `build/handoff/mrr_top/` the GDS, the LEF
+abstract, Liberty at slow, typical and fast, netlists with and without
+supply pins, SPEF at each extraction corner and a stand-alone SDC for each
+mode and corner. How to use them is described in the integration notes
+(`doc/integration.rst`).
 
 ## Open items
 
-`signoff/pending` lists every miss with its figure. In short:
+`signoff/pending` is empty: no miss is listed. These remain:
 
-- One slew miss at the top: `u_part0/hist_data[38]` reads 0.2388 ns at
-  slow against the 0.20 ns that the partition's view allows. Its port
-  buffer sits 138 um from the pin in the crowded port strip. Sizing such
-  buffers in the ECO was tried and left one antenna diode without a site,
-  so it was not kept.
 - The partition's list-SRAM channel is open to the placer's choice of
   cells. Three fences were tried (`runs/closure-pass.rst`); the best
   figure is the open channel's -0.169 ns before the ECO and +0.085 ns
   after it.
-- Flat timing of the top with the four partitions misses setup by 2 ps
-  at slow on one path from `u_part2` into the top's power controller,
-  which sign-off meets against the views; every hold path meets (+0.090
-  ns at worst).
-- `sram-enable` could not run on this pass's gate-level trace: the bench
-  pulses the core reset again from 836 to 865 ns in the workload run, and
-  the check stops on a second reset. Both are listed in
-  `signoff/pending`.
-- The `make signoff` run from a clean checkout is still to be made.
+- The partition's Liberty views, as `write_timing_model` writes them,
+  leave out the 5% derating inside the partition, so the top's sign-off,
+  which times against them, differed from flat timing by up to 0.25 ns at
+  slow on single endpoints (`runs/handoff.rst`). Flat
+  timing of the clean run meets setup and hold.
+- The flow loads both corners at once, and its port reference register
+  then arrives 0.28 ns later at slow than the one that sign-off finds. The
+  flow is that much stricter on input ports and more lenient on output
+  ports than sign-off (`doc/backend.rst`).
 - DR-23 is fixed in the RTL and covered by the `reenable` run
   (`runs/dr23-reenable.rst`).
