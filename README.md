@@ -14,8 +14,10 @@ holds the APB register file, power control, memory BIST and test access.
 **Status: signed off.** `make signoff` from a clean checkout of commit
 854a2e8, with an empty `build/`, rebuilt both levels and ended
 `SIGNOFF PASS` for `mrr_resolver` (30 checks) and for `mrr_top` (31
-checks) in one run (`runs/clean-signoff.rst`). The RTL is frozen at commit
-3783bc5, with the DR-23 change of `runs/dr23-reenable.rst`.
+checks) in one run (`runs/clean-signoff.rst`). That design is **release
+1.0**, commit 854a2e8: `signoff run --release` passed at both levels on the
+run's build (`runs/release-1.0.rst`). The RTL is frozen at commit 3783bc5,
+with the DR-23 change of `runs/dr23-reenable.rst`.
 
 ![Routed top mrr_top](runs/img/mrr_top-routed.png)
 
