@@ -35,9 +35,10 @@ power-sim: power-netlists power-sim-rtl
 power: power-sim
 	python3 scripts/power.py --build $(POWER_BUILD) --idle-max $(POWER_IDLE_PCT) --partial-max $(POWER_PARTIAL_PCT)
 
-# Take each partition's power from the power target, which you run first
-# The IR maps do not wait for the power ratios to pass, so run both with make -k.
-ir-maps: power-sim
+# Take each partition's power from the power target
+# The maps read power.json, so they wait for the power target: under make -j2 they had started beside it and could
+# not run. A failing power ratio now stops them too.
+ir-maps: power
 	python3 scripts/ir_maps.py --build $(POWER_BUILD) --partition-odb $(RESOLVER)/final.odb --top-odb $(TOP)/final.odb
 
 # Map the top's power grid alone, before placement, at the full-load power of the last power run
