@@ -266,9 +266,9 @@ all four quarters streaming the rain scene with four returns per pixel.
      - 34.4
      - top sign-off, each partition counted by its own sign-off run
    * - full load, two steady rows
-     - 210.3
-     - 175.3
-     - 35.1
+     - 210.0
+     - 175.0
+     - 35.0
      - power check
    * - grid design point, 1.25 times full load
      - 257.7
@@ -276,14 +276,14 @@ all four quarters streaming the rain scene with four returns per pixel.
      - 42.9
      - top sign-off, scaled
    * - one quarter streaming
-     - 57.7
-     - 48.1
+     - 57.5
+     - 47.9
      - 9.6
      - power check
    * - idle, every quarter enabled and no beat offered
-     - 5.36
-     - 4.47
-     - 0.89
+     - 5.15
+     - 4.29
+     - 0.86
      - power check
 
 The five taps of a rail do not share the current evenly. The north taps run
@@ -308,16 +308,16 @@ each workload, with the power of a window of steady rows.
      - ``VSS``
    * - full load
      - 210.0
-     - 0.583%
-     - 0.685%
+     - 0.480%
+     - 0.800%
    * - one quarter streaming
-     - 57.8
-     - 0.231%
-     - 0.211%
+     - 57.6
+     - 0.203%
+     - 0.244%
    * - idle
-     - 5.44
-     - 0.090%
-     - 0.081%
+     - 5.23
+     - 0.083%
+     - 0.068%
 
 Clocks
 ------
@@ -507,16 +507,16 @@ between them without help from the chip.
      - With SRAMs (mW)
    * - full load
      - four quarters streaming
-     - 184.4
-     - 210.3
+     - 184.0
+     - 210.0
    * - one quarter streaming
      - one bit of ``ENABLE`` set
-     - 51.5
-     - 57.7
+     - 51.2
+     - 57.5
    * - idle
      - every quarter enabled, no beat offered
-     - 5.36
-     - 5.36
+     - 5.14
+     - 5.15
 
 A partition whose quarter is disabled stays OFF and draws 9 uW of
 standard-cell power (power check).
@@ -768,6 +768,5 @@ Runs cited
      - the same
    * - power check
      - ``make power`` and ``make ir-maps`` on the routed netlists and
-       layouts of the first top sign-off run of the closure pass, an earlier
-       top layout, at the typical corner
-     - *Closure pass on both levels*, section *Top ECO and sign-off*
+       layouts of the clean ``make signoff`` run, at the typical corner
+     - *Sign-off from a clean checkout*, section *Own checks*

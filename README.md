@@ -25,7 +25,9 @@ with the DR-23 change of `runs/dr23-reenable.rst`.
 
 Figures come from the clean `make signoff` run of commit 854a2e8
 (`runs/clean-signoff.rst`), from its sign-off reports (`runs/signoff.csv`)
-and its own checks.
+and its own checks. Every own check passed on that run's build; `ir-maps`
+could not run inside the run itself, because its make target started
+before the power figures that it reads, and passed when run after it.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -37,10 +39,10 @@ and its own checks.
 | Channels | at most 30 um | 29.76 um | `check-outline` |
 | Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.085 ns, hold +0.090 ns; top setup +0.278 ns, hold +0.037 ns | sign-off `slack` |
 | Flat timing of the top with four partitions | no negative slack | setup +0.085 ns, hold +0.037 ns | `flat-timing` |
-| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.070%, top 0.784% | sign-off `ir` |
-| Idle power | 15% of full load | 2.9% (5.34 of 184.39 mW of standard cells) on the routed netlists of an earlier top layout; the clean run's figure follows | `make power` |
-| Partial-load power | 35% of full load | 27.9% (51.45 mW) on the same earlier netlists; the clean run's figure follows | `make power` |
-| SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the RTL and gate-level traces, each reset included, of the earlier netlists; the clean run's figure follows | `make sram-enable` |
+| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.070%, top 0.784% (the project's maps 0.070% and 0.800%) | sign-off `ir`, `make ir-maps` |
+| Idle power | 15% of full load | 2.8% (5.14 of 184.02 mW of standard cells) on the routed netlists | `make power` |
+| Partial-load power | 35% of full load | 27.8% (51.23 mW) on the routed netlists | `make power` |
+| SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the gate-level traces | `make sram-enable` |
 | Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95% in control; partition 90% and 80% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 98.0%; partition 99.3% and 98.3% | sign-off `coverage` |
