@@ -400,8 +400,8 @@ keeps a margin of 0.58 points on VSS against the limit with them there.
 Routing room
 ~~~~~~~~~~~~
 
-The tap runs use TopMetal2 only, so the histogram pins (Metal4) and the
-result and APB pins (Metal2) are reached as before, and lower layers pass
+The tap runs use TopMetal2 only, so the histogram, result and APB pins
+(all on Metal2) are reached as before, and lower layers pass
 under the runs. North of the partitions the runs cross the port strip. A
 grid whose south taps also ran across the band to the straps (0.438% and
 0.435% in the trial above) cut every TopMetal2 track along the band at the
@@ -425,23 +425,120 @@ with a wrong path the GDS loses its vias with no more than a warning, so
 the stage fails on any warning in the stream log other than the kit's empty
 SRAM bit cells and the placement blockages.
 
-Each Liberty view is written in an OpenROAD session with only its own corner
-loaded, on parasitics extracted with the platform's rules, and from the
-functional SDC without its driving cells. With several corners loaded the
-fast view would get the slow clock-to-output, and ``write_timing_model``
-would count the driver's delay into every arc. The arcs keep the tree's
-internal latency. The netlist leaves out fillers and antenna diodes.
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
+and ``scripts/lef_antenna.py`` then adds the antenna figures of every signal
+pin from the routed database (see Antenna figures below). The netlist leaves
+out fillers and antenna diodes.
 
-The arcs are scalars, taken with the partition's own input drivers, so they
-do not follow the edge that the top gives an input: a histogram pin that the
-top drove with a 0.63 ns edge timed 0.24 ns worse flat than against the
-view. Each view therefore limits every data input that the top drives to a
-0.20 ns edge (``max_transition``), which the top's repair and its sign-off
-hold. The pins that a neighbor partition drives straight across a channel
-(``west_in_*``, ``east_in_*``) have no such limit: their edge is that
-partition's output driver into this pin's load, 0.62 ns at slow, and no top
-cell may sit in the plain channel to sharpen it. Flat timing checks the
-paths through them without the views.
+Partition timing views
+----------------------
+
+The partition's Liberty views are characterized from the routed partition
+rather than written by ``write_timing_model``. ``resolver_views.tcl``
+extracts the parasitics with the platform's rules, which gives the same
+SPEF as sign-off's extraction, and writes a copy scaled for each corner.
+``timing_views.sh`` then runs ``characterize.tcl`` once for each mode and
+corner, nine sessions with one corner loaded each, and
+``scripts/view_liberty.py`` writes one Liberty file a corner from the three
+modes' tables. The hand-off views are written the same way from sign-off's
+parasitics and come out identical.
+
+Each session reads the mode's SDC without drivers, keeps its case analysis
+and derates, removes the clock uncertainty, and sets every input and output
+delay to 0 against the clock port's edge, so that the slack at a pin turns
+into the figure of its arc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Figure
+     - Table index
+   * - setup or recovery at an input
+     - period less the pin's worst setup slack, derated as the partition is
+     - clock edge 0.05 to 0.60 ns, data edge 0.01 to 1.0 ns
+   * - hold or removal at an input
+     - minus the pin's worst hold slack, derated
+     - the same
+   * - clock to output, late and early
+     - arrival at the port, without derating, since the top derates the
+       view's delay arcs as cell delays
+     - clock edge, load 0.001 to 0.30 pF added at the port
+   * - output edge, late and early
+     - slew at the port
+     - the same
+   * - clock tree path
+     - earliest and latest register clock arrival from an ideal edge
+     - scalar
+
+An input takes recovery and removal arcs where its worst paths end on reset
+pins (``core_rst_n``). Liberty has no early-only delay arc, so each output
+whose earliest path differs from its latest gets two ``rising_edge`` arcs,
+told apart by the conditions ``core_clk`` and ``!core_clk``. No mode holds
+the clock constant, so a timer keeps both and takes the later for setup and
+the earlier for hold. An output's capacitance is 0, since its arcs already
+drive the partition's own wire to the pin. An input's capacitance is the
+whole net behind it. The timer keeps each net's reduced model until the SPEF
+is read again, so the session reads it again after each change of load.
+
+The three modes give the same tables within 1 ps at all pins but two. In
+shift, ``scan_en`` is free and gets arcs, and the top bypasses its reset
+synchronizer and bounds ``core_rst_n`` from its port with ``set_max_delay
+-ignore_clock_latency``. The shift session times ``core_rst_n`` under the
+same exception, so its recovery arc leaves the partition's own clock latency
+out. These two pins carry arcs for each group of modes, selected by
+``when`` conditions on ``test_mode`` and ``mbist_mode``. The top holds those
+pins constant in every mode, so each mode's arcs apply alone. A pin whose
+arcs have conditions needs them on every arc, since the timer drops an
+unconditional arc beside conditional ones of the same pin.
+
+Every data input that the top drives keeps a 0.20 ns edge limit
+(``max_transition``), as before. The neighbor inputs (``west_in_*``,
+``east_in_*``, ``west_out_ready``, ``east_out_ready``) and the clock pin are
+limited to the end of their tables, 1.0 ns and 0.60 ns, so no figure is
+extrapolated.
+
+The views that ``write_timing_model`` wrote for release 1.0 read up to
+1.83 ns above flat timing. The causes, found from the worst endpoints of
+each class, and their sizes at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Size
+   * - Setup and hold checks taken without the 5% derating of the partition's
+       clock latency (1.63 to 2.03 ns) and of the data path behind the pin
+     - 0.15 ns of hold at ``cfg_coef[5]`` (0.566 against 0.717 ns)
+   * - Scalar checks from ideal edges: the top's partition clock driver gives
+       a 0.38 ns edge at the clock pin, and a data edge of 0.35 ns moves a
+       setup check by 0.13 to 0.17 ns from a sharp one
+     - 0.04 to 0.10 ns for the clock edge, up to 0.17 ns for the data edge
+   * - One delay arc per output, taken from the latest path, so hold at the
+       top saw no faster path (84 of 240 outputs differ by over 0.05 ns)
+     - up to 0.18 ns
+   * - Views written in the functional mode only: ``scan_en`` had no arcs, and
+       ``core_rst_n`` in shift kept the clock latency that the top's
+       exception leaves out
+     - 1.83 ns at ``core_rst_n`` in shift
+   * - Flat timing itself read the two levels' SPEFs apart, so each net across
+       a partition pin kept only the wires of the level that drives it
+     - 0.05 ns of hold at ``scan_out[8]`` and the neighbor inputs
+   * - Flat timing took a partition input's slack from its loads' slack
+       property, which read more than the worst path through them
+     - 0.32 ns at ``u_part2/west_out_ready``
+
+The last two were faults of the reference. ``scripts/merge_spef.py`` now
+joins the top's SPEF and the partition's into one flat SPEF, whose nets
+across the partition pins hold the wires of both sides, named as the top
+names them, and flat timing takes each partition input's slack from the
+worst path through its loads.
+
+One cause remains. The top sees the partition's clock pin as a lumped
+0.116 pF, so its driver reads about 0.011 ns slower than on the distributed
+wire, and the view's registers are clocked that much late. Setup at the
+partition inputs reads a median 0.009 ns above flat timing at slow, and no
+endpoint more than 0.012 ns (run record *Release 1.1*).
 
 Hand-off views
 --------------
@@ -466,16 +563,19 @@ parasitics would then belong to another layout.
      - a copy of ``final.gds``
    * - ``LEVEL.lef``
      - ``handoff_abstract.tcl``, with ``write_abstract_lef -bloat_occupied_layers``
+       and ``lef_antenna.py``
    * - ``LEVEL.v``, ``LEVEL.pg.v``
      - ``handoff_abstract.tcl``, without and with supply pins, fillers left out
-   * - ``LEVEL_{slow,typ,fast}.lib``
+   * - ``mrr_resolver_{slow,typ,fast}.lib``
+     - ``timing_views.sh``, from sign-off's parasitics (see Partition timing views)
+   * - ``mrr_top_{slow,typ,fast}.lib``
      - ``handoff_liberty.tcl``, one session per corner
    * - ``LEVEL_{slow,typ,fast}.spef``
      - copies of sign-off's parasitics
    * - ``LEVEL.{func,shift,mbist}.{slow,typ,fast}.sdc``
      - ``handoff_sdc.tcl``, one session per mode and corner
 
-The Liberty views are written as the partition's own views are, with one
+The top's Liberty views are written by ``write_timing_model``, with one
 corner loaded and the functional SDC read without its drivers. The top's SDC
 sets its drivers unconditionally, so the script ignores
 ``set_driving_cell`` while it reads the SDC. The top's views are timed with
@@ -506,6 +606,8 @@ results to ``build/handoff/check.txt``:
   while reading the SDC and no unconstrained endpoint. It reports the worst
   setup and hold slack and compares every endpoint with sign-off's record,
   which it must match to 1 ps;
+- the antenna figures of both abstracts are recomputed from each level's
+  DEF;
 - the top timed with the partition's Liberty is compared endpoint by
   endpoint with flat timing (``scripts/flat_timing.py --endpoints``) at slow
   and fast.
@@ -513,22 +615,31 @@ results to ``build/handoff/check.txt``:
 To compare one LEF with a GDS alone, for example a changed copy, run
 ``$PYTHON_EXE scripts/handoff_check.py --compare LEF GDS``.
 
-The partition's view differs from flat timing for two reasons. The view's
-arcs and checks are taken at nominal delays, because ``write_timing_model``
-leaves the 5% derates out, while flat timing derates the partition's clock
-latency (up to 2.03 ns at slow) and the data path behind each pin. At
-``cfg_agree_tol[5]`` this alone makes the view's hold check 0.135 ns
-optimistic. The scalar arcs also ignore the input edge, which adds up to
-about 0.08 ns within the views' 0.20 ns edge limit. The check therefore
-allows 0.30 ns at slow and 0.13 ns at fast (0.43 times slow, the ratio of
-the partition's clock latencies) at every endpoint of the top and every
-partition input, in the functional and BIST modes. The neighbor inputs
-(``west_in_*``, ``east_in_*``) have no edge limit and are reported apart,
-and shift mode is reported but not judged, since the views hold
-``test_mode`` and ``scan_en`` at 0.
+The check applies one bound in every mode (func, shift and mbist) at slow
+and fast: at no endpoint of the top, partition input or neighbor input may
+the top timed on the views read more than 0.020 ns above flat timing. It
+reports the most optimistic and the most pessimistic endpoint and the median
+difference for each mode, corner, check and class, so the margin that the
+views cost is known. It also checks that the views in
+``build/mrr_resolver/abstract``, which the top's flow and sign-off read, are
+identical to the hand-off views. On the views of release 1.0 the check
+fails (run record *Release 1.1*).
 
-Neither abstract carries antenna figures, because ``write_abstract_lef``
-does not write them. The top's obstructions start 0.24 um inside its west
+Antenna figures
+~~~~~~~~~~~~~~~
+
+``scripts/lef_antenna.py`` gives every signal pin of both abstracts the
+figures that LEF defines for a macro pin, from the routed database: the
+gate area and the diffusion area connected to the pin inside the level (a
+partition input's own diode counts, and at the top a partition pin's own
+figures), and the partial metal and cut areas of the level's own wires,
+pads and pin shapes by layer. Gate and diffusion areas carry no layer, so a
+gate reached only through a higher layer counts on every layer. The hand-off
+check recomputes the figures from each level's DEF with
+``scripts/antenna_check.py`` and fails on a signal pin without them or on a
+figure off by more than 0.01% (or 0.0005 um2).
+
+The top's obstructions start 0.24 um inside its west
 edge and end 0.24 um inside its east edge, where the tool's bounding box of
 the used layers ends.
 

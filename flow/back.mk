@@ -27,11 +27,16 @@ final-resolver: eco-resolver
 	  "$(RESOLVER)/eco.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/finish.tcl" \
 	  $(call openroad,mrr_resolver,finish)
 
-# Write each corner's view in a session of its own
+# Write the abstract, the netlist and the parasitics, then characterize every mode and corner
+VIEW_INPUTS = flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/characterize.tcl \
+  flow/scripts/timing_views.sh scripts/view_liberty.py $(foreach mode,func shift mbist,constraints/mrr_resolver.$(mode).sdc)
+
 views-resolver: final-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/views.log "$(RESOLVER_VIEWS)" \
-	  "$(RESOLVER)/final.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/resolver_views.tcl constraints/mrr_resolver.func.sdc" \
-	  sh -c 'for corner in slow typ fast; do CORNER=$$corner $(call openroad,mrr_resolver,resolver_views) || exit 1; done'
+	  "$(RESOLVER)/final.odb $(VIEW_INPUTS) flow/scripts/resolver_views.tcl scripts/lef_antenna.py" \
+	  sh -c '$(call openroad,mrr_resolver,resolver_views) && flow/scripts/timing_views.sh mrr_resolver \
+	  $(RESOLVER)/final.odb $(RESOLVER)/abstract $(RESOLVER)/characterize \
+	  $(foreach corner,slow typ fast,$(corner)=$(RESOLVER)/reports/views_$(corner).spef)'
 
 # Top level
 .PHONY: cts-top route-top eco-top final-top
@@ -56,9 +61,12 @@ final-top: eco-top
 	  "$(TOP)/eco.odb $(RESOLVER)/final.gds $(RESOLVER)/abstract/mrr_resolver.lef flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/finish.tcl" \
 	  $(call openroad,mrr_top,finish)
 
-# Pictures for the run records: the routed layout and a map of routing usage
+# Pictures for the run records: the placed and routed layouts, zooms of the top and a map of routing usage
+# OpenROAD loads one database per session, so the placed and the routed pictures take a session each.
 .PHONY: pictures-resolver pictures-top
 
 pictures-resolver pictures-top: pictures-%:
-	$(call openroad,mrr_$*,layout_picture)
+	PICTURES_FROM=placed $(call openroad,mrr_$*,layout_picture)
+	PICTURES_FROM=final $(call openroad,mrr_$*,layout_picture)
+	$(or $(PYTHON_EXE),python3) scripts/reduce_colors.py $(addprefix $(BUILD_ROOT)/mrr_$*/,placed-large.png final.png $(if $(filter top,$*),zoom-channel.png zoom-south.png))
 	openroad -python -exit scripts/route_map.py $(BUILD_ROOT)/mrr_$*/final.odb $(BUILD_ROOT)/mrr_$*/route_usage.png

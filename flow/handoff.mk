@@ -41,20 +41,26 @@ handoff-files-resolver handoff-files-top: handoff-files-%: final-%
 	  cp $(SIGNOFF_OUT)/mrr_$*/parasitics/$${corner}_*.spef $(HANDOFF)/mrr_$*/mrr_$*_$$corner.spef || exit 1; \
 	done
 
-# Write the abstract and both netlists
+# Write the abstract with its antenna figures, and both netlists
+# The top's figures count the partition's, so the top waits for the partition's abstract.
 handoff-abstract-resolver handoff-abstract-top: handoff-abstract-%: final-%
 	@$(STAGE) $@ $(HANDOFF)/logs/$@.log \
 	  "$(foreach view,lef v pg.v,$(HANDOFF)/mrr_$*/mrr_$*.$(view))" \
-	  "$(BUILD_ROOT)/mrr_$*/final.odb flow/scripts/load.tcl flow/mrr_$*/settings.tcl flow/scripts/handoff_abstract.tcl" \
+	  "$(BUILD_ROOT)/mrr_$*/final.odb flow/scripts/load.tcl flow/mrr_$*/settings.tcl flow/scripts/handoff_abstract.tcl \
+	  scripts/lef_antenna.py $(if $(filter top,$*),$(HANDOFF)/mrr_resolver/mrr_resolver.lef)" \
 	  $(call handoff_session,mrr_$*,handoff_abstract)
 
-# Write the Liberty of each corner in a session of its own
+handoff-abstract-top: handoff-abstract-resolver
+
+# Characterize the partition in every mode from sign-off's parasitics, one corner a target
 # The top's view is timed with the partition's view of the same corner.
 $(HANDOFF_LIBERTY_RESOLVER): handoff-liberty-resolver-%: final-resolver
+	@cmp -s $(SIGNOFF_OUT)/mrr_resolver/layout/final.odb $(RESOLVER)/final.odb || \
+	  { echo "$@: $(SIGNOFF_OUT)/mrr_resolver holds another layout than $(RESOLVER)/final.odb; run sign-off again" >&2; exit 1; }
 	@$(STAGE) $@ $(HANDOFF)/logs/$@.log $(HANDOFF)/mrr_resolver/mrr_resolver_$*.lib \
-	  "$(RESOLVER)/final.odb $(wildcard $(SIGNOFF_OUT)/mrr_resolver/parasitics/$*_*.spef) flow/scripts/load.tcl \
-	  flow/mrr_resolver/settings.tcl flow/scripts/handoff_liberty.tcl constraints/mrr_resolver.func.sdc" \
-	  $(call handoff_session,mrr_resolver,handoff_liberty,$*)
+	  "$(RESOLVER)/final.odb $(wildcard $(SIGNOFF_OUT)/mrr_resolver/parasitics/$*_*.spef) $(VIEW_INPUTS)" \
+	  flow/scripts/timing_views.sh mrr_resolver $(RESOLVER)/final.odb $(HANDOFF)/mrr_resolver \
+	  $(HANDOFF)/work/mrr_resolver/characterize $*=$(wildcard $(SIGNOFF_OUT)/mrr_resolver/parasitics/$*_*.spef)
 
 $(HANDOFF_LIBERTY_TOP): handoff-liberty-top-%: final-top handoff-liberty-resolver-%
 	@$(STAGE) $@ $(HANDOFF)/logs/$@.log $(HANDOFF)/mrr_top/mrr_top_$*.lib \

@@ -13,6 +13,7 @@ from concurrent.futures import ThreadPoolExecutor
 HERE = os.path.dirname(os.path.abspath(__file__))
 SESSION = os.path.join(HERE, "flat_timing.tcl")
 EXTRACT = os.path.join(HERE, "flat_timing_extract.tcl")
+MERGE = os.path.join(HERE, "merge_spef.py")
 PARTITION = "mrr_resolver"
 TOP = "mrr_top"
 # The flat run times the top's tree into the partitions on their own nets rather than on the abstract's pin,
@@ -205,11 +206,33 @@ def main():
                 records[(mode, corner)] = record
                 say(f"{mode} {corner}: port budgets compared with {record}")
 
+    # Join each corner's SPEFs into one flat SPEF
+    # Read apart, each net that crosses a partition pin kept only the wires of the level that drives it, so a
+    # partition output lost the top's wire and a partition input lost the partition's own.
+    flat_spefs = {}
+    for corner in corners:
+        (netlist, spef), (part_netlist, part_spef) = views[corner]
+        if design != TOP or not spef:
+            flat_spefs[corner] = (spef, part_spef)
+            continue
+        joined = os.path.join(args.out, "parasitics", f"{corner}.spef")
+        if not (newer(joined, spef) and newer(joined, part_spef)):
+            os.makedirs(os.path.dirname(joined), exist_ok=True)
+            say(f"{corner}: joining {spef} and {part_spef}")
+            result = subprocess.run([sys.executable, MERGE, "--top", spef, "--partition", part_spef, "--output", joined],
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            if result.returncode != 0:
+                finish(False, f"flat timing can't run: the SPEFs of {corner} could not be joined: "
+                              f"{result.stdout.strip().splitlines()[-1] if result.stdout.strip() else result.returncode}")
+            say(result.stdout.strip().splitlines()[-1])
+        flat_spefs[corner] = (joined, "")
+
     # Time every mode at every corner, one sta session each
     jobs = {}
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for corner in corners:
-            (netlist, spef), (part_netlist, part_spef) = views[corner]
+            (netlist, _), (part_netlist, _) = views[corner]
+            spef, part_spef = flat_spefs[corner]
             environment = dict(os.environ, FLAT_DESIGN=design, FLAT_NETLIST=netlist, FLAT_SPEF=spef,
                                FLAT_PART_NETLIST=part_netlist, FLAT_PART_SPEF=part_spef,
                                FLAT_DRY_RUN="1" if args.dry_run else "0", FLAT_IDEAL="1" if ideal else "0",

@@ -76,7 +76,7 @@ foreach instance $partitions {
 }
 
 # Read the parasitics
-# The top's SPEF is read first. Read after a partition's, it would cut the nets that cross the partition's pins.
+# At the top this is one SPEF of both levels, whose nets across the partition pins hold the wires of both sides.
 if {$::env(FLAT_SPEF) ne ""} {
   puts "Reading $::env(FLAT_SPEF)"
   strict "SPEF" read_spef $::env(FLAT_SPEF)
@@ -257,6 +257,8 @@ if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS)} {
       }
     }
   }
+  # Take the worst path through each partition input's loads
+  # The pins' own slack property read up to 0.32 ns more than the worst path through them.
   set inputs 0
   foreach instance $partitions {
     foreach pin [get_pins $instance/*] {
@@ -270,10 +272,11 @@ if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS)} {
         }
       }
       incr inputs [expr {[llength $loads] > 0}]
+      if {![llength $loads]} continue
       foreach side {max min} {
-        set slacks [lmap load $loads {get_property $load slack_$side}]
-        if {[llength $slacks] && [tcl::mathfunc::min {*}$slacks] < 1e6} {
-          puts $file [format "%s\t%s\t%.6f" $side [get_full_name $pin] [tcl::mathfunc::min {*}$slacks]]
+        set ends [find_timing_paths -through $loads -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} {
+          puts $file [format "%s\t%s\t%.6f" $side [get_full_name $pin] [sta::time_sta_ui [[lindex $ends 0] slack]]]
         }
       }
     }

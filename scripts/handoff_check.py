@@ -12,6 +12,8 @@ from concurrent.futures import ThreadPoolExecutor
 
 import klayout.db as kdb
 
+from antenna_check import check as check_antennas
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 SESSION = os.path.join(HERE, "handoff_check.tcl")
 FLAT = os.path.join(HERE, "flat_timing.py")
@@ -21,14 +23,9 @@ CORNERS = ("slow", "typ", "fast")
 LAYER_MAP = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "sg13g2.map")
 # The hand-off SDC rounds each budget to 0.1 ps and reads the netlist, parasitics and Liberty that sign-off read.
 SIGNOFF_TOLERANCE = 0.001
-# The partition's view differs from flat timing at each endpoint by up to these, in ns. write_timing_model leaves the
-# 5% derates out of the view's arcs and checks, while flat timing derates the partition's clock latency (up to 2.03 ns
-# at slow) and its data path behind the pin, about 0.2 ns in all; cfg_agree_tol[5] alone loses 0.135 ns of hold. The
-# scalar arcs, taken with ideal edges, add up to about 0.08 ns for the 0.20 ns edges that the views allow. Fast delays
-# are 0.43 times the slow ones. The neighbor inputs (west_in_*, east_in_*) carry no edge limit in the views and are
-# reported apart, and shift mode is not judged, since the views hold test_mode and scan_en at 0.
-HIERARCHY_TOLERANCE = {"slow": 0.30, "fast": 0.13}
-JUDGED_MODES = ("func", "mbist")
+# The top timed on the partition's views may read no endpoint more than this above flat timing, in ns.
+HIERARCHY_BOUND = 0.020
+JUDGED_MODES = ("func", "shift", "mbist")
 print_lock = threading.Lock()
 report = []
 
@@ -219,7 +216,20 @@ def read_signoff_endpoints(path):
 
 
 def neighbor_input(pin):
-    return re.match(r"u_part\d/(west|east)_in_", pin) is not None
+    return re.match(r"u_part\d/(west_in_|east_in_|west_out_ready|east_out_ready)", pin) is not None
+
+
+def partition_input(pin):
+    return pin.startswith("u_part") and not neighbor_input(pin)
+
+
+def top_endpoint(pin):
+    return not pin.startswith("u_part")
+
+
+def compared_all(ours, theirs, side):
+    return (sum(1 for key in ours if key[0] == side and key not in theirs),
+            sum(1 for key in theirs if key[0] == side and key not in ours))
 
 
 # Compare two endpoint tables: count, largest difference each way and where, worst slack of each side
@@ -236,6 +246,7 @@ def compare_endpoints(ours, theirs, side, selected=lambda pin: True):
         "high": differences[-1],
         "worst_ours": min(ours[key] for key in keys),
         "worst_theirs": min(theirs[key] for key in keys),
+        "median": differences[len(differences) // 2][0],
     }
 
 
@@ -284,6 +295,36 @@ def main():
         for problem in problems:
             say(f"    {problem}")
             failures.append(f"{level} layout: {problem}")
+
+    # Recompute the abstracts' antenna figures from each level's DEF
+    say()
+    say("Antenna figures of the abstracts, against each level's DEF")
+    kit = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lef")
+    level_srams = {"mrr_resolver": ("RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"),
+                   "mrr_top": ("RM_IHPSG13_1P_256x64_c2_bm_bist",)}
+    for level in LEVELS:
+        lefs = [os.path.join(kit, "sg13g2_tech.lef"), os.path.join(kit, "sg13g2_stdcell.lef")]
+        lefs += [os.path.join(kit, f"{sram}.lef") for sram in level_srams[level]]
+        if level == "mrr_top":
+            lefs.append(os.path.join(args.handoff, "mrr_resolver", "mrr_resolver.lef"))
+        problems = check_antennas(os.path.join(args.handoff, level, f"{level}.lef"),
+                                  os.path.join(args.build, level, "final.def"), lefs, say=lambda text: say(f"  {text}"))
+        failures += [f"{level} antenna: {problem}" for problem in problems]
+
+    # Check that the top's sign-off read the partition's views that are handed off
+    say()
+    say("Partition views read by the top's flow and sign-off, against the hand-off views")
+    for corner in CORNERS:
+        built = os.path.join(args.build, "mrr_resolver", "abstract", f"mrr_resolver_{corner}.lib")
+        handed = os.path.join(args.handoff, "mrr_resolver", f"mrr_resolver_{corner}.lib")
+        if not (os.path.isfile(built) and os.path.isfile(handed)):
+            failures.append(f"partition view {corner}: {built} or {handed} is missing")
+            continue
+        with open(built, "rb") as first, open(handed, "rb") as second:
+            same = first.read() == second.read()
+        say(f"  {corner}: {'identical' if same else 'different'}")
+        if not same:
+            failures.append(f"partition view {corner}: the view that the top was signed off with differs from the hand-off")
 
     # Time every level, mode and corner in a session of its own
     say()
@@ -350,8 +391,9 @@ def main():
                 say(f"  flat: {line.rstrip()}")
         process.wait()
     say()
-    say(f"{'mode':6} {'corner':6} {'check':5} {'compared':>8} {'view WNS':>9} {'flat WNS':>9} {'view-flat':>17}"
-        f" {'tolerance':>9} {'neighbor inputs':>17}  largest difference at")
+    say(f"View against flat timing, by endpoint: the view may exceed flat slack by {HIERARCHY_BOUND:.3f} ns at most")
+    say(f"{'mode':6} {'corner':6} {'check':5} {'class':9} {'compared':>8} {'view WNS':>9} {'flat WNS':>9} "
+        f"{'optimism':>9} {'pessimism':>10} {'median':>8}  most optimistic at")
     for mode in MODES:
         for corner in ("slow", "fast"):
             hierarchical = os.path.join(check_folder, "mrr_top", f"{mode}_{corner}", "endpoints.tsv")
@@ -362,25 +404,22 @@ def main():
                 continue
             ours, theirs = read_endpoints(hierarchical), read_endpoints(flat)
             for side, check in (("max", "setup"), ("min", "hold")):
-                compared = compare_endpoints(ours, theirs, side, lambda pin: not neighbor_input(pin))
-                neighbors = compare_endpoints(ours, theirs, side, neighbor_input)
-                if compared is None or neighbors is None:
-                    failures.append(f"hierarchical against flat, {mode} {corner} {check}: no endpoint in common")
-                    continue
-                low, high = compared["low"], compared["high"]
-                worst = low if -low[0] >= high[0] else high
-                judged = mode in JUDGED_MODES
-                tolerance = f"{HIERARCHY_TOLERANCE[corner]:.2f}" if judged else "not judged"
-                say(f"{mode:6} {corner:6} {check:5} {compared['count']:8d} {compared['worst_ours']:9.3f} "
-                    f"{compared['worst_theirs']:9.3f} {low[0]:+8.3f} {high[0]:+8.3f} {tolerance:>9} "
-                    f"{neighbors['low'][0]:+8.3f} {neighbors['high'][0]:+8.3f}  {worst[1]}")
-                if judged and abs(worst[0]) > HIERARCHY_TOLERANCE[corner]:
-                    failures.append(f"hierarchical against flat, {mode} {corner} {check}: {worst[0]:+.3f} ns at "
-                                    f"{worst[1]}, beyond {HIERARCHY_TOLERANCE[corner]:.2f} ns")
-                for count, label in ((compared["only_ours"], "only in the view's timing"),
-                                     (compared["only_theirs"], "only in flat timing")):
-                    if count and judged:
-                        failures.append(f"hierarchical against flat, {mode} {corner} {check}: {count} endpoints {label}")
+                for label, selected in (("top", top_endpoint), ("pins", partition_input), ("neighbors", neighbor_input)):
+                    compared = compare_endpoints(ours, theirs, side, selected)
+                    if compared is None:
+                        failures.append(f"hierarchical against flat, {mode} {corner} {check} {label}: no endpoint in common")
+                        continue
+                    low, high = compared["low"], compared["high"]
+                    say(f"{mode:6} {corner:6} {check:5} {label:9} {compared['count']:8d} {compared['worst_ours']:9.3f} "
+                        f"{compared['worst_theirs']:9.3f} {high[0]:+9.3f} {low[0]:+10.3f} {compared['median']:+8.4f}  "
+                        f"{high[1]}")
+                    if mode in JUDGED_MODES and high[0] > HIERARCHY_BOUND:
+                        failures.append(f"hierarchical against flat, {mode} {corner} {check}: the view reads {high[0]:+.3f} ns "
+                                        f"above flat timing at {high[1]}, beyond {HIERARCHY_BOUND:.3f} ns")
+                for count, where in ((compared_all(ours, theirs, side)[0], "only in the view's timing"),
+                                     (compared_all(ours, theirs, side)[1], "only in flat timing")):
+                    if count and mode in JUDGED_MODES:
+                        failures.append(f"hierarchical against flat, {mode} {corner} {check}: {count} endpoints {where}")
     say()
 
     # Write the report

@@ -29,7 +29,6 @@ set pin_edge_halo 7.56
 set side_halo 10.0
 set south_pin_span 1200.0
 set edge_pin_layer Metal2
-set hist_pin_layer Metal4
 
 # Power grid
 set rail_width 0.44

@@ -180,13 +180,15 @@ puts "Buffers at macro outputs: [dict size $heavy]"
 # far end's 0.5 ns edge slows the next cell by 0.3 ns. scan_in[0] reached u_part0 0.102 ns late at slow through such a
 # net, which repair_timing could not buffer again (RSZ-0075); a repeater halfway gave +0.021 ns. Long wires on paths
 # with slack are left alone, since a repeater there only adds its own delay, unless their far end breaks the slew
-# limit: a sg13g2_nand2_2 driving 1.2 mm kept a 2.78 ns edge through three rounds of repair_design.
+# limit: a sg13g2_nand2_2 driving 1.2 mm kept a 2.78 ns edge through three rounds of repair_design. A critical wire
+# needs only 300 um: an sg13g2_o21ai_1 on 355 um of the band gave a 1.59 ns edge on a path that missed by 0.26 ns.
 set over_limit {}
 foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
   dict set over_limit $name 1
 }
 set repeater [[ord::get_db] findMaster sg13g2_buf_16]
 set long_wire [dbu 1000.0]
+set critical_wire [dbu 300.0]
 set critical_slack 0.05
 set slow_edge 0.3
 set repeaters 0
@@ -201,11 +203,12 @@ if {$design eq "mrr_top"} {
     if {![$driver isOutputSignal] || ![$load isInputSignal] || [[[$driver getInst] getMaster] isBlock]} continue
     set near_end [$driver getBBox]
     set far_end [$load getBBox]
-    if {abs([$near_end xMin] - [$far_end xMin]) + abs([$near_end yMin] - [$far_end yMin]) < $long_wire} continue
+    set length [expr {abs([$near_end xMin] - [$far_end xMin]) + abs([$near_end yMin] - [$far_end yMin])}]
+    if {$length < $critical_wire} continue
     set name [[$load getInst] getName]/[[$load getMTerm] getName]
     set pin [get_pins $name]
     set critical [expr {[get_property $pin slack_max] < $critical_slack && [get_property $pin slew_max] > $slow_edge}]
-    if {!$critical && ![dict exists $over_limit $name]} continue
+    if {!($critical || ([dict exists $over_limit $name] && $length >= $long_wire))} continue
     set buffer [odb::dbInst_create $block $repeater repeater_${to}_$repeaters]
     $buffer setLocation [expr {([$near_end xMin] + [$far_end xMin]) / 2}] [expr {([$near_end yMin] + [$far_end yMin]) / 2}]
     $buffer setPlacementStatus PLACED
@@ -285,7 +288,10 @@ set electrical_margin [expr {$design eq "mrr_top" ? 20 : 10}]
 set setup_margin 0.05
 set hold_margin 0.08
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+# At the top, a pin swap left the swapped net on wire load models (EST-0027), and repair_timing took a path that
+# missed by 0.26 ns as met in each of three rounds.
+set swaps [expr {$design eq "mrr_top" ? "-skip_pin_swap" : ""}]
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 {*}$swaps
 
 # Legalize the new and resized cells
 # At the top, repair can drop a buffer on a wire that runs up a channel, a plain keep-out, and the band's rows lie up

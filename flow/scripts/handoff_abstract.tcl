@@ -11,6 +11,17 @@ file mkdir $views
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 puts "View: abstract written to $views/$design.lef"
 
+# Add the antenna figures of the routed database
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+foreach sram $srams {
+  lappend lefs $platform/lef/$sram.lef
+}
+foreach block $blocks {
+  lappend lefs $::env(HANDOFF)/$block/$block.lef
+}
+exec openroad -python -exit -no_init scripts/lef_antenna.py --database $::env(DATABASE) \
+  --abstract $views/$design.lef --output $views/$design.lef --lef {*}$lefs >@ stdout 2>@ stderr
+
 # Find the cells that have no signal pin
 # These are the fillers. Antenna diodes stay, since the parasitics name their pins.
 set physical {}
