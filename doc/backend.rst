@@ -84,8 +84,8 @@ Routing
 -------
 
 An ``sg13g2_antennanp`` diode is placed beside every gate that an input port
-drives. The partition's abstract carries no antenna figures, so the top
-cannot see the wire that it brings to these gates. The stage then stops
+drives. The top's own check sees only the partition pin's figures, not the
+wire that the top brings to these gates. The stage then stops
 unless the slow-corner setup slack is at least -0.3 ns, because a detailed
 route is not worth running on a design that misses by more.
 
@@ -184,8 +184,8 @@ Top routing
 
 An ``sg13g2_antennanp`` diode is placed beside every gate that a top input
 port drives, beside every partition input that the top drives, and beside
-every top gate that a partition output drives, because the abstract has no
-antenna figures. Nets between two partitions cross a plain channel and rely
+every top gate that a partition output drives. These diodes were placed
+while the abstract had no antenna figures, and they stay. Nets between two partitions cross a plain channel and rely
 on the diodes inside the receiving partition. A port whose only gate lies
 within 50 um, and a partition pin that one cell within 50 um drives alone,
 get no diode: such a wire has at most about 10 um2 of metal, a ratio of 55
@@ -726,7 +726,6 @@ overflowed global routing over the upper SRAM, because the capture
 registers' outputs must then cross it on TopMetal1 alone, so the channel is
 open again (``runs/closure-pass.rst``).
 
-The abstract LEF has no antenna figures. The inputs are protected inside
-the partition, and the top places diodes beside the gates that the
-partition's outputs drive. The kit's antenna deck in sign-off does not see
-these either.
+The abstract LEF carries the antenna figures of its pins (see Antenna
+figures). The inputs are protected inside the partition, and the top places
+diodes beside the gates that the partition's outputs drive.

@@ -665,15 +665,17 @@ needed only to take the top apart or to time it flat. In the table,
        no metal fill has been added.
    * - LEF abstract
      - ``<level>.lef``
-     - Outline, signal pins, supply pins (the taps at the top, the TopMetal1
-       straps in the partition), and every layer that the level routes on
-       as an obstruction over the whole outline, with the pins cut out. Read
-       it with the kit's technology LEF.
+     - Outline, signal pins with their antenna figures, supply pins (the
+       taps at the top, the TopMetal1 straps in the partition), and every
+       layer that the level routes on as an obstruction over the whole
+       outline, with the pins cut out. Read it with the kit's technology LEF.
    * - Liberty
      - ``<level>_<corner>.lib``
-     - Slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. Scalar
-       arcs with the clock tree's latency in them, each view written with
-       its own corner alone and without input drivers.
+     - Slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. The
+       partition's views are characterized in every mode (see Partition
+       timing views). The top's are written by ``write_timing_model`` as
+       scalar arcs with the clock tree's latency in them, each with its own
+       corner alone and without input drivers.
    * - Verilog
      - ``<level>.v``, ``<level>.pg.v``
      - The routed netlist without and with supply pins, fillers left out and
@@ -700,38 +702,68 @@ view of each corner stands for the block. Its arcs are scalars and do not
 follow the edge that the chip gives an input, so every view limits the edge
 at each data input to 0.20 ns (``max_transition``) at every corner. Drive
 each input of ``mrr_top`` with an edge of at most 0.20 ns. For the closest
-timing, link the netlists of both levels and read the SPEF of each level
-into its own instances, with the kit's Liberty for the cells and SRAMs, as
-the flat-timing check does (*Salzwedel-MRR verification*, section *Flat
-timing beside sign-off*). The kit's fast SRAM models are characterized at
--55 C, and the fast corner pairs them with the cells at -40 C. For LVS, use
-the GDS with the netlist that has supply pins.
+timing, link the netlists of both levels and read one SPEF that joins them,
+as the flat-timing check does with ``scripts/merge_spef.py`` (*Salzwedel-MRR
+verification*, section *Flat timing beside sign-off*). Read apart, each
+SPEF holds only its own level's part of a net that crosses a partition pin,
+and the timer keeps only the driving level's part. The kit's fast SRAM
+models are characterized at -55 C, and the fast corner pairs them with the
+cells at -40 C. For LVS, use the GDS with the netlist that has supply pins.
 
-Inside the top, the partition inputs that a neighbor partition drives
-across a channel (``west_in_*``, ``east_in_*``) have no such limit (*Back
-end*, section *Finish and views*). The abstracts carry no antenna figures.
-Inside the top, a diode sits beside every gate that a top input drives,
-unless that gate lies within 50 um of the pin (*Back end*, section *Top
-routing*).
+Partition timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+You need the partition's views only to time the top from its parts. They
+are characterized from the routed partition with its own derating, one
+session for each mode and corner (*Back end*, section *Partition timing
+views*). Each input carries setup and hold (or recovery and removal)
+checks as tables over the clock pin's edge (0.05 to 0.60 ns) and the
+input's edge (0.01 to 1.0 ns). Each output carries a late and an early
+clock-to-output arc over its load, told apart by the conditions
+``core_clk`` and ``!core_clk``, so a timer keeps both and uses the early one
+for hold. Its delay arcs are nominal, so apply the partition's derating
+(5% early and late) to the instance as a cell delay, as the top's SDC does.
+Its checks already carry that derating. The outputs have no pin
+capacitance, because the arcs drive the partition's own wire to the pin.
+
+The modes differ at two pins. ``scan_en`` has arcs only with ``test_mode``
+high, and in shift (``test_mode`` high) the recovery arc of ``core_rst_n``
+leaves the partition's clock latency out, as the top's SDC times that pin
+from its port with ``set_max_delay -ignore_clock_latency``. Hold
+``test_mode`` and ``mbist_mode`` constant by case analysis in every mode,
+as the top's SDCs do. With a pin left free, a timer applies the arcs of
+every mode, which is pessimistic. The inputs that the top drives keep a
+0.20 ns edge limit. The neighbor inputs (``west_in_*``, ``east_in_*``,
+``west_out_ready``, ``east_out_ready``) are limited to 1.0 ns and the clock
+pin to 0.60 ns, the ends of their tables.
+
+Against flat timing of the top with four partition netlists, in func, shift
+and mbist at slow and fast, the top timed on these views read no endpoint
+more than 0.020 ns above flat timing, and the median and worst pessimism of
+each mode and corner are in the run record *Release 1.1*. The remaining
+optimism comes from the clock pin, which the top's driver sees as a lumped
+0.116 pF. Keep 0.02 ns at the partition's pins if you time the top on the
+views alone.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin of both abstracts carries ``ANTENNAGATEAREA`` (inputs),
+``ANTENNADIFFAREA`` (outputs, and inputs with a diode), and
+``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` for each layer of
+the level's own wires to it, computed from the routed database. Each
+partition input has the partition's own diode at its gate, and its
+diffusion area counts. Inside the top, a diode sits beside every gate that a
+top input drives, unless that gate lies within 50 um of the pin (*Back end*,
+section *Top routing*). The gate and diffusion areas carry no layer, so a
+gate that the level reaches only through a higher layer counts on every
+layer.
 
 Known limitations
 -----------------
 
 ``signoff/pending`` lists no miss. These limitations concern integration:
 
-- The partition's Liberty views leave out the 5% derating inside the
-  partition, because ``write_timing_model`` does not carry it into the
-  arcs. Timed against them, the top differed from flat timing by up to
-  0.25 ns at slow on single endpoints (run record *Hand-off views, read
-  back*). Flat timing of the clean run met setup by +0.085 ns and hold by
-  +0.037 ns in every mode, so time the chip flat, or keep that much
-  margin at the block's pins.
-- Neither LEF carries antenna figures. Each partition input has the
-  partition's own diode at its gate. The top adds a diode beside a
-  partition input unless a single buffer within 50 um drives it, and beside
-  an input port's gates unless a single gate within 50 um takes it. Inputs
-  that the neighbor partition drives across a channel rely on the
-  receiving partition's diode.
 - DRC at the top ran the kit's main deck only, and density was checked at
   neither level. The GDS holds no metal fill.
 - The split of the supply current among the five taps has not been solved

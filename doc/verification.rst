@@ -411,6 +411,14 @@ cells and wires of both levels with the same derates. The other settings
 follow the top's sign-off timing, and the two results should differ mainly
 on paths through a partition.
 
+The parasitics are read as one SPEF, which ``scripts/merge_spef.py`` joins
+from the top's and the partition's. Each net that crosses a partition pin
+becomes one net under the top's name, holding both levels' wires joined at
+the pin, and coupling capacitors are grounded at their own node, as the
+timer does by default. Read apart, the timer keeps only the part of the
+level that drives such a net, which dropped the top's wire behind every
+partition output and read hold up to 0.05 ns low there.
+
 Port budgets count from the clock arrival at one register, the one nearest
 the mean arrival at the registers, chosen afresh at each corner. Sign-off
 leaves macros out of the mean, so at the top it averages the top's registers

@@ -2,9 +2,18 @@ Release 1.0
 ===========
 
 Release 1.0 of Salzwedel-MRR is the design of commit 854a2e8, signed off
-by the clean ``make signoff`` run of ``runs/clean-signoff.rst``. The
-records and documents of this release were written at later commits, which
-change no input of the build.
+by the clean ``make signoff`` run of ``runs/clean-signoff.rst``. That run
+was not one unedited run: its clone's ``runs/signoff.csv`` was replaced
+before the top's sign-off by the one of f036900, and ``make signoff`` ended
+with an error, because ``ir-maps`` started before ``power``, whose figures
+it reads. Commit 9a50fe1 made ``ir-maps`` wait for ``power``, so the later
+commits do change an input of the build.
+
+Commit 9610e04 is the one that rebuilds release 1.0 in one run. A fresh
+clone of it, with an empty ``build/``, ran ``make -j2 signoff`` to exit 0 in
+82 minutes, with ``SIGNOFF PASS`` at both levels and every own check passing
+inside that run, and with the figures of the README to the last digit. It
+holds the same design as 854a2e8, the fix of 9a50fe1 and the records.
 
 Release runs
 ------------

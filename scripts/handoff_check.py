@@ -391,9 +391,9 @@ def main():
                 say(f"  flat: {line.rstrip()}")
         process.wait()
     say()
-    say(f"View against flat timing, by endpoint: the view may exceed flat slack by {HIERARCHY_BOUND:.3f} ns at most")
+    say(f"View against flat timing, by endpoint: the view's slack less flat slack, at most {HIERARCHY_BOUND:.3f} ns")
     say(f"{'mode':6} {'corner':6} {'check':5} {'class':9} {'compared':>8} {'view WNS':>9} {'flat WNS':>9} "
-        f"{'optimism':>9} {'pessimism':>10} {'median':>8}  most optimistic at")
+        f"{'highest':>9} {'lowest':>10} {'median':>8}  highest at")
     for mode in MODES:
         for corner in ("slow", "fast"):
             hierarchical = os.path.join(check_folder, "mrr_top", f"{mode}_{corner}", "endpoints.tsv")

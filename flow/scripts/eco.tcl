@@ -10,7 +10,35 @@ set to $::env(ECO_TO)
 read_db $build/$from.odb
 read_libraries
 set ::clock_tree_built 1
-read_constraints
+
+# Tighten the top's port budgets by the spread of their reference register
+# Loaded with both corners, the flow counts the budgets from another register than sign-off, which takes each corner
+# alone: on the top of release 1.1 the two arrived 0.31 ns apart at slow, and scan_in[1] met by +0.176 ns here and
+# missed by 0.130 ns at sign-off. The top's ECO repairs setup through the ports against budgets 0.35 ns tighter.
+if {$design eq "mrr_top"} {
+  set budget_margin 0.35
+  foreach command {set_input_delay set_output_delay} {
+    rename $command ${command}_kept
+    proc $command {args} [string map [list COMMAND $command] {
+      set value [lsearch -inline -regexp $args {^-?[0-9.]+$}]
+      set rest [lreplace $args [lsearch -exact $args $value] [lsearch -exact $args $value]]
+      if {"-min" in $rest} {
+        COMMAND_kept $value {*}$rest
+      } else {
+        set rest [lsearch -all -inline -not -exact $rest -max]
+        COMMAND_kept [expr {$value + $::budget_margin}] -max {*}$rest
+        COMMAND_kept $value -min {*}$rest
+      }
+    }]
+  }
+  read_constraints
+  foreach command {set_input_delay set_output_delay} {
+    rename $command {}
+    rename ${command}_kept $command
+  }
+} else {
+  read_constraints
+}
 # Leave scan_en out of setup into the APB registers at the top
 # The flow times scan_en against core_clk, whose tree is about 4 ns longer than apb_clk's, and at the functional
 # period that gap fails every APB register. Shift mode runs both clocks at 40 ns and times these paths.
@@ -235,8 +263,16 @@ foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   foreach other [[$iterm getNet] getITerms] {
     set driver [$other getInst]
-    if {[$other isOutputSignal] && [regexp {^sg13g2_buf_[124]$} [[$driver getMaster] getName]]} {
-      if {[$driver getName] ni $weak && ![catch {replace_cell [$driver getName] sg13g2_buf_8}]} {
+    set master [[$driver getMaster] getName]
+    if {![$other isOutputSignal] || [$driver getName] in $weak} continue
+    if {[regexp {^sg13g2_buf_[124]$} $master]} {
+      if {![catch {replace_cell [$driver getName] sg13g2_buf_8}]} {
+        lappend weak [$driver getName]
+      }
+    } elseif {$design eq "mrr_top" && [regexp {^(sg13g2_\w+)_1$} $master -> function]
+              && [[ord::get_db] findMaster ${function}_2] ne "NULL"} {
+      # A gate at the top drove an SRAM enable up the band with a 0.65 ns edge against the pin's 0.60 ns
+      if {![catch {replace_cell [$driver getName] ${function}_2}]} {
         lappend weak [$driver getName]
       }
     }
