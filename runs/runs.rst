@@ -321,3 +321,13 @@ dash marks a figure that the stage does not give.
      - 0
      - die 7,502,979
      - ``port-strip.rst``
+   * - whole sign-off, top rebuilt on the characterized partition views (recorded)
+     - top
+     - sign-off
+     - +0.045
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - die 7,502,979
+     - ``release-1.1.rst``

@@ -1,4 +1,4 @@
-include = "signoff/mrr_top.limits.toml"
+include = ["signoff/mrr_top.limits.toml", "signoff/decks/$decks.toml"]
 design = "designs/mrr_top.json"
 patience = 4
 
@@ -20,9 +20,10 @@ name = "mbist"
 sdc = ["constraints/mrr_top.mbist.sdc"]
 
 # The top with its four partitions holds about 76,000 cells. The kit's extra rules run on one core and take hours at
-# this size, so the top runs the main deck, as a release run of a design over 10,000 cells does.
-[decks]
-extra_rules = false
+# this size, so the top runs the main deck, as a release run of a design over 10,000 cells does. Run them alone with
+# -D decks=extra.
+[vars]
+decks = "main"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

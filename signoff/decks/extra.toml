@@ -1,0 +1,3 @@
+# Kit main deck with its extra rules
+[decks]
+extra_rules = true

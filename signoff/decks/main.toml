@@ -1,0 +1,3 @@
+# Kit main deck only
+[decks]
+extra_rules = false
