@@ -122,9 +122,11 @@ At the top it also buffers every SRAM read net whose load exceeds 90% of
 64 fF, because the next round's routing can add to a net that this round
 judged: an east FIFO read pin ended at 64.9 fF, and
 ``report_check_types -violators`` did not list it. It then puts an
-``sg13g2_buf_16`` halfway along each two-pin net of 1 mm or more whose load
-has under 0.05 ns of setup slack and an edge over 0.3 ns, or breaks its
-slew limit. ``repair_design`` judges such a wire only by its limits, and
+``sg13g2_buf_16`` halfway along each two-pin net of 300 um or more whose
+load has under 0.05 ns of setup slack and an edge over 0.3 ns, and along
+each of 1 mm or more whose load breaks its slew limit. On the rebuilt top
+of release 1.1 an ``sg13g2_o21ai_1`` drove 355 um of the band with a
+1.59 ns edge, on a path that missed by 0.26 ns. ``repair_design`` judges such a wire only by its limits, and
 ``repair_timing`` could not buffer again the net that left ``scan_in[0]``
 0.102 ns late at ``u_part0`` in the flow's timing. Sign-off read +0.179 ns
 on the same path: with both corners loaded, the flow's port reference
@@ -132,6 +134,20 @@ register arrives 0.28 ns later than the one that sign-off finds at slow
 alone (4.706 against 4.425 ns), so the flow is that much stricter on input
 ports and more lenient on output ports. Long wires on paths with slack keep
 no repeater, since there it adds only its own delay.
+
+The reference register is not always later in the flow. On the top rebuilt
+on release 1.1's partition views, the flow's register arrived 0.31 ns
+earlier than sign-off's at slow (3.977 against 4.283 ns), and
+``scan_in[1]`` into ``u_part0`` met by +0.176 ns in the flow and missed by
+0.130 ns at sign-off. At the top the stage therefore reads the SDC with
+every ``-max`` port budget 0.35 ns larger, so that setup through the ports
+is repaired against either register, and leaves the ``-min`` budgets as
+they are. At the top it also sizes a single-drive gate up to its ``_2``
+form where its net breaks a limit (an ``sg13g2_nand2_1`` drove the east
+FIFO's ``A_MEN`` with a 0.65 ns edge against 0.60 ns), and
+``repair_timing`` swaps no pins: a swap left its net on wire load models
+(EST-0027), and repair took a path that missed by 0.26 ns as met in each of
+three rounds.
 At the top it first puts each partition driver that lies more than 50 um
 from the south-edge partition pin it drives back beside that pin, since the
 global placer had pulled the one for ``u_part3``'s ``test_mode`` 1.4 mm away.

@@ -1,0 +1,247 @@
+Release 1.1
+===========
+
+Release 1.1 of Salzwedel-MRR is the design of commit 8915cb7. The RTL and
+the partition's layout are those of release 1.0. The partition's timing
+views and both abstracts are new, and the top was built again on them, so
+its layout differs from release 1.0.
+
+What changed from 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Effect
+   * - The partition's Liberty views are characterized from the routed
+       partition in every mode (``characterize.tcl``, ``view_liberty.py``)
+     - ``write_timing_model``'s views read up to 1.83 ns above flat timing
+       (shift) and 0.39 ns (func), because they dropped the derating, had
+       scalar arcs, one delay arc per output and the functional mode only
+     - the top on the views reads at most 0.011 ns above flat timing, in
+       every mode at slow and fast
+   * - Flat timing reads one SPEF that joins both levels
+       (``merge_spef.py``), and takes a partition input's slack from the
+       worst path through its loads
+     - read apart, each net across a partition pin lost the other level's
+       wires, and the pins' slack property read up to 0.32 ns high
+     - a reference that the views can be judged against
+   * - Both abstracts carry antenna figures (``lef_antenna.py``), which the
+       hand-off check recomputes from each level's DEF
+       (``antenna_check.py``)
+     - ``write_abstract_lef`` writes none, so a chip's antenna check could
+       not see a partition input
+     - 574 partition pins and 434 top pins with figures, equal to the DEF's
+   * - The top was rebuilt on the new views and abstract
+     - the flow and sign-off read the partition's views
+     - the top's sign-off now times ``scan_in`` into the partitions, which
+       the old views left without arcs
+   * - The top's ECO repairs port paths against budgets 0.35 ns tighter,
+       puts repeaters on critical wires from 300 um, sizes up single-drive
+       gates on nets over a limit, and skips pin swaps
+     - on the rebuilt top, sign-off missed by 0.130 ns at ``scan_in[1]``
+       into ``u_part0``, which the flow read as +0.176 ns, and by 0.260 ns
+       on a band path whose pin swap repair judged on wire load models
+     - sign-off setup +0.045 ns, hold +0.093 ns
+   * - The hand-off check bounds the views at 0.020 ns above flat timing in
+       every mode, and checks that the top was signed off with the
+       handed-off views
+     - the old tolerance of 0.30 ns exceeded the partition's setup margin,
+       and shift was not judged
+     - fails on release 1.0's views, passes on 1.1's
+   * - Larger layout pictures and two zooms of the top
+     - the old pictures were 480 pixels wide
+     - ``runs/img``
+   * - The histogram pins' layer
+     - the back-end notes said Metal4, the pins are on Metal2, and
+       ``hist_pin_layer`` was unused
+     - setting removed, notes corrected
+
+Partition views against flat timing
+-----------------------------------
+
+The causes of release 1.0's gap, and their sizes, are listed in the
+back-end notes (section *Partition timing views*). Both tables come from
+``scripts/handoff_check.py``, which times the top on the partition's
+Liberty views and compares every endpoint with flat timing of the top with
+four partition netlists on one joined SPEF. A column gives the view's slack
+less flat slack: ``highest`` is the most optimistic endpoint, ``lowest`` the
+most pessimistic, and the median is over the class. The classes are the
+top's own endpoints, the partition inputs that the top drives, and the
+neighbor inputs that another partition drives across a channel.
+
+Before: release 1.0's hand-off views on release 1.0's layouts, judged
+against the joined flat timing (the check failed, 1,039 items, among them
+every signal pin of both abstracts for want of antenna figures):
+
+::
+
+   mode   corner check class     compared  view WNS  flat WNS  optimism  pessimism   median  most optimistic at
+   func   slow   setup top           3752     0.278     0.200    +0.091     -0.001  +0.0000  u_mbist.low_seen[1]$_DFF_PN0_/D
+   func   slow   setup pins           630     0.320     0.260    +0.130     +0.031  +0.0740  u_part1/res_ready
+   func   slow   setup neighbors      474     2.162     1.935    +0.391     +0.127  +0.1752  u_part1/west_in_valid
+   func   slow   hold  top           3742     0.161     0.162    +0.000     -0.087  +0.0000  u_frame.involved[3]$_DFFE_PN0P_/SCD
+   func   slow   hold  pins           630     0.753     0.554    +0.249     +0.070  +0.2132  u_part0/cfg_coef[5]
+   func   slow   hold  neighbors      474     0.737     0.677    +0.158     -0.057  +0.1242  u_part3/west_in_data[31]
+   func   fast   setup top           3752     2.396     2.396    +0.016     -0.000  +0.0000  u_frame.frame_number_q[4]$_DFF_PN0_/D
+   func   fast   setup pins           630     2.135     2.090    +0.067     +0.020  +0.0480  u_part0/res_ready
+   func   fast   setup neighbors      474     5.351     5.264    +0.122     +0.047  +0.0607  u_part1/west_in_valid
+   func   fast   hold  top           3742     0.037     0.037    +0.002     -0.019  +0.0000  hist2_ready
+   func   fast   hold  pins           630     0.266     0.202    +0.081     +0.009  +0.0692  u_part0/cfg_coef[5]
+   func   fast   hold  neighbors      474     0.254     0.223    +0.068     -0.000  +0.0563  u_part0/east_out_ready
+   shift  slow   setup top           5126    14.037    14.037    +0.091     -0.001  +0.0000  u_mbist.low_seen[1]$_DFF_PN0_/D
+   shift  slow   setup pins           630    15.923    14.098    +1.830     +0.031  +0.0740  u_part1/core_rst_n
+   shift  slow   setup neighbors      474    34.889    34.663    +0.391     +0.127  +0.1752  u_part1/west_in_valid
+   shift  slow   hold  top           4303     0.161     0.162    +0.000     -0.087  +0.0000  u_frame.involved[3]$_DFFE_PN0P_/SCD
+   shift  slow   hold  pins           626     0.753     0.554    +0.249     +0.070  +0.2133  u_part0/cfg_coef[5]
+   shift  slow   hold  neighbors      474     0.737     0.677    +0.158     -0.057  +0.1242  u_part3/west_in_data[31]
+   shift  fast   setup top           5126    20.170    20.170    +0.016     -0.000  +0.0000  u_frame.frame_number_q[4]$_DFF_PN0_/D
+   shift  fast   setup pins           630    20.928    20.170    +0.758     +0.020  +0.0480  u_part2/core_rst_n
+   shift  fast   setup neighbors      474    38.079    37.991    +0.122     +0.047  +0.0608  u_part1/west_in_valid
+   shift  fast   hold  top           4303     0.037     0.037    +0.002     -0.019  +0.0000  hist2_ready
+   shift  fast   hold  pins           626     0.266     0.202    +0.081     +0.009  +0.0692  u_part0/cfg_coef[5]
+   shift  fast   hold  neighbors      474     0.254     0.223    +0.068     -0.000  +0.0563  u_part0/east_out_ready
+   mbist  slow   setup top           3741     0.410     0.410    +0.091     -0.001  +0.0000  u_mbist.low_seen[1]$_DFF_PN0_/D
+   mbist  slow   setup pins           630     0.320     0.260    +0.130     +0.031  +0.0740  u_part1/res_ready
+   mbist  slow   setup neighbors      474     2.162     1.935    +0.391     +0.127  +0.1752  u_part1/west_in_valid
+   mbist  slow   hold  top           3731     0.161     0.162    +0.000     -0.087  +0.0000  u_frame.involved[3]$_DFFE_PN0P_/SCD
+   mbist  slow   hold  pins           630     0.753     0.554    +0.249     +0.070  +0.2132  u_part0/cfg_coef[5]
+   mbist  slow   hold  neighbors      474     0.737     0.677    +0.158     -0.057  +0.1242  u_part3/west_in_data[31]
+   mbist  fast   setup top           3741     2.396     2.396    +0.016     -0.000  +0.0000  u_frame.frame_number_q[4]$_DFF_PN0_/D
+   mbist  fast   setup pins           630     2.135     2.090    +0.067     +0.020  +0.0480  u_part0/res_ready
+   mbist  fast   setup neighbors      474     5.351     5.264    +0.122     +0.047  +0.0607  u_part1/west_in_valid
+   mbist  fast   hold  top           3731     0.037     0.037    +0.002     -0.019  +0.0000  hist2_ready
+   mbist  fast   hold  pins           630     0.266     0.202    +0.081     +0.009  +0.0692  u_part0/cfg_coef[5]
+   mbist  fast   hold  neighbors      474     0.254     0.223    +0.068     -0.000  +0.0563  u_part0/east_out_ready
+
+After: release 1.1's hand-off views on the build of the clean run below
+(``make handoff-check``, which passed):
+
+::
+
+   mode   corner check class     compared  view WNS  flat WNS   highest     lowest   median  highest at
+   func   slow   setup top           3752     0.101     0.101    +0.000     -0.012  +0.0000  u_mbist.low_seen[2]$_DFF_PN0_/D
+   func   slow   setup pins           630     0.045     0.034    +0.011     +0.003  +0.0095  u_part1/cfg_coef[4]
+   func   slow   setup neighbors      474     1.763     1.759    +0.007     -0.002  -0.0004  u_part2/east_in_valid
+   func   slow   hold  top           3742     0.317     0.317    +0.011     -0.000  +0.0000  u_mbist.mbist_fail[1]$_DFF_PN0_/D
+   func   slow   hold  pins           630     0.529     0.534    -0.005     -0.013  -0.0107  u_part2/hist_sof
+   func   slow   hold  neighbors      474     0.472     0.474    -0.001     -0.007  -0.0021  u_part1/west_in_tag[4]
+   func   fast   setup top           3752     2.167     2.167    +0.000     -0.014  +0.0000  u_mbist.low_seen[2]$_DFF_PN0_/D
+   func   fast   setup pins           630     2.055     2.048    +0.008     +0.001  +0.0064  u_part1/cfg_coef[4]
+   func   fast   setup neighbors      474     5.202     5.204    +0.004     -0.004  -0.0007  u_part2/east_in_valid
+   func   fast   hold  top           3742     0.093     0.089    +0.011     -0.000  +0.0000  u_frame.frame_number_q[7]$_DFF_PN0_/D
+   func   fast   hold  pins           630     0.224     0.228    -0.002     -0.009  -0.0072  u_part3/hist_sof
+   func   fast   hold  neighbors      474     0.222     0.224    +0.002     -0.005  -0.0011  u_part3/west_in_data[62]
+   shift  slow   setup top           5125    14.387    14.387    +0.000     -0.012  +0.0000  u_mbist.low_seen[2]$_DFF_PN0_/D
+   shift  slow   setup pins           634    14.805    14.804    +0.011     +0.000  +0.0095  u_part1/cfg_coef[4]
+   shift  slow   setup neighbors      474    34.490    34.487    +0.007     -0.002  -0.0004  u_part2/east_in_valid
+   shift  slow   hold  top           4303     0.317     0.317    +0.011     -0.000  +0.0000  u_mbist.mbist_fail[1]$_DFF_PN0_/D
+   shift  slow   hold  pins           630     0.529     0.534    -0.005     -0.013  -0.0107  u_part2/hist_sof
+   shift  slow   hold  neighbors      474     0.472     0.474    -0.001     -0.007  -0.0021  u_part1/west_in_tag[4]
+   shift  fast   setup top           5125    20.274    20.274    +0.000     -0.014  +0.0000  u_mbist.low_seen[2]$_DFF_PN0_/D
+   shift  fast   setup pins           634    20.382    20.383    +0.008     -0.000  +0.0064  u_part1/cfg_coef[4]
+   shift  fast   setup neighbors      474    37.930    37.932    +0.004     -0.004  -0.0007  u_part2/east_in_valid
+   shift  fast   hold  top           4303     0.093     0.089    +0.011     -0.000  +0.0000  u_frame.frame_number_q[7]$_DFF_PN0_/D
+   shift  fast   hold  pins           630     0.224     0.228    -0.002     -0.009  -0.0072  u_part3/hist_sof
+   shift  fast   hold  neighbors      474     0.222     0.224    +0.002     -0.005  -0.0011  u_part3/west_in_data[62]
+   mbist  slow   setup top           3741     0.101     0.101    +0.000     -0.012  +0.0000  u_mbist.low_seen[2]$_DFF_PN0_/D
+   mbist  slow   setup pins           630     0.045     0.034    +0.011     +0.003  +0.0095  u_part1/cfg_coef[4]
+   mbist  slow   setup neighbors      474     1.763     1.759    +0.007     -0.002  -0.0004  u_part2/east_in_valid
+   mbist  slow   hold  top           3731     0.317     0.317    +0.011     -0.000  +0.0000  u_mbist.mbist_fail[1]$_DFF_PN0_/D
+   mbist  slow   hold  pins           630     0.529     0.534    -0.005     -0.013  -0.0107  u_part2/hist_sof
+   mbist  slow   hold  neighbors      474     0.472     0.474    -0.001     -0.007  -0.0021  u_part1/west_in_tag[4]
+   mbist  fast   setup top           3741     2.167     2.167    +0.000     -0.014  +0.0000  u_mbist.low_seen[2]$_DFF_PN0_/D
+   mbist  fast   setup pins           630     2.055     2.048    +0.008     +0.001  +0.0064  u_part1/cfg_coef[4]
+   mbist  fast   setup neighbors      474     5.202     5.204    +0.004     -0.004  -0.0007  u_part2/east_in_valid
+   mbist  fast   hold  top           3731     0.093     0.089    +0.011     -0.000  +0.0000  u_frame.frame_number_q[7]$_DFF_PN0_/D
+   mbist  fast   hold  pins           630     0.224     0.228    -0.002     -0.009  -0.0072  u_part3/hist_sof
+   mbist  fast   hold  neighbors      474     0.222     0.224    +0.002     -0.005  -0.0011  u_part3/west_in_data[62]
+
+The remaining optimism is the clock pin's. The top sees it as a lumped
+0.116 pF, so the view's registers are clocked about 0.011 ns late, and
+setup at the partition inputs reads a median 0.0095 ns above flat timing at
+slow. The hold check of ``u_frame.frame_number_q[7]`` reads +0.011 ns at
+fast for the same reason, on a path launched inside a partition. The views
+cost at most 0.014 ns of pessimism at any endpoint.
+
+Antenna figures
+---------------
+
+``lef_antenna.py`` wrote figures for all 574 signal pins of the partition's
+abstract (322 gate areas, 562 diffusion areas, 1,750 metal and 1,176 cut
+areas by layer) and all 434 of the top's. The twelve inputs
+``cfg_coef[12]`` to ``cfg_coef[23]`` reach no gate inside the partition (six
+taps leave them unused) and carry only their pin shape's metal. The largest
+partition figures are the gate area of ``core_rst_n`` (0.7254 um2), the
+diffusion area of ``test_mode`` (4.0308 um2, two diodes) and the metal of
+``core_clk`` (442.21 um2, 355.36 of it on TopMetal1). The hand-off check
+recomputed every figure from each level's DEF and found them equal:
+
+::
+
+   antenna_check: PASS build/handoff/mrr_resolver/mrr_resolver.lef: 574 signal pins, 0 failures, tolerance 0.01% or 0.0005 um2
+   antenna_check: PASS build/handoff/mrr_top/mrr_top.lef: 434 signal pins, 0 failures, tolerance 0.01% or 0.0005 um2
+
+On release 1.0's abstracts the same check failed on every signal pin (574
+and 434 items), and on a copy of 1.1's partition abstract with the gate
+area of ``cfg_agree_tol[0]`` changed from 0.1092 to 0.1192 um2 it failed on
+that one figure.
+
+The top rebuilt
+---------------
+
+With the new views the top's flow first placed and repaired against
+``scan_in`` arcs into the partitions that the old views did not have, and
+its layout changed from placement on. Its first ECO ended at -0.260 ns in
+the flow on a band path from ``u_frame.frame_empty_q[0]`` to
+``u_power.g_part[3]``: an ``sg13g2_o21ai_1`` drove 355 um with a 1.59 ns
+edge, and ``repair_timing`` swapped two pins, judged the swapped net on wire
+load models and took the path as met in all three rounds. Its first
+sign-off also missed by 0.130 ns at ``scan_in[1]`` into ``u_part0``, which
+the flow read as +0.176 ns, because the flow's port budgets counted from a
+register 0.31 ns earlier at slow than sign-off's, and the east FIFO's
+``A_MEN`` kept a 0.65 ns edge against 0.60 ns from an ``sg13g2_nand2_1``.
+The ECO changes of the table above closed all three (back-end notes,
+section *ECO on the routed database*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - Release 1.0
+     - Release 1.1
+   * - setup, worst of all modes and corners
+     - +0.278 ns
+     - +0.045 ns (func and mbist, slow, ``scan_in[0]`` to ``u_part0``)
+   * - hold, worst of all modes and corners
+     - +0.037 ns
+     - +0.093 ns (fast)
+   * - flat timing with four partitions
+     - +0.085 ns, +0.037 ns
+     - +0.034 ns, +0.089 ns
+   * - placed cells
+     - 11,443
+     - 11,488
+   * - power at full load
+     - 206.12 mW
+     - 206.29 mW
+   * - IR drop at full load
+     - 0.784%
+     - 0.785%
+
+The setup margin fell because the top's sign-off now times ``scan_in``
+into the partitions' scan flops at the functional period, which the old
+views left without arcs. Flat timing of release 1.0's layouts times them
+too, worst at +0.260 ns (``scan_in[12]`` into ``u_part3``, in the hand-off
+check of release 1.0's views above).
+
+The partition's layout is that of release 1.0. Its ``final.odb``
+(sha256 ``b5e596ab...``) is the one that release 1.0 signed off, and the
+clean run below rebuilt it byte for byte. The top's ``final.odb`` differs
+from release 1.0's (``c1a438b5...`` against ``e1fec724...``, the latter
+taken from an identical rebuild of release 1.0's top). A rebuild of the top
+in a working tree before the clean run gave the same ``final.odb`` as the
+clean run, and a GDS that differs only in its time stamps (KLayout's
+``LayoutDiff`` found the two identical).

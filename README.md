@@ -11,13 +11,23 @@ holds the APB register file, power control, memory BIST and test access.
 
 ![Routed partition mrr_resolver](runs/img/mrr_resolver-routed.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
-854a2e8, with an empty `build/`, rebuilt both levels and ended
-`SIGNOFF PASS` for `mrr_resolver` (30 checks) and for `mrr_top` (31
-checks) in one run (`runs/clean-signoff.rst`). That design is **release
-1.0**, commit 854a2e8: `signoff run --release` passed at both levels on the
-run's build (`runs/release-1.0.rst`). The RTL is frozen at commit 3783bc5,
-with the DR-23 change of `runs/dr23-reenable.rst`.
+**Status: signed off.** The current design is **release 1.1**, commit
+8915cb7. `make signoff` from a fresh clone of that commit, with an empty
+`build/`, rebuilt both levels and ended `SIGNOFF PASS` for `mrr_resolver`
+(30 checks) and for `mrr_top` (31 checks) with every own check passing
+inside that run, and `signoff run --release` passed at both levels on its
+build (`runs/release-1.1.rst`). Release 1.1 keeps the RTL and the
+partition's layout of release 1.0. Its partition timing views are
+characterized in every mode and read no endpoint more than 0.011 ns above
+flat timing, both abstracts carry antenna figures, and the top was rebuilt
+on them.
+
+**Release 1.0** is the design of commit 854a2e8 (`runs/release-1.0.rst`).
+Its clean run was not one unedited run, and commit 9a50fe1 later made the
+IR maps wait for the power figures that they read. Commit 9610e04 holds the
+same design with that fix, and a fresh clone of it rebuilt release 1.0 with
+`make -j2 signoff` in one run that exited 0. The RTL is frozen at commit
+3783bc5, with the DR-23 change of `runs/dr23-reenable.rst`.
 
 ![Routed top mrr_top](runs/img/mrr_top-routed.png)
 
@@ -105,14 +115,15 @@ mode and corner. How to use them is described in the integration notes
   cells. Three fences were tried (`runs/closure-pass.rst`); the best
   figure is the open channel's -0.169 ns before the ECO and +0.085 ns
   after it.
-- The partition's Liberty views, as `write_timing_model` writes them,
-  leave out the 5% derating inside the partition, so the top's sign-off,
-  which times against them, differed from flat timing by up to 0.25 ns at
-  slow on single endpoints (`runs/handoff.rst`). Flat
-  timing of the clean run meets setup and hold.
-- The flow loads both corners at once, and its port reference register
-  then arrives 0.28 ns later at slow than the one that sign-off finds. The
-  flow is that much stricter on input ports and more lenient on output
-  ports than sign-off (`doc/backend.rst`).
+- The partition's timing views read up to 0.011 ns above flat timing, at
+  the partition inputs' setup and at hold launched inside a partition,
+  because the top's driver sees the partition's clock pin as a lumped
+  capacitance (`runs/release-1.1.rst`). The top's Liberty views are still
+  written by `write_timing_model` as scalar arcs.
+- The flow loads both corners at once and counts its port budgets from
+  another register than sign-off, which takes each corner alone. On the
+  top of release 1.1 the two arrived 0.31 ns apart at slow, with the flow
+  the more lenient on inputs, so the top's ECO repairs port paths against
+  budgets 0.35 ns tighter (`doc/backend.rst`).
 - DR-23 is fixed in the RTL and covered by the `reenable` run
   (`runs/dr23-reenable.rst`).
