@@ -261,29 +261,29 @@ all four quarters streaming the rain scene with four returns per pixel.
      - Average per tap (mA)
      - Run
    * - full load, whole workload run
-     - 206.1
-     - 171.8
+     - 206.3
+     - 171.9
      - 34.4
      - top sign-off, each partition counted by its own sign-off run
    * - full load, two steady rows
-     - 210.0
-     - 175.0
+     - 210.1
+     - 175.1
      - 35.0
      - power check
    * - grid design point, 1.25 times full load
-     - 257.7
-     - 214.7
-     - 42.9
+     - 257.9
+     - 214.9
+     - 43.0
      - top sign-off, scaled
    * - one quarter streaming
-     - 57.5
-     - 47.9
+     - 57.6
+     - 48.0
      - 9.6
      - power check
    * - idle, every quarter enabled and no beat offered
-     - 5.15
-     - 4.29
-     - 0.86
+     - 5.29
+     - 4.41
+     - 0.88
      - power check
 
 The five taps of a rail do not share the current evenly. The north taps run
@@ -293,7 +293,7 @@ been solved on this grid, so do not size a tap's connection for the average
 alone.
 
 Sign-off solves the static drop with ideal supplies at the taps. At full
-load the top drops 0.471% on ``VDD`` and 0.784% (9.41 mV) on ``VSS``
+load the top drops 0.471% on ``VDD`` and 0.785% (9.42 mV) on ``VSS``
 against the specification's 1.28%, and the partition drops 0.070% against
 0.32% (top sign-off, partition sign-off). The drop of the chip's own grid up
 to the taps adds to these. The IR maps of the hand-off give the drop of
@@ -507,16 +507,16 @@ between them without help from the chip.
      - With SRAMs (mW)
    * - full load
      - four quarters streaming
-     - 184.0
-     - 210.0
+     - 184.2
+     - 210.1
    * - one quarter streaming
      - one bit of ``ENABLE`` set
-     - 51.2
-     - 57.5
+     - 51.3
+     - 57.6
    * - idle
      - every quarter enabled, no beat offered
-     - 5.14
-     - 5.15
+     - 5.29
+     - 5.29
 
 A partition whose quarter is disabled stays OFF and draws 9 uW of
 standard-cell power (power check).
@@ -578,8 +578,8 @@ That is 19,637 scan flops. To shift, hold ``test_mode`` and ``scan_en`` at
 ``apb_pclk`` at 40 ns (25 MHz). A full load takes 1,142 shift cycles
 (45.7 us). No chain mixes the two clocks. The shift SDC leaves ``scan_en``
 free, so capture is timed at the same 40 ns period. At-speed capture is not
-constrained. In the top sign-off, shift mode has +14.037 ns of setup slack
-at slow and +0.037 ns of hold slack at fast.
+constrained. In the top sign-off, shift mode has +14.387 ns of setup slack
+at slow and +0.093 ns of hold slack at fast.
 
 The chain lists give every flop in shift order. They are written by the scan
 stage to ``build/mrr_top/scan_chains.txt`` and
@@ -759,20 +759,32 @@ section *Top routing*). The gate and diffusion areas carry no layer, so a
 gate that the level reaches only through a higher layer counts on every
 layer.
 
+The top's release run now checks the partition's inputs for antennas. Its
+report for release 1.0 noted "not checked, for want of ANTENNAGATEAREA in
+the LEF: the inputs of mrr_resolver". For release 1.1 the antenna check
+carries no note, and found 0 nets breaking an antenna rule (run record
+*Release 1.1*).
+
 Known limitations
 -----------------
 
 ``signoff/pending`` lists no miss. These limitations concern integration:
 
-- DRC at the top ran the kit's main deck only, and density was checked at
-  neither level. The GDS holds no metal fill.
+- The top's sign-off runs the kit's main deck. Its extra rules ran once on
+  the top's release GDS, with the partitions and the FIFO SRAMs as black
+  boxes, and passed (run record *Release 1.1*). Density was checked at
+  neither level, and the GDS holds no metal fill.
 - The split of the supply current among the five taps has not been solved
   on this grid.
 - No test patterns are delivered. The scan shift simulation passes through
   every chain of the clean run's layouts.
-- The top's hold margin is +0.037 ns at fast, on the path from
-  ``res_ready`` into ``u_merge``, so the chip must keep the input delay
-  budget of ``res_ready`` (0.0 ns minimum from the mean clock arrival).
+- The top's hold margin is +0.093 ns at fast in its sign-off, from
+  ``u_fifo_west`` into ``u_merge``, and +0.089 ns in flat timing, from
+  ``u_part0``'s result outputs into ``u_fifo_west``.
+- Setup at the top is +0.045 ns at slow, from ``scan_in[0]`` into
+  ``u_part0`` at the functional period, so the chip must keep the input
+  budget of the scan inputs (3.6 ns from the mean clock arrival) in the
+  functional and BIST modes too.
 
 Runs cited
 ----------
@@ -784,21 +796,21 @@ Runs cited
      - Run
      - Record
    * - top sign-off
-     - whole ``signoff run`` of the rebuilt ``mrr_top`` (three-row port strip,
-       band of 234.36 um) that ended ``SIGNOFF PASS``, whose figures were
-       recorded with ``--record`` on 25 December 2026
-     - *Port strip and band of the top*, section *Kept floorplan*
+     - whole ``signoff run`` of ``mrr_top`` in the clean ``make signoff`` run of
+       release 1.1 (commit 8915cb7) that ended ``SIGNOFF PASS``
+     - *Release 1.1*
    * - routed top
      - the routed database that the top sign-off read
      - the same
    * - partition sign-off
-     - whole ``signoff run`` of ``mrr_resolver`` in the closure pass that
-       ended ``SIGNOFF PASS``, on 24 December 2026
-     - *Closure pass on both levels*, section *Partition sign-off*
+     - whole ``signoff run`` of ``mrr_resolver`` in the same run, ``SIGNOFF
+       PASS``, on the layout that release 1.0 signed off
+     - the same
    * - routed partition
      - the routed database that the partition sign-off read
      - the same
    * - power check
      - ``make power`` and ``make ir-maps`` on the routed netlists and
-       layouts of the clean ``make signoff`` run, at the typical corner
-     - *Sign-off from a clean checkout*, section *Own checks*
+       layouts of the clean ``make signoff`` run of release 1.1, at the
+       typical corner
+     - *Release 1.1*, section *Clean run*

@@ -33,25 +33,24 @@ same design with that fix, and a fresh clone of it rebuilt release 1.0 with
 
 ## Targets and results
 
-Figures come from the clean `make signoff` run of commit 854a2e8
-(`runs/clean-signoff.rst`), from its sign-off reports (`runs/signoff.csv`)
-and its own checks. Every own check passed on that run's build; `ir-maps`
-could not run inside the run itself, because its make target started
-before the power figures that it reads, and passed when run after it.
+Figures come from the clean `make signoff` run of release 1.1, commit
+8915cb7 (`runs/release-1.1.rst`), from its sign-off reports
+(`runs/signoff.csv`) and from its own checks, every one of which passed
+inside that run.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 128 cycles per pixel | 128.00 sustained, from the second pixel to the last; alignment after reset 23 cycles against a bound of 49 | bench `test=workload` |
 | Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,690 at synthesis, 33,953 placed, `TAPS` = 6 | sign-off `size` |
-| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,072 at synthesis, 11,443 placed with the ECO buffers, port buffers and antenna diodes | sign-off `size` |
+| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,072 at synthesis, 11,488 placed with the ECO buffers, port buffers and antenna diodes | sign-off `size` |
 | Partition utilization and outline | 56%, 3:2 | 56.1% at placement (59.0% after routing), 1,440.00 x 960.12 um | `check-outline` |
 | Top outline | four partitions in a row | 5,925.12 x 1,266.30 um (7.50 mm2) | sign-off `size`, `runs/port-strip.rst` |
 | Channels | at most 30 um | 29.76 um | `check-outline` |
-| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.085 ns, hold +0.090 ns; top setup +0.278 ns, hold +0.037 ns | sign-off `slack` |
-| Flat timing of the top with four partitions | no negative slack | setup +0.085 ns, hold +0.037 ns | `flat-timing` |
-| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.070%, top 0.784% (the project's maps 0.070% and 0.800%) | sign-off `ir`, `make ir-maps` |
-| Idle power | 15% of full load | 2.8% (5.14 of 184.02 mW of standard cells) on the routed netlists | `make power` |
-| Partial-load power | 35% of full load | 27.8% (51.23 mW) on the routed netlists | `make power` |
+| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.085 ns, hold +0.090 ns; top setup +0.045 ns, hold +0.093 ns | sign-off `slack` |
+| Flat timing of the top with four partitions | no negative slack | setup +0.034 ns, hold +0.089 ns | `flat-timing` |
+| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.070%, top 0.785% (the project's maps 0.070% and 0.800%) | sign-off `ir`, `make ir-maps` |
+| Idle power | 15% of full load | 2.9% (5.29 of 184.19 mW of standard cells) on the routed netlists | `make power` |
+| Partial-load power | 35% of full load | 27.9% (51.34 mW) on the routed netlists | `make power` |
 | SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the gate-level traces | `make sram-enable` |
 | Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95% in control; partition 90% and 80% | sign-off `mutants` |
@@ -96,13 +95,16 @@ Make `build/` a link to a folder outside the checkout, then:
     make handoff-check    # read the views back, time them, compare with flat timing
     make ci               # what CI runs
 
-The test command is `make ci`, which `.ci/run` calls. `make signoff` took
-about three hours on 15 cores in the clean run: the partition 57 minutes to
-GDS and its views and about 25 to sign off, the top 34 minutes to GDS and
-about 12 to sign off, and the own checks about an hour, most of it building
-the gate-level power simulation. `make handoff` writes into
+The test command is `make ci`, which `.ci/run` calls. `make -j2 signoff`
+took 193 minutes on 15 cores in the clean run of release 1.1, beside its
+hand-off and release runs: the partition 61 minutes to GDS and its views,
+the top 45 minutes to GDS, and the own checks about an hour, most of it
+building the gate-level power simulation. `make handoff` and `make
+handoff-check` take about 70 minutes, most of it characterizing the
+partition and timing the top flat with the path through every partition
+input. `make handoff` writes into
 `build/handoff/mrr_resolver/` and `build/handoff/mrr_top/` the GDS, the LEF
-abstract, Liberty at slow, typical and fast, netlists with and without
+abstract with antenna figures, Liberty at slow, typical and fast, netlists with and without
 supply pins, SPEF at each extraction corner and a stand-alone SDC for each
 mode and corner. How to use them is described in the integration notes
 (`doc/integration.rst`).
