@@ -37,12 +37,12 @@ memory BIST and test access.
    * - top
      - ``mrr_top``
      - 6,072 of its own
-     - 11,443 of its own
+     - 11,488 of its own
      - two 256x64
    * - block
      -
      - 108,832
-     - 147,255
+     - 147,300
      - 18
 
 The planned sizes are those of the synthesis at ``TAPS`` = 6. Cells are
@@ -54,11 +54,11 @@ size against TAPS* gave 25,443 cells for the partition, and the edge
 receivers' port registers of the RTL freeze raised that to 25,739 (run
 record *RTL freeze*). The placed figures are the routed layouts that the
 sign-off runs read, fillers aside. The partition's come from the closure
-pass, and the top's from the rebuilt top with the taller port strip and band
-(run record *Port strip and band of the top*).
+pass, and the top's from release 1.1, rebuilt on the characterized
+partition views (run record *Release 1.1*).
 
 The first estimate was 16,000 cells for each partition and 12,000 at the
-top, or 76,000 placed cells for the block. The block places 147,255. The top
+top, or 76,000 placed cells for the block. The block places 147,300. The top
 stays below its estimate, and the partition came out larger for these
 reasons:
 

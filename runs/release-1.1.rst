@@ -561,7 +561,18 @@ identical to the hand-off views, matched every endpoint of each level, mode
 and corner to sign-off's record within 0.1 ps, and judged the views against
 flat timing as in the table above.
 
-HANDOFF_RESULT
+::
+
+   mrr_resolver: PASS outline 1440.000 x 960.120 um, 576 pins, 576 labels, pin shapes Metal2 258, Metal3 316, TopMetal1 114
+   mrr_top: PASS outline 5925.120 x 1266.300 um, 436 pins, 444 labels, pin shapes Metal2 434, TopMetal2 10
+   antenna_check: PASS build/handoff/mrr_resolver/mrr_resolver.lef: 574 signal pins, 0 failures, tolerance 0.01% or 0.0005 um2
+   antenna_check: PASS build/handoff/mrr_top/mrr_top.lef: 434 signal pins, 0 failures, tolerance 0.01% or 0.0005 um2
+   flat: PASS flat timing of mrr_top: setup WNS +0.034 ns (func slow), hold WNS +0.089 ns (func fast), 6 sessions
+   PASS hand-off check: 0 failed
+
+Its table of views against flat timing is the *After* table above, equal
+line for line to that of the same check on the working tree's build. The
+views and the check took 75 minutes beside the clean run's own checks.
 
 Items still open
 ----------------
