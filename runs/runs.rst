@@ -331,3 +331,23 @@ dash marks a figure that the stage does not give.
      - 0
      - die 7,502,979
      - ``release-1.1.rst``
+   * - top rebuilt on the characterized views, first ECO (band path, scan_in, A_MEN slew)
+     - top
+     - sign-off
+     - -0.260
+     - -1.462
+     - +0.091 (fast)
+     - 0
+     - \-
+     - \-
+     - ``release-1.1.rst``
+   * - clean ``make signoff`` of 8915cb7 (release 1.1)
+     - top
+     - sign-off
+     - +0.045
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - die 7,502,979
+     - ``release-1.1.rst``
