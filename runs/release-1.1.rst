@@ -74,7 +74,9 @@ neighbor inputs that another partition drives across a channel.
 
 Before: release 1.0's hand-off views on release 1.0's layouts, judged
 against the joined flat timing (the check failed, 1,039 items, among them
-every signal pin of both abstracts for want of antenna figures):
+every signal pin of both abstracts for want of antenna figures). This run
+came before the columns were renamed, so ``optimism`` stands for
+``highest`` and ``pessimism`` for ``lowest``:
 
 ::
 
