@@ -5,6 +5,7 @@ OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads 8 -no_init -exit
 RTL = $(sort $(wildcard rtl/*.sv))
 BUILD_ROOT = build
 RESOLVER = $(BUILD_ROOT)/mrr_resolver
+FLOW_SETUP = flow/scripts/load.tcl flow/layer_rc.tcl
 TOP = $(BUILD_ROOT)/mrr_top
 
 # Synthesize with ORFS and keep its netlist as synth.v
@@ -29,22 +30,22 @@ synth-resolver:
 
 floorplan-resolver: synth-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/floorplan.log $(RESOLVER)/floorplan.odb \
-	  "$(RESOLVER)/synth.v flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/resolver_floorplan.tcl constraints/mrr_resolver.func.sdc" \
+	  "$(RESOLVER)/synth.v $(FLOW_SETUP) flow/mrr_resolver/settings.tcl flow/scripts/resolver_floorplan.tcl constraints/mrr_resolver.func.sdc" \
 	  $(call openroad,mrr_resolver,resolver_floorplan)
 
 pdn-resolver: floorplan-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/pdn.log $(RESOLVER)/pdn.odb \
-	  "$(RESOLVER)/floorplan.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/resolver_pdn.tcl" \
+	  "$(RESOLVER)/floorplan.odb $(FLOW_SETUP) flow/mrr_resolver/settings.tcl flow/scripts/resolver_pdn.tcl" \
 	  $(call openroad,mrr_resolver,resolver_pdn)
 
 scan-resolver: pdn-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/scan.log "$(RESOLVER)/scan.odb $(RESOLVER)/scan_chains.txt" \
-	  "$(RESOLVER)/pdn.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/scan.tcl" \
+	  "$(RESOLVER)/pdn.odb $(FLOW_SETUP) flow/mrr_resolver/settings.tcl flow/scripts/scan.tcl" \
 	  $(call openroad,mrr_resolver,scan)
 
 place-resolver: scan-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/place.log "$(RESOLVER)/placed.odb $(RESOLVER)/placed.png" \
-	  "$(RESOLVER)/scan.odb flow/scripts/load.tcl flow/mrr_resolver/settings.tcl flow/scripts/place.tcl flow/scripts/picture.tcl constraints/mrr_resolver.func.sdc" \
+	  "$(RESOLVER)/scan.odb $(FLOW_SETUP) flow/mrr_resolver/settings.tcl flow/scripts/place.tcl flow/scripts/picture.tcl constraints/mrr_resolver.func.sdc" \
 	  sh -c '$(call openroad,mrr_resolver,place) && $(call openroad,mrr_resolver,picture)'
 
 check-floorplan-resolver: place-resolver
@@ -58,22 +59,22 @@ synth-top:
 
 floorplan-top: synth-top views-resolver
 	@$(STAGE) $@ $(TOP)/logs/floorplan.log $(TOP)/floorplan.odb \
-	  "$(TOP)/synth.v $(RESOLVER)/abstract/mrr_resolver.lef flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/top_floorplan.tcl constraints/mrr_top.func.sdc" \
+	  "$(TOP)/synth.v $(RESOLVER)/abstract/mrr_resolver.lef $(FLOW_SETUP) flow/mrr_top/settings.tcl flow/scripts/top_floorplan.tcl constraints/mrr_top.func.sdc" \
 	  $(call openroad,mrr_top,top_floorplan)
 
 pdn-top: floorplan-top
 	@$(STAGE) $@ $(TOP)/logs/pdn.log $(TOP)/pdn.odb \
-	  "$(TOP)/floorplan.odb flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/top_pdn.tcl" \
+	  "$(TOP)/floorplan.odb $(FLOW_SETUP) flow/mrr_top/settings.tcl flow/scripts/top_pdn.tcl" \
 	  $(call openroad,mrr_top,top_pdn)
 
 scan-top: pdn-top
 	@$(STAGE) $@ $(TOP)/logs/scan.log "$(TOP)/scan.odb $(TOP)/scan_chains.txt" \
-	  "$(TOP)/pdn.odb $(RESOLVER)/abstract/mrr_resolver_slow.lib flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/scan.tcl" \
+	  "$(TOP)/pdn.odb $(RESOLVER)/abstract/mrr_resolver_slow.lib $(FLOW_SETUP) flow/mrr_top/settings.tcl flow/scripts/scan.tcl" \
 	  $(call openroad,mrr_top,scan)
 
 place-top: scan-top
 	@$(STAGE) $@ $(TOP)/logs/place.log "$(TOP)/placed.odb $(TOP)/placed.png" \
-	  "$(TOP)/scan.odb $(foreach corner,slow fast,$(RESOLVER)/abstract/mrr_resolver_$(corner).lib) flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/place.tcl flow/scripts/picture.tcl constraints/mrr_top.func.sdc" \
+	  "$(TOP)/scan.odb $(foreach corner,slow fast,$(RESOLVER)/abstract/mrr_resolver_$(corner).lib) $(FLOW_SETUP) flow/mrr_top/settings.tcl flow/scripts/place.tcl flow/scripts/picture.tcl constraints/mrr_top.func.sdc" \
 	  sh -c '$(call openroad,mrr_top,place) && $(call openroad,mrr_top,picture)'
 
 check-floorplan-top: place-top

@@ -31,7 +31,7 @@ mkdir -p "$(dirname "$log")"
 rm -f "$stamp"
 echo "$name: running, log in $log"
 start=$(date +%s)
-progress='^(\[(WARNING|ERROR)|Error|Cells |Die |Core |Scan flops|Clock gates|Synchronizer|Chain |Tap |Pins: |tns |wns |worst slack|Design area|   Chip area|Timing |Clock |SRAM clock|Macro clock|Partition |Leaf buffers|Antenna diodes|TopMetal2 supply|Buffers at|Input diodes|Router violations|Unrouted nets|ECO cells|View |GDS written)|^ +[0-9]+ +[0-9.E+]+ cells *$'
+progress='^(\[(WARNING|ERROR)|Error|Cells |Die |Core |Scan flops|Clock gates|Synchronizer|Chain |Tap |Pins: |tns |wns |worst slack|Design area|   Chip area|Timing |Clock |SRAM clock|Macro clock|Partition |Leaf buffers|Antenna diodes|TopMetal2 supply|Buffers at|Input diodes|Router violations|Unrouted nets|ECO cells|View |GDS written|Stage |Port reference|Macro output|Fixed )|^ +[0-9]+ +[0-9.E+]+ cells *$'
 "$@" 2>&1 | tee "$log" | { grep --line-buffered -E "$progress" || true; }
 status=${PIPESTATUS[0]}
 seconds=$(( $(date +%s) - start ))

@@ -43,5 +43,6 @@ set sync_first_stage {*.stage1*}
 set place_density 0.62
 set repair_setup 1
 set max_displacement {240 378}
+set max_wire_length 650
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1

@@ -62,5 +62,6 @@ set repair_setup 1
 # Repair buffers dropped over a partition must reach the rows of the band, 960 um below its top edge, since the port
 # strip above is fenced for the histogram nets.
 set max_displacement {1000 1000}
+set max_wire_length 650
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2

@@ -11,53 +11,10 @@ read_db $build/$from.odb
 read_libraries
 set ::clock_tree_built 1
 
-# Tighten the top's port budgets by the spread of their reference register
-# Loaded with both corners, the flow counts the budgets from another register than sign-off, which takes each corner
-# alone: on the top of release 1.1 the two arrived 0.31 ns apart at slow, and scan_in[1] met by +0.176 ns here and
-# missed by 0.130 ns at sign-off. The top's ECO repairs setup through the ports against budgets 0.35 ns tighter.
-if {$design eq "mrr_top"} {
-  set budget_margin 0.35
-  foreach command {set_input_delay set_output_delay} {
-    rename $command ${command}_kept
-    proc $command {args} [string map [list COMMAND $command] {
-      set value [lsearch -inline -regexp $args {^-?[0-9.]+$}]
-      set rest [lreplace $args [lsearch -exact $args $value] [lsearch -exact $args $value]]
-      if {"-min" in $rest} {
-        COMMAND_kept $value {*}$rest
-      } else {
-        set rest [lsearch -all -inline -not -exact $rest -max]
-        COMMAND_kept [expr {$value + $::budget_margin}] -max {*}$rest
-        COMMAND_kept $value -min {*}$rest
-      }
-    }]
-  }
-  read_constraints
-  foreach command {set_input_delay set_output_delay} {
-    rename $command {}
-    rename ${command}_kept $command
-  }
-} else {
-  read_constraints
-}
-# Leave scan_en out of setup into the APB registers at the top
-# The flow times scan_en against core_clk, whose tree is about 4 ns longer than apb_clk's, and at the functional
-# period that gap fails every APB register. Shift mode runs both clocks at 40 ns and times these paths.
-if {[llength [get_clocks -quiet apb_clk]]} {
-  set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
-}
+read_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
 file mkdir $build/reports
-
-proc report_corners {} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "Timing %s: setup wns %.3f tns %.3f, hold wns %.3f ns" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-}
 
 # Read the routed wires' parasitics
 # The stage before extracted them after saving its database. Extraction here would change the wires that the router
@@ -342,9 +299,18 @@ check_placement -verbose
 
 # Unroute the nets of every new, resized or moved cell
 set touched {}
+set changes {added 0 resized 0 moved 0}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {![dict exists $before $name]} {
+    dict incr changes added
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict incr changes resized
+  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    dict incr changes moved
+  } else {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -357,7 +323,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO cells: [expr {[llength [$block getInsts]] - [dict size $before]}] added, nets rerouted: [dict size $touched]"
+puts "ECO cells: [dict get $changes added] added, [dict get $changes resized] resized, [dict get $changes moved] moved, nets rerouted: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_$to.rpt
 
 # Route the touched nets and repair antennas
@@ -405,6 +371,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/reports/$to.spef
 read_corner_parasitics $build/reports/$to.spef {slow fast}
 report_corners
+record_stage $to $changes
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/${to}_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/${to}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -75,14 +75,87 @@ proc strict {args} {
 # The flow leaves scan_en and mbist_mode free, which the functional SDC holds at 0, so that the shift and BIST paths
 # and the mode nets' own fan-out are repaired along with the functional ones.
 proc read_constraints {} {
-  global platform sdc
-  strict read_sdc $sdc
+  global sdc
+  read_corner_constraints $sdc
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports mbist_mode]
   # mbist_mode is a static mode pin, which every mode's SDC holds constant, so its paths need no setup repair while
   # its nets are still repaired for slew and load. Hold stays timed, so that no endpoint is left unconstrained.
   set_false_path -setup -from [get_ports mbist_mode]
-  source $platform/setRC.tcl
+  # The flow times scan_en against core_clk, whose tree at the top is about 4 ns longer than apb_clk's, and at the
+  # functional period that gap fails every APB register. Shift mode runs both clocks at 40 ns and times these paths.
+  if {[llength [get_clocks -quiet apb_clk]]} {
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
+  }
+  read_layer_rc
+}
+
+# Set the wire parasitics of the estimates
+# The layer values are fitted to extraction and carry sign-off's capacitance scale of each corner.
+proc read_layer_rc {} {
+  source flow/layer_rc.tcl
+}
+
+# Read an SDC with each corner's port budgets counted from that corner's own reference register
+# Sign-off loads one corner at a time, and at_mean_arrival then takes the register nearest that corner's mean arrival.
+# With both corners loaded it takes one register for both, which at the top lay 0.28 to 0.31 ns from sign-off's at
+# slow. The late budgets count from the slow corner's register and the early ones from the fast corner's, so setup at
+# slow and hold at fast match sign-off, while setup at fast and hold at slow borrow the other corner's register.
+proc read_corner_constraints {file} {
+  set ::corner_references {}
+  foreach command {set_input_delay set_output_delay} {
+    rename $command ${command}_shared
+    proc $command {args} [string map [list COMMAND $command] {
+      set at [lsearch -exact $args -reference_pin]
+      if {$at < 0 || [llength [sta::scenes]] < 2} {
+        return [COMMAND_shared {*}$args]
+      }
+      set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+      set references [corner_references $clock]
+      set late [lreplace $args $at [expr {$at + 1}] -reference_pin [dict get $references slow]]
+      set early [lreplace $args $at [expr {$at + 1}] -reference_pin [dict get $references fast]]
+      if {"-max" in $args} {
+        COMMAND_shared {*}$late
+      } elseif {"-min" in $args} {
+        COMMAND_shared {*}$early -add_delay
+      } else {
+        COMMAND_shared -max {*}$late
+        COMMAND_shared -min {*}$early -add_delay
+      }
+    }]
+  }
+  set failed [catch {strict read_sdc $file} message options]
+  foreach command {set_input_delay set_output_delay} {
+    rename $command {}
+    rename ${command}_shared $command
+  }
+  return -options $options $message
+}
+
+# Find the register nearest the mean clock arrival at each corner, as at_mean_arrival ranks them
+proc corner_references {clock} {
+  if {[dict exists $::corner_references $clock]} {
+    return [dict get $::corner_references $clock]
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set references {}
+  foreach corner {slow fast} {
+    set ranked {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} continue
+      set off [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}]
+      lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+      error "no register of $name to count port budgets from at $corner"
+    }
+    dict set references $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  }
+  puts [format "Port reference %s: %s at slow, %s at fast" $name [get_full_name [dict get $references slow]] \
+    [get_full_name [dict get $references fast]]]
+  dict set ::corner_references $clock $references
+  return $references
 }
 
 # Fence cells into the regions that the floorplan keeps for them
@@ -264,13 +337,17 @@ proc snap {value pitch} {
 # the fast one, so each corner reads a copy whose capacitance unit is scaled to match.
 set capacitance_scale {slow 1.12 typ 1 fast 0.88}
 
-proc read_corner_parasitics {spef corners} {
+proc read_corner_parasitics {spef corners {folder ""}} {
   global capacitance_scale
   set file [open $spef]
   set text [read $file]
   close $file
   foreach corner $corners {
     set scaled [file rootname $spef]_$corner.spef
+    if {$folder ne ""} {
+      file mkdir $folder
+      set scaled $folder/[file tail $scaled]
+    }
     if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $capacitance_scale $corner] PF" copy]} {
       error "$spef has no capacitance unit of 1 PF"
     }
@@ -279,4 +356,38 @@ proc read_corner_parasitics {spef corners} {
     close $file
     read_spef -corner $corner $scaled
   }
+}
+
+# Report each corner's worst slacks
+proc report_corners {} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "Timing %s: setup wns %.3f tns %.3f, hold wns %.3f ns" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# Write the stage's timing as the flow reads it, for the correlation table
+proc record_stage {name {figures {}}} {
+  global build
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    dict set figures setup_wns_$corner [format %.4f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    dict set figures setup_tns_$corner [format %.4f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+    dict set figures hold_wns_$corner [format %.4f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  dict set figures setup_violators [sta::endpoint_violation_count max]
+  dict set figures hold_violators [sta::endpoint_violation_count min]
+  dict set figures slew_violators [sta::max_slew_violation_count]
+  dict set figures capacitance_violators [sta::max_capacitance_violation_count]
+  dict set figures cells [llength [[ord::get_db_block] getInsts]]
+  file mkdir $build/reports
+  set file [open $build/reports/$name.figures w]
+  dict for {key value} $figures {
+    puts $file "$key\t$value"
+  }
+  close $file
+  puts "Stage $name: [join [lmap {key value} $figures {string cat $key = $value}] {, }]"
 }

@@ -19,8 +19,49 @@ restore_fences $fences
 fence_cells
 estimate_parasitics -placement
 
+# Buffer the macro outputs that run far
+# The resizer neither sizes nor buffers a net that a macro drives, so an SRAM read pin or a partition output on a
+# long net keeps its slow edge. A buffer at the pin takes the whole net, and repair_design then splits it further. A
+# read pin whose only load is its register beside the SRAM keeps its plain wire.
+set block [ord::get_db_block]
+set output_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set macro_reach 100.0
+set macro_outputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach driver [$inst getITerms] {
+    set net [$driver getNet]
+    if {![$driver isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < [dbu $macro_reach]} continue
+    set label [string map {. _ / _ \\ _ \[ _ \] _ $ _} [$net getName]]
+    set buffer [odb::dbInst_create $block $output_buffer output_buffer_$label]
+    set pin [$driver getBBox]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block output_net_$label]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    incr macro_outputs
+  }
+}
+global_connect
+puts "Macro outputs buffered: $macro_outputs"
+estimate_parasitics -placement
+
 # Repair and legalize
-repair_design
+# Wires are split at the length over which a sg13g2_buf_4 keeps the far-end edge within 0.25 ns at slow.
+repair_design -max_wire_length $max_wire_length
 if {$repair_setup} {
   repair_timing -setup -skip_last_gasp -repair_tns 0
 }
@@ -28,6 +69,8 @@ fence_cells
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
+estimate_parasitics -placement
+record_stage place
 
 # Check supplies and constraints
 global_connect

@@ -17,16 +17,6 @@ proc report_clock_spread {} {
   }
 }
 
-proc report_corners {} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "Timing %s: setup wns %.3f tns %.3f, hold wns %.3f ns" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-}
-
 # Take the SRAM clock pins off the gated net
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the registers that
 # capture A_DOUT. They go back onto the register tree once it is built.
@@ -43,9 +33,11 @@ puts "SRAM clock pins taken off the tree: [expr {2 * [dict size $sram_clocks]}]"
 
 # Build the tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks. Dummy loads are off
-# because the tree builder finds no master for them with two corners loaded (CTS-0118).
+# because the tree builder finds no master for them with two corners loaded (CTS-0118). Clusters of 50 um left BIST
+# and list capture registers, which lie thinly along the SRAM pin edges, on leaf nets up to 370 um across, with
+# clock edges of 0.21 to 0.35 ns at slow once routed; at 30 um the estimated worst edge fell from 0.15 to 0.09 ns.
 set cluster_size 8
-set cluster_diameter 50
+set cluster_diameter 30
 set buffer_distance 100
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \
@@ -170,6 +162,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout 
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/cts_hold.rpt
 report_clock_spread
 report_corners
+record_stage cts
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3

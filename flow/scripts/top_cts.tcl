@@ -5,22 +5,8 @@ source flow/scripts/load.tcl
 read_db $build/placed.odb
 read_libraries
 read_constraints
-# Leave scan_en out of setup into the APB registers
-# The flow times scan_en against core_clk, whose tree is about 4 ns longer than apb_clk's, and at the functional
-# period that gap fails every APB register. Shift mode runs both clocks at 40 ns and times these paths.
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
-
-proc report_corners {} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "Timing %s: setup wns %.3f tns %.3f, hold wns %.3f ns" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-}
 
 proc report_clock_spread {} {
   foreach clock {core_clk apb_clk} {
@@ -84,9 +70,11 @@ dict for {root pins} $macro_clocks {
 
 # Build the tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks. Dummy loads are off
-# because the tree builder finds no master for them with two corners loaded (CTS-0118).
+# because the tree builder finds no master for them with two corners loaded (CTS-0118). Clusters of 50 um left BIST
+# and list capture registers, which lie thinly along the SRAM pin edges, on leaf nets up to 370 um across, with
+# clock edges of 0.21 to 0.35 ns at slow once routed; at 30 um the estimated worst edge fell from 0.15 to 0.09 ns.
 set cluster_size 8
-set cluster_diameter 50
+set cluster_diameter 30
 set buffer_distance 100
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \
@@ -113,10 +101,6 @@ dict for {root buffers} $leaves {
 # The port budgets now count from the register nearest the mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
-# Leave scan_en out of setup into the APB registers
-# The flow times scan_en against core_clk, whose tree is about 4 ns longer than apb_clk's, and at the functional
-# period that gap fails every APB register. Shift mode runs both clocks at 40 ns and times these paths.
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
 estimate_parasitics -placement
 
 # Give the core clock's arrival at a pin at slow, or nothing where the core clock does not reach it
@@ -293,6 +277,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout 
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/cts_hold.rpt
 report_clock_spread
 report_corners
+record_stage cts
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3

@@ -109,8 +109,11 @@ foreach inst [list $fifo_west $fifo_east] boundary {1 3} {
 # Give each partition its own driver for every net that reaches several partitions
 # A configuration or test net that runs to all four partitions spans the die, and a repair buffer on it drove two
 # partitions from the band with over 300 fF. A buffer under each partition's pins splits the net, and the resizer
-# then only buffers the trunk along the band.
+# then only buffers the trunk along the band. The clock pin's driver is larger, since the pin presents 0.12 pF.
 set driver_master [[ord::get_db] findMaster sg13g2_buf_2]
+set clock_driver_master [[ord::get_db] findMaster sg13g2_buf_8]
+set driver_row [dbu [expr {$band_top - 3.78}]]
+set drivers {}
 set shared_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -127,10 +130,13 @@ foreach net [$block getNets] {
       set box [$iterm getBBox]
       incr x [expr {([$box xMin] + [$box xMax]) / 2}]
     }
+    set master $driver_master
+    if {[[[lindex $iterms 0] getMTerm] getName] eq "core_clk"} {
+      set master $clock_driver_master
+    }
     set label [string map {. _ / _ \\ _ \[ _ \] _ $ _} [$net getName]]
-    set buffer [odb::dbInst_create $block $driver_master partition_driver_${name}_$label]
-    $buffer setLocation [expr {$x / [llength $iterms]}] [dbu [expr {$band_top - 3.78}]]
-    $buffer setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block $master partition_driver_${name}_$label]
+    lappend drivers [list [expr {$x / [llength $iterms] - [$master getWidth] / 2}] $buffer]
     set branch [odb::dbNet_create $block partition_net_${name}_$label]
     foreach iterm $iterms {
       $iterm disconnect
@@ -142,6 +148,28 @@ foreach net [$block getNets] {
   incr shared_nets
 }
 global_connect
+
+# Fix the drivers in the row under the partitions, each as near its pins as the others allow
+# The global placer pulled unfixed drivers toward their sources: one for a test_mode pin sat 1.4 mm from it, and its
+# wire gave a 0.59 ns edge at slow.
+set site [dbu 0.48]
+set orient R0
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $driver_row} {
+    set orient [$row getOrient]
+  }
+}
+set next 0
+foreach entry [lsort -integer -index 0 $drivers] {
+  lassign $entry x buffer
+  set origin [dbu $core_left]
+  set x [expr {max($next, $origin + round(double($x - $origin) / $site) * $site)}]
+  $buffer setOrient $orient
+  $buffer setLocation $x $driver_row
+  $buffer setPlacementStatus FIRM
+  set next [expr {$x + [[$buffer getMaster] getWidth]}]
+}
+puts "Fixed partition drivers: [llength $drivers]"
 puts "Partition drivers: one for each partition on $shared_nets shared nets"
 
 # Fence the port strip over the partitions for the histogram buffers and the ties of partition pins

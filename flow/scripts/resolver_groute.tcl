@@ -1,4 +1,4 @@
-# Resolver routing
+# Resolver global routing
 
 source flow/scripts/load.tcl
 
@@ -9,16 +9,6 @@ read_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
 file mkdir $build/reports
-
-proc report_corners {} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "Timing %s: setup wns %.3f tns %.3f, hold wns %.3f ns" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-}
 
 # Guard the input ports with diodes
 # The abstract carries no antenna figures, so the top cannot see the wire that it brings to these gates.
@@ -83,14 +73,12 @@ report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair on the global routes
-# Nets between the list channel and the logic north of the upper list SRAM go round its east end, far longer than
-# placement estimated, so slew and setup are repaired once the routes are known. Against extraction, the estimate
-# here reads nets above 0.05 pF about 20% light (some by half) and short nets twice too heavy, so setup, slew and
-# capacitance get a margin and hold a larger one than after the tree.
-set slew_margin 40
-set setup_margin 0.3
-set route_hold_margin 0.15
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# The route estimate reads a net under one gcell up to twice as heavy as extraction and longer nets within 10%, so
+# the margins cover the wires that this repair adds or moves, which later stages route.
+set slew_margin 20
+set setup_margin 0.1
+set route_hold_margin 0.1
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 fence_cells
 detailed_placement
@@ -111,47 +99,8 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $build/reports/global_route_antennas.rpt
 
-# Route in detail
-# A clean run here converges in under 10 iterations, so the router stops at 20 rather than grinding on.
-set drc_report $build/reports/route_drc.rpt
-set last_iteration 20
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
-
-# Repair the antennas that are left and route again
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $last_iteration -verbose 1
-  incr rounds
-}
-set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
-set violations 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-puts "Router violations: $violations, antenna violations: $antennas after $rounds rounds of repair"
-check_placement -verbose
+# Save the global routes with their repairs
+estimate_parasitics -global_routing
+record_stage groute
 report_design_area
-write_db $build/route.odb
-
-# Report timing on extracted parasitics
-# This comes after the database is written, since extraction drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/route.spef
-read_corner_parasitics $build/reports/route.spef {slow fast}
-report_corners
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/route_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/route_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_tns -digits 3
-report_wns -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# Stop on what the router left
-if {$violations || $antennas} {
-  error "routing left $violations router violations and $antennas antenna violations"
-}
+write_db $build/groute.odb
