@@ -133,6 +133,8 @@ First review
        channel with no room for its registers.
      - minor
      - A channel of at least 80 um with 10 um halos on the facing edges.
+       Release 1.2 turns the upper SRAM to face the lower one across
+       100 um (DR-24).
      - floorplan check script; global-route congestion of that channel.
 
 Second review
@@ -303,3 +305,71 @@ Physical design
      - The top's clock-tree stage log, which prints each partition's clock
        pin and estimated register arrival beside the top's mean; top
        sign-off and flat timing.
+
+List SRAM floorplan
+-------------------
+
+Release 1.2 turns the upper list SRAM so that both list SRAMs' pin edges
+face one channel. Before any full run, the change was read against the
+specification's data flow, the pins, the power grid, the histogram SRAMs
+and the hold paths into the BIST capture registers, with the first proposal
+(a 160 um channel) as the case. The worked cases that showed no fault were
+the power grid over both orientations, the side pins' new range, hold from
+``A_DOUT`` into the BIST capture registers (over 1.1 ns at fast), the SRAM
+clock hook-up, the room for the pin-side cells, and the north band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - With the consistency stage drawn into a 160 um channel, about 461 of
+       its 499 boundary nets leave through the channel's east opening, 90%
+       of the 514 Metal3 and Metal5 tracks there after the layer
+       adjustments, and the 164 nets to the west edge units must also
+       cross the upper SRAM on TopMetal1 (about 140 usable tracks).
+     - serious
+     - The channel is sized for the cells at the pins only (100 um, 20
+       rows at about 34%), so that the stage sits east of the opening.
+       After global routing the 160 um channel read +0.027 ns (list write
+       registers drawn into it) and 100 um +0.104 ns, with 26.98% and
+       26.32% of the routing resources in use.
+     - Flow comparison at placement and global route in the release 1.2
+       run record; the floorplan check's channel width.
+   * - DR-25
+     - Left north of the upper SRAM, the stage's 210 list nets (128 capture
+       outputs, 64 ``A_DIN``, address, enables and BIST) must cross the
+       upper SRAM or go round it, more than the 145 of release 1.1 against
+       about 140 TopMetal1 tracks.
+     - serious
+     - Same fix as DR-24. At placement in the 100 um channel the stage's
+       registers lie east of the opening (median x 874 um), 17 of 967 in
+       the channel.
+     - Placement of the release 1.2 partition.
+   * - DR-26
+     - The floorplan check still expects both list SRAMs' pins to face
+       north and looks only at the lower SRAM's registers, so it fails on
+       the new floorplan.
+     - minor
+     - The check expects the lower SRAM's pins to face north and the upper
+       one's south, and at least 90% of both SRAMs' capture registers in
+       the channel. It fails on release 1.1's placement (pins, channel
+       width, upper SRAM's registers).
+     - Floorplan check script in CI.
+   * - DR-27
+     - The specification's floorplan table, the flow document and DR-13
+       still describe the stacked SRAMs and an 80 um channel.
+     - minor
+     - Updated with the change and the channel's derivation.
+     - This document and the flow document.
+   * - DR-28
+     - The floorplan settings gained ``max_wire_length``, which no
+       committed script read yet.
+     - minor
+     - It lands with the placement and global-route repairs that read it.
+     - Placement and global-route stage logs.

@@ -142,13 +142,25 @@ north band needs a core at least 2 x 596.48 + 2 x 10 = 1,212.96 um wide,
 which holds while the cell area at placement is at least about 305,800 um2.
 The input channel between them is the core width less both SRAMs, 237.44 um
 for the outline above.
-The list SRAMs (784.48 x 64.36 um) are stacked in the south-west corner,
-pins facing north, 80 um apart, with 10 um keep-outs on the facing edges,
-which leaves a 60 um strip for the lower SRAM's registers. Each SRAM pin
-edge that faces the logic has a 7.56 um keep-out (two rows) for pin access.
-The strip is open to every cell, since a fence that kept it for the lower
-SRAM's own cells overflowed global routing over the upper SRAM
-(``runs/closure-pass.rst``).
+The list SRAMs (784.48 x 64.36 um) sit in the south-west corner with their
+pin edges facing each other across a 100 um channel: the lower one flush
+with the corner, pins facing north, and the upper one above the channel,
+pins facing south. With 10 um keep-outs on both pin edges, 80 um (20 rows)
+remain for the capture registers of both SRAMs, the ties of their pins and
+the BIST cells beside them, about 20,000 um2 at 34% of the rows. The
+consistency stage, which reads one SRAM and writes the other in every row,
+sits east of the channel's opening, where its nets to both SRAMs, to the
+classifier and to the result output meet. The histogram SRAMs' pin edges
+keep a 7.56 um keep-out (two rows) for pin access. The channel is open to
+every cell, since a fence that kept a channel for the list SRAMs' own cells
+overflowed global routing over them (``runs/closure-pass.rst``).
+
+The channel is sized for the cells at the pins and not for the stage. The
+160 um channel that was tried first drew the stage's list write registers
+into it and left 90% of the tracks at its opening in use, and 100 um read
+0.075 ns better after global routing (``runs/release-1.2.rst``). Release 1.1
+stacked both SRAMs with their pins facing north, so that the lower one's
+nets left an 80 um pocket and ran over or round the upper one.
 
 ``hist_*`` pins lie over the input channel, ``west_*`` on the west edge,
 ``east_*`` on the east edge and all others on the south edge, east of the

@@ -300,11 +300,14 @@ and macros over the core. Its four macros take 242,700 um2 (two 596.48 by
    * - centre
      - feature extractor and classifier
    * - south-west
-     - both list SRAMs, stacked, pins facing north, with a channel of at least
-       80 um between them that holds the lower SRAM's registers; halos of
-       10 um on the facing edges
-   * - south and east of the list SRAMs
-     - consistency stage, result output and the south pins
+     - both list SRAMs, the lower one with its pins facing north and the
+       upper one with its pins facing south, with a channel of at least
+       100 um between them that holds both SRAMs' registers; halos of 10 um
+       on the facing edges
+   * - east of the list channel
+     - consistency stage, against the channel's opening
+   * - south-east
+     - result output and the south pins
 
 With ``A`` the standard-cell area, the core area is ``(A + 242,700) / 0.56``
 and, at 3:2, the core width is ``sqrt(1.5 * core area)``. The two histogram

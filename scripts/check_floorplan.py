@@ -129,28 +129,29 @@ def check_resolver():
     report(blocked([west[2], west[1], west[2] + halo, west[3]]) and blocked([east[0] - halo, east[1], east[0], east[3]]),
            "input channel keep-outs", f"{halo} um on both sides of a {channel[2] - channel[0]:.2f} um channel")
 
-    # List SRAMs stacked in the south-west
+    # List SRAMs in the south-west, pin edges facing across the channel
     lower, upper = (box_um(inst.getBBox()) for inst in lists)
     sides = [pin_side(inst) for inst in lists]
-    report(sides == ["north", "north"], "list pins", f"facing {', '.join(sides)}")
+    report(sides == ["north", "south"], "list pins", f"facing {', '.join(sides)}")
     report(near(lower[0], core[0]) and near(upper[0], core[0]) and near(lower[1], core[1]),
-           "list stack", "flush with the south-west corner of the core")
+           "list SRAMs", "flush with the south-west corner of the core")
     gap = upper[1] - lower[3]
     report(gap >= number(settings, "list_channel") - 0.01, "list channel",
            f"{gap:.2f} um, at least {number(settings, 'list_channel')} um")
     report(blocked([lower[0], lower[3], lower[2], lower[3] + halo]) and blocked([upper[0], upper[1] - halo, upper[2], upper[1]]),
            "list channel keep-outs", f"{halo} um on both facing edges")
 
-    # Registers of the lower SRAM in the channel
-    registers = set()
-    for iterm in lists[0].getITerms():
-        if iterm.getMTerm().getName().startswith("A_DOUT") and iterm.getNet():
-            for load in iterm.getNet().getITerms():
-                if load.getMTerm().getName() == "D" and load.getInst().getMaster().isSequential():
-                    registers.add(load.getInst())
-    inside = [inst for inst in registers if lower[3] <= box_um(inst.getBBox())[1] <= upper[1]]
-    report(registers and len(inside) >= 0.9 * len(registers), "lower SRAM registers",
-           f"{len(inside)} of {len(registers)} in the channel")
+    # Registers of both SRAMs in the channel
+    for inst in lists:
+        registers = set()
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getName().startswith("A_DOUT") and iterm.getNet():
+                for load in iterm.getNet().getITerms():
+                    if load.getMTerm().getName() == "D" and load.getInst().getMaster().isSequential():
+                        registers.add(load.getInst())
+        inside = [register for register in registers if lower[3] <= box_um(register.getBBox())[1] <= upper[1]]
+        report(registers and len(inside) >= 0.9 * len(registers), "list SRAM registers",
+               f"{inst.getName()}: {len(inside)} of {len(registers)} in the channel")
 
     # Pin sides
     edge = {}

@@ -15,7 +15,7 @@ set hist_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set list_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set channel_halo 10.0
 set pin_edge_halo 7.56
-set list_channel 80.0
+set list_channel 100.0
 set side_pin_layer Metal3
 set edge_pin_layer Metal2
 set pin_keepout 20.0

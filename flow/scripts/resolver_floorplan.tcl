@@ -115,18 +115,19 @@ keepout [expr {$channel_right - $channel_halo}] $hist_bottom $channel_right $cor
 keepout $core_left [expr {$hist_bottom - $pin_edge_halo}] [expr {$channel_left + $channel_halo}] $hist_bottom
 keepout [expr {$channel_right - $channel_halo}] [expr {$hist_bottom - $pin_edge_halo}] $core_right $hist_bottom
 
-# Stack the list SRAMs in the south-west corner, pins facing north
-# The lower SRAM's registers sit in the channel between the two.
+# Place the list SRAMs in the south-west corner with their pin edges facing each other
+# The channel between them holds both SRAMs' capture registers and BIST cells, and the consistency stage sits east of
+# its opening. A channel of 160 um drew the stage's list write registers into it and read 0.075 ns worse after global
+# routing; 100 um leaves about 7,700 um2 for cells of other units.
 set upper_bottom [expr {$core_bottom + $list_height + $list_channel}]
 place_sram $list_lower $core_left $core_bottom MX
-place_sram $list_upper $core_left $upper_bottom MX
+place_sram $list_upper $core_left $upper_bottom R0
 set list_right [expr {$core_left + $list_width}]
 set list_top [expr {$upper_bottom + $list_height}]
 
-# Keep the facing edges and the upper pin edge clear
+# Keep the pin edges clear
 keepout $core_left [expr {$core_bottom + $list_height}] $list_right [expr {$core_bottom + $list_height + $channel_halo}]
 keepout $core_left [expr {$upper_bottom - $channel_halo}] $list_right $upper_bottom
-keepout $core_left $list_top $list_right [expr {$list_top + $pin_edge_halo}]
 
 cut_rows
 
