@@ -2,9 +2,13 @@ include = "signoff/mrr_resolver.limits.toml"
 design = "designs/mrr_resolver.json"
 patience = 2
 
+[vars]
+# Another routed database of the flow, for the correlation tables
+database = "final"
+
 [files]
 synth = "build/mrr_resolver/synth.v"
-odb = "build/mrr_resolver/final.odb"
+odb = "build/mrr_resolver/$database.odb"
 gds = "build/mrr_resolver/final.gds"
 
 [[mode]]

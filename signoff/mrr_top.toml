@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/mrr_top/synth.v"
-odb = "build/mrr_top/final.odb"
+odb = "build/mrr_top/$database.odb"
 gds = "build/mrr_top/final.gds"
 
 [[mode]]
@@ -23,6 +23,8 @@ sdc = ["constraints/mrr_top.mbist.sdc"]
 # this size, so the top runs the main deck, as a release run of a design over 10,000 cells does. Run them alone with
 # -D decks=extra.
 [vars]
+# Another routed database of the flow, for the correlation tables
+database = "final"
 decks = "main"
 
 [[macro]]
