@@ -53,7 +53,6 @@ handoff-abstract-resolver handoff-abstract-top: handoff-abstract-%: final-%
 handoff-abstract-top: handoff-abstract-resolver
 
 # Characterize the partition in every mode from sign-off's parasitics, one corner a target
-# The top's view is timed with the partition's view of the same corner.
 $(HANDOFF_LIBERTY_RESOLVER): handoff-liberty-resolver-%: final-resolver
 	@cmp -s $(SIGNOFF_OUT)/mrr_resolver/layout/final.odb $(RESOLVER)/final.odb || \
 	  { echo "$@: $(SIGNOFF_OUT)/mrr_resolver holds another layout than $(RESOLVER)/final.odb; run sign-off again" >&2; exit 1; }
@@ -62,11 +61,18 @@ $(HANDOFF_LIBERTY_RESOLVER): handoff-liberty-resolver-%: final-resolver
 	  flow/scripts/timing_views.sh mrr_resolver $(RESOLVER)/final.odb $(HANDOFF)/mrr_resolver \
 	  $(HANDOFF)/work/mrr_resolver/characterize $*=$(wildcard $(SIGNOFF_OUT)/mrr_resolver/parasitics/$*_*.spef)
 
+# Characterize the top in every mode from sign-off's parasitics, with the partition's view of the same corner
+TOP_VIEW_INPUTS = flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/characterize.tcl \
+  flow/scripts/timing_views.sh scripts/view_liberty.py $(foreach mode,$(HANDOFF_MODES),constraints/mrr_top.$(mode).sdc)
+
 $(HANDOFF_LIBERTY_TOP): handoff-liberty-top-%: final-top handoff-liberty-resolver-%
+	@cmp -s $(SIGNOFF_OUT)/mrr_top/layout/final.odb $(TOP)/final.odb || \
+	  { echo "$@: $(SIGNOFF_OUT)/mrr_top holds another layout than $(TOP)/final.odb; run sign-off again" >&2; exit 1; }
 	@$(STAGE) $@ $(HANDOFF)/logs/$@.log $(HANDOFF)/mrr_top/mrr_top_$*.lib \
 	  "$(TOP)/final.odb $(wildcard $(SIGNOFF_OUT)/mrr_top/parasitics/$*_*.spef) $(HANDOFF)/mrr_resolver/mrr_resolver_$*.lib \
-	  flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/handoff_liberty.tcl constraints/mrr_top.func.sdc" \
-	  $(call handoff_session,mrr_top,handoff_liberty,$*)
+	  $(TOP_VIEW_INPUTS)" \
+	  env BLOCK_VIEWS=$(HANDOFF)/mrr_resolver flow/scripts/timing_views.sh mrr_top $(TOP)/final.odb $(HANDOFF)/mrr_top \
+	  $(HANDOFF)/work/mrr_top/characterize $*=$(wildcard $(SIGNOFF_OUT)/mrr_top/parasitics/$*_*.spef)
 
 # Write the SDC of each mode and corner, with the budgets as sign-off applied them
 handoff_mode = $(word 1,$(subst -, ,$(1)))
@@ -88,6 +94,6 @@ $(HANDOFF_SDC_TOP): handoff-sdc-top-%: final-top $(HANDOFF_LIBERTY_RESOLVER)
 	  flow/scripts/load.tcl flow/mrr_top/settings.tcl flow/scripts/handoff_sdc.tcl constraints/mrr_top.$(call handoff_mode,$*).sdc" \
 	  $(call handoff_session,mrr_top,handoff_sdc,$(call handoff_corner,$*),$(call handoff_mode,$*))
 
-# Read the views back as a user would, and time the top against flat timing
+# Read the views back as a user would, time the top against flat timing, and its view against sign-off port by port
 handoff-check: handoff
 	$(HANDOFF_PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --build $(BUILD_ROOT) --signoff-out $(SIGNOFF_OUT)

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
-# Partition timing view from characterization tables
+# Timing view from characterization tables
 
 import argparse
 import math
 import re
 import sys
 
-CLOCK = "core_clk"
 CHECK_TYPES = {"setup": "setup_rising", "recovery": "recovery_rising", "clock_gating_setup": "setup_rising",
                "hold": "hold_rising", "removal": "removal_rising", "clock_gating_hold": "hold_rising"}
 
@@ -18,7 +17,7 @@ def fail(message):
 
 # Read one mode's tables
 def read_tables(path):
-    tables = {"input": {}, "output": {}, "capacitance": {}, "role": {}, "header": {}}
+    tables = {"input": {}, "output": {}, "capacitance": {}, "role": {}, "header": {}, "clocks": {}, "latency": {}}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.rstrip("\n").split("\t")
@@ -27,20 +26,28 @@ def read_tables(path):
                 tables["header"].update(zip(fields[0::2], fields[1::2]))
             elif kind in ("area", "library"):
                 tables["header"][kind] = fields[1]
+            elif kind == "clock":
+                tables["clocks"][fields[2]] = (fields[1], float(fields[3]))
             elif kind == "latency":
-                tables["header"]["latency"] = (float(fields[1]), float(fields[2]))
+                tables["latency"][fields[1]] = (float(fields[2]), float(fields[3]))
             elif kind == "capacitance":
                 tables["capacitance"][fields[1]] = float(fields[2])
             elif kind == "role":
-                tables["role"][fields[1]] = (fields[2], fields[3])
+                tables["role"][(fields[1], fields[2])] = (fields[3], fields[4])
             elif kind in ("input", "output"):
-                pin, index_1, index_2 = fields[1], float(fields[2]), float(fields[3])
-                tables[kind].setdefault(pin, {})[(index_1, index_2)] = [float(value) for value in fields[4:]]
+                pin, related, index_1, index_2 = fields[1], fields[2], float(fields[3]), float(fields[4])
+                points = tables[kind].setdefault(pin, {}).setdefault(related, {})
+                points[(index_1, index_2)] = [float(value) for value in fields[5:]]
             else:
                 fail(f"{path}:{number}: unknown line kind {kind!r}")
-    for key in ("mode", "corner", "period", "area", "library", "latency"):
+    for key in ("mode", "corner", "period", "area", "library"):
         if key not in tables["header"]:
             fail(f"{path}: no {key} line")
+    if not tables["clocks"]:
+        fail(f"{path}: no clock line")
+    for port in tables["clocks"]:
+        if port not in tables["latency"]:
+            fail(f"{path}: no latency line for {port}")
     return tables
 
 
@@ -89,15 +96,16 @@ def bus_of(pin):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a partition's Liberty view from its characterization tables.")
+    parser = argparse.ArgumentParser(description="Write a level's Liberty view from its characterization tables.")
     parser.add_argument("--tables", nargs="+", required=True, help="one table file for each mode of one corner")
     parser.add_argument("--library-name", required=True)
     parser.add_argument("--cell", default="mrr_resolver")
+    parser.add_argument("--source", default="routed partition", help="the layout that the tables were taken from")
     parser.add_argument("--output", required=True)
     parser.add_argument("--input-slew-limit", type=float, default=0.20,
                         help="max_transition of the inputs that the top drives")
     parser.add_argument("--wide-inputs", default="west_in_*,east_in_*,west_out_ready,east_out_ready",
-                        help="inputs driven across a channel by a neighbor partition, limited only by the tables")
+                        help="inputs limited only by the tables, such as those a neighbor partition drives across a channel")
     parser.add_argument("--mode-tolerance", type=float, default=0.001,
                         help="modes whose tables differ by no more than this (ns) share one arc")
     parser.add_argument("--condition", action="append", default=[], metavar="MODE=EXPRESSION",
@@ -116,36 +124,80 @@ def main():
         for kind in ("input", "output", "capacitance"):
             if set(tables[kind]) != set(first[kind]):
                 fail(f"mode {tables['header']['mode']} has other {kind} pins than {first['header']['mode']}")
+        if list(tables["clocks"]) != list(first["clocks"]):
+            fail(f"mode {tables['header']['mode']} has other clocks than {first['header']['mode']}")
+    clocks = list(first["clocks"])
+
+    # List the clock pins that a pin's arcs refer to, in the order of the clocks
+    def related_pins(pin, kind, group):
+        found = {related for tables in group for related in tables[kind][pin]}
+        unknown = found - set(clocks)
+        if unknown:
+            fail(f"{pin}: arcs related to {sorted(unknown)}, which is no clock")
+        return [port for port in clocks if port in found]
+
+    def group_points(pin, kind, related, group):
+        present = [tables[kind][pin][related] for tables in group if related in tables[kind][pin]]
+        if any(set(table) != set(present[0]) for table in present):
+            fail(f"{pin}: the modes' tables toward {related} have other points")
+        return {key: [table[key] for table in present] for key in present[0]}
 
     # Combine the modes at every table point
     # Modes whose tables differ at a pin get arcs of their own, selected by the modes' conditions
     def input_arcs(pin, group):
-        points = {key: [tables["input"][pin][key] for tables in group] for key in first["input"][pin]}
         arcs = {}
-        for column, check, transition in ((0, "setup", "rise"), (1, "setup", "fall"), (2, "hold", "rise"),
-                                          (3, "hold", "fall")):
-            merged = {key: combine([row[column] for row in rows], max) for key, rows in points.items()}
-            missing = [key for key, value in merged.items() if math.isnan(value)]
-            if len(missing) == len(merged):
-                continue
-            if missing:
-                fail(f"{pin} {check} {transition}: figures at only {len(merged) - len(missing)} of {len(merged)} points")
-            arcs[(check, transition)] = merged
+        for related in related_pins(pin, "input", group):
+            points = group_points(pin, "input", related, group)
+            for column, check, transition in ((0, "setup", "rise"), (1, "setup", "fall"), (2, "hold", "rise"),
+                                              (3, "hold", "fall")):
+                merged = {key: combine([row[column] for row in rows], max) for key, rows in points.items()}
+                missing = [key for key, value in merged.items() if math.isnan(value)]
+                if len(missing) == len(merged):
+                    continue
+                if missing:
+                    fail(f"{pin} {check} {transition}: figures at only {len(merged) - len(missing)} of {len(merged)} "
+                         f"points")
+                arcs[(related, check, transition)] = merged
+        return arcs
+
+    def output_arcs(pin, group):
+        arcs = {}
+        for related in related_pins(pin, "output", group):
+            points = group_points(pin, "output", related, group)
+            for column, side, transition, worst in ((0, "late", "rise", max), (1, "late", "fall", max),
+                                                    (2, "early", "rise", min), (3, "early", "fall", min)):
+                merged = {key: combine([row[column] for row in rows], worst) for key, rows in points.items()}
+                missing = [key for key, value in merged.items() if math.isnan(value)]
+                if len(missing) == len(merged):
+                    continue
+                if missing:
+                    fail(f"{pin} {side} {transition}: figures at only {len(merged) - len(missing)} of {len(merged)} "
+                         f"points")
+                slew_column = {"late": 4, "early": 6}[side] + (transition == "fall")
+                slews = {key: (max if side == "late" else min)(row[slew_column] for row in rows)
+                         for key, rows in points.items()}
+                arcs[(related, side, transition)] = (merged, slews)
         return arcs
 
     # Take two modes' arcs as equal within rounding, since each mode's period enters its slack
+    def close(first_table, second_table):
+        return all(abs(first_table[point] - second_table[point]) <= args.mode_tolerance for point in first_table)
+
     def same_arcs(first_arcs, second_arcs):
         if set(first_arcs) != set(second_arcs):
             return False
-        return all(abs(first_arcs[key][point] - second_arcs[key][point]) <= args.mode_tolerance
-                   for key in first_arcs for point in first_arcs[key])
+        for key in first_arcs:
+            first_value, second_value = first_arcs[key], second_arcs[key]
+            pairs = zip(first_value, second_value) if isinstance(first_value, tuple) else [(first_value, second_value)]
+            if not all(close(one, other) for one, other in pairs):
+                return False
+        return True
 
-    inputs = {}
-    modal = 0
-    for pin in first["input"]:
+    # Group the modes whose arcs agree at a pin, each group with the worst of its modes
+    def by_mode(pin, arcs_of):
         groups = []
         for tables in modes:
-            arcs = input_arcs(pin, [tables])
+            arcs = arcs_of(pin, [tables])
             for group in groups:
                 if same_arcs(group[1], arcs):
                     group[0].append(tables)
@@ -153,57 +205,43 @@ def main():
             else:
                 groups.append(([tables], arcs))
         if len(groups) == 1:
-            inputs[pin] = [(None, input_arcs(pin, modes))]
-            continue
-        modal += 1
-        inputs[pin] = []
-        for group, arcs in groups:
+            return [(None, arcs_of(pin, modes))]
+        result = []
+        for group, _ in groups:
             names = [tables["header"]["mode"] for tables in group]
             missing = [name for name in names if name not in conditions]
             if missing:
                 fail(f"{pin}: arcs differ between modes and mode {missing[0]} has no --condition")
-            inputs[pin].append((" | ".join(f"({conditions[name]})" for name in names), arcs))
-    outputs = {}
-    for pin in first["output"]:
-        points = {key: [tables["output"][pin][key] for tables in modes] for key in first["output"][pin]}
-        arcs = {}
-        for column, side, transition, worst in ((0, "late", "rise", max), (1, "late", "fall", max),
-                                                (2, "early", "rise", min), (3, "early", "fall", min)):
-            merged = {key: combine([row[column] for row in rows], worst) for key, rows in points.items()}
-            missing = [key for key, value in merged.items() if math.isnan(value)]
-            if len(missing) == len(merged):
-                continue
-            if missing:
-                fail(f"{pin} {side} {transition}: figures at only {len(merged) - len(missing)} of {len(merged)} points")
-            slew_column = {"late": 4, "early": 6}[side] + (transition == "fall")
-            slews = {key: (max if side == "late" else min)(row[slew_column] for row in rows)
-                     for key, rows in points.items()}
-            arcs[(side, transition)] = (merged, slews)
-        outputs[pin] = arcs
+            result.append((names, arcs_of(pin, group)))
+        return result
 
-    # Name each input's check from the worst paths of any mode
+    inputs = {pin: by_mode(pin, input_arcs) for pin in first["input"]}
+    outputs = {pin: by_mode(pin, output_arcs) for pin in first["output"]}
+    modal = sum(len(groups) > 1 for groups in inputs.values())
+    modal_outputs = sum(len(groups) > 1 for groups in outputs.values())
+
+    # Name each input's check toward each clock from the worst paths of any mode
     roles = {}
     for pin in inputs:
-        found = [tables["role"].get(pin, ("none", "none")) for tables in modes]
-        late = {role[0] for role in found} - {"none"}
-        early = {role[1] for role in found} - {"none"}
-        for label, kinds in (("late", late), ("early", early)):
-            if any(kind not in CHECK_TYPES for kind in kinds):
-                fail(f"{pin}: check {sorted(kinds)} has no Liberty timing type here")
-        roles[pin] = ({CHECK_TYPES[kind] for kind in late}, {CHECK_TYPES[kind] for kind in early})
-        if len(roles[pin][0]) > 1 or len(roles[pin][1]) > 1:
-            fail(f"{pin}: its worst paths end on different kinds of check in different modes")
+        for related in related_pins(pin, "input", modes):
+            found = [tables["role"].get((pin, related), ("none", "none")) for tables in modes]
+            late = {role[0] for role in found} - {"none"}
+            early = {role[1] for role in found} - {"none"}
+            for label, kinds in (("late", late), ("early", early)):
+                if any(kind not in CHECK_TYPES for kind in kinds):
+                    fail(f"{pin}: check {sorted(kinds)} has no Liberty timing type here")
+            roles[(pin, related)] = ({CHECK_TYPES[kind] for kind in late}, {CHECK_TYPES[kind] for kind in early})
+            if len(roles[(pin, related)][0]) > 1 or len(roles[(pin, related)][1]) > 1:
+                fail(f"{pin}: its worst paths end on different kinds of check in different modes")
 
     # Write the library
     header = first["header"]
     pvt = nominal(header["library"])
-    clock_slews, data_slews = grid(next(iter(first["input"].values())))
-    _, loads = grid(next(iter(first["output"].values())))
-    earliest = min(tables["header"]["latency"][0] for tables in modes)
-    latest = max(tables["header"]["latency"][1] for tables in modes)
+    clock_slews, data_slews = grid(next(iter(next(iter(first["input"].values())).values())))
+    _, loads = grid(next(iter(next(iter(first["output"].values())).values())))
     lines = [f"library ({args.library_name}) {{",
              f'  comment : "Timing view of {args.cell}, written by scripts/view_liberty.py from characterization '
-             f'of the routed partition";',
+             f'of the {args.source}";',
              "  delay_model : table_lookup;", "  time_unit : \"1ns\";", "  voltage_unit : \"1V\";",
              "  current_unit : \"1uA\";", "  pulling_resistance_unit : \"1kohm\";", "  leakage_power_unit : \"1pW\";",
              "  capacitive_load_unit (1, pf);"]
@@ -232,73 +270,95 @@ def main():
     lines += [f"  cell ({args.cell}) {{", f"    area : {float(header['area']):.3f};", "    is_macro_cell : true;",
               "    interface_timing : true;"]
 
-    # Clock pin with the tree's latency at the registers
-    lines += [f"    pin ({CLOCK}) {{", "      direction : input;", "      clock : true;",
-              f"      capacitance : {first['capacitance'][CLOCK]:.5f};",
-              f"      max_transition : {clock_slews[-1]:.5f};"]
-    for kind, value in (("min_clock_tree_path", earliest), ("max_clock_tree_path", latest)):
-        lines += ["      timing() {", "        timing_sense : positive_unate;", f"        timing_type : {kind};",
-                  f'        cell_rise(scalar) {{', f'          values("{value:.5f}");', "        }", "      }"]
-    lines += ["    }"]
+    # Clock pins with each tree's latency at its registers
+    latencies = []
+    for clock in clocks:
+        earliest = min(tables["latency"][clock][0] for tables in modes)
+        latest = max(tables["latency"][clock][1] for tables in modes)
+        latencies.append(f"{clock} {earliest:.3f} to {latest:.3f} ns")
+        lines += [f"    pin ({clock}) {{", "      direction : input;", "      clock : true;",
+                  f"      capacitance : {first['capacitance'][clock]:.5f};",
+                  f"      max_transition : {clock_slews[-1]:.5f};"]
+        for kind, value in (("min_clock_tree_path", earliest), ("max_clock_tree_path", latest)):
+            lines += ["      timing() {", "        timing_sense : positive_unate;", f"        timing_type : {kind};",
+                      f'        cell_rise(scalar) {{', f'          values("{value:.5f}");', "        }", "      }"]
+        lines += ["    }"]
 
     wide = [pattern.strip() for pattern in args.wide_inputs.split(",") if pattern.strip()]
 
     def wide_input(pin):
         return any(re.fullmatch(pattern.replace("*", ".*"), pin) for pattern in wide)
 
+    def arc_condition(names):
+        if names is None:
+            return None
+        return " | ".join(f"({conditions[name]})" for name in names)
+
     def input_pin(pin, indent):
         limit = data_slews[-1] if wide_input(pin) else args.input_slew_limit
         text = [f"{indent}pin ({pin}) {{", f"{indent}  direction : input;",
                 f"{indent}  capacitance : {first['capacitance'][pin]:.5f};",
                 f"{indent}  max_transition : {limit:.5f};"]
-        late_type, early_type = roles[pin]
-        for condition, arcs in inputs[pin]:
-            for check, types in (("setup", late_type), ("hold", early_type)):
-                present = [transition for transition in ("rise", "fall") if (check, transition) in arcs]
-                if not present:
-                    continue
-                if not types:
-                    fail(f"{pin}: {check} figures without a check at the end of its paths")
-                text += [f"{indent}  timing() {{", f'{indent}    related_pin : "{CLOCK}";',
-                         f"{indent}    timing_type : {next(iter(types))};"]
-                if condition:
-                    text += [f'{indent}    when : "{condition}";']
-                for transition in present:
-                    values = arcs[(check, transition)]
-                    text += [line.replace("        ", indent + "    ", 1)
-                             for line in table(f"{transition}_constraint", "constraint", clock_slews, data_slews,
-                                               lambda a, b: values[(a, b)])]
-                text += [f"{indent}  }}"]
+        for names, arcs in inputs[pin]:
+            condition = arc_condition(names)
+            for related in [clock for clock in clocks if any(key[0] == clock for key in arcs)]:
+                late_type, early_type = roles[(pin, related)]
+                for check, types in (("setup", late_type), ("hold", early_type)):
+                    present = [transition for transition in ("rise", "fall") if (related, check, transition) in arcs]
+                    if not present:
+                        continue
+                    if not types:
+                        fail(f"{pin}: {check} figures toward {related} without a check at the end of its paths")
+                    text += [f"{indent}  timing() {{", f'{indent}    related_pin : "{related}";',
+                             f"{indent}    timing_type : {next(iter(types))};"]
+                    if condition:
+                        text += [f'{indent}    when : "{condition}";']
+                    for transition in present:
+                        values = arcs[(related, check, transition)]
+                        text += [line.replace("        ", indent + "    ", 1)
+                                 for line in table(f"{transition}_constraint", "constraint", clock_slews, data_slews,
+                                                   lambda a, b: values[(a, b)])]
+                    text += [f"{indent}  }}"]
         return text + [f"{indent}}}"]
 
     # Each output gets a late and an early arc
     # Liberty has no early-only delay arc. The two arcs are told apart by complementary conditions on the clock pin,
     # which no mode holds constant, so that a timer keeps both and takes the later for setup and the earlier for hold.
+    # Where the modes differ, each arc also carries its modes' condition.
     def output_pin(pin, indent):
         text = [f"{indent}pin ({pin}) {{", f"{indent}  direction : output;", f"{indent}  capacitance : 0;"]
-        arcs = outputs[pin]
-        sides = [side for side in ("late", "early") if any((side, t) in arcs for t in ("rise", "fall"))]
-        same = all(arcs.get(("late", t)) == arcs.get(("early", t)) for t in ("rise", "fall"))
-        if same:
-            sides = sides[:1]
-        for side in sides:
-            text += [f"{indent}  timing() {{", f'{indent}    related_pin : "{CLOCK}";',
-                     f"{indent}    timing_type : rising_edge;"]
-            if not same:
-                text += [f'{indent}    when : "{CLOCK if side == "late" else "!" + CLOCK}";']
-            for transition in ("rise", "fall"):
-                if (side, transition) not in arcs:
-                    continue
-                delays, slews = arcs[(side, transition)]
-                for name, values in ((f"cell_{transition}", delays), (f"{transition}_transition", slews)):
-                    text += [line.replace("        ", indent + "    ", 1)
-                             for line in table(name, "delay", clock_slews, loads, lambda a, b: values[(a, b)])]
-            text += [f"{indent}  }}"]
+        for names, all_arcs in outputs[pin]:
+            mode_condition = None if names is None else (
+                conditions[names[0]] if len(names) == 1 else arc_condition(names))
+            for related in [clock for clock in clocks if any(key[0] == clock for key in all_arcs)]:
+                arcs = {key[1:]: value for key, value in all_arcs.items() if key[0] == related}
+                sides = [side for side in ("late", "early") if any((side, t) in arcs for t in ("rise", "fall"))]
+                same = all(arcs.get(("late", t)) == arcs.get(("early", t)) for t in ("rise", "fall"))
+                if same:
+                    sides = sides[:1]
+                for side in sides:
+                    text += [f"{indent}  timing() {{", f'{indent}    related_pin : "{related}";',
+                             f"{indent}    timing_type : rising_edge;"]
+                    clock_condition = None if same else (related if side == "late" else "!" + related)
+                    if clock_condition and mode_condition:
+                        when = f"{clock_condition} & ({mode_condition})"
+                    else:
+                        when = clock_condition or mode_condition
+                    if when:
+                        text += [f'{indent}    when : "{when}";']
+                    for transition in ("rise", "fall"):
+                        if (side, transition) not in arcs:
+                            continue
+                        delays, slews = arcs[(side, transition)]
+                        for name, values in ((f"cell_{transition}", delays), (f"{transition}_transition", slews)):
+                            text += [line.replace("        ", indent + "    ", 1)
+                                     for line in table(name, "delay", clock_slews, loads, lambda a, b: values[(a, b)])]
+                    text += [f"{indent}  }}"]
         return text + [f"{indent}}}"]
 
     # Write the pins, bus by bus
     written = set()
-    ordered = [pin for pin in first["capacitance"] if pin != CLOCK] + list(first["output"])
+    ordered = [pin for pin in first["capacitance"] if pin not in clocks] + list(first["output"])
     for pin in ordered:
         name, bit = bus_of(pin)
         if name in written:
@@ -318,8 +378,8 @@ def main():
         file.write("\n".join(lines) + "\n")
     checked = sum(any(arcs for _, arcs in groups) for groups in inputs.values())
     print(f"View {args.library_name}: {checked} of {len(inputs)} inputs with checks, {modal} of them by mode, "
-          f"{len(outputs)} outputs, "
-          f"register clock latency {earliest:.3f} to {latest:.3f} ns, written to {args.output}", flush=True)
+          f"{len(outputs)} outputs, {modal_outputs} of them by mode, register clock latency {', '.join(latencies)}, "
+          f"written to {args.output}", flush=True)
 
 
 if __name__ == "__main__":
