@@ -2,12 +2,15 @@
 # Hand-off read-back
 
 import argparse
+import filecmp
 import glob
 import os
 import re
+import statistics
 import subprocess
 import sys
 import threading
+import time
 from concurrent.futures import ThreadPoolExecutor
 
 import klayout.db as kdb
@@ -16,6 +19,7 @@ from antenna_check import check as check_antennas
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SESSION = os.path.join(HERE, "handoff_check.tcl")
+PORT_SESSION = os.path.join(HERE, "port_timing.tcl")
 FLAT = os.path.join(HERE, "flat_timing.py")
 LEVELS = ("mrr_resolver", "mrr_top")
 MODES = ("func", "shift", "mbist")
@@ -26,6 +30,8 @@ SIGNOFF_TOLERANCE = 0.001
 # The top timed on the partition's views may read no endpoint more than this above flat timing, in ns.
 HIERARCHY_BOUND = 0.020
 JUDGED_MODES = ("func", "shift", "mbist")
+# The top's view, timed in a harness, may read no port more than this above the top's sign-off timing, in ns.
+PORT_BOUND = 0.020
 print_lock = threading.Lock()
 report = []
 
@@ -250,6 +256,157 @@ def compare_endpoints(ours, theirs, side, selected=lambda pin: True):
     }
 
 
+# Write a netlist that instantiates the top from its view, with a port of its own for every port of the top
+def write_harness(netlist, path):
+    declarations = []
+    with open(netlist) as file:
+        text = file.read()
+    header = re.search(r"module\s+mrr_top\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+    if not header:
+        raise ValueError(f"{netlist}: no module mrr_top")
+    for match in re.finditer(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([A-Za-z_]\w*)\s*;", header.group(2), re.M):
+        declarations.append((match.group(1), match.group(2) or "", match.group(3)))
+    names = [name.strip() for name in header.group(1).split(",")]
+    if sorted(names) != sorted(name for _, _, name in declarations):
+        raise ValueError(f"{netlist}: the port list and the declarations of mrr_top differ")
+    lines = [f"module mrr_top_harness ({', '.join(names)});"]
+    lines += [f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in declarations]
+    lines += ["  mrr_top u_top (" + ", ".join(f".{name}({name})" for name in names) + ");", "endmodule"]
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    return len(names)
+
+
+# Time the ports of the top in one mode and corner, from sign-off's layout or from the view in its harness
+def port_session(role, mode, corner, environment, folder):
+    os.makedirs(folder, exist_ok=True)
+    out = os.path.join(folder, f"{role}.tsv")
+    log_path = os.path.join(folder, f"{role}.log")
+    environment = dict(os.environ, PORTS_ROLE=role, PORTS_MODE=mode, PORTS_CORNER=corner, PORTS_OUT=out,
+                       QT_QPA_PLATFORM="offscreen", **environment)
+    if role == "signoff":
+        command = ["openroad", "-threads", "1", "-no_init", "-exit", PORT_SESSION]
+    else:
+        command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", PORT_SESSION]
+    if os.path.exists(out):
+        os.remove(out)
+    with open(log_path, "w") as log:
+        process = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT)
+    failure = None
+    with open(log_path) as log:
+        text = log.read()
+    found = re.search(r"^RESULT FAIL (.*)$", text, re.M)
+    if found:
+        failure = found.group(1)
+    elif process.returncode != 0 or not re.search(r"^RESULT PORTS", text, re.M) or not os.path.isfile(out):
+        failure = f"the session stopped with {process.returncode} (see {log_path})"
+    say(f"  {role:7} {mode:5} {corner:4}: {failure or re.search(r'^RESULT PORTS (.*)$', text, re.M).group(1)}")
+    return out, failure
+
+
+# Read one session's port slacks: {(direction, port, side): (slack or None, check)}
+def read_ports(path):
+    slacks = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6 or fields[0] not in ("input", "output"):
+                raise ValueError(f"{path}:{number}: unreadable line")
+            for side, slack, check in (("max", fields[2], fields[3]), ("min", fields[4], fields[5])):
+                slacks[(fields[0], fields[1], side)] = (None if slack == "none" else float(slack), check)
+    return slacks
+
+
+# Judge the top's view against its sign-off timing, port by port
+def check_top_ports(args, views, check_folder, failures):
+    say()
+    say(f"Top's view against its sign-off timing, port by port: the view's slack less sign-off's, "
+        f"at most {PORT_BOUND:+.3f} ns")
+    top = os.path.join(args.build, "mrr_top", "final.odb")
+    signed = os.path.join(args.signoff_out, "mrr_top", "layout", "final.odb")
+    if not (os.path.isfile(top) and os.path.isfile(signed) and filecmp.cmp(top, signed, shallow=False)):
+        failures.append(f"ports: sign-off's layout of mrr_top is not {top}, so its parasitics can't be used")
+        say("  could not be compared: sign-off read another layout")
+        return
+    start = time.time()
+    folder = os.path.join(check_folder, "ports")
+    os.makedirs(folder, exist_ok=True)
+    harness = os.path.join(folder, "mrr_top_harness.v")
+    try:
+        count = write_harness(os.path.join(args.handoff, "mrr_top", "mrr_top.v"), harness)
+    except (OSError, ValueError) as error:
+        failures.append(f"ports: no harness: {error}")
+        say(f"  no harness: {error}")
+        return
+    say(f"  harness {harness} with {count} port declarations, views from {views}")
+    jobs = {}
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for mode in MODES:
+            for corner in CORNERS:
+                spefs = glob.glob(os.path.join(args.signoff_out, "mrr_top", "parasitics", f"{corner}_*.spef"))
+                if len(spefs) != 1:
+                    failures.append(f"ports {mode} {corner}: {len(spefs)} sign-off SPEFs of the corner")
+                    continue
+                where = os.path.join(folder, f"{mode}_{corner}")
+                signoff = {"PORTS_DATABASE": top, "PORTS_SPEF": spefs[0], "PORTS_SDC": f"constraints/mrr_top.{mode}.sdc",
+                           "PORTS_PARTITION_VIEW": os.path.join(args.handoff, "mrr_resolver", f"mrr_resolver_{corner}.lib")}
+                view = {"PORTS_VIEW": os.path.join(views, f"mrr_top_{corner}.lib"), "PORTS_HARNESS": harness,
+                        "PORTS_SDC": os.path.join(args.handoff, "mrr_top", f"mrr_top.{mode}.{corner}.sdc")}
+                jobs[(mode, corner)] = (pool.submit(port_session, "signoff", mode, corner, signoff, where),
+                                        pool.submit(port_session, "view", mode, corner, view, where))
+    say()
+    say(f"{'mode':6} {'corner':6} {'check':5} {'ports':>5} {'sign-off WNS':>12} {'view WNS':>9} {'highest':>8} "
+        f"{'pessimism':>9} {'median':>7}  highest at")
+    for (mode, corner), (signoff_job, view_job) in jobs.items():
+        (signoff_path, signoff_failure), (view_path, view_failure) = signoff_job.result(), view_job.result()
+        if signoff_failure or view_failure:
+            failures.append(f"ports {mode} {corner}: {signoff_failure or view_failure}")
+            say(f"{mode:6} {corner:6} could not be timed: {signoff_failure or view_failure}")
+            continue
+        try:
+            reference, judged = read_ports(signoff_path), read_ports(view_path)
+        except (OSError, ValueError) as error:
+            failures.append(f"ports {mode} {corner}: {error}")
+            continue
+        for side, check in (("max", "setup"), ("min", "hold")):
+            differences = []
+            only_view = 0
+            for key, (slack, _) in reference.items():
+                if key[2] != side:
+                    continue
+                theirs = judged.get(key, (None, "none"))[0]
+                if slack is None and theirs is None:
+                    continue
+                if slack is None:
+                    only_view += 1
+                    continue
+                if theirs is None:
+                    failures.append(f"ports {mode} {corner} {check}: {key[1]} is timed in sign-off "
+                                    f"({slack:+.3f} ns) and not through the view")
+                    continue
+                differences.append((theirs - slack, key[1], slack, theirs))
+            unknown = [key[1] for key in judged if key[2] == side and key not in reference and judged[key][0] is not None]
+            if unknown:
+                failures.append(f"ports {mode} {corner} {check}: {len(unknown)} ports timed only in the harness, "
+                                f"first {unknown[0]}")
+            if not differences:
+                failures.append(f"ports {mode} {corner} {check}: no port timed on both sides")
+                say(f"{mode:6} {corner:6} {check:5} no port timed on both sides")
+                continue
+            differences.sort()
+            highest = differences[-1]
+            pessimism = [-difference for difference, *_ in differences]
+            extra = f", {only_view} timed only through the view" if only_view else ""
+            say(f"{mode:6} {corner:6} {check:5} {len(differences):5d} {min(d[2] for d in differences):12.3f} "
+                f"{min(d[3] for d in differences):9.3f} {highest[0]:+8.3f} {max(pessimism):9.3f} "
+                f"{statistics.median(pessimism):7.4f}  {highest[1]}{extra}")
+            if highest[0] > PORT_BOUND:
+                beyond = sum(1 for difference, *_ in differences if difference > PORT_BOUND)
+                failures.append(f"ports {mode} {corner} {check}: the view reads {highest[0]:+.3f} ns above sign-off "
+                                f"at {highest[1]}, and {beyond} ports beyond {PORT_BOUND:.3f} ns")
+    say(f"Top's ports judged in {time.time() - start:.0f} s")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views back and check them.")
     parser.add_argument("--handoff", default="build/handoff")
@@ -258,6 +415,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--report", help="default: HANDOFF/check.txt")
     parser.add_argument("--compare", nargs=2, metavar=("LEF", "GDS"), help="only compare this LEF with this GDS")
+    parser.add_argument("--ports-only", action="store_true", help="only judge the top's views port by port")
+    parser.add_argument("--top-views", help="folder of the top's Liberty views to judge (default: the hand-off)")
     args = parser.parse_args()
 
     # Compare one LEF with one GDS alone
@@ -270,6 +429,13 @@ def main():
         sys.exit(1 if problems else 0)
     check_folder = os.path.join(args.handoff, "check")
     failures = []
+    top_views = args.top_views or os.path.join(args.handoff, "mrr_top")
+
+    # Judge the top's views alone
+    if args.ports_only:
+        say(f"Top's views in {top_views}, port by port")
+        check_top_ports(args, top_views, check_folder, failures)
+        finish(args, failures, os.path.join(check_folder, "ports.txt"))
 
     # Check that every view is there
     say(f"Hand-off check of {args.handoff}")
@@ -420,10 +586,15 @@ def main():
                                      (compared_all(ours, theirs, side)[1], "only in flat timing")):
                     if count and mode in JUDGED_MODES:
                         failures.append(f"hierarchical against flat, {mode} {corner} {check}: {count} endpoints {where}")
-    say()
 
-    # Write the report
-    path = args.report or os.path.join(args.handoff, "check.txt")
+    check_top_ports(args, top_views, check_folder, failures)
+    say()
+    finish(args, failures, os.path.join(args.handoff, "check.txt"))
+
+
+# Write the report and stop
+def finish(args, failures, default):
+    path = args.report or default
     if failures:
         say(f"{len(failures)} failed:")
         for failure in failures:
