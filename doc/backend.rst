@@ -556,6 +556,46 @@ wire, and the view's registers are clocked that much late. Setup at the
 partition inputs reads a median 0.009 ns above flat timing at slow, and no
 endpoint more than 0.012 ns (run record *Release 1.1*).
 
+Top timing views
+----------------
+
+The top's Liberty views are characterized like the partition's, by
+``timing_views.sh`` with ``characterize.tcl`` and ``view_liberty.py``, from
+the routed top and sign-off's parasitics. Each session reads the partition's
+hand-off view of its corner. The top differs from the partition in four
+ways:
+
+- It has two clocks. Each input is launched by the clock of its budget in
+  the mode's SDC, and each of its arcs is related to the clock whose
+  registers capture it (``core_clk``, or ``apb_pclk`` for the APB ports and
+  ``scan_in[19]``). Each output's arcs are related to its launching clock,
+  which must be the clock of its budget, or the session stops.
+- ``scan_en`` reaches registers of both clocks in shift. Its slack property
+  mixes them, so its figures are taken from the worst path toward each
+  clock, and the APB arc is timed under the SDC's bound on crossings.
+- The SDC bounds both resets with ``set_max_delay -ignore_clock_latency`` in
+  every mode and checks no hold on them. The session keeps these exceptions,
+  so the recovery arcs leave the top's clock latency out and there is no
+  removal arc. A setup figure is the period less slack, so the session
+  stops if a maximum delay other than the capturing clock's period bounds
+  an input.
+- The SDC sets its drivers unconditionally, so ``set_driving_cell`` does
+  nothing while the session reads it.
+
+The modes differ at four pins: ``core_rst_n`` and ``apb_presetn``, whose
+synchronizers are bypassed in shift, ``scan_en``, which is free only in
+shift, and ``mbist_start``, which is held by case analysis outside mbist.
+Their arcs carry the conditions ``!test_mode & !scan_en & !mbist_mode``
+(func), ``!test_mode & !scan_en & mbist_mode`` (mbist) and ``test_mode &
+!mbist_mode`` (shift). The outputs agree within 1 ps in every mode. The
+inputs are limited to the ends of their tables (1.0 ns), since no neighbor
+of the top is known.
+
+``VIEW_JOBS`` limits the sessions that ``timing_views.sh`` runs at once. By
+default it runs every session of its call together, three for each corner.
+A session of the top takes about 2 minutes, and one of the partition
+about 4.
+
 Hand-off views
 --------------
 
@@ -585,19 +625,16 @@ parasitics would then belong to another layout.
    * - ``mrr_resolver_{slow,typ,fast}.lib``
      - ``timing_views.sh``, from sign-off's parasitics (see Partition timing views)
    * - ``mrr_top_{slow,typ,fast}.lib``
-     - ``handoff_liberty.tcl``, one session per corner
+     - ``timing_views.sh``, from sign-off's parasitics (see Top timing views)
    * - ``LEVEL_{slow,typ,fast}.spef``
      - copies of sign-off's parasitics
    * - ``LEVEL.{func,shift,mbist}.{slow,typ,fast}.sdc``
      - ``handoff_sdc.tcl``, one session per mode and corner
 
-The top's Liberty views are written by ``write_timing_model``, with one
-corner loaded and the functional SDC read without its drivers. The top's SDC
-sets its drivers unconditionally, so the script ignores
-``set_driving_cell`` while it reads the SDC. The top's views are timed with
-the partition's hand-off view of the same corner, which is identical to the
-one in ``build/mrr_resolver/abstract``. The netlists keep the antenna
-diodes, because the parasitics name their pins.
+The top's views are timed with the partition's hand-off view of the same
+corner, which is identical to the one in ``build/mrr_resolver/abstract``.
+The netlists keep the antenna diodes, because the parasitics name their
+pins.
 
 The SDC of each mode reads without the sign-off command's helper, so each
 port budget becomes a plain number against the clock's edge at its port.
@@ -626,7 +663,9 @@ results to ``build/handoff/check.txt``:
   DEF;
 - the top timed with the partition's Liberty is compared endpoint by
   endpoint with flat timing (``scripts/flat_timing.py --endpoints``) at slow
-  and fast.
+  and fast;
+- the top's own view is compared port by port with the top's sign-off
+  timing in every mode and corner (``scripts/port_timing.tcl``).
 
 To compare one LEF with a GDS alone, for example a changed copy, run
 ``$PYTHON_EXE scripts/handoff_check.py --compare LEF GDS``.
@@ -640,6 +679,19 @@ views cost is known. It also checks that the views in
 ``build/mrr_resolver/abstract``, which the top's flow and sign-off read, are
 identical to the hand-off views. On the views of release 1.0 the check
 fails (run record *Release 1.1*).
+
+The port comparison times the top's view in a harness, a netlist that holds
+one instance of ``mrr_top`` and a port for each of its ports, with the
+hand-off SDC of the mode and corner, so that the budgets, drivers and loads
+are those that sign-off applied. The reference is the routed top with
+sign-off's parasitics and the mode's own SDC, read as sign-off reads them.
+At no port may the view's worst setup (or recovery) or hold (or removal)
+slack exceed the reference's by more than 0.020 ns, and every port that the
+reference times must be timed through the view. The check reports the worst
+and the median pessimism of each mode, corner and check. To judge other
+views of the top, such as a changed copy, run ``$PYTHON_EXE
+scripts/handoff_check.py --ports-only --top-views FOLDER``. On the views of
+release 1.1 the comparison fails (run record *Top timing views*).
 
 Antenna figures
 ~~~~~~~~~~~~~~~

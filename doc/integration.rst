@@ -671,11 +671,9 @@ needed only to take the top apart or to time it flat. In the table,
        outline, with the pins cut out. Read it with the kit's technology LEF.
    * - Liberty
      - ``<level>_<corner>.lib``
-     - Slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. The
-       partition's views are characterized in every mode (see Partition
-       timing views). The top's are written by ``write_timing_model`` as
-       scalar arcs with the clock tree's latency in them, each with its own
-       corner alone and without input drivers.
+     - Slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C, each
+       characterized from the routed level in every mode (see Top timing
+       views and Partition timing views).
    * - Verilog
      - ``<level>.v``, ``<level>.pg.v``
      - The routed netlist without and with supply pins, fillers left out and
@@ -698,17 +696,210 @@ needed only to take the top apart or to time it flat. In the table,
        (*Physical flow*, section *IR maps*).
 
 For placement and routing, read the top's LEF. For chip timing, the Liberty
-view of each corner stands for the block. Its arcs are scalars and do not
-follow the edge that the chip gives an input, so every view limits the edge
-at each data input to 0.20 ns (``max_transition``) at every corner. Drive
-each input of ``mrr_top`` with an edge of at most 0.20 ns. For the closest
-timing, link the netlists of both levels and read one SPEF that joins them,
+view of each corner stands for the block (see Top timing views). For the
+closest timing, link the netlists of both levels and read one SPEF that joins them,
 as the flat-timing check does with ``scripts/merge_spef.py`` (*Salzwedel-MRR
 verification*, section *Flat timing beside sign-off*). Read apart, each
 SPEF holds only its own level's part of a net that crosses a partition pin,
 and the timer keeps only the driving level's part. The kit's fast SRAM
 models are characterized at -55 C, and the fast corner pairs them with the
 cells at -40 C. For LVS, use the GDS with the netlist that has supply pins.
+
+Top timing views
+~~~~~~~~~~~~~~~~
+
+The top's Liberty views are characterized from the routed top with the
+parasitics and the partition views of its sign-off, one session for each
+mode and corner (*Back end*, section *Top timing views*). Each input
+carries setup and hold (or recovery and removal) tables over the edge at
+its clock pin (0.05 to 0.60 ns) and its own edge (0.01 to 1.0 ns), related
+to ``apb_pclk`` for the APB ports and ``scan_in[19]`` and to ``core_clk``
+for the rest. The checks carry the block's 5% derating. Each output carries
+a late and an early clock-to-output arc over its load (0.001 to 0.30 pF),
+told apart by the conditions ``core_clk`` and ``!core_clk`` (``apb_pclk``
+and ``!apb_pclk`` on the APB side). These delay arcs are nominal, so
+derate the instance's cell delays by 5% early and late, as the hand-off
+SDCs do. The arcs hold the clock latency inside the block, and the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin
+give the spread of that latency over the top's own registers.
+
+Time the block in each mode with that mode's hand-off SDC, or at least its
+case analysis and exceptions. Four pins have arcs of their own in some
+modes, selected by ``when`` conditions on ``test_mode``, ``scan_en`` and
+``mbist_mode``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Arcs
+   * - ``core_rst_n``, ``apb_presetn``
+     - recovery only, without the block's clock latency, for the SDC's
+       ``set_max_delay -ignore_clock_latency`` of one period (40 ns in
+       shift, where the synchronizers are bypassed and each reset reaches
+       every register of its clock)
+   * - ``scan_en``
+     - shift only, toward ``core_clk`` and, under the SDC's bound on
+       crossings, toward ``apb_pclk``
+   * - ``mbist_start``
+     - mbist only
+
+With a mode pin left free, a timer applies the arcs of every mode, which
+is pessimistic. Every input is limited to a 1.0 ns edge and each clock pin
+to 0.60 ns, the ends of their tables.
+
+``make handoff-check`` times each view in a harness, a netlist that holds
+one instance of ``mrr_top`` with the hand-off SDC of each mode and corner.
+It compares the worst setup (or recovery) and hold (or removal) slack at
+every port with the routed top timed as sign-off times it. The view may
+read no port more than 0.020 ns above sign-off. The table gives, for the
+top view check, the highest difference (the view's slack less sign-off's)
+and the pessimism (sign-off's slack less the view's), whose median is
+negative where most ports read optimistic.
+
+.. list-table:: Top's views against the top's sign-off timing, by port (top view check)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Ports
+     - Highest, ns
+     - Worst pessimism, ns
+     - Median pessimism, ns
+   * - func
+     - slow
+     - setup
+     - 428
+     - +0.007
+     - 0.008
+     - -0.0065
+   * - func
+     - slow
+     - hold
+     - 426
+     - +0.007
+     - 0.008
+     - +0.0072
+   * - func
+     - typ
+     - setup
+     - 428
+     - +0.006
+     - 0.006
+     - -0.0055
+   * - func
+     - typ
+     - hold
+     - 426
+     - +0.006
+     - 0.006
+     - +0.0061
+   * - func
+     - fast
+     - setup
+     - 428
+     - +0.006
+     - 0.007
+     - -0.0060
+   * - func
+     - fast
+     - hold
+     - 426
+     - +0.006
+     - 0.007
+     - +0.0067
+   * - shift
+     - slow
+     - setup
+     - 429
+     - +0.007
+     - 0.008
+     - -0.0065
+   * - shift
+     - slow
+     - hold
+     - 427
+     - +0.007
+     - 0.008
+     - +0.0071
+   * - shift
+     - typ
+     - setup
+     - 429
+     - +0.006
+     - 0.006
+     - -0.0055
+   * - shift
+     - typ
+     - hold
+     - 427
+     - +0.006
+     - 0.006
+     - +0.0061
+   * - shift
+     - fast
+     - setup
+     - 429
+     - +0.006
+     - 0.007
+     - -0.0060
+   * - shift
+     - fast
+     - hold
+     - 427
+     - +0.006
+     - 0.007
+     - +0.0067
+   * - mbist
+     - slow
+     - setup
+     - 429
+     - +0.007
+     - 0.008
+     - -0.0065
+   * - mbist
+     - slow
+     - hold
+     - 427
+     - +0.007
+     - 0.008
+     - +0.0071
+   * - mbist
+     - typ
+     - setup
+     - 429
+     - +0.006
+     - 0.006
+     - -0.0055
+   * - mbist
+     - typ
+     - hold
+     - 427
+     - +0.006
+     - 0.006
+     - +0.0061
+   * - mbist
+     - fast
+     - setup
+     - 429
+     - +0.006
+     - 0.007
+     - -0.0060
+   * - mbist
+     - fast
+     - hold
+     - 427
+     - +0.006
+     - 0.007
+     - +0.0067
+
+The view reads no port more than 0.007 ns above sign-off. In every mode
+and corner the inputs' setup and the outputs' hold read 6 to 7 ps high,
+and the inputs' hold and the outputs' setup as much low, which points to a
+clock that reaches the view's registers later than in the routed top. The harness's driver sees
+the clock pin as one lumped capacitance (0.057 pF at slow), which is the
+likely cause. It has not been separated from the other parts.
 
 Partition timing views
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -814,3 +1005,8 @@ Runs cited
        layouts of the clean ``make signoff`` run of release 1.1, at the
        typical corner
      - *Release 1.1*, section *Clean run*
+   * - top view check
+     - ``make handoff-top`` and the port comparison of ``make
+       handoff-check`` on the routed top, sign-off parasitics and hand-off
+       SDCs of the top sign-off, with the characterized views of this page
+     - *Top timing views*

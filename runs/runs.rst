@@ -351,3 +351,13 @@ dash marks a figure that the stage does not give.
      - 0
      - die 7,502,979
      - ``release-1.1.rst``
+   * - top's characterized Liberty views against the top's sign-off, by port
+     - top
+     - hand-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top-views.rst``

@@ -120,8 +120,10 @@ mode and corner. How to use them is described in the integration notes
 - The partition's timing views read up to 0.011 ns above flat timing, at
   the partition inputs' setup and at hold launched inside a partition,
   because the top's driver sees the partition's clock pin as a lumped
-  capacitance (`runs/release-1.1.rst`). The top's Liberty views are still
-  written by `write_timing_model` as scalar arcs.
+  capacitance (`runs/release-1.1.rst`). The top's own Liberty views are
+  characterized in every mode and read at most 0.007 ns above the top's
+  sign-off timing at any port, for a likely reason of the same kind (run
+  record *Top timing views*).
 - The flow loads both corners at once and counts its port budgets from
   another register than sign-off, which takes each corner alone. On the
   top of release 1.1 the two arrived 0.31 ns apart at slow, with the flow
