@@ -30,10 +30,13 @@ its inputs has changed, as described in the physical flow page.
    * - ``cts-resolver``
      - ``resolver_cts.tcl``
      - ``cts.odb``, ``reports/cts_setup.rpt``, ``reports/cts_hold.rpt``
+   * - ``groute-resolver``
+     - ``resolver_groute.tcl``
+     - ``groute.odb``, the congestion reports and ``reports/global_route_setup.rpt``
    * - ``route-resolver``
-     - ``resolver_route.tcl``
-     - ``route.odb``, ``reports/route_drc.rpt``, the congestion, antenna and
-       timing reports
+     - ``route.tcl``
+     - ``route.odb``, ``reports/route.spef``, ``reports/route_drc.rpt``, the
+       antenna and timing reports
    * - ``eco-resolver``
      - ``eco.tcl``
      - ``eco.odb``, ``reports/eco_setup.rpt``, ``reports/eco_hold.rpt``
@@ -44,8 +47,8 @@ its inputs has changed, as described in the physical flow page.
      - ``resolver_views.tcl``
      - ``abstract/mrr_resolver.lef``, ``abstract/mrr_resolver.v``,
        ``abstract/mrr_resolver_{slow,typ,fast}.lib``
-   * - ``cts-top``, ``route-top``, ``eco-top``, ``final-top``
-     - ``top_cts.tcl``, ``top_route.tcl``, ``eco.tcl``, ``finish.tcl``
+   * - ``cts-top``, ``groute-top``, ``route-top``, ``eco-top``, ``final-top``
+     - ``top_cts.tcl``, ``top_groute.tcl``, ``route.tcl``, ``eco.tcl``, ``finish.tcl``
      - the same files in ``build/mrr_top``
 
 Every stage uses 8 threads. On the current placement the clock tree took
@@ -58,6 +61,134 @@ with ``Timing``. The clock-tree stage also gives the clock arrival at every
 SRAM beside the mean over the registers, the route stage the router's
 violation and antenna counts, and the views stage the slack that each view
 was written with.
+
+Timing in the flow
+------------------
+
+From placement on, every stage times with the parasitics that sign-off
+uses. The estimates of placement and global routing take each layer's
+resistance and capacitance from ``flow/layer_rc.tcl``, which
+``scripts/layer_rc.py`` fitted to the extraction of release 1.1's routed
+databases (46,211 nets of both levels, the route stage's nominal SPEF), by
+least squares over each net's wire length per layer and via count. The
+capacitance carries sign-off's scale of each corner, 1.12 at slow and 0.88
+at fast, and the resistance is the same at both. The stock values that the
+flow used before read Metal5 at 0.086 fF/um against 0.203 fitted and every
+layer at five times the fitted resistance. The route stage and the ECO read
+their own extraction with the same scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (ohm/um)
+     - Capacitance, nominal (fF/um)
+     - Share of the wire
+   * - Metal2
+     - 0.440
+     - 0.131
+     - 18.4%
+   * - Metal3
+     - 0.440
+     - 0.175
+     - 35.7%
+   * - Metal4
+     - 0.432
+     - 0.127
+     - 9.5%
+   * - Metal5
+     - 0.440
+     - 0.203
+     - 35.8%
+   * - TopMetal1
+     - 0.0055
+     - 0.049
+     - 0.4%
+   * - TopMetal2
+     - 0.0050
+     - 0.095
+     - 0.3%
+
+On the routed partition of release 1.1, the global-route estimate with the
+stock values read +0.250 ns where extraction read -0.169 ns. With the
+fitted values it read -0.306 ns: a net within one gcell still reads up to
+twice its extracted capacitance, and nets over 0.03 pF read within 10%.
+
+Sign-off times one corner at a time, and ``at_mean_arrival`` then counts
+the port budgets from the register nearest that corner's mean clock
+arrival. The flow loads both corners, so ``read_corner_constraints`` in
+``flow/scripts/load.tcl`` reads the SDC with every late budget counted
+from the slow corner's register and every early one from the fast
+corner's. Setup at slow and hold at fast then equal sign-off's at the
+ports, while setup at fast and hold at slow borrow the other corner's
+register. Before, one register served both corners, 0.28 to 0.31 ns away
+from sign-off's at slow on the top, and the ECO read the top's ``-max``
+budgets 0.35 ns tighter to cover it.
+
+Every stage writes its slack, its violating endpoints and its slew and
+capacitance misses to ``reports/STAGE.figures``. ``scripts/correlate.py``
+gathers them into a table per level, times every routed database with
+sign-off's timing group (``signoff run ... -D database=route --only
+timing``), and compares the flow's slack with sign-off's at sign-off's
+worst 200 endpoints of every mode, corner and check. The flow's side is
+``flow/scripts/correlate.tcl`` with both corners loaded, the stage's SPEF
+and the port references above. After detailed routing the two must agree
+within 0.020 ns.
+
+.. code-block:: sh
+
+   python3 scripts/correlate.py mrr_resolver mrr_top
+
+Wire length
+~~~~~~~~~~~
+
+Placement and global-route repair split every wire longer than 650 um.
+``scripts/wire_length.py`` reads the slow corner's Liberty and finds, for
+each buffer, the longest wire whose far end keeps a 0.25 ns edge, taking
+the driver's edge from its transition table and the wire's own from
+2.2 times its Elmore delay, added as the root of the sum of squares, with
+the fitted 0.44 ohm/um and 0.21 fF/um at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Drive (kohm)
+     - Input (fF)
+     - Longest wire at a 0.25 ns edge (um)
+   * - ``sg13g2_buf_2``
+     - 2.29
+     - 2.45
+     - 340
+   * - ``sg13g2_buf_4``
+     - 1.20
+     - 3.46
+     - 670
+   * - ``sg13g2_buf_8``
+     - 0.59
+     - 8.00
+     - 1,130
+   * - ``sg13g2_buf_16``
+     - 0.30
+     - 15.92
+     - 1,360
+
+The limit is the ``sg13g2_buf_4`` figure, rounded down, because the
+resizer's repeaters on long nets are mostly of that size. The wire's
+resistance is low here, so the spacing that gives the least delay per
+length (about 1.7 mm for every buffer) lies far beyond the point where the
+edge slows the next gate. On the top of release 1.1 an ``sg13g2_buf_16``
+drove 1.5 mm with a 0.5 ns edge at the far end, which slowed the next cell
+by 0.3 ns.
+
+Macro outputs
+~~~~~~~~~~~~~
+
+The resizer neither sizes nor buffers a net that a macro drives. After
+global placement, every SRAM read pin and, at the top, every partition
+output whose net spans 100 um or more gets an ``sg13g2_buf_8`` at the
+pin, and repair then splits the net further. A read pin whose only load is
+its capture register beside the SRAM keeps its plain wire.
 
 Clock tree
 ----------
@@ -74,6 +205,13 @@ a short macro tree of their own and clock them well ahead of the registers
 that capture ``A_DOUT``. Once the register tree stands, each SRAM gets a
 clock buffer of its own, fed from the branch above the leaf buffer nearest
 its pins, so that it is as deep in the tree as those registers.
+
+Leaf clusters hold at most 8 sinks within 30 um. With 50 um, the BIST and
+list capture registers, which lie thinly along the SRAM pin edges, shared
+leaf nets up to 370 um across, and three of them had clock edges of 0.21
+to 0.35 ns at slow once routed, against sign-off's 150 ps at typical
+(about 0.18 ns at slow). The ECO gave each a clock buffer of its own. At
+30 um the estimated worst edge fell from 0.15 to 0.09 ns.
 
 The SDC is then read again with ``clock_tree_built`` set, so that the port
 budgets count from the register nearest the mean clock arrival, and setup
@@ -95,11 +233,13 @@ that it cannot clear of the pins and the grid's vias. The blockages are
 removed again before fill, so that they do not reach the GDS.
 
 After global routing, slew, capacitance, setup and hold are repaired on the
-estimated routes, and the changed nets are routed globally again. Antennas
-are repaired on the global routes and again after detailed routing, which
-runs once more after each repair, at most three times. The stage fails if
-global routing leaves any overflow, or if the router leaves any violation or
-antenna.
+estimated routes, with margins of 20%, 0.1 ns and 0.1 ns for the wires
+that the repair adds or moves, and the changed nets are routed globally
+again. Antennas are repaired on the global routes, and the stage saves
+``groute.odb`` with the guides. The route stage routes in detail, repairs
+the antennas that are left and routes again, at most three times, then
+extracts. It fails on any router violation and hands remaining antenna
+violations to the ECO.
 
 ECO on the routed database
 --------------------------

@@ -202,10 +202,16 @@ nets to it, and moves members that lie outside it opposite the macro pin
 that they serve, before it legalizes.
 
 Every net that reaches two or more partitions (the configuration bus, the
-test and BIST controls and the core reset) gets one ``sg13g2_buf_2`` for
-each partition, placed under that partition's pins and driving them alone.
-Before this, a repair buffer in the band drove one configuration bit into
-two partitions and carried 347 fF against its 300 fF limit. Each FIFO SRAM lies under the
+test and BIST controls, the core reset and the clock) gets one
+``sg13g2_buf_2`` for each partition, driving that partition's pins alone,
+and the clock an ``sg13g2_buf_8``, since each partition's clock pin
+presents 0.12 pF. Before this, a repair buffer in the band drove one
+configuration bit into two partitions and carried 347 fF against its
+300 fF limit. The floorplan fixes the drivers in the row under each
+partition, each as near the middle of its pins as its neighbors allow,
+before global placement: left free, the global placer pulled the one for
+``u_part3``'s ``test_mode`` 1.4 mm away, and its wire gave a 0.59 ns edge
+at slow. Each FIFO SRAM lies under the
 boundary of the two partitions that write it, pins facing north. The supply
 ring fills a 30.24 um margin on every side.
 

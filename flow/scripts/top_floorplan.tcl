@@ -112,7 +112,7 @@ foreach inst [list $fifo_west $fifo_east] boundary {1 3} {
 # then only buffers the trunk along the band. The clock pin's driver is larger, since the pin presents 0.12 pF.
 set driver_master [[ord::get_db] findMaster sg13g2_buf_2]
 set clock_driver_master [[ord::get_db] findMaster sg13g2_buf_8]
-set driver_row [dbu [expr {$band_top - 3.78}]]
+set driver_row [dbu [expr {$band_top - 2 * 3.78}]]
 set drivers {}
 set shared_nets 0
 foreach net [$block getNets] {
@@ -149,7 +149,8 @@ foreach net [$block getNets] {
 }
 global_connect
 
-# Fix the drivers in the row under the partitions, each as near its pins as the others allow
+# Fix the drivers in the second row under the partitions, each as near its pins as the others allow
+# cut_rows takes the row that touches the partitions' south edge, whose rail would lie on their obstructions.
 # The global placer pulled unfixed drivers toward their sources: one for a test_mode pin sat 1.4 mm from it, and its
 # wire gave a 0.59 ns edge at slow.
 set site [dbu 0.48]
