@@ -78,5 +78,5 @@ final-top: eco-top
 pictures-resolver pictures-top: pictures-%:
 	PICTURES_FROM=placed $(call openroad,mrr_$*,layout_picture)
 	PICTURES_FROM=final $(call openroad,mrr_$*,layout_picture)
-	$(or $(PYTHON_EXE),python3) scripts/reduce_colors.py $(addprefix $(BUILD_ROOT)/mrr_$*/,placed-large.png final.png $(if $(filter top,$*),zoom-channel.png zoom-south.png))
+	$(or $(PYTHON_EXE),python3) scripts/reduce_colors.py $(addprefix $(BUILD_ROOT)/mrr_$*/,placed-large.png final.png $(if $(filter top,$*),zoom-channel.png zoom-south.png,placed-list.png final-list.png))
 	openroad -python -exit scripts/route_map.py $(BUILD_ROOT)/mrr_$*/final.odb $(BUILD_ROOT)/mrr_$*/route_usage.png

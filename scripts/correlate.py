@@ -24,11 +24,11 @@ def digest(path):
         return hashlib.sha256(file.read()).hexdigest()
 
 
-def run(command, log, environment=None):
+def run(command, log, environment=None, allowed=(0,)):
     with open(log, "w") as file:
         status = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT,
                                 env={**os.environ, "QT_QPA_PLATFORM": "offscreen", **(environment or {})})
-    if status.returncode:
+    if status.returncode not in allowed:
         sys.exit(f"{' '.join(command[:3])} failed, see {log}")
 
 
@@ -41,8 +41,11 @@ def signoff_timing(level, point, folder, jobs):
         return json.load(open(report))
     print(f"{level} {point}: sign-off timing", flush=True)
     os.makedirs(folder, exist_ok=True)
+    # A failed check is a figure here, so only a run that wrote no report stops the table
     run(["signoff", "run", f"signoff/{level}.toml", "-D", f"database={point}", "--only", "timing", "-j", str(jobs),
-         "--out", os.path.join(folder, "signoff")], os.path.join(folder, "signoff.log"))
+         "--out", os.path.join(folder, "signoff")], os.path.join(folder, "signoff.log"), allowed=(0, 1))
+    if not os.path.exists(report):
+        sys.exit(f"{level} {point}: sign-off wrote no report, see {folder}/signoff.log")
     with open(stamp, "w") as file:
         file.write(digest(database))
     return json.load(open(report))

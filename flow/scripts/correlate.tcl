@@ -9,7 +9,7 @@ set count 200
 
 # Load the database as sign-off or as the flow reads it
 # Sign-off loads one corner with its own extraction. The flow loads both corners with its stage's extraction scaled
-# for each, and counts each corner's port budgets from that corner's reference register.
+# for each, and counts the port budgets from the register nearest sign-off's at both corners.
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 if {$style eq "signoff"} {
@@ -26,6 +26,7 @@ if {$style eq "signoff"} {
   } else {
     read_corner_constraints constraints/$design.$mode.sdc
   }
+  read_corner_parasitics $::env(SPEF) $corners $build
 }
 
 # List the worst endpoints, or the slack at the endpoints that sign-off listed

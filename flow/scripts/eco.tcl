@@ -10,15 +10,15 @@ set to $::env(ECO_TO)
 read_db $build/$from.odb
 read_libraries
 set ::clock_tree_built 1
-
-read_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# Read the routed wires' parasitics
+# Read the routed wires' parasitics, then the constraints on them
 # The stage before extracted them after saving its database. Extraction here would change the wires that the router
-# reads again below (DRT-1010).
+# reads again below (DRT-1010). The SDC's loads reach the timer only once the parasitics are read after them.
+read_corner_parasitics $build/reports/$from.spef {slow fast}
+read_constraints
 read_corner_parasitics $build/reports/$from.spef {slow fast}
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators

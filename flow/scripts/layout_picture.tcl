@@ -16,6 +16,24 @@ set width [expr {$top ? 3000 : 1600}]
 puts "Saving $picture, $width pixels wide"
 save_image -width $width [file normalize $::env(BUILD)/$picture]
 
+# Save the partition's list SRAMs, their channel and the logic east of its opening
+if {!$top} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+      set box [$inst getBBox]
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  set area [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - 5}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - 5}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + 250}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + 60}]]
+  set zoom [expr {$database eq "final" ? "final-list.png" : "placed-list.png"}]
+  puts "Saving $zoom over [format {%.2f %.2f %.2f %.2f} {*}$area] um"
+  save_image -area $area -width 1600 [file normalize $::env(BUILD)/$zoom]
+}
+
 # Stop here on the placed database and on the partition
 if {$database ne "final" || !$top} {
   exit

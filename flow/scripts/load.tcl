@@ -96,13 +96,14 @@ proc read_layer_rc {} {
   source flow/layer_rc.tcl
 }
 
-# Read an SDC with each corner's port budgets counted from that corner's own reference register
+# Read an SDC with the port budgets counted from the register that matches sign-off's at both corners
 # Sign-off loads one corner at a time, and at_mean_arrival then takes the register nearest that corner's mean arrival.
-# With both corners loaded it takes one register for both, which at the top lay 0.28 to 0.31 ns from sign-off's at
-# slow. The late budgets count from the slow corner's register and the early ones from the fast corner's, so setup at
-# slow and hold at fast match sign-off, while setup at fast and hold at slow borrow the other corner's register.
+# With both corners loaded it takes the one nearest both means, which at the top lay 0.28 to 0.31 ns from sign-off's
+# at slow. OpenSTA keeps one reference pin for a port and clock edge, however the early and late budgets are given, so
+# the flow takes the register whose arrival at each corner comes nearest sign-off's register of that corner. The SDC
+# must be read once the parasitics that set these arrivals are in place.
 proc read_corner_constraints {file} {
-  set ::corner_references {}
+  set ::port_references {}
   foreach command {set_input_delay set_output_delay} {
     rename $command ${command}_shared
     proc $command {args} [string map [list COMMAND $command] {
@@ -111,17 +112,7 @@ proc read_corner_constraints {file} {
         return [COMMAND_shared {*}$args]
       }
       set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
-      set references [corner_references $clock]
-      set late [lreplace $args $at [expr {$at + 1}] -reference_pin [dict get $references slow]]
-      set early [lreplace $args $at [expr {$at + 1}] -reference_pin [dict get $references fast]]
-      if {"-max" in $args} {
-        COMMAND_shared {*}$late
-      } elseif {"-min" in $args} {
-        COMMAND_shared {*}$early -add_delay
-      } else {
-        COMMAND_shared -max {*}$late
-        COMMAND_shared -min {*}$early -add_delay
-      }
+      COMMAND_shared {*}[lreplace $args $at [expr {$at + 1}] -reference_pin [port_reference $clock]]
     }]
   }
   set failed [catch {strict read_sdc $file} message options]
@@ -132,30 +123,52 @@ proc read_corner_constraints {file} {
   return -options $options $message
 }
 
-# Find the register nearest the mean clock arrival at each corner, as at_mean_arrival ranks them
-proc corner_references {clock} {
-  if {[dict exists $::corner_references $clock]} {
-    return [dict get $::corner_references $clock]
+# Find the register whose clock arrival comes nearest sign-off's reference register at every corner
+proc port_reference {clock} {
+  if {[dict exists $::port_references $clock]} {
+    return [dict get $::port_references $clock]
   }
   lassign [::clock_arrival::measure $clock] name pins means
-  set references {}
+  set arrivals {}
+  foreach {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising $name slow] && [dict exists $rising $name fast]} {
+      dict set arrivals $pin [dict get $rising $name]
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "no register of $name to count port budgets from"
+  }
+
+  # Rank as at_mean_arrival does with one corner loaded
+  set targets {}
   foreach corner {slow fast} {
     set ranked {}
-    dict for {pin corners} $pins {
-      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {![dict exists $rising $name $corner]} continue
-      set off [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}]
-      lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    dict for {pin times} $arrivals {
+      lappend ranked [list [expr {abs([dict get $times $corner] - [dict get $means $corner])}] [sta::get_full_name $pin] $pin]
     }
-    if {![llength $ranked]} {
-      error "no register of $name to count port budgets from at $corner"
-    }
-    dict set references $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    dict set targets $corner [dict get $arrivals $chosen $corner]
   }
-  puts [format "Port reference %s: %s at slow, %s at fast" $name [get_full_name [dict get $references slow]] \
-    [get_full_name [dict get $references fast]]]
-  dict set ::corner_references $clock $references
-  return $references
+
+  # Take the register nearest both of those arrivals
+  set ranked {}
+  dict for {pin times} $arrivals {
+    set off 0.0
+    foreach corner {slow fast} {
+      set off [expr {max($off, abs([dict get $times $corner] - [dict get $targets $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::port_reference_offsets {}
+  foreach corner {slow fast} {
+    dict set ::port_reference_offsets $corner [expr {[dict get $arrivals $pin $corner] - [dict get $targets $corner]}]
+  }
+  puts [format "Port reference %s: %s, %+.4f ns from sign-off's register at slow and %+.4f ns at fast" $name $label \
+    [sta::time_sta_ui [dict get $::port_reference_offsets slow]] [sta::time_sta_ui [dict get $::port_reference_offsets fast]]]
+  dict set ::port_references $clock $pin
+  return $pin
 }
 
 # Fence cells into the regions that the floorplan keeps for them
@@ -390,4 +403,59 @@ proc record_stage {name {figures {}}} {
   }
   close $file
   puts "Stage $name: [join [lmap {key value} $figures {string cat $key = $value}] {, }]"
+}
+
+# Give each register on a clock net that runs round a macro or far across the core a leaf buffer of its own
+# The tree builder takes no account of macros as it joins sinks, so a branch net above the upper list SRAM also
+# clocked capture registers in the channel beneath it, and its wire ran 880 um round the SRAM to a 0.24 ns edge at
+# slow. A buffer beside each such register drives it alone, and the repair that follows the tree sees its delay.
+proc split_clock_leaves {reach} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $registers]} continue
+    set box [$net getTermBBox]
+    set far [expr {[$box dx] + [$box dy] > [dbu $reach]}]
+    foreach macro $macros {
+      set across [expr {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin]
+        && [$box yMin] < [$macro yMin] && [$box yMax] > [$macro yMax]}]
+      set along [expr {[$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]
+        && [$box xMin] < [$macro xMin] && [$box xMax] > [$macro xMax]}]
+      if {$across || $along} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    foreach iterm $registers {
+      set register [$iterm getInst]
+      set name [string map {. _ / _ \\ _ \[ _ \] _ $ _} [$register getName]]
+      set buffer [odb::dbInst_create $block $master clock_leaf_$name]
+      $buffer setLocation {*}[$register getLocation]
+      $buffer setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block clock_leaf_net_$name]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      $iterm disconnect
+      $iterm connect $leaf
+      incr split
+    }
+  }
+  global_connect
+  return $split
 }

@@ -127,7 +127,12 @@ puts "SRAM clock buffers: $sram_buffers"
 
 # Read the constraints again on the built tree
 # The port budgets now count from the register nearest the mean clock arrival.
+
+# Give registers on clock nets that run round a macro or far across the core a leaf buffer of their own
+set clock_reach 300.0
+puts "Clock leaf buffers: [split_clock_leaves $clock_reach]"
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 

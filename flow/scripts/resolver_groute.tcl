@@ -5,6 +5,8 @@ source flow/scripts/load.tcl
 read_db $build/cts.odb
 read_libraries
 set ::clock_tree_built 1
+read_layer_rc
+estimate_parasitics -placement
 read_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]

@@ -5,7 +5,6 @@ source flow/scripts/load.tcl
 read_db $build/groute.odb
 read_libraries
 set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 file mkdir $build/reports
 
@@ -39,6 +38,8 @@ write_db $build/route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/reports/route.spef
+read_corner_parasitics $build/reports/route.spef {slow fast}
+read_constraints
 read_corner_parasitics $build/reports/route.spef {slow fast}
 report_corners
 record_stage route
