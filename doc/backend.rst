@@ -116,14 +116,21 @@ twice its extracted capacitance, and nets over 0.03 pF read within 10%.
 
 Sign-off times one corner at a time, and ``at_mean_arrival`` then counts
 the port budgets from the register nearest that corner's mean clock
-arrival. The flow loads both corners, so ``read_corner_constraints`` in
-``flow/scripts/load.tcl`` reads the SDC with every late budget counted
-from the slow corner's register and every early one from the fast
-corner's. Setup at slow and hold at fast then equal sign-off's at the
-ports, while setup at fast and hold at slow borrow the other corner's
-register. Before, one register served both corners, 0.28 to 0.31 ns away
-from sign-off's at slow on the top, and the ECO read the top's ``-max``
-budgets 0.35 ns tighter to cover it.
+arrival. The flow loads both corners, and OpenSTA keeps one reference pin
+for each port and clock edge, whatever the early and late budgets say: a
+second ``-add_delay`` with another pin replaces the first. So
+``read_corner_constraints`` in ``flow/scripts/load.tcl`` finds sign-off's
+register at each corner and then takes the register whose arrival comes
+nearest both of them, and the stage log gives its distance from each
+(``Port reference core_clk: ...``). On the partition it lies within 0.1 ps
+of sign-off's at both corners. The SDC is read once the parasitics that
+set these arrivals are in place: after the tree's estimate at the clock
+tree, after the placement estimate at global routing, and after the
+extraction at the route stage and in the ECO, which then read the SPEF
+again so that the SDC's loads reach the timer. Before, the flow took the
+register nearest both means, 0.28 to 0.31 ns from sign-off's at slow on
+the top, and the ECO read the top's ``-max`` budgets 0.35 ns tighter to
+cover it.
 
 Every stage writes its slack, its violating endpoints and its slew and
 capacitance misses to ``reports/STAGE.figures``. ``scripts/correlate.py``
@@ -212,6 +219,16 @@ leaf nets up to 370 um across, and three of them had clock edges of 0.21
 to 0.35 ns at slow once routed, against sign-off's 150 ps at typical
 (about 0.18 ns at slow). The ECO gave each a clock buffer of its own. At
 30 um the estimated worst edge fell from 0.15 to 0.09 ns.
+
+The tree builder takes no account of macros as it joins sinks. On the
+facing list SRAMs it hung capture registers in the channel on branch nets
+whose drivers sat above the upper SRAM, and once routed their wires ran up
+to 880 um round it, to edges of 0.24 ns at slow (152.9 ps at typical on
+one). Once the tree is built, every register on a clock net whose pins lie
+on both sides of a macro, or that spans more than 300 um, gets an
+``sg13g2_buf_2`` of its own beside it (10 on the partition). This happens
+before the SDC is read again and timing is repaired, so hold repair sees
+the buffer's delay.
 
 The SDC is then read again with ``clock_tree_built`` set, so that the port
 budgets count from the register nearest the mean clock arrival, and setup

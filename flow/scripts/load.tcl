@@ -96,12 +96,14 @@ proc read_layer_rc {} {
   source flow/layer_rc.tcl
 }
 
-# Read an SDC with the port budgets counted from the register that matches sign-off's at both corners
+# Read an SDC with the port budgets counted as sign-off counts them at each corner
 # Sign-off loads one corner at a time, and at_mean_arrival then takes the register nearest that corner's mean arrival.
 # With both corners loaded it takes the one nearest both means, which at the top lay 0.28 to 0.31 ns from sign-off's
-# at slow. OpenSTA keeps one reference pin for a port and clock edge, however the early and late budgets are given, so
-# the flow takes the register whose arrival at each corner comes nearest sign-off's register of that corner. The SDC
-# must be read once the parasitics that set these arrivals are in place.
+# at slow. OpenSTA keeps one reference pin for a port and clock edge, however the early and late budgets are given. The
+# flow takes a register whose arrival lies within 5 ps of sign-off's register at both corners. Where none does, it
+# takes the clock pin whose arrivals differ between the corners as sign-off's two registers do, and moves each budget
+# by the pin's distance from sign-off's register at the corner that the budget binds: late budgets at slow, early
+# ones at fast. The SDC must be read once the parasitics that set these arrivals are in place.
 proc read_corner_constraints {file} {
   set ::port_references {}
   foreach command {set_input_delay set_output_delay} {
@@ -112,7 +114,19 @@ proc read_corner_constraints {file} {
         return [COMMAND_shared {*}$args]
       }
       set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
-      COMMAND_shared {*}[lreplace $args $at [expr {$at + 1}] -reference_pin [port_reference $clock]]
+      set reference [port_reference $clock]
+      set args [lreplace $args $at [expr {$at + 1}] -reference_pin [dict get $reference pin]]
+      set value_at [lsearch -regexp $args {^-?[0-9.]+$}]
+      set value [lindex $args $value_at]
+      foreach side {max min} {
+        if {"-$side" ni $args && "-[expr {$side eq "max" ? "min" : "max"}]" in $args} continue
+        set shift [sta::time_sta_ui [dict get $reference COMMAND_$side]]
+        set call [lreplace $args $value_at $value_at [expr {$value + $shift}]]
+        if {"-$side" ni $call} {
+          lappend call -$side
+        }
+        COMMAND_shared {*}$call
+      }
     }]
   }
   set failed [catch {strict read_sdc $file} message options]
@@ -123,7 +137,29 @@ proc read_corner_constraints {file} {
   return -options $options $message
 }
 
-# Find the register whose clock arrival comes nearest sign-off's reference register at every corner
+# Give a pin's early and late clock arrival at each corner
+proc arrival_edges {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      lassign $key name corner edge
+      if {$name eq $clock && $edge eq "rise"} {
+        dict set found $side $corner $time
+      }
+    }
+  }
+  foreach side {min max} {
+    foreach corner {slow fast} {
+      if {![dict exists $found $side $corner]} {
+        return {}
+      }
+    }
+  }
+  return $found
+}
+
+# Find the reference pin of a clock's port budgets and the shift of each kind of budget
 proc port_reference {clock} {
   if {[dict exists $::port_references $clock]} {
     return [dict get $::port_references $clock]
@@ -141,34 +177,69 @@ proc port_reference {clock} {
   }
 
   # Rank as at_mean_arrival does with one corner loaded
-  set targets {}
+  set chosen {}
   foreach corner {slow fast} {
     set ranked {}
     dict for {pin times} $arrivals {
       lappend ranked [list [expr {abs([dict get $times $corner] - [dict get $means $corner])}] [sta::get_full_name $pin] $pin]
     }
-    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-    dict set targets $corner [dict get $arrivals $chosen $corner]
+    dict set chosen $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
   }
 
-  # Take the register nearest both of those arrivals
+  # Take a register within 5 ps of both as it is
   set ranked {}
   dict for {pin times} $arrivals {
     set off 0.0
     foreach corner {slow fast} {
-      set off [expr {max($off, abs([dict get $times $corner] - [dict get $targets $corner]))}]
+      set target [dict get $arrivals [dict get $chosen $corner] $corner]
+      set off [expr {max($off, abs([dict get $times $corner] - $target))}]
     }
     lappend ranked [list $off [sta::get_full_name $pin] $pin]
   }
   lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
-  set ::port_reference_offsets {}
-  foreach corner {slow fast} {
-    dict set ::port_reference_offsets $corner [expr {[dict get $arrivals $pin $corner] - [dict get $targets $corner]}]
+  if {$off <= 5e-12} {
+    puts [format "Port reference %s: %s, within %.4f ns of sign-off's register at both corners" $name $label \
+      [sta::time_sta_ui $off]]
+    set reference [dict create pin $pin set_input_delay_max 0 set_input_delay_min 0 set_output_delay_max 0 \
+      set_output_delay_min 0]
+    dict set ::port_references $clock $reference
+    return $reference
   }
-  puts [format "Port reference %s: %s, %+.4f ns from sign-off's register at slow and %+.4f ns at fast" $name $label \
-    [sta::time_sta_ui [dict get $::port_reference_offsets slow]] [sta::time_sta_ui [dict get $::port_reference_offsets fast]]]
-  dict set ::port_references $clock $pin
-  return $pin
+
+  # Otherwise match the difference between the corners over every register and clock buffer input
+  set slow_edges [arrival_edges [dict get $chosen slow] $name]
+  set fast_edges [arrival_edges [dict get $chosen fast] $name]
+  set late_spread [expr {[dict get $fast_edges max fast] - [dict get $slow_edges max slow]}]
+  set early_spread [expr {[dict get $slow_edges min slow] - [dict get $fast_edges min fast]}]
+  set candidates [dict keys $arrivals]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend candidates [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set ranked {}
+  foreach candidate $candidates {
+    set edges [arrival_edges $candidate $name]
+    if {![dict size $edges]} continue
+    set late_error [expr {[dict get $edges max fast] - [dict get $edges max slow] - $late_spread}]
+    set early_error [expr {[dict get $edges min slow] - [dict get $edges min fast] - $early_spread}]
+    lappend ranked [list [expr {max(abs($late_error), abs($early_error))}] [sta::get_full_name $candidate] $candidate $edges]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin edges
+  set reference [dict create pin $pin \
+    set_input_delay_max [expr {[dict get $slow_edges max slow] - [dict get $edges max slow]}] \
+    set_input_delay_min [expr {[dict get $fast_edges min fast] - [dict get $edges min fast]}] \
+    set_output_delay_max [expr {[dict get $edges min slow] - [dict get $slow_edges min slow]}] \
+    set_output_delay_min [expr {[dict get $edges max fast] - [dict get $fast_edges max fast]}]]
+  puts [format "Port reference %s: %s, input budgets moved by %+.4f ns late and %+.4f ns early, output budgets by %+.4f and %+.4f ns, %.4f ns off sign-off at fast setup and slow hold" \
+    $name $label [sta::time_sta_ui [dict get $reference set_input_delay_max]] \
+    [sta::time_sta_ui [dict get $reference set_input_delay_min]] [sta::time_sta_ui [dict get $reference set_output_delay_max]] \
+    [sta::time_sta_ui [dict get $reference set_output_delay_min]] [sta::time_sta_ui $off]]
+  dict set ::port_references $clock $reference
+  return $reference
 }
 
 # Fence cells into the regions that the floorplan keeps for them
