@@ -82,7 +82,9 @@ def compare(level, point, folder, jobs, shared_reference):
         name = f"{style}_{mode}_{corner}"
         out = os.path.join(folder, name + ".tsv")
         run(OPENROAD, os.path.join(folder, name + ".log"),
-            {"DESIGN": level, "BUILD": os.path.join(folder, name), "DATABASE": database, "MODE": mode,
+            # A top's session finds the partition's views beside its own folder, under the build root
+            {"DESIGN": level, "BUILD": os.path.join(args.build, f"correlate_{level}_{point}_{name}"), "DATABASE": database,
+             "MODE": mode,
              "CORRELATE_OUT": out, **environment})
         return out
 

@@ -70,11 +70,9 @@ dict for {root pins} $macro_clocks {
 
 # Build the tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks. Dummy loads are off
-# because the tree builder finds no master for them with two corners loaded (CTS-0118). Clusters of 50 um left BIST
-# and list capture registers, which lie thinly along the SRAM pin edges, on leaf nets up to 370 um across, with
-# clock edges of 0.21 to 0.35 ns at slow once routed; at 30 um the estimated worst edge fell from 0.15 to 0.09 ns.
+# because the tree builder finds no master for them with two corners loaded (CTS-0118).
 set cluster_size 8
-set cluster_diameter 30
+set cluster_diameter 50
 set buffer_distance 100
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \

@@ -109,9 +109,11 @@ foreach inst [list $fifo_west $fifo_east] boundary {1 3} {
 # Give each partition its own driver for every net that reaches several partitions
 # A configuration or test net that runs to all four partitions spans the die, and a repair buffer on it drove two
 # partitions from the band with over 300 fF. A buffer under each partition's pins splits the net, and the resizer
-# then only buffers the trunk along the band. The clock pin's driver is larger, since the pin presents 0.12 pF.
+# then only buffers the trunk along the band. Pins that present over 0.05 pF (core_clk and test_mode, about 0.12 pF
+# each) get a larger driver, since the ECO sized the small one up in place and the fixed cell no longer fit its row.
 set driver_master [[ord::get_db] findMaster sg13g2_buf_2]
-set clock_driver_master [[ord::get_db] findMaster sg13g2_buf_8]
+set heavy_driver_master [[ord::get_db] findMaster sg13g2_buf_8]
+set heavy_load 0.05
 set driver_row [dbu [expr {$band_top - 2 * 3.78}]]
 set drivers {}
 set shared_nets 0
@@ -130,10 +132,12 @@ foreach net [$block getNets] {
       set box [$iterm getBBox]
       incr x [expr {([$box xMin] + [$box xMax]) / 2}]
     }
-    set master $driver_master
-    if {[[[lindex $iterms 0] getMTerm] getName] eq "core_clk"} {
-      set master $clock_driver_master
+    set load 0.0
+    foreach iterm $iterms {
+      set pin [lindex [get_lib_pins */$partition_master/[[$iterm getMTerm] getName]] 0]
+      set load [expr {$load + [get_property $pin capacitance]}]
     }
+    set master [expr {$load > $heavy_load ? $heavy_driver_master : $driver_master}]
     set label [string map {. _ / _ \\ _ \[ _ \] _ $ _} [$net getName]]
     set buffer [odb::dbInst_create $block $master partition_driver_${name}_$label]
     lappend drivers [list [expr {$x / [llength $iterms] - [$master getWidth] / 2}] $buffer]
