@@ -213,22 +213,20 @@ that capture ``A_DOUT``. Once the register tree stands, each SRAM gets a
 clock buffer of its own, fed from the branch above the leaf buffer nearest
 its pins, so that it is as deep in the tree as those registers.
 
-Leaf clusters hold at most 8 sinks within 30 um. With 50 um, the BIST and
-list capture registers, which lie thinly along the SRAM pin edges, shared
-leaf nets up to 370 um across, and three of them had clock edges of 0.21
-to 0.35 ns at slow once routed, against sign-off's 150 ps at typical
-(about 0.18 ns at slow). The ECO gave each a clock buffer of its own. At
-30 um the estimated worst edge fell from 0.15 to 0.09 ns.
+Leaf clusters hold at most 8 sinks within 50 um. Clusters of 30 um were
+tried, and they added about 700 clock buffers and 8 mW at full load to the
+partition without a better edge once routed.
 
 The tree builder takes no account of macros as it joins sinks. On the
 facing list SRAMs it hung capture registers in the channel on branch nets
 whose drivers sat above the upper SRAM, and once routed their wires ran up
 to 880 um round it, to edges of 0.24 ns at slow (152.9 ps at typical on
-one). Once the tree is built, every register on a clock net whose pins lie
-on both sides of a macro, or that spans more than 300 um, gets an
-``sg13g2_buf_2`` of its own beside it (10 on the partition). This happens
-before the SDC is read again and timing is repaired, so hold repair sees
-the buffer's delay.
+one, against sign-off's 150 ps). Once the tree is built, every register on
+a clock net whose pins lie on both sides of a macro, or that spans more
+than 300 um, gets an ``sg13g2_buf_2`` of its own beside it (6 on the
+partition). This happens before the SDC is read again and timing is
+repaired, so hold repair sees the buffer's delay, and the ECO adds no clock
+buffer.
 
 The SDC is then read again with ``clock_tree_built`` set, so that the port
 budgets count from the register nearest the mean clock arrival, and setup
@@ -261,78 +259,41 @@ violations to the ECO.
 ECO on the routed database
 --------------------------
 
-Sign-off times the slow corner with 1.12 times the capacitance that the
-platform's extraction rules give, and the fast corner with 0.88 times. The
-route stage repairs on nominal parasitics, so the routed partition met setup
-there by 0.35 ns and missed it at sign-off by 0.02 ns. The ECO stage reads
-the route stage's SPEF through copies whose capacitance unit is scaled in
-the same way, and its timing then equals sign-off's to the picosecond.
+The ECO finishes what routing leaves: hold at fast after the route's own
+detours, antennas, and the few nets whose routed wire breaks a slew or
+load limit. It reads the route stage's SPEF through copies scaled as
+sign-off scales them, reads the SDC on those parasitics, and its timing
+then equals sign-off's.
 
-The stage first gives a clock buffer of its own to each register whose
-clock slew at slow exceeds 0.17 ns, most of them left by the tree builder
-on branch nets or on long leaf nets. Sign-off allows 150 ps of clock slew
-at the typical corner, which is about 0.18 ns at slow. It then puts an
-``sg13g2_buf_8`` at each macro output whose net breaks a slew or load
-limit, because the resizer neither sizes nor buffers a net that a macro
-drives (a partition output at the top, an SRAM read pin in the partition).
-At the top it also buffers every SRAM read net whose load exceeds 90% of
-64 fF, because the next round's routing can add to a net that this round
-judged: an east FIFO read pin ended at 64.9 fF, and
-``report_check_types -violators`` did not list it. It then puts an
-``sg13g2_buf_16`` halfway along each two-pin net of 300 um or more whose
-load has under 0.05 ns of setup slack and an edge over 0.3 ns, and along
-each of 1 mm or more whose load breaks its slew limit. On the rebuilt top
-of release 1.1 an ``sg13g2_o21ai_1`` drove 355 um of the band with a
-1.59 ns edge, on a path that missed by 0.26 ns. ``repair_design`` judges such a wire only by its limits, and
-``repair_timing`` could not buffer again the net that left ``scan_in[0]``
-0.102 ns late at ``u_part0`` in the flow's timing. Sign-off read +0.179 ns
-on the same path: with both corners loaded, the flow's port reference
-register arrives 0.28 ns later than the one that sign-off finds at slow
-alone (4.706 against 4.425 ns), so the flow is that much stricter on input
-ports and more lenient on output ports. Long wires on paths with slack keep
-no repeater, since there it adds only its own delay.
-
-The reference register is not always later in the flow. On the top rebuilt
-on release 1.1's partition views, the flow's register arrived 0.31 ns
-earlier than sign-off's at slow (3.977 against 4.283 ns), and
-``scan_in[1]`` into ``u_part0`` met by +0.176 ns in the flow and missed by
-0.130 ns at sign-off. At the top the stage therefore reads the SDC with
-every ``-max`` port budget 0.35 ns larger, so that setup through the ports
-is repaired against either register, and leaves the ``-min`` budgets as
-they are. At the top it also sizes a single-drive gate up to its ``_2``
-form where its net breaks a limit (an ``sg13g2_nand2_1`` drove the east
-FIFO's ``A_MEN`` with a 0.65 ns edge against 0.60 ns), and
-``repair_timing`` swaps no pins: a swap left its net on wire load models
-(EST-0027), and repair took a path that missed by 0.26 ns as met in each of
-three rounds.
-At the top it first puts each partition driver that lies more than 50 um
-from the south-edge partition pin it drives back beside that pin, since the
-global placer had pulled the one for ``u_part3``'s ``test_mode`` 1.4 mm away.
-The nets that join only partition pins are kept from repair, at the route
-stage and here: they cross plain channels, where no cell may sit, and hold
-cells that repair put there were legalized up to 810 um into the band. It
-then repairs slew, capacitance, setup and hold
-with margins of 10% (20% at the top, where two routed loads of a round's
-new wires ended at 310 and 305 fF with 10%), 0.05 ns and 0.08 ns, legalizes
-(at the top within 1,000 um, since repair can drop a buffer on a wire that
-runs up a channel),
-removes the wires of
-every net whose cells were added, resized or moved, and routes them again.
-Incremental global routing must start before the first edit, because a net
-made earlier gets no guides and stays unrouted. The stage fails on any
-router violation, antenna or unrouted net. The route stage hands the
-antenna violations that its own three rounds of repair leave to this
-stage. Antenna repair legalizes its own
-diodes, so the fences are lifted around it: the port strip's fence had kept
-eight diodes of histogram nets out of the only rows near their pins.
+The stage sizes up the driver of each net that breaks a limit once routed,
+since ``repair_design`` judges a net on an estimate of its wire and misses
+a detour of the router: a buffer goes up to ``sg13g2_buf_8`` and an
+``sg13g2_buf_8`` to ``sg13g2_buf_16``, and at the top a single-drive gate
+to its ``_2`` form. A histogram SRAM's ``A_DIN`` ended at its 0.60 ns
+limit on the partition, and at the top the east FIFO's ``A_BIST_WEN`` read
+0.66 ns behind an ``sg13g2_buf_8`` whose 383 um of pins took 1,484 um of
+wire. The nets that join only partition pins are kept from repair, at the
+global-route stage and here: they cross plain channels, where no cell may
+sit. It then repairs slew, capacitance, setup and hold with margins of 10%
+(20% at the top), 0.05 ns and 0.08 ns, legalizes (at the top within
+1,000 um, since repair can drop a buffer on a wire that runs up a channel),
+removes the wires of every net whose cells were added, resized or moved,
+and routes them again. Incremental global routing must start before the
+first edit, because a net made earlier gets no guides and stays unrouted.
+The stage fails on any router violation, antenna or unrouted net. Antenna
+repair legalizes its own diodes, so the fences are lifted around it.
 
 The stage runs three rounds, each on the database and the extracted
-parasitics of the round before. A round times its own new wires on
-estimates until they are routed, and at the top one repair buffer of the
-second round drove 347 fF once routed against a limit of 300 fF. The third
-round repairs such misses on the routed parasitics of the second round's
-wires, and when nothing is left to repair it routes nothing and takes a few
-minutes.
+parasitics of the round before, and counts the cells that it adds, resizes
+and moves. Release 1.1's ECO also moved partition drivers back to their
+pins, gave registers with slow clock edges a buffer of their own, buffered
+macro outputs, put repeaters on long critical wires, sized reset buffers
+and read the top's port budgets 0.35 ns tighter. On release 1.2's flow
+none of these found anything to do in any round at either level, because
+the floorplan fixes the drivers, the tree's stage splits long clock nets,
+placement buffers macro outputs, placement and global-route repair split
+wires at 650 um, the estimates read long nets as extraction does, and the
+port budgets count from sign-off's reference registers. They were removed.
 
 Top clock tree
 --------------

@@ -158,7 +158,8 @@ overflowed global routing over them (``runs/closure-pass.rst``).
 The channel is sized for the cells at the pins and not for the stage. The
 160 um channel that was tried first drew the stage's list write registers
 into it and left 90% of the tracks at its opening in use, and 100 um read
-0.075 ns better after global routing (``runs/release-1.2.rst``). Release 1.1
+0.075 ns better after global routing (run record *Flow against sign-off,
+and the facing list SRAMs*). Release 1.1
 stacked both SRAMs with their pins facing north, so that the lower one's
 nets left an 80 um pocket and ran over or round the upper one.
 
@@ -204,8 +205,8 @@ that they serve, before it legalizes.
 Every net that reaches two or more partitions (the configuration bus, the
 test and BIST controls, the core reset and the clock) gets one
 ``sg13g2_buf_2`` for each partition, driving that partition's pins alone,
-and the clock an ``sg13g2_buf_8``, since each partition's clock pin
-presents 0.12 pF. Before this, a repair buffer in the band drove one
+or an ``sg13g2_buf_8`` where the pins present over 0.05 pF (``core_clk``
+and ``test_mode``, about 0.12 pF each, as the partition's view gives them). Before this, a repair buffer in the band drove one
 configuration bit into two partitions and carried 347 fF against its
 300 fF limit. The floorplan fixes the drivers in the row under each
 partition, each as near the middle of its pins as its neighbors allow,

@@ -139,3 +139,39 @@ clock nets with registers still straddled an SRAM). The tree's own stage
 now gives each register on a clock net that straddles a macro or spans
 more than 300 um a leaf buffer before timing is repaired: 10 on the
 partition, and no clock buffer in the ECO.
+
+Leaf clusters of 30 and 50 um
+-----------------------------
+
+The first build of the facing floorplan built the tree with 30 um
+clusters. With the leaf buffers above, the same partition built with
+50 um clusters needed 717 fewer cells and routed better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Leaf buffers of the tree's stage
+     - Mean insertion at slow (tree estimate)
+     - Cells after routing
+     - Setup WNS routed (flow)
+     - Hold WNS at fast, routed
+     - Clock buffers added by the ECO
+   * - 30 um
+     - 10
+     - 2.271 ns
+     - 34,827
+     - +0.231 ns
+     - +0.044 ns
+     - none
+   * - 50 um
+     - 6
+     - 2.192 ns
+     - 34,110
+     - +0.247 ns
+     - +0.043 ns
+     - none
+
+The 30 um partition passed sign-off at 56.91 mW against release 1.1's
+48.64 mW, with 1,698 clock cells (39,906 um2) against 970 (22,836 um2).
+The flow keeps 50 um.

@@ -41,8 +41,12 @@ set violators [utl::teeStringEnd]
 # Size up the drivers of nets that break a slew or load limit once routed
 # repair_design judges a net on an estimate of its wire, which misses a detour of the router. A histogram SRAM's A_DIN
 # ended at its 0.60 ns limit, and the east FIFO's A_BIST_WEN at 0.66 ns behind an sg13g2_buf_8 whose 383 um of pins
-# took 1,484 um of wire, so buffers go up to sg13g2_buf_8 and that one to sg13g2_buf_16.
+# took 1,484 um of wire, so buffers go up to sg13g2_buf_8 and that one to sg13g2_buf_16. A macro pin whose driver is
+# already an sg13g2_buf_16 gets a buffer of its own beside it: the next round left the same FIFO's A_BIST_MEN at
+# 0.40 ns against 0.38 ns at fast, behind 1,669 um of wire.
 set weak {}
+set buffered {}
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
   set split [string last / $name]
   set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
@@ -53,7 +57,20 @@ foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+
     set driver [$other getInst]
     set master [[$driver getMaster] getName]
     if {![$other isOutputSignal] || [$driver getName] in $weak} continue
-    if {[regexp {^sg13g2_buf_([1248])$} $master -> drive]} {
+    if {$master eq "sg13g2_buf_16" && [[$inst getMaster] isBlock] && $name ni $buffered} {
+      set label [string map {. _ / _ \\ _ \[ _ \] _ $ _} $name]
+      set buffer [odb::dbInst_create $block $pin_buffer pin_buffer_$label]
+      set box [$iterm getBBox]
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      set near [odb::dbNet_create $block pin_net_$label]
+      [$buffer findITerm A] connect [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $near
+      [$buffer findITerm X] connect $near
+      lappend buffered $name
+      break
+    } elseif {[regexp {^sg13g2_buf_([1248])$} $master -> drive]} {
       if {![catch {replace_cell [$driver getName] [expr {$drive == 8 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]}]} {
         lappend weak [$driver getName]
       }
@@ -66,7 +83,8 @@ foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+
     }
   }
 }
-puts "Buffers sized up on nets over a limit: [llength $weak]"
+global_connect
+puts "Drivers sized up on nets over a limit: [llength $weak], macro pins given a buffer: [llength $buffered]"
 
 # Keep repair off the nets between two partitions
 # Such a net crosses a plain channel, where no cell may sit. Hold repair on the global routes put 21 delay cells on

@@ -22,6 +22,19 @@ characterized in every mode and read no endpoint more than 0.011 ns above
 flat timing, both abstracts carry antenna figures, and the top was rebuilt
 on them.
 
+**Work toward release 1.2** is on `main` and not yet released or signed
+off in a clean run. It moves timing closure from the ECO into the flow
+(fitted layer parasitics with sign-off's corner scale from placement on,
+sign-off's port reference registers, a clock tree whose registers need no
+later clock buffer, macro outputs buffered at placement, wires split at
+650 um), turns the partition's list SRAMs to face each other across a
+100 um channel, and characterizes the top's Liberty views in every mode.
+On the working build, the partition routed to +0.362 ns of setup at slow
+and +0.044 ns of hold at fast with sign-off's parasitics before its ECO,
+and the flow's slack at sign-off's 200 worst endpoints of every mode,
+corner and check was within 0.0001 ns of sign-off's
+(run record *Flow against sign-off, and the facing list SRAMs*).
+
 **Release 1.0** is the design of commit 854a2e8 (`runs/release-1.0.rst`).
 Its clean run was not one unedited run, and commit 9a50fe1 later made the
 IR maps wait for the power figures that they read. Commit 9610e04 holds the
@@ -113,10 +126,10 @@ mode and corner. How to use them is described in the integration notes
 
 `signoff/pending` is empty: no miss is listed. These remain:
 
-- The partition's list-SRAM channel is open to the placer's choice of
-  cells. Three fences were tried (`runs/closure-pass.rst`); the best
-  figure is the open channel's -0.169 ns before the ECO and +0.085 ns
-  after it.
+- Release 1.2 is not yet built in a clean run: `make signoff` on a fresh
+  clone, the hand-off and its check, the release runs and the kit's extra
+  DRC rules on both levels' GDS remain. Until then release 1.1 is the
+  signed-off design.
 - The partition's timing views read up to 0.011 ns above flat timing, at
   the partition inputs' setup and at hold launched inside a partition,
   because the top's driver sees the partition's clock pin as a lumped
@@ -124,10 +137,5 @@ mode and corner. How to use them is described in the integration notes
   characterized in every mode and read at most 0.007 ns above the top's
   sign-off timing at any port, for a likely reason of the same kind (run
   record *Top timing views*).
-- The flow loads both corners at once and counts its port budgets from
-  another register than sign-off, which takes each corner alone. On the
-  top of release 1.1 the two arrived 0.31 ns apart at slow, with the flow
-  the more lenient on inputs, so the top's ECO repairs port paths against
-  budgets 0.35 ns tighter (`doc/backend.rst`).
 - DR-23 is fixed in the RTL and covered by the `reenable` run
   (`runs/dr23-reenable.rst`).
