@@ -175,3 +175,215 @@ clusters. With the leaf buffers above, the same partition built with
 The 30 um partition passed sign-off at 56.91 mW against release 1.1's
 48.64 mW, with 1,698 clock cells (39,906 um2) against 970 (22,836 um2).
 The flow keeps 50 um.
+
+Flow against sign-off, stage by stage
+-------------------------------------
+
+``python3 scripts/correlate.py mrr_resolver mrr_top`` on the working build
+of the flow as committed (50 um clusters, facing list SRAMs). "Flow" is
+the stage's own reading: both corners, its parasitics, ``scan_en`` and
+``mbist_mode`` left free. "Sign-off" is ``signoff run ... --only timing``
+on that stage's database, the worst of the three modes. Slack in ns.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Stage
+     - Read by
+     - Setup WNS slow
+     - Hold WNS slow
+     - Hold WNS fast
+     - Slew misses
+     - ECO added, resized, moved
+   * - place
+     - flow
+     - +0.064
+     - -0.403
+     - -0.196
+     - 0
+     -
+   * - cts
+     - flow
+     - +0.107
+     - +0.146
+     - +0.044
+     - 0
+     -
+   * - groute
+     - flow
+     - +0.081
+     - +0.300
+     - +0.100
+     - 0
+     -
+   * - route
+     - flow / sign-off
+     - +0.247 / +0.321
+     - +0.214 / +0.214
+     - +0.043 / +0.043
+     - 1
+     -
+   * - eco_first
+     - flow / sign-off
+     - +0.247 / +0.320
+     - +0.279 / +0.279
+     - +0.072 / +0.073
+     - 0
+     - 8, 1, 52
+   * - eco_second
+     - flow / sign-off
+     - +0.246 / +0.319
+     - +0.278 / +0.278
+     - +0.090 / +0.090
+     - 0
+     - 1, 0, 3
+   * - eco
+     - flow / sign-off
+     - +0.246 / +0.319
+     - +0.278 / +0.278
+     - +0.090 / +0.090
+     - 0
+     - 0, 0, 0
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Stage
+     - Read by
+     - Setup WNS slow
+     - Hold WNS slow
+     - Hold WNS fast
+     - Slew and load misses
+     - ECO added, resized, moved
+   * - place
+     - flow
+     - -0.059
+     - -0.584
+     - -0.701
+     - 0
+     -
+   * - cts
+     - flow
+     - +0.011
+     - +0.124
+     - +0.039
+     - 0
+     -
+   * - groute
+     - flow
+     - +0.088
+     - +0.225
+     - +0.096
+     - 3
+     -
+   * - route
+     - flow / sign-off
+     - +0.117 / +0.117
+     - +0.204 / +0.204
+     - +0.068 / +0.068
+     - 7
+     -
+   * - eco_first
+     - flow / sign-off
+     - -0.364 / -0.363
+     - +0.205 / +0.205
+     - +0.081 / +0.081
+     - 3
+     - 6, 5, 16
+   * - eco_second
+     - flow / sign-off
+     - +0.118 / +0.118
+     - +0.203 / +0.203
+     - +0.081 / +0.081
+     - 0
+     - 1, 2, 5
+   * - eco
+     - flow / sign-off
+     - +0.118 / +0.118
+     - +0.203 / +0.203
+     - +0.081 / +0.081
+     - 0
+     - 0, 0, 0
+
+The partition's flow reads its worst setup path on ``scan_en``, which the
+flow leaves free and sign-off holds at 0 in func and mbist and times at
+40 ns in shift, so the flow's figure lies below sign-off's there. At the
+top the two agree.
+
+At sign-off's 200 worst endpoints of every mode, corner and check, the
+flow's slack differed from sign-off's by at most 0.0001 ns on the routed
+partition and after its ECO, and by at most 0.0038 ns on the routed top and
+0.0090 ns after its ECO, against a bound of 0.020 ns. The first version of
+the port references failed the same comparison on the routed partition::
+
+   func   slow   setup  200  0  0.2182  +0.0205  +0.0205
+   mrr_resolver route: 3 of 12 rows beyond 0.02 ns or with endpoints the flow did not time
+   correlation: the routed flow timing differs from sign-off's by more than the bound
+
+Clock insertion and spread over the registers at slow, from the same
+sessions on the final databases: the partition 2.160 ns mean (1.993 to
+2.444 ns), the top 4.168 ns (3.942 to 4.461 ns), 57% of the period.
+
+ECO counts
+----------
+
+Counted by ``scripts/eco_changes.py`` between each round's database and the
+one before; release 1.1's on its clean run's databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1: added, resized, moved
+     - This build: added, resized, moved
+   * - partition, first round
+     - 8, 6, 27
+     - 8, 1, 52
+   * - partition, second round
+     - 0, 7, 32
+     - 1, 0, 3
+   * - partition, third round
+     - 0, 0, 0
+     - 0, 0, 0
+   * - top, first round
+     - 41, 28, 90
+     - 6, 5, 16
+   * - top, second round
+     - 13, 18, 55
+     - 1, 2, 5
+   * - top, third round
+     - 0, 4, 2
+     - 0, 0, 0
+
+The cells that the ECO still adds are hold buffers at fast and antenna
+diodes, and the resized ones are drivers of nets that the router detoured
+past a limit. At the top one such net, the east FIFO's ``A_BIST_MEN``,
+kept 0.40 ns against 0.38 ns at fast behind an ``sg13g2_buf_16`` with
+1,669 um of wire for 397 um of pins, and the second round gave the pin a
+buffer of its own. The first round's repairs of the top left one setup
+path at -0.363 ns on the estimate of a new wire, which the second round
+repaired on its extraction.
+
+Results of this build
+---------------------
+
+``signoff run`` on the working build: the partition ``SIGNOFF PASS`` (29
+checks) with setup +0.319 ns, hold +0.090 ns and 48.82 mW; the top's run
+is in the next section. The partition meets the aim of +0.150 ns of setup
+and +0.050 ns of hold. The top's setup is +0.118 ns, below the aim, on the
+recovery path from the core reset synchronizer in the band's middle to
+``u_part0``'s ``core_rst_n``, about 2.5 mm west. No further attempt was
+made at the top in this build.
+
+Not run
+-------
+
+This build is not a clean run: stages were restamped where a script
+changed without changing what it did (the floorplan script after the
+facing arrangement replaced the switch, the partition's stages after the
+port references gained a fallback that a register within 5 ps never
+reaches, the partition's ECO after rules that apply only to an
+``sg13g2_buf_16`` driver were added), and its flat
+timing, scan shift, four-state, march, SRAM-enable, power and IR-map
+checks, the hand-off and its check, the release runs and the kit's extra
+DRC rules were not run on it.

@@ -361,3 +361,73 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``top-views.rst``
+   * - list SRAMs stacked (release 1.1), flow of release 1.2
+     - partition
+     - detailed route
+     - +0.190
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 0
+     - \-
+     - ``flow-closure.rst``
+   * - list SRAMs facing, 160 um channel
+     - partition
+     - global route
+     - +0.027
+     - 0
+     - +0.100 (fast)
+     - 0
+     - \-
+     - \-
+     - ``flow-closure.rst``
+   * - list SRAMs facing, 100 um channel, 30 um clock clusters
+     - partition
+     - sign-off
+     - +0.363
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 585,507
+     - ``flow-closure.rst``
+   * - facing, 100 um channel, 50 um clock clusters, before the ECO
+     - partition
+     - detailed route, sign-off timing
+     - +0.321
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0
+     - \-
+     - ``flow-closure.rst``
+   * - same, after the ECO
+     - partition
+     - sign-off
+     - +0.319
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 568,510
+     - ``flow-closure.rst``
+   * - top on that partition, before the ECO
+     - top
+     - detailed route, sign-off timing
+     - +0.117
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - \-
+     - ``flow-closure.rst``
+   * - top on that partition, after the ECO
+     - top
+     - sign-off timing
+     - +0.118
+     - 0
+     - +0.081 (fast)
+     - 0
+     - \-
+     - \-
+     - ``flow-closure.rst``

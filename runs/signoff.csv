@@ -1,18 +1,18 @@
 name,figure,value
 mrr_resolver,bench_alignment_cycles,23
 mrr_resolver,bench_cycles_per_pixel,128
-mrr_resolver,cell_area_um2,561675
+mrr_resolver,cell_area_um2,568510
 mrr_resolver,core_area_um2,1.36254e+06
 mrr_resolver,die_area_um2,1.38257e+06
 mrr_resolver,excepted_endpoints,0
 mrr_resolver,exceptions,8
-mrr_resolver,hold_slack_ns,0.090313
+mrr_resolver,hold_slack_ns,0.090044
 mrr_resolver,period_ns,7.2727
-mrr_resolver,power_mw,48.6354
-mrr_resolver,setup_slack_ns,0.084617
+mrr_resolver,power_mw,48.8165
+mrr_resolver,setup_slack_ns,0.319121
 mrr_resolver,synth_cells,25690
 mrr_resolver,timed_endpoints,36180
-mrr_resolver,wire_length_um,1.65521e+06
+mrr_resolver,wire_length_um,1.66405e+06
 mrr_top,bench_alignment_cycles,23
 mrr_top,bench_cycles_per_pixel,128
 mrr_top,cell_area_um2,184515
