@@ -368,8 +368,10 @@ Results of this build
 ---------------------
 
 ``signoff run`` on the working build: the partition ``SIGNOFF PASS`` (29
-checks) with setup +0.319 ns, hold +0.090 ns and 48.82 mW; the top's run
-is in the next section. The partition meets the aim of +0.150 ns of setup
+checks) with setup +0.319 ns, hold +0.090 ns and 48.82 mW, and the top
+``SIGNOFF PASS`` (30 checks) with setup +0.118 ns, hold +0.081 ns and
+207.24 mW (release 1.1: 48.64 and 206.29 mW). Both runs wrote their figures
+to ``runs/signoff.csv``. The partition meets the aim of +0.150 ns of setup
 and +0.050 ns of hold. The top's setup is +0.118 ns, below the aim, on the
 recovery path from the core reset synchronizer in the band's middle to
 ``u_part0``'s ``core_rst_n``, about 2.5 mm west. No further attempt was

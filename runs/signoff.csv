@@ -15,16 +15,16 @@ mrr_resolver,timed_endpoints,36180
 mrr_resolver,wire_length_um,1.66405e+06
 mrr_top,bench_alignment_cycles,23
 mrr_top,bench_cycles_per_pixel,128
-mrr_top,cell_area_um2,184515
+mrr_top,cell_area_um2,221435
 mrr_top,core_area_um2,7.0717e+06
 mrr_top,die_area_um2,7.50298e+06
-mrr_top,excepted_endpoints,2316
+mrr_top,excepted_endpoints,2318
 mrr_top,exceptions,28
-mrr_top,hold_slack_ns,0.093266
+mrr_top,hold_slack_ns,0.080928
 mrr_top,max_delays_ns,67.2727
 mrr_top,period_ns,7.2727
-mrr_top,power_mw,206.294
-mrr_top,setup_slack_ns,0.044713
+mrr_top,power_mw,207.239
+mrr_top,setup_slack_ns,0.117882
 mrr_top,synth_cells,6072
-mrr_top,timed_endpoints,15934
-mrr_top,wire_length_um,1.6278e+06
+mrr_top,timed_endpoints,15932
+mrr_top,wire_length_um,1.76959e+06

@@ -29,10 +29,12 @@ sign-off's port reference registers, a clock tree whose registers need no
 later clock buffer, macro outputs buffered at placement, wires split at
 650 um), turns the partition's list SRAMs to face each other across a
 100 um channel, and characterizes the top's Liberty views in every mode.
-On the working build, the partition routed to +0.362 ns of setup at slow
-and +0.044 ns of hold at fast with sign-off's parasitics before its ECO,
-and the flow's slack at sign-off's 200 worst endpoints of every mode,
-corner and check was within 0.0001 ns of sign-off's
+On its working build both levels passed `signoff run`: the partition
+routed to +0.321 ns of setup at slow and +0.043 ns of hold at fast before
+its ECO and ended at +0.319 and +0.090 ns, and the top ended at +0.118
+and +0.081 ns. The flow's slack at sign-off's 200 worst endpoints of every
+mode, corner and check was within 0.0001 ns of sign-off's on the partition
+and 0.009 ns on the top
 (run record *Flow against sign-off, and the facing list SRAMs*).
 
 **Release 1.0** is the design of commit 854a2e8 (`runs/release-1.0.rst`).
@@ -126,6 +128,13 @@ mode and corner. How to use them is described in the integration notes
 
 `signoff/pending` is empty: no miss is listed. These remain:
 
+- The top's setup slack is +0.118 ns on the working build of release 1.2,
+  below the aim of +0.150 ns, on the recovery path from the core reset
+  synchronizer in the band's middle to `u_part0`'s `core_rst_n`, about
+  2.5 mm west. One build was made; no further attempt yet.
+- The top's ECO still sizes drivers of nets that the router detours past
+  a limit, and gives such an SRAM pin a buffer of its own (the east FIFO's
+  BIST enables).
 - Release 1.2 is not yet built in a clean run: `make signoff` on a fresh
   clone, the hand-off and its check, the release runs and the kit's extra
   DRC rules on both levels' GDS remain. Until then release 1.1 is the
