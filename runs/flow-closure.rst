@@ -389,3 +389,18 @@ reaches, the partition's ECO after rules that apply only to an
 timing, scan shift, four-state, march, SRAM-enable, power and IR-map
 checks, the hand-off and its check, the release runs and the kit's extra
 DRC rules were not run on it.
+
+Pictures of this build
+----------------------
+
+.. image:: img/flow-closure-partition-placed.png
+   :width: 100%
+
+.. image:: img/flow-closure-partition-routed.png
+   :width: 100%
+
+.. image:: img/flow-closure-list-routed.png
+   :width: 100%
+
+.. image:: img/flow-closure-top-routed.png
+   :width: 100%
