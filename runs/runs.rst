@@ -431,3 +431,83 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``flow-closure.rst``
+   * - top setup attempt 1: global-route setup margin 0.2 ns
+     - top
+     - sign-off timing
+     - -0.032
+     - \-
+     - +0.082 (fast)
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst``
+   * - top setup attempt 2: tree and global-route setup margins 0.2 ns
+     - top
+     - sign-off timing
+     - -0.444
+     - \-
+     - +0.085 (fast)
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst``
+   * - top setup attempt 3: tree setup margin 0.2 ns
+     - top
+     - sign-off timing
+     - +0.149
+     - 0
+     - +0.080 (fast)
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst``
+   * - top setup attempt 4: data edges limited to 0.727 ns at the tree and global route
+     - top
+     - sign-off timing
+     - -0.040
+     - \-
+     - +0.082 (fast)
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst``
+   * - clean ``make signoff`` of a99428e (release 1.2); utilization check fails
+     - partition
+     - sign-off
+     - +0.319
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 568,510
+     - ``release-1.2.rst``
+   * - clean ``make signoff`` of a99428e (release 1.2)
+     - top
+     - sign-off
+     - +0.118
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - die 7,502,979
+     - ``release-1.2.rst``
+   * - kit's extra DRC rules on release 1.2's GDS
+     - both
+     - DRC
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``release-1.2.rst``
+   * - hand-off check of release 1.2's clean build (views, antenna figures, top views by port)
+     - both
+     - hand-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst``

@@ -1,0 +1,940 @@
+Release 1.2
+===========
+
+Release 1.2 of Salzwedel-MRR is the design of commit a99428e. The RTL and
+the testbench are those of release 1.1 (frozen at commit 3783bc5 with the
+DR-23 change). The flow, the partition's floorplan and the top's timing
+views are new, and both levels were built again from synthesis.
+
+What changed from 1.1
+---------------------
+
+Release 1.1 closed timing in its post-route ECO rather than in the stages
+that should do it: its routed partition read -0.169 ns at slow with
+sign-off's parasitics and three ECO rounds brought it to +0.085 ns, and
+its top's ECO worked against port budgets 0.35 ns tighter than sign-off's.
+The details of each change below, with the runs that judged it, are in the
+run record *Flow against sign-off, and the facing list SRAMs*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Effect
+   * - Layer resistance and capacitance of the estimates fitted to
+       extraction (``scripts/layer_rc.py``, ``flow/layer_rc.tcl``), with
+       sign-off's capacitance scale of 1.12 at slow and 0.88 at fast, from
+       placement on; the route stage and the ECO read the extracted SPEF
+       scaled the same way
+     - the stock layer values read release 1.1's routed partition at
+       +0.250 ns where extraction read -0.169 ns
+     - at sign-off's 200 worst endpoints of every mode, corner and check,
+       the routed flow is within 0.0001 ns of sign-off on the partition and
+       0.0038 ns on the top
+   * - Each corner's port budgets count from the register that sign-off
+       finds at that corner (``read_corner_constraints`` in ``load.tcl``)
+     - OpenSTA keeps one reference pin per port and clock edge; with both
+       corners loaded the budgets counted from a register 0.28 to 0.31 ns
+       from sign-off's, which the ECO covered with a 0.35 ns margin
+     - the margin is gone; the reference lies within 0.0023 ns of
+       sign-off's register at both corners
+   * - Global routing is a stage of its own (``groute.odb``), and every
+       stage writes its figures (``reports/STAGE.figures``)
+     - experiments are judged at global route
+     - the correlation tables below
+   * - SRAM outputs with 100 um of net or more get a buffer at placement;
+       wires are split at 650 um in the placement and global-route
+       repairs (``scripts/wire_length.py`` gives the derivation)
+     - the ECO buffered them in release 1.1
+     - no such repair left in the ECO
+   * - The tree's stage gives a leaf buffer to each register on a clock net
+       that straddles a macro or spans more than 300 um; clusters of 50 um
+     - the tree builder hung capture registers beside the list SRAMs on
+       branch nets above the upper SRAM, and the ECO gave them clock
+       buffers
+     - no clock buffer in any ECO round
+   * - At the top, the drivers of partition pins are fixed beside their
+       pins before global placement, an ``sg13g2_buf_8`` for a pin over
+       0.05 pF
+     - the top's placer pulled them away, and the ECO moved them back
+     - no driver moves in the ECO
+   * - The ECO's special repairs removed, apart from sizing drivers of
+       nets that the router detoured past a limit and a pin buffer behind
+       an ``sg13g2_buf_16``
+     - each found nothing in any round at either level once the stages
+       above did their work
+     - ECO counts below
+   * - The partition's list SRAMs face each other across a 100 um channel
+       (lower one mirrored, pins north; upper one pins south)
+     - stacked, the lower SRAM's read data ran round the upper one, in an
+       80 um pocket open only to the east
+     - best routed setup slack of the three arrangements and the fewest
+       routing resources (floorplan comparison below)
+   * - The top's Liberty views are characterized in every mode and corner
+       as the partition's are, and ``make handoff-check`` judges them port
+       by port against the top's sign-off with a bound of 0.020 ns
+     - release 1.1's views were ``write_timing_model`` scalars of the
+       functional mode, up to 8.8 ns optimistic at ``core_rst_n``
+     - at most +0.007 ns at any port (top views table below)
+   * - ``scripts/correlate.py`` (flow against sign-off by stage) and
+       ``scripts/eco_changes.py`` (ECO counts)
+     - the release's claims need a measure
+     - the tables below
+
+Flow against sign-off
+---------------------
+
+``python3 scripts/correlate.py mrr_resolver mrr_top`` on the working build
+of commit a99428e, whose layouts the clean run below rebuilt (the same DEF
+at both levels; see *Clean run*). "Flow" is the stage's own reading: both
+corners, its parasitics, ``scan_en`` and ``mbist_mode`` left free.
+"Sign-off" is ``signoff run ... --only timing`` on that stage's database,
+the worst of the three modes. Slack in ns; the ECO columns count cells
+added, resized and moved by ``scripts/eco_changes.py``.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Stage
+     - Read by
+     - Setup WNS slow
+     - Hold WNS slow
+     - Hold WNS fast
+     - ECO added, resized, moved
+   * - place
+     - flow
+     - +0.064
+     - -0.403
+     - -0.196
+     -
+   * - cts
+     - flow
+     - +0.107
+     - +0.146
+     - +0.044
+     -
+   * - groute
+     - flow
+     - +0.081
+     - +0.300
+     - +0.100
+     -
+   * - route
+     - flow / sign-off
+     - +0.247 / +0.321
+     - +0.214 / +0.214
+     - +0.043 / +0.043
+     -
+   * - eco_first
+     - flow / sign-off
+     - +0.247 / +0.320
+     - +0.279 / +0.279
+     - +0.072 / +0.073
+     - 8, 1, 52
+   * - eco_second
+     - flow / sign-off
+     - +0.246 / +0.319
+     - +0.278 / +0.278
+     - +0.090 / +0.090
+     - 1, 0, 3
+   * - eco
+     - flow / sign-off
+     - +0.246 / +0.319
+     - +0.278 / +0.278
+     - +0.090 / +0.090
+     - 0, 0, 0
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Stage
+     - Read by
+     - Setup WNS slow
+     - Hold WNS slow
+     - Hold WNS fast
+     - ECO added, resized, moved
+   * - place
+     - flow
+     - -0.059
+     - -0.584
+     - -0.701
+     -
+   * - cts
+     - flow
+     - +0.011
+     - +0.124
+     - +0.039
+     -
+   * - groute
+     - flow
+     - +0.088
+     - +0.225
+     - +0.096
+     -
+   * - route
+     - flow / sign-off
+     - +0.117 / +0.117
+     - +0.204 / +0.204
+     - +0.068 / +0.068
+     -
+   * - eco_first
+     - flow / sign-off
+     - -0.364 / -0.363
+     - +0.205 / +0.205
+     - +0.081 / +0.081
+     - 6, 5, 16
+   * - eco_second
+     - flow / sign-off
+     - +0.118 / +0.118
+     - +0.203 / +0.203
+     - +0.081 / +0.081
+     - 1, 2, 5
+   * - eco
+     - flow / sign-off
+     - +0.118 / +0.118
+     - +0.203 / +0.203
+     - +0.081 / +0.081
+     - 0, 0, 0
+
+The partition's flow reads its worst setup path on ``scan_en``, which the
+flow leaves free and sign-off holds at 0 in func and mbist, so the flow's
+setup figure lies below sign-off's there. At sign-off's 200 worst endpoints
+of every mode, corner and check, the flow's slack differed from sign-off's
+by at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routed, before the ECO
+     - After the ECO
+     - Bound
+   * - partition
+     - 0.0001 ns
+     - 0.0001 ns
+     - 0.020 ns
+   * - top
+     - 0.0038 ns
+     - 0.0090 ns
+     - 0.020 ns
+
+No endpoint of those sets was missing from the flow's timing. The first
+round of the top's ECO left one path at -0.363 ns on the estimate of a wire
+that it had added, and the second round repaired it on its extraction.
+
+Clock insertion and spread over the registers at slow, from the same
+sessions: the partition 2.160 ns mean (1.993 to 2.444 ns), the top
+4.168 ns (3.942 to 4.461 ns), 57% of the period. No ECO round at either
+level added a clock buffer.
+
+ECO counts
+----------
+
+Cells added, resized and moved by each ECO round, counted by
+``scripts/eco_changes.py`` between each round's database and the one
+before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and round
+     - Release 1.1
+     - Release 1.2
+   * - partition, first round
+     - 8, 6, 27
+     - 8, 1, 52
+   * - partition, second round
+     - 0, 7, 32
+     - 1, 0, 3
+   * - partition, third round
+     - 0, 0, 0
+     - 0, 0, 0
+   * - top, first round
+     - 41, 28, 90
+     - 6, 5, 16
+   * - top, second round
+     - 13, 18, 55
+     - 1, 2, 5
+   * - top, third round
+     - 0, 4, 2
+     - 0, 0, 0
+
+The cells that the ECO still adds are hold buffers at fast and antenna
+diodes. The resized ones are drivers of nets that the router detoured past
+a limit; at the top one such net, the east FIFO's ``A_BIST_MEN``, kept
+0.40 ns against 0.38 ns at fast behind an ``sg13g2_buf_16``, and the second
+round gave the pin a buffer of its own. The moved cells are those that
+legalization shifted to make room. The repairs that remain in the ECO are
+listed in the back-end notes.
+
+List-SRAM floorplan
+-------------------
+
+Three arrangements of the partition's two list SRAMs (784.48 x 64.36 um
+each) ran the same flow to global routing, and two of them on to detailed
+routing (run record *Flow against sign-off, and the facing list SRAMs*,
+section *List SRAM floorplan*). The floorplan change was read against the
+specification's data flow, the pins, the power grid, the histogram SRAMs
+and the hold paths into the BIST capture registers before any full run;
+its findings are DR-24 to DR-28 in the design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List SRAMs
+     - Setup WNS after the tree
+     - Setup WNS after global-route repair
+     - Routing resources in use
+     - Overflow
+     - Setup WNS routed
+     - Hold WNS at fast, routed
+   * - stacked, both pins north, 80 um pocket (release 1.1)
+     - +0.043 ns
+     - +0.102 ns
+     - 26.60%
+     - 0
+     - +0.190 ns
+     - +0.039 ns
+   * - facing, 160 um channel
+     - +0.066 ns
+     - +0.027 ns
+     - 26.98%
+     - 0
+     - not routed
+     - not routed
+   * - facing, 100 um channel (release 1.2)
+     - +0.192 ns
+     - +0.104 ns
+     - 26.32%
+     - 0
+     - +0.218 ns
+     - +0.040 ns
+
+The 100 um channel holds both SRAMs' capture registers (240 of 240) and the
+BIST cells, with the consistency stage's registers east of its opening (17
+of 967 inside). It needed the least repair after the tree, the fewest
+routing resources and gave the best routed slack, so release 1.2 keeps it.
+The 160 um channel drew the stage's list write registers into it, and its
+worst path stayed 0.075 ns short at global route. Release 1.1's worst
+partition path ran from ``u_consistency.need_frame[3]`` to
+``u_consistency.entry[0]`` at +0.085 ns. In release 1.2's sign-off the
+partition's worst setup path ends at the same register, from
+``u_consistency.column[2]``, at +0.319 ns, and the next one
+(``u_consistency.picked[2]`` to ``list_write_data[1]``) is at +0.388 ns.
+
+The three arrangements at placement, the same scale (release 1.1's stacked
+SRAMs first):
+
+.. image:: img/mrr_resolver-list-stacked80-placed.png
+   :width: 100%
+
+.. image:: img/mrr_resolver-list-facing160-placed.png
+   :width: 100%
+
+.. image:: img/mrr_resolver-list-facing100-placed.png
+   :width: 100%
+
+The partition of release 1.2, placed and routed (1,600 pixels wide), and a
+zoom of the routed list-SRAM area (1,600 pixels wide), all rendered from the
+working build whose DEF the clean run rebuilt:
+
+.. image:: img/flow-closure-partition-placed.png
+   :width: 100%
+
+.. image:: img/flow-closure-partition-routed.png
+   :width: 100%
+
+.. image:: img/flow-closure-list-routed.png
+   :width: 100%
+
+Top setup against the aim
+-------------------------
+
+The aim is +0.150 ns of setup at slow in every mode at both levels and
++0.050 ns of hold at fast. The partition meets it (+0.319 and +0.090 ns).
+The top's hold meets it (+0.081 ns); its setup is +0.118 ns, on the
+recovery check from ``u_test.u_core_reset_sync.q`` to ``u_part0``'s
+``core_rst_n``, about 2.5 mm west of the synchronizer. On that path the
+reset's test bypass multiplexer, an ``sg13g2_mux2_1``, drives 0.175 pF
+across the band with a 1.1 ns edge (0.93 ns, and 0.51 ns in the buffer
+after it), then 1.9 ns of wire and repeaters reach the partition. The
+library allows a 2.5 ns edge, so no repair saw the net, and the flow's
+setup margins (none at the tree, 0.1 ns at global route, 0.05 ns in the
+ECO) stopped short of it: global-route repair ended at +0.101 ns.
+
+Four changes of the top's flow were each built from the working build's
+placement to GDS and judged by ``signoff run signoff/mrr_top.toml --only
+timing``. Their diffs and the sign-off excerpts are in ``runs/top-setup/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup WNS at global route (flow)
+     - Setup WNS routed (flow)
+     - Sign-off setup, worst path
+     - Sign-off recovery into ``u_part0``
+     - Cells
+   * - release 1.2 flow
+     - +0.088
+     - +0.117
+     - +0.118, recovery into ``u_part0``
+     - +0.118
+     - 12,731
+   * - 1: global-route setup margin 0.2 ns
+     - -0.280
+     - -0.031
+     - -0.032, ``scan_in[1]`` to ``u_part0``
+     - +0.185
+     - 12,757
+   * - 2: tree and global-route setup margins 0.2 ns
+     - -0.518
+     - -0.446
+     - -0.444, ``scan_in[3]`` to ``u_part0``
+     - +0.532
+     - 12,781
+   * - 3: tree setup margin 0.2 ns
+     - +0.107
+     - +0.039
+     - +0.149, ``scan_in[15]`` to ``u_part3``
+     - +0.520
+     - 12,753
+   * - 4: data edges at most 0.727 ns (a tenth of the period) at the tree
+       and global route
+     - -0.098
+     - -0.070
+     - -0.040, ``scan_in[2]`` to ``u_part0``
+     - +0.146
+     - 12,914
+
+Every attempt moved the limit to the next family of long paths: the
+``scan_in`` ports into the partitions' scan inputs, which the functional
+mode times with a 3.6 ns budget counted from the top's registers (4.4 ns
+of insertion at slow) over about 2 mm, into partition inputs whose views
+ask for 0.28 to 0.46 ns of hold at fast. In the release flow they sign off at
++0.207 ns (``scan_in[15]`` to ``u_part3``). A higher setup margin at global
+route made repair rework these wires (attempt 1 resized 126 cells there
+against 39), and after routing they came out slower than before; why the
+repair ends worse with a higher target was not isolated. Attempt 3 resized
+the reset multiplexer only in its ECO (to ``sg13g2_mux2_2``), after the
+route stage had read the recovery path at +0.039 ns, so it closes less in
+the flow than the release flow does. Attempt 4 sized or buffered 162 nets
+at the tree (104 cells resized, 113 buffers), and its recovery path still
+lost 0.11 ns between global route and routing on the 2.5 mm wire.
+
+Release 1.2 therefore keeps the flow as it was, and lists the miss: top
+setup +0.118 ns against the aim of +0.150 ns, best figure +0.149 ns
+(attempt 3). What limits it is the length of two nets that the RTL and the
+port budgets fix: one core reset synchronizer in ``u_test`` for four
+partitions across a 5.9 mm band, and ``scan_in`` ports timed at the
+functional period into partitions up to 2 mm away. A register stage of the
+reset beside each partition would need an RTL change, which this release
+does not make. Routing those nets on the upper metals with a wider rule was
+not tried.
+
+Clean run
+---------
+
+The runs table (``runs/signoff.csv``) was committed first, with the figures
+of ``signoff run --record`` at both levels on the working build (commits
+37b2798 and a99428e). ``make -j4 signoff`` then ran on a fresh clone of
+a99428e with an empty ``build/`` folder, started at 21:05:47 UTC, and
+nothing in the clone was edited while it ran. Both levels ended ``SIGNOFF
+PASS``, the ``record`` check included:
+
+::
+
+   SIGNOFF PASS mrr_resolver: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed inside the same run but one, the partition's
+utilization in ``check-outline``, so ``make signoff`` exited 2 at 23:25:41
+UTC, 140 minutes after the start:
+
+::
+
+   FAIL partition utilization: 56.64% at placement, 59.53% after routing, target 56% at placement
+   FAIL outline: 1 failed (partition utilization); utilization 56.64% placed, 59.53% routed; die 1440.00 x 960.12 um (1.4998); channels 29.76 29.76 29.76 um
+   PASS flat timing of mrr_top: setup WNS +0.108 ns (func slow), hold WNS +0.081 ns (shift fast), 6 sessions
+   scan shift: PASS
+   four-state: PASS
+   scan shift: PASS
+   march: clean run: mbist_done after 2569 cycles, mbist_fail 000000000000000000, pass
+   march: stuck run: mbist_done after 2569 cycles, mbist_fail 000000100000000000, u_part2.u_list_ram1 word 37 bit 50 stuck at 0, mbist_fail bit 11, 2 writes overridden, pass
+   SRAM ENABLE PASS: 26 of 26 rules hold, 6793 idle cycles and 33238 partial-load cycles checked
+   POWER PASS: full 185.11 mW, idle 2.9% (max 15), partial 27.9% (max 35)
+   IR MAPS PASS: full load mrr_resolver 0.088% (max 0.32), mrr_top 0.802% (max 1.28)
+
+The outline check's other items passed (the 3:2 outline within one site,
+the die unchanged from placement to the end, the channels of 29.76 um and
+the top's band). The die is release 1.1's, 1,440.00 x 960.12 um, whose
+placed utilization was 56.11% (31,687 cells, 521,847 um2). Release 1.2's
+placement stage adds cells that later stages added before: 72 buffers on
+SRAM outputs and the buffers of the 650 um wire limit (251 in 228 nets in
+that repair), so the placed partition holds 31,959 cells and 529,066 um2,
+56.64% of the core, which the check rounds to 57% against the
+specification's 56%. The outline was held at release 1.1's size, as the
+release asked, and the two targets now conflict by 0.14% of the core at
+the check's rounding: a die sized for the new placement stage at 3:2, or
+fewer cells at placement, would meet both, and needs both levels rebuilt.
+This is a miss of release 1.2, listed in the README. After routing the
+partition is at 59.53% (release 1.1: 59.03%).
+
+.. list-table:: Stage times of the clean run, with four make jobs
+   :header-rows: 1
+
+   * - Stage
+     - Partition, s
+     - Top, s
+   * - synthesis
+     - 36
+     - 10
+   * - scan insertion
+     - 93
+     - 33
+   * - placement
+     - 295
+     - 558
+   * - clock tree
+     - 71
+     - 48
+   * - global route
+     - 133
+     - 1,215
+   * - routing
+     - 1,055
+     - 571
+   * - ECO, three rounds
+     - 871
+     - 441
+   * - views (extraction, abstract, nine characterization sessions)
+     - 281
+     - \-
+
+The partition's Liberty views and abstract equal those of the working
+build byte for byte, and so do its placed, tree, global-route and routed
+databases and every database of the top, ``final.odb`` included. The
+partition's ECO and final databases differ in bytes but not in layout: the
+working build's partition ECO ran before the last change of the ECO script
+(a rule for an ``sg13g2_buf_16`` driver, which the partition has none of)
+and was restamped; the clean run's ``final.def`` equals the working build's line for
+line, with the same figures at every stage.
+
+Generated by ``scripts/run_tables.py`` from the two sign-off runs' reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mrr_resolver
+     - mrr_top
+   * - verdict
+     - PASS
+     - PASS
+   * - placed cells
+     - 34,115
+     - 12,725
+   * - die, um2
+     - 1,382,573
+     - 7,502,979
+   * - cell area, um2
+     - 568,510
+     - 221,435
+   * - wire, um
+     - 1,664,048
+     - 1,769,585
+   * - power, mW
+     - 48.82
+     - 207.24
+   * - IR drop, %
+     - 0.088
+     - 0.786
+   * - setup slack, ns
+     - +0.319
+     - +0.118
+   * - hold slack, ns
+     - +0.090
+     - +0.081
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - mrr_resolver setup, ns
+     - mrr_resolver hold, ns
+     - mrr_top setup, ns
+     - mrr_top hold, ns
+   * - func
+     - slow
+     - +0.319
+     - +0.278
+     - +0.118
+     - +0.203
+   * - func
+     - typical
+     - +1.449
+     - +0.166
+     - +1.436
+     - +0.131
+   * - func
+     - fast
+     - +2.039
+     - +0.090
+     - +2.075
+     - +0.081
+   * - shift
+     - slow
+     - +20.707
+     - +0.278
+     - +13.321
+     - +0.203
+   * - shift
+     - typical
+     - +21.906
+     - +0.166
+     - +17.417
+     - +0.131
+   * - shift
+     - fast
+     - +22.581
+     - +0.090
+     - +19.719
+     - +0.081
+   * - mbist
+     - slow
+     - +0.319
+     - +0.278
+     - +0.118
+     - +0.203
+   * - mbist
+     - typical
+     - +1.449
+     - +0.166
+     - +1.436
+     - +0.131
+   * - mbist
+     - fast
+     - +2.039
+     - +0.090
+     - +2.075
+     - +0.081
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Check
+     - Startpoint
+     - Endpoint
+     - Slack, ns
+   * - mrr_resolver
+     - func
+     - setup
+     - ``u_consistency.column[2]$_DFFE_PP_``
+     - ``u_consistency.entry[0]$_DFF_P_``
+     - +0.319
+   * - mrr_resolver
+     - func
+     - hold
+     - ``u_mbist.first_captured[63]$_DFF_P_``
+     - ``u_feature_extractor.dout1_q[14]$_DFF_P_``
+     - +0.090
+   * - mrr_resolver
+     - shift
+     - setup
+     - ``pwr_clk_en``
+     - ``u_root_gate.u_cell``
+     - +20.707
+   * - mrr_resolver
+     - shift
+     - hold
+     - ``u_mbist.first_captured[63]$_DFF_P_``
+     - ``u_feature_extractor.dout1_q[14]$_DFF_P_``
+     - +0.090
+   * - mrr_resolver
+     - mbist
+     - setup
+     - ``u_consistency.column[2]$_DFFE_PP_``
+     - ``u_consistency.entry[0]$_DFF_P_``
+     - +0.319
+   * - mrr_resolver
+     - mbist
+     - hold
+     - ``u_mbist.first_captured[63]$_DFF_P_``
+     - ``u_feature_extractor.dout1_q[14]$_DFF_P_``
+     - +0.090
+   * - mrr_top
+     - func
+     - setup
+     - ``u_test.u_core_reset_sync.q$_DFF_PN0_``
+     - ``u_part0``
+     - +0.118
+   * - mrr_top
+     - func
+     - hold
+     - ``u_config.shadow[22]$_DFFE_PN0P_``
+     - ``u_config.shadow[67]$_DFFE_PN0P_``
+     - +0.081
+   * - mrr_top
+     - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_part0``
+     - +13.321
+   * - mrr_top
+     - shift
+     - hold
+     - ``u_config.shadow[22]$_DFFE_PN0P_``
+     - ``u_config.shadow[67]$_DFFE_PN0P_``
+     - +0.081
+   * - mrr_top
+     - mbist
+     - setup
+     - ``u_test.u_core_reset_sync.q$_DFF_PN0_``
+     - ``u_part0``
+     - +0.118
+   * - mrr_top
+     - mbist
+     - hold
+     - ``u_config.shadow[22]$_DFFE_PN0P_``
+     - ``u_config.shadow[67]$_DFFE_PN0P_``
+     - +0.081
+
+Against release 1.1 the partition has 162 more cells (34,115), 6,835 um2
+more cell area and 0.18 mW more power (48.82 mW), and the top 1,237 more
+cells (12,725) and 36,920 um2 more cell area (221,435 um2) at 0.95 mW more
+(207.24 mW). The top's extra cells are mostly the buffers of the 650 um
+wire limit across the band (629 in the global-route repair) and the
+partition-pin drivers fixed at the floorplan. Flat timing of the top with
+four partitions reads setup +0.108 ns, 0.010 ns below the top's sign-off on
+the partition views; the hand-off check below bounds that difference.
+
+Release runs and the extra rules
+--------------------------------
+
+``signoff run --release`` ran at each level on the clean run's build, each
+with its own output folder (``--out build/release/LEVEL``), after ``make
+signoff`` had ended:
+
+::
+
+   SIGNOFF PASS mrr_resolver: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release runs note what they leave out: the kit's extra rules at both
+levels ("this is a release of over 10,000 cells"), density, the inside of
+the partition and of the kit's SRAMs, scan-chain paths in timing and
+equivalence (``scan_en`` held at 0), and glitch power. The top's antenna
+check passed with no note of an input left unchecked, as in release 1.1,
+so the partition's inputs are checked from their LEF figures.
+
+The kit's extra rules ran on each level's GDS of the clean build, each with
+its own output folder, beside the other runs:
+
+- ``signoff run signoff/mrr_resolver.toml --only drc --out
+  build/drc-extra-resolver``: a partition run that is not a release runs
+  the extra rules with the main deck (a release of over 10,000 cells
+  leaves them out). It ran 862 KLayout rules and passed in 1,339 s, with
+  the kit's SRAMs as black boxes and density not checked.
+- ``signoff run signoff/mrr_top.toml -D decks=extra --only drc --out
+  build/drc-extra-top``: 862 rules, passed in 2,340 s, with the partitions
+  and the FIFO SRAMs as black boxes and density not checked.
+
+::
+
+   PASS  drc          3 of 3 items passed, 1339 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   PASS  drc          3 of 3 items passed, 2340 s
+           note: black boxes, not checked inside: mrr_resolver (passed in build/signoff/mrr_resolver/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The main deck runs 590 rules; both runs above ran 862.
+
+Hand-off
+--------
+
+``VIEW_JOBS=4 make handoff handoff-check`` ran on the clean run's build,
+started while the clean run's own checks were running, and took 62
+minutes. The check compared each LEF with its GDS, recomputed the antenna
+figures from each level's DEF, found the partition views that the top's
+flow and sign-off read identical to the hand-off views, read every
+level, mode and corner back in a fresh session within 0.0000 ns of
+sign-off, judged the partition views against flat timing of the top with
+four partition netlists, and judged the top's own views port by port
+against the top's sign-off. It passed:
+
+::
+
+   mrr_resolver: PASS outline 1440.000 x 960.120 um, 576 pins, 576 labels, pin shapes Metal2 258, Metal3 316, TopMetal1 114
+   mrr_top: PASS outline 5925.120 x 1266.300 um, 436 pins, 444 labels, pin shapes Metal2 434, TopMetal2 10
+   antenna_check: PASS build/handoff/mrr_resolver/mrr_resolver.lef: 574 signal pins, 0 failures, tolerance 0.01% or 0.0005 um2, 1.4 s
+   antenna_check: PASS build/handoff/mrr_top/mrr_top.lef: 434 signal pins, 0 failures, tolerance 0.01% or 0.0005 um2, 0.8 s
+   flat: PASS flat timing of mrr_top: setup WNS +0.108 ns (func slow), hold WNS +0.081 ns (shift fast), 6 sessions
+   PASS hand-off check: 0 failed
+
+The partition views against flat timing, by endpoint (the view's slack
+less flat slack; bound +0.020 ns):
+
+::
+
+   mode   corner check class     compared  view WNS  flat WNS   highest     lowest   median  highest at
+   func   slow   setup top           3752     0.264     0.264    +0.000     -0.011  +0.0000  u_fifo_west.write_data[31]$_DFFE_PP_/D
+   func   slow   setup pins           630     0.118     0.108    +0.010     +0.002  +0.0089  u_part2/scan_in[2]
+   func   slow   setup neighbors      474     2.492     2.488    +0.007     -0.002  -0.0000  u_part0/east_in_valid
+   func   slow   hold  top           3741     0.203     0.203    +0.010     -0.000  +0.0000  u_frame.frame_number_q[6]$_DFF_PN0_/D
+   func   slow   hold  pins           630     0.526     0.536    -0.004     -0.011  -0.0101  u_part0/hist_sof
+   func   slow   hold  neighbors      474     0.799     0.802    -0.001     -0.006  -0.0023  u_part0/east_in_data[25]
+   func   fast   setup top           3752     2.075     2.082    +0.000     -0.008  +0.0000  u_fifo_west.write_data[41]$_DFFE_PP_/D
+   func   fast   setup pins           630     2.184     2.178    +0.007     +0.002  +0.0063  u_part1/frame_go
+   func   fast   setup neighbors      474     5.396     5.393    +0.003     -0.002  -0.0006  u_part1/west_in_valid
+   func   fast   hold  top           3741     0.081     0.081    +0.007     -0.000  +0.0000  scan_out[4]
+   func   fast   hold  pins           630     0.111     0.116    -0.003     -0.008  -0.0070  u_part3/hist_sof
+   func   fast   hold  neighbors      474     0.159     0.159    +0.001     -0.003  -0.0011  u_part0/east_in_valid
+   shift  slow   setup top           5123    14.298    14.298    +0.000     -0.011  -0.0000  u_fifo_west.write_data[31]$_DFFE_PP_/D
+   shift  slow   setup pins           634    13.321    13.321    +0.010     -0.000  +0.0089  u_part2/scan_in[2]
+   shift  slow   setup neighbors      474    35.219    35.215    +0.007     -0.002  +0.0000  u_part0/east_in_valid
+   shift  slow   hold  top           4302     0.203     0.203    +0.010     -0.000  +0.0000  u_frame.frame_number_q[6]$_DFF_PN0_/D
+   shift  slow   hold  pins           630     0.526     0.536    -0.004     -0.011  -0.0101  u_part0/hist_sof
+   shift  slow   hold  neighbors      474     0.799     0.802    -0.001     -0.006  -0.0023  u_part0/east_in_data[25]
+   shift  fast   setup top           5123    20.246    20.246    +0.000     -0.008  -0.0000  u_fifo_west.write_data[41]$_DFFE_PP_/D
+   shift  fast   setup pins           634    19.719    19.719    +0.007     -0.000  +0.0063  u_part1/frame_go
+   shift  fast   setup neighbors      474    38.123    38.121    +0.003     -0.002  -0.0006  u_part1/west_in_valid
+   shift  fast   hold  top           4302     0.081     0.081    +0.007     -0.000  +0.0000  u_mbist.mbist_fail[7]$_DFF_PN0_/D
+   shift  fast   hold  pins           630     0.111     0.116    -0.003     -0.008  -0.0070  u_part3/hist_sof
+   shift  fast   hold  neighbors      474     0.159     0.159    +0.001     -0.003  -0.0010  u_part0/east_in_valid
+   mbist  slow   setup top           3741     0.264     0.264    +0.000     -0.011  +0.0000  u_fifo_west.write_data[31]$_DFFE_PP_/D
+   mbist  slow   setup pins           630     0.118     0.108    +0.010     +0.002  +0.0089  u_part2/scan_in[2]
+   mbist  slow   setup neighbors      474     2.492     2.488    +0.007     -0.002  -0.0000  u_part0/east_in_valid
+   mbist  slow   hold  top           3730     0.203     0.203    +0.010     -0.000  +0.0000  u_frame.frame_number_q[6]$_DFF_PN0_/D
+   mbist  slow   hold  pins           630     0.526     0.536    -0.004     -0.011  -0.0101  u_part0/hist_sof
+   mbist  slow   hold  neighbors      474     0.799     0.802    -0.001     -0.006  -0.0023  u_part0/east_in_data[25]
+   mbist  fast   setup top           3741     2.075     2.082    +0.000     -0.008  +0.0000  u_fifo_west.write_data[41]$_DFFE_PP_/D
+   mbist  fast   setup pins           630     2.184     2.178    +0.007     +0.002  +0.0063  u_part1/frame_go
+   mbist  fast   setup neighbors      474     5.396     5.393    +0.003     -0.002  -0.0006  u_part1/west_in_valid
+   mbist  fast   hold  top           3730     0.081     0.081    +0.007     -0.000  +0.0000  scan_out[4]
+   mbist  fast   hold  pins           630     0.111     0.116    -0.003     -0.008  -0.0070  u_part3/hist_sof
+   mbist  fast   hold  neighbors      474     0.159     0.159    +0.001     -0.003  -0.0011  u_part0/east_in_valid
+
+The top's views
+~~~~~~~~~~~~~~~
+
+Before: release 1.1's ``write_timing_model`` views, judged by the same port
+comparison on release 1.1's build, failed with 30 items, up to +8.820 ns
+(run record *Top timing views*). After: the characterized views of release
+1.2's hand-off, judged on the clean build, passed. The view's slack less
+sign-off's at the worst port, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, release 1.1
+     - Setup, release 1.2
+     - Hold, release 1.1
+     - Hold, release 1.2
+   * - func
+     - slow
+     - +3.934
+     - +0.011
+     - +0.330
+     - +0.011
+   * - func
+     - typ
+     - +2.450
+     - +0.006
+     - +0.200
+     - +0.006
+   * - func
+     - fast
+     - +1.672
+     - +0.007
+     - +0.128
+     - +0.008
+   * - shift
+     - slow
+     - +8.820
+     - +0.011
+     - +0.330
+     - +0.011
+   * - shift
+     - typ
+     - +5.367
+     - +0.006
+     - +0.200
+     - +0.006
+   * - shift
+     - fast
+     - +3.443
+     - +0.007
+     - +0.128
+     - +0.008
+   * - mbist
+     - slow
+     - +3.934
+     - +0.011
+     - +0.330
+     - +0.011
+   * - mbist
+     - typ
+     - +2.450
+     - +0.006
+     - +0.200
+     - +0.006
+   * - mbist
+     - fast
+     - +1.672
+     - +0.007
+     - +0.128
+     - +0.008
+
+The port comparison's own lines, with the worst and median pessimism:
+
+::
+
+   mode   corner check ports sign-off WNS  view WNS  highest pessimism  median  highest at
+   func   slow   setup   428        0.207     0.217   +0.011     0.012 -0.0106  hist3_data[31]
+   func   slow   hold    426        0.320     0.322   +0.011     0.012  0.0119  hist3_ready
+   func   typ    setup   428        1.436     1.429   +0.006     0.007 -0.0059  hist3_data[31]
+   func   typ    hold    426        0.175     0.176   +0.006     0.007  0.0066  scan_out[10]
+   func   fast   setup   428        2.075     2.066   +0.007     0.008 -0.0073  hist3_data[32]
+   func   fast   hold    426        0.090     0.089   +0.008     0.008  0.0082  hist0_ready
+   shift  slow   setup   429       13.321    13.320   +0.011     0.012 -0.0106  hist3_data[31]
+   shift  slow   hold    427        0.320     0.322   +0.011     0.012  0.0119  hist3_ready
+   shift  typ    setup   429       17.417    17.416   +0.006     0.007 -0.0059  hist3_data[10]
+   shift  typ    hold    427        0.175     0.176   +0.006     0.007  0.0066  res_data[63]
+   shift  fast   setup   429       19.719    19.719   +0.007     0.008 -0.0073  hist2_sof
+   shift  fast   hold    427        0.084     0.078   +0.008     0.008  0.0082  res_data[53]
+   mbist  slow   setup   429        0.207     0.217   +0.011     0.012 -0.0106  hist3_data[31]
+   mbist  slow   hold    427        0.320     0.322   +0.011     0.012  0.0119  hist3_ready
+   mbist  typ    setup   429        1.436     1.429   +0.006     0.007 -0.0059  hist3_data[31]
+   mbist  typ    hold    427        0.175     0.176   +0.006     0.007  0.0066  scan_out[10]
+   mbist  fast   setup   429        2.075     2.066   +0.007     0.008 -0.0073  hist3_data[32]
+   mbist  fast   hold    427        0.090     0.089   +0.008     0.008  0.0082  hist0_ready
+
+Characterized the same way on release 1.1's routed top (run record *Top
+timing views*), the views read at most +0.007 ns; on release 1.2's clean
+build they read +0.011 ns at slow, with the same sign pattern (inputs' setup and outputs' hold
+optimistic by a nearly uniform amount). The cause is likely the harness's
+clock driver seeing the view's clock pin as a lumped capacitance, as for
+the partition's views, and was not isolated.
+
+What remains open
+-----------------
+
+- The partition's placed utilization is 56.64% against the
+  specification's 56% on release 1.1's outline, and ``make signoff``
+  exits 2 on it (*Clean run*).
+- The top's setup is +0.118 ns against the aim of +0.150 ns, after four
+  attempts (*Top setup against the aim*).
+- The top's ECO still sizes drivers of nets that the router detours past a
+  limit, and gives the east FIFO's BIST enable a buffer of its own.
+- The partition's views read up to 0.011 ns above flat timing and the
+  top's views up to 0.011 ns above the top's sign-off, for a clock pin
+  seen as a lumped capacitance; the cause was not isolated.
+- The views were judged only in OpenSTA.

@@ -9,33 +9,35 @@ neighboring pixels. Four copies of the hardened partition `mrr_resolver`
 sit in a row in the top level `mrr_top`, which merges their results and
 holds the APB register file, power control, memory BIST and test access.
 
-![Routed partition mrr_resolver](runs/img/mrr_resolver-routed.png)
+![Routed partition mrr_resolver, release 1.2](runs/img/flow-closure-partition-routed.png)
 
-**Status: signed off.** The current design is **release 1.1**, commit
-8915cb7. `make signoff` from a fresh clone of that commit, with an empty
-`build/`, rebuilt both levels and ended `SIGNOFF PASS` for `mrr_resolver`
-(30 checks) and for `mrr_top` (31 checks) with every own check passing
-inside that run, and `signoff run --release` passed at both levels on its
-build (`runs/release-1.1.rst`). Release 1.1 keeps the RTL and the
-partition's layout of release 1.0. Its partition timing views are
-characterized in every mode and read no endpoint more than 0.011 ns above
-flat timing, both abstracts carry antenna figures, and the top was rebuilt
-on them.
+**Status: release 1.2, signed off at both levels with two listed misses.**
+The current design is **release 1.2**, commit a99428e
+(`runs/release-1.2.rst`). `make -j4 signoff` from a fresh clone of that
+commit, with an empty `build/`, rebuilt both levels and ended `SIGNOFF
+PASS` for `mrr_resolver` (30 checks) and for `mrr_top` (31 checks), and
+`signoff run --release` passed (`SIGNOFF PASS`) at both levels on its build. Every
+own check passed inside that run except one: the partition's utilization
+at placement is 56.64% against the specification's 56%, so `make signoff`
+exited 2 (see *Open items*). The top's setup slack, +0.118 ns, misses the
+aim of +0.150 ns after four attempts.
 
-**Work toward release 1.2** is on `main` and not yet released or signed
-off in a clean run. It moves timing closure from the ECO into the flow
-(fitted layer parasitics with sign-off's corner scale from placement on,
-sign-off's port reference registers, a clock tree whose registers need no
-later clock buffer, macro outputs buffered at placement, wires split at
-650 um), turns the partition's list SRAMs to face each other across a
-100 um channel, and characterizes the top's Liberty views in every mode.
-On its working build both levels passed `signoff run`: the partition
-routed to +0.321 ns of setup at slow and +0.043 ns of hold at fast before
-its ECO and ended at +0.319 and +0.090 ns, and the top ended at +0.118
-and +0.081 ns. The flow's slack at sign-off's 200 worst endpoints of every
-mode, corner and check was within 0.0001 ns of sign-off's on the partition
-and 0.009 ns on the top
-(run record *Flow against sign-off, and the facing list SRAMs*).
+Release 1.2 keeps the RTL and the testbench of release 1.1. It moves
+timing closure from the ECO into the flow (layer parasitics fitted to
+extraction with sign-off's corner scale from placement on, sign-off's port
+reference registers, a clock tree whose registers need no later clock
+buffer, SRAM outputs buffered at placement, wires split at 650 um, the
+top's partition drivers fixed before placement), turns the partition's
+list SRAMs to face each other across a 100 um channel, and characterizes
+the top's Liberty views in every mode. The routed flow's slack at
+sign-off's 200 worst endpoints of every mode, corner and check is within
+0.0001 ns of sign-off's on the partition and 0.0038 ns on the top, and the
+ECO's three rounds add, resize or move 65 cells in the partition and 35 at
+the top, against 80 and 251 in release 1.1.
+
+**Release 1.1** is the design of commit 8915cb7 (`runs/release-1.1.rst`).
+Its clean `make -j2 signoff` ended `SIGNOFF PASS` at both levels with every
+own check passing, and it stays the commit that rebuilds release 1.1.
 
 **Release 1.0** is the design of commit 854a2e8 (`runs/release-1.0.rst`).
 Its clean run was not one unedited run, and commit 9a50fe1 later made the
@@ -44,28 +46,30 @@ same design with that fix, and a fresh clone of it rebuilt release 1.0 with
 `make -j2 signoff` in one run that exited 0. The RTL is frozen at commit
 3783bc5, with the DR-23 change of `runs/dr23-reenable.rst`.
 
-![Routed top mrr_top](runs/img/mrr_top-routed.png)
+![Routed top mrr_top, release 1.2](runs/img/flow-closure-top-routed.png)
 
 ## Targets and results
 
-Figures come from the clean `make signoff` run of release 1.1, commit
-8915cb7 (`runs/release-1.1.rst`), from its sign-off reports
-(`runs/signoff.csv`) and from its own checks, every one of which passed
-inside that run.
+Figures come from the clean `make -j4 signoff` run of release 1.2, commit
+a99428e (`runs/release-1.2.rst`), from its sign-off reports
+(`runs/signoff.csv`) and from its own checks, all of which ran inside that
+run; one of them failed (partition utilization). Release 1.1's figures are
+in `runs/release-1.1.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 128 cycles per pixel | 128.00 sustained, from the second pixel to the last; alignment after reset 23 cycles against a bound of 49 | bench `test=workload` |
-| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,690 at synthesis, 33,953 placed, `TAPS` = 6 | sign-off `size` |
-| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,072 at synthesis, 11,488 placed with the ECO buffers, port buffers and antenna diodes | sign-off `size` |
-| Partition utilization and outline | 56%, 3:2 | 56.1% at placement (59.0% after routing), 1,440.00 x 960.12 um | `check-outline` |
+| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,690 at synthesis, 31,959 placed, 34,115 after routing, `TAPS` = 6 | sign-off `size`, `check-outline` |
+| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,072 at synthesis, 12,725 placed with the wire and port buffers, partition drivers and antenna diodes | sign-off `size` |
+| Partition utilization and outline | 56%, 3:2 | **missed**: 56.64% at placement (59.53% after routing) on release 1.1's 1,440.00 x 960.12 um; outline 3:2 within one site | `check-outline` (fails) |
 | Top outline | four partitions in a row | 5,925.12 x 1,266.30 um (7.50 mm2) | sign-off `size`, `runs/port-strip.rst` |
 | Channels | at most 30 um | 29.76 um | `check-outline` |
-| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.085 ns, hold +0.090 ns; top setup +0.045 ns, hold +0.093 ns | sign-off `slack` |
-| Flat timing of the top with four partitions | no negative slack | setup +0.034 ns, hold +0.089 ns | `flat-timing` |
-| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.070%, top 0.785% (the project's maps 0.070% and 0.800%) | sign-off `ir`, `make ir-maps` |
-| Idle power | 15% of full load | 2.9% (5.29 of 184.19 mW of standard cells) on the routed netlists | `make power` |
-| Partial-load power | 35% of full load | 27.9% (51.34 mW) on the routed netlists | `make power` |
+| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.319 ns, hold +0.090 ns; top setup +0.118 ns, hold +0.081 ns | sign-off `slack` |
+| Setup and hold margins (release 1.2's aim) | setup +0.150 ns, hold +0.050 ns at both levels | partition met; top hold met, top setup **missed** at +0.118 ns (best attempt +0.149 ns) | sign-off `slack`, `runs/release-1.2.rst` |
+| Flat timing of the top with four partitions | no negative slack | setup +0.108 ns, hold +0.081 ns | `flat-timing` |
+| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.088%, top 0.786% (the project's maps 0.088% and 0.802%) | sign-off `ir`, `make ir-maps` |
+| Idle power | 15% of full load | 2.9% (5.36 of 185.11 mW of standard cells) on the routed netlists | `make power` |
+| Partial-load power | 35% of full load | 27.9% (51.60 mW) on the routed netlists | `make power` |
 | SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the gate-level traces | `make sram-enable` |
 | Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95% in control; partition 90% and 80% | sign-off `mutants` |
@@ -110,12 +114,12 @@ Make `build/` a link to a folder outside the checkout, then:
     make handoff-check    # read the views back, time them, compare with flat timing
     make ci               # what CI runs
 
-The test command is `make ci`, which `.ci/run` calls. `make -j2 signoff`
-took 193 minutes on 15 cores in the clean run of release 1.1, beside its
-hand-off and release runs: the partition 61 minutes to GDS and its views,
-the top 45 minutes to GDS, and the own checks about an hour, most of it
-building the gate-level power simulation. `make handoff` and `make
-handoff-check` take about 70 minutes, most of it characterizing the
+The test command is `make ci`, which `.ci/run` calls. `make -j4 signoff`
+took 140 minutes on 15 cores in the clean run of release 1.2, beside its
+hand-off and the kit's extra DRC rules: the partition 48 minutes to GDS and
+its views, the top 48 minutes to GDS (20 of them in global routing), and
+the own checks about 23 minutes after the top's sign-off. `make handoff` and `make
+handoff-check` take about 62 minutes, most of it characterizing the
 partition and timing the top flat with the path through every partition
 input. `make handoff` writes into
 `build/handoff/mrr_resolver/` and `build/handoff/mrr_top/` the GDS, the LEF
@@ -126,25 +130,36 @@ mode and corner. How to use them is described in the integration notes
 
 ## Open items
 
-`signoff/pending` is empty: no miss is listed. These remain:
+`signoff/pending` is empty: no limit is listed as pending. These remain:
 
-- The top's setup slack is +0.118 ns on the working build of release 1.2,
-  below the aim of +0.150 ns, on the recovery path from the core reset
-  synchronizer in the band's middle to `u_part0`'s `core_rst_n`, about
-  2.5 mm west. One build was made; no further attempt yet.
+- **Partition utilization.** The placed partition is at 56.64% of its core
+  against the specification's 56% (the check rounds to whole percent), on
+  release 1.1's outline of 1,440.00 x 960.12 um, and `check-outline`
+  fails in the clean run of release 1.2, which therefore exited 2. Release
+  1.2's placement stage adds 72 SRAM-output buffers and the buffers of the
+  650 um wire limit, which later stages added before (+272 cells,
+  +7,219 um2 at placement against release 1.1). A die sized at 3:2 for the
+  new placement stage, or fewer cells at placement, would meet both; each
+  needs both levels rebuilt (`runs/release-1.2.rst`, section *Clean run*).
+- **Top setup aim.** The top's setup slack is +0.118 ns against the aim of
+  +0.150 ns, on the core reset's recovery path from the synchronizer in
+  `u_test` to `u_part0`'s `core_rst_n`, about 2.5 mm west. Four changes of
+  the top's flow (setup margins at global route, at the tree and at both,
+  and a data-edge limit of a tenth of the period) reached at best +0.149 ns
+  and otherwise moved the limit to the `scan_in` ports' paths into the
+  partitions, down to -0.444 ns. What limits it is the length of those two
+  families of nets, which one reset synchronizer for four partitions and
+  the port budgets fix; the release keeps its flow (`runs/release-1.2.rst`,
+  section *Top setup against the aim*).
 - The top's ECO still sizes drivers of nets that the router detours past
   a limit, and gives such an SRAM pin a buffer of its own (the east FIFO's
   BIST enables).
-- Release 1.2 is not yet built in a clean run: `make signoff` on a fresh
-  clone, the hand-off and its check, the release runs and the kit's extra
-  DRC rules on both levels' GDS remain. Until then release 1.1 is the
-  signed-off design.
 - The partition's timing views read up to 0.011 ns above flat timing, at
   the partition inputs' setup and at hold launched inside a partition,
   because the top's driver sees the partition's clock pin as a lumped
-  capacitance (`runs/release-1.1.rst`). The top's own Liberty views are
-  characterized in every mode and read at most 0.007 ns above the top's
-  sign-off timing at any port, for a likely reason of the same kind (run
-  record *Top timing views*).
+  capacitance (`runs/release-1.1.rst`). The top's own Liberty views read
+  at most 0.011 ns above the top's sign-off timing at any port of the
+  clean build, for a likely reason of the same kind (`runs/release-1.2.rst`,
+  section *Hand-off*). Both were judged only in OpenSTA.
 - DR-23 is fixed in the RTL and covered by the `reenable` run
   (`runs/dr23-reenable.rst`).
