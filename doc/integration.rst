@@ -186,12 +186,12 @@ top's grid.
      - Metal3
      - ``west_in_data``, ``west_in_ready``, ``west_in_tag``,
        ``west_in_valid`` (79 pins)
-     - y 261.24 to 523.32, pitch 3.36
+     - y 271.32 to 533.40, pitch 3.36
    * - west
      - Metal3
      - ``west_out_data``, ``west_out_ready``, ``west_out_tag``,
        ``west_out_valid`` (79 pins)
-     - y 526.68 to 788.76
+     - y 536.76 to 798.84
    * - east
      - Metal3
      - ``east_out_*`` (79 pins)
@@ -261,29 +261,29 @@ all four quarters streaming the rain scene with four returns per pixel.
      - Average per tap (mA)
      - Run
    * - full load, whole workload run
-     - 206.3
-     - 171.9
-     - 34.4
+     - 207.2
+     - 172.7
+     - 34.5
      - top sign-off, each partition counted by its own sign-off run
    * - full load, two steady rows
-     - 210.1
-     - 175.1
-     - 35.0
+     - 211.0
+     - 175.9
+     - 35.2
      - power check
    * - grid design point, 1.25 times full load
-     - 257.9
-     - 214.9
-     - 43.0
+     - 259.1
+     - 215.9
+     - 43.2
      - top sign-off, scaled
    * - one quarter streaming
-     - 57.6
-     - 48.0
+     - 57.9
+     - 48.2
      - 9.6
      - power check
    * - idle, every quarter enabled and no beat offered
-     - 5.29
-     - 4.41
-     - 0.88
+     - 5.36
+     - 4.47
+     - 0.89
      - power check
 
 The five taps of a rail do not share the current evenly. The north taps run
@@ -293,8 +293,8 @@ been solved on this grid, so do not size a tap's connection for the average
 alone.
 
 Sign-off solves the static drop with ideal supplies at the taps. At full
-load the top drops 0.471% on ``VDD`` and 0.785% (9.42 mV) on ``VSS``
-against the specification's 1.28%, and the partition drops 0.070% against
+load the top drops 0.473% on ``VDD`` and 0.786% (9.43 mV) on ``VSS``
+against the specification's 1.28%, and the partition drops 0.088% against
 0.32% (top sign-off, partition sign-off). The drop of the chip's own grid up
 to the taps adds to these. The IR maps of the hand-off give the drop of
 each workload, with the power of a window of steady rows.
@@ -307,17 +307,17 @@ each workload, with the power of a window of steady rows.
      - ``VDD``
      - ``VSS``
    * - full load
-     - 210.0
-     - 0.480%
-     - 0.800%
+     - 211.0
+     - 0.482%
+     - 0.802%
    * - one quarter streaming
-     - 57.6
-     - 0.203%
-     - 0.244%
+     - 57.9
+     - 0.204%
+     - 0.245%
    * - idle
-     - 5.23
-     - 0.083%
-     - 0.068%
+     - 5.43
+     - 0.062%
+     - 0.053%
 
 Clocks
 ------
@@ -335,13 +335,13 @@ Clocks
      - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40 ns
-     - 4.21 / 2.61 / 1.76 ns
-     - 0.26 ns (0.31 ns in shift)
+     - 4.17 / 2.57 / 1.71 ns
+     - 0.28 ns (0.29 ns in shift)
    * - ``apb_clk``
      - ``apb_pclk``
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.64 / 0.39 / 0.26 ns
+     - 0.65 / 0.40 / 0.26 ns
      - 0.02 ns
 
 The insertion delay is the mean clock arrival at the top's own registers,
@@ -356,7 +356,7 @@ below assume this.
 Timing assumes 220 ps of setup and 50 ps of hold uncertainty on both clocks
 in every mode, and 5% early and late derates on cells and nets. Both clock
 pins are taken as driven by an ``sg13g2_buf_4``. The clock slew at the
-registers is at most 106.5 ps at the typical corner (top sign-off). The two
+registers is at most 60.8 ps at the typical corner (top sign-off). The two
 clocks have no phase or frequency relation. Every crossing between them is
 a synchronized handshake (*Salzwedel-MRR specification*, section *Clocks,
 modes and resets*). Keep ``apb_pclk`` running whenever the core leaves a reset,
@@ -507,16 +507,16 @@ between them without help from the chip.
      - With SRAMs (mW)
    * - full load
      - four quarters streaming
-     - 184.2
-     - 210.1
+     - 185.1
+     - 211.0
    * - one quarter streaming
      - one bit of ``ENABLE`` set
-     - 51.3
-     - 57.6
+     - 51.6
+     - 57.9
    * - idle
      - every quarter enabled, no beat offered
-     - 5.29
-     - 5.29
+     - 5.36
+     - 5.36
 
 A partition whose quarter is disabled stays OFF and draws 9 uW of
 standard-cell power (power check).
@@ -578,8 +578,8 @@ That is 19,637 scan flops. To shift, hold ``test_mode`` and ``scan_en`` at
 ``apb_pclk`` at 40 ns (25 MHz). A full load takes 1,142 shift cycles
 (45.7 us). No chain mixes the two clocks. The shift SDC leaves ``scan_en``
 free, so capture is timed at the same 40 ns period. At-speed capture is not
-constrained. In the top sign-off, shift mode has +14.387 ns of setup slack
-at slow and +0.093 ns of hold slack at fast.
+constrained. In the top sign-off, shift mode has +13.321 ns of setup slack
+at slow and +0.081 ns of hold slack at fast.
 
 The chain lists give every flop in shift order. They are written by the scan
 stage to ``build/mrr_top/scan_chains.txt`` and
@@ -771,134 +771,134 @@ negative where most ports read optimistic.
      - slow
      - setup
      - 428
-     - +0.007
-     - 0.008
-     - -0.0065
+     - +0.011
+     - 0.012
+     - -0.0106
    * - func
      - slow
      - hold
      - 426
-     - +0.007
-     - 0.008
-     - +0.0072
+     - +0.011
+     - 0.012
+     - +0.0119
    * - func
      - typ
      - setup
      - 428
      - +0.006
-     - 0.006
-     - -0.0055
+     - 0.007
+     - -0.0059
    * - func
      - typ
      - hold
      - 426
      - +0.006
-     - 0.006
-     - +0.0061
+     - 0.007
+     - +0.0066
    * - func
      - fast
      - setup
      - 428
-     - +0.006
-     - 0.007
-     - -0.0060
+     - +0.007
+     - 0.008
+     - -0.0073
    * - func
      - fast
      - hold
      - 426
-     - +0.006
-     - 0.007
-     - +0.0067
+     - +0.008
+     - 0.008
+     - +0.0082
    * - shift
      - slow
      - setup
      - 429
-     - +0.007
-     - 0.008
-     - -0.0065
+     - +0.011
+     - 0.012
+     - -0.0106
    * - shift
      - slow
      - hold
      - 427
-     - +0.007
-     - 0.008
-     - +0.0071
+     - +0.011
+     - 0.012
+     - +0.0119
    * - shift
      - typ
      - setup
      - 429
      - +0.006
-     - 0.006
-     - -0.0055
+     - 0.007
+     - -0.0059
    * - shift
      - typ
      - hold
      - 427
      - +0.006
-     - 0.006
-     - +0.0061
+     - 0.007
+     - +0.0066
    * - shift
      - fast
-     - setup
-     - 429
-     - +0.006
-     - 0.007
-     - -0.0060
-   * - shift
-     - fast
-     - hold
-     - 427
-     - +0.006
-     - 0.007
-     - +0.0067
-   * - mbist
-     - slow
      - setup
      - 429
      - +0.007
      - 0.008
-     - -0.0065
+     - -0.0073
+   * - shift
+     - fast
+     - hold
+     - 427
+     - +0.008
+     - 0.008
+     - +0.0082
+   * - mbist
+     - slow
+     - setup
+     - 429
+     - +0.011
+     - 0.012
+     - -0.0106
    * - mbist
      - slow
      - hold
      - 427
+     - +0.011
+     - 0.012
+     - +0.0119
+   * - mbist
+     - typ
+     - setup
+     - 429
+     - +0.006
+     - 0.007
+     - -0.0059
+   * - mbist
+     - typ
+     - hold
+     - 427
+     - +0.006
+     - 0.007
+     - +0.0066
+   * - mbist
+     - fast
+     - setup
+     - 429
      - +0.007
      - 0.008
-     - +0.0071
-   * - mbist
-     - typ
-     - setup
-     - 429
-     - +0.006
-     - 0.006
-     - -0.0055
-   * - mbist
-     - typ
-     - hold
-     - 427
-     - +0.006
-     - 0.006
-     - +0.0061
-   * - mbist
-     - fast
-     - setup
-     - 429
-     - +0.006
-     - 0.007
-     - -0.0060
+     - -0.0073
    * - mbist
      - fast
      - hold
      - 427
-     - +0.006
-     - 0.007
-     - +0.0067
+     - +0.008
+     - 0.008
+     - +0.0082
 
-The view reads no port more than 0.007 ns above sign-off. In every mode
-and corner the inputs' setup and the outputs' hold read 6 to 7 ps high,
+The view reads no port more than 0.011 ns above sign-off. In every mode
+and corner the inputs' setup and the outputs' hold read 6 to 11 ps high,
 and the inputs' hold and the outputs' setup as much low, which points to a
 clock that reaches the view's registers later than in the routed top. The harness's driver sees
-the clock pin as one lumped capacitance (0.057 pF at slow), which is the
+the clock pin as one lumped capacitance, which is the
 likely cause. It has not been separated from the other parts.
 
 Partition timing views
@@ -931,9 +931,10 @@ pin to 0.60 ns, the ends of their tables.
 Against flat timing of the top with four partition netlists, in func, shift
 and mbist at slow and fast, the top timed on these views read no endpoint
 more than 0.020 ns above flat timing, and the median and worst pessimism of
-each mode and corner are in the run record *Release 1.1*. The remaining
+each mode and corner are in the run record *Release 1.2*, section
+*Hand-off*. The remaining
 optimism comes from the clock pin, which the top's driver sees as a lumped
-0.116 pF. Keep 0.02 ns at the partition's pins if you time the top on the
+capacitance. Keep 0.02 ns at the partition's pins if you time the top on the
 views alone.
 
 Antenna figures
@@ -952,29 +953,31 @@ layer.
 
 The top's release run now checks the partition's inputs for antennas. Its
 report for release 1.0 noted "not checked, for want of ANTENNAGATEAREA in
-the LEF: the inputs of mrr_resolver". For release 1.1 the antenna check
-carries no note, and found 0 nets breaking an antenna rule (run record
-*Release 1.1*).
+the LEF: the inputs of mrr_resolver". Since release 1.1 the antenna check
+carries no note; in release 1.2's release run it found 0 nets breaking an
+antenna rule (run record *Release 1.2*).
 
 Known limitations
 -----------------
 
 ``signoff/pending`` lists no miss. These limitations concern integration:
 
-- The top's sign-off runs the kit's main deck. Its extra rules ran once on
-  the top's release GDS, with the partitions and the FIFO SRAMs as black
-  boxes, and passed (run record *Release 1.1*). Density was checked at
-  neither level, and the GDS holds no metal fill.
+- The release runs of both levels run the kit's main deck. Its extra rules
+  ran once on each level's release GDS, with the partitions and the kit's
+  SRAMs as black boxes, and passed (run record *Release 1.2*). Density was
+  checked at neither level, and the GDS holds no metal fill.
 - The split of the supply current among the five taps has not been solved
   on this grid.
 - No test patterns are delivered. The scan shift simulation passes through
   every chain of the clean run's layouts.
-- The top's hold margin is +0.093 ns at fast in its sign-off, from
-  ``u_fifo_west`` into ``u_merge``, and +0.089 ns in flat timing, from
-  ``u_part0``'s result outputs into ``u_fifo_west``.
-- Setup at the top is +0.045 ns at slow, from ``scan_in[0]`` into
-  ``u_part0`` at the functional period, so the chip must keep the input
-  budget of the scan inputs (3.6 ns from the mean clock arrival) in the
+- The top's hold margin is +0.081 ns at fast in its sign-off and in flat
+  timing, from ``u_config.shadow[22]`` to ``u_config.shadow[67]``.
+- Setup at the top is +0.118 ns at slow, on the core reset's recovery
+  from the synchronizer in ``u_test`` into ``u_part0`` (+0.108 ns in flat
+  timing, at ``u_part0``'s ``u_hist_buffer`` registers). The next paths are
+  the scan inputs into the partitions at the functional period (+0.207 ns,
+  ``scan_in[15]`` into ``u_part3``), so the chip must keep the input budget
+  of the scan inputs (3.6 ns from the mean clock arrival) in the
   functional and BIST modes too.
 
 Runs cited
@@ -988,25 +991,25 @@ Runs cited
      - Record
    * - top sign-off
      - whole ``signoff run`` of ``mrr_top`` in the clean ``make signoff`` run of
-       release 1.1 (commit 8915cb7) that ended ``SIGNOFF PASS``
-     - *Release 1.1*
+       release 1.2 (commit a99428e) that ended ``SIGNOFF PASS``
+     - *Release 1.2*
    * - routed top
      - the routed database that the top sign-off read
      - the same
    * - partition sign-off
      - whole ``signoff run`` of ``mrr_resolver`` in the same run, ``SIGNOFF
-       PASS``, on the layout that release 1.0 signed off
+       PASS``
      - the same
    * - routed partition
      - the routed database that the partition sign-off read
      - the same
    * - power check
      - ``make power`` and ``make ir-maps`` on the routed netlists and
-       layouts of the clean ``make signoff`` run of release 1.1, at the
+       layouts of the clean ``make signoff`` run of release 1.2, at the
        typical corner
-     - *Release 1.1*, section *Clean run*
+     - *Release 1.2*, section *Clean run*
    * - top view check
-     - ``make handoff-top`` and the port comparison of ``make
-       handoff-check`` on the routed top, sign-off parasitics and hand-off
-       SDCs of the top sign-off, with the characterized views of this page
-     - *Top timing views*
+     - the port comparison of ``make handoff-check`` on the routed top,
+       sign-off parasitics and hand-off SDCs of the top sign-off, with the
+       characterized views of this page
+     - *Release 1.2*, section *Hand-off*

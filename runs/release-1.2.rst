@@ -323,6 +323,12 @@ partition's worst setup path ends at the same register, from
 ``u_consistency.column[2]``, at +0.319 ns, and the next one
 (``u_consistency.picked[2]`` to ``list_write_data[1]``) is at +0.388 ns.
 
+The side pins start above the list SRAMs, so the west and east pin groups
+of release 1.2 lie 10.08 um higher than in release 1.1 (``west_in_*`` from
+y 271.32 um, ``west_out_*`` to 798.84 um); they stay on their edges at the
+same pitch, and the neighbor partitions' groups still meet across straight
+channels. The integration notes give the new heights.
+
 The three arrangements at placement, the same scale (release 1.1's stacked
 SRAMs first):
 
