@@ -487,6 +487,16 @@ fewer cells at placement, would meet both, and needs both levels rebuilt.
 This is a miss of release 1.2, listed in the README. After routing the
 partition is at 59.53% (release 1.1: 59.03%).
 
+The floorplan sizes the die from the synthesized cell area times
+``placed_growth`` (1.06, set on release 1.1's placement stage). The new
+placement stage grew the cells by 1.073 (529,066 against 493,112 um2). With
+``placed_growth`` at 1.073 in a scratch tree, the partition ran from the
+floorplan to placement only: die 1,445.76 x 963.90 um (width over height
+1.4999), 56.2% placed by the floorplan check (``check_floorplan.py``, all
+items passed). The routed levels, the top on the taller partition and the
+outline check were not run on it, and release 1.2 does not carry the
+change.
+
 .. list-table:: Stage times of the clean run, with four make jobs
    :header-rows: 1
 

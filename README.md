@@ -140,7 +140,9 @@ mode and corner. How to use them is described in the integration notes
   650 um wire limit, which later stages added before (+272 cells,
   +7,219 um2 at placement against release 1.1). A die sized at 3:2 for the
   new placement stage, or fewer cells at placement, would meet both; each
-  needs both levels rebuilt (`runs/release-1.2.rst`, section *Clean run*).
+  needs both levels rebuilt. With the floorplan's `placed_growth` at 1.073
+  the partition placed at 56.2% on a 1,445.76 x 963.90 um die, in a run to
+  placement only (`runs/release-1.2.rst`, section *Clean run*).
 - **Top setup aim.** The top's setup slack is +0.118 ns against the aim of
   +0.150 ns, on the core reset's recovery path from the synchronizer in
   `u_test` to `u_part0`'s `core_rst_n`, about 2.5 mm west. Four changes of
