@@ -180,8 +180,14 @@ the fitted 0.44 ohm/um and 0.21 fF/um at slow.
      - 15.92
      - 1,360
 
-The limit is the ``sg13g2_buf_4`` figure, rounded down, because the
-resizer's repeaters on long nets are mostly of that size. The wire's
+The limit is the ``sg13g2_buf_4`` figure, rounded down. The resizer
+chooses its repeaters' size itself: left free, it put ``sg13g2_buf_8`` on
+219 of the partition's 239 wires that placement split. The partition's
+placement repair therefore bars ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+(``repeater_dont_use`` in its settings), which keeps its repeaters at the
+size of the derivation and its placed cell area inside the die that 56%
+utilization and the die area bound allow; the later repairs may use every
+buffer. The top leaves its placement repair free. The wire's
 resistance is low here, so the spacing that gives the least delay per
 length (about 1.7 mm for every buffer) lies far beyond the point where the
 edge slows the next gate. On the top of release 1.1 an ``sg13g2_buf_16``
@@ -193,8 +199,10 @@ Macro outputs
 
 The resizer neither sizes nor buffers a net that a macro drives. After
 global placement, every SRAM read pin and, at the top, every partition
-output whose net spans 100 um or more gets an ``sg13g2_buf_8`` at the
-pin, and repair then splits the net further. A read pin whose only load is
+output whose net spans 100 um or more gets a buffer at the pin
+(``macro_output_buffer``: ``sg13g2_buf_4`` in the partition, whose input
+loads the SRAM's pin with 3.46 fF, and ``sg13g2_buf_8`` at the top), and
+repair then splits the net further. A read pin whose only load is
 its capture register beside the SRAM keeps its plain wire.
 
 Clock tree
@@ -250,7 +258,10 @@ removed again before fill, so that they do not reach the GDS.
 After global routing, slew, capacitance, setup and hold are repaired on the
 estimated routes, with margins of 20%, 0.1 ns and 0.1 ns for the wires
 that the repair adds or moves, and the changed nets are routed globally
-again. Antennas are repaired on the global routes, and the stage saves
+again. In the partition, slew and capacitance are then repaired once more:
+the first pass can leave a weak driver behind the repeater that it puts at
+a wire's far end (an ``sg13g2_o21ai_1`` read 3.2 ns against the 2.5 ns
+limit, and no later stage repaired it). Antennas are repaired on the global routes, and the stage saves
 ``groute.odb`` with the guides. The route stage routes in detail, repairs
 the antennas that are left and routes again, at most three times, then
 extracts. It fails on any router violation and hands remaining antenna

@@ -63,5 +63,8 @@ set repair_setup 1
 # strip above is fenced for the histogram nets.
 set max_displacement {1000 1000}
 set max_wire_length 650
+# Placement's repeaters: the partition outputs' buffers are sg13g2_buf_8, and the wire repair may use any buffer.
+set macro_output_buffer sg13g2_buf_8
+set repeater_dont_use {}
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2

@@ -24,7 +24,7 @@ estimate_parasitics -placement
 # long net keeps its slow edge. A buffer at the pin takes the whole net, and repair_design then splits it further. A
 # read pin whose only load is its register beside the SRAM keeps its plain wire.
 set block [ord::get_db_block]
-set output_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set output_buffer [[ord::get_db] findMaster $macro_output_buffer]
 set macro_reach 100.0
 set macro_outputs 0
 foreach inst [$block getInsts] {
@@ -60,8 +60,15 @@ puts "Macro outputs buffered: $macro_outputs"
 estimate_parasitics -placement
 
 # Repair and legalize
-# Wires are split at the length over which a sg13g2_buf_4 keeps the far-end edge within 0.25 ns at slow.
+# Wires are split at the length over which a sg13g2_buf_4 keeps the far-end edge within 0.25 ns at slow. A level
+# that bars larger repeaters here gets them back for the repairs that follow.
+if {[llength $repeater_dont_use]} {
+  set_dont_use $repeater_dont_use
+}
 repair_design -max_wire_length $max_wire_length
+if {[llength $repeater_dont_use]} {
+  unset_dont_use $repeater_dont_use
+}
 if {$repair_setup} {
   repair_timing -setup -skip_last_gasp -repair_tns 0
 }

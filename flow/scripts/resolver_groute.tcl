@@ -92,6 +92,16 @@ fence_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
+# Repair the limits again after timing repair
+# The first repair split a 413 um wire with an sg13g2_buf_8 at its far end, behind an sg13g2_o21ai_1 whose edge then
+# read 3.2 ns against the 2.5 ns limit; no later stage repaired it, and sign-off failed its slew at 2.81 ns. In a trial
+# on that stage's database, a second pass left no slew or load violation.
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
+global_route -start_incremental
+fence_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_limits.rpt
+estimate_parasitics -global_routing
 report_corners
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/reports/global_route_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
