@@ -280,7 +280,13 @@ The stage sizes up the driver of each net that breaks a limit once routed,
 since ``repair_design`` judges a net on an estimate of its wire and misses
 a detour of the router: a buffer goes up to ``sg13g2_buf_8`` and an
 ``sg13g2_buf_8`` to ``sg13g2_buf_16``, and at the top a single-drive gate
-to its ``_2`` form. A histogram SRAM's ``A_DIN`` ended at its 0.60 ns
+to its ``_2`` form; a top gate that the kit has in no stronger size gets an
+``sg13g2_buf_8`` beside its output that takes its loads (an
+``sg13g2_o21ai_1`` drove 0.36 pF across the band with a 5.36 ns edge). A
+second electrical repair at the top's global route, as the partition's
+stage has, was tried for that net: it put 281 buffers on 177 nets,
+legalization moved one of them 987 um, and the incremental global route
+after it had not ended 12 minutes later. A histogram SRAM's ``A_DIN`` ended at its 0.60 ns
 limit on the partition, and at the top the east FIFO's ``A_BIST_WEN`` read
 0.66 ns behind an ``sg13g2_buf_8`` whose 383 um of pins took 1,484 um of
 wire. The nets that join only partition pins are kept from repair, at the

@@ -46,6 +46,7 @@ set violators [utl::teeStringEnd]
 # 0.40 ns against 0.38 ns at fast, behind 1,669 um of wire.
 set weak {}
 set buffered {}
+set gated {}
 set pin_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
   set split [string last / $name]
@@ -80,11 +81,39 @@ foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+
       if {![catch {replace_cell [$driver getName] ${function}_2}]} {
         lappend weak [$driver getName]
       }
+    } elseif {$design eq "mrr_top" && ![[$driver getMaster] isBlock] && ![regexp {^sg13g2_buf_} $master]} {
+      # A gate with no stronger size gets a buffer beside its output that takes its loads. An sg13g2_o21ai_1 drove
+      # 372 um east across the band, which the router took round to 0.36 pF, with a 5.36 ns edge against 2.5 ns;
+      # the kit has no stronger o21ai. A second electrical repair at the top's global route, as the partition has,
+      # put 281 buffers on 177 nets, legalization moved one of them 987 um, and the incremental global route that
+      # followed had not ended 12 minutes later.
+      set label [string map {. _ / _ \\ _ \[ _ \] _ $ _} [$driver getName]]
+      set buffer [odb::dbInst_create $block $pin_buffer gate_buffer_$label]
+      set box [$other getBBox]
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      set net [$other getNet]
+      set far [odb::dbNet_create $block gate_net_$label]
+      foreach load [$net getITerms] {
+        if {$load ne $other} {
+          $load disconnect
+          $load connect $far
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $far
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $far
+      lappend weak [$driver getName] [$buffer getName]
+      lappend gated [$driver getName]
+      break
     }
   }
 }
 global_connect
-puts "Drivers sized up on nets over a limit: [llength $weak], macro pins given a buffer: [llength $buffered]"
+puts "Drivers sized up on nets over a limit: [expr {[llength $weak] - 2 * [llength $gated]}], macro pins given a buffer: [llength $buffered], gates given a buffer: [llength $gated]"
 
 # Keep repair off the nets between two partitions
 # Such a net crosses a plain channel, where no cell may sit. Hold repair on the global routes put 21 delay cells on
