@@ -261,7 +261,7 @@ all four quarters streaming the rain scene with four returns per pixel.
      - Average per tap (mA)
      - Run
    * - full load, whole workload run
-     - 207.2
+     - 207.3
      - 172.7
      - 34.5
      - top sign-off, each partition counted by its own sign-off run
@@ -335,14 +335,14 @@ Clocks
      - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40 ns
-     - 4.17 / 2.57 / 1.71 ns
-     - 0.28 ns (0.29 ns in shift)
+     - 4.08 / 2.52 / 1.68 ns
+     - 0.36 ns (0.37 ns in shift)
    * - ``apb_clk``
      - ``apb_pclk``
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.65 / 0.40 / 0.26 ns
-     - 0.02 ns
+     - 0.64 / 0.40 / 0.26 ns
+     - 0.14 ns
 
 The insertion delay is the mean clock arrival at the top's own registers,
 counted from the clock pin. The registers inside the partitions are
@@ -356,15 +356,15 @@ below assume this.
 Timing assumes 220 ps of setup and 50 ps of hold uncertainty on both clocks
 in every mode, and 5% early and late derates on cells and nets. Both clock
 pins are taken as driven by an ``sg13g2_buf_4``. The clock slew at the
-registers is at most 60.8 ps at the typical corner (top sign-off). The two
+registers is at most 58.5 ps at the typical corner (top sign-off). The two
 clocks have no phase or frequency relation. Every crossing between them is
 a synchronized handshake (*Salzwedel-MRR specification*, section *Clocks,
 modes and resets*). Keep ``apb_pclk`` running whenever the core leaves a reset,
 because the core then reloads its configuration from the APB registers.
 
 Inside a partition the tree from its ``core_clk`` pin to its registers
-takes 1.60 to 2.04 ns at slow, 1.02 to 1.31 ns at typical and 0.69 to
-0.88 ns at fast. These are the ``min_clock_tree_path`` and
+takes 1.82 to 2.25 ns at slow, 1.15 to 1.47 ns at typical and 0.78 to
+1.03 ns at fast. These are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the partition's Liberty views, written from
 the routed partition of the partition sign-off.
 
@@ -578,8 +578,8 @@ That is 19,637 scan flops. To shift, hold ``test_mode`` and ``scan_en`` at
 ``apb_pclk`` at 40 ns (25 MHz). A full load takes 1,142 shift cycles
 (45.7 us). No chain mixes the two clocks. The shift SDC leaves ``scan_en``
 free, so capture is timed at the same 40 ns period. At-speed capture is not
-constrained. In the top sign-off, shift mode has +13.321 ns of setup slack
-at slow and +0.081 ns of hold slack at fast.
+constrained. In the top sign-off, shift mode has +14.484 ns of setup slack
+at slow and +0.085 ns of hold slack at fast.
 
 The chain lists give every flop in shift order. They are written by the scan
 stage to ``build/mrr_top/scan_chains.txt`` and
@@ -932,7 +932,7 @@ Against flat timing of the top with four partition netlists, in func, shift
 and mbist at slow and fast, the top timed on these views read no endpoint
 more than 0.020 ns above flat timing, and the median and worst pessimism of
 each mode and corner are in the run record *Release 1.2*, section
-*Hand-off*. The remaining
+*Hand-off of the first clean run*. The remaining
 optimism comes from the clock pin, which the top's driver sees as a lumped
 capacitance. Keep 0.02 ns at the partition's pins if you time the top on the
 views alone.
@@ -970,15 +970,18 @@ Known limitations
   on this grid.
 - No test patterns are delivered. The scan shift simulation passes through
   every chain of the clean run's layouts.
-- The top's hold margin is +0.081 ns at fast in its sign-off and in flat
-  timing, from ``u_config.shadow[22]`` to ``u_config.shadow[67]``.
-- Setup at the top is +0.118 ns at slow, on the core reset's recovery
-  from the synchronizer in ``u_test`` into ``u_part0`` (+0.108 ns in flat
-  timing, at ``u_part0``'s ``u_hist_buffer`` registers). The next paths are
-  the scan inputs into the partitions at the functional period (+0.207 ns,
-  ``scan_in[15]`` into ``u_part3``), so the chip must keep the input budget
-  of the scan inputs (3.6 ns from the mean clock arrival) in the
-  functional and BIST modes too.
+- The top's hold margin is +0.085 ns at fast in its sign-off, from
+  ``u_fifo_west.write_data[5]`` into ``A_DIN[5]`` of the west FIFO SRAM.
+  Flat timing of the first clean run read +0.081 ns, from
+  ``u_config.shadow[22]`` to ``u_config.shadow[67]``.
+- Setup at the top is +0.145 ns at slow, from ``u_fifo_east.dout_valid``
+  to ``u_fifo_west.queue_tail[30]``. The worst scan input into a partition
+  at the functional period reads +0.169 ns (``scan_in[1]`` into
+  ``u_part0``), so the chip must keep the input budget of the scan inputs
+  (3.6 ns from the mean clock arrival) in the functional and BIST modes
+  too. The core reset's recovery from the synchronizer in ``u_test`` reads
+  +1.070 ns into ``u_part3``. Flat timing of the first clean run read
+  +0.108 ns on that reset, at ``u_part0``'s ``u_hist_buffer`` registers.
 
 Runs cited
 ----------
@@ -991,7 +994,7 @@ Runs cited
      - Record
    * - top sign-off
      - whole ``signoff run`` of ``mrr_top`` in the clean ``make signoff`` run of
-       release 1.2 (commit a99428e) that ended ``SIGNOFF PASS``
+       release 1.2 (commit 5223cbc) that ended ``SIGNOFF PASS``
      - *Release 1.2*
    * - routed top
      - the routed database that the top sign-off read
@@ -1005,11 +1008,11 @@ Runs cited
      - the same
    * - power check
      - ``make power`` and ``make ir-maps`` on the routed netlists and
-       layouts of the clean ``make signoff`` run of release 1.2, at the
-       typical corner
-     - *Release 1.2*, section *Clean run*
+       layouts of the first clean ``make signoff`` run of release 1.2
+       (commit a99428e), at the typical corner
+     - *Release 1.2*, section *First clean run*
    * - top view check
      - the port comparison of ``make handoff-check`` on the routed top,
-       sign-off parasitics and hand-off SDCs of the top sign-off, with the
-       characterized views of this page
-     - *Release 1.2*, section *Hand-off*
+       sign-off parasitics and hand-off SDCs of the first clean run
+       (commit a99428e), with that run's characterized views
+     - *Release 1.2*, section *Hand-off of the first clean run*

@@ -1,10 +1,13 @@
 Release 1.2
 ===========
 
-Release 1.2 of Salzwedel-MRR is the design of commit a99428e. The RTL and
+Release 1.2 of Salzwedel-MRR is the design of commit 5223cbc. The RTL and
 the testbench are those of release 1.1 (frozen at commit 3783bc5 with the
 DR-23 change). The flow, the partition's floorplan and the top's timing
-views are new, and both levels were built again from synthesis.
+views are new, and both levels were built again from synthesis. A first
+clean run, of commit a99428e, missed the partition's utilization; the
+changes that followed are in *Die area and the second build*, that run in
+*First clean run*, and the run of the release in *Clean run*.
 
 What changed from 1.1
 ---------------------
@@ -30,8 +33,8 @@ run record *Flow against sign-off, and the facing list SRAMs*.
      - the stock layer values read release 1.1's routed partition at
        +0.250 ns where extraction read -0.169 ns
      - at sign-off's 200 worst endpoints of every mode, corner and check,
-       the routed flow is within 0.0001 ns of sign-off on the partition and
-       0.0038 ns on the top
+       the routed flow is within 0.0005 ns of sign-off on the partition and
+       0.0040 ns on the top
    * - Each corner's port budgets count from the register that sign-off
        finds at that corner (``read_corner_constraints`` in ``load.tcl``)
      - OpenSTA keeps one reference pin per port and clock edge; with both
@@ -48,6 +51,19 @@ run record *Flow against sign-off, and the facing list SRAMs*.
        repairs (``scripts/wire_length.py`` gives the derivation)
      - the ECO buffered them in release 1.1
      - no such repair left in the ECO
+   * - The partition's placement repair keeps its repeaters at the
+       ``sg13g2_buf_4`` of the 650 um derivation, and its SRAM output
+       buffers are ``sg13g2_buf_4``
+     - with ``sg13g2_buf_8`` the partition placed at 56.64% on release
+       1.1's die, and the next larger 3:2 die broke the die area bound of
+       1.39 mm2
+     - 56.44% placed on release 1.1's die
+   * - The partition's global-route stage repairs slew and load again after
+       timing repair; the top's ECO gives a gate that the kit has in no
+       stronger size a buffer beside its output
+     - a gate behind a far repeater (partition) and one across the band
+       (top) broke the slew limit, and no later stage repaired them
+     - no slew or load miss at either level's sign-off
    * - The tree's stage gives a leaf buffer to each register on a clock net
        that straddles a macro or spans more than 300 um; clusters of 50 um
      - the tree builder hung capture registers beside the list SRAMs on
@@ -85,9 +101,10 @@ run record *Flow against sign-off, and the facing list SRAMs*.
 Flow against sign-off
 ---------------------
 
-``python3 scripts/correlate.py mrr_resolver mrr_top`` on the working build
-of commit a99428e, whose layouts the clean run below rebuilt (the same DEF
-at both levels; see *Clean run*). "Flow" is the stage's own reading: both
+``python3 scripts/correlate.py`` at each level on the working build of
+commit 5223cbc, whose layouts the clean run below rebuilt (see *Clean
+run*; the tables of the first build, of commit a99428e, are in this
+record at commit 975264c). "Flow" is the stage's own reading: both
 corners, its parasitics, ``scan_en`` and ``mbist_mode`` left free.
 "Sign-off" is ``signoff run ... --only timing`` on that stage's database,
 the worst of the three modes. Slack in ns; the ECO columns count cells
@@ -104,45 +121,45 @@ added, resized and moved by ``scripts/eco_changes.py``.
      - ECO added, resized, moved
    * - place
      - flow
-     - +0.064
+     - -0.098
      - -0.403
      - -0.196
      -
    * - cts
      - flow
-     - +0.107
-     - +0.146
+     - +0.046
+     - +0.160
      - +0.044
      -
    * - groute
      - flow
-     - +0.081
-     - +0.300
+     - +0.097
+     - +0.253
      - +0.100
      -
    * - route
      - flow / sign-off
-     - +0.247 / +0.321
-     - +0.214 / +0.214
-     - +0.043 / +0.043
+     - +0.164 / +0.164
+     - +0.174 / +0.174
+     - +0.040 / +0.041
      -
    * - eco_first
      - flow / sign-off
-     - +0.247 / +0.320
-     - +0.279 / +0.279
-     - +0.072 / +0.073
-     - 8, 1, 52
+     - +0.164 / +0.164
+     - +0.289 / +0.289
+     - +0.087 / +0.087
+     - 9, 1, 28
    * - eco_second
      - flow / sign-off
-     - +0.246 / +0.319
-     - +0.278 / +0.278
-     - +0.090 / +0.090
-     - 1, 0, 3
+     - +0.164 / +0.164
+     - +0.289 / +0.289
+     - +0.087 / +0.087
+     - 0, 0, 0
    * - eco
      - flow / sign-off
-     - +0.246 / +0.319
-     - +0.278 / +0.278
-     - +0.090 / +0.090
+     - +0.164 / +0.164
+     - +0.289 / +0.289
+     - +0.087 / +0.087
      - 0, 0, 0
 
 .. list-table:: Top
@@ -156,50 +173,48 @@ added, resized and moved by ``scripts/eco_changes.py``.
      - ECO added, resized, moved
    * - place
      - flow
-     - -0.059
-     - -0.584
-     - -0.701
+     - +0.082
+     - -0.582
+     - -0.711
      -
    * - cts
      - flow
-     - +0.011
-     - +0.124
-     - +0.039
+     - +0.044
+     - +0.087
+     - +0.046
      -
    * - groute
      - flow
-     - +0.088
-     - +0.225
-     - +0.096
+     - +0.055
+     - +0.210
+     - +0.099
      -
    * - route
      - flow / sign-off
-     - +0.117 / +0.117
-     - +0.204 / +0.204
-     - +0.068 / +0.068
+     - -0.910 / -0.910
+     - +0.237 / +0.237
+     - +0.056 / +0.056
      -
    * - eco_first
      - flow / sign-off
-     - -0.364 / -0.363
-     - +0.205 / +0.205
-     - +0.081 / +0.081
-     - 6, 5, 16
+     - -0.442 / -0.443
+     - +0.245 / +0.245
+     - +0.085 / +0.085
+     - 6, 7, 21
    * - eco_second
      - flow / sign-off
-     - +0.118 / +0.118
-     - +0.203 / +0.203
-     - +0.081 / +0.081
-     - 1, 2, 5
+     - +0.145 / +0.145
+     - +0.235 / +0.235
+     - +0.085 / +0.085
+     - 2, 1, 9
    * - eco
      - flow / sign-off
-     - +0.118 / +0.118
-     - +0.203 / +0.203
-     - +0.081 / +0.081
+     - +0.145 / +0.145
+     - +0.235 / +0.235
+     - +0.085 / +0.085
      - 0, 0, 0
 
-The partition's flow reads its worst setup path on ``scan_en``, which the
-flow leaves free and sign-off holds at 0 in func and mbist, so the flow's
-setup figure lies below sign-off's there. At sign-off's 200 worst endpoints
+At sign-off's 200 worst endpoints
 of every mode, corner and check, the flow's slack differed from sign-off's
 by at most:
 
@@ -211,22 +226,29 @@ by at most:
      - After the ECO
      - Bound
    * - partition
-     - 0.0001 ns
-     - 0.0001 ns
+     - 0.0003 ns
+     - 0.0005 ns
      - 0.020 ns
    * - top
-     - 0.0038 ns
-     - 0.0090 ns
+     - 0.0040 ns
+     - 0.0037 ns
      - 0.020 ns
 
-No endpoint of those sets was missing from the flow's timing. The first
-round of the top's ECO left one path at -0.363 ns on the estimate of a wire
-that it had added, and the second round repaired it on its extraction.
+No endpoint of those sets was missing from the flow's timing. The top's
+routed database read -0.910 ns at slow before the ECO, through the
+``sg13g2_o21ai_1`` whose net the router took to 0.36 pF (section *Die area
+and the second build*), so the top misses the aim of a routed database
+that meets setup before any ECO. The first ECO round buffered that gate
+and left one path at -0.443 ns on the estimate of a wire that it had
+added, and the second round repaired it on its extraction.
 
 Clock insertion and spread over the registers at slow, from the same
-sessions: the partition 2.160 ns mean (1.993 to 2.444 ns), the top
-4.168 ns (3.942 to 4.461 ns), 57% of the period. No ECO round at either
-level added a clock buffer.
+sessions: the partition 2.194 ns mean (2.024 to 2.456 ns), the top
+4.079 ns (3.839 to 4.447 ns), 56% of the period. The ECO rounds added no
+clock buffer: the partition's added eight hold delay cells and a fanout
+buffer; the top's three hold delay cells, three antenna diodes, the gate
+buffer, two SRAM pin buffers, a wire buffer and a slew buffer of
+``repair_design``.
 
 ECO counts
 ----------
@@ -243,28 +265,32 @@ before it:
      - Release 1.2
    * - partition, first round
      - 8, 6, 27
-     - 8, 1, 52
+     - 9, 1, 28
    * - partition, second round
      - 0, 7, 32
-     - 1, 0, 3
+     - 0, 0, 0
    * - partition, third round
      - 0, 0, 0
      - 0, 0, 0
    * - top, first round
      - 41, 28, 90
-     - 6, 5, 16
+     - 6, 7, 21
    * - top, second round
      - 13, 18, 55
-     - 1, 2, 5
+     - 2, 1, 9
    * - top, third round
      - 0, 4, 2
      - 0, 0, 0
 
-The cells that the ECO still adds are hold buffers at fast and antenna
-diodes. The resized ones are drivers of nets that the router detoured past
-a limit; at the top one such net, the east FIFO's ``A_BIST_MEN``, kept
-0.40 ns against 0.38 ns at fast behind an ``sg13g2_buf_16``, and the second
-round gave the pin a buffer of its own. The moved cells are those that
+The release 1.2 column is the working build of commit 5223cbc (the first
+build's counts, of commit a99428e, were 8, 1, 52 and 1, 0, 3 in the
+partition, 6, 5, 16 and 1, 2, 5 at the top). The cells that the ECO still
+adds are hold buffers at fast and antenna diodes, and at the top the gate
+buffer of *Die area and the second build*. The resized ones are drivers of
+nets that the router detoured past a limit; at the top the west FIFO's
+``A_BIST_ADDR[0]`` and ``[1]`` kept 0.47 and 0.41 ns against 0.38 ns at
+fast after the first round, and the second round gave each pin a buffer of
+its own. The moved cells are those that
 legalization shifted to make room. The repairs that remain in the ECO are
 listed in the back-end notes.
 
@@ -319,9 +345,10 @@ The 160 um channel drew the stage's list write registers into it, and its
 worst path stayed 0.075 ns short at global route. Release 1.1's worst
 partition path ran from ``u_consistency.need_frame[3]`` to
 ``u_consistency.entry[0]`` at +0.085 ns. In release 1.2's sign-off the
-partition's worst setup path ends at the same register, from
-``u_consistency.column[2]``, at +0.319 ns, and the next one
-(``u_consistency.picked[2]`` to ``list_write_data[1]``) is at +0.388 ns.
+partition's worst setup path of the first build ended at the same
+register, from ``u_consistency.column[2]``, at +0.319 ns. In the second
+build, with the placement's smaller repeaters, the worst is
+``u_consistency.step[1]`` to ``u_consistency.close[3]`` at +0.164 ns.
 
 The side pins start above the list SRAMs, so the west and east pin groups
 of release 1.2 lie 10.08 um higher than in release 1.1 (``west_in_*`` from
@@ -341,25 +368,39 @@ SRAMs first):
 .. image:: img/mrr_resolver-list-facing100-placed.png
    :width: 100%
 
-The partition of release 1.2, placed and routed (1,600 pixels wide), and a
-zoom of the routed list-SRAM area (1,600 pixels wide), all rendered from the
-working build whose DEF the clean run rebuilt:
+The partition of release 1.2, placed and routed (1,600 pixels wide), and
+zooms of the list-SRAM area placed and routed (1,600 pixels wide), all
+rendered from the working build of commit 5223cbc (``make
+pictures-resolver``); the first build's are ``img/flow-closure-*.png``:
 
-.. image:: img/flow-closure-partition-placed.png
+.. image:: img/release-1.2-partition-placed.png
    :width: 100%
 
-.. image:: img/flow-closure-partition-routed.png
+.. image:: img/release-1.2-partition-routed.png
    :width: 100%
 
-.. image:: img/flow-closure-list-routed.png
+.. image:: img/release-1.2-list-placed.png
+   :width: 100%
+
+.. image:: img/release-1.2-list-routed.png
+   :width: 100%
+
+The top, placed and routed, from the same build (``make pictures-top``):
+
+.. image:: img/release-1.2-top-placed.png
+   :width: 100%
+
+.. image:: img/release-1.2-top-routed.png
    :width: 100%
 
 Top setup against the aim
 -------------------------
 
 The aim is +0.150 ns of setup at slow in every mode at both levels and
-+0.050 ns of hold at fast. The partition meets it (+0.319 and +0.090 ns).
-The top's hold meets it (+0.081 ns); its setup is +0.118 ns, on the
++0.050 ns of hold at fast. This section describes the first build (commit
+a99428e); the second build's figures close it. In the first build the
+partition met it (+0.319 and +0.090 ns). The top's hold met it
+(+0.081 ns); its setup was +0.118 ns, on the
 recovery check from ``u_test.u_core_reset_sync.q`` to ``u_part0``'s
 ``core_rst_n``, about 2.5 mm west of the synchronizer. On that path the
 reset's test bypass multiplexer, an ``sg13g2_mux2_1``, drives 0.175 pF
@@ -439,8 +480,96 @@ reset beside each partition would need an RTL change, which this release
 does not make. Routing those nets on the upper metals with a wider rule was
 not tried.
 
-Clean run
----------
+In the second build (commit 5223cbc) the partition meets the aim at
++0.164 ns and +0.087 ns. The top's hold meets it (+0.085 ns); its setup is
++0.145 ns, 0.005 ns short, on ``u_fifo_east.dout_valid`` to
+``u_fifo_west.queue_tail[30]``, a path from the east FIFO to the west one
+across the band (``u_fifo_west.queue_head[33]`` follows at +0.145 ns).
+The reset recovery into the partitions reads +1.070 ns there (``u_part3``)
+and the ``scan_in`` paths do not appear among the 20 worst of func at
+slow. The top's flow was not changed for this path; the miss is listed
+with the figure +0.145 ns.
+
+Die area and the second build
+-----------------------------
+
+The first clean run (next section) missed the partition's 56% at
+placement on release 1.1's die. Three builds on the working tree followed,
+each from the stage that changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Result
+   * - die grown
+     - ``placed_growth`` 1.073: die 1,445.76 x 963.90 um, placed at 56.2%;
+       both levels built to GDS
+     - partition ``SIGNOFF FAIL``: ``goals`` (``die_area_um2`` 1.3936e+06,
+       at most 1.39e+06) and ``electrical`` (slew at two pins, 2.806 ns
+       against 2.507 ns, in every mode at slow); setup +0.333 ns, hold
+       +0.090 ns
+   * - placement repeaters at ``sg13g2_buf_4``
+     - release 1.1's die again (``placed_growth`` 1.06); the partition's
+       placement repair bars ``sg13g2_buf_8`` and ``sg13g2_buf_16``, its
+       SRAM output buffers are ``sg13g2_buf_4``; its global-route stage
+       repairs slew and load again after timing repair
+     - partition placed at 56.44%, ``SIGNOFF PASS`` at +0.164 / +0.087 ns;
+       the top on it broke slew and load at one gate (below)
+   * - the top's gate buffer
+     - the top's ECO gives a gate that the kit has in no stronger size a
+       buffer beside its output
+     - top ``SIGNOFF PASS`` at +0.145 / +0.085 ns with no slew or load
+       miss; the partition's ECO unchanged (the rule is the top's)
+
+The partition's limits bound its die at 1.39 mm2: the placed cells and
+SRAMs of the frozen partition, about 764,000 um2, at 56% need a core of
+about 1.365 mm2 and a 3:2 die of about 1.385 mm2, and the bound adds the
+rounding to rows and sites. On the 3.78 um row grid a 3:2 die steps from
+1,382,573 um2 (core 952.56 um high, release 1.1's) to 1,393,574 um2
+(956.34 um), so with release 1.2's placement stage (771,742 um2 of cells
+and SRAMs at placement) no 3:2 die meets both 56% and the bound: the
+placed cells had to shrink by about 2,000 um2, to 56.49% of release 1.1's
+core or less.
+
+They had grown in the wire repair. The 650 um limit is derived for an
+``sg13g2_buf_4`` (back-end notes, *Wire length*), but the resizer chose
+its repeaters' size itself and put ``sg13g2_buf_8`` on 219 of the 239
+wires that placement split (5,166 um2), and the 72 SRAM output buffers
+were ``sg13g2_buf_8`` too. With the larger repeaters barred in the
+placement repair alone (``repeater_dont_use``; later repairs use every
+buffer) and ``sg13g2_buf_4`` at the SRAM outputs (``macro_output_buffer``),
+placement split 225 wires with no ``sg13g2_buf_8``, and the partition
+placed 31,959 cells on 526,367 um2: with 242,678 um2 of SRAMs, 56.44% of
+release 1.1's core of 1,362,542 um2. The margin to the check's rounding is
+0.06 points of the core (about 800 um2 of cells).
+
+The slew failure of the grown die was a net that the global-route stage
+left behind: its first ``repair_design`` split a 413 um wire with an
+``sg13g2_buf_8`` (``wire14871``) at the far end, behind an
+``sg13g2_o21ai_1`` (``_27459_``) whose edge then read 3.2 ns, and timing
+repair followed with no electrical repair after it. The ECO sizes only
+buffers in the partition, and the kit has no stronger ``o21ai``. In a
+trial on that stage's database a second ``repair_design`` left no slew or
+load violation, so the partition's stage now runs one after timing
+repair. On the rebuilt partition the global-route stage ended with no slew
+or load violation, routing left one (a histogram SRAM's ``A_DIN[7]`` at
+0.62 ns against 0.60 ns), and the ECO's first round sized its driver.
+
+The top built on that partition met the same case: after its global-route
+repairs an ``sg13g2_o21ai_1`` (``_7161_``) drove an ``sg13g2_a22oi_1``
+372 um east across the band with a 4.96 ns edge and 0.36 pF, and after
+routing and the ECO 5.36 ns against 2.5 ns and 0.36 pF against 0.30 pF.
+The same second pass at the top's global route put 281 buffers on 177
+nets, legalization moved one of them 987 um, and the incremental global
+route after it had not ended 12 minutes later, so that run was stopped and
+the top's stage kept as it was. The top's ECO, which sized a single-drive
+gate to its ``_2`` form, now gives a gate with no stronger size an
+``sg13g2_buf_8`` beside its output that takes its loads.
+
+First clean run
+---------------
 
 The runs table (``runs/signoff.csv``) was committed first, with the figures
 of ``signoff run --record`` at both levels on the working build (commits
@@ -484,18 +613,17 @@ specification's 56%. The outline was held at release 1.1's size, as the
 release asked, and the two targets now conflict by 0.14% of the core at
 the check's rounding: a die sized for the new placement stage at 3:2, or
 fewer cells at placement, would meet both, and needs both levels rebuilt.
-This is a miss of release 1.2, listed in the README. After routing the
-partition is at 59.53% (release 1.1: 59.03%).
+This was the miss of that run. After routing the partition was at 59.53%
+(release 1.1: 59.03%).
 
 The floorplan sizes the die from the synthesized cell area times
 ``placed_growth`` (1.06, set on release 1.1's placement stage). The new
 placement stage grew the cells by 1.073 (529,066 against 493,112 um2). With
 ``placed_growth`` at 1.073 in a scratch tree, the partition ran from the
-floorplan to placement only: die 1,445.76 x 963.90 um (width over height
+floorplan to placement: die 1,445.76 x 963.90 um (width over height
 1.4999), 56.2% placed by the floorplan check (``check_floorplan.py``, all
-items passed). The routed levels, the top on the taller partition and the
-outline check were not run on it, and release 1.2 does not carry the
-change.
+items passed). Built in full, that die broke the partition's die area
+bound (*Die area and the second build*).
 
 .. list-table:: Stage times of the clean run, with four make jobs
    :header-rows: 1
@@ -728,8 +856,8 @@ partition-pin drivers fixed at the floorplan. Flat timing of the top with
 four partitions reads setup +0.108 ns, 0.010 ns below the top's sign-off on
 the partition views; the hand-off check below bounds that difference.
 
-Release runs and the extra rules
---------------------------------
+Release runs and the extra rules of the first clean run
+-------------------------------------------------------
 
 ``signoff run --release`` ran at each level on the clean run's build, each
 with its own output folder (``--out build/release/LEVEL``), after ``make
@@ -771,8 +899,8 @@ its own output folder, beside the other runs:
 
 The main deck runs 590 rules; both runs above ran 862.
 
-Hand-off
---------
+Hand-off of the first clean run
+-------------------------------
 
 ``VIEW_JOBS=4 make handoff handoff-check`` ran on the clean run's build,
 started while the clean run's own checks were running, and took 62

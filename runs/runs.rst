@@ -471,7 +471,7 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``release-1.2.rst``
-   * - clean ``make signoff`` of a99428e (release 1.2); utilization check fails
+   * - first clean ``make signoff`` of release 1.2 (a99428e); utilization check fails
      - partition
      - sign-off
      - +0.319
@@ -481,7 +481,7 @@ dash marks a figure that the stage does not give.
      - 0
      - 568,510
      - ``release-1.2.rst``
-   * - clean ``make signoff`` of a99428e (release 1.2)
+   * - first clean ``make signoff`` of release 1.2 (a99428e)
      - top
      - sign-off
      - +0.118
@@ -491,7 +491,7 @@ dash marks a figure that the stage does not give.
      - 0
      - die 7,502,979
      - ``release-1.2.rst``
-   * - kit's extra DRC rules on release 1.2's GDS
+   * - kit's extra DRC rules on the GDS of release 1.2's first clean run
      - both
      - DRC
      - \-
@@ -501,7 +501,7 @@ dash marks a figure that the stage does not give.
      - 0
      - \-
      - ``release-1.2.rst``
-   * - hand-off check of release 1.2's clean build (views, antenna figures, top views by port)
+   * - hand-off check of release 1.2's first clean build (views, antenna figures, top views by port)
      - both
      - hand-off
      - \-
@@ -510,4 +510,54 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - ``release-1.2.rst``
+   * - partition die grown to 1,445.76 x 963.90 um (``placed_growth`` 1.073); fails the die area bound and slew at two pins
+     - partition
+     - sign-off
+     - +0.333
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 566,500
+     - ``release-1.2.rst``
+   * - partition placement repeaters at ``sg13g2_buf_4``, second electrical repair at global route; working build of 5223cbc, 56.44% placed
+     - partition
+     - sign-off
+     - +0.164
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 566,849
+     - ``release-1.2.rst``
+   * - top on it, first build: an ``sg13g2_o21ai_1`` at 5.36 ns and 0.36 pF after the ECO
+     - top
+     - ECO
+     - +0.112 (flow)
+     - 0
+     - +0.085 (fast, flow)
+     - 0
+     - 0
+     - \-
+     - ``release-1.2.rst``
+   * - top, second electrical repair at global route (281 buffers, one moved 987 um); stopped in its incremental global route
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst``
+   * - top with the ECO's gate buffer; working build of 5223cbc
+     - top
+     - sign-off
+     - +0.145
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 222,406
      - ``release-1.2.rst``
