@@ -11,10 +11,10 @@ on its north and south edges only. What the ports do is specified in
 *Salzwedel-MRR interface*.
 
 Both levels are signed off by one ``make signoff`` run from a clean
-checkout, which rebuilt them and ended ``SIGNOFF PASS`` at each (run record
-*Sign-off from a clean checkout*). Its routed databases equal those of the
-sign-off runs named below byte for byte. Each figure below names the run
-that made it, and the runs are listed at the end of this page.
+checkout of release 1.2, which rebuilt them, ended ``SIGNOFF PASS`` at
+each and passed every project check (run record *Release 1.2*, section
+*Clean run*). Each figure below names the run that made it, and the runs
+are listed at the end of this page.
 
 Placement
 ---------
@@ -266,7 +266,7 @@ all four quarters streaming the rain scene with four returns per pixel.
      - 34.5
      - top sign-off, each partition counted by its own sign-off run
    * - full load, two steady rows
-     - 211.0
+     - 211.1
      - 175.9
      - 35.2
      - power check
@@ -276,14 +276,14 @@ all four quarters streaming the rain scene with four returns per pixel.
      - 43.2
      - top sign-off, scaled
    * - one quarter streaming
-     - 57.9
-     - 48.2
-     - 9.6
+     - 58.0
+     - 48.3
+     - 9.7
      - power check
    * - idle, every quarter enabled and no beat offered
-     - 5.36
-     - 4.47
-     - 0.89
+     - 5.45
+     - 4.54
+     - 0.91
      - power check
 
 The five taps of a rail do not share the current evenly. The north taps run
@@ -311,13 +311,13 @@ each workload, with the power of a window of steady rows.
      - 0.482%
      - 0.802%
    * - one quarter streaming
-     - 57.9
+     - 58.1
      - 0.204%
      - 0.245%
    * - idle
-     - 5.43
-     - 0.062%
-     - 0.053%
+     - 5.53
+     - 0.070%
+     - 0.060%
 
 Clocks
 ------
@@ -507,16 +507,16 @@ between them without help from the chip.
      - With SRAMs (mW)
    * - full load
      - four quarters streaming
-     - 185.1
-     - 211.0
+     - 185.2
+     - 211.1
    * - one quarter streaming
      - one bit of ``ENABLE`` set
-     - 51.6
-     - 57.9
+     - 51.7
+     - 58.0
    * - idle
      - every quarter enabled, no beat offered
-     - 5.36
-     - 5.36
+     - 5.45
+     - 5.45
 
 A partition whose quarter is disabled stays OFF and draws 9 uW of
 standard-cell power (power check).
@@ -771,131 +771,131 @@ negative where most ports read optimistic.
      - slow
      - setup
      - 428
-     - +0.011
-     - 0.012
-     - -0.0106
+     - +0.010
+     - 0.011
+     - -0.0095
    * - func
      - slow
      - hold
      - 426
-     - +0.011
-     - 0.012
-     - +0.0119
+     - +0.010
+     - 0.011
+     - +0.0107
    * - func
      - typ
      - setup
      - 428
      - +0.006
      - 0.007
-     - -0.0059
+     - -0.0056
    * - func
      - typ
      - hold
      - 426
      - +0.006
      - 0.007
-     - +0.0066
+     - +0.0064
    * - func
      - fast
      - setup
      - 428
      - +0.007
      - 0.008
-     - -0.0073
+     - -0.0070
    * - func
      - fast
      - hold
      - 426
-     - +0.008
+     - +0.007
      - 0.008
-     - +0.0082
+     - +0.0078
    * - shift
      - slow
      - setup
      - 429
-     - +0.011
-     - 0.012
-     - -0.0106
+     - +0.010
+     - 0.011
+     - -0.0095
    * - shift
      - slow
      - hold
      - 427
-     - +0.011
-     - 0.012
-     - +0.0119
+     - +0.010
+     - 0.011
+     - +0.0107
    * - shift
      - typ
      - setup
      - 429
      - +0.006
      - 0.007
-     - -0.0059
+     - -0.0056
    * - shift
      - typ
      - hold
      - 427
      - +0.006
      - 0.007
-     - +0.0066
+     - +0.0064
    * - shift
      - fast
      - setup
      - 429
      - +0.007
      - 0.008
-     - -0.0073
+     - -0.0070
    * - shift
      - fast
      - hold
      - 427
-     - +0.008
+     - +0.007
      - 0.008
-     - +0.0082
+     - +0.0078
    * - mbist
      - slow
      - setup
      - 429
-     - +0.011
-     - 0.012
-     - -0.0106
+     - +0.010
+     - 0.011
+     - -0.0094
    * - mbist
      - slow
      - hold
      - 427
-     - +0.011
-     - 0.012
-     - +0.0119
+     - +0.010
+     - 0.011
+     - +0.0107
    * - mbist
      - typ
      - setup
      - 429
      - +0.006
      - 0.007
-     - -0.0059
+     - -0.0056
    * - mbist
      - typ
      - hold
      - 427
      - +0.006
      - 0.007
-     - +0.0066
+     - +0.0064
    * - mbist
      - fast
      - setup
      - 429
      - +0.007
      - 0.008
-     - -0.0073
+     - -0.0070
    * - mbist
      - fast
      - hold
      - 427
-     - +0.008
+     - +0.007
      - 0.008
-     - +0.0082
+     - +0.0078
 
-The view reads no port more than 0.011 ns above sign-off. In every mode
-and corner the inputs' setup and the outputs' hold read 6 to 11 ps high,
+The view reads no port more than 0.010 ns above sign-off. In every mode
+and corner the inputs' setup and the outputs' hold read 6 to 10 ps high,
 and the inputs' hold and the outputs' setup as much low, which points to a
 clock that reaches the view's registers later than in the routed top. The harness's driver sees
 the clock pin as one lumped capacitance, which is the
@@ -932,7 +932,7 @@ Against flat timing of the top with four partition netlists, in func, shift
 and mbist at slow and fast, the top timed on these views read no endpoint
 more than 0.020 ns above flat timing, and the median and worst pessimism of
 each mode and corner are in the run record *Release 1.2*, section
-*Hand-off of the first clean run*. The remaining
+*Release runs, extra rules and hand-off of the release*. The remaining
 optimism comes from the clock pin, which the top's driver sees as a lumped
 capacitance. Keep 0.02 ns at the partition's pins if you time the top on the
 views alone.
@@ -971,17 +971,16 @@ Known limitations
 - No test patterns are delivered. The scan shift simulation passes through
   every chain of the clean run's layouts.
 - The top's hold margin is +0.085 ns at fast in its sign-off, from
-  ``u_fifo_west.write_data[5]`` into ``A_DIN[5]`` of the west FIFO SRAM.
-  Flat timing of the first clean run read +0.081 ns, from
-  ``u_config.shadow[22]`` to ``u_config.shadow[67]``.
+  ``u_fifo_west.write_data[5]`` into ``A_DIN[5]`` of the west FIFO SRAM,
+  and flat timing with the four partition netlists reads the same.
 - Setup at the top is +0.145 ns at slow, from ``u_fifo_east.dout_valid``
   to ``u_fifo_west.queue_tail[30]``. The worst scan input into a partition
   at the functional period reads +0.169 ns (``scan_in[1]`` into
   ``u_part0``), so the chip must keep the input budget of the scan inputs
   (3.6 ns from the mean clock arrival) in the functional and BIST modes
   too. The core reset's recovery from the synchronizer in ``u_test`` reads
-  +1.070 ns into ``u_part3``. Flat timing of the first clean run read
-  +0.108 ns on that reset, at ``u_part0``'s ``u_hist_buffer`` registers.
+  +1.070 ns into ``u_part3``. Flat timing reads +0.145 ns, as the top's
+  sign-off does.
 
 Runs cited
 ----------
@@ -1008,11 +1007,12 @@ Runs cited
      - the same
    * - power check
      - ``make power`` and ``make ir-maps`` on the routed netlists and
-       layouts of the first clean ``make signoff`` run of release 1.2
-       (commit a99428e), at the typical corner
-     - *Release 1.2*, section *First clean run*
+       layouts of the clean ``make signoff`` run of release 1.2, at the
+       typical corner
+     - *Release 1.2*, section *Clean run*
    * - top view check
      - the port comparison of ``make handoff-check`` on the routed top,
-       sign-off parasitics and hand-off SDCs of the first clean run
-       (commit a99428e), with that run's characterized views
-     - *Release 1.2*, section *Hand-off of the first clean run*
+       sign-off parasitics and hand-off SDCs of the top sign-off, with the
+       characterized views of this page
+     - *Release 1.2*, section *Release runs, extra rules and hand-off of
+       the release*

@@ -561,3 +561,53 @@ dash marks a figure that the stage does not give.
      - 0
      - 222,406
      - ``release-1.2.rst``
+   * - clean ``make signoff`` of 5223cbc (release 1.2), exit 0
+     - partition
+     - sign-off
+     - +0.164
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 566,849
+     - ``release-1.2.rst``
+   * - clean ``make signoff`` of 5223cbc (release 1.2), exit 0
+     - top
+     - sign-off
+     - +0.145
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 222,406
+     - ``release-1.2.rst``
+   * - ``signoff run --release`` on that build
+     - both
+     - release
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``release-1.2.rst``
+   * - kit's extra DRC rules on that build's partition GDS
+     - partition
+     - DRC
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``release-1.2.rst``
+   * - hand-off check of that build (views, antenna figures, top views by port)
+     - both
+     - hand-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst``

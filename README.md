@@ -9,31 +9,35 @@ neighboring pixels. Four copies of the hardened partition `mrr_resolver`
 sit in a row in the top level `mrr_top`, which merges their results and
 holds the APB register file, power control, memory BIST and test access.
 
-![Routed partition mrr_resolver, release 1.2](runs/img/flow-closure-partition-routed.png)
+![Routed partition mrr_resolver, release 1.2](runs/img/release-1.2-partition-routed.png)
 
 **Status: release 1.2, signed off at both levels with two listed misses.**
-The current design is **release 1.2**, commit a99428e
+The current design is **release 1.2**, commit 5223cbc
 (`runs/release-1.2.rst`). `make -j4 signoff` from a fresh clone of that
 commit, with an empty `build/`, rebuilt both levels and ended `SIGNOFF
-PASS` for `mrr_resolver` (30 checks) and for `mrr_top` (31 checks), and
-`signoff run --release` passed (`SIGNOFF PASS`) at both levels on its build. Every
-own check passed inside that run except one: the partition's utilization
-at placement is 56.64% against the specification's 56%, so `make signoff`
-exited 2 (see *Open items*). The top's setup slack, +0.118 ns, misses the
-aim of +0.150 ns after four attempts.
+PASS` for `mrr_resolver` (30 checks) and for `mrr_top` (31 checks), every
+own check passed inside that run, and it exited 0. `signoff run --release`
+passed (`SIGNOFF PASS`) at both levels on its build, as did
+`make handoff-check`. The top's setup slack, +0.145 ns, misses the
+aim of +0.150 ns, and the top's routed database needs its ECO to meet
+setup (see *Open items*).
 
 Release 1.2 keeps the RTL and the testbench of release 1.1. It moves
 timing closure from the ECO into the flow (layer parasitics fitted to
 extraction with sign-off's corner scale from placement on, sign-off's port
 reference registers, a clock tree whose registers need no later clock
-buffer, SRAM outputs buffered at placement, wires split at 650 um, the
-top's partition drivers fixed before placement), turns the partition's
-list SRAMs to face each other across a 100 um channel, and characterizes
-the top's Liberty views in every mode. The routed flow's slack at
-sign-off's 200 worst endpoints of every mode, corner and check is within
-0.0001 ns of sign-off's on the partition and 0.0038 ns on the top, and the
-ECO's three rounds add, resize or move 65 cells in the partition and 35 at
-the top, against 80 and 251 in release 1.1.
+buffer, SRAM outputs buffered at placement, wires split at 650 um (in the
+partition's placement with repeaters of the size that the limit is derived
+for), the top's partition
+drivers fixed before placement), turns the partition's list SRAMs to face
+each other across a 100 um channel, and characterizes the top's Liberty
+views in every mode. The routed flow's slack at sign-off's 200 worst
+endpoints of every mode, corner and check is within 0.0005 ns of
+sign-off's on the partition and 0.0040 ns on the top, and the ECO's three
+rounds add, resize or move 38 cells in the partition and 46 at the top,
+against 80 and 251 in release 1.1. A first clean run of release 1.2, of
+commit a99428e, placed the partition at 56.64% and exited 2; the second
+build that followed is described in the release record.
 
 **Release 1.1** is the design of commit 8915cb7 (`runs/release-1.1.rst`).
 Its clean `make -j2 signoff` ended `SIGNOFF PASS` at both levels with every
@@ -46,30 +50,30 @@ same design with that fix, and a fresh clone of it rebuilt release 1.0 with
 `make -j2 signoff` in one run that exited 0. The RTL is frozen at commit
 3783bc5, with the DR-23 change of `runs/dr23-reenable.rst`.
 
-![Routed top mrr_top, release 1.2](runs/img/flow-closure-top-routed.png)
+![Routed top mrr_top, release 1.2](runs/img/release-1.2-top-routed.png)
 
 ## Targets and results
 
 Figures come from the clean `make -j4 signoff` run of release 1.2, commit
-a99428e (`runs/release-1.2.rst`), from its sign-off reports
-(`runs/signoff.csv`) and from its own checks, all of which ran inside that
-run; one of them failed (partition utilization). Release 1.1's figures are
-in `runs/release-1.1.rst`.
+5223cbc (`runs/release-1.2.rst`, section *Clean run*), from its sign-off
+reports (`runs/signoff.csv`) and from its own checks, all of which ran and
+passed inside that run. Release 1.1's figures are in
+`runs/release-1.1.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 128 cycles per pixel | 128.00 sustained, from the second pixel to the last; alignment after reset 23 cycles against a bound of 49 | bench `test=workload` |
-| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,690 at synthesis, 31,959 placed, 34,115 after routing, `TAPS` = 6 | sign-off `size`, `check-outline` |
-| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,072 at synthesis, 12,725 placed with the wire and port buffers, partition drivers and antenna diodes | sign-off `size` |
-| Partition utilization and outline | 56%, 3:2 | **missed**: 56.64% at placement (59.53% after routing) on release 1.1's 1,440.00 x 960.12 um; outline 3:2 within one site | `check-outline` (fails) |
+| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,690 at synthesis, 31,959 placed, 34,162 after routing, `TAPS` = 6 | sign-off `size`, `check-outline` |
+| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,072 at synthesis, 12,816 placed with the wire and port buffers, partition drivers and antenna diodes | sign-off `size` |
+| Partition utilization and outline | 56%, 3:2 | 56.44% at placement (59.41% after routing) on 1,440.00 x 960.12 um, within the partition's die area bound of 1.39 mm2; outline 3:2 within one site | `check-outline`, sign-off `goals` |
 | Top outline | four partitions in a row | 5,925.12 x 1,266.30 um (7.50 mm2) | sign-off `size`, `runs/port-strip.rst` |
 | Channels | at most 30 um | 29.76 um | `check-outline` |
-| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.319 ns, hold +0.090 ns; top setup +0.118 ns, hold +0.081 ns | sign-off `slack` |
-| Setup and hold margins (release 1.2's aim) | setup +0.150 ns, hold +0.050 ns at both levels | partition met; top hold met, top setup **missed** at +0.118 ns (best attempt +0.149 ns) | sign-off `slack`, `runs/release-1.2.rst` |
-| Flat timing of the top with four partitions | no negative slack | setup +0.108 ns, hold +0.081 ns | `flat-timing` |
-| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.088%, top 0.786% (the project's maps 0.088% and 0.802%) | sign-off `ir`, `make ir-maps` |
-| Idle power | 15% of full load | 2.9% (5.36 of 185.11 mW of standard cells) on the routed netlists | `make power` |
-| Partial-load power | 35% of full load | 27.9% (51.60 mW) on the routed netlists | `make power` |
+| Setup and hold, slow and fast, every mode | no negative slack | partition setup +0.164 ns, hold +0.087 ns; top setup +0.145 ns, hold +0.085 ns | sign-off `slack` |
+| Setup and hold margins (release 1.2's aim) | setup +0.150 ns, hold +0.050 ns at both levels | partition met; top hold met, top setup **missed** at +0.145 ns | sign-off `slack`, `runs/release-1.2.rst` |
+| Flat timing of the top with four partitions | no negative slack | setup +0.145 ns, hold +0.085 ns | `flat-timing` |
+| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.088%, top 0.786% (the project's maps 0.089% and 0.802%) | sign-off `ir`, `make ir-maps` |
+| Idle power | 15% of full load | 2.9% (5.45 of 185.17 mW of standard cells) on the routed netlists | `make power` |
+| Partial-load power | 35% of full load | 27.9% (51.71 mW) on the routed netlists | `make power` |
 | SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the gate-level traces | `make sram-enable` |
 | Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95% in control; partition 90% and 80% | sign-off `mutants` |
@@ -115,10 +119,10 @@ Make `build/` a link to a folder outside the checkout, then:
     make ci               # what CI runs
 
 The test command is `make ci`, which `.ci/run` calls. `make -j4 signoff`
-took 140 minutes on 15 cores in the clean run of release 1.2, beside its
-hand-off and the kit's extra DRC rules: the partition 48 minutes to GDS and
-its views, the top 48 minutes to GDS (20 of them in global routing), and
-the own checks about 23 minutes after the top's sign-off. `make handoff` and `make
+took 138 minutes on 15 cores in the clean run of release 1.2: the
+partition 49 minutes to GDS and its views, the top 47 minutes to GDS
+beside the partition's sign-off, and the own checks about 25 minutes after
+the top's sign-off. `make handoff` and `make
 handoff-check` take about 62 minutes, most of it characterizing the
 partition and timing the top flat with the path through every partition
 input. `make handoff` writes into
@@ -132,36 +136,39 @@ mode and corner. How to use them is described in the integration notes
 
 `signoff/pending` is empty: no limit is listed as pending. These remain:
 
-- **Partition utilization.** The placed partition is at 56.64% of its core
-  against the specification's 56% (the check rounds to whole percent), on
-  release 1.1's outline of 1,440.00 x 960.12 um, and `check-outline`
-  fails in the clean run of release 1.2, which therefore exited 2. Release
-  1.2's placement stage adds 72 SRAM-output buffers and the buffers of the
-  650 um wire limit, which later stages added before (+272 cells,
-  +7,219 um2 at placement against release 1.1). A die sized at 3:2 for the
-  new placement stage, or fewer cells at placement, would meet both; each
-  needs both levels rebuilt. With the floorplan's `placed_growth` at 1.073
-  the partition placed at 56.2% on a 1,445.76 x 963.90 um die, in a run to
-  placement only (`runs/release-1.2.rst`, section *Clean run*).
-- **Top setup aim.** The top's setup slack is +0.118 ns against the aim of
-  +0.150 ns, on the core reset's recovery path from the synchronizer in
-  `u_test` to `u_part0`'s `core_rst_n`, about 2.5 mm west. Four changes of
-  the top's flow (setup margins at global route, at the tree and at both,
-  and a data-edge limit of a tenth of the period) reached at best +0.149 ns
-  and otherwise moved the limit to the `scan_in` ports' paths into the
-  partitions, down to -0.444 ns. What limits it is the length of those two
-  families of nets, which one reset synchronizer for four partitions and
-  the port budgets fix; the release keeps its flow (`runs/release-1.2.rst`,
-  section *Top setup against the aim*).
+- **Top setup aim.** The top's setup slack is +0.145 ns against the aim of
+  +0.150 ns, on a path from the east FIFO's `dout_valid` to the west
+  FIFO's queue registers across the band. In the first build of release
+  1.2 the limit was the core reset's recovery into `u_part0` (+0.118 ns);
+  four changes of the top's flow reached at best +0.149 ns there and
+  otherwise moved the limit to the `scan_in` ports' paths into the
+  partitions (`runs/release-1.2.rst`, section *Top setup against the
+  aim*). The flow was not changed for the FIFO path.
+- **Top routed before the ECO.** The top's routed database reads
+  -0.910 ns of setup at slow before its ECO, through an `sg13g2_o21ai_1`
+  whose net the router took across the band to 0.36 pF with a 5.36 ns
+  edge. The kit has no stronger `o21ai`, and a second electrical repair at
+  the top's global route (as the partition has) put 281 buffers on 177
+  nets and did not finish its incremental global route, so the top's ECO
+  gives such a gate a buffer beside its output, and its second round ends
+  at +0.145 ns.
+- **Partition utilization margin.** The partition places at 56.44% of
+  release 1.1's core, 0.06 points below the figure at which the outline
+  check's whole-percent reading turns to 57%. The partition's limits
+  bound its die at 1.39 mm2, and the next larger 3:2 die on the row grid
+  (1,445.76 x 963.90 um) is 1.394 mm2, so the placed cells must stay
+  within about 800 um2 of their present area
+  (`runs/release-1.2.rst`, section *Die area and the second build*).
 - The top's ECO still sizes drivers of nets that the router detours past
-  a limit, and gives such an SRAM pin a buffer of its own (the east FIFO's
-  BIST enables).
+  a limit, and gives such an SRAM pin a buffer of its own (the west FIFO's
+  `A_BIST_ADDR[0]` and `[1]`).
 - The partition's timing views read up to 0.011 ns above flat timing, at
   the partition inputs' setup and at hold launched inside a partition,
   because the top's driver sees the partition's clock pin as a lumped
   capacitance (`runs/release-1.1.rst`). The top's own Liberty views read
-  at most 0.011 ns above the top's sign-off timing at any port of the
+  at most 0.010 ns above the top's sign-off timing at any port of the
   clean build, for a likely reason of the same kind (`runs/release-1.2.rst`,
-  section *Hand-off*). Both were judged only in OpenSTA.
+  section *Release runs, extra rules and hand-off of the release*). Both
+  were judged only in OpenSTA.
 - DR-23 is fixed in the RTL and covered by the `reenable` run
   (`runs/dr23-reenable.rst`).
