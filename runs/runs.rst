@@ -611,3 +611,13 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``release-1.2.rst``
+   * - partition placement with delay cells barred from the placement repair (after release 1.2); floorplan check passes
+     - partition
+     - placement
+     - +0.064
+     - 0
+     - -0.403
+     - \-
+     - \-
+     - 526,318
+     - ``release-1.2.rst``

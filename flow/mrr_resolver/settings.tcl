@@ -47,7 +47,9 @@ set max_wire_length 650
 # Placement's repeaters: the macro outputs' buffers and the wire repair's repeaters stay at the sg13g2_buf_4 of the
 # 650 um derivation. With sg13g2_buf_8 (219 of the 239 wire repeaters and the 72 SRAM output buffers), the placed
 # cells took 56.6% of release 1.1's core, and a die grown to 56% broke the partition's die area bound of 1.39 mm2.
+# Without the larger buffers the fanout repair took sg13g2_dlygate4sd3_1 delay cells for scan_en's tree, so those
+# are barred too.
 set macro_output_buffer sg13g2_buf_4
-set repeater_dont_use {sg13g2_buf_8 sg13g2_buf_16}
+set repeater_dont_use {sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1

@@ -152,6 +152,16 @@ mode and corner. How to use them is described in the integration notes
   nets and did not finish its incremental global route, so the top's ECO
   gives such a gate a buffer beside its output, and its second round ends
   at +0.145 ns.
+- **Delay cells on the partition's scan enable.** In release 1.2's
+  partition the placement repair, with the larger buffers barred, built
+  part of `scan_en`'s fanout tree from four `sg13g2_dlygate4sd3_1` delay
+  cells (117 scan flops behind them). Sign-off, the scan shift simulation
+  and the release runs pass with them, but the floorplan check of CI
+  counts only buffers and failed on 5223cbc. The flow after the release
+  bars the delay cells in that repair too: the partition then places at
+  56.44% with every scan flop on `scan_en` through buffers and every
+  floorplan check passing, in a run to placement only. That flow has not
+  been built to GDS or signed off, so release 1.2 remains commit 5223cbc.
 - **Partition utilization margin.** The partition places at 56.44% of
   release 1.1's core, 0.06 points below the figure at which the outline
   check's whole-percent reading turns to 57%. The partition's limits
