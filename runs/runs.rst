@@ -591,8 +591,8 @@ dash marks a figure that the stage does not give.
      - 0
      - \-
      - ``release-1.2.rst``
-   * - kit's extra DRC rules on that build's partition GDS
-     - partition
+   * - kit's extra DRC rules on that build's GDS
+     - both
      - DRC
      - \-
      - \-

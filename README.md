@@ -18,7 +18,7 @@ commit, with an empty `build/`, rebuilt both levels and ended `SIGNOFF
 PASS` for `mrr_resolver` (30 checks) and for `mrr_top` (31 checks), every
 own check passed inside that run, and it exited 0. `signoff run --release`
 passed (`SIGNOFF PASS`) at both levels on its build, as did
-`make handoff-check`. The top's setup slack, +0.145 ns, misses the
+`make handoff-check` and the kit's extra DRC rules at both levels. The top's setup slack, +0.145 ns, misses the
 aim of +0.150 ns, and the top's routed database needs its ECO to meet
 setup (see *Open items*).
 
