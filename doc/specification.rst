@@ -347,3 +347,110 @@ The design has full scan. Chains 4p to 4p+3 run through partition p on its
 registers. Chains are stitched by location after placement, and no chain
 ends on a synchronizer's first stage. Memory BIST covers all 18 SRAMs and is
 written as RTL.
+
+Scan test protocol
+~~~~~~~~~~~~~~~~~~
+
+The stuck-at patterns are applied through the top's ports alone, on the
+tester's 25 MHz clock. Each tester cycle is 40 ns long. Every input other
+than a clock or a reset changes at 0 ns, outputs are compared at 20 ns, a
+clock pulse is high from 25 ns to 35 ns, and a reset pulse is low from 5 ns
+to 15 ns. An input therefore changes 15 ns after the rising edge before it
+and 25 ns ahead of the next, and an output is compared 35 ns after the edge
+that launched it and 5 ns before the next. This fits the 16 ns that the
+``shift`` and ``capture`` constraints leave outside the block at every
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift cycle
+     - Capture cycle
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``mbist_mode``, ``mbist_start``
+     - 0
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``core_clk``, ``apb_pclk``
+     - one pulse on both
+     - one pulse on one of them, or none in a reset capture
+   * - ``core_rst_n``, ``apb_presetn``
+     - 1
+     - 1, or one low pulse on both in a reset capture
+   * - ``scan_in[19:0]``
+     - chain data
+     - 0
+   * - other inputs (``hist*``, ``res_ready``, APB)
+     - 0
+     - the pattern's values
+   * - ``scan_out[19:0]``
+     - compared during unload
+     - compared
+   * - other outputs
+     - not compared
+     - compared
+
+A pattern is a load, one capture cycle and an unload. The load takes as
+many shift cycles as the longest chain (1,142 flops in a partition chain).
+A shorter chain takes padding bits first, so that the bit applied in load
+cycle k ends at position L - 1 - k, where L is the longest chain's length
+and position 0 is the flop next to ``scan_in``. The unload of one pattern
+is the load of the next: in unload cycle k, ``scan_out`` of a chain of
+length n shows position n - 1 - k, and only cycles k < n are compared.
+
+There are three kinds of capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Pulse
+     - Registers that change
+   * - core
+     - ``core_clk``
+     - every register of the partitions, the FIFOs, merge, power control,
+       BIST and configuration shadow
+   * - APB
+     - ``apb_pclk``
+     - the APB register file and its synchronizers
+   * - reset
+     - ``core_rst_n`` and ``apb_presetn`` low, no clock
+     - every register with a reset returns to its reset value
+
+Only one clock pulses in a capture. A path between the two clocks is
+launched by the last shift edge and captured at least one tester period
+later, and the ``capture`` constraints bound it as ``shift`` does. Hold
+between the clocks does not arise, because the register that would see the
+new value does not pulse in the same capture.
+
+In ``test_mode`` every clock gate's test enable is high, so each gated
+clock (the partitions' root gates, the FIFOs', the merge's and the BIST
+engines') pulses with its root in every shift and capture cycle. The
+functional enables, ``pwr_clk_en`` among them, are not seen in test, and a
+fault that only changes one of them is untestable under this protocol.
+``test_mode`` also hands both resets from the ports straight to the
+registers, past the reset synchronizers, whose flops are ordinary scan
+flops. The reset capture checks every register's reset path.
+
+``mbist_mode`` is 0, so ``A_BIST_EN`` is low at every SRAM. The SRAMs'
+contents are unknown, so their outputs are unknown in every capture, and a
+capture may write an SRAM at whatever address its pins hold, which does no
+harm. An unload bit or an output is compared only where the fault-free
+value is known: the registers that take ``A_DOUT`` and any value that
+depends on an SRAM output are masked, as are padding bits.
+
+The pattern set opens with a chain test. It loads a fixed pseudo-random
+sequence into every chain, then unloads and compares it while loading a
+second such sequence, which is compared in turn while the first pattern
+loads. It has no capture cycle. A stuck or broken scan path, a stuck scan
+enable at a register and a stopped clock show in it.
+
+The partition's own patterns drive its ports as the top does in test:
+``test_mode`` 1, ``mbist_mode`` 0, ``part_id`` 0, the clock and the reset
+as the top's ports give them, and every other input from a scan register
+of the top, so free in each capture.
