@@ -194,11 +194,11 @@ Clocks, modes and resets
      - Domain
    * - ``core_clk``
      - ``core_clk``
-     - 7.2727 ns in func and mbist, 40 ns in shift
+     - 7.2727 ns in func and mbist, 40 ns in shift and capture
      - partitions, FIFOs, merge, frame alignment, power control, BIST
    * - ``apb_clk``
      - ``apb_pclk``
-     - 20 ns in func and mbist, 40 ns in shift
+     - 20 ns in func and mbist, 40 ns in shift and capture
      - APB register file, asynchronous to ``core_clk``
 
 .. list-table::
@@ -213,6 +213,9 @@ Clocks, modes and resets
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1, ``mbist_mode`` 0
      - scan shift at 25 MHz on both clocks
+   * - ``capture``
+     - ``test_mode`` 1, ``scan_en`` 0, ``mbist_mode`` 0
+     - the capture cycle of a stuck-at pattern, one clock pulse at 25 MHz
    * - ``mbist``
      - ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 1
      - at-speed march through the SRAMs' BIST ports

@@ -34,7 +34,7 @@ final-resolver: eco-resolver
 
 # Write the abstract, the netlist and the parasitics, then characterize every mode and corner
 VIEW_INPUTS = $(FLOW_SETUP) flow/mrr_resolver/settings.tcl flow/scripts/characterize.tcl \
-  flow/scripts/timing_views.sh scripts/view_liberty.py $(foreach mode,func shift mbist,constraints/mrr_resolver.$(mode).sdc)
+  flow/scripts/timing_views.sh scripts/view_liberty.py $(foreach mode,func shift capture mbist,constraints/mrr_resolver.$(mode).sdc)
 
 views-resolver: final-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/views.log "$(RESOLVER_VIEWS)" \

@@ -4,7 +4,7 @@
 
 HANDOFF = $(BUILD_ROOT)/handoff
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func shift mbist
+HANDOFF_MODES = func shift capture mbist
 HANDOFF_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads 2 -no_init -exit
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 

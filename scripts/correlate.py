@@ -11,7 +11,7 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-MODES = ("func", "shift", "mbist")
+MODES = ("func", "shift", "capture", "mbist")
 CORNERS = ("slow", "fast")
 STAGES = ("place", "cts", "groute", "route", "eco_first", "eco_second", "eco")
 ROUTED = ("route", "eco_first", "eco_second", "eco")

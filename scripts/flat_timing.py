@@ -138,7 +138,7 @@ def main():
     parser.add_argument("--dry-run", action="store_true",
                         help="time the top's netlist after the tree, or else placed or synthesized with ideal clocks, "
                              "without the top's parasitics")
-    parser.add_argument("--modes", default="func,shift,mbist")
+    parser.add_argument("--modes", default="func,shift,capture,mbist")
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="use another SDC for a mode")
     parser.add_argument("--build", default="build")

@@ -22,14 +22,14 @@ SESSION = os.path.join(HERE, "handoff_check.tcl")
 PORT_SESSION = os.path.join(HERE, "port_timing.tcl")
 FLAT = os.path.join(HERE, "flat_timing.py")
 LEVELS = ("mrr_resolver", "mrr_top")
-MODES = ("func", "shift", "mbist")
+MODES = ("func", "shift", "capture", "mbist")
 CORNERS = ("slow", "typ", "fast")
 LAYER_MAP = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "sg13g2.map")
 # The hand-off SDC rounds each budget to 0.1 ps and reads the netlist, parasitics and Liberty that sign-off read.
 SIGNOFF_TOLERANCE = 0.001
 # The top timed on the partition's views may read no endpoint more than this above flat timing, in ns.
 HIERARCHY_BOUND = 0.020
-JUDGED_MODES = ("func", "shift", "mbist")
+JUDGED_MODES = ("func", "shift", "capture", "mbist")
 # The top's view, timed in a harness, may read no port more than this above the top's sign-off timing, in ns.
 PORT_BOUND = 0.020
 print_lock = threading.Lock()

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-MODES = ["func", "shift", "mbist"]
+MODES = ["func", "shift", "capture", "mbist"]
 CORNERS = [("slow", "slow_1p08V_125C"), ("typical", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C")]
 FIGURES = [
     ("placed cells", "placed_cells", "{:,.0f}"),

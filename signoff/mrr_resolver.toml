@@ -20,6 +20,10 @@ name = "shift"
 sdc = ["constraints/mrr_resolver.shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/mrr_resolver.capture.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc = ["constraints/mrr_resolver.mbist.sdc"]
 
@@ -92,7 +96,7 @@ load_ff = 10
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"

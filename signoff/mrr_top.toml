@@ -16,6 +16,10 @@ name = "shift"
 sdc = ["constraints/mrr_top.shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/mrr_top.capture.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc = ["constraints/mrr_top.mbist.sdc"]
 
@@ -60,8 +64,8 @@ reason = "the APB reset is released through the two-stage synchronizer in mrr_te
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset directly and holds it still during shift"
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset directly, holds it still during shift and pulses it only in a reset capture, in which no clock pulses"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -97,7 +101,7 @@ load_ff = 10
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"

@@ -105,10 +105,10 @@ dict for {name ports} $groups {
 }
 
 # Leave the clock latency out where the level above does
-# In shift the top bypasses its reset synchronizer and bounds core_rst_n from its port with set_max_delay
+# In shift and capture the top bypasses its reset synchronizer and bounds core_rst_n from its port with set_max_delay
 # -ignore_clock_latency, so the partition's own clock latency must not ease that check at the pin. The top's own
 # exceptions of this kind are in its SDC.
-set ideal_inputs {mrr_resolver {shift core_rst_n}}
+set ideal_inputs {mrr_resolver {shift core_rst_n capture core_rst_n}}
 if {[dict exists $ideal_inputs $design $mode]} {
   set_max_delay $period -ignore_clock_latency -from [get_ports [dict get $ideal_inputs $design $mode]]
 }

@@ -8,7 +8,7 @@ database=$2
 views=$3
 work=$4
 shift 4
-modes="func shift mbist"
+modes="func shift capture mbist"
 jobs=${VIEW_JOBS:-0}
 mkdir -p "$views" "$work"
 
@@ -18,11 +18,11 @@ case $design in
   mrr_top)
     options=(--source "routed top" --wide-inputs '*'
       --condition 'func=!test_mode & !scan_en & !mbist_mode' --condition 'mbist=!test_mode & !scan_en & mbist_mode'
-      --condition 'shift=test_mode & !mbist_mode')
+      --condition 'shift=test_mode & scan_en & !mbist_mode' --condition 'capture=test_mode & !scan_en & !mbist_mode')
     ;;
   *)
     options=(--condition 'func=!test_mode & !mbist_mode' --condition 'mbist=!test_mode & mbist_mode'
-      --condition 'shift=test_mode & !mbist_mode')
+      --condition 'shift=test_mode & scan_en & !mbist_mode' --condition 'capture=test_mode & !scan_en & !mbist_mode')
     ;;
 esac
 
