@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # The tester holds test_mode high for the whole pattern and scan_en low in the capture cycle.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-# The SRAMs' BIST ports are idle during scan test.
+# The tester holds mbist_mode low for the whole pattern.
 set_case_analysis 0 [get_ports mbist_mode]
 
 # Drivers and loads

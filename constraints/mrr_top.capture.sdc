@@ -22,7 +22,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The tester holds test_mode high for the whole pattern and scan_en low in the capture cycle.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-# The SRAMs' BIST ports are idle during scan test.
+# The tester holds mbist_mode low for the whole pattern.
 set_case_analysis 0 [get_ports mbist_mode]
 
 # Drivers and loads
@@ -70,8 +70,8 @@ set_output_delay {*}$core -max 16.0 [get_ports $core_outputs]
 set_output_delay {*}$core -min 0.0 [get_ports $core_outputs]
 
 # Resets
-# Both resets reach every register directly in test mode. A reset capture releases them 10 ns after they fall and
-# 50 ns before the next clock edge, so one tester period bounds them.
+# Both resets reach every register directly in test mode. A reset capture releases them 30 ns before the next
+# clock edge, so one tester period bounds them.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]

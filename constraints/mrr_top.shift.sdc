@@ -19,7 +19,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Test controls
 # The tester holds test_mode high for the whole pattern. scan_en stays free, so shift and capture are both timed.
 set_case_analysis 1 [get_ports test_mode]
-# The SRAMs' BIST ports are idle during scan.
+# The tester holds mbist_mode low for the whole pattern.
 set_case_analysis 0 [get_ports mbist_mode]
 
 # Drivers and loads

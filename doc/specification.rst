@@ -357,8 +357,9 @@ Scan test protocol
 The stuck-at patterns are applied through the top's ports alone, on the
 tester's 25 MHz clock. Each tester cycle is 40 ns long. Every input other
 than a clock or a reset changes at 0 ns, outputs are compared at 20 ns, a
-clock pulse is high from 25 ns to 35 ns, and a reset pulse is low from 5 ns
-to 15 ns. An input therefore changes 15 ns after the rising edge before it
+clock pulse is high from 25 ns to 35 ns, and a reset pulse is low over the
+same interval, so that every kind of capture compares its outputs before its
+pulse. An input therefore changes 15 ns after the rising edge before it
 and 25 ns ahead of the next, and an output is compared 35 ns after the edge
 that launched it and 5 ns before the next. This fits the 16 ns that the
 ``shift`` and ``capture`` constraints leave outside the block at every
@@ -416,11 +417,10 @@ There are three kinds of capture:
      - Registers that change
    * - core
      - ``core_clk``
-     - every register of the partitions, the FIFOs, merge, power control,
-       BIST and configuration shadow
+     - every register clocked by ``core_clk``, gated or not
    * - APB
      - ``apb_pclk``
-     - the APB register file and its synchronizers
+     - every register clocked by ``apb_pclk``
    * - reset
      - ``core_rst_n`` and ``apb_presetn`` low, no clock
      - every register with a reset returns to its reset value
@@ -440,8 +440,10 @@ fault that only changes one of them is untestable under this protocol.
 registers, past the reset synchronizers, whose flops are ordinary scan
 flops. The reset capture checks every register's reset path.
 
-``mbist_mode`` is 0, so ``A_BIST_EN`` is low at every SRAM. The SRAMs'
-contents are unknown, so their outputs are unknown in every capture, and a
+``mbist_mode`` is 0, but each SRAM's ``A_BIST_EN`` comes from a scan
+register (``mbist_mode_q`` in the partition, ``u_mbist.bist_active`` at the
+top), so it can change in any shift cycle. The SRAMs' contents are unknown
+in test in any case, so their outputs are unknown in every capture, and a
 capture may write an SRAM at whatever address its pins hold, which does no
 harm. An unload bit or an output is compared only where the fault-free
 value is known: the registers that take ``A_DOUT`` and any value that
