@@ -373,3 +373,123 @@ clock hook-up, the room for the pin-side cells, and the north band.
      - minor
      - It lands with the placement and global-route repairs that read it.
      - Placement and global-route stage logs.
+
+Scan test protocol
+------------------
+
+The scan test protocol and the plan of the pattern generator were read
+against the RTL's test logic, the synchronizers, the SRAM macros, the chains
+as stitched and the routed netlists before the generator was built. The
+review stopped at five serious faults. It confirmed that the chains in the
+routed netlists match the chain files position for position, that no chain
+mixes the two clocks (so no lockup latch is needed), that every clock gate's
+``SCE`` is on ``test_mode`` and every flop's ``SCE`` on ``scan_en``, that no
+register drives a reset, and that ``A_DOUT`` reaches only registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TP-1
+     - A reset capture pulsed the resets at 5 to 15 ns and compared the
+       outputs at 20 ns, after the reset, while the plan computed them from
+       the loaded state. A pattern that loads 1 into the last register of
+       chain 19 expects 1 on ``scan_out[19]`` and the netlist shows 0.
+     - serious
+     - The reset pulse lies at 25 to 35 ns, like a clock pulse, so every
+       kind of capture compares its outputs before its pulse.
+     - Validation of every reset capture on the routed netlists.
+   * - TP-2
+     - The plan proved a fault untestable as soon as one kind of capture
+       could not show it, so the 5,534 faults that only an APB capture
+       shows and every ``RESET_B`` stuck at 1 would have left the test
+       coverage's denominator in the core pass.
+     - serious
+     - A fault is untestable only when its instance is unsatisfiable in
+       every kind of capture.
+     - The generator's test on small netlists, and the classes of the
+       APB flops' ``D`` pins in the block's fault list.
+   * - TP-3
+     - A pin that reaches only SRAM inputs fitted both "unused" (untestable)
+       and "behind an unknown", and the order of the checks decided which,
+       about 2.5 points of test coverage.
+     - serious
+     - A fault whose paths all pass an SRAM, or that only an SRAM output
+       activates, is "behind an unknown" and stays in the denominator;
+       "unused" means no path to a compared point or an SRAM input. SRAM
+       outputs are unknown in the SAT instances too.
+     - The generator's test on small netlists.
+   * - TP-4
+     - Forcing a cell's input pin in a simulator forces the whole net, so
+       the injected sample would have tested stem faults in place of the
+       branch faults that 43% to 52% of the pins carry.
+     - serious
+     - Each fault is injected through a multiplexer on the faulty pin alone,
+       in a copy of the netlist.
+     - Injected sample of the validation.
+   * - TP-5
+     - The event-driven simulation of the flat netlist takes 0.27 s a cycle,
+       so one pattern of 1,143 cycles takes 5 minutes and the set days.
+     - serious
+     - The validation uses a compiled simulation of the same netlists and
+       cell models.
+     - Run time of ``make atpg-check``.
+   * - TP-6
+     - The protocol stated ``A_BIST_EN`` low in test, but it comes from a
+       scan register at each SRAM and can change in any shift cycle.
+     - minor
+     - The protocol states it as built. The SRAM outputs are unknown in
+       test, so no compared bit depends on it. Gating it with ``test_mode``
+       is an RTL change of its own.
+     - Specification, section *Scan test protocol*.
+   * - TP-7
+     - The chain test's clock class included the clock gates' ``GATE``
+       pins and enable logic, which ``SCE`` high makes untestable.
+     - minor
+     - The class holds the clock ports, buffers, inverters, the gates'
+       ``CLK`` and ``GCLK`` and the flops' ``CLK``.
+     - The generator's fault classes.
+   * - TP-8
+     - The kit's models switch ``Q`` in zero time, and the partition's
+       chains pass 84 times from root-gated to BIST-gated registers.
+     - minor
+     - The validation gives register outputs a delay, as the scan shift
+       check does.
+     - Chain test in the validation.
+   * - TP-9
+     - A fault that corrupts shift, such as ``test_mode`` stuck at 0 at a
+       reset multiplexer, would be credited to a capture that assumes a
+       clean load.
+     - minor
+     - Faults that can change a register's clock, reset, ``SCE`` or
+       ``SCD`` in shift are classified by simulating the chain test.
+     - The generator's fault classes.
+   * - TP-10
+     - Faults made untestable only by ``test_mode`` 1 and ``mbist_mode`` 0
+       leave the test coverage's denominator unseen.
+     - minor
+     - They are counted apart in the coverage report.
+     - Coverage report.
+   * - TP-11
+     - The partition's own patterns hold ``part_id`` at 0 and its edge
+       inputs free, which matches no instance exactly.
+     - minor
+     - Figures for each instance come from the whole block's run.
+     - Coverage report.
+   * - TP-12
+     - A partition port would count twice, as a port and as the top's pin
+       of the instance.
+     - minor
+     - It is one fault site.
+     - Coverage report.
+   * - TP-13
+     - The capture table listed units and left out some registers of each
+       clock.
+     - minor
+     - The table names every register of the pulsed clock.
+     - Specification, section *Scan test protocol*.
