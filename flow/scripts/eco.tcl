@@ -134,7 +134,9 @@ puts "Nets between partitions kept from repair: $between"
 # A round judges the wires that it adds or moves on estimates until they are routed. With 10%, two of the top's FIFO
 # read registers ended at 310 and 305 fF against 300 fF once routed, and 20% closed them. The partition closed with 10%.
 set electrical_margin [expr {$design eq "mrr_top" ? 20 : 10}]
-set setup_margin 0.05
+# The top keeps a setup margin of 0.150 ns at sign-off, which reads within 0.004 ns of this timing. Under a margin of
+# 0.05 ns its path from the east FIFO through the merge to the west FIFO ended at +0.145 ns.
+set setup_margin [expr {$design eq "mrr_top" ? 0.17 : 0.05}]
 set hold_margin 0.08
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 # At the top, a pin swap left the swapped net on wire load models (EST-0027), and repair_timing took a path that
