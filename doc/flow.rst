@@ -89,8 +89,14 @@ Placement
    Ports are buffered, the design is placed timing-driven from the scan
    stage's positions, then repaired, sized for setup and legalized. The
    stages read the functional SDC but leave ``scan_en`` free, so that shift
-   paths are timed and repaired too. The timing report at the end is in
-   functional mode, with ideal clocks, at the slow corner.
+   paths are timed and repaired too. The capture cycle of a test pattern
+   differs from functional operation only in ``test_mode``, which selects
+   the reset bypass (timed from the reset ports with no hold check) and the
+   clock gates' test enable (a static pin), so it adds no hold path that
+   these stages do not repair. The correlation tables compare the flow's
+   slack with sign-off's in ``capture`` as in the other modes. The timing
+   report at the end is in functional mode, with ideal clocks, at the slow
+   corner.
 
 What stops the flow
 -------------------
