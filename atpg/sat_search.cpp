@@ -1,0 +1,260 @@
+// SAT-based test search (CaDiCaL)
+//
+// The fault-free and faulty circuits are encoded side by side and a compared point must differ, as in
+// "Evaluation for hard-to detect faults of test generation algorithms", section 3. Each signal takes two
+// rails (is one, is zero) so that SRAM outputs can stay unknown, and every cell is encoded from the same
+// program as the simulator, so that a solution is a pattern that the simulator confirms.
+
+#include "sat_search.hpp"
+
+#include <algorithm>
+#include <cadical.hpp>
+
+namespace atpg {
+
+namespace {
+
+class Encoder {
+public:
+    explicit Encoder(CaDiCaL::Solver& solver) : solver_(solver) {
+        solver_.add(1);
+        solver_.add(0);
+        variables_ = 1;
+    }
+
+    static constexpr int True = 1;
+    static constexpr int False = -1;
+
+    int fresh() { return ++variables_; }
+
+    void clause(std::initializer_list<int> literals) {
+        for (int literal : literals) solver_.add(literal);
+        solver_.add(0);
+    }
+
+    int conjunction(int a, int b) {
+        if (a == False || b == False || a == -b) return False;
+        if (a == True) return b;
+        if (b == True || a == b) return a;
+        int c = fresh();
+        clause({-c, a});
+        clause({-c, b});
+        clause({c, -a, -b});
+        return c;
+    }
+
+    int disjunction(int a, int b) { return -conjunction(-a, -b); }
+
+    Rails constant(uint8_t value) {
+        if (value == One) return {True, False};
+        if (value == Zero) return {False, True};
+        return {False, False};
+    }
+
+    Rails evaluate(const Function& function, const Rails* inputs) {
+        Rails stack[16];
+        int top = 0;
+        for (const Instruction& instruction : function.program()) {
+            switch (instruction.operation) {
+                case Operation::Input: stack[top++] = inputs[instruction.input]; break;
+                case Operation::PushZero: stack[top++] = constant(Zero); break;
+                case Operation::PushOne: stack[top++] = constant(One); break;
+                case Operation::Not: std::swap(stack[top - 1].one, stack[top - 1].zero); break;
+                case Operation::And: {
+                    Rails b = stack[--top];
+                    Rails a = stack[top - 1];
+                    stack[top - 1] = {conjunction(a.one, b.one), disjunction(a.zero, b.zero)};
+                    break;
+                }
+                case Operation::Or: {
+                    Rails b = stack[--top];
+                    Rails a = stack[top - 1];
+                    stack[top - 1] = {disjunction(a.one, b.one), conjunction(a.zero, b.zero)};
+                    break;
+                }
+                case Operation::Xor: {
+                    Rails b = stack[--top];
+                    Rails a = stack[top - 1];
+                    stack[top - 1] = {disjunction(conjunction(a.one, b.zero), conjunction(a.zero, b.one)),
+                                      disjunction(conjunction(a.one, b.one), conjunction(a.zero, b.zero))};
+                    break;
+                }
+            }
+        }
+        return stack[0];
+    }
+
+private:
+    CaDiCaL::Solver& solver_;
+    int variables_;
+};
+
+}  // namespace
+
+SatSearch::SatSearch(const Circuit& circuit, const Protocol& protocol, const Analysis& analysis)
+    : circuit_(circuit), protocol_(protocol), analysis_(analysis) {
+    mark_.assign(circuit.size(), 0);
+    good_.assign(circuit.size(), Rails{0, 0});
+    faulty_.assign(circuit.size(), Rails{0, 0});
+}
+
+Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
+    const Circuit& circuit = circuit_;
+    const std::vector<uint8_t>& base = analysis_.base(kind);
+    if (++epoch_ >= 0x7fffffffu) {
+        std::fill(mark_.begin(), mark_.end(), 0);
+        epoch_ = 1;
+    }
+    uint32_t cone_mark = ++epoch_;
+
+    // Fault cone: nodes that the fault can change on the way to a compared point
+    std::vector<int> cone;
+    std::vector<int> stack;
+    auto enter = [&](int node) {
+        if (mark_[node] == cone_mark || circuit.nodes[node].kind == Kind::MemorySink) return;
+        if (!analysis_.node_reaches_compare(node)) return;
+        mark_[node] = cone_mark;
+        stack.push_back(node);
+    };
+    enter(fault.node);
+    while (!stack.empty()) {
+        int node = stack.back();
+        stack.pop_back();
+        cone.push_back(node);
+        const Node& record = circuit.nodes[node];
+        for (uint32_t i = 0; i < record.fanout_count; ++i) enter(circuit.fanout[record.fanout_begin + i]);
+    }
+    auto in_cone = [&](int node) { return mark_[node] == cone_mark; };
+
+    // Fault-free region: the cone and everything that feeds it, up to constants
+    uint32_t region_mark = ++epoch_;
+    std::vector<int> region(cone.begin(), cone.end());
+    auto reach = [&](int node) {
+        if (mark_[node] == region_mark || mark_[node] == cone_mark) return;
+        mark_[node] = region_mark;
+        stack.push_back(node);
+    };
+    if (fault.slot >= 0) reach(circuit.fanin_of(fault.node, fault.slot));
+    for (int node : cone) {
+        if (base[node] != Unknown) continue;
+        const Node& record = circuit.nodes[node];
+        for (uint32_t slot = 0; slot < record.fanin_count; ++slot) reach(circuit.fanin[record.fanin_begin + slot]);
+    }
+    while (!stack.empty()) {
+        int node = stack.back();
+        stack.pop_back();
+        region.push_back(node);
+        if (base[node] != Unknown) continue;
+        const Node& record = circuit.nodes[node];
+        for (uint32_t slot = 0; slot < record.fanin_count; ++slot) reach(circuit.fanin[record.fanin_begin + slot]);
+    }
+    auto by_level = [&](int a, int b) {
+        int la = circuit.nodes[a].level;
+        int lb = circuit.nodes[b].level;
+        return la != lb ? la < lb : a < b;
+    };
+    std::sort(region.begin(), region.end(), by_level);
+    std::sort(cone.begin(), cone.end(), by_level);
+
+    // Encode
+    CaDiCaL::Solver solver;
+    Encoder encoder(solver);
+    std::vector<Rails>& good = good_;
+    std::vector<Rails>& faulty = faulty_;
+    std::vector<int> free_nodes;
+    std::vector<int> free_variables;
+    std::vector<Rails> unknown_rails;
+    int binary_mode = encoder.fresh();
+    auto encode_good = [&](int node) {
+        const Node& record = circuit.nodes[node];
+        if (base[node] != Unknown) {
+            good[node] = encoder.constant(base[node]);
+            return;
+        }
+        Rails inputs[8];
+        switch (record.kind) {
+            case Kind::State:
+            case Kind::Input: {
+                int variable = encoder.fresh();
+                good[node] = {variable, -variable};
+                free_nodes.push_back(node);
+                free_variables.push_back(variable);
+                break;
+            }
+            case Kind::Unknown: {
+                int one = encoder.fresh();
+                int zero = encoder.fresh();
+                encoder.clause({-one, -zero});
+                encoder.clause({-binary_mode, one, zero});
+                good[node] = {one, zero};
+                unknown_rails.push_back(good[node]);
+                break;
+            }
+            case Kind::Port:
+            case Kind::Output: good[node] = good[circuit.fanin_of(node, 0)]; break;
+            case Kind::Gate:
+            case Kind::Capture:
+                for (uint32_t slot = 0; slot < record.fanin_count; ++slot)
+                    inputs[slot] = good[circuit.fanin[record.fanin_begin + slot]];
+                good[node] = encoder.evaluate(circuit.functions[record.function], inputs);
+                break;
+            default: good[node] = encoder.constant(Unknown);
+        }
+    };
+    for (int node : region) encode_good(node);
+
+    auto faulty_of = [&](int node) { return in_cone(node) ? faulty[node] : good[node]; };
+    std::vector<int> detections;
+    Rails inject = encoder.constant(fault.inject);
+    for (int node : cone) {
+        const Node& record = circuit.nodes[node];
+        Rails inputs[8];
+        Rails result;
+        if (fault.slot < 0 && node == fault.node) {
+            result = inject;
+        } else {
+            for (uint32_t slot = 0; slot < record.fanin_count; ++slot)
+                inputs[slot] = faulty_of(circuit.fanin[record.fanin_begin + slot]);
+            if (fault.slot >= 0 && node == fault.node) inputs[fault.slot] = inject;
+            if (record.kind == Kind::Port || record.kind == Kind::Output) result = inputs[0];
+            else if (record.kind == Kind::Gate || record.kind == Kind::Capture)
+                result = encoder.evaluate(circuit.functions[record.function], inputs);
+            else result = encoder.constant(Unknown);
+        }
+        faulty[node] = result;
+        if (circuit.observation(node) && analysis_.node_observable(kind, node)) {
+            int differ = encoder.disjunction(encoder.conjunction(good[node].one, result.zero),
+                                             encoder.conjunction(good[node].zero, result.one));
+            if (differ != Encoder::False) detections.push_back(differ);
+        }
+    }
+    if (detections.empty()) return Proof::Untestable;
+    for (int literal : detections) solver.add(literal);
+    solver.add(0);
+
+    // Solve with SRAM outputs unknown, then with them free
+    for (const Rails& rails : unknown_rails) {
+        solver.assume(-rails.one);
+        solver.assume(-rails.zero);
+    }
+    solver.assume(-binary_mode);
+    solver.limit("conflicts", conflicts);
+    int outcome = solver.solve();
+    if (outcome == 10) {
+        cube.values.clear();
+        for (size_t i = 0; i < free_nodes.size(); ++i) {
+            int slot = protocol_.slot_of_node[free_nodes[i]];
+            if (slot >= 0) cube.values.push_back({slot, static_cast<uint8_t>(solver.val(free_variables[i]) > 0)});
+        }
+        return Proof::Found;
+    }
+    if (outcome != 20) return Proof::Aborted;
+    solver.assume(binary_mode);
+    solver.limit("conflicts", conflicts);
+    outcome = solver.solve();
+    if (outcome == 10) return Proof::Blocked;
+    if (outcome == 20) return Proof::Untestable;
+    return Proof::Aborted;
+}
+
+}  // namespace atpg
