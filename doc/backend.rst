@@ -632,16 +632,19 @@ drive the partition's own wire to the pin. An input's capacitance is the
 whole net behind it. The timer keeps each net's reduced model until the SPEF
 is read again, so the session reads it again after each change of load.
 
-The three modes give the same tables within 1 ps at all pins but two. In
-shift, ``scan_en`` is free and gets arcs, and the top bypasses its reset
+The four modes give the same tables within 1 ps at all pins but two. In
+shift, ``scan_en`` is free and gets arcs, which capture, with ``scan_en``
+held at 0, does not have. In shift and capture the top bypasses its reset
 synchronizer and bounds ``core_rst_n`` from its port with ``set_max_delay
--ignore_clock_latency``. The shift session times ``core_rst_n`` under the
-same exception, so its recovery arc leaves the partition's own clock latency
+-ignore_clock_latency``. Those sessions time ``core_rst_n`` under the same
+exception, so its recovery arc leaves the partition's own clock latency
 out. These two pins carry arcs for each group of modes, selected by
-``when`` conditions on ``test_mode`` and ``mbist_mode``. The top holds those
-pins constant in every mode, so each mode's arcs apply alone. A pin whose
-arcs have conditions needs them on every arc, since the timer drops an
-unconditional arc beside conditional ones of the same pin.
+``when`` conditions on ``test_mode``, ``scan_en`` and ``mbist_mode``. The
+top holds ``test_mode`` and ``mbist_mode`` constant in every mode and
+``scan_en`` in all but shift, where the timer applies the arcs of both test
+modes at ``core_rst_n``, which are the same. A pin whose arcs have
+conditions needs them on every arc, since the timer drops an unconditional
+arc beside conditional ones of the same pin.
 
 Every data input that the top drives keeps a 0.20 ns edge limit
 (``max_transition``), as before. The neighbor inputs (``west_in_*``,
