@@ -24,8 +24,9 @@ constexpr size_t LargestGroup = 256;
 
 ChainTest::ChainTest(const Circuit& circuit, const Protocol& protocol, const Analysis& analysis)
     : circuit_(circuit), protocol_(protocol), analysis_(analysis) {
-    // Chain loads from PRBS-31 (x^31 + x^28 + 1) started at all ones, chain by chain, position 0 first
-    uint32_t lfsr = 0x7fffffffu;
+    // Chain loads from PRBS-31 (x^31 + x^28 + 1) seeded with 0x2545f491, chain by chain, position 0 first.
+    // An all-ones start would give 27 zeros first and leave a short chain without a 1.
+    uint32_t lfsr = 0x2545f491u;
     auto bit = [&lfsr]() {
         uint32_t next = ((lfsr >> 30) ^ (lfsr >> 27)) & 1u;
         lfsr = ((lfsr << 1) | next) & 0x7fffffffu;
@@ -341,6 +342,16 @@ bool ChainTest::data_capture(const Fault& fault, const std::vector<Effect>& foun
         }
     }
 
+    // Leaves of each cone that sit at or below a member
+    std::vector<std::vector<int>> tails(members.size());
+    for (size_t i = 0; i < members.size(); ++i)
+        for (int node : cones[i]) {
+            if (circuit.nodes[node].kind != Kind::State) continue;
+            int owner = circuit.capture_of_state[node];
+            if (upstream(circuit.chain_of_capture[owner], circuit.position_of_capture[owner]) >= 0)
+                tails[i].push_back(node);
+        }
+
     // Second pass, cycle by cycle: a position below a member holds what that member took earlier
     std::vector<std::vector<uint8_t>> taken(members.size(), std::vector<uint8_t>(cycles_, Unknown));
     std::vector<uint8_t>& scalar = context.scalar;
@@ -355,7 +366,17 @@ bool ChainTest::data_capture(const Fault& fault, const std::vector<Effect>& foun
     for (long cycle = 0; cycle < cycles_ && best != 0; ++cycle) {
         for (size_t i = 0; i < members.size(); ++i) {
             uint8_t value = word_bit(bounded[i][cycle / 64], static_cast<int>(cycle % 64));
+            bool informed = false;
             if (value == Unknown) {
+                for (int node : tails[i]) {
+                    int owner = circuit.capture_of_state[node];
+                    if (held(circuit.chain_of_capture[owner], circuit.position_of_capture[owner], cycle) != Unknown) {
+                        informed = true;
+                        break;
+                    }
+                }
+            }
+            if (informed) {
                 uint8_t inputs[8];
                 for (int node : cones[i]) {
                     const Node& record = circuit.nodes[node];
@@ -432,6 +453,9 @@ ChainVerdict ChainTest::judge(const Fault& fault, Context& context) const {
             return verdict;
         }
         verdict.cause = "scan enable stuck at 0, not shown by the chain test";
+        for (const Effect& effect : found)
+            verdict.takes_data.push_back(circuit_.chains[effect.chain].captures[effect.position]);
+        std::sort(verdict.takes_data.begin(), verdict.takes_data.end());
         return verdict;
     }
     verdict.cause = "changes shifting in a way the chain test does not show";

@@ -17,6 +17,7 @@ struct ChainVerdict {
     bool detected = false;
     int pattern = -1;
     std::string cause;
+    std::vector<int> takes_data;
 };
 
 class ChainTest {

@@ -10,6 +10,7 @@
 #include "parallel.hpp"
 #include "podem.hpp"
 #include "sat_search.hpp"
+#include "unload_check.hpp"
 
 namespace atpg {
 
@@ -69,6 +70,7 @@ void Generator::run() {
     }
     if (options_.compact) compact();
     final_pass();
+    unload_check();
     finish_classes();
 }
 
@@ -120,6 +122,10 @@ void Generator::classify() {
             faults_.cause[id] = verdict.cause;
             eligible_[id] = 0;
             ++lost;
+            if (!verdict.takes_data.empty()) {
+                enable_faults_.push_back(id);
+                enable_flops_.push_back(verdict.takes_data);
+            }
         }
     }
     check_time("chain test rules");
@@ -224,6 +230,9 @@ void Generator::deterministic_phase(int kind) {
     for (int id : live)
         if (outcome_[kind][id] == Untried) queue.push_back(id);
     size_t initial = queue.size();
+
+    // Shuffle the targets so that one batch holds faults of unrelated logic, whose cubes merge
+    for (size_t i = queue.size(); i > 1; --i) std::swap(queue[i - 1], queue[random_.below(i)]);
     int kept_before = patterns.size();
 
     Controllability controllability(circuit_, protocol_, analysis_);
@@ -240,7 +249,9 @@ void Generator::deterministic_phase(int kind) {
     int blocked = 0;
     int aborted = 0;
     std::vector<int> hard;
+    double stage_seconds[2] = {0, 0};
     for (int stage = 0; stage < 2; ++stage) {
+        auto stage_start = std::chrono::steady_clock::now();
         bool use_sat = stage == 1;
         if (use_sat && !options_.sat) break;
         if (!use_sat && !options_.structural) {
@@ -307,12 +318,15 @@ void Generator::deterministic_phase(int kind) {
             check_time(std::string(use_sat ? "SAT search, " : "structural search, ") + Protocol::name(kind));
         }
         if (!use_sat) hard.swap(next_hard);
+        stage_seconds[stage] = std::chrono::duration<double>(std::chrono::steady_clock::now() - stage_start).count();
     }
     log(std::string("deterministic ") + Protocol::name(kind),
         std::to_string(initial) + " targets, " + std::to_string(podem_found) + " by PODEM, " +
             std::to_string(sat_found) + " by SAT, " + std::to_string(proved) + " proved untestable, " +
             std::to_string(blocked) + " behind SRAM outputs, " + std::to_string(aborted) + " aborted, " +
-            std::to_string(patterns.size() - kept_before) + " patterns");
+            std::to_string(patterns.size() - kept_before) + " patterns (PODEM " +
+            std::to_string(static_cast<int>(stage_seconds[0])) + " s, SAT " +
+            std::to_string(static_cast<int>(stage_seconds[1])) + " s)");
 }
 
 void Generator::compact() {
@@ -409,6 +423,24 @@ void Generator::final_pass() {
     log("final simulation", std::to_string(total - detected.size()) + " of " + std::to_string(total) +
                                 " detected again, " + std::to_string(patterns.size()) + " patterns");
     if (!detected.empty()) throw std::runtime_error("the final pattern set lost detected faults");
+}
+
+void Generator::unload_check() {
+    UnloadCheck check(circuit_, protocol_, simulator_);
+    std::vector<int> first;
+    check.run(enable_faults_, enable_flops_, faults_, patterns, options_.threads, first);
+    int shown = 0;
+    for (size_t i = 0; i < enable_faults_.size(); ++i) {
+        if (first[i] < 0) continue;
+        int id = enable_faults_[i];
+        faults_.state[id] = FaultClass::DetectedSimulation;
+        faults_.pattern[id] = first[i];
+        faults_.cause[id].clear();
+        ++shown;
+    }
+    check_time("unload check");
+    log("scan enable faults in unloads", std::to_string(shown) + " of " + std::to_string(enable_faults_.size()) +
+                                            " shown by a capture pattern's unload");
 }
 
 void Generator::finish_classes() {

@@ -22,8 +22,8 @@ struct Options {
     double time_limit = 1800;
     int backtracks = 100;
     int conflicts = 20000;
-    int batch = 256;
-    double random_stop = 0.0002;
+    int batch = 1024;
+    double random_stop = 0.001;
     int random_blocks = 400;
     bool structural = true;
     bool sat = true;
@@ -54,6 +54,7 @@ private:
     int simulate_new(int kind, std::vector<Pattern>& fresh, std::vector<int>& targets);
     void compact();
     void final_pass();
+    void unload_check();
     void finish_classes();
     std::vector<int> targets(int kind) const;
     void check_time(const std::string& step) const;
@@ -69,6 +70,8 @@ private:
     FaultSimulator fault_simulator_;
     Random random_;
     std::vector<uint8_t> eligible_;
+    std::vector<int> enable_faults_;
+    std::vector<std::vector<int>> enable_flops_;
     std::vector<uint8_t> outcome_[CaptureKinds];
     std::chrono::steady_clock::time_point start_;
     std::chrono::steady_clock::time_point last_;

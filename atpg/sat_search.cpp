@@ -14,6 +14,7 @@ namespace atpg {
 
 namespace {
 
+// Rails whose zero is the negation of one carry a binary value and are encoded as a single variable
 class Encoder {
 public:
     explicit Encoder(CaDiCaL::Solver& solver) : solver_(solver) {
@@ -45,11 +46,28 @@ public:
 
     int disjunction(int a, int b) { return -conjunction(-a, -b); }
 
-    Rails constant(uint8_t value) {
+    int exclusive(int a, int b) {
+        if (a == False) return b;
+        if (b == False) return a;
+        if (a == True) return -b;
+        if (b == True) return -a;
+        if (a == b) return False;
+        if (a == -b) return True;
+        int c = fresh();
+        clause({-c, a, b});
+        clause({-c, -a, -b});
+        clause({c, -a, b});
+        clause({c, a, -b});
+        return c;
+    }
+
+    static Rails constant(uint8_t value) {
         if (value == One) return {True, False};
         if (value == Zero) return {False, True};
         return {False, False};
     }
+
+    static bool binary(Rails rails) { return rails.zero == -rails.one; }
 
     Rails evaluate(const Function& function, const Rails* inputs) {
         Rails stack[16];
@@ -63,20 +81,27 @@ public:
                 case Operation::And: {
                     Rails b = stack[--top];
                     Rails a = stack[top - 1];
-                    stack[top - 1] = {conjunction(a.one, b.one), disjunction(a.zero, b.zero)};
+                    int one = conjunction(a.one, b.one);
+                    stack[top - 1] = {one, binary(a) && binary(b) ? -one : disjunction(a.zero, b.zero)};
                     break;
                 }
                 case Operation::Or: {
                     Rails b = stack[--top];
                     Rails a = stack[top - 1];
-                    stack[top - 1] = {disjunction(a.one, b.one), conjunction(a.zero, b.zero)};
+                    int one = disjunction(a.one, b.one);
+                    stack[top - 1] = {one, binary(a) && binary(b) ? -one : conjunction(a.zero, b.zero)};
                     break;
                 }
                 case Operation::Xor: {
                     Rails b = stack[--top];
                     Rails a = stack[top - 1];
-                    stack[top - 1] = {disjunction(conjunction(a.one, b.zero), conjunction(a.zero, b.one)),
-                                      disjunction(conjunction(a.one, b.one), conjunction(a.zero, b.zero))};
+                    if (binary(a) && binary(b)) {
+                        int one = exclusive(a.one, b.one);
+                        stack[top - 1] = {one, -one};
+                    } else {
+                        stack[top - 1] = {disjunction(conjunction(a.one, b.zero), conjunction(a.zero, b.one)),
+                                          disjunction(conjunction(a.one, b.one), conjunction(a.zero, b.zero))};
+                    }
                     break;
                 }
             }
@@ -96,6 +121,7 @@ SatSearch::SatSearch(const Circuit& circuit, const Protocol& protocol, const Ana
     mark_.assign(circuit.size(), 0);
     good_.assign(circuit.size(), Rails{0, 0});
     faulty_.assign(circuit.size(), Rails{0, 0});
+    difference_.assign(circuit.size(), 0);
 }
 
 Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
@@ -106,6 +132,7 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
         epoch_ = 1;
     }
     uint32_t cone_mark = ++epoch_;
+    cone_mark_ = cone_mark;
 
     // Fault cone: nodes that the fault can change on the way to a compared point
     std::vector<int> cone;
@@ -124,8 +151,6 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
         const Node& record = circuit.nodes[node];
         for (uint32_t i = 0; i < record.fanout_count; ++i) enter(circuit.fanout[record.fanout_begin + i]);
     }
-    auto in_cone = [&](int node) { return mark_[node] == cone_mark; };
-
     // Fault-free region: the cone and everything that feeds it, up to constants
     uint32_t region_mark = ++epoch_;
     std::vector<int> region(cone.begin(), cone.end());
@@ -156,22 +181,46 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
     std::sort(region.begin(), region.end(), by_level);
     std::sort(cone.begin(), cone.end(), by_level);
 
-    // Encode
+    bool unknowns = false;
+    for (int node : region)
+        if (circuit.nodes[node].kind == Kind::Unknown && base[node] == Unknown) unknowns = true;
+
+    // A binary miter first: unsatisfiable proves the fault untestable whatever the SRAMs hold
+    Cube binary_cube;
+    int outcome = solve(kind, fault, region, cone, false, conflicts, binary_cube);
+    if (outcome == 20) return Proof::Untestable;
+    if (outcome != 10) return Proof::Aborted;
+    if (!unknowns) {
+        cube.values = std::move(binary_cube.values);
+        return Proof::Found;
+    }
+
+    // Then with the SRAM outputs unknown, as the tester sees them
+    outcome = solve(kind, fault, region, cone, true, conflicts, cube);
+    if (outcome == 10) return Proof::Found;
+    if (outcome == 20) return Proof::Blocked;
+    return Proof::Aborted;
+}
+
+int SatSearch::solve(int kind, const Fault& fault, const std::vector<int>& region, const std::vector<int>& cone,
+                     bool unknown, int conflicts, Cube& cube) {
+    const Circuit& circuit = circuit_;
+    const std::vector<uint8_t>& base = analysis_.base(kind);
     CaDiCaL::Solver solver;
     Encoder encoder(solver);
     std::vector<Rails>& good = good_;
     std::vector<Rails>& faulty = faulty_;
     std::vector<int> free_nodes;
     std::vector<int> free_variables;
-    std::vector<Rails> unknown_rails;
-    int binary_mode = encoder.fresh();
-    auto encode_good = [&](int node) {
+    Rails inputs[8];
+
+    // Fault-free circuit
+    for (int node : region) {
         const Node& record = circuit.nodes[node];
         if (base[node] != Unknown) {
-            good[node] = encoder.constant(base[node]);
-            return;
+            good[node] = Encoder::constant(base[node]);
+            continue;
         }
-        Rails inputs[8];
         switch (record.kind) {
             case Kind::State:
             case Kind::Input: {
@@ -181,15 +230,14 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
                 free_variables.push_back(variable);
                 break;
             }
-            case Kind::Unknown: {
-                int one = encoder.fresh();
-                int zero = encoder.fresh();
-                encoder.clause({-one, -zero});
-                encoder.clause({-binary_mode, one, zero});
-                good[node] = {one, zero};
-                unknown_rails.push_back(good[node]);
+            case Kind::Unknown:
+                if (unknown) {
+                    good[node] = Encoder::constant(Unknown);
+                } else {
+                    int variable = encoder.fresh();
+                    good[node] = {variable, -variable};
+                }
                 break;
-            }
             case Kind::Port:
             case Kind::Output: good[node] = good[circuit.fanin_of(node, 0)]; break;
             case Kind::Gate:
@@ -198,46 +246,60 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
                     inputs[slot] = good[circuit.fanin[record.fanin_begin + slot]];
                 good[node] = encoder.evaluate(circuit.functions[record.function], inputs);
                 break;
-            default: good[node] = encoder.constant(Unknown);
+            default: good[node] = Encoder::constant(Unknown);
         }
-    };
-    for (int node : region) encode_good(node);
+    }
 
-    auto faulty_of = [&](int node) { return in_cone(node) ? faulty[node] : good[node]; };
+    // Faulty copy of the cone, with a difference variable on each node that must lead on to a compared point
+    auto in_cone = [&](int node) { return mark_[node] == cone_mark_; };
+    Rails inject = Encoder::constant(fault.inject);
+    std::vector<int>& difference = difference_;
     std::vector<int> detections;
-    Rails inject = encoder.constant(fault.inject);
     for (int node : cone) {
         const Node& record = circuit.nodes[node];
-        Rails inputs[8];
         Rails result;
         if (fault.slot < 0 && node == fault.node) {
             result = inject;
         } else {
-            for (uint32_t slot = 0; slot < record.fanin_count; ++slot)
-                inputs[slot] = faulty_of(circuit.fanin[record.fanin_begin + slot]);
+            for (uint32_t slot = 0; slot < record.fanin_count; ++slot) {
+                int source = circuit.fanin[record.fanin_begin + slot];
+                inputs[slot] = in_cone(source) ? faulty[source] : good[source];
+            }
             if (fault.slot >= 0 && node == fault.node) inputs[fault.slot] = inject;
             if (record.kind == Kind::Port || record.kind == Kind::Output) result = inputs[0];
             else if (record.kind == Kind::Gate || record.kind == Kind::Capture)
                 result = encoder.evaluate(circuit.functions[record.function], inputs);
-            else result = encoder.constant(Unknown);
+            else result = Encoder::constant(Unknown);
         }
         faulty[node] = result;
-        if (circuit.observation(node) && analysis_.node_observable(kind, node)) {
-            int differ = encoder.disjunction(encoder.conjunction(good[node].one, result.zero),
-                                             encoder.conjunction(good[node].zero, result.one));
-            if (differ != Encoder::False) detections.push_back(differ);
-        }
+        int differ = encoder.disjunction(encoder.conjunction(good[node].one, result.zero),
+                                         encoder.conjunction(good[node].zero, result.one));
+        difference[node] = differ;
+        if (circuit.observation(node) && analysis_.node_observable(kind, node) && differ != Encoder::False)
+            detections.push_back(differ);
     }
-    if (detections.empty()) return Proof::Untestable;
+    if (detections.empty()) return 20;
     for (int literal : detections) solver.add(literal);
     solver.add(0);
 
-    // Solve with SRAM outputs unknown, then with them free
-    for (const Rails& rails : unknown_rails) {
-        solver.assume(-rails.one);
-        solver.assume(-rails.zero);
+    // A difference away from a compared point needs a difference on one of its loads
+    for (auto it = cone.rbegin(); it != cone.rend(); ++it) {
+        int node = *it;
+        if (circuit.observation(node) || difference[node] == Encoder::False) continue;
+        const Node& record = circuit.nodes[node];
+        solver.add(-difference[node]);
+        for (uint32_t i = 0; i < record.fanout_count; ++i) {
+            int load = circuit.fanout[record.fanout_begin + i];
+            if (in_cone(load) && difference[load] != Encoder::False) solver.add(difference[load]);
+        }
+        solver.add(0);
     }
-    solver.assume(-binary_mode);
+    int site = fault.node;
+    if (difference[site] != Encoder::False) {
+        solver.add(difference[site]);
+        solver.add(0);
+    }
+
     solver.limit("conflicts", conflicts);
     int outcome = solver.solve();
     if (outcome == 10) {
@@ -246,15 +308,8 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
             int slot = protocol_.slot_of_node[free_nodes[i]];
             if (slot >= 0) cube.values.push_back({slot, static_cast<uint8_t>(solver.val(free_variables[i]) > 0)});
         }
-        return Proof::Found;
     }
-    if (outcome != 20) return Proof::Aborted;
-    solver.assume(binary_mode);
-    solver.limit("conflicts", conflicts);
-    outcome = solver.solve();
-    if (outcome == 10) return Proof::Blocked;
-    if (outcome == 20) return Proof::Untestable;
-    return Proof::Aborted;
+    return outcome;
 }
 
 }  // namespace atpg

@@ -27,12 +27,17 @@ public:
     Proof run(int kind, const Fault& fault, int conflicts, Cube& cube);
 
 private:
+    int solve(int kind, const Fault& fault, const std::vector<int>& region, const std::vector<int>& cone,
+              bool unknown, int conflicts, Cube& cube);
+
     const Circuit& circuit_;
     const Protocol& protocol_;
     const Analysis& analysis_;
     std::vector<uint32_t> mark_;
     std::vector<Rails> good_;
     std::vector<Rails> faulty_;
+    std::vector<int> difference_;
+    uint32_t cone_mark_ = 0;
     uint32_t epoch_ = 0;
 };
 

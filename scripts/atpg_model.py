@@ -475,7 +475,7 @@ def mark_clocks(model, roots, library):
 
 def assign_units(model, loads):
     """Name each node's unit after its instance, or after the nearest named node downstream, else upstream."""
-    labels = [node.unit for node in model.nodes]
+    labels = [None if node.kind in ("pi", "po", "port", "const") else node.unit for node in model.nodes]
     queue = deque(index for index, label in enumerate(labels) if label is not None)
     while queue:
         node = queue.popleft()
@@ -491,7 +491,7 @@ def assign_units(model, loads):
                 labels[load] = labels[node]
                 queue.append(load)
     for node, label in zip(model.nodes, labels):
-        node.unit = label or "other"
+        node.unit = "ports" if node.kind in ("pi", "po", "port") else label or "other"
 
 
 def write(model, path, roles):
