@@ -20,6 +20,9 @@ constexpr int EffectOther = 3;
 constexpr size_t LargestCone = 50000;
 constexpr size_t LargestGroup = 256;
 
+// Tail bits enumerated when a flop's D reads its own chain below it
+constexpr int LargestTail = 10;
+
 }  // namespace
 
 ChainTest::ChainTest(const Circuit& circuit, const Protocol& protocol, const Analysis& analysis)
@@ -420,6 +423,107 @@ bool ChainTest::data_capture(const Fault& fault, const std::vector<Effect>& foun
     return best >= 0;
 }
 
+bool ChainTest::every_tail(const Fault& fault, int capture, Context& context, int& pattern) const {
+    const Circuit& circuit = circuit_;
+    int chain = circuit.chain_of_capture[capture];
+    int position = circuit.position_of_capture[capture];
+    long n = static_cast<long>(circuit.chains[chain].captures.size());
+
+    // Data cone, and its leaves at or below the flop in its own chain
+    std::vector<int> cone;
+    std::vector<int> stack{circuit.fanin_of(capture, SlotData)};
+    if (++context.mark_epoch == 0) {
+        std::fill(context.mark.begin(), context.mark.end(), 0);
+        context.mark_epoch = 1;
+    }
+    uint32_t mark = context.mark_epoch;
+    context.mark[stack.back()] = mark;
+    int deepest = -1;
+    while (!stack.empty() && cone.size() <= LargestCone) {
+        int node = stack.back();
+        stack.pop_back();
+        cone.push_back(node);
+        const Node& record = circuit.nodes[node];
+        if (record.kind == Kind::State) {
+            int owner = circuit.capture_of_state[node];
+            if (circuit.chain_of_capture[owner] == chain && circuit.position_of_capture[owner] >= position)
+                deepest = std::max(deepest, circuit.position_of_capture[owner]);
+            continue;
+        }
+        if (record.kind == Kind::Input || record.kind == Kind::Unknown) continue;
+        for (uint32_t slot = 0; slot < record.fanin_count; ++slot) {
+            int source = circuit.fanin[record.fanin_begin + slot];
+            if (context.mark[source] != mark) {
+                context.mark[source] = mark;
+                stack.push_back(source);
+            }
+        }
+    }
+    int width = deepest - position + 1;
+    if (cone.size() > LargestCone || deepest < 0 || width > LargestTail) return false;
+    std::sort(cone.begin(), cone.end(), [&](int a, int b) { return circuit.nodes[a].level < circuit.nodes[b].level; });
+
+    // From the first compared cycle on, every value of the tail is tried, one per bit lane
+    long first = length_;
+    long span = cycles_ - first;
+    int lanes = 1 << width;
+    int words = (lanes + 63) / 64;
+    std::vector<Word3>& values = context.words;
+    std::vector<Word3> taken(static_cast<size_t>(span) * words);
+    bool shown_all[2] = {true, true};
+    Word3 inject = word_constant(fault.inject);
+    for (int word = 0; word < words; ++word) {
+        uint64_t valid = lanes >= 64 ? ~0ULL : ((1ULL << lanes) - 1);
+        uint64_t shown[2] = {0, 0};
+        auto tail_bit = [&](int index) {
+            uint64_t bits = 0;
+            for (int lane = 0; lane < 64; ++lane)
+                if (((64 * word + lane) >> index) & 1) bits |= 1ULL << lane;
+            return Word3{bits & valid, ~bits & valid};
+        };
+        for (long cycle = first; cycle < cycles_; ++cycle) {
+            for (int node : cone) {
+                const Node& record = circuit.nodes[node];
+                Word3 result{0, 0};
+                if (record.kind == Kind::State) {
+                    int owner = circuit.capture_of_state[node];
+                    int c = circuit.chain_of_capture[owner];
+                    int q = circuit.position_of_capture[owner];
+                    if (c == chain && q >= position) {
+                        long when = cycle - 1 - (q - position);
+                        if (when >= first) result = taken[(when - first) * words + word];
+                        else result = tail_bit(static_cast<int>(q - (cycle - first) - position));
+                    } else {
+                        result = word_constant(applied(c, cycle - 1 - q));
+                    }
+                } else if (record.kind == Kind::Input) {
+                    result = shift_inputs_[node];
+                } else if (record.kind != Kind::Unknown) {
+                    Word3 inputs[8];
+                    for (uint32_t slot = 0; slot < record.fanin_count; ++slot)
+                        inputs[slot] = values[circuit.fanin[record.fanin_begin + slot]];
+                    if (fault.slot >= 0 && node == fault.node) inputs[fault.slot] = inject;
+                    if (record.kind == Kind::Port) result = inputs[0];
+                    else result = circuit.functions[record.function].evaluate(inputs);
+                }
+                if (fault.slot < 0 && node == fault.node) result = inject;
+                values[node] = result;
+            }
+            Word3 bit = values[circuit.fanin_of(capture, SlotData)];
+            taken[(cycle - first) * words + word] = bit;
+            long arrival = cycle + n - position;
+            long segment = arrival / length_;
+            if (segment < 1 || segment > 2 || arrival % length_ >= n) continue;
+            uint64_t wrong = word_differ(word_constant(applied(chain, cycle - position)), bit) & valid;
+            for (long s = segment - 1; s < 2; ++s) shown[s] |= wrong;
+        }
+        for (int s = 0; s < 2; ++s) shown_all[s] = shown_all[s] && shown[s] == valid;
+        if (!shown_all[1]) return false;
+    }
+    pattern = shown_all[0] ? 0 : 1;
+    return true;
+}
+
 ChainVerdict ChainTest::judge(const Fault& fault, Context& context) const {
     ChainVerdict verdict;
     std::vector<Effect> found;
@@ -447,7 +551,9 @@ ChainVerdict ChainTest::judge(const Fault& fault, Context& context) const {
     bool only_data = std::all_of(found.begin(), found.end(), [](const Effect& e) { return e.type == EffectData; });
     if (only_data) {
         int pattern = -1;
-        if (data_capture(fault, found, context, pattern)) {
+        if (data_capture(fault, found, context, pattern) ||
+            (found.size() == 1 &&
+             every_tail(fault, circuit_.chains[found[0].chain].captures[found[0].position], context, pattern))) {
             verdict.detected = true;
             verdict.pattern = pattern;
             return verdict;

@@ -55,6 +55,7 @@ private:
     void effects(const Fault& fault, Context& context, std::vector<Effect>& found) const;
     bool constant_chain(const std::vector<Effect>& found, int chain, int& pattern) const;
     bool data_capture(const Fault& fault, const std::vector<Effect>& found, Context& context, int& pattern) const;
+    bool every_tail(const Fault& fault, int capture, Context& context, int& pattern) const;
     Word3 state_word(int chain, int position, int block) const;
     uint8_t applied(int chain, long cycle) const;
 
