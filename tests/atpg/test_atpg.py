@@ -259,17 +259,30 @@ def tool(tmp_path_factory):
     return build / "atpg" / "bin" / "mrr_atpg"
 
 
-def generate(tool, netlist, chains, out, *extra):
-    command = ["python3", str(ROOT / "scripts" / "atpg.py"), "--netlist", str(netlist), "--top", "tiny",
-               "--chains", str(chains), "--constant", "test_mode=1", "--constant", "mbist_mode=0",
-               "--tool", str(tool), "--out", str(out), "--threads", "2", *extra]
+# Each case: module, ports held by the protocol, and faults whose class is known by construction
+CASES_KNOWN = {
+    "consensus": (("test_mode=1",), {("u_t3", "X", "0"): "untestable_redundant",
+                                       ("u_r", "C", "0"): "untestable_redundant",
+                                       ("u_gate", "GATE", "1"): "untestable_tied"}),
+    "domains": (("test_mode=1", "mbist_mode=0"), {("-", "mbist_mode", "0"): "untestable_tied",
+                                                    ("u_quiet", "A", "0"): "untestable_tied"}),
+}
+
+
+def generate(tool, case, netlist, out, *extra):
+    command = ["python3", str(ROOT / "scripts" / "atpg.py"), "--netlist", str(netlist), "--top", case,
+               "--chains", str(CASES / f"{case}_chains.txt"), "--tool", str(tool), "--out", str(out),
+               "--threads", "2", *extra]
+    for constant in CASES_KNOWN[case][0]:
+        command += ["--constant", constant]
     return subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                           env=dict(os.environ))
 
 
-def test_classes_match_exhaustive_simulation(tool, tmp_path):
-    print("generating patterns for the tiny netlist", flush=True)
-    result = generate(tool, CASES / "tiny.v", CASES / "tiny_chains.txt", tmp_path)
+@pytest.mark.parametrize("case", sorted(CASES_KNOWN))
+def test_classes_match_exhaustive_simulation(tool, tmp_path, case):
+    print(f"generating patterns for {case}", flush=True)
+    result = generate(tool, case, CASES / f"{case}.v", tmp_path)
     assert result.returncode == 0, result.stdout
     lines = (tmp_path / "patterns.jsonl").read_text().splitlines()
     header = json.loads(lines[0])
@@ -278,7 +291,7 @@ def test_classes_match_exhaustive_simulation(tool, tmp_path):
         faults = list(csv.DictReader(file, delimiter="\t"))
     with open(tmp_path / "fault_details.tsv") as file:
         causes = {row["id"]: row["cause"] for row in csv.DictReader(file, delimiter="\t")}
-    netlist = Netlist(CASES / "tiny.v")
+    netlist = Netlist(CASES / f"{case}.v")
 
     # The fault list has both faults on every pin and port, and nothing else
     sites = sorted(netlist.pins())
@@ -327,13 +340,13 @@ def test_classes_match_exhaustive_simulation(tool, tmp_path):
             assert not shown[row["id"]], f"{name}, but the test shows it"
         checked += 1
 
-    # Equivalent faults behave alike, and the consensus term is redundant
+    # Equivalent faults behave alike, and the faults known by construction get their class
     for row in faults:
         representative = next(item for item in faults if item["id"] == row["representative"])
         assert bool(shown[row["id"]]) == bool(shown[representative["id"]]), row
-    redundant = {(row["instance"], row["pin"], row["stuck"]): row["class"] for row in faults}
-    assert redundant[("u_t3", "X", "0")] == "untestable_redundant"
-    assert redundant[("u_gate", "GATE", "1")].startswith("untestable")
+    classes = {(row["instance"], row["pin"], row["stuck"]): row["class"] for row in faults}
+    for fault, expected in CASES_KNOWN[case][1].items():
+        assert classes[fault] == expected, (fault, classes[fault])
     print(f"{checked} faults agree with the simulation, {conservative} scan enable faults left undetected "
           f"are shown by the whole test", flush=True)
 
@@ -341,7 +354,7 @@ def test_classes_match_exhaustive_simulation(tool, tmp_path):
 def test_rerun_is_identical(tool, tmp_path):
     print("generating twice with the same seed", flush=True)
     for name in ("first", "second"):
-        result = generate(tool, CASES / "tiny.v", CASES / "tiny_chains.txt", tmp_path / name)
+        result = generate(tool, "consensus", CASES / "consensus.v", tmp_path / name)
         assert result.returncode == 0, result.stdout
     for name in ("patterns.jsonl", "faults.tsv"):
         assert (tmp_path / "first" / name).read_bytes() == (tmp_path / "second" / name).read_bytes()
@@ -349,10 +362,10 @@ def test_rerun_is_identical(tool, tmp_path):
 
 def test_unparsed_line_fails(tool, tmp_path):
     print("generating from a netlist with a line the reader does not know", flush=True)
-    text = (CASES / "tiny.v").read_text().replace(" assign scan_out[1] = q4;", " assign scan_out[1] = q4;\n always @(*) ;")
+    text = (CASES / "consensus.v").read_text().replace("endmodule", " always @(*) ;\nendmodule")
     broken = tmp_path / "broken.v"
     broken.write_text(text)
-    result = generate(tool, broken, CASES / "tiny_chains.txt", tmp_path / "out")
+    result = generate(tool, "consensus", broken, tmp_path / "out")
     line = text.splitlines().index(" always @(*) ;") + 1
     assert result.returncode != 0
     assert f"error: {broken}:{line}:" in result.stdout, result.stdout

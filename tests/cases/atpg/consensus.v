@@ -1,10 +1,7 @@
-// Two clocks, two chains, a clock gate and a redundant consensus term (u_t3)
-module tiny (core_clk,
-    apb_pclk,
+// One clock, a clock gate and a redundant consensus term (u_t3)
+module consensus (core_clk,
     core_rst_n,
-    apb_presetn,
     test_mode,
-    mbist_mode,
     scan_en,
     a,
     b,
@@ -12,23 +9,18 @@ module tiny (core_clk,
     en,
     scan_in,
     scan_out,
-    y,
-    z);
+    y);
  input core_clk;
- input apb_pclk;
  input core_rst_n;
- input apb_presetn;
  input test_mode;
- input mbist_mode;
  input scan_en;
  input a;
  input b;
  input c;
  input en;
- input [1:0] scan_in;
- output [1:0] scan_out;
+ input [0:0] scan_in;
+ output [0:0] scan_out;
  output y;
- output z;
 
  wire t1;
  wire t2;
@@ -38,21 +30,15 @@ module tiny (core_clk,
  wire n1;
  wire d1;
  wire d2;
- wire d3;
- wire d4;
  wire q0;
  wire q1;
  wire q2;
- wire q3;
- wire q4;
  wire rst;
  wire hi1;
  wire hi2;
- wire hi3;
  wire se;
  wire cclk;
  wire gclk;
- wire quiet;
 
  sg13g2_and2_1 u_t1 (.A(a),
     .B(b),
@@ -79,23 +65,9 @@ module tiny (core_clk,
     .A1(r),
     .S(en),
     .X(d2));
- sg13g2_nor2_1 u_d3 (.A(q3),
-    .B(b),
-    .Y(d3));
- sg13g2_nor2_1 u_quiet (.A(mbist_mode),
-    .B(q2),
-    .Y(quiet));
- sg13g2_a21oi_1 u_d4 (.A1(quiet),
-    .A2(q1),
-    .B1(q4),
-    .Y(d4));
  sg13g2_and2_1 u_y (.A(q2),
     .B(b),
     .X(y));
- sg13g2_a21oi_1 u_z (.A1(q0),
-    .A2(a),
-    .B1(q3),
-    .Y(z));
  sg13g2_buf_1 u_rst (.A(core_rst_n),
     .X(rst));
  sg13g2_buf_1 u_se (.A(scan_en),
@@ -108,8 +80,6 @@ module tiny (core_clk,
     .GCLK(gclk));
  sg13g2_tiehi u_hi1 (.L_HI(hi1));
  sg13g2_tiehi u_hi2 (.L_HI(hi2));
- sg13g2_tiehi u_hi3 (.L_HI(hi3));
- sg13g2_antennanp u_diode (.A(a));
  sg13g2_sdfrbpq_1 \f0$reg  (.Q(q0),
     .CLK(cclk),
     .RESET_B(rst),
@@ -122,25 +92,12 @@ module tiny (core_clk,
     .SCD(q0),
     .D(d1),
     .SCE(se));
- sg13g2_buf_1 u_so0 (.A(q1),
-    .X(scan_out[0]));
  sg13g2_sdfrbpq_1 \f2$reg  (.Q(q2),
     .CLK(gclk),
     .RESET_B(hi2),
-    .SCD(scan_in[1]),
+    .SCD(q1),
     .D(d2),
     .SCE(se));
- sg13g2_sdfrbpq_1 \f3$reg  (.Q(q3),
-    .CLK(apb_pclk),
-    .RESET_B(apb_presetn),
-    .SCD(q2),
-    .D(d3),
-    .SCE(scan_en));
- sg13g2_sdfrbpq_1 \f4$reg  (.Q(q4),
-    .CLK(cclk),
-    .RESET_B(hi3),
-    .SCD(q3),
-    .D(d4),
-    .SCE(se));
- assign scan_out[1] = q4;
+ sg13g2_buf_1 u_so (.A(q2),
+    .X(scan_out[0]));
 endmodule
