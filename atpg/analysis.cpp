@@ -17,7 +17,7 @@ bool critical_slot(int slot) {
 Analysis::Analysis(const Circuit& circuit, const Protocol& protocol) : circuit_(circuit), protocol_(protocol) {
     int size = circuit.size();
 
-    // Constants of each configuration
+    // Propagate the constants of each configuration
     for (int configuration = 0; configuration <= CaptureKinds; ++configuration) {
         std::vector<uint8_t>& values = base_[configuration];
         values.assign(size, Unknown);
@@ -46,7 +46,7 @@ Analysis::Analysis(const Circuit& circuit, const Protocol& protocol) : circuit_(
         }
     }
 
-    // Sensitizable paths to compared points, in reverse order
+    // Find sensitizable paths to compared points
     for (int kind = 0; kind < CaptureKinds; ++kind) {
         observable_[kind].assign(size, 0);
         if (!protocol.available(kind)) continue;
@@ -65,7 +65,7 @@ Analysis::Analysis(const Circuit& circuit, const Protocol& protocol) : circuit_(
         }
     }
 
-    // Structural reach to SRAM inputs, compared points and the pins that shifting uses
+    // Mark what reaches SRAM inputs, compared points and the pins that shifting uses
     memory_.assign(size, 0);
     compare_.assign(size, 0);
     shift_.assign(size, 0);

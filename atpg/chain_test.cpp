@@ -41,7 +41,7 @@ ChainTest::ChainTest(const Circuit& circuit, const Protocol& protocol, const Ana
             for (size_t p = 0; p < circuit.chains[c].captures.size(); ++p) loads_[pattern][c].push_back(bit());
     }
 
-    // Bit applied at scan_in in each shift cycle: load 0, then load 1 while unloading 0, then the next load
+    // Apply load 0, then load 1 while unloading 0, then the next load
     length_ = circuit.longest_chain;
     cycles_ = 3 * length_;
     blocks_ = static_cast<int>((cycles_ + 63) / 64);
@@ -142,7 +142,7 @@ void ChainTest::effects(const Fault& fault, Context& context, std::vector<Effect
         }
     };
 
-    // Inject at the site, or at the pin of the node that carries it
+    // Inject the fault
     int pinned_node = -1;
     if (fault.slot < 0) {
         if (good[fault.node] == fault.inject) return;
@@ -182,7 +182,7 @@ void ChainTest::effects(const Fault& fault, Context& context, std::vector<Effect
         bucket.clear();
     }
 
-    // Describe what each touched flop and scan_out does while shifting
+    // Classify each touched flop and scan_out
     for (int node : context.touched) {
         const Node& record = circuit.nodes[node];
         if (record.kind == Kind::Output) {
@@ -240,7 +240,7 @@ bool ChainTest::constant_chain(const std::vector<Effect>& found, int chain, int&
         if (effect.chain == chain && effect.position == last->position && effect.type != last->type) return false;
     if (last->type != EffectConstant && last->type != EffectStopped) return false;
 
-    // Compared bits are both loads, every position
+    // Look for the opposite value among the compared bits
     long n = static_cast<long>(circuit_.chains[chain].captures.size());
     for (int segment = 0; segment < 2; ++segment) {
         bool seen[2] = {false, false};
@@ -259,7 +259,7 @@ bool ChainTest::data_capture(const Fault& fault, const std::vector<Effect>& foun
                              int& pattern) const {
     const Circuit& circuit = circuit_;
 
-    // Flops that take D in shift, by chain and position
+    // Group the flops that take D by chain
     std::vector<int> members;
     std::map<int, std::vector<int>> positions;
     for (const Effect& effect : found) {
@@ -274,7 +274,7 @@ bool ChainTest::data_capture(const Fault& fault, const std::vector<Effect>& foun
         return static_cast<int>(std::lower_bound(members.begin(), members.end(), capture) - members.begin());
     };
 
-    // Data cone of every member, in level order
+    // Collect the data cone of every member
     std::vector<std::vector<int>> cones(members.size());
     for (size_t i = 0; i < members.size(); ++i) {
         std::vector<int>& cone = cones[i];
@@ -345,7 +345,7 @@ bool ChainTest::data_capture(const Fault& fault, const std::vector<Effect>& foun
         }
     }
 
-    // Leaves of each cone that sit at or below a member
+    // Find the cone leaves in a chain tail
     std::vector<std::vector<int>> tails(members.size());
     for (size_t i = 0; i < members.size(); ++i)
         for (int node : cones[i]) {
@@ -429,7 +429,7 @@ bool ChainTest::every_tail(const Fault& fault, int capture, Context& context, in
     int position = circuit.position_of_capture[capture];
     long n = static_cast<long>(circuit.chains[chain].captures.size());
 
-    // Data cone, and its leaves at or below the flop in its own chain
+    // Collect the data cone and its leaves in the flop's own chain tail
     std::vector<int> cone;
     std::vector<int> stack{circuit.fanin_of(capture, SlotData)};
     if (++context.mark_epoch == 0) {

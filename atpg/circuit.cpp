@@ -141,7 +141,7 @@ Circuit::Circuit(const std::string& path) {
 }
 
 void Circuit::connect() {
-    // Fanout lists
+    // Build fanout lists
     std::vector<uint32_t> counts(nodes.size(), 0);
     for (int source : fanin) ++counts[source];
     uint32_t total = 0;
@@ -162,7 +162,7 @@ void Circuit::connect() {
         }
     }
 
-    // Levelize; a cycle in the capture model is an error
+    // Levelize, failing on a combinational loop
     std::vector<uint32_t> waiting(nodes.size());
     order.clear();
     order.reserve(nodes.size());
@@ -190,7 +190,7 @@ void Circuit::connect() {
     levels = 0;
     for (const Node& node : nodes) levels = std::max(levels, node.level + 1);
 
-    // Flops and chains
+    // Index flops and chains
     capture_of_state.assign(nodes.size(), -1);
     chain_of_capture.assign(nodes.size(), -1);
     position_of_capture.assign(nodes.size(), -1);

@@ -72,6 +72,7 @@ void Generator::run() {
     final_pass();
     unload_check();
     finish_classes();
+    separate_held();
 }
 
 void Generator::classify() {
@@ -224,6 +225,8 @@ void Generator::random_phase(int kind) {
             std::to_string(initial - live.size()) + " of " + std::to_string(initial) + " detected");
 }
 
+// Give the faults that PODEM abandons to SAT: in "Evaluation for hard-to detect faults of test generation
+// algorithms", section 4, the faults hard for path sensitization and those hard for SAT hardly overlap.
 void Generator::deterministic_phase(int kind) {
     std::vector<int> live = targets(kind);
     std::vector<int> queue;
@@ -423,6 +426,50 @@ void Generator::final_pass() {
     log("final simulation", std::to_string(total - detected.size()) + " of " + std::to_string(total) +
                                 " detected again, " + std::to_string(patterns.size()) + " patterns");
     if (!detected.empty()) throw std::runtime_error("the final pattern set lost detected faults");
+    cross_check();
+}
+
+void Generator::cross_check() {
+    // Simulate the faults that no pattern may show; one shown means a wrong proof and stops the run
+    std::vector<int> settled;
+    for (int id : faults_.representatives) {
+        FaultClass state = faults_.state[id];
+        if (is_untestable(state) || state == FaultClass::UnknownBlocked) settled.push_back(id);
+    }
+    for (int kind = 0; kind < CaptureKinds; ++kind)
+        for (int id : faults_.representatives)
+            if (outcome_[kind][id] == Redundant || outcome_[kind][id] == Blocked) settled.push_back(id);
+    std::sort(settled.begin(), settled.end());
+    settled.erase(std::unique(settled.begin(), settled.end()), settled.end());
+    std::vector<Word3> slot_words;
+    std::vector<Word3> good;
+    std::vector<uint64_t> masks;
+    int begin = 0;
+    while (begin < patterns.size()) {
+        int kind = patterns.patterns[begin].kind;
+        std::vector<const Pattern*> block;
+        int index = begin;
+        while (index < patterns.size() && block.size() < 64 && patterns.patterns[index].kind == kind)
+            block.push_back(&patterns.patterns[index++]);
+        uint64_t valid = block.size() >= 64 ? ~0ULL : ((1ULL << block.size()) - 1);
+        patterns.words(block, slot_words);
+        simulator_.good(kind, slot_words, good);
+        std::vector<int> live;
+        for (int id : settled) {
+            bool claimed = is_untestable(faults_.state[id]) || faults_.state[id] == FaultClass::UnknownBlocked ||
+                           outcome_[kind][id] == Redundant || outcome_[kind][id] == Blocked;
+            if (claimed) live.push_back(id);
+        }
+        fault_simulator_.run(kind, good, valid, faults_, live, masks);
+        for (size_t i = 0; i < live.size(); ++i)
+            if (masks[i])
+                throw std::runtime_error("fault " + std::to_string(live[i]) + ", classed " +
+                                         class_name(faults_.state[live[i]]) + " or unprovable in a " +
+                                         Protocol::name(kind) + " capture, is shown by pattern " +
+                                         std::to_string(2 + begin + __builtin_ctzll(masks[i])));
+        begin = index;
+    }
+    log("cross-check", std::to_string(settled.size()) + " faults proved untestable or blocked, none shown by a pattern");
 }
 
 void Generator::unload_check() {
@@ -476,7 +523,47 @@ void Generator::finish_classes() {
             faults_.cause[id] = "not targeted";
         }
     }
+    propagate_classes();
+}
 
+void Generator::separate_held() {
+    // Check the untestable faults again with the held ports free
+    Protocol loose(circuit_, true);
+    Analysis relaxed(circuit_, loose);
+    std::string ports;
+    for (const InputPort& port : circuit_.inputs)
+        if (port.role == Role::Constant) ports += (ports.empty() ? "" : ", ") + port.name;
+    std::vector<int> candidates;
+    for (int id : faults_.representatives)
+        if (faults_.state[id] == FaultClass::UntestableTied || faults_.state[id] == FaultClass::UntestableRedundant)
+            candidates.push_back(id);
+    std::vector<uint8_t> held(candidates.size(), 0);
+    std::vector<std::unique_ptr<SatSearch>> solvers;
+    for (int thread = 0; thread < options_.threads; ++thread)
+        solvers.emplace_back(new SatSearch(circuit_, loose, relaxed));
+    parallel_for(options_.threads, static_cast<int>(candidates.size()), 4, [&](int index, int thread) {
+        const Fault& fault = faults_.faults[candidates[index]];
+        if (relaxed.tied(fault, faults_)) return;
+        for (int kind = 0; kind < CaptureKinds && !held[index]; ++kind) {
+            if (!relaxed.observable(kind, fault)) continue;
+            Cube cube;
+            Proof proof = solvers[thread]->run(kind, fault, options_.conflicts, cube);
+            if (proof == Proof::Found || proof == Proof::Blocked) held[index] = 1;
+        }
+    });
+    int count = 0;
+    for (size_t i = 0; i < candidates.size(); ++i) {
+        if (!held[i]) continue;
+        faults_.cause[candidates[i]] = "untestable only because " + ports + " are held";
+        ++count;
+    }
+    for (int id = 0; id < faults_.size(); ++id) faults_.cause[id] = faults_.cause[faults_.faults[id].representative];
+    check_time("held ports");
+    log("untestable by held ports", std::to_string(count) + " of " + std::to_string(candidates.size()) +
+                                        " untestable faults are testable with " + ports + " free");
+}
+
+void Generator::propagate_classes() {
     // Every member of a class takes its representative's result
     for (int id = 0; id < faults_.size(); ++id) {
         int representative = faults_.faults[id].representative;

@@ -54,8 +54,11 @@ private:
     int simulate_new(int kind, std::vector<Pattern>& fresh, std::vector<int>& targets);
     void compact();
     void final_pass();
+    void cross_check();
     void unload_check();
     void finish_classes();
+    void separate_held();
+    void propagate_classes();
     std::vector<int> targets(int kind) const;
     void check_time(const std::string& step) const;
     void log(const std::string& step, const std::string& note);

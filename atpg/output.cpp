@@ -54,7 +54,7 @@ void write_patterns(const std::string& path, const Circuit& circuit, const Proto
                     const ChainTest& chain_test, const PatternSet& patterns, const Options& options) {
     std::ofstream file = open(path);
 
-    // Header
+    // Write the header
     std::ostringstream header;
     header << "{\"format\": \"mrr-atpg-patterns 1\", \"design\": " << quoted(circuit.design)
            << ", \"seed\": " << options.seed << ", \"threads\": " << options.threads
@@ -81,7 +81,7 @@ void write_patterns(const std::string& path, const Circuit& circuit, const Proto
     header << "}, \"inputs\": " << string_list(inputs) << ", \"outputs\": " << string_list(outputs) << "}";
     file << header.str() << "\n";
 
-    // Chain test
+    // Write the chain test
     for (int pattern = 0; pattern < 2; ++pattern) {
         std::vector<std::string> loads;
         for (const std::vector<uint8_t>& chain : chain_test.load(pattern)) {
@@ -93,7 +93,7 @@ void write_patterns(const std::string& path, const Circuit& circuit, const Proto
              << ", \"inputs\": \"\", \"outputs\": \"\", \"unload\": " << string_list(loads) << "}\n";
     }
 
-    // Capture patterns, simulated again for their expected values
+    // Simulate the capture patterns again for their expected values
     Simulator simulator(circuit, protocol);
     std::vector<Word3> slot_words;
     std::vector<Word3> good;

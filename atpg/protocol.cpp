@@ -4,7 +4,7 @@
 
 namespace atpg {
 
-Protocol::Protocol(const Circuit& circuit) {
+Protocol::Protocol(const Circuit& circuit, bool held_free) : held_free_(held_free) {
     slot_of_node.assign(circuit.size(), -1);
     for (const InputPort& port : circuit.inputs) {
         if (port.role == Role::Clock) available_[port.value == 0 ? CaptureCore : CaptureApb] = true;
@@ -33,7 +33,9 @@ const char* Protocol::name(int kind) {
 uint8_t Protocol::input_value(int configuration, const InputPort& port) const {
     bool shift = configuration == ShiftCycle;
     switch (port.role) {
-        case Role::Constant: return port.value ? One : Zero;
+        case Role::Constant:
+            if (held_free_) return Unknown;
+            return port.value ? One : Zero;
         case Role::Clock:
             if (shift) return One;
             if (configuration == CaptureReset) return Zero;

@@ -16,7 +16,8 @@ constexpr int ShiftCycle = 3;
 
 class Protocol {
 public:
-    explicit Protocol(const Circuit& circuit);
+    // With the held ports free, to tell which faults only those ports make untestable
+    Protocol(const Circuit& circuit, bool held_free = false);
 
     bool available(int kind) const { return available_[kind]; }
     bool compares_outputs(int kind) const { return kind != CaptureReset; }
@@ -33,6 +34,7 @@ public:
 
 private:
     bool available_[CaptureKinds] = {false, false, false};
+    bool held_free_ = false;
 };
 
 }  // namespace atpg

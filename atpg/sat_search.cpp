@@ -1,9 +1,4 @@
 // SAT-based test search (CaDiCaL)
-//
-// The fault-free and faulty circuits are encoded side by side and a compared point must differ, as in
-// "Evaluation for hard-to detect faults of test generation algorithms", section 3. Each signal takes two
-// rails (is one, is zero) so that SRAM outputs can stay unknown, and every cell is encoded from the same
-// program as the simulator, so that a solution is a pattern that the simulator confirms.
 
 #include "sat_search.hpp"
 
@@ -122,8 +117,13 @@ SatSearch::SatSearch(const Circuit& circuit, const Protocol& protocol, const Ana
     good_.assign(circuit.size(), Rails{0, 0});
     faulty_.assign(circuit.size(), Rails{0, 0});
     difference_.assign(circuit.size(), 0);
+    path_.assign(circuit.size(), 0);
 }
 
+// Encode the fault-free and faulty circuits side by side and require a difference at a compared point, as in
+// "Evaluation for hard-to detect faults of test generation algorithms", section 3. The binary instance proves
+// a fault untestable. Where SRAM outputs reach the cone, a second instance keeps them unknown with two rails per
+// signal, built from the simulator's own cell programs so that its solution is a pattern the simulator confirms.
 Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
     const Circuit& circuit = circuit_;
     const std::vector<uint8_t>& base = analysis_.base(kind);
@@ -134,7 +134,7 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
     uint32_t cone_mark = ++epoch_;
     cone_mark_ = cone_mark;
 
-    // Fault cone: nodes that the fault can change on the way to a compared point
+    // Collect the fault cone
     std::vector<int> cone;
     std::vector<int> stack;
     auto enter = [&](int node) {
@@ -151,7 +151,7 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
         const Node& record = circuit.nodes[node];
         for (uint32_t i = 0; i < record.fanout_count; ++i) enter(circuit.fanout[record.fanout_begin + i]);
     }
-    // Fault-free region: the cone and everything that feeds it, up to constants
+    // Collect the fan-in of the cone up to constants
     uint32_t region_mark = ++epoch_;
     std::vector<int> region(cone.begin(), cone.end());
     auto reach = [&](int node) {
@@ -160,8 +160,8 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
         stack.push_back(node);
     };
     if (fault.slot >= 0) reach(circuit.fanin_of(fault.node, fault.slot));
+    // The faulty copy of a cone node reads every input, even where the fault-free value is constant
     for (int node : cone) {
-        if (base[node] != Unknown) continue;
         const Node& record = circuit.nodes[node];
         for (uint32_t slot = 0; slot < record.fanin_count; ++slot) reach(circuit.fanin[record.fanin_begin + slot]);
     }
@@ -185,7 +185,7 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
     for (int node : region)
         if (circuit.nodes[node].kind == Kind::Unknown && base[node] == Unknown) unknowns = true;
 
-    // A binary miter first: unsatisfiable proves the fault untestable whatever the SRAMs hold
+    // Solve the binary miter: unsatisfiable proves the fault untestable whatever the SRAMs hold
     Cube binary_cube;
     int outcome = solve(kind, fault, region, cone, false, conflicts, binary_cube);
     if (outcome == 20) return Proof::Untestable;
@@ -195,7 +195,7 @@ Proof SatSearch::run(int kind, const Fault& fault, int conflicts, Cube& cube) {
         return Proof::Found;
     }
 
-    // Then with the SRAM outputs unknown, as the tester sees them
+    // Solve again with the SRAM outputs unknown, as the tester sees them
     outcome = solve(kind, fault, region, cone, true, conflicts, cube);
     if (outcome == 10) return Proof::Found;
     if (outcome == 20) return Proof::Blocked;
@@ -214,7 +214,7 @@ int SatSearch::solve(int kind, const Fault& fault, const std::vector<int>& regio
     std::vector<int> free_variables;
     Rails inputs[8];
 
-    // Fault-free circuit
+    // Encode the fault-free circuit
     for (int node : region) {
         const Node& record = circuit.nodes[node];
         if (base[node] != Unknown) {
@@ -250,7 +250,7 @@ int SatSearch::solve(int kind, const Fault& fault, const std::vector<int>& regio
         }
     }
 
-    // Faulty copy of the cone, with a difference variable on each node that must lead on to a compared point
+    // Encode the faulty cone and a difference variable on each of its nodes
     auto in_cone = [&](int node) { return mark_[node] == cone_mark_; };
     Rails inject = Encoder::constant(fault.inject);
     std::vector<int>& difference = difference_;
@@ -282,23 +282,24 @@ int SatSearch::solve(int kind, const Fault& fault, const std::vector<int>& regio
     for (int literal : detections) solver.add(literal);
     solver.add(0);
 
-    // A difference away from a compared point needs a difference on one of its loads
-    for (auto it = cone.rbegin(); it != cone.rend(); ++it) {
-        int node = *it;
-        if (circuit.observation(node) || difference[node] == Encoder::False) continue;
+    // Require a path of differences from the fault to a compared point. Path variables only imply a difference,
+    // so that a difference dying on one branch never rules out a detection through another.
+    std::vector<int>& path = path_;
+    for (int node : cone) path[node] = difference[node] == Encoder::False ? Encoder::False : encoder.fresh();
+    for (int node : cone) {
+        if (path[node] == Encoder::False) continue;
+        encoder.clause({-path[node], difference[node]});
+        if (circuit.observation(node) && analysis_.node_observable(kind, node)) continue;
         const Node& record = circuit.nodes[node];
-        solver.add(-difference[node]);
+        solver.add(-path[node]);
         for (uint32_t i = 0; i < record.fanout_count; ++i) {
             int load = circuit.fanout[record.fanout_begin + i];
-            if (in_cone(load) && difference[load] != Encoder::False) solver.add(difference[load]);
+            if (in_cone(load) && path[load] != Encoder::False) solver.add(path[load]);
         }
         solver.add(0);
     }
-    int site = fault.node;
-    if (difference[site] != Encoder::False) {
-        solver.add(difference[site]);
-        solver.add(0);
-    }
+    if (path[fault.node] == Encoder::False) return 20;
+    encoder.clause({path[fault.node]});
 
     solver.limit("conflicts", conflicts);
     int outcome = solver.solve();

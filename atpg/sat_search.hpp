@@ -37,6 +37,7 @@ private:
     std::vector<Rails> good_;
     std::vector<Rails> faulty_;
     std::vector<int> difference_;
+    std::vector<int> path_;
     uint32_t cone_mark_ = 0;
     uint32_t epoch_ = 0;
 };

@@ -1,9 +1,4 @@
 // Scan enable faults shown in the unload after a capture
-//
-// A flop whose scan enable is stuck at 0 loads its chain tail wrongly, but after a capture every flop holds a
-// value computed from a load that is right everywhere else. So the first unload shift is evaluated with that
-// tail unknown: where the flop then takes a known D that differs from its known scan input, the wrong bit
-// reaches scan_out in the same unload.
 
 #include "unload_check.hpp"
 
@@ -70,7 +65,7 @@ UnloadCheck::Plan UnloadCheck::plan(const Fault& fault, const std::vector<int>& 
         return cone.size() <= LargestCone;
     };
 
-    // The last flop of each chain that takes D, and the capture cone of every flop its D reads
+    // Collect the last affected flop of each chain and the capture cones that its D reads
     std::vector<int> leaves;
     for (const auto& [chain, position] : last) {
         if (position == 0) continue;
@@ -113,6 +108,10 @@ UnloadCheck::Plan UnloadCheck::plan(const Fault& fault, const std::vector<int>& 
     return result;
 }
 
+// A flop whose scan enable is stuck at 0 loads its chain tail wrongly, but after a capture every flop holds a
+// value computed from a load that is right everywhere else. So the first unload shift is evaluated with that
+// tail loaded unknown. Where the flop then takes a known D that differs from its known scan input, the wrong
+// bit reaches scan_out in the same unload.
 void UnloadCheck::run(const std::vector<int>& ids, const std::vector<std::vector<int>>& takes_data,
                       const FaultList& faults, const PatternSet& patterns, int threads,
                       std::vector<int>& first_pattern) const {
@@ -120,7 +119,7 @@ void UnloadCheck::run(const std::vector<int>& ids, const std::vector<std::vector
     first_pattern.assign(ids.size(), -1);
     if (ids.empty()) return;
 
-    // Fault-free values of every block of patterns
+    // Simulate every block of patterns fault-free
     struct Block {
         int begin;
         int kind;

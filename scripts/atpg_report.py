@@ -65,12 +65,26 @@ def report(folder, model, seconds, threads):
             lines.append(f"{scope:12} {total:9d} {detected:9d} {untestable:11d} {fault_cov:9.2f}% {test_cov:8.2f}%")
         lines.append("")
 
+    # Untestable faults by reason
+    untestable = Counter((row["class"], row["cause"]) for row in faults if row["class"] in UNTESTABLE)
+    lines.append(f"Proved untestable: {sum(untestable.values())} faults")
+    for (name, cause), count in untestable.most_common():
+        lines.append(f"  {count:8d}  {name:21} {cause}")
+    lines.append("")
+
     # Faults left, by cause and by unit
     remaining = [row for row in faults if row["class"] not in DETECTED and row["class"] not in UNTESTABLE]
     lines.append(f"Not detected and not proved untestable: {len(remaining)} faults")
     causes = Counter((row["class"], row["cause"]) for row in remaining)
+    names = sorted(scopes)
+    if len(names) > 1:
+        lines.append(f"  {'all':>8}  " + " ".join(f"{name:>8}" for name in names) + "  class and cause")
     for (name, cause), count in causes.most_common():
-        lines.append(f"  {count:8d}  {name:16} {cause}")
+        split = ""
+        if len(names) > 1:
+            per = Counter(row["scope"] for row in remaining if row["class"] == name and row["cause"] == cause)
+            split = " ".join(f"{per[scope]:8d}" for scope in names) + "  "
+        lines.append(f"  {count:8d}  {split}{name:16} {cause}")
     lines.append("")
     units = Counter((row["scope"], row["unit"]) for row in remaining)
     lines.append("Not detected, by unit (cells without a hierarchical name take the unit of the nearest named cell "
