@@ -19,6 +19,7 @@ STANDARD_CELLS = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20
 SRAM_LIBRARIES = "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 CLOCKS = {"core_clk": "core", "apb_pclk": "apb"}
 RESETS = {"core_rst_n", "apb_presetn"}
+RESULTS = ("model.txt", "patterns.jsonl", "faults.tsv", "fault_details.tsv", "summary.json", "report.txt")
 
 
 def say(message):
@@ -67,6 +68,10 @@ def main():
     start = time.time()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+
+    # Remove an earlier run's results, so that a failed run leaves none behind
+    for name in RESULTS:
+        (out / name).unlink(missing_ok=True)
     try:
         if not arguments.pdk_root:
             raise ModelError("PDK_ROOT is not set")
@@ -82,8 +87,8 @@ def main():
         chain_files = []
         for item in arguments.chains:
             path, _, rest = item.partition(":")
-            first = rest.partition(":")[2]
-            chain_files.append((path, rest.partition(":")[0] or scope, int(first or 0)))
+            owner, _, first = rest.partition(":")
+            chain_files.append((path, owner or scope, int(first or 0)))
         attach_chains(model, chain_files)
 
         held = constants(arguments.constant)
