@@ -106,6 +106,12 @@ void write_patterns(const std::string& path, const Circuit& circuit, const Proto
             block.push_back(&patterns.patterns[end++]);
         patterns.words(block, slot_words);
         simulator.good(kind, slot_words, good);
+
+        // Outputs are compared before the pulse, so a reset capture shows them with the resets still high.
+        // No detection is credited to them.
+        std::vector<Word3> before;
+        if (kind == CaptureReset) simulator.good(BeforePulse, slot_words, before);
+        const std::vector<Word3>& compared = kind == CaptureReset ? before : good;
         for (size_t bit = 0; bit < block.size(); ++bit) {
             const Pattern& pattern = *block[bit];
             std::vector<std::string> loads;
@@ -124,8 +130,7 @@ void write_patterns(const std::string& path, const Circuit& circuit, const Proto
             for (int slot = 0; slot < protocol.free_inputs; ++slot) input_text += symbol(pattern.get(slot));
             std::string output_text;
             for (const OutputPort& port : circuit.outputs)
-                output_text += protocol.compares_outputs(kind) ? symbol(word_bit(good[port.node], static_cast<int>(bit)))
-                                                               : 'X';
+                output_text += symbol(word_bit(compared[port.node], static_cast<int>(bit)));
             file << "{\"index\": " << 2 + begin + static_cast<int>(bit) << ", \"kind\": " << quoted(Protocol::name(kind))
                  << ", \"load\": " << string_list(loads) << ", \"inputs\": " << quoted(input_text)
                  << ", \"outputs\": " << quoted(output_text) << ", \"unload\": " << string_list(unloads) << "}\n";

@@ -32,6 +32,8 @@ const char* Protocol::name(int kind) {
 
 uint8_t Protocol::input_value(int configuration, const InputPort& port) const {
     bool shift = configuration == ShiftCycle;
+    if (configuration == BeforePulse && (port.role == Role::Clock || port.role == Role::Reset))
+        return port.role == Role::Clock ? Zero : One;
     switch (port.role) {
         case Role::Constant:
             if (held_free_) return Unknown;

@@ -13,6 +13,7 @@ constexpr int CaptureApb = 1;
 constexpr int CaptureReset = 2;
 constexpr int CaptureKinds = 3;
 constexpr int ShiftCycle = 3;
+constexpr int BeforePulse = 4;
 
 class Protocol {
 public:
