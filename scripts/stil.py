@@ -163,7 +163,8 @@ def main():
         write(f"// Build: {arguments.build}")
         for netlist in [arguments.netlist, arguments.partition_netlist]:
             if netlist:
-                write(f"// Netlist: {Path(netlist).name}, sha256 {hashlib.sha256(Path(netlist).read_bytes()).hexdigest()}")
+                netlist_digest = hashlib.sha256(Path(netlist).read_bytes()).hexdigest()
+                write(f"// Netlist: {Path(netlist).name}, sha256 {netlist_digest}")
         write(f"// {len(patterns)} patterns: 2 of the chain test, then one load, one capture cycle and one unload "
               "each.")
         write("//")

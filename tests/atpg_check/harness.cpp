@@ -107,8 +107,8 @@ Vectors read_vectors(const char* path) {
                 char character = *text;
                 char* end;
                 long signal = strtol(text + 1, &end, 10);
-                if (end == text + 1 || signal < 0 || size_t(signal) >= vectors.signals.size() || (*end && *end != ' '))
-                    fail("cannot read line " + std::to_string(number));
+                bool known = end != text + 1 && signal >= 0 && size_t(signal) < vectors.signals.size();
+                if (!known || (*end && *end != ' ')) fail("cannot read line " + std::to_string(number));
                 if (vectors.signals[signal].waves[uint8_t(character) & 127].empty())
                     fail("line " + std::to_string(number) + ": no waveform for " + character);
                 state[signal] = character;
@@ -138,12 +138,16 @@ Vectors read_vectors(const char* path) {
             size_t index;
             std::string character, event;
             fields >> index >> character;
-            if (index >= vectors.signals.size() || character.size() != 1) fail("bad wave at line " + std::to_string(number));
+            if (index >= vectors.signals.size() || character.size() != 1)
+                fail("bad wave at line " + std::to_string(number));
             auto& wave = vectors.signals[index].waves[uint8_t(character[0]) & 127];
             while (fields >> event) {
                 size_t colon = event.find(':');
-                if (colon == std::string::npos || colon + 2 != event.size()) fail("bad event at line " + std::to_string(number));
+                if (colon == std::string::npos || colon + 2 != event.size())
+                    fail("bad event at line " + std::to_string(number));
                 double time = atof(event.substr(0, colon).c_str());
+                if (time < 0 || time >= vectors.period)
+                    fail("event outside the period at line " + std::to_string(number));
                 wave.push_back({time, event[colon + 1]});
                 bool known = false;
                 for (double seen : vectors.times) known |= seen == time;
@@ -190,7 +194,8 @@ class Player {
             for (const Port& port : ports)
                 if (port.name == signal.port) found = &port;
             if (!found) fail("the model has no port " + signal.port);
-            if (signal.bit >= found->width) fail("the model's " + signal.port + " has no bit " + std::to_string(signal.bit));
+            if (signal.bit >= found->width)
+                fail("the model's " + signal.port + " has no bit " + std::to_string(signal.bit));
             if (found->bytes > 8) fail("port " + signal.port + " is wider than 64 bits");
             bits_.push_back({found->data, found->bytes, signal.bit});
         }
@@ -207,15 +212,21 @@ class Player {
         auto start = vectors_.pattern_start.find(job_.first);
         if (start == vectors_.pattern_start.end()) fail("no pattern " + std::to_string(job_.first));
         std::vector<char> state = vectors_.pattern_state.at(job_.first);
-        model_->eval();
         size_t cycle = start->second;
+
+        // Start the first pattern with the setup cycles before it
+        if (job_.first == 0) {
+            std::fill(state.begin(), state.end(), 0);
+            cycle = 0;
+        }
+        model_->eval();
         size_t marker = 0;
         int owner = -2;
-        while (marker < vectors_.owners.size() && vectors_.owners[marker].cycle <= cycle) owner = vectors_.owners[marker++].owner;
+        advance(marker, owner, cycle);
         size_t cycles = vectors_.cycle_start.size() - 1;
         int failing = -1;
         for (; cycle < cycles; cycle++) {
-            while (marker < vectors_.owners.size() && vectors_.owners[marker].cycle <= cycle) owner = vectors_.owners[marker++].owner;
+            advance(marker, owner, cycle);
             if (owner > job_.last) break;
             for (size_t change = vectors_.cycle_start[cycle]; change < vectors_.cycle_start[cycle + 1]; change++) {
                 uint32_t value = vectors_.changes[change];
@@ -243,6 +254,12 @@ class Player {
         size_t bytes;
         int bit;
     };
+
+    // Follow the owner markers up to a cycle: the compares of a cycle belong to its owner's pattern
+    void advance(size_t& marker, int& owner, size_t cycle) {
+        while (marker < vectors_.owners.size() && vectors_.owners[marker].cycle <= cycle)
+            owner = vectors_.owners[marker++].owner;
+    }
 
     bool set(const Bit& bit, int value) {
         uint64_t word = 0;
@@ -334,7 +351,8 @@ int main(int argc, char** argv) {
     fflush(stdout);
     for (const Job& job : jobs)
         if (job.first > job.last || !vectors.pattern_start.count(job.first) || job.last >= vectors.patterns)
-            fail("job " + job.name + " asks for patterns " + std::to_string(job.first) + " to " + std::to_string(job.last));
+            fail("job " + job.name + " asks for patterns " + std::to_string(job.first) + " to " +
+                 std::to_string(job.last));
 
     // Run the jobs, each on a fresh model
     std::atomic<size_t> next{0};
@@ -347,7 +365,8 @@ int main(int argc, char** argv) {
                 Player player(vectors, job, int(index) + 1);
                 Result result = player.run();
                 std::lock_guard<std::mutex> lock(output);
-                for (const std::string& detail : result.details) printf("mismatch %s %s\n", job.name.c_str(), detail.c_str());
+                for (const std::string& detail : result.details)
+                    printf("mismatch %s %s\n", job.name.c_str(), detail.c_str());
                 printf("job name=%s fault=%d first=%d last=%d cycles=%ld compares=%ld mismatches=%ld failing=%d "
                        "first_failing=%d seconds=%.2f\n",
                        job.name.c_str(), job.fault, job.first, job.last, result.cycles, result.compares,
