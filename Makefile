@@ -1,6 +1,6 @@
 # Salzwedel-MRR build
 
-.PHONY: all vectors model-test bench bench-resolver bench-top early ci signoff signoff-resolver signoff-top own-checks clean
+.PHONY: all vectors model-test bench bench-resolver bench-top early ci signoff signoff-resolver signoff-top own-checks atpg-signoff clean
 
 all: place-resolver
 
@@ -10,6 +10,8 @@ include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/power.mk
 include flow/march.mk
+include flow/atpg.mk
+include flow/atpg_check.mk
 include flow/handoff.mk
 
 # Generate the bench's vectors from the reference model
@@ -41,7 +43,12 @@ signoff-top: final-top signoff-resolver
 signoff: signoff-resolver signoff-top
 	$(MAKE) --no-print-directory -k own-checks
 
-own-checks: flat-timing check-outline scan-shift-resolver scan-shift-top four-state power ir-maps sram-enable march
+own-checks: flat-timing check-outline scan-shift-resolver scan-shift-top four-state power ir-maps sram-enable march \
+  atpg-signoff
+
+# Generate the stuck-at patterns on the routed netlists, then apply them in simulation
+atpg-signoff: atpg
+	$(MAKE) --no-print-directory atpg-check
 
 # Constraints and taps before routing
 early: place-resolver

@@ -9,6 +9,7 @@ BAD_SETTINGS = "build/ci/settings_bad_utilization.tcl"
 
 STEPS = [
     ("model unit tests", ["make", "--no-print-directory", "model-test"]),
+    ("test generator on small netlists", ["make", "--no-print-directory", "atpg-test"]),
     ("vectors match their generator", ["sh", "-c", "python3 tests/gen_cases.py >/dev/null && git diff --exit-code --stat -- tests/cases"]),
     ("partition bench", ["make", "--no-print-directory", "bench-resolver"]),
     ("top bench", ["make", "--no-print-directory", "bench-top"]),
