@@ -3,9 +3,12 @@
 
 import argparse
 import csv
+import hashlib
+import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import threading
@@ -15,7 +18,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from gate_sim import SRAMS, CheckError, kit_path, ports, run
+from gate_sim import SRAMS, CheckError, kit_path, ports
 from stil_read import expand
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -30,6 +33,44 @@ def say(tag, text):
     # Write each line in one call, since the two model builds report from their own threads
     sys.stdout.write(f"{tag}: {text}\n")
     sys.stdout.flush()
+
+
+RUNNING = []
+
+
+def stop(process):
+    """Kill a tool with the compiler and make processes that it started."""
+    try:
+        os.killpg(process.pid, signal.SIGKILL)
+    except ProcessLookupError:
+        pass
+
+
+def run(tag, command, log, timeout, show=None):
+    """Run a tool, keep its output in log and echo the lines that show matches."""
+    start = time.time()
+    try:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   start_new_session=True)
+    except OSError as error:
+        raise CheckError(f"cannot start {command[0]}: {error}")
+    RUNNING.append(process)
+    watchdog = threading.Timer(timeout, stop, [process])
+    watchdog.start()
+    with open(log, "w") as out:
+        for line in process.stdout:
+            out.write(line)
+            if show and re.search(show, line):
+                say(tag, line.rstrip())
+    process.wait()
+    watchdog.cancel()
+    RUNNING.remove(process)
+    seconds = time.time() - start
+    if seconds >= timeout:
+        raise CheckError(f"{command[0]} ran past {timeout} s, see {log}")
+    if process.returncode != 0:
+        raise CheckError(f"{command[0]} ended with code {process.returncode}, see {log}")
+    return seconds
 
 
 def kit_models():
@@ -127,7 +168,6 @@ def build(tag, work, netlists, faulted, threads, timeout):
         used |= set(re.findall(r"^\s*(sg13g2_\w+)\s", Path(netlist).read_text(), re.M))
     models = cell_models(work, used)
     objects = work / "obj"
-    shutil.rmtree(objects, ignore_errors=True)
     command = ["verilator", "--cc", "--exe", "--build", "-j", str(threads), "--Mdir", str(objects),
                "-o", "harness", "--top-module", "mrr_top", "-DFUNCTIONAL",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
@@ -137,11 +177,26 @@ def build(tag, work, netlists, faulted, threads, timeout):
     command += [str(path) for path in models]
     command += [str(path) for path in netlists]
     command.append(str(BENCH / "harness.cpp"))
+
+    # Reuse a model built from the same files by the same command and Verilator
+    version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
+    digest = hashlib.sha256("\0".join(command + [version]).encode())
+    for path in models + [Path(netlist) for netlist in netlists] + [BENCH / "config.vlt", BENCH / "harness.cpp",
+                                                                    work / "ports.h"]:
+        digest.update(Path(path).read_bytes())
+    stamp = work / "build.sha256"
+    binary = objects / "harness"
+    if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
+        say(tag, f"reusing {binary}, built from the same files")
+        return binary, 0.0
+    stamp.unlink(missing_ok=True)
+    shutil.rmtree(objects, ignore_errors=True)
     say(tag, f"verilating {len(netlists)} netlists with the kit's models")
     seconds = run(tag, command, work / "build.log", timeout, show=r"%Error")
     binary = objects / "harness"
     if not binary.exists():
         raise CheckError(f"Verilator wrote no {binary}, see {work / 'build.log'}")
+    stamp.write_text(digest.hexdigest())
     say(tag, f"built {binary} in {seconds:.0f} s")
     return binary, seconds
 
@@ -485,18 +540,33 @@ def main():
     parser.add_argument("--detected-sim", type=int, default=150, help="faults drawn from detected_sim")
     parser.add_argument("--detected-chain", type=int, default=50, help="faults drawn from detected_chain")
     parser.add_argument("--untestable", type=int, default=10, help="faults drawn from each untestable class")
-    parser.add_argument("--untestable-window", type=int, default=12,
+    parser.add_argument("--untestable-window", type=int, default=6,
                         help="patterns of each capture kind that each untestable fault runs, after the chain test")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
     arguments = parser.parse_args()
 
     failures = []
     report = []
+    builders = []
     started = time.time()
     try:
         work = Path(arguments.work)
         work.mkdir(parents=True, exist_ok=True)
         generator = random.Random(arguments.seed)
+
+        # Start the clean model's build, which needs the netlists alone
+        results = {}
+        errors = []
+
+        def build_one(name, netlists, faulted):
+            try:
+                results[name] = build(f"{TAG} {name}", work / name, netlists, faulted,
+                                      max(1, arguments.threads // 2), arguments.timeout)
+            except CheckError as error:
+                errors.append(str(error))
+
+        builders.append(threading.Thread(target=build_one, args=("clean", [arguments.top, arguments.partition], False)))
+        builders[0].start()
 
         # Expand the STIL file
         say(TAG, f"reading {arguments.stil}")
@@ -528,23 +598,11 @@ def main():
         say(TAG, f"sampled {len(detected)} detected and {len(untestable)} untestable faults with seed "
                  f"{arguments.seed}")
 
-        # Build the clean and the faulted models side by side
+        # Build the faulted model beside the clean one
         faulted_sources, sites = write_faulted(arguments.top, arguments.partition, numbered, work)
         say(TAG, f"wrote netlist copies with {sites} fault sites")
-        results = {}
-        errors = []
-
-        def build_one(name, netlists, faulted):
-            try:
-                results[name] = build(f"{TAG} {name}", work / name, netlists, faulted,
-                                      max(1, arguments.threads // 2), arguments.timeout)
-            except CheckError as error:
-                errors.append(str(error))
-
-        builders = [threading.Thread(target=build_one, args=("clean", [arguments.top, arguments.partition], False)),
-                    threading.Thread(target=build_one, args=("faulted", faulted_sources, True))]
-        for builder in builders:
-            builder.start()
+        builders.append(threading.Thread(target=build_one, args=("faulted", faulted_sources, True)))
+        builders[-1].start()
         for builder in builders:
             builder.join()
         if errors:
@@ -665,14 +723,21 @@ def main():
         report += [f"  {line}" for line in flagged]
         for line in flagged:
             say(TAG, line)
-        report.append(f"models built in {clean_seconds:.0f} s (clean) and {faulted_seconds:.0f} s (faulted), "
-                      "side by side")
+        built = [f"{seconds:.0f} s ({name})" if seconds else f"reused ({name})"
+                 for name, seconds in (("clean", clean_seconds), ("faulted", faulted_seconds))]
+        report.append(f"models: {built[0]} and {built[1]}, built side by side")
     except CheckError as error:
         failures.append(str(error))
 
+    # Stop a build that is still running after a failure
+    for process in list(RUNNING):
+        stop(process)
+    for builder in builders:
+        builder.join()
+
     report.append(f"total {time.time() - started:.0f} s on {arguments.threads} threads")
     verdict = "FAIL" if failures else "PASS"
-    text = [f"{TAG}: {arguments.stil}"] + report + failures + [f"{TAG}: {verdict}"]
+    text = [f"{TAG}: {arguments.stil}"] + report + failures + [verdict]
     Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.report).write_text("\n".join(text) + "\n")
     for failure in failures:

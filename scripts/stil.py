@@ -18,6 +18,7 @@ RESETS = ["core_rst_n", "apb_presetn"]
 SCAN_ENABLE = "scan_en"
 CAPTURE_CLOCK = {"core": "core_clk", "apb": "apb_pclk", "reset": None}
 WAVEFORM_TABLE = "tester_cycle"
+MOST_CAPTURES = 4
 
 # Tester cycle in ns
 PERIOD = 40
@@ -90,10 +91,13 @@ def check_pattern(pattern, header):
                                  f"chain of {chain['length']}")
     if any(bit not in "01" for text in pattern["load"] for bit in text):
         raise CheckError(f"pattern {index} loads a value other than 0 or 1")
+    captures = pattern.get("captures", 1)
     if kind == "chain":
-        if pattern.get("inputs") or pattern.get("outputs"):
+        if pattern.get("inputs") or pattern.get("outputs") or "captures" in pattern:
             raise CheckError(f"chain pattern {index} has capture values")
         return
+    if not isinstance(captures, int) or isinstance(captures, bool) or not 1 <= captures <= MOST_CAPTURES:
+        raise CheckError(f"pattern {index} asks for {captures!r} capture cycles")
     if len(pattern["inputs"]) != len(header["inputs"]) or any(bit not in "01" for bit in pattern["inputs"]):
         raise CheckError(f"pattern {index}: inputs do not match the header's {len(header['inputs'])} bits")
     if len(pattern["outputs"]) != len(header["outputs"]):
@@ -299,6 +303,11 @@ def main():
             if pattern["kind"] != "chain":
                 write(f'   Call "capture_{pattern["kind"]}" {{ "_pi" = {pattern["inputs"]}; '
                       f'"_po" = {expect(pattern["outputs"], "outputs")}; }}')
+
+            # Repeat the capture cycle with the same inputs, compared in the first cycle only
+            for _ in range(pattern.get("captures", 1) - 1):
+                write(f'   Call "capture_{pattern["kind"]}" {{ "_pi" = {pattern["inputs"]}; '
+                      f'"_po" = {"X" * len(header["outputs"])}; }}')
             previous = pattern["unload"]
         zeros = ["0" * chain["length"] for chain in chains]
         load_unload("end", zeros, previous)
