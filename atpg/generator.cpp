@@ -9,6 +9,7 @@
 
 #include "parallel.hpp"
 #include "podem.hpp"
+#include "program.hpp"
 #include "sat_search.hpp"
 #include "unload_check.hpp"
 
@@ -71,6 +72,7 @@ void Generator::run() {
     if (options_.compact) compact();
     final_pass();
     unload_check();
+    program_check();
     finish_classes();
     separate_held();
 }
@@ -123,6 +125,7 @@ void Generator::classify() {
             faults_.cause[id] = verdict.cause;
             eligible_[id] = 0;
             ++lost;
+            shift_faults_.push_back(id);
             if (!verdict.takes_data.empty()) {
                 enable_faults_.push_back(id);
                 enable_flops_.push_back(verdict.takes_data);
@@ -488,6 +491,45 @@ void Generator::unload_check() {
     check_time("unload check");
     log("scan enable faults in unloads", std::to_string(shown) + " of " + std::to_string(enable_faults_.size()) +
                                             " shown by a capture pattern's unload");
+}
+
+void Generator::program_check() {
+    std::vector<int> ids;
+    for (int id : shift_faults_)
+        if (faults_.state[id] == FaultClass::Undetected) ids.push_back(id);
+    if (ids.empty() || options_.program_patterns <= 0) return;
+    ProgramSimulation program(circuit_, protocol_, simulator_, analysis_, chain_test_);
+    std::vector<int> first;
+    program.run(ids, faults_, patterns, options_.program_patterns, options_.threads, first);
+    int chain = 0;
+    int capture = 0;
+    int simulated = std::min(options_.program_patterns, patterns.size());
+    std::string window = "the chain test and " + std::to_string(simulated) + " capture patterns";
+    for (size_t i = 0; i < ids.size(); ++i) {
+        int id = ids[i];
+        if (first[i] == ProgramSimulation::NotSimulated) continue;
+        if (first[i] < 0) {
+            bool enable = faults_.cause[id].rfind("scan enable", 0) == 0;
+            faults_.cause[id] = std::string(enable ? "scan enable stuck at 0" : "changes shifting") +
+                                ", not shown in " + window;
+            continue;
+        }
+        faults_.cause[id].clear();
+        if (first[i] < 2) {
+            faults_.state[id] = FaultClass::DetectedChain;
+            faults_.pattern[id] = first[i];
+            ++chain;
+        } else {
+            faults_.state[id] = FaultClass::DetectedSimulation;
+            faults_.pattern[id] = first[i] - 2;
+            ++capture;
+        }
+    }
+    check_time("test program simulation");
+    log("shift faults in the test", std::to_string(chain + capture) + " of " + std::to_string(ids.size()) +
+                                        " shown (" + std::to_string(chain) + " in the chain test), " +
+                                        std::to_string(program.skipped) + " not simulated, " +
+                                        std::to_string(simulated) + " capture patterns simulated");
 }
 
 void Generator::finish_classes() {

@@ -28,6 +28,7 @@ struct Options {
     bool structural = true;
     bool sat = true;
     bool compact = true;
+    int program_patterns = 1 << 30;
 };
 
 struct Timing {
@@ -56,6 +57,7 @@ private:
     void final_pass();
     void cross_check();
     void unload_check();
+    void program_check();
     void finish_classes();
     void separate_held();
     void propagate_classes();
@@ -75,6 +77,7 @@ private:
     std::vector<uint8_t> eligible_;
     std::vector<int> enable_faults_;
     std::vector<std::vector<int>> enable_flops_;
+    std::vector<int> shift_faults_;
     std::vector<uint8_t> outcome_[CaptureKinds];
     std::chrono::steady_clock::time_point start_;
     std::chrono::steady_clock::time_point last_;

@@ -20,7 +20,8 @@ void usage() {
     std::fprintf(stderr,
                  "usage: mrr_atpg --model FILE --out DIR [--seed N] [--threads N] [--time-limit S]\n"
                  "                [--backtracks N] [--conflicts N] [--batch N] [--random-stop F]\n"
-                 "                [--random-blocks N] [--no-podem] [--no-sat] [--no-compact]\n");
+                 "                [--random-blocks N] [--no-podem] [--no-sat] [--no-compact]\n"
+                 "                [--program-patterns N]\n");
 }
 
 }  // namespace
@@ -50,6 +51,8 @@ int main(int argc, char** argv) {
             else if (argument == "--no-podem") options.structural = false;
             else if (argument == "--no-sat") options.sat = false;
             else if (argument == "--no-compact") options.compact = false;
+            else if (argument == "--program-patterns") options.program_patterns = std::stoi(value());
+
             else {
                 usage();
                 throw std::runtime_error("unknown option " + argument);

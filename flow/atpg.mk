@@ -14,10 +14,14 @@ ATPG_THREADS ?= 4
 ATPG_SEED ?= 1
 ATPG_TIME_LIMIT ?= 1500
 
+# Shift-affecting faults are simulated through the chain test and this many capture patterns, which settle
+# nearly all that the whole test would
+ATPG_PROGRAM_PATTERNS ?= 64
+
 # Ports held by the scan protocol in every cycle
 ATPG_PROTOCOL = --constant test_mode=1 --constant mbist_mode=0 --constant mbist_start=0
 ATPG_RUN = python3 scripts/atpg.py --tool $(ATPG_BIN) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
-  --time-limit $(ATPG_TIME_LIMIT) $(ATPG_PROTOCOL)
+  --time-limit $(ATPG_TIME_LIMIT) --option "--program-patterns $(ATPG_PROGRAM_PATTERNS)" $(ATPG_PROTOCOL)
 
 $(ATPG_BUILD)/obj/%.o: atpg/%.cpp $(ATPG_HEADERS)
 	@mkdir -p $(dir $@)

@@ -266,6 +266,7 @@ CASES_KNOWN = {
                                        ("u_gate", "GATE", "1"): "untestable_tied"}),
     "domains": (("test_mode=1", "mbist_mode=0"), {("-", "mbist_mode", "0"): "untestable_tied",
                                                     ("u_quiet", "A", "0"): "untestable_tied"}),
+    "shifter": (("test_mode=1",), {("u_se0", "X", "0"): "detected_sim"}),
 }
 
 
@@ -282,7 +283,11 @@ def generate(tool, case, netlist, out, *extra):
 @pytest.mark.parametrize("case", sorted(CASES_KNOWN))
 def test_classes_match_exhaustive_simulation(tool, tmp_path, case):
     print(f"generating patterns for {case}", flush=True)
-    result = generate(tool, case, CASES / f"{case}.v", tmp_path)
+    check_case(tool, tmp_path, case)
+
+
+def check_case(tool, tmp_path, case, *extra, known=True):
+    result = generate(tool, case, CASES / f"{case}.v", tmp_path, *extra)
     assert result.returncode == 0, result.stdout
     lines = (tmp_path / "patterns.jsonl").read_text().splitlines()
     header = json.loads(lines[0])
@@ -327,14 +332,17 @@ def test_classes_match_exhaustive_simulation(tool, tmp_path, case):
             index = int(row["pattern"])
             if index not in shown[row["id"]]:
                 # A flop held at an unknown value shows the fault by this pattern whatever it powered up with
-                assert row["class"] == "detected_chain", f"{name}, pattern {index} does not show it"
                 assert shown_from_every_power_up(fault, index), f"{name}, pattern {index} does not show it"
         elif row["class"].startswith("untestable"):
             assert not shown[row["id"]], f"{name}, but the test shows it"
             assert not capture_detectable(netlist, header, fault), f"{name}, but a capture can show it"
-        elif causes[row["id"]].startswith("scan enable stuck at 0"):
-            # Proved only through the chain test and the first unload shift; a proof over several
-            # patterns is left undone, so the class stays conservative
+        elif causes[row["id"]].startswith(("scan enable stuck at 0", "changes shifting")):
+            # The generator follows these from unknown flops through the chain test and the number of capture
+            # patterns that the cause names, so none of those may show the fault here either
+            window = re.search(r"chain test and (\d+) capture patterns", causes[row["id"]])
+            assert window, f"{name}: cause '{causes[row['id']]}' names no simulated patterns"
+            early = [index for index in shown[row["id"]] if index < 2 + int(window.group(1))]
+            assert not early, f"{name}, but the test shows it in pattern {min(early)}"
             conservative += bool(shown[row["id"]])
         else:
             assert not shown[row["id"]], f"{name}, but the test shows it"
@@ -346,9 +354,10 @@ def test_classes_match_exhaustive_simulation(tool, tmp_path, case):
         assert bool(shown[row["id"]]) == bool(shown[representative["id"]]), row
     classes = {(row["instance"], row["pin"], row["stuck"]): row["class"] for row in faults}
     for fault, expected in CASES_KNOWN[case][1].items():
-        assert classes[fault] == expected, (fault, classes[fault])
-    print(f"{checked} faults agree with the simulation, {conservative} scan enable faults left undetected "
-          f"are shown by the whole test", flush=True)
+        assert classes[fault] == expected or not known, (fault, classes[fault])
+    print(f"{checked} faults agree with the simulation, {conservative} shift-affecting faults left undetected "
+          f"are shown by later patterns", flush=True)
+    return patterns
 
 
 def test_rerun_is_identical(tool, tmp_path):
