@@ -359,10 +359,13 @@ input is missing, a tool stops or a report cannot be read. A miss stands in
    * - ``check-outline``
      - Reads the placed and final partition and the final top: utilization
        at placement (56%), the 3:2 outline, the three channels (at most
-       30 um) and that no cell sits in them, the band, the FIFOs under their
-       writers' boundary, and the pin edges.
-     - A partition moved 5 um east, a die 10 um wider and 5% of the cells
-       removed.
+       30 um) and that no cell sits in them, the band (the top's cells lie
+       under the partitions, beside them only as ties of partition pins and
+       as repeaters in the end strips west of ``u_part0`` and east of
+       ``u_part3``), the FIFOs under their writers' boundary, and the pin
+       edges.
+     - A partition moved 5 um east, a die 10 um wider, 5% of the cells
+       removed, and a NAND gate moved into the west end strip.
    * - ``power``
      - Simulates the routed netlists in Verilator with the kit's Liberty
        functions for the ``workload``, ``partial`` and ``idle`` runs, traces

@@ -227,6 +227,21 @@ def check_top(top_path, partition_size):
                 if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")}
     stray = [inst for inst in north if not on_nets(inst, hist_nets) and not on_nets(inst, tie_nets)]
     elsewhere = [name for name in elsewhere if not on_nets(block.findInst(name), tie_nets)]
+
+    # Allow plain repeaters in the end strips beside the outer partitions
+    # A wire from the port strip down to the band can pass only there, since the channels hold no cells. Any other
+    # cell beside the partitions still fails.
+    west_edge = boxes[0][0]
+    east_edge = boxes[-1][2]
+    repeaters = []
+    for name in elsewhere:
+        inst = block.findInst(name)
+        box = box_um(inst.getBBox(), dbu)
+        in_strip = box[2] <= west_edge + 0.005 or box[0] >= east_edge - 0.005
+        if in_strip and inst.getMaster().getName().startswith("sg13g2_buf_"):
+            repeaters.append(name)
+    elsewhere = [name for name in elsewhere if name not in repeaters]
+    report(True, "end strips", f"{len(repeaters)} repeaters beside the outer partitions {' '.join(repeaters[:5])}")
     kinds = {}
     for inst in stray:
         kinds[inst.getMaster().getName()] = kinds.get(inst.getMaster().getName(), 0) + 1
