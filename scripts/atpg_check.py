@@ -36,6 +36,8 @@ def say(tag, text):
 
 
 RUNNING = []
+RUNNING_LOCK = threading.Lock()
+STOPPING = threading.Event()
 
 
 def stop(process):
@@ -49,12 +51,15 @@ def stop(process):
 def run(tag, command, log, timeout, show=None):
     """Run a tool, keep its output in log and echo the lines that show matches."""
     start = time.time()
-    try:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                   start_new_session=True)
-    except OSError as error:
-        raise CheckError(f"cannot start {command[0]}: {error}")
-    RUNNING.append(process)
+    with RUNNING_LOCK:
+        if STOPPING.is_set():
+            raise CheckError(f"{command[0]} not started after a failure")
+        try:
+            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                       start_new_session=True)
+        except OSError as error:
+            raise CheckError(f"cannot start {command[0]}: {error}")
+        RUNNING.append(process)
     watchdog = threading.Timer(timeout, stop, [process])
     watchdog.start()
     with open(log, "w") as out:
@@ -64,7 +69,8 @@ def run(tag, command, log, timeout, show=None):
                 say(tag, line.rstrip())
     process.wait()
     watchdog.cancel()
-    RUNNING.remove(process)
+    with RUNNING_LOCK:
+        RUNNING.remove(process)
     seconds = time.time() - start
     if seconds >= timeout:
         raise CheckError(f"{command[0]} ran past {timeout} s, see {log}")
@@ -730,8 +736,10 @@ def main():
         failures.append(str(error))
 
     # Stop a build that is still running after a failure
-    for process in list(RUNNING):
-        stop(process)
+    with RUNNING_LOCK:
+        STOPPING.set()
+        for process in RUNNING:
+            stop(process)
     for builder in builders:
         builder.join()
 
