@@ -169,8 +169,8 @@ def main():
             if netlist:
                 netlist_digest = hashlib.sha256(Path(netlist).read_bytes()).hexdigest()
                 write(f"// Netlist: {Path(netlist).name}, sha256 {netlist_digest}")
-        write(f"// {len(patterns)} patterns: 2 of the chain test, then one load, one capture cycle and one unload "
-              "each.")
+        write(f"// {len(patterns)} patterns: 2 of the chain test, then a load, one or more capture cycles and an "
+              "unload each.")
         write("//")
         write("// Scan data: the first character of a chain's data is the first bit shifted. In scan_in data it")
         write(f"// ends farthest from scan_in. Every chain's data is padded to {shift_cycles} characters, the")
