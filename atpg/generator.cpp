@@ -7,6 +7,9 @@
 #include <memory>
 #include <stdexcept>
 
+#include "frames.hpp"
+#include "memory.hpp"
+#include "memory_search.hpp"
 #include "parallel.hpp"
 #include "podem.hpp"
 #include "program.hpp"
@@ -74,6 +77,7 @@ void Generator::run() {
     unload_check();
     program_check();
     finish_classes();
+    memory_phase();
     separate_held();
 }
 
@@ -532,6 +536,166 @@ void Generator::program_check() {
                                         std::to_string(simulated) + " capture patterns simulated");
 }
 
+void Generator::memory_phase() {
+    single_patterns_ = patterns.size();
+    if (options_.memory_blocks <= 0 || !protocol_.available(CaptureCore)) return;
+    Memories memories(circuit_);
+    Frames frames(circuit_, protocol_, simulator_, memories, options_.threads);
+    std::vector<int> live;
+    for (int id : faults_.representatives) {
+        FaultClass state = faults_.state[id];
+        if (state == FaultClass::UnknownBlocked || state == FaultClass::Aborted ||
+            (state == FaultClass::Undetected && eligible_[id]))
+            live.push_back(id);
+    }
+    size_t initial = live.size();
+
+    // Simulate up to 64 patterns of one pulse count and keep those that detect a fault first
+    Frames::Run run;
+    std::vector<uint64_t> masks;
+    std::vector<Word3> slot_words;
+    auto simulate = [&](std::vector<Pattern>& fresh) {
+        int found = 0;
+        std::vector<const Pattern*> block;
+        for (const Pattern& pattern : fresh) block.push_back(&pattern);
+        uint64_t valid = block.size() >= 64 ? ~0ULL : ((1ULL << block.size()) - 1);
+        patterns.words(block, slot_words);
+        frames.good(slot_words, fresh[0].pulses, valid, run);
+        frames.run(run, faults_, live, masks);
+        int credit[64] = {0};
+        for (size_t i = 0; i < live.size(); ++i)
+            if (masks[i]) ++credit[lowest_bit(masks[i])];
+        int index[64];
+        for (size_t i = 0; i < block.size(); ++i) {
+            index[i] = -1;
+            if (credit[i] == 0) continue;
+            index[i] = patterns.size();
+            patterns.patterns.push_back(fresh[i]);
+        }
+        std::vector<int> remaining;
+        for (size_t i = 0; i < live.size(); ++i) {
+            int id = live[i];
+            if (!masks[i]) {
+                remaining.push_back(id);
+                continue;
+            }
+            faults_.state[id] = FaultClass::DetectedSimulation;
+            faults_.pattern[id] = index[lowest_bit(masks[i])];
+            faults_.cause[id].clear();
+            ++found;
+        }
+        live.swap(remaining);
+        return found;
+    };
+
+    // Random patterns of several pulses until two blocks in a row find nothing
+    int random_found = 0;
+    int blocks = 0;
+    int idle = 0;
+    while (blocks < options_.memory_blocks && !live.empty() && idle < 2) {
+        std::vector<Pattern> fresh;
+        for (int i = 0; i < 64; ++i) {
+            fresh.push_back(patterns.random(CaptureCore, random_));
+            fresh.back().pulses = options_.pulses;
+        }
+        int found = simulate(fresh);
+        random_found += found;
+        idle = found ? 0 : idle + 1;
+        ++blocks;
+        check_time("random patterns of several pulses");
+    }
+    log("random several-pulse core", std::to_string(blocks * 64) + " simulated with " +
+                                         std::to_string(options_.pulses) + " pulses, " +
+                                         std::to_string(patterns.size() - single_patterns_) + " kept, " +
+                                         std::to_string(random_found) + " of " + std::to_string(initial) +
+                                         " detected");
+
+    // Write words into each SRAM and read them back: one word, or two whose addresses differ in one bit
+    struct Job {
+        int macro;
+        int writes;
+        int flip;
+        bool bist;
+        int pulses;
+        uint64_t seed;
+    };
+    std::vector<Job> jobs;
+    for (int macro = 0; macro < memories.size(); ++macro) {
+        // A pulse after the one that registers the word read lets a register whose scan enable is stuck at 1
+        // take its neighbour instead of the word
+        for (int round = 0; round < options_.memory_words; ++round) {
+            int pulses = std::min(options_.pulses, 3 + round % 2);
+            jobs.push_back({macro, 1, -1, false, pulses, random_.next()});
+            if (round % 2 == 0) jobs.push_back({macro, 1, -1, true, pulses, random_.next()});
+        }
+        if (options_.pulses < 4) continue;
+
+        // Two writes to one address show a bit that the mask or the data holds, two to neighbouring
+        // addresses an address bit
+        for (int round = 0; round < options_.memory_words / 2; ++round)
+            jobs.push_back({macro, 2, -1, false, 4, random_.next()});
+        for (size_t bit = 0; bit < memories.macros[macro].address.size(); ++bit)
+            jobs.push_back({macro, 2, static_cast<int>(bit), false, 4, random_.next()});
+    }
+    std::vector<Cube> cubes(jobs.size());
+    std::vector<uint8_t> solved(jobs.size(), 0);
+    std::vector<std::unique_ptr<MemorySearch>> searches;
+    for (int thread = 0; thread < options_.threads; ++thread)
+        searches.emplace_back(new MemorySearch(circuit_, protocol_, analysis_, memories));
+    parallel_for(options_.threads, static_cast<int>(jobs.size()), 1, [&](int index, int thread) {
+        Random stream(jobs[index].seed);
+        const Job& job = jobs[index];
+        solved[index] =
+            searches[thread]->run(job.macro, job.writes, job.flip, job.bist, stream, options_.conflicts, cubes[index]);
+    });
+    int kept_before = patterns.size();
+    int targeted_found = 0;
+    int solutions = 0;
+    for (int pulses = 3; pulses <= options_.pulses; ++pulses) {
+        std::vector<Cube> group;
+        for (size_t i = 0; i < jobs.size(); ++i)
+            if (solved[i] && jobs[i].pulses == pulses) group.push_back(cubes[i]);
+        solutions += static_cast<int>(group.size());
+        std::vector<int> placement;
+        std::vector<Pattern> merged =
+            patterns.merge(CaptureCore, group, random_, static_cast<int>(group.size()) + 1, placement);
+        for (size_t begin = 0; begin < merged.size() && !live.empty(); begin += 64) {
+            std::vector<Pattern> fresh(merged.begin() + begin, merged.begin() + std::min(merged.size(), begin + 64));
+            for (Pattern& pattern : fresh) pattern.pulses = pulses;
+            targeted_found += simulate(fresh);
+        }
+        check_time("SRAM write and read patterns");
+    }
+    log("SRAM write and read", std::to_string(jobs.size()) + " searches, " + std::to_string(solutions) +
+                                   " solved, " + std::to_string(patterns.size() - kept_before) + " kept, " +
+                                   std::to_string(targeted_found) + " detected");
+
+    // Simulate the faults proved untestable against the new patterns; one shown means a wrong proof
+    std::vector<int> settled;
+    for (int id : faults_.representatives)
+        if (is_untestable(faults_.state[id])) settled.push_back(id);
+    for (int begin = single_patterns_; begin < patterns.size();) {
+        std::vector<const Pattern*> block;
+        int pulses = patterns.patterns[begin].pulses;
+        int index = begin;
+        while (index < patterns.size() && block.size() < 64 && patterns.patterns[index].pulses == pulses)
+            block.push_back(&patterns.patterns[index++]);
+        uint64_t valid = block.size() >= 64 ? ~0ULL : ((1ULL << block.size()) - 1);
+        patterns.words(block, slot_words);
+        frames.good(slot_words, pulses, valid, run);
+        frames.run(run, faults_, settled, masks);
+        for (size_t i = 0; i < settled.size(); ++i)
+            if (masks[i])
+                throw std::runtime_error("fault " + std::to_string(settled[i]) + ", classed " +
+                                         class_name(faults_.state[settled[i]]) + ", is shown by pattern " +
+                                         std::to_string(2 + begin + lowest_bit(masks[i])));
+        begin = index;
+    }
+    propagate_classes();
+    check_time("patterns of several pulses");
+    log("cross-check, several pulses", std::to_string(settled.size()) + " untestable faults, none shown");
+}
+
 void Generator::finish_classes() {
     for (int id : faults_.representatives) {
         if (faults_.state[id] != FaultClass::Undetected || !eligible_[id]) continue;
@@ -550,7 +714,12 @@ void Generator::finish_classes() {
             unconfirmed = unconfirmed || outcome == Unconfirmed;
             untried = untried || outcome == Untried;
         }
-        if (all_redundant) {
+        if (all_redundant && analysis_.reaches_memory(fault)) {
+            // A capture of several pulses can write the effect into an SRAM and read it back, which the
+            // single-capture proof does not cover
+            faults_.state[id] = FaultClass::UnknownBlocked;
+            faults_.cause[id] = "untestable in one capture, reaches an SRAM input";
+        } else if (all_redundant) {
             faults_.state[id] = FaultClass::UntestableRedundant;
             faults_.cause[id] = "proved untestable by SAT";
         } else if (all_settled) {

@@ -29,6 +29,9 @@ struct Options {
     bool sat = true;
     bool compact = true;
     int program_patterns = 1 << 30;
+    int memory_blocks = 16;
+    int memory_words = 8;
+    int pulses = 4;
 };
 
 struct Timing {
@@ -58,6 +61,7 @@ private:
     void cross_check();
     void unload_check();
     void program_check();
+    void memory_phase();
     void finish_classes();
     void separate_held();
     void propagate_classes();
@@ -78,6 +82,7 @@ private:
     std::vector<int> enable_faults_;
     std::vector<std::vector<int>> enable_flops_;
     std::vector<int> shift_faults_;
+    int single_patterns_ = 0;
     std::vector<uint8_t> outcome_[CaptureKinds];
     std::chrono::steady_clock::time_point start_;
     std::chrono::steady_clock::time_point last_;

@@ -21,7 +21,8 @@ void usage() {
                  "usage: mrr_atpg --model FILE --out DIR [--seed N] [--threads N] [--time-limit S]\n"
                  "                [--backtracks N] [--conflicts N] [--batch N] [--random-stop F]\n"
                  "                [--random-blocks N] [--no-podem] [--no-sat] [--no-compact]\n"
-                 "                [--program-patterns N]\n");
+                 "                [--program-patterns N] [--memory-blocks N] [--memory-words N]\n"
+                 "                [--pulses N]\n");
 }
 
 }  // namespace
@@ -52,7 +53,9 @@ int main(int argc, char** argv) {
             else if (argument == "--no-sat") options.sat = false;
             else if (argument == "--no-compact") options.compact = false;
             else if (argument == "--program-patterns") options.program_patterns = std::stoi(value());
-
+            else if (argument == "--memory-blocks") options.memory_blocks = std::stoi(value());
+            else if (argument == "--pulses") options.pulses = std::stoi(value());
+            else if (argument == "--memory-words") options.memory_words = std::stoi(value());
             else {
                 usage();
                 throw std::runtime_error("unknown option " + argument);
@@ -63,6 +66,7 @@ int main(int argc, char** argv) {
             throw std::runtime_error("--model and --out are required");
         }
         if (options.threads < 1) throw std::runtime_error("--threads must be at least 1");
+        if (options.pulses < 2 || options.pulses > 4) throw std::runtime_error("--pulses must be 2 to 4");
 
         auto start = std::chrono::steady_clock::now();
         Circuit circuit(model);

@@ -8,6 +8,8 @@
 #include <sstream>
 #include <stdexcept>
 
+#include "frames.hpp"
+#include "memory.hpp"
 #include "simulator.hpp"
 
 namespace atpg {
@@ -95,23 +97,33 @@ void write_patterns(const std::string& path, const Circuit& circuit, const Proto
 
     // Simulate the capture patterns again for their expected values
     Simulator simulator(circuit, protocol);
+    Memories memories(circuit);
+    Frames frames(circuit, protocol, simulator, memories, 1);
+    Frames::Run run;
     std::vector<Word3> slot_words;
     std::vector<Word3> good;
     int begin = 0;
     while (begin < patterns.size()) {
         int kind = patterns.patterns[begin].kind;
+        int pulses = patterns.patterns[begin].pulses;
         std::vector<const Pattern*> block;
         int end = begin;
-        while (end < patterns.size() && block.size() < 64 && patterns.patterns[end].kind == kind)
+        while (end < patterns.size() && block.size() < 64 && patterns.patterns[end].kind == kind &&
+               patterns.patterns[end].pulses == pulses)
             block.push_back(&patterns.patterns[end++]);
         patterns.words(block, slot_words);
-        simulator.good(kind, slot_words, good);
+        if (pulses > 1) {
+            frames.good(slot_words, pulses, ~0ULL, run);
+            good = run.values.back();
+        } else {
+            simulator.good(kind, slot_words, good);
+        }
 
-        // Outputs are compared before the pulse, so a reset capture shows them with the resets still high.
-        // No detection is credited to them.
+        // Outputs are compared before the pulse, so a reset capture shows them with the resets still high, and
+        // a capture of several pulses shows them before the first. No detection is credited to a reset capture's.
         std::vector<Word3> before;
         if (kind == CaptureReset) simulator.good(BeforePulse, slot_words, before);
-        const std::vector<Word3>& compared = kind == CaptureReset ? before : good;
+        const std::vector<Word3>& compared = kind == CaptureReset ? before : pulses > 1 ? run.values.front() : good;
         for (size_t bit = 0; bit < block.size(); ++bit) {
             const Pattern& pattern = *block[bit];
             std::vector<std::string> loads;
@@ -131,8 +143,9 @@ void write_patterns(const std::string& path, const Circuit& circuit, const Proto
             std::string output_text;
             for (const OutputPort& port : circuit.outputs)
                 output_text += symbol(word_bit(compared[port.node], static_cast<int>(bit)));
-            file << "{\"index\": " << 2 + begin + static_cast<int>(bit) << ", \"kind\": " << quoted(Protocol::name(kind))
-                 << ", \"load\": " << string_list(loads) << ", \"inputs\": " << quoted(input_text)
+            file << "{\"index\": " << 2 + begin + static_cast<int>(bit) << ", \"kind\": " << quoted(Protocol::name(kind));
+            if (pulses > 1) file << ", \"captures\": " << pulses;
+            file << ", \"load\": " << string_list(loads) << ", \"inputs\": " << quoted(input_text)
                  << ", \"outputs\": " << quoted(output_text) << ", \"unload\": " << string_list(unloads) << "}\n";
         }
         begin = end;
@@ -180,7 +193,13 @@ void write_summary(const std::string& path, const Circuit& circuit, const FaultL
     for (const Pattern& pattern : patterns.patterns) ++kinds[Protocol::name(pattern.kind)];
     long length = circuit.longest_chain;
     long captures = patterns.size();
-    long cycles = (2 + captures) * length + captures + length;
+    long pulses = 0;
+    std::map<std::string, long> several;
+    for (const Pattern& pattern : patterns.patterns) {
+        pulses += pattern.pulses;
+        if (pattern.pulses > 1) ++several[std::to_string(pattern.pulses)];
+    }
+    long cycles = (2 + captures) * length + pulses + length;
 
     std::ofstream file = open(path);
     auto counts = [&](const std::map<std::string, long>& table) {
@@ -196,7 +215,8 @@ void write_summary(const std::string& path, const Circuit& circuit, const FaultL
          << ",\n  \"threads\": " << options.threads << ",\n  \"faults\": " << faults.size()
          << ",\n  \"collapsed\": " << faults.representatives.size() << ",\n  \"classes\": " << counts(uncollapsed)
          << ",\n  \"collapsed_classes\": " << counts(collapsed) << ",\n  \"patterns\": " << 2 + captures
-         << ",\n  \"pattern_kinds\": " << counts(kinds) << ",\n  \"chains\": " << circuit.chains.size()
+         << ",\n  \"pattern_kinds\": " << counts(kinds) << ",\n  \"several_pulses\": " << counts(several)
+         << ",\n  \"chains\": " << circuit.chains.size()
          << ",\n  \"longest_chain\": " << length << ",\n  \"tester_cycles\": " << cycles
          << ",\n  \"test_time_ms\": " << cycles * 40e-6 << ",\n  \"unconfirmed\": " << generator.confirmations_failed
          << ",\n  \"seconds\": " << seconds << ",\n  \"steps\": [";

@@ -12,6 +12,7 @@ namespace atpg {
 
 struct Pattern {
     int kind = 0;
+    int pulses = 1;
     std::vector<uint64_t> bits;
 
     uint8_t get(int slot) const { return (bits[slot >> 6] >> (slot & 63)) & 1; }

@@ -5,6 +5,7 @@
 
 #include "analysis.hpp"
 #include "circuit.hpp"
+#include "encoder.hpp"
 #include "faults.hpp"
 #include "patterns.hpp"
 #include "protocol.hpp"
@@ -12,11 +13,6 @@
 namespace atpg {
 
 enum class Proof { Found, Untestable, Blocked, Aborted };
-
-struct Rails {
-    int one;
-    int zero;
-};
 
 class SatSearch {
 public:

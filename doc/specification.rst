@@ -399,7 +399,8 @@ port.
      - not compared
      - compared
 
-A pattern is a load, one capture cycle and an unload. The load takes as
+A pattern is a load, a capture cycle and an unload, and a core capture
+may take up to four cycles as described below. The load takes as
 many shift cycles as the longest chain (1,142 flops in a partition chain).
 A shorter chain takes padding bits first, so that the bit applied in load
 cycle k ends at position L - 1 - k, where L is the longest chain's length
@@ -431,6 +432,15 @@ later, and the ``capture`` constraints bound it as ``shift`` does. Hold
 between the clocks does not arise, because the register that would see the
 new value does not pulse in the same capture.
 
+A core capture can also take two to four capture cycles in a row, so that a
+pattern can write a word into an SRAM and read it back. Each of them is a
+core capture cycle: ``scan_en`` is 0, the inputs hold the pattern's values
+in every cycle, and ``core_clk`` pulses once. Registers and SRAMs change at
+each pulse. Outputs are compared in the first cycle only, before its pulse,
+and the unload that follows shows the registers after the last pulse. The
+pulses are one tester period apart, which the ``capture`` constraints
+cover.
+
 In ``test_mode`` every clock gate's test enable is high, so each gated
 clock (the partitions' root gates, the FIFOs', the merge's and the BIST
 engines') pulses with its root in every shift and capture cycle. The
@@ -443,11 +453,14 @@ flops. The reset capture checks every register's reset path.
 ``mbist_mode`` is 0, but each SRAM's ``A_BIST_EN`` comes from a scan
 register (``mbist_mode_q`` in the partition, ``u_mbist.bist_active`` at the
 top), so it can change in any shift cycle. The SRAMs' contents are unknown
-in test in any case, so their outputs are unknown in every capture, and a
-capture may write an SRAM at whatever address its pins hold, which does no
-harm. An unload bit or an output is compared only where the fault-free
+once a pattern has been loaded, so their outputs are unknown in a capture
+of one cycle, and a capture may write an SRAM at whatever address its pins
+hold, which does no harm. In a capture of several cycles an output becomes
+known when a pulse reads a word that an earlier pulse of the same capture
+wrote. An unload bit or an output is compared only where the fault-free
 value is known: the registers that take ``A_DOUT`` and any value that
-depends on an SRAM output are masked, as are padding bits.
+depends on an SRAM output are masked unless such a read has made them
+known, and padding bits are masked.
 
 The pattern set opens with a chain test. It loads a fixed pseudo-random
 sequence into every chain, then unloads and compares it while loading a

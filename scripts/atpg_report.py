@@ -95,6 +95,10 @@ def report(folder, model, seconds, threads):
 
     length = summary["longest_chain"]
     kinds = ", ".join(f"{count} {name}" for name, count in sorted(summary["pattern_kinds"].items()))
+    several = summary.get("several_pulses", {})
+    if several:
+        kinds += "; core of several pulses: " + ", ".join(f"{count} of {pulses}" for pulses, count in
+                                                          sorted(several.items()))
     lines.append(f"patterns: {summary['patterns']} (2 chain, {kinds}), {summary['chains']} chains, longest {length}")
     lines.append(f"tester cycles: {summary['tester_cycles']}, test time at 25 MHz: {summary['test_time_ms']:.2f} ms")
     lines.append(f"run time: {seconds:.0f} s with {threads} threads (generator {summary['seconds']:.0f} s), "

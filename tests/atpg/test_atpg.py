@@ -222,6 +222,8 @@ def run_program(netlist, header, patterns, fault=None, power_up=None):
         seen = machine.cycle(ports, clocks, reset_pulse=kind == "reset")
         for port, expected in zip(header["outputs"], pattern["outputs"]):
             compare(pattern["index"], port, expected, seen[port])
+        for _ in range(pattern.get("captures", 1) - 1):
+            machine.cycle(ports, clocks)
         assert set(functional) <= set(header["inputs"])
     return failing, disagreements
 
@@ -284,6 +286,17 @@ def generate(tool, case, netlist, out, *extra):
 def test_classes_match_exhaustive_simulation(tool, tmp_path, case):
     print(f"generating patterns for {case}", flush=True)
     check_case(tool, tmp_path, case)
+
+
+@pytest.mark.parametrize("case", ("consensus", "shifter"))
+def test_several_pulses_match_simulation(tool, tmp_path, case):
+    # Only random core captures of three pulses, so that every detection is credited to one of them
+    print(f"generating patterns of three pulses for {case}", flush=True)
+    patterns = check_case(tool, tmp_path, case, "--option", "--random-blocks 0 --no-podem --no-sat --pulses 3",
+                          known=False)
+    several = [pattern for pattern in patterns if pattern.get("captures") == 3]
+    assert several and all(pattern["kind"] == "core" for pattern in several)
+    assert all(pattern.get("captures") == 3 for pattern in patterns if pattern["kind"] != "chain")
 
 
 def check_case(tool, tmp_path, case, *extra, known=True):
