@@ -1,6 +1,6 @@
 # Hand-off views and their read-back
 
-.PHONY: handoff handoff-resolver handoff-top handoff-check
+.PHONY: handoff handoff-resolver handoff-top handoff-check handoff-patterns
 
 HANDOFF = $(BUILD_ROOT)/handoff
 HANDOFF_CORNERS = slow typ fast
@@ -23,12 +23,23 @@ HANDOFF_SDC_TOP = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 
 # Both levels from their routed databases and sign-off's parasitics
 # Run sign-off on a level before its hand-off: every view stops if sign-off read another database.
-handoff: handoff-resolver handoff-top
+handoff: handoff-resolver handoff-top handoff-patterns
 	@echo "Hand-off views written to $(HANDOFF)/mrr_resolver and $(HANDOFF)/mrr_top"
 
 handoff-resolver: handoff-files-resolver handoff-abstract-resolver $(HANDOFF_LIBERTY_RESOLVER) $(HANDOFF_SDC_RESOLVER)
 
 handoff-top: handoff-files-top handoff-abstract-top $(HANDOFF_LIBERTY_TOP) $(HANDOFF_SDC_TOP)
+
+# Copy the tester's patterns and their reports
+# They come from make signoff, whose pattern check must have passed on the same layout.
+handoff-patterns: final-top
+	@grep -q '^PASS' $(ATPG_FLAT)/check.txt || \
+	  { echo "$@: no passing pattern check in $(ATPG_FLAT)/check.txt; run make signoff first" >&2; exit 1; }
+	@test $(ATPG_FLAT)/check.txt -nt $(TOP)/final.odb || \
+	  { echo "$@: the pattern check is older than $(TOP)/final.odb; run make signoff again" >&2; exit 1; }
+	@mkdir -p $(HANDOFF)/mrr_top
+	cp $(ATPG_STIL) $(ATPG_FLAT)/check.txt $(HANDOFF)/mrr_top/
+	cp $(ATPG_FLAT)/report.txt $(HANDOFF)/mrr_top/mrr_top_atpg_report.txt
 
 # Copy the GDS and sign-off's parasitics of each corner
 handoff-files-resolver handoff-files-top: handoff-files-%: final-%
