@@ -588,7 +588,9 @@ void Generator::memory_phase() {
         return found;
     };
 
-    // Random patterns of several pulses until two blocks in a row find nothing
+    // Random patterns of several pulses until two blocks in a row find nothing. Load 0 where A_BIST_EN is set
+    // from, so that no SRAM is blocked for a change of its BIST selection.
+    std::vector<int> quiet = frames.select_slots();
     int random_found = 0;
     int blocks = 0;
     int idle = 0;
@@ -597,6 +599,7 @@ void Generator::memory_phase() {
         for (int i = 0; i < 64; ++i) {
             fresh.push_back(patterns.random(CaptureCore, random_));
             fresh.back().pulses = options_.pulses;
+            for (int slot : quiet) fresh.back().set(slot, 0);
         }
         int found = simulate(fresh);
         random_found += found;
@@ -615,7 +618,6 @@ void Generator::memory_phase() {
         int macro;
         int writes;
         int flip;
-        bool bist;
         int pulses;
         uint64_t seed;
     };
@@ -625,17 +627,16 @@ void Generator::memory_phase() {
         // take its neighbour instead of the word
         for (int round = 0; round < options_.memory_words; ++round) {
             int pulses = std::min(options_.pulses, 3 + round % 2);
-            jobs.push_back({macro, 1, -1, false, pulses, random_.next()});
-            if (round % 2 == 0) jobs.push_back({macro, 1, -1, true, pulses, random_.next()});
+            jobs.push_back({macro, 1, -1, pulses, random_.next()});
         }
         if (options_.pulses < 4) continue;
 
         // Two writes to one address show a bit that the mask or the data holds, two to neighbouring
         // addresses an address bit
         for (int round = 0; round < options_.memory_words / 2; ++round)
-            jobs.push_back({macro, 2, -1, false, 4, random_.next()});
+            jobs.push_back({macro, 2, -1, 4, random_.next()});
         for (size_t bit = 0; bit < memories.macros[macro].address.size(); ++bit)
-            jobs.push_back({macro, 2, static_cast<int>(bit), false, 4, random_.next()});
+            jobs.push_back({macro, 2, static_cast<int>(bit), 4, random_.next()});
     }
     std::vector<Cube> cubes(jobs.size());
     std::vector<uint8_t> solved(jobs.size(), 0);
@@ -645,8 +646,8 @@ void Generator::memory_phase() {
     parallel_for(options_.threads, static_cast<int>(jobs.size()), 1, [&](int index, int thread) {
         Random stream(jobs[index].seed);
         const Job& job = jobs[index];
-        solved[index] =
-            searches[thread]->run(job.macro, job.writes, job.flip, job.bist, stream, options_.conflicts, cubes[index]);
+        solved[index] = searches[thread]->run(job.macro, job.writes, job.flip, job.pulses, stream, options_.conflicts,
+                                              cubes[index]);
     });
     int kept_before = patterns.size();
     int targeted_found = 0;

@@ -87,6 +87,35 @@ Memories::Memories(const Circuit& circuit) : circuit_(circuit) {
         macro_of_output[node] = found->second;
         bit_of_output[node] = bit;
     }
+
+    // Collect the A_BIST_EN cones
+    cone_index.assign(circuit.size(), -1);
+    std::vector<int> stack;
+    for (const Macro& macro : macros) stack.push_back(circuit.fanin_of(macro.sink, macro.select));
+    while (!stack.empty()) {
+        int node = stack.back();
+        stack.pop_back();
+        if (cone_index[node] >= 0) continue;
+        cone_index[node] = 0;
+        select_cone.push_back(node);
+        Kind kind = circuit.nodes[node].kind;
+        if (kind == Kind::State || kind == Kind::Input || kind == Kind::Unknown) continue;
+        for (uint32_t slot = 0; slot < circuit.nodes[node].fanin_count; ++slot)
+            stack.push_back(circuit.fanin_of(node, static_cast<int>(slot)));
+    }
+    std::sort(select_cone.begin(), select_cone.end(), [&](int a, int b) {
+        int la = circuit.nodes[a].level;
+        int lb = circuit.nodes[b].level;
+        return la != lb ? la < lb : a < b;
+    });
+    for (size_t i = 0; i < select_cone.size(); ++i) cone_index[select_cone[i]] = static_cast<int>(i);
+
+    // Link each flop to the next position of its chain
+    shift_source.assign(circuit.size(), -1);
+    for (const Chain& chain : circuit.chains)
+        for (size_t p = 0; p + 1 < chain.captures.size(); ++p)
+            shift_source[circuit.fanin_of(chain.captures[p], SlotState)] =
+                circuit.fanin_of(chain.captures[p + 1], SlotState);
 }
 
 MacroState Memories::initial(int macro) const {
@@ -106,6 +135,10 @@ void Memories::pulse(int index, MacroState& state, const std::vector<Word3>& pin
     written.data.assign(width, Word3{0, 0});
     std::vector<Word3> output = state.output;
     for (int lane = 0; lane < 64; ++lane) {
+        if ((state.blocked >> lane) & 1) {
+            for (size_t bit = 0; bit < width; ++bit) put(output[bit], lane, Unknown);
+            continue;
+        }
         uint8_t select = word_bit(pins[macro.select], lane);
         auto pick = [&](int functional, int bist) {
             uint8_t a = word_bit(pins[functional], lane);

@@ -35,7 +35,7 @@ struct Macro {
 
 // Contents and output register of one macro for 64 patterns. Only words written in this capture are known.
 // A write that may or may not happen keeps both words as unknown bits, and one to an unknown address makes
-// the lane forget every word written before it.
+// the lane forget every word written before it. A blocked lane keeps the macro unknown for the whole capture.
 struct MacroState {
     struct Write {
         uint64_t lanes = 0;
@@ -45,6 +45,7 @@ struct MacroState {
     };
     std::vector<Word3> output;
     std::vector<Write> writes;
+    uint64_t blocked = 0;
 };
 
 class Memories {
@@ -61,6 +62,14 @@ public:
     std::vector<int> macro_of_sink;
     std::vector<int> macro_of_output;
     std::vector<int> bit_of_output;
+
+    // Fan-in of every A_BIST_EN pin back to flops, ports and SRAM outputs, in level order
+    std::vector<int> select_cone;
+    std::vector<int> cone_index;
+
+    // Flop that holds a flop's loaded value before the last shift edge: the next chain position, or -1 for
+    // the last one
+    std::vector<int> shift_source;
 
 private:
     const Circuit& circuit_;

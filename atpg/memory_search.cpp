@@ -8,7 +8,7 @@ namespace atpg {
 
 namespace {
 
-constexpr int MostFrames = 3;
+constexpr int MostFrames = 4;
 
 }  // namespace
 
@@ -21,14 +21,14 @@ MemorySearch::MemorySearch(const Circuit& circuit, const Protocol& protocol, con
     input_variable_.assign(circuit.size(), 0);
 }
 
-// The frames before the read are unrolled as one instance: a flop's value in frame f is its capture function
-// over frame f - 1, the inputs hold their values, and SRAM outputs are unknown (two rails a net) because no
-// word has been read yet. Constants of the core capture are folded in.
-bool MemorySearch::run(int index, int writes, int flip, bool bist, Random& random, int conflicts, Cube& cube) {
+// The frames up to the read are unrolled as one instance, and A_BIST_EN's cones up to the last pulse: a flop's
+// value in frame f is its capture function over frame f - 1, the inputs hold their values, and SRAM outputs
+// are unknown (two rails a net) because no word has been read yet. Constants of the core capture are folded in.
+bool MemorySearch::run(int index, int writes, int flip, int pulses, Random& random, int conflicts, Cube& cube) {
     const Circuit& circuit = circuit_;
     const Macro& macro = memories_.macros[index];
     const std::vector<uint8_t>& base = analysis_.base(CaptureCore);
-    int frames = writes + 1;
+    int frames = std::min(std::max(pulses, writes + 1), MostFrames);
     uint32_t epoch = ++epoch_;
 
     // Collect the cones of the macro's pins in every frame, back through the flops to the load
@@ -44,8 +44,10 @@ bool MemorySearch::run(int index, int writes, int flip, bool bist, Random& rando
         mark_[frame][node] = epoch;
         stacks[frame].push_back(node);
     };
-    for (int frame = 0; frame < frames; ++frame)
+    for (int frame = 0; frame <= writes; ++frame)
         for (int slot : slots) need(frame, circuit.fanin_of(macro.sink, slot));
+    for (int frame = 0; frame < frames; ++frame)
+        for (const Macro& other : memories_.macros) need(frame, circuit.fanin_of(other.sink, other.select));
     for (int frame = frames - 1; frame >= 0; --frame) {
         while (!stacks[frame].empty()) {
             int node = stacks[frame].back();
@@ -131,13 +133,40 @@ bool MemorySearch::run(int index, int writes, int flip, bool bist, Random& rando
         return encoder.disjunction(encoder.conjunction(a.one, b.zero), encoder.conjunction(a.zero, b.one));
     };
 
+    // Hold every A_BIST_EN at 0 from before the last shift edge, when each flop holds the next position's load
+    std::vector<Rails> shift(memories_.select_cone.size());
+    for (size_t i = 0; i < shift.size(); ++i) {
+        int node = memories_.select_cone[i];
+        const Node& record = circuit.nodes[node];
+        if (record.kind == Kind::State) {
+            int source = memories_.shift_source[node];
+            shift[i] = source >= 0 ? variable(source) : Encoder::constant(Unknown);
+        } else if (record.kind == Kind::Input) {
+            shift[i] = Encoder::constant(Unknown);
+            for (const InputPort& port : circuit.inputs)
+                if (port.node == node) shift[i] = Encoder::constant(protocol_.input_value(ShiftCycle, port));
+        } else if (record.kind == Kind::Unknown) {
+            shift[i] = Encoder::constant(Unknown);
+        } else if (record.kind == Kind::Port || record.kind == Kind::Output) {
+            shift[i] = shift[memories_.cone_index[circuit.fanin_of(node, 0)]];
+        } else {
+            for (uint32_t slot = 0; slot < record.fanin_count; ++slot)
+                inputs[slot] = shift[memories_.cone_index[circuit.fanin[record.fanin_begin + slot]]];
+            shift[i] = encoder.evaluate(circuit.functions[record.function], inputs);
+        }
+    }
+    for (const Macro& other : memories_.macros) {
+        int select = circuit.fanin_of(other.sink, other.select);
+        require(shift[memories_.cone_index[select]], 0);
+        for (int frame = 0; frame < frames; ++frame) require(rails_[frame][select], 0);
+    }
+
     // Write in the first frames, then read the first address
     size_t width = macro.data.size();
     std::vector<Rails> first_address;
     for (size_t bit = 0; bit < macro.address.size(); ++bit)
         first_address.push_back(pin(0, macro.address[bit], macro.bist_address[bit]));
     std::vector<int> data_literals;
-    if (bist) require(rails_[0][circuit.fanin_of(macro.sink, macro.select)], 1);
     for (int frame = 0; frame < writes; ++frame) {
         require(pin(frame, macro.clock, macro.bist_clock), 1);
         require(pin(frame, macro.enable, macro.bist_enable), 1);

@@ -20,8 +20,8 @@ public:
 
     // Load and inputs with which the core pulses write one word into a macro, or two at addresses that differ
     // in bit flip (the same address if flip is negative), and then read the first address back; the read data
-    // is registered by one more pulse. With bist the first write goes through the A_BIST_ pins.
-    bool run(int macro, int writes, int flip, bool bist, Random& random, int conflicts, Cube& cube);
+    // is registered by one more pulse. Every A_BIST_EN is 0 before the last shift edge and at every pulse.
+    bool run(int macro, int writes, int flip, int pulses, Random& random, int conflicts, Cube& cube);
 
 private:
     const Circuit& circuit_;

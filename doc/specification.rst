@@ -439,7 +439,15 @@ in every cycle, and ``core_clk`` pulses once. Registers and SRAMs change at
 each pulse. Outputs are compared in the first cycle only, before its pulse,
 and the unload that follows shows the registers after the last pulse. The
 pulses are one tester period apart, which the ``capture`` constraints
-cover.
+cover. The SRAM macros allow no read, write or write-through in the cycle
+before or after ``A_BIST_EN`` changes (the kit's SRAM data sheet, section
+*Operation Tables*). Such a pattern therefore loads 0 into the registers
+that drive ``A_BIST_EN`` (``mbist_mode_q``, ``u_mbist.bist_active``) and
+into the chain position that shifts into each of them at the last shift
+edge, so that every ``A_BIST_EN`` is 0 from the last shift cycle through
+the last capture cycle. An SRAM whose ``A_BIST_EN`` is not held so counts
+as unknown for the whole pattern, and nothing that depends on it is
+compared.
 
 In ``test_mode`` every clock gate's test enable is high, so each gated
 clock (the partitions' root gates, the FIFOs', the merge's and the BIST

@@ -1,6 +1,6 @@
 # Stuck-at test patterns on the routed netlists
 
-.PHONY: atpg-tool atpg atpg-levels atpg-flat atpg-partition atpg-test
+.PHONY: atpg-tool atpg atpg-levels atpg-flat atpg-partition atpg-test atpg-rule
 
 ATPG_BUILD = $(BUILD_ROOT)/atpg
 ATPG_BIN = $(ATPG_BUILD)/bin/mrr_atpg
@@ -55,3 +55,12 @@ atpg: power-netlists
 # Tiny netlists checked against an exhaustive simulation
 atpg-test:
 	python3 -m pytest -q tests/atpg
+
+# Unit check of the SRAM model's BIST selection rule, on a model written by hand
+ATPG_RULE = $(ATPG_BUILD)/bin/memory_rule
+
+$(ATPG_RULE): tests/atpg/memory_rule.cpp $(filter-out %/main.o,$(ATPG_OBJECTS)) $(ATPG_HEADERS)
+	@mkdir -p $(dir $@)
+	g++ $(ATPG_CXXFLAGS) -Iatpg -o $@ $< $(filter-out %/main.o,$(ATPG_OBJECTS)) -lcadical
+
+atpg-rule: $(ATPG_RULE)

@@ -373,6 +373,18 @@ def check_case(tool, tmp_path, case, *extra, known=True):
     return patterns
 
 
+def test_sram_bist_selection_rule(tool, tmp_path):
+    # The tiny netlists hold no SRAM, so the rule is checked on a model written by hand
+    build = tool.parents[2]
+    print("building the SRAM rule check", flush=True)
+    subprocess.run(["make", "--no-print-directory", "-f", "flow/atpg.mk", f"BUILD_ROOT={build}", "atpg-rule"],
+                   cwd=ROOT, check=True, stdout=subprocess.DEVNULL)
+    result = subprocess.run([str(build / "atpg" / "bin" / "memory_rule"), str(tmp_path / "model.txt")],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    print(result.stdout, end="", flush=True)
+    assert result.returncode == 0 and result.stdout.splitlines()[-1] == "PASS", result.stdout
+
+
 def test_rerun_is_identical(tool, tmp_path):
     print("generating twice with the same seed", flush=True)
     for name in ("first", "second"):
