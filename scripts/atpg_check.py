@@ -48,7 +48,7 @@ def stop(process):
         pass
 
 
-def run(tag, command, log, timeout, show=None):
+def run(tag, command, log, timeout, show=None, cwd=None):
     """Run a tool, keep its output in log and echo the lines that show matches."""
     start = time.time()
     with RUNNING_LOCK:
@@ -56,7 +56,7 @@ def run(tag, command, log, timeout, show=None):
             raise CheckError(f"{command[0]} not started after a failure")
         try:
             process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                       start_new_session=True)
+                                       start_new_session=True, cwd=cwd)
         except OSError as error:
             raise CheckError(f"cannot start {command[0]}: {error}")
         RUNNING.append(process)
@@ -148,6 +148,212 @@ def cell_models(work, used):
     return [primitives, cells] + memories
 
 
+def used_cells(netlists):
+    used = set()
+    for netlist in netlists:
+        if not Path(netlist).exists():
+            raise CheckError(f"missing {netlist}")
+        used |= set(re.findall(r"^\s*(sg13g2_\w+)\s", Path(netlist).read_text(), re.M))
+    return used
+
+
+MODULE = re.compile(r"^\s*module\s+(\w+).*?^\s*endmodule", re.M | re.S)
+BREAKS = {
+    "reset": (re.compile(r"or posedge (\w+)\)(\s*)if \(\1\)"), r"or negedge \1)\2if (!\1)"),
+    "latch": (re.compile(r"always_latch if \((\w+)\)"), r"always_latch if (!\1)"),
+}
+
+
+def cell_stimulus(inputs, steps, generator):
+    """Return a timing-clean random sequence of input values, one dictionary per step."""
+    clock = "CLK" if "CLK" in inputs else "GATE"
+    if clock not in inputs:
+        raise CheckError(f"no clock pin among {', '.join(inputs)}")
+    resets = [pin for pin in inputs if pin.endswith("_B")]
+    data = [pin for pin in inputs if pin != clock and pin not in resets]
+    values = {pin: generator.randint(0, 1) for pin in data}
+    values[clock] = 0
+
+    # Assert the resets in the second step, not from the start. The converted register clears on the reset's
+    # edge, so a reset held from time zero leaves its random start value until the first clock edge.
+    values.update({pin: 1 for pin in resets})
+    sequence = []
+    for step in range(steps):
+        if step:
+            if generator.random() < 0.6:
+                values[clock] ^= 1
+            for pin in resets:
+                if step < 5:
+                    values[pin] = 0
+                elif values[pin] and generator.random() < 0.02:
+                    values[pin] = 0
+                elif not values[pin] and generator.random() < 0.25:
+                    values[pin] = 1
+            for pin in data:
+                if generator.random() < 0.5:
+                    values[pin] = generator.randint(0, 1)
+        sequence.append(dict(values))
+    return clock, resets, sequence
+
+
+def read_trace(log, steps, width):
+    samples = {}
+    for line in Path(log).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == "step" and len(fields[3]) == width:
+            samples[(int(fields[1]), fields[2])] = fields[3]
+    if len(samples) != 2 * steps:
+        raise CheckError(f"{log} holds {len(samples)} samples, expected {2 * steps}")
+    return samples
+
+
+def compare_models(tag, work, netlists, report, seed, timeout, steps=4000, broken=None):
+    """Compare every converted cell that the netlists use with the kit's own model, in a random clean sequence."""
+    started = time.time()
+    work = Path(work).resolve()
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    used = used_cells(netlists)
+    models = cell_models(work, used)
+    kit_folder = kit_path("sg13g2_stdcell", "verilog")
+    kit_text = (kit_folder / "sg13g2_stdcell.v").read_text()
+    converted_text = models[1].read_text()
+
+    # Break the converted registers on request, to show that the comparison fails
+    if broken:
+        pattern, replacement = BREAKS[broken]
+        converted_text, count = pattern.subn(replacement, converted_text)
+        if not count:
+            raise CheckError(f"found no converted model to break with {broken}")
+        models[1].write_text(converted_text)
+        say(tag, f"broke {count} converted models ({broken}), the comparison must fail")
+
+    # Find the used cells that the conversion changed
+    kit_modules = {match.group(1): match.group(0) for match in MODULE.finditer(kit_text)}
+    converted_modules = {match.group(1): match.group(0) for match in MODULE.finditer(converted_text)}
+    cells = sorted(name for name in used if kit_modules.get(name) != converted_modules.get(name))
+    for name in sorted(used):
+        if name in kit_modules and re.search(r"\bihp_(dff_r|latch)\s*\(", kit_modules[name]) and name not in cells:
+            raise CheckError(f"{name} holds a replaced primitive but its converted model is unchanged")
+    if not cells:
+        raise CheckError("the netlists use no cell that the conversion changes")
+    say(tag, f"comparing {len(cells)} converted cells with the kit's models: {', '.join(cells)}")
+
+    # Lay out the cells' pins on one input and one output vector
+    pins = cell_pins([kit_folder / "sg13g2_stdcell.v"])
+    instances = []
+    layout = []
+    input_bits = 0
+    output_bits = 0
+    clocks = 0
+    for number, cell in enumerate(cells):
+        inputs = [pin for pin, (direction, _) in pins[cell].items() if direction == "input"]
+        outputs = [pin for pin, (direction, _) in pins[cell].items() if direction == "output"]
+        clock, resets, sequence = cell_stimulus(inputs, steps, random.Random(f"{seed} {cell}"))
+        input_index = {pin: input_bits + index for index, pin in enumerate(inputs)}
+        output_index = {pin: output_bits + index for index, pin in enumerate(outputs)}
+        input_bits += len(inputs)
+        output_bits += len(outputs)
+        clocks |= 1 << input_index[clock]
+        connections = [f".{pin}(outputs[{index}])" for pin, index in output_index.items()]
+        connections += [f".{pin}(inputs[{index}])" for pin, index in input_index.items()]
+        instances.append(f"  {cell} cell_{number} ({', '.join(connections)});\n")
+        layout.append((cell, clock, resets, sequence, input_index, output_index))
+    (work / "cells.svh").write_text("".join(instances))
+    lines = []
+    for step in range(steps):
+        word = 0
+        for _, _, _, sequence, input_index, _ in layout:
+            for pin, index in input_index.items():
+                word |= sequence[step][pin] << index
+        lines.append(format(word, f"0{input_bits}b"))
+    (work / "stimulus.txt").write_text("\n".join(lines) + "\n")
+    defines = [f"-DINPUT_BITS={input_bits}", f"-DOUTPUT_BITS={output_bits}", f"-DSTEPS={steps}",
+               f"-DCLOCKS={input_bits}'b{clocks:0{input_bits}b}"]
+    bench = BENCH / "cell_bench.sv"
+
+    # Run the kit's unmodified models in Icarus
+    image = work / "kit.vvp"
+    run(tag, ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "cell_bench", "-o", str(image), "-I", str(work)]
+        + defines + [str(bench), str(kit_folder / "sg13g2_udp.v"), str(kit_folder / "sg13g2_stdcell.v")],
+        work / "kit_compile.log", timeout, show=r"\berror\b|syntax")
+    run(tag, ["vvp", "-n", str(image)], work / "kit.log", timeout, cwd=work)
+    say(tag, "ran the kit's models in Icarus")
+
+    # Run the converted models in Verilator, from random register values
+    objects = work / "obj"
+    run(tag, ["verilator", "--binary", "--timing", "-j", "2", "--Mdir", str(objects), "-o", "cell_bench",
+              "--top-module", "cell_bench", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+              "-Wno-SPECIFYIGN", "--x-assign", "unique", "--x-initial", "unique", "-I" + str(work),
+              "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0"] + defines + [str(bench)] + [str(path) for path in models[:2]],
+        work / "converted_build.log", timeout, show=r"%Error")
+    run(tag, [str(objects / "cell_bench"), "+verilator+rand+reset+2", f"+verilator+seed+{seed}"],
+        work / "converted.log", timeout, cwd=work)
+    say(tag, "ran the converted models in Verilator")
+
+    # Compare every output after every step
+    kit = read_trace(work / "kit.log", steps, output_bits)
+    converted = read_trace(work / "converted.log", steps, output_bits)
+    problems = []
+    for cell, clock, resets, sequence, input_index, output_index in layout:
+        compares = 0
+        unknown = 0
+        starting = 0
+        known = (1, "level") if resets else (0, "edge")
+        mismatches = []
+        seen = {pin: set() for pin in output_index}
+        changes = 0
+        previous = None
+        for step in range(steps):
+            for phase in ("edge", "level"):
+                for pin, index in output_index.items():
+                    expected = kit[(step, phase)][output_bits - 1 - index]
+                    actual = converted[(step, phase)][output_bits - 1 - index]
+                    if expected not in "01" and (step, phase) < known:
+                        starting += 1
+                        continue
+                    if expected not in "01":
+                        unknown += 1
+                        continue
+                    compares += 1
+                    seen[pin].add(expected)
+                    if actual != expected:
+                        mismatches.append(f"step {step} {phase} {pin}: kit {expected}, converted {actual}")
+                sample = "".join(kit[(step, phase)][output_bits - 1 - index] for index in output_index.values())
+                changes += previous is not None and sample != previous
+                previous = sample
+        edges = sum(1 for step in range(1, steps) if sequence[step][clock] and not sequence[step - 1][clock])
+        stimulus_text = f"{edges} rising {clock} edges"
+        for pin in resets:
+            pulses = sum(1 for step in range(1, steps) if not sequence[step][pin] and sequence[step - 1][pin])
+            stimulus_text += f", {pulses} {pin} pulses"
+        report.append(f"cell model {cell}: {steps} steps ({stimulus_text}), {compares} compares, "
+                      f"{len(mismatches)} mismatches, {changes} output changes, {starting} start-up samples "
+                      f"unknown in the kit's model")
+        say(tag, report[-1])
+        for detail in mismatches[:5]:
+            report.append(f"  {detail}")
+            say(tag, report[-1])
+
+        # Require every input other than the clock to move in both clock phases
+        for pin in input_index:
+            for level in (0, 1):
+                if pin != clock and not any(sequence[step][pin] != sequence[step - 1][pin]
+                                            and sequence[step][clock] == level for step in range(1, steps)):
+                    problems.append(f"{cell}: {pin} never changes while {clock} is {level}")
+        if mismatches:
+            problems.append(f"{cell}: {len(mismatches)} mismatches")
+        if unknown:
+            problems.append(f"{cell}: the kit's model gave {unknown} unknown outputs after its start")
+        for pin, values in seen.items():
+            if len(values) < 2:
+                problems.append(f"{cell}: {pin} never changed in the kit's model")
+    report.append(f"cell models compared in {time.time() - started:.0f} s")
+    say(tag, report[-1])
+    if problems:
+        raise CheckError("converted cell models differ from the kit's: " + "; ".join(problems))
+
+
 def port_header(netlist, path, faulted):
     """Write the port list of the top for the harness."""
     module, found = ports(netlist)
@@ -169,10 +375,7 @@ def build(tag, work, netlists, faulted, threads, timeout):
     work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
     port_header(netlists[0], work / "ports.h", faulted)
-    used = set()
-    for netlist in netlists:
-        used |= set(re.findall(r"^\s*(sg13g2_\w+)\s", Path(netlist).read_text(), re.M))
-    models = cell_models(work, used)
+    models = cell_models(work, used_cells(netlists))
     objects = work / "obj"
     command = ["verilator", "--cc", "--exe", "--build", "-j", str(threads), "--Mdir", str(objects),
                "-o", "harness", "--top-module", "mrr_top", "-DFUNCTIONAL",
@@ -532,15 +735,33 @@ def flip_bit(stil, target, generator):
     return pattern, chain, position
 
 
+def check_models(arguments):
+    report = []
+    failures = []
+    try:
+        compare_models(f"{TAG} models", Path(arguments.work) / "cell_models", [arguments.top, arguments.partition],
+                       report, arguments.seed, min(arguments.timeout, 300), broken=arguments.break_model)
+    except CheckError as error:
+        failures.append(str(error))
+    verdict = "FAIL" if failures else "PASS"
+    if arguments.report:
+        Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(arguments.report).write_text("\n".join([f"{TAG}: cell models"] + report + failures + [verdict]) + "\n")
+    for failure in failures:
+        say(TAG, failure)
+    print(f"{TAG}: models {verdict}", flush=True)
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Apply the STIL patterns to the routed netlists, clean and with "
                                                  "sampled faults.")
-    parser.add_argument("stil", help="STIL file of the flat patterns")
+    parser.add_argument("stil", nargs="?", help="STIL file of the flat patterns")
     parser.add_argument("--top", required=True, help="routed netlist of mrr_top")
     parser.add_argument("--partition", required=True, help="routed netlist of mrr_resolver")
-    parser.add_argument("--faults", required=True, help="faults.tsv of the same run")
+    parser.add_argument("--faults", help="faults.tsv of the same run")
     parser.add_argument("--work", required=True, help="folder for the run's files")
-    parser.add_argument("--report", required=True, help="report to write")
+    parser.add_argument("--report", help="report to write")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--detected-sim", type=int, default=150, help="faults drawn from detected_sim")
@@ -549,7 +770,15 @@ def main():
     parser.add_argument("--untestable-window", type=int, default=6,
                         help="patterns of each capture kind that each untestable fault runs, after the chain test")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
+    parser.add_argument("--models-only", action="store_true",
+                        help="compare the converted cell models with the kit's and stop")
+    parser.add_argument("--break-model", choices=sorted(BREAKS),
+                        help="test only: break the converted models, so that their comparison must fail")
     arguments = parser.parse_args()
+    if arguments.models_only:
+        return check_models(arguments)
+    if not (arguments.stil and arguments.faults and arguments.report):
+        parser.error("the STIL file, --faults and --report are needed unless --models-only is given")
 
     failures = []
     report = []
@@ -559,6 +788,10 @@ def main():
         work = Path(arguments.work)
         work.mkdir(parents=True, exist_ok=True)
         generator = random.Random(arguments.seed)
+
+        # Compare the converted cell models with the kit's before anything is built on them
+        compare_models(f"{TAG} models", work / "cell_models", [arguments.top, arguments.partition], report,
+                       arguments.seed, min(arguments.timeout, 300), broken=arguments.break_model)
 
         # Start the clean model's build, which needs the netlists alone
         results = {}
