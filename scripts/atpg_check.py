@@ -136,7 +136,7 @@ def cell_models(work, used):
 
         return SEQUENTIAL.sub(replace, body)
 
-    text = re.sub(r"module\s+(\w+).*?endmodule", convert, text, flags=re.S)
+    text = re.sub(r"^module\s+(\w+).*?endmodule", convert, text, flags=re.S | re.M)
     if changed < 8:
         raise CheckError(f"found only {changed} registers in the kit's cell models")
     cells = target / "sg13g2_stdcell.v"
@@ -788,6 +788,11 @@ def main():
         work = Path(arguments.work)
         work.mkdir(parents=True, exist_ok=True)
         generator = random.Random(arguments.seed)
+
+        # Stop at once on a missing input
+        for path in (arguments.stil, arguments.faults, arguments.top, arguments.partition):
+            if not Path(path).is_file():
+                raise CheckError(f"missing {path}")
 
         # Compare the converted cell models with the kit's before anything is built on them
         compare_models(f"{TAG} models", work / "cell_models", [arguments.top, arguments.partition], report,
