@@ -412,8 +412,9 @@ register drives a reset, and that ``A_DOUT`` reaches only registers.
      - serious
      - A fault is untestable only when its instance is unsatisfiable in
        every kind of capture.
-     - The generator's test on small netlists, and the classes of the
-       APB flops' ``D`` pins in the block's fault list.
+     - The generation log of the working build: the 3,652 faults that the
+       APB captures could not show were detected by the reset captures
+       that follow.
    * - TP-3
      - A pin that reaches only SRAM inputs fitted both "unused" (untestable)
        and "behind an unknown", and the order of the checks decided which,
@@ -423,7 +424,9 @@ register drives a reset, and that ``A_DOUT`` reaches only registers.
        activates, is "behind an unknown" and stays in the denominator;
        "unused" means no path to a compared point or an SRAM input. SRAM
        outputs are unknown in the SAT instances too.
-     - The generator's test on small netlists.
+     - The coverage report's classes, and the cross-check that simulates
+       every fault proved untestable or blocked against the final
+       patterns (none shown).
    * - TP-4
      - Forcing a cell's input pin in a simulator forces the whole net, so
        the injected sample would have tested stem faults in place of the
@@ -458,17 +461,22 @@ register drives a reset, and that ``A_DOUT`` reaches only registers.
      - The kit's models switch ``Q`` in zero time, and the partition's
        chains pass 84 times from root-gated to BIST-gated registers.
      - minor
-     - The validation gives register outputs a delay, as the scan shift
-       check does.
-     - Chain test in the validation.
+     - The validation models the kit's registers with edge-triggered,
+       nonblocking updates, and compares each converted cell with the
+       kit's own model in Icarus before it starts.
+     - Chain test and the cell comparison in the validation.
    * - TP-9
      - A fault that corrupts shift, such as ``test_mode`` stuck at 0 at a
        reset multiplexer, would be credited to a capture that assumes a
        clean load.
      - minor
      - Faults that can change a register's clock, reset, ``SCE`` or
-       ``SCD`` in shift are classified by simulating the chain test.
-     - The generator's fault classes.
+       ``SCD`` in shift are credited only by a cycle-by-cycle simulation
+       of the chain test and the first 64 patterns from an unknown
+       power-up state, or by a capture's unload with the chain behind the
+       register taken as unknown.
+     - The generator's test on small netlists (a ``shifter`` case whose
+       registers read their own chain).
    * - TP-10
      - Faults made untestable only by ``test_mode`` 1 and ``mbist_mode`` 0
        leave the test coverage's denominator unseen.
@@ -493,3 +501,17 @@ register drives a reset, and that ``A_DOUT`` reaches only registers.
      - minor
      - The table names every register of the pulsed clock.
      - Specification, section *Scan test protocol*.
+   * - TP-14
+     - Found after the review, when captures of several pulses were
+       added: the SRAM data sheet allows no access one cycle before or
+       after ``A_BIST_EN`` changes, and ``A_BIST_EN`` comes from scan
+       registers that can change at the load's last shift edge and at the
+       first pulse. The kit's behavioral model does not enforce the rule,
+       so a pattern could pass in simulation and fail on silicon.
+     - serious
+     - An SRAM whose ``A_BIST_EN`` is not known and steady from the last
+       shift edge through every pulse is unknown for the whole capture,
+       in the fault-free and in each faulty circuit, and the pattern
+       searches load 0 into the registers that drive it. Test coverage
+       fell from 98.48% to 98.15% on release 1.2's netlists.
+     - The generator's unit check of the memory model (``atpg-rule``).
