@@ -577,9 +577,33 @@ That is 19,637 scan flops. To shift, hold ``test_mode`` and ``scan_en`` at
 1 and ``mbist_mode`` at 0, hold both resets high, and clock ``core_clk`` and
 ``apb_pclk`` at 40 ns (25 MHz). A full load takes 1,142 shift cycles
 (45.7 us). No chain mixes the two clocks. The shift SDC leaves ``scan_en``
-free, so capture is timed at the same 40 ns period. At-speed capture is not
+free, and the capture SDC holds it at 0 and times the capture cycle of the
+stuck-at patterns at the same 40 ns period. At-speed capture is not
 constrained. In the top sign-off, shift mode has +14.484 ns of setup slack
 at slow and +0.085 ns of hold slack at fast.
+
+Test patterns
+~~~~~~~~~~~~~
+
+The stuck-at patterns for the tester are ``mrr_top.stil`` (STIL 1.0) in
+the top's hand-off folder, with the generator's coverage report
+(``mrr_top_atpg_report.txt``) and the gate-level check that passed on the
+same layout (``check.txt``). They follow the specification's *Scan test
+protocol*: every tester cycle is 40 ns, inputs change at 0 ns, outputs are
+compared at 20 ns, and a clock pulse (or a reset pulse, low) lies between
+25 and 35 ns. Hold ``test_mode`` at 1 and ``mbist_mode`` and
+``mbist_start`` at 0 for the whole test. The file's ``test_setup`` macro,
+its ``load_unload`` procedure and its three capture procedures drive every
+other pin, and the document *Stuck-at test patterns*, section *Applying
+the patterns*, gives the order of the scan data and how to read a
+miscompare. Patterns may not be reordered, because the unload of one
+pattern is the load of the next, and the chain test must run first.
+
+In the working build of release 1.3 the set holds 1,670 patterns, takes
+1,910,096 tester cycles (76.40 ms) and reaches 98.11% test coverage of
+942,410 stuck-at faults (run record *Release 1.3*). A set must be used
+only with the layout that it was generated from: its header names the
+commit and the checksums of both netlists.
 
 The chain lists give every flop in shift order. They are written by the scan
 stage to ``build/mrr_top/scan_chains.txt`` and
@@ -968,8 +992,10 @@ Known limitations
   checked at neither level, and the GDS holds no metal fill.
 - The split of the supply current among the five taps has not been solved
   on this grid.
-- No test patterns are delivered. The scan shift simulation passes through
-  every chain of the clean run's layouts.
+- The stuck-at patterns reach 98.11% test coverage. Most faults left sit
+  around the SRAMs, whose inputs no capture register observes, and at scan
+  enables of registers that hold their own value. No transition-fault
+  (at-speed) patterns are delivered.
 - The top's hold margin is +0.085 ns at fast in its sign-off, from
   ``u_fifo_west.write_data[5]`` into ``A_DIN[5]`` of the west FIFO SRAM,
   and flat timing with the four partition netlists reads the same.

@@ -621,3 +621,43 @@ dash marks a figure that the stage does not give.
      - \-
      - 526,318
      - ``release-1.2.rst``
+   * - working build of main's flow with the ``capture`` mode and the top's ECO margin of 0.17 ns, routed before ECO
+     - partition
+     - detailed route
+     - +0.268
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - \-
+     - ``release-1.3.rst``
+   * - the same build, routed before ECO
+     - top
+     - detailed route
+     - +0.043
+     - 0
+     - -0.101 (fast)
+     - 0
+     - 0
+     - \-
+     - ``release-1.3.rst``
+   * - sign-off of that build (``--record``)
+     - partition
+     - sign-off
+     - +0.268
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 566,002
+     - ``release-1.3.rst``
+   * - sign-off of that build (``--record``)
+     - top
+     - sign-off
+     - +0.187
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 222,030
+     - ``release-1.3.rst``

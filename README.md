@@ -39,6 +39,19 @@ against 80 and 251 in release 1.1. A first clean run of release 1.2, of
 commit a99428e, placed the partition at 56.64% and exited 2; the second
 build that followed is described in the release record.
 
+**Main after release 1.2** adds stuck-at test patterns for the whole
+block (the specification's *Scan test protocol*, the project's generator
+in `atpg/`, a STIL file for the tester and a gate-level check of every
+pattern on the routed netlists), times their capture cycle as the mode
+`capture` at both levels, and builds both levels from main's flow, which
+bars delay cells from the partition's placement repair and repairs the
+top's setup to a 0.17 ns margin. Its working build ended `SIGNOFF PASS`
+at both levels (partition +0.268 ns setup and +0.081 ns hold, top
++0.187 ns and +0.087 ns), every own check passed on it, and its patterns
+reach 98.11% test coverage in the whole block and 98.26% in the partition
+(`runs/release-1.3.rst`). It becomes release 1.3 once a clean
+`make signoff` of one commit passes; that run has not been made.
+
 **Release 1.1** is the design of commit 8915cb7 (`runs/release-1.1.rst`).
 Its clean `make -j2 signoff` ended `SIGNOFF PASS` at both levels with every
 own check passing, and it stays the commit that rebuilds release 1.1.
@@ -78,6 +91,7 @@ passed inside that run. Release 1.1's figures are in
 | Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95% in control; partition 90% and 80% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 98.0%; partition 99.3% and 98.3% | sign-off `coverage` |
+| Stuck-at test coverage (release 1.3's aim) | 98% at each level | release 1.2 has no patterns. Working build of main: whole block 98.11% (97.96% of collapsed faults), partition 98.26%, 1,670 patterns, 76.40 ms at 25 MHz; every pattern passes on the routed netlists | `make atpg atpg-check`, `runs/release-1.3.rst` |
 
 ## Layout of the repository
 
@@ -97,9 +111,11 @@ passed inside that run. Release 1.1's figures are in
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
-together with Verilator, Yosys (with `read_slang`), OpenROAD, OpenROAD-flow-
-scripts (`$FLOW_HOME`), KLayout, Python 3 with NumPy and pytest, and the IHP
-SG13G2 kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run` counts as
+together with Verilator, Icarus Verilog, Yosys (with `read_slang`),
+OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Python 3 with NumPy
+and pytest, g++ with the CaDiCaL SAT library (Debian's `libcadical-dev`,
+which `.ci/run` installs) for the pattern generator, and the IHP SG13G2 kit
+in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run` counts as
 signed off.
 
 ## Building and testing
@@ -114,6 +130,8 @@ Make `build/` a link to a folder outside the checkout, then:
     make signoff          # both levels to GDS, signoff run at each, then every own check
     make own-checks       # the project's own checks alone, on built databases
     make march            # memory BIST on the routed netlists, clean and with a stuck cell
+    make atpg             # stuck-at patterns of the whole block and of the partition
+    make atpg-check       # STIL file, and every pattern simulated on the routed netlists
     make handoff          # hand-off views of both levels into build/handoff/
     make handoff-check    # read the views back, time them, compare with flat timing
     make ci               # what CI runs
@@ -136,7 +154,21 @@ mode and corner. How to use them is described in the integration notes
 
 `signoff/pending` is empty: no limit is listed as pending. These remain:
 
-- **Top setup aim.** The top's setup slack is +0.145 ns against the aim of
+- **Release 1.3 not yet released.** Main's working build is signed off
+  and passes every own check, but the clean run, the hand-off, the release
+  runs and the extra DRC rules of release 1.3 have not been made, so the
+  items below that name release 1.2 still hold for the released design.
+- **Test coverage.** The whole block's 98.11% meets the aim on the
+  uncollapsed fault list, but reads 97.96% on the collapsed list, and the
+  top's own cells reach 96.26%. Most faults left sit at the SRAM inputs
+  and at scan enables of registers that hold their own value. An RTL path
+  from the SRAM inputs into the `A_DOUT` registers in test mode, and
+  `A_BIST_EN` gated by `test_mode`, would recover most; they are not made.
+  No transition-fault patterns exist. The gate-level check runs the kit's
+  registers and clock-gate latch as converted models, compared with the
+  kit's own cell by cell (`runs/release-1.3.rst`).
+- **Top setup aim.** Met on main's working build (+0.187 ns). In release
+  1.2 the top's setup slack is +0.145 ns against the aim of
   +0.150 ns, on a path from the east FIFO's `dout_valid` to the west
   FIFO's queue registers across the band. In the first build of release
   1.2 the limit was the core reset's recovery into `u_part0` (+0.118 ns);
@@ -144,7 +176,8 @@ mode and corner. How to use them is described in the integration notes
   otherwise moved the limit to the `scan_in` ports' paths into the
   partitions (`runs/release-1.2.rst`, section *Top setup against the
   aim*). The flow was not changed for the FIFO path.
-- **Top routed before the ECO.** The top's routed database reads
+- **Top routed before the ECO.** Met on main's working build (+0.043 ns
+  before the ECO). In release 1.2 the top's routed database reads
   -0.910 ns of setup at slow before its ECO, through an `sg13g2_o21ai_1`
   whose net the router took across the band to 0.36 pF with a 5.36 ns
   edge. The kit has no stronger `o21ai`, and a second electrical repair at
@@ -160,8 +193,8 @@ mode and corner. How to use them is described in the integration notes
   counts only buffers and failed on 5223cbc. The flow after the release
   bars the delay cells in that repair too: the partition then places at
   56.44% with every scan flop on `scan_en` through buffers and every
-  floorplan check passing, in a run to placement only. That flow has not
-  been built to GDS or signed off, so release 1.2 remains commit 5223cbc.
+  floorplan check passing. That flow's working build is signed off, but
+  its clean run has not been made, so release 1.2 remains commit 5223cbc.
 - **Partition utilization margin.** The partition places at 56.44% of
   release 1.1's core, 0.06 points below the figure at which the outline
   check's whole-percent reading turns to 57%. The partition's limits
