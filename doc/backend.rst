@@ -721,11 +721,12 @@ ways:
   nothing while the session reads it.
 
 The modes differ at four pins: ``core_rst_n`` and ``apb_presetn``, whose
-synchronizers are bypassed in shift, ``scan_en``, which is free only in
-shift, and ``mbist_start``, which is held by case analysis outside mbist.
-Their arcs carry the conditions ``!test_mode & !scan_en & !mbist_mode``
-(func), ``!test_mode & !scan_en & mbist_mode`` (mbist) and ``test_mode &
-!mbist_mode`` (shift). The outputs agree within 1 ps in every mode. The
+synchronizers are bypassed in shift and capture, ``scan_en``, which is free
+only in shift, and ``mbist_start``, which is held by case analysis outside
+mbist. Their arcs carry the conditions ``!test_mode & !scan_en &
+!mbist_mode`` (func), ``!test_mode & !scan_en & mbist_mode`` (mbist),
+``test_mode & scan_en & !mbist_mode`` (shift) and ``test_mode & !scan_en &
+!mbist_mode`` (capture), joined where modes share an arc. The outputs agree within 1 ps in every mode. The
 inputs are limited to the ends of their tables (1.0 ns), since no neighbor
 of the top is known.
 
