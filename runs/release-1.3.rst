@@ -407,16 +407,40 @@ wire8635``) and passed after the change above.
 .. image:: img/release-1.3-top-routed.png
    :width: 900
 
+Hand-off of the working build
+-----------------------------
+
+``VIEW_JOBS=4 make handoff handoff-check`` on the working build wrote the
+views of both levels in all four modes, with the STIL file, the generator's
+report and the pattern check in the top's folder, and passed:
+
+::
+
+   capture fast   hold  pins           626     0.144     0.151    -0.002     -0.008  -0.0070  u_part0/hist_sof
+   capture slow   setup pins           630    14.383    14.384    +0.010     -0.000  +0.0089  u_part1/frame_hold
+   capture slow   hold    426        0.351     0.356   +0.012     0.013  0.0126  scan_out[0]
+   PASS hand-off check: 0 failed
+
+The top timed on the partition's views read no endpoint more than
+0.010 ns above flat timing in any mode, capture included, and the top's
+views read no port more than 0.012 ns above the top's sign-off (bound
+0.020 ns for both). The hand-off SDC of each mode and corner gave
+sign-off's slack at both levels.
+
 What remains open
 -----------------
 
-- The clean run of the release, ``make handoff handoff-check``, the
-  release runs and the kit's extra DRC rules on the release GDS have not
-  been run. Until they pass, release 1.2 is the released design.
+- The clean run of the release, and the hand-off, its check, the release
+  runs and the kit's extra DRC rules on that run's build, have not been
+  run. Until they pass, release 1.2 is the released design.
 - Test coverage meets 98% on the uncollapsed fault list at both levels, but
   the whole block's collapsed figure is 97.96% and the top's own cells
   reach 96.26%. The remaining faults and what would recover them are listed
   above. The RTL changes that would recover most of them are not made.
+- The correlation tables of the flow against sign-off, which now take
+  ``capture`` too, were started on this build and stopped after three of
+  the partition's sign-off timing runs, for time. No figure of them is
+  given here.
 - Transition-fault (at-speed) patterns are not part of this release.
   Capture at the functional clock is not constrained.
 - Each SRAM's ``A_BIST_EN`` comes from a scan register and can change in

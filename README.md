@@ -49,7 +49,8 @@ top's setup to a 0.17 ns margin. Its working build ended `SIGNOFF PASS`
 at both levels (partition +0.268 ns setup and +0.081 ns hold, top
 +0.187 ns and +0.087 ns), every own check passed on it, and its patterns
 reach 98.11% test coverage in the whole block and 98.26% in the partition
-(`runs/release-1.3.rst`). It becomes release 1.3 once a clean
+(`runs/release-1.3.rst`). `make handoff-check` passed on that build with
+`capture` among the modes. It becomes release 1.3 once a clean
 `make signoff` of one commit passes; that run has not been made.
 
 **Release 1.1** is the design of commit 8915cb7 (`runs/release-1.1.rst`).
