@@ -661,3 +661,13 @@ dash marks a figure that the stage does not give.
      - 0
      - 222,030
      - ``release-1.3.rst``
+   * - own checks, stuck-at patterns and their gate-level check, hand-off and its check on that build
+     - both
+     - hand-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.3.rst``
