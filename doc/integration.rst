@@ -11,8 +11,8 @@ on its north and south edges only. What the ports do is specified in
 *Salzwedel-MRR interface*.
 
 Both levels are signed off by one ``make signoff`` run from a clean
-checkout of release 1.2, which rebuilt them, ended ``SIGNOFF PASS`` at
-each and passed every project check (run record *Release 1.2*, section
+checkout of release 1.3, which rebuilt them, ended ``SIGNOFF PASS`` at
+each and passed every project check (run record *Release 1.3*, section
 *Clean run*). Each figure below names the run that made it, and the runs
 are listed at the end of this page.
 
@@ -276,14 +276,14 @@ all four quarters streaming the rain scene with four returns per pixel.
      - 43.2
      - top sign-off, scaled
    * - one quarter streaming
-     - 58.0
-     - 48.3
-     - 9.7
+     - 57.8
+     - 48.2
+     - 9.6
      - power check
    * - idle, every quarter enabled and no beat offered
-     - 5.45
-     - 4.54
-     - 0.91
+     - 5.22
+     - 4.35
+     - 0.87
      - power check
 
 The five taps of a rail do not share the current evenly. The north taps run
@@ -311,13 +311,13 @@ each workload, with the power of a window of steady rows.
      - 0.482%
      - 0.802%
    * - one quarter streaming
-     - 58.1
+     - 57.9
      - 0.204%
      - 0.245%
    * - idle
-     - 5.53
+     - 5.29
      - 0.070%
-     - 0.060%
+     - 0.065%
 
 Clocks
 ------
@@ -335,14 +335,14 @@ Clocks
      - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40 ns
-     - 4.08 / 2.52 / 1.68 ns
-     - 0.36 ns (0.37 ns in shift)
+     - 4.18 / 2.59 / 1.73 ns
+     - 0.16 ns (0.35 ns in shift)
    * - ``apb_clk``
      - ``apb_pclk``
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.64 / 0.40 / 0.26 ns
-     - 0.14 ns
+     - 0.63 / 0.39 / 0.25 ns
+     - 0.03 ns
 
 The insertion delay is the mean clock arrival at the top's own registers,
 counted from the clock pin. The registers inside the partitions are
@@ -356,15 +356,15 @@ below assume this.
 Timing assumes 220 ps of setup and 50 ps of hold uncertainty on both clocks
 in every mode, and 5% early and late derates on cells and nets. Both clock
 pins are taken as driven by an ``sg13g2_buf_4``. The clock slew at the
-registers is at most 58.5 ps at the typical corner (top sign-off). The two
+registers is at most 59.6 ps at the typical corner (top sign-off). The two
 clocks have no phase or frequency relation. Every crossing between them is
 a synchronized handshake (*Salzwedel-MRR specification*, section *Clocks,
 modes and resets*). Keep ``apb_pclk`` running whenever the core leaves a reset,
 because the core then reloads its configuration from the APB registers.
 
 Inside a partition the tree from its ``core_clk`` pin to its registers
-takes 1.82 to 2.25 ns at slow, 1.15 to 1.47 ns at typical and 0.78 to
-1.03 ns at fast. These are the ``min_clock_tree_path`` and
+takes 1.79 to 2.29 ns at slow, 1.14 to 1.48 ns at typical and 0.77 to
+1.02 ns at fast. These are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the partition's Liberty views, written from
 the routed partition of the partition sign-off.
 
@@ -426,7 +426,7 @@ of the capturing register. Every minimum delay is 0.
    * - Ports
      - Clock
      - Budget, func and mbist
-     - Budget, shift
+     - Budget, shift and capture
    * - ``hist{q}_valid``, ``hist{q}_sof``, ``hist{q}_frame``,
        ``hist{q}_data`` in, ``hist{q}_ready`` out
      - ``core_clk``
@@ -511,12 +511,12 @@ between them without help from the chip.
      - 211.1
    * - one quarter streaming
      - one bit of ``ENABLE`` set
-     - 51.7
-     - 58.0
+     - 51.6
+     - 57.8
    * - idle
      - every quarter enabled, no beat offered
-     - 5.45
-     - 5.45
+     - 5.22
+     - 5.22
 
 A partition whose quarter is disabled stays OFF and draws 9 uW of
 standard-cell power (power check).
@@ -579,8 +579,8 @@ That is 19,637 scan flops. To shift, hold ``test_mode`` and ``scan_en`` at
 (45.7 us). No chain mixes the two clocks. The shift SDC leaves ``scan_en``
 free, and the capture SDC holds it at 0 and times the capture cycle of the
 stuck-at patterns at the same 40 ns period. At-speed capture is not
-constrained. In the top sign-off, shift mode has +14.484 ns of setup slack
-at slow and +0.085 ns of hold slack at fast.
+constrained. In the top sign-off, shift and capture have +13.843 ns of
+setup slack at slow and +0.087 ns of hold slack at fast.
 
 Test patterns
 ~~~~~~~~~~~~~
@@ -599,9 +599,9 @@ the patterns*, gives the order of the scan data and how to read a
 miscompare. Patterns may not be reordered, because the unload of one
 pattern is the load of the next, and the chain test must run first.
 
-In the working build of release 1.3 the set holds 1,670 patterns, takes
-1,910,096 tester cycles (76.40 ms) and reaches 98.11% test coverage of
-942,410 stuck-at faults (run record *Release 1.3*). A set must be used
+In release 1.3 the set holds 1,670 patterns, takes 1,910,096 tester
+cycles (76.40 ms) and reaches 98.11% test coverage of 942,410 stuck-at
+faults (run record *Release 1.3*, section *Clean run*). A set must be used
 only with the layout that it was generated from: its header names the
 commit and the checksums of both netlists.
 
@@ -610,9 +610,9 @@ stage to ``build/mrr_top/scan_chains.txt`` and
 ``build/mrr_resolver/scan_chains.txt``, and the names inside a partition
 take the instance prefix ``u_part<p>/``. Some chains end on data registers
 without a reset, so ``scan_out`` can be unknown until a full load has been
-shifted in. The four-state check of the run record *Project checks on the
-final databases* saw 6 of the 20 bits unknown in some cycle after the
-reset.
+shifted in. The four-state check of the clean run saw 6 of the 20 bits
+unknown in some cycle after the reset (run record *Release 1.3*, section
+*Clean run*).
 
 Memory BIST
 -----------
@@ -663,7 +663,7 @@ one. The march passes on the RTL and on the synthesized and routed netlists
 in the top sign-off, and on the routed netlists of the clean run in 2,569
 cycles. In that run's second simulation, one cell of ``u_part2.u_list_ram1``
 (word 37, bit 50) held at 0 set exactly ``mbist_fail`` bit 11 (run record
-*Sign-off from a clean checkout*).
+*Release 1.3*, section *Clean run*).
 
 Hand-off views
 --------------
@@ -674,7 +674,8 @@ routed database that the level's sign-off run read and the parasitics that
 it extracted. The chip needs those of ``mrr_top``. The partition's views are
 needed only to take the top apart or to time it flat. In the table,
 ``<level>`` is ``mrr_top`` or ``mrr_resolver``, ``<corner>`` is ``slow``,
-``typ`` or ``fast``, and ``<mode>`` is ``func``, ``shift`` or ``mbist``.
+``typ`` or ``fast``, and ``<mode>`` is ``func``, ``shift``, ``capture`` or
+``mbist``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -795,131 +796,173 @@ negative where most ports read optimistic.
      - slow
      - setup
      - 428
-     - +0.010
-     - 0.011
-     - -0.0095
+     - +0.011
+     - 0.013
+     - -0.0112
    * - func
      - slow
      - hold
      - 426
-     - +0.010
-     - 0.011
-     - +0.0107
+     - +0.012
+     - 0.013
+     - +0.0126
    * - func
      - typ
      - setup
      - 428
      - +0.006
      - 0.007
-     - -0.0056
+     - -0.0062
    * - func
      - typ
      - hold
      - 426
-     - +0.006
+     - +0.007
      - 0.007
-     - +0.0064
+     - +0.0070
    * - func
      - fast
      - setup
      - 428
-     - +0.007
-     - 0.008
-     - -0.0070
+     - +0.008
+     - 0.009
+     - -0.0077
    * - func
      - fast
      - hold
      - 426
-     - +0.007
-     - 0.008
-     - +0.0078
+     - +0.008
+     - 0.009
+     - +0.0086
    * - shift
      - slow
      - setup
      - 429
-     - +0.010
-     - 0.011
-     - -0.0095
+     - +0.011
+     - 0.013
+     - -0.0112
    * - shift
      - slow
      - hold
      - 427
-     - +0.010
-     - 0.011
-     - +0.0107
+     - +0.012
+     - 0.013
+     - +0.0126
    * - shift
      - typ
      - setup
      - 429
      - +0.006
      - 0.007
-     - -0.0056
+     - -0.0062
    * - shift
      - typ
      - hold
      - 427
-     - +0.006
+     - +0.007
      - 0.007
-     - +0.0064
+     - +0.0070
    * - shift
      - fast
      - setup
      - 429
-     - +0.007
-     - 0.008
-     - -0.0070
+     - +0.008
+     - 0.009
+     - -0.0077
    * - shift
      - fast
      - hold
      - 427
+     - +0.008
+     - 0.009
+     - +0.0086
+   * - capture
+     - slow
+     - setup
+     - 428
+     - +0.011
+     - 0.013
+     - -0.0112
+   * - capture
+     - slow
+     - hold
+     - 426
+     - +0.012
+     - 0.013
+     - +0.0126
+   * - capture
+     - typ
+     - setup
+     - 428
+     - +0.006
+     - 0.007
+     - -0.0062
+   * - capture
+     - typ
+     - hold
+     - 426
      - +0.007
-     - 0.008
-     - +0.0078
+     - 0.007
+     - +0.0070
+   * - capture
+     - fast
+     - setup
+     - 428
+     - +0.008
+     - 0.009
+     - -0.0077
+   * - capture
+     - fast
+     - hold
+     - 426
+     - +0.008
+     - 0.009
+     - +0.0086
    * - mbist
      - slow
      - setup
      - 429
-     - +0.010
-     - 0.011
-     - -0.0094
+     - +0.011
+     - 0.013
+     - -0.0112
    * - mbist
      - slow
      - hold
      - 427
-     - +0.010
-     - 0.011
-     - +0.0107
+     - +0.012
+     - 0.013
+     - +0.0126
    * - mbist
      - typ
      - setup
      - 429
      - +0.006
      - 0.007
-     - -0.0056
+     - -0.0062
    * - mbist
      - typ
      - hold
      - 427
-     - +0.006
+     - +0.007
      - 0.007
-     - +0.0064
+     - +0.0070
    * - mbist
      - fast
      - setup
      - 429
-     - +0.007
-     - 0.008
-     - -0.0070
+     - +0.008
+     - 0.009
+     - -0.0077
    * - mbist
      - fast
      - hold
      - 427
-     - +0.007
-     - 0.008
-     - +0.0078
+     - +0.008
+     - 0.009
+     - +0.0086
 
-The view reads no port more than 0.010 ns above sign-off. In every mode
-and corner the inputs' setup and the outputs' hold read 6 to 10 ps high,
+The view reads no port more than 0.012 ns above sign-off. In every mode
+and corner the inputs' setup and the outputs' hold read 6 to 12 ps high,
 and the inputs' hold and the outputs' setup as much low, which points to a
 clock that reaches the view's registers later than in the routed top. The harness's driver sees
 the clock pin as one lumped capacitance, which is the
@@ -942,7 +985,7 @@ Its checks already carry that derating. The outputs have no pin
 capacitance, because the arcs drive the partition's own wire to the pin.
 
 The modes differ at two pins. ``scan_en`` has arcs only with ``test_mode``
-high, and in shift (``test_mode`` high) the recovery arc of ``core_rst_n``
+high, and in shift and capture (``test_mode`` high) the recovery arc of ``core_rst_n``
 leaves the partition's clock latency out, as the top's SDC times that pin
 from its port with ``set_max_delay -ignore_clock_latency``. Hold
 ``test_mode`` and ``mbist_mode`` constant by case analysis in every mode,
@@ -952,11 +995,12 @@ every mode, which is pessimistic. The inputs that the top drives keep a
 ``west_out_ready``, ``east_out_ready``) are limited to 1.0 ns and the clock
 pin to 0.60 ns, the ends of their tables.
 
-Against flat timing of the top with four partition netlists, in func, shift
-and mbist at slow and fast, the top timed on these views read no endpoint
-more than 0.020 ns above flat timing, and the median and worst pessimism of
-each mode and corner are in the run record *Release 1.2*, section
-*Release runs, extra rules and hand-off of the release*. The remaining
+Against flat timing of the top with four partition netlists, in func, shift,
+capture and mbist at slow and fast, the top timed on these views read no
+endpoint more than 0.010 ns above flat timing, against a bound of
+0.020 ns. The median and worst pessimism of each mode and corner are in the
+run record *Release 1.3*, section *Release runs, extra rules and hand-off of
+the release*. The remaining
 optimism comes from the clock pin, which the top's driver sees as a lumped
 capacitance. Keep 0.02 ns at the partition's pins if you time the top on the
 views alone.
@@ -978,8 +1022,9 @@ layer.
 The top's release run now checks the partition's inputs for antennas. Its
 report for release 1.0 noted "not checked, for want of ANTENNAGATEAREA in
 the LEF: the inputs of mrr_resolver". Since release 1.1 the antenna check
-carries no note; in release 1.2's release run it found 0 nets breaking an
-antenna rule (run record *Release 1.2*).
+carries no note. In the clean run of release 1.3 it found 0 nets breaking
+an antenna rule at either level (run record *Release 1.3*, section *Clean
+run*).
 
 Known limitations
 -----------------
@@ -988,7 +1033,8 @@ Known limitations
 
 - The release runs of both levels run the kit's main deck. Its extra rules
   ran once on each level's release GDS, with the partitions and the kit's
-  SRAMs as black boxes, and passed (run record *Release 1.2*). Density was
+  SRAMs as black boxes, and passed (run record *Release 1.3*, section
+  *Release runs, extra rules and hand-off of the release*). Density was
   checked at neither level, and the GDS holds no metal fill.
 - The split of the supply current among the five taps has not been solved
   on this grid.
@@ -996,17 +1042,21 @@ Known limitations
   around the SRAMs, whose inputs no capture register observes, and at scan
   enables of registers that hold their own value. No transition-fault
   (at-speed) patterns are delivered.
-- The top's hold margin is +0.085 ns at fast in its sign-off, from
-  ``u_fifo_west.write_data[5]`` into ``A_DIN[5]`` of the west FIFO SRAM,
-  and flat timing with the four partition netlists reads the same.
-- Setup at the top is +0.145 ns at slow, from ``u_fifo_east.dout_valid``
-  to ``u_fifo_west.queue_tail[30]``. The worst scan input into a partition
-  at the functional period reads +0.169 ns (``scan_in[1]`` into
-  ``u_part0``), so the chip must keep the input budget of the scan inputs
-  (3.6 ns from the mean clock arrival) in the functional and BIST modes
-  too. The core reset's recovery from the synchronizer in ``u_test`` reads
-  +1.070 ns into ``u_part3``. Flat timing reads +0.145 ns, as the top's
-  sign-off does.
+- The top's hold margin is +0.087 ns at fast in its sign-off, from
+  ``u_fifo_east.write_data[3]`` into ``A_DIN[3]`` of the east FIFO SRAM.
+  Flat timing with the four partition netlists reads +0.081 ns, on the
+  partition's own path from ``u_consistency.list1_captured[60]`` to
+  ``u_mbist.second_captured[124]`` in ``u_part0``, which the partition
+  sign-off reads at the same slack.
+- Setup at the top is +0.187 ns at slow, on the scan input ``scan_in[15]``
+  into ``u_part3``. The scan inputs are timed at the functional period, so
+  the chip must keep their input budget (3.6 ns from the mean clock
+  arrival) in the functional and BIST modes too. The worst path between
+  registers follows at +0.189 ns, from ``A_DOUT[10]`` of the west FIFO SRAM
+  to ``u_mbist.u_engine.first_captured[10]``. The core reset's recovery
+  from the synchronizer in ``u_test`` reads +1.013 ns into ``u_part0``.
+  Flat timing reads +0.177 ns, from ``scan_in[15]`` to the scan data input
+  of the ``separation_q[7]`` register in ``u_part3``.
 
 Runs cited
 ----------
@@ -1019,8 +1069,8 @@ Runs cited
      - Record
    * - top sign-off
      - whole ``signoff run`` of ``mrr_top`` in the clean ``make signoff`` run of
-       release 1.2 (commit 5223cbc) that ended ``SIGNOFF PASS``
-     - *Release 1.2*
+       release 1.3 (commit 1897a9a) that ended ``SIGNOFF PASS``
+     - *Release 1.3*, section *Clean run*
    * - routed top
      - the routed database that the top sign-off read
      - the same
@@ -1033,12 +1083,12 @@ Runs cited
      - the same
    * - power check
      - ``make power`` and ``make ir-maps`` on the routed netlists and
-       layouts of the clean ``make signoff`` run of release 1.2, at the
+       layouts of the clean ``make signoff`` run of release 1.3, at the
        typical corner
-     - *Release 1.2*, section *Clean run*
+     - *Release 1.3*, section *Clean run*
    * - top view check
      - the port comparison of ``make handoff-check`` on the routed top,
        sign-off parasitics and hand-off SDCs of the top sign-off, with the
        characterized views of this page
-     - *Release 1.2*, section *Release runs, extra rules and hand-off of
+     - *Release 1.3*, section *Release runs, extra rules and hand-off of
        the release*

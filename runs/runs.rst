@@ -671,3 +671,63 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``release-1.3.rst``
+   * - correlation tables of the flow against sign-off on that build, four modes
+     - both
+     - route, ECO
+     - +0.268, +0.187
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.3.rst``
+   * - clean ``make signoff`` of 1897a9a (release 1.3), exit 0, patterns and their check inside
+     - partition
+     - sign-off
+     - +0.268
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 566,002
+     - ``release-1.3.rst``
+   * - clean ``make signoff`` of 1897a9a (release 1.3), exit 0, patterns and their check inside
+     - top
+     - sign-off
+     - +0.187
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 222,030
+     - ``release-1.3.rst``
+   * - ``signoff run --release`` on that build
+     - both
+     - release
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``release-1.3.rst``
+   * - kit's extra DRC rules on that build's GDS
+     - both
+     - DRC
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``release-1.3.rst``
+   * - hand-off check of that build, four modes (views, antenna figures, top views by port)
+     - both
+     - hand-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.3.rst``
