@@ -13,6 +13,7 @@ include flow/march.mk
 include flow/atpg.mk
 include flow/atpg_check.mk
 include flow/handoff.mk
+include flow/area.mk
 
 # Generate the bench's vectors from the reference model
 vectors:

@@ -45,6 +45,7 @@ Circuit::Circuit(const std::string& path) {
     ++number;
     if (line != "mrr-atpg-model 1") fail("not a model file");
     int node_count = -1;
+    std::vector<int> spares;
     while (std::getline(file, line)) {
         ++number;
         if (line.empty()) continue;
@@ -130,6 +131,9 @@ Circuit::Circuit(const std::string& path) {
             int length = std::stoi(next(stream));
             for (int i = 0; i < length; ++i) chain.captures.push_back(std::stoi(next(stream)));
             chains.push_back(std::move(chain));
+        } else if (keyword == "spare") {
+            int count = std::stoi(next(stream));
+            for (int i = 0; i < count; ++i) spares.push_back(std::stoi(next(stream)));
         } else {
             fail("unknown keyword " + keyword);
         }
@@ -137,6 +141,11 @@ Circuit::Circuit(const std::string& path) {
     if (node_count < 0) throw std::runtime_error(path + ": no node list");
     for (int source : fanin)
         if (source < 0 || source >= size()) throw std::runtime_error(path + ": node reference out of range");
+    spare.assign(nodes.size(), 0);
+    for (int node : spares) {
+        if (node < 0 || node >= size()) throw std::runtime_error(path + ": spare node out of range");
+        spare[node] = 1;
+    }
     connect();
 }
 

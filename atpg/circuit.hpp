@@ -84,6 +84,9 @@ public:
     std::vector<int> scan_out_of_chain;
     int longest_chain = 0;
 
+    // Nodes of the spare cells that the front end found tied and unused
+    std::vector<uint8_t> spare;
+
 private:
     void connect();
 };

@@ -79,6 +79,7 @@ void Generator::run() {
     finish_classes();
     memory_phase();
     separate_held();
+    settle_spares();
 }
 
 void Generator::classify() {
@@ -773,6 +774,33 @@ void Generator::separate_held() {
     check_time("held ports");
     log("untestable by held ports", std::to_string(count) + " of " + std::to_string(candidates.size()) +
                                         " untestable faults are testable with " + ports + " free");
+}
+
+void Generator::settle_spares() {
+    // Give the faults of unused spare cells a cause of their own
+    // The front end found these cells tied and unused from the netlist alone, so any class but tied or unused means
+    // that the two disagree, and the run stops.
+    int tied = 0;
+    int unused = 0;
+    for (int id = 0; id < faults_.size(); ++id) {
+        const Fault& fault = faults_.faults[id];
+        if (!circuit_.spare[fault.node]) continue;
+        FaultClass state = faults_.state[id];
+        const Node& record = circuit_.nodes[fault.node];
+        if (state == FaultClass::UntestableTied) {
+            faults_.cause[id] = "unused spare cell, constant at the stuck value";
+            ++tied;
+        } else if (state == FaultClass::UntestableUnused) {
+            faults_.cause[id] = "unused spare cell, reaches no compared point";
+            ++unused;
+        } else {
+            throw std::runtime_error("spare cell " + circuit_.scopes[record.scope] + " " + record.instance + " " +
+                                     faults_.pin_name(fault) + " stuck-at-" + std::to_string(fault.stuck) + " is " +
+                                     class_name(state) + ", not tied or unused");
+        }
+    }
+    log("spare cells", std::to_string(tied + unused) + " faults: " + std::to_string(tied) + " tied, " +
+                           std::to_string(unused) + " unused");
 }
 
 void Generator::propagate_classes() {

@@ -64,6 +64,7 @@ private:
     void memory_phase();
     void finish_classes();
     void separate_held();
+    void settle_spares();
     void propagate_classes();
     std::vector<int> targets(int kind) const;
     void check_time(const std::string& step) const;

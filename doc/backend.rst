@@ -769,6 +769,26 @@ parasitics would then belong to another layout.
      - copies of sign-off's parasitics
    * - ``LEVEL.{func,shift,mbist}.{slow,typ,fast}.sdc``
      - ``handoff_sdc.tcl``, one session per mode and corner
+   * - ``LEVEL_spares.txt``, ``LEVEL_spares_report.txt``
+     - ``spare_cells.py``, from ``final.odb`` against ``placed.odb``
+
+The spare-cell list and report come from ``scripts/spare_cells.py``, which
+runs in ``openroad -python``. It finds the spare cells by name
+(``spare_<cluster>_<kind>_<n>``) and fails unless every cluster is
+complete and on its masters, every input sits on a tie cell of its own
+cluster (the register's ``CLK`` on ``core_clk`` through the tree), every
+output of a logic cell is unconnected, every tie feeds its own cluster alone
+with at most 8 loads, every cell is ``FIRM``, no net of a cluster shares its
+name with an instance, and every spare has the master, location and
+orientation that it had in ``placed.odb``. The last check shows that no
+repair sized, moved or removed one. A spare that a metal-only change puts to
+use fails the check until the change renames it. You can run it on any
+database:
+
+.. code-block:: sh
+
+   openroad -python -exit scripts/spare_cells.py build/mrr_resolver/final.odb \
+     --start build/mrr_resolver/placed.odb --list spares.txt --report spares_report.txt
 
 The top's views are timed with the partition's hand-off view of the same
 corner, which is identical to the one in ``build/mrr_resolver/abstract``.

@@ -312,6 +312,12 @@ south edge, and five taps per rail alternating between the north and south
 edges, with the same scan and layer checks. It prints one line per check and
 exits with 1 if any fails.
 
+The spare registers (``sg13g2_dfrbp_1``) are kept out of the chains on
+purpose and are counted apart. A register without scan passes only when it
+is named as a spare, its ``D`` and ``RESET_B`` sit on a low tie cell, its
+``CLK`` traces back to a chain clock and neither output is connected. Any
+other register without scan fails the scan check.
+
 IR maps
 -------
 

@@ -719,6 +719,13 @@ needed only to take the top apart or to time it flat. In the table,
      - from ``make power`` and ``make ir-maps``
      - Static drop maps of each level and the power of each workload
        (*Physical flow*, section *IR maps*).
+   * - Spare cells
+     - ``<level>_spares.txt``, ``<level>_spares_report.txt``
+     - Every spare cell for a metal-only change: instance, master, lower-left
+       corner in um, orientation and cluster, one line each. The report
+       gives the count and area of each kind, the cluster grid and the
+       farthest any cell lies from a spare of each kind, and the checks
+       that every spare is still unused and where placement put it.
 
 For placement and routing, read the top's LEF. For chip timing, the Liberty
 view of each corner stands for the block (see Top timing views). For the
@@ -1025,6 +1032,51 @@ the LEF: the inputs of mrr_resolver". Since release 1.1 the antenna check
 carries no note. In the clean run of release 1.3 it found 0 nets breaking
 an antenna rule at either level (run record *Release 1.3*, section *Clean
 run*).
+
+Spare cells and metal-only changes
+----------------------------------
+
+Each level carries spare clusters for a logic fix after tape-out (the
+specification's physical section, *Spare cells*, gives their contents and
+grid). ``make handoff`` writes ``<level>_spares.txt`` with every spare cell's
+instance, master, lower-left corner, orientation and cluster, and
+``<level>_spares_report.txt`` with the counts, the grid and the farthest any
+cell lies from a spare of each kind. Each partition instance carries its own
+86 clusters, so a fix inside ``u_part2`` uses the spares of ``u_part2``.
+
+A metal-only change keeps the base layers, everything from the wells to the
+contacts, and changes only the routing layers and their vias (Metal1 to
+TopMetal1 in the partition, to TopMetal2 at the top). A spare is taken into
+use by cutting its inputs from the cluster's tie net, wiring them to the
+nets of the fix and wiring its output; its master, place and orientation
+stay as they are. The spare register is already on the register clock, so
+a fix that needs a state bit brings no clock wire. Take spares from the
+clusters nearest the logic that changes, the buffer of a cluster where a
+wire runs far, and run the flow's ECO stage on the changed netlist with
+placement fixed, so that only the changed nets are routed again.
+
+Sign-off judges such a change with two checks. The ``frozen`` check compares
+the new layout with the released database, and for a metal-only change its
+entry reads:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/mrr_resolver/final.odb"   # the released database
+   keep = ["base_layers", "pins", "outline"]
+   layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+   reason = "metal-only fix with spare cells"
+
+``base_layers`` passes only when the same cells sit in the same places, so
+a fix that adds, moves or resizes a cell fails it, whatever its metal.
+``equiv`` then compares the changed netlist, register by register, with the
+netlist synthesized from the corrected RTL (``files.synth``); a spare
+register put to use must stand for the RTL's new register, and every
+unused spare must still drive nothing. The project's spare-cell check
+(``scripts/spare_cells.py``) fails on a spare whose output is wired, so a
+cell taken into use is renamed in the same change, and the stuck-at
+patterns are generated again, since the spare's faults leave the spare
+line of the fault list.
 
 Known limitations
 -----------------

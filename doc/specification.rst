@@ -341,6 +341,106 @@ edges. The chip's core ring feeds the block through five taps per rail on
 TopMetal2, placed alternately on the north and south edges; they are the
 top's only supply pins.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a logic fix found after
+tape-out can be made by changing metal and vias only. Each cluster holds the
+cells below, side by side in two rows, with its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Count
+     - Use in a fix
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - AND and OR of either polarity, with the inverters
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - OR and AND of either polarity, with the inverters
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - an inversion at the input and the output of the same fix
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - AND-OR with inverted output in one stage
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND with inverted output in one stage
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a selection or a bypass
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - drive for a longer wire, or a delay
+   * - ``dff``
+     - ``sg13g2_dfrbp_1``
+     - 1
+     - a state bit with reset, with both ``Q`` and ``Q_N``
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2, 1
+     - hold the unused inputs; a fix can take a constant from them
+
+With both a complex gate of each polarity and both simple gates, most
+one-term or two-term changes of a logic cone fit in one cluster without a
+second inversion stage. The register has both outputs because a fix that
+needs the inverted state would otherwise spend an inverter. The smallest
+drive strengths keep the clusters cheap; a fix on a critical path uses the
+buffer or a spare of a neighbouring cluster.
+
+Every input is tied to a tie cell of its own cluster, at most eight loads per
+tie cell, and every output is left open. The register's clock pin is the
+exception: it is on the level's register clock (the gated core clock in the
+partition, ``core_clk`` at the top), with ``D`` and ``RESET_B`` tied low, so
+it holds 0. A register with a tied clock is unclocked to the timer, which
+sign-off does not accept, and a fix that needs a state bit would otherwise
+have to bring a clock to it, which a metal-only change cannot do without
+disturbing the tree.
+
+The clusters lie on a regular grid over each level's standard-cell area,
+each at the free place nearest its grid point. A grid point that falls on
+an SRAM with no free rows within half a pitch gets no cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Pitch (um)
+     - Clusters
+     - Cells
+   * - partition, over the core
+     - 12 by 8
+     - 119.2 by 119.1
+     - 86 (none under the histogram SRAMs)
+     - 1,204, 13,731 um2
+   * - top, over the band under the partitions
+     - 30 by 2
+     - 195.5 by 117.2
+     - 54 (none under the FIFO SRAMs)
+     - 756, 8,622 um2
+
+The partition's pitch is finer than the 200 um that a fix needs, so that
+the area recovered in release 1.4 goes into spares and the partition stays
+at the specified 56% utilization on its fixed die. The top's channels are
+kept plain, and the strips over and beside the partitions hold only port
+buffers, ties and diodes, so the top's clusters sit in the band. The spare cells are placed and
+fixed before any repair, kept out of the scan chains and marked do-not-touch,
+so that no repair sizes, moves or removes them. Their names give the cluster
+and kind, ``spare_x<column>y<row>_<kind>_<n>``, and their tie nets end in
+``_low_<n>`` and ``_high_<n>``.
+
 Test
 ----
 

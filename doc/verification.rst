@@ -328,11 +328,14 @@ input is missing, a tool stops or a report cannot be read. A miss stands in
        walking one, a walking zero and random bits through every chain. The
        delay from ``scan_in`` to ``scan_out`` must equal the length in
        ``scan_chains.txt``, every bit must match, and every flop must be a
-       scan flop on a chain. At the top the partitions' netlists are linked
-       in, so chains 0 to 15 run through them.
+       scan flop on a chain. A spare register (named as a spare, ``D`` and
+       ``RESET_B`` on low tie cells, no output connected) is counted apart.
+       At the top the partitions' netlists are linked in, so chains 0 to 15
+       run through them.
      - A netlist with one scan input cut (chain 2 failed, the others
        passed), a chain file one flop short, and chain files newer than the
-       database.
+       database. A plain register added beside the spares, and a spare
+       register with its output wired or its reset on ``core_rst_n``.
    * - ``four-state``
      - Simulates the top's and the partition's final netlists in Icarus from
        unknown register values, holds both resets for four cycles of their

@@ -7,7 +7,7 @@ RESOLVER_VIEWS = $(RESOLVER)/abstract/mrr_resolver.lef $(RESOLVER)/abstract/mrr_
 
 cts-resolver: place-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/cts.log $(RESOLVER)/cts.odb \
-	  "$(RESOLVER)/placed.odb $(FLOW_SETUP) flow/mrr_resolver/settings.tcl flow/scripts/resolver_cts.tcl constraints/mrr_resolver.func.sdc" \
+	  "$(RESOLVER)/placed.odb $(FLOW_SETUP) flow/mrr_resolver/settings.tcl flow/scripts/resolver_cts.tcl flow/scripts/area.tcl constraints/mrr_resolver.func.sdc" \
 	  $(call openroad,mrr_resolver,resolver_cts)
 
 groute-resolver: cts-resolver
@@ -48,7 +48,7 @@ views-resolver: final-resolver
 
 cts-top: place-top
 	@$(STAGE) $@ $(TOP)/logs/cts.log $(TOP)/cts.odb \
-	  "$(TOP)/placed.odb $(RESOLVER_VIEWS) $(FLOW_SETUP) flow/mrr_top/settings.tcl flow/scripts/top_cts.tcl constraints/mrr_top.func.sdc" \
+	  "$(TOP)/placed.odb $(RESOLVER_VIEWS) $(FLOW_SETUP) flow/mrr_top/settings.tcl flow/scripts/top_cts.tcl flow/scripts/area.tcl constraints/mrr_top.func.sdc" \
 	  $(call openroad,mrr_top,top_cts)
 
 groute-top: cts-top

@@ -45,7 +45,7 @@ scan-resolver: pdn-resolver
 
 place-resolver: scan-resolver
 	@$(STAGE) $@ $(RESOLVER)/logs/place.log "$(RESOLVER)/placed.odb $(RESOLVER)/placed.png" \
-	  "$(RESOLVER)/scan.odb $(FLOW_SETUP) flow/mrr_resolver/settings.tcl flow/scripts/place.tcl flow/scripts/picture.tcl constraints/mrr_resolver.func.sdc" \
+	  "$(RESOLVER)/scan.odb $(FLOW_SETUP) flow/mrr_resolver/settings.tcl flow/scripts/place.tcl flow/scripts/area.tcl flow/scripts/picture.tcl constraints/mrr_resolver.func.sdc" \
 	  sh -c '$(call openroad,mrr_resolver,place) && $(call openroad,mrr_resolver,picture)'
 
 check-floorplan-resolver: place-resolver
@@ -74,7 +74,7 @@ scan-top: pdn-top
 
 place-top: scan-top
 	@$(STAGE) $@ $(TOP)/logs/place.log "$(TOP)/placed.odb $(TOP)/placed.png" \
-	  "$(TOP)/scan.odb $(foreach corner,slow fast,$(RESOLVER)/abstract/mrr_resolver_$(corner).lib) $(FLOW_SETUP) flow/mrr_top/settings.tcl flow/scripts/place.tcl flow/scripts/picture.tcl constraints/mrr_top.func.sdc" \
+	  "$(TOP)/scan.odb $(foreach corner,slow fast,$(RESOLVER)/abstract/mrr_resolver_$(corner).lib) $(FLOW_SETUP) flow/mrr_top/settings.tcl flow/scripts/place.tcl flow/scripts/area.tcl flow/scripts/picture.tcl constraints/mrr_top.func.sdc" \
 	  sh -c '$(call openroad,mrr_top,place) && $(call openroad,mrr_top,picture)'
 
 check-floorplan-top: place-top

@@ -19,6 +19,7 @@ HANDOFF_LIBERTY_TOP = $(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-top-$(
 HANDOFF_SDC_RESOLVER = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-resolver-$(mode)-$(corner)))
 HANDOFF_SDC_TOP = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-top-$(mode)-$(corner)))
 .PHONY: handoff-files-resolver handoff-files-top handoff-abstract-resolver handoff-abstract-top
+.PHONY: handoff-spares-resolver handoff-spares-top
 .PHONY: $(HANDOFF_LIBERTY_RESOLVER) $(HANDOFF_LIBERTY_TOP) $(HANDOFF_SDC_RESOLVER) $(HANDOFF_SDC_TOP)
 
 # Both levels from their routed databases and sign-off's parasitics
@@ -26,9 +27,10 @@ HANDOFF_SDC_TOP = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 handoff: handoff-resolver handoff-top handoff-patterns
 	@echo "Hand-off views written to $(HANDOFF)/mrr_resolver and $(HANDOFF)/mrr_top"
 
-handoff-resolver: handoff-files-resolver handoff-abstract-resolver $(HANDOFF_LIBERTY_RESOLVER) $(HANDOFF_SDC_RESOLVER)
+handoff-resolver: handoff-files-resolver handoff-abstract-resolver handoff-spares-resolver $(HANDOFF_LIBERTY_RESOLVER) \
+  $(HANDOFF_SDC_RESOLVER)
 
-handoff-top: handoff-files-top handoff-abstract-top $(HANDOFF_LIBERTY_TOP) $(HANDOFF_SDC_TOP)
+handoff-top: handoff-files-top handoff-abstract-top handoff-spares-top $(HANDOFF_LIBERTY_TOP) $(HANDOFF_SDC_TOP)
 
 # Copy the tester's patterns and their reports
 # They come from make signoff, whose pattern check must have passed on the same layout.
@@ -51,6 +53,15 @@ handoff-files-resolver handoff-files-top: handoff-files-%: final-%
 	  echo cp $(SIGNOFF_OUT)/mrr_$*/parasitics/$${corner}_*.spef $(HANDOFF)/mrr_$*/mrr_$*_$$corner.spef; \
 	  cp $(SIGNOFF_OUT)/mrr_$*/parasitics/$${corner}_*.spef $(HANDOFF)/mrr_$*/mrr_$*_$$corner.spef || exit 1; \
 	done
+
+# Check the spare cells of the routed database against placement, and write their list and report
+handoff-spares-resolver handoff-spares-top: handoff-spares-%: final-%
+	@$(STAGE) $@ $(HANDOFF)/logs/$@.log \
+	  "$(HANDOFF)/mrr_$*/mrr_$*_spares.txt $(HANDOFF)/mrr_$*/mrr_$*_spares_report.txt" \
+	  "$(BUILD_ROOT)/mrr_$*/final.odb $(BUILD_ROOT)/mrr_$*/placed.odb scripts/spare_cells.py" \
+	  openroad -python -exit scripts/spare_cells.py $(BUILD_ROOT)/mrr_$*/final.odb \
+	  --start $(BUILD_ROOT)/mrr_$*/placed.odb --list $(HANDOFF)/mrr_$*/mrr_$*_spares.txt \
+	  --report $(HANDOFF)/mrr_$*/mrr_$*_spares_report.txt
 
 # Write the abstract with its antenna figures, and both netlists
 # The top's figures count the partition's, so the top waits for the partition's abstract.

@@ -11,7 +11,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from atpg_liberty import LibertyError, read_library
-from atpg_model import ModelError, assign_units, attach_chains, build, fanouts, mark_clocks, port_roles, write
+from atpg_model import (ModelError, assign_units, attach_chains, build, fanouts, find_spares, mark_clocks, port_roles,
+                        write)
 from atpg_netlist import NetlistError, read_netlists
 from atpg_report import report
 
@@ -96,7 +97,9 @@ def main():
         if not roots:
             raise ModelError("no clock port found")
         clocked = mark_clocks(model, roots, cells)
-        assign_units(model, fanouts(model))
+        loads = fanouts(model)
+        spares = find_spares(model, loads)
+        assign_units(model, loads)
         roles = port_roles(model, CLOCKS, RESETS, held, "scan_en")
         for name in held:
             if not any(port == name or port.split("[")[0] == name for port, _ in model.inputs):
@@ -106,6 +109,12 @@ def main():
         empty = ", ".join(f"{count} {name}" for name, count in sorted(model.empty_cells.items())) or "none"
         say(f"{len(model.nodes)} nodes, {len(model.flops)} scan flops ({len(clocked)} clocked), "
             f"{len(model.chains)} chains; cells without a function: {empty}")
+        if model.registers:
+            say(f"{len(model.registers)} registers without scan, each held in reset by a tie")
+        if spares or model.spares_in_use:
+            masters = ", ".join(f"{count} {name}" for name, count in sorted(model.spare_cells.items()))
+            say(f"{spares} spare cells tied and unused ({masters or 'none'}), "
+                f"{len(model.spares_in_use)} named as spares but in use")
         if model.unconnected:
             say(f"{model.unconnected} unconnected cell inputs read as unknown")
     except (LibertyError, NetlistError, ModelError) as error:

@@ -24,6 +24,7 @@ from stil_read import expand
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "atpg_check"
 TAG = "atpg check"
+SPARE_CAUSE = "unused spare cell"
 FAULT_WIDTH = 16
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(")
@@ -529,7 +530,7 @@ class FaultedNetlist:
         return expression
 
     def connection(self, instance, pin):
-        """Return the span of a pin's connection expression in the instance."""
+        """Return the span of a pin's connection expression in the instance, or None for a pin left out."""
         if instance not in self.instances:
             raise CheckError(f"{self.module} has no instance {instance}")
         _, start, end = self.instances[instance]
@@ -537,10 +538,21 @@ class FaultedNetlist:
             if match.group(1) == pin:
                 stop = closing(self.text, match.end())
                 return match.end(), stop
-        raise CheckError(f"{self.module}: instance {instance} has no pin {pin} connected")
+        return None
 
     def pin(self, instance, pin, bit, width, direction, choices):
-        start, stop = self.connection(instance, pin)
+        span = self.connection(instance, pin)
+
+        # Give an open output a wire of its own, which nothing reads, so that its fault can change nothing
+        if span is None:
+            if direction != "output" or width != 1:
+                raise CheckError(f"{self.module}: instance {instance} has no pin {pin} connected")
+            name = self.wire()
+            self.lines.append(f" wire {name};")
+            start = self.instances[instance][1]
+            self.edits.append((start, start, f".{pin}({name}),\n    "))
+            return
+        start, stop = span
         expression = self.text[start:stop].strip()
         if width > 1:
             parts = split_concatenation(expression)
@@ -611,6 +623,15 @@ def read_faults(path):
     if not rows or not needed <= set(rows[0]):
         raise CheckError(f"{path} lacks the columns {sorted(needed)}")
     return rows
+
+
+def read_causes(faults):
+    """Return each fault's cause from the fault_details.tsv beside faults.tsv."""
+    path = Path(faults).with_name("fault_details.tsv")
+    if not path.exists():
+        raise CheckError(f"missing {path}")
+    with open(path, newline="") as handle:
+        return {row["id"]: row["cause"] for row in csv.DictReader(handle, delimiter="\t")}
 
 
 def draw(rows, counts, generator):
@@ -767,6 +788,7 @@ def main():
     parser.add_argument("--detected-sim", type=int, default=150, help="faults drawn from detected_sim")
     parser.add_argument("--detected-chain", type=int, default=50, help="faults drawn from detected_chain")
     parser.add_argument("--untestable", type=int, default=10, help="faults drawn from each untestable class")
+    parser.add_argument("--spare", type=int, default=10, help="faults drawn from the unused spare cells")
     parser.add_argument("--untestable-window", type=int, default=6,
                         help="patterns of each capture kind that each untestable fault runs, after the chain test")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
@@ -824,6 +846,7 @@ def main():
 
         # Draw the fault samples
         rows = read_faults(arguments.faults)
+        causes = read_causes(arguments.faults)
         counts = defaultdict(int)
         for row in rows:
             counts[row["class"]] += 1
@@ -831,8 +854,16 @@ def main():
         detected = draw(rows, [("detected_chain", arguments.detected_chain)], generator)
         detected += draw(rows, [("detected_sim", arguments.detected_sim + arguments.detected_chain - len(detected))],
                          generator)
+
+        # Draw the spare cells' faults as a class of their own, apart from the other untestable faults
+        spare_rows = [row for row in rows if causes.get(row["id"], "").startswith(SPARE_CAUSE)]
+        for row in spare_rows:
+            row["class"] = "spare"
         untestable_classes = sorted(name for name in counts if name.startswith("untestable_"))
         untestable = draw(rows, [(name, arguments.untestable) for name in untestable_classes], generator)
+        untestable += draw(spare_rows, [("spare", arguments.spare)], generator)
+        say(TAG, f"{len(spare_rows)} faults of unused spare cells, on "
+                 f"{len({(row['scope'], row['instance']) for row in spare_rows})} cells")
         if len(detected) < 200:
             raise CheckError(f"only {len(detected)} detected faults to sample, at least 200 are needed")
         for row in detected:
@@ -956,6 +987,11 @@ def main():
                 if failed:
                     flagged.append(f"fault {row['id']} ({row['class']}, {row['scope']} {row['instance']} "
                                    f"{row['pin']} stuck-at-{row['stuck']}) fails pattern {failed[0]}")
+
+                    # A spare cell's output drives nothing, so a failing pattern means the netlist is not what the
+                    # generator read
+                    if row["class"] == "spare":
+                        failures.append(flagged[-1])
         classes = defaultdict(int)
         for row in untestable:
             classes[row["class"]] += 1

@@ -9,6 +9,8 @@ from atpg_netlist import NetlistError, expand
 
 FORMAT = "mrr-atpg-model 1"
 FLOP_PINS = ("D", "SCD", "SCE", "CLK", "RESET")
+REGISTER_PINS = ("D", "CLK", "RESET")
+SPARE_PREFIX = "spare_"
 
 
 class ModelError(Exception):
@@ -126,6 +128,10 @@ class Model:
         self.flops = {}
         self.empty_cells = {}
         self.unconnected = 0
+        self.registers = {}
+        self.spares = set()
+        self.spare_cells = {}
+        self.spares_in_use = []
 
     def function(self, name, inputs, program):
         if callable(program):
@@ -183,6 +189,46 @@ def flop_function(cell, model):
             raise ModelError(f"cell {cell.name}: output {pin} is not the flop state")
     name = model.function(f"capture_{cell.name}", 6, lambda: rpn(tree, order))
     return roles, name, outputs
+
+
+def scan_flop(cell):
+    return any(cell.pin_attributes[pin].get("nextstate_type") == "scan_in" for pin in cell.inputs)
+
+
+def register_function(cell, model):
+    """Output function of a register without scan, over D, CLK, its reset pin and the value that it holds.
+
+    Such a register is neither loaded nor unloaded, so its value is unknown unless its reset pin holds it.
+    """
+    flop = cell.flop
+    levels = [tree for tree in (flop["clear"], flop["preset"]) if tree is not None]
+    if len(levels) != 1 or len(variables(levels[0])) != 1:
+        raise ModelError(f"cell {cell.name}: a register needs exactly one clear or preset pin")
+    reset = next(iter(variables(levels[0])))
+    data = variables(flop["next"])
+    if len(data) != 1:
+        raise ModelError(f"cell {cell.name}: a register without scan needs one data pin")
+    roles = {"D": next(iter(data)), "CLK": flop["clock"], "RESET": reset}
+    order = [roles[name] for name in REGISTER_PINS] + [flop["state"]]
+    if sorted(order[:3]) != sorted(cell.inputs):
+        raise ModelError(f"cell {cell.name}: register pins {cell.inputs} do not match its function")
+    state = ("var", flop["state"])
+    if flop["clear"] is not None:
+        tree = ("and", ("not", flop["clear"]), state)
+    else:
+        tree = ("or", flop["preset"], state)
+    active = 0 if evaluate(levels[0], {reset: 0}) else 1
+    outputs = {}
+    for pin in cell.outputs:
+        function = cell.functions.get(pin)
+        if function == ("var", flop["state"]):
+            outputs[pin] = False
+        elif function in (("var", flop["inverse"]), ("not", ("var", flop["state"]))):
+            outputs[pin] = True
+        else:
+            raise ModelError(f"cell {cell.name}: output {pin} is not the register state")
+    name = model.function(f"hold_{cell.name}", 4, lambda: rpn(tree, order))
+    return roles, name, outputs, active
 
 
 def build(modules, top, library, design=None, scope_name=None):
@@ -289,6 +335,25 @@ def build(modules, top, library, design=None, scope_name=None):
                             drive(pins[name][1], node)
                 continue
 
+            if cell.flop is not None and not scan_flop(cell):
+                roles, function, outputs, active = register_function(cell, model)
+                value = model.add(Node("xsrc", "-", scope, instance.name, "-", [], unit))
+                state_pin = next((pin for pin, inverted in outputs.items() if not inverted), "-")
+                register = model.add(Node("gate", function, scope, instance.name, state_pin,
+                                          [(source(roles[role]), roles[role]) for role in REGISTER_PINS]
+                                          + [(("node", value), None)], unit, cell.name))
+                model.registers[register] = (f"{where} ({cell.name})", active)
+                if state_pin in pins:
+                    drive(pins[state_pin][1], register)
+                for pin, inverted in outputs.items():
+                    if inverted:
+                        name = model.function("not", 1, ["i0", "!"])
+                        node = model.add(Node("gate", name, scope, instance.name, pin, [(("node", register), None)],
+                                              unit))
+                        if pin in pins:
+                            drive(pins[pin][1], node)
+                continue
+
             if cell.flop is not None:
                 roles, function, outputs = flop_function(cell, model)
                 state = model.add(Node("ppi", "-", scope, instance.name, "-", [], unit))
@@ -330,7 +395,7 @@ def build(modules, top, library, design=None, scope_name=None):
                 if tree[0] != "const":
                     raise ModelError(f"{where}: cell {cell.name} has no input and no constant function")
                 function = model.function(f"const{tree[1]}", 0, [str(tree[1])])
-                node = model.add(Node("tie", function, scope, instance.name, output, [], unit))
+                node = model.add(Node("tie", function, scope, instance.name, output, [], unit, cell.name))
             else:
                 function = model.function(cell.name, len(cell.inputs), lambda: rpn(tree, cell.inputs))
                 node = model.add(Node("gate", function, scope, instance.name, output,
@@ -384,6 +449,13 @@ def build(modules, top, library, design=None, scope_name=None):
     for node in model.nodes:
         node.inputs = [(resolve(reference), pin) for reference, pin in node.inputs]
     model.open_inputs = len(opens)
+
+    # A register without scan must be held in reset by a tie, since no load or unload reaches it
+    for register, (where, active) in model.registers.items():
+        driver = model.nodes[model.nodes[register].inputs[REGISTER_PINS.index("RESET")][0]]
+        if driver.kind not in ("tie", "const") or model.functions[driver.function][1] != [str(active)]:
+            raise ModelError(f"{where}: register without scan whose reset pin is not tied active, so that it is "
+                             "neither loaded nor held")
     return model
 
 
@@ -446,6 +518,10 @@ def mark_clocks(model, roots, library):
                     raise ModelError(f"{where} pin {pin} of flop {target.instance}")
                 clocked.add(load)
                 continue
+            if load in model.registers:
+                if position != REGISTER_PINS.index("CLK"):
+                    raise ModelError(f"{where} pin {pin} of register {target.instance}")
+                continue
             if target.kind == "msink":
                 cell = library.get(target.cell)
                 if cell is None or cell.pin_attributes.get(pin.split("[")[0], {}).get("clock") != "true":
@@ -471,6 +547,58 @@ def mark_clocks(model, roots, library):
                 seen.add(load)
                 queue.append(load)
     return clocked
+
+
+def find_spares(model, loads):
+    """Mark the cells named as spares that are tied and unused.
+
+    A spare's every input must come from a tie cell, apart from a register's clock pin on a clock net, and its
+    outputs must drive nothing outside the cell. A spare tie cell counts when every load is such a spare. A cell
+    named as a spare that fails this has been put to use, and is modeled like any other cell.
+    """
+    cells = {}
+    for index, node in enumerate(model.nodes):
+        if node.instance.startswith(SPARE_PREFIX) and node.kind not in ("pi", "po", "port"):
+            cells.setdefault((node.scope, node.instance), []).append(index)
+
+    # Check the logic cells, then the tie cells that feed them
+    unused = set()
+    ties = []
+    for key, members in cells.items():
+        if any(model.nodes[index].kind == "tie" for index in members):
+            ties.append(key)
+            continue
+        inside = set(members)
+        tied = True
+        for index in members:
+            node = model.nodes[index]
+            for position, (source, pin) in enumerate(node.inputs):
+                driver = model.nodes[source]
+                if source in inside or driver.kind in ("tie", "const"):
+                    continue
+                if index in model.registers and position == REGISTER_PINS.index("CLK") and driver.clock:
+                    continue
+                tied = False
+            if any(load not in inside for load, _ in loads[index]):
+                tied = False
+        if tied:
+            unused.add(key)
+        else:
+            model.spares_in_use.append(key)
+    for key in ties:
+        members = cells[key]
+        if all(model.nodes[load].instance.startswith(SPARE_PREFIX) and (model.nodes[load].scope,
+                                                                         model.nodes[load].instance) in unused
+               for index in members for load, _ in loads[index]):
+            unused.add(key)
+        else:
+            model.spares_in_use.append(key)
+    for key in unused:
+        model.spares.update(cells[key])
+        master = next(model.nodes[index].cell for index in cells[key] if model.nodes[index].cell)
+        model.spare_cells[master] = model.spare_cells.get(master, 0) + 1
+    model.spares_in_use.sort()
+    return len(unused)
 
 
 def assign_units(model, loads):
@@ -521,6 +649,8 @@ def write(model, path, roles):
         lines.append(f"output {node} {roles.get(name, 'compare')} {name}")
     for chain, scope, members in sorted(model.chains):
         lines.append(f"chain {chain} {len(members)} " + " ".join(str(member) for member in members))
+    if model.spares:
+        lines.append(f"spare {len(model.spares)} " + " ".join(str(node) for node in sorted(model.spares)))
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -549,5 +679,5 @@ def port_roles(model, clocks, resets, constants, scan_enable):
     return roles
 
 
-__all__ = ["ModelError", "NetlistError", "build", "attach_chains", "mark_clocks", "assign_units", "write",
-           "port_roles", "fanouts"]
+__all__ = ["ModelError", "NetlistError", "build", "attach_chains", "mark_clocks", "find_spares", "assign_units",
+           "write", "port_roles", "fanouts"]

@@ -202,6 +202,11 @@ def read_netlists(paths):
             for name in module.port_order:
                 if name not in module.ports:
                     fail(f"port {name} of module {module.name} has no direction")
+
+            # Verilog keeps nets and instances in one name space, and every simulator refuses a name used for both
+            for instance in module.instances:
+                if instance.name in module.widths:
+                    raise NetlistError(f"{path}:{instance.line}: {instance.name} names both a net and an instance")
             modules[module.name] = module
     return modules
 

@@ -9,6 +9,7 @@ DETECTED = ("detected_sim", "detected_chain")
 UNTESTABLE = ("untestable_redundant", "untestable_tied", "untestable_unused")
 CLASSES = ("detected_sim", "detected_chain", "untestable_redundant", "untestable_tied", "untestable_unused",
            "unknown_blocked", "aborted", "undetected")
+SPARE_CAUSE = "unused spare cell"
 
 
 def coverage(counts):
@@ -45,9 +46,27 @@ def report(folder, model, seconds, threads):
     total, detected, fault_cov, test_cov = coverage(by_class)
     ctotal, cdetected, cfault_cov, ctest_cov = coverage(collapsed)
     lines.append(f"{'all':24} {total:9d} {ctotal:10d}")
+
+    # Count the unused spare cells' faults apart, inside the two untestable classes that hold them
+    spare = [row for row in faults if row["cause"].startswith(SPARE_CAUSE)]
+    spare_collapsed = [row for row in spare if row["id"] == row["representative"]]
+    split = ", ".join(f"{name} {sum(row['class'] == name for row in spare)} / "
+                      f"{sum(row['class'] == name for row in spare_collapsed)}"
+                      for name in ("untestable_tied", "untestable_unused"))
+    lines.append(f"{'unused spare cells':24} {len(spare):9d} {len(spare_collapsed):10d}  (within {split})")
     lines.append("")
     lines.append(f"fault coverage {fault_cov:.2f}% (collapsed {cfault_cov:.2f}%), "
                  f"test coverage {test_cov:.2f}% (collapsed {ctest_cov:.2f}%)")
+    if spare:
+        rest = Counter(row["class"] for row in faults if not row["cause"].startswith(SPARE_CAUSE))
+        rest_collapsed = Counter(row["class"] for row in faults
+                                 if row["id"] == row["representative"] and not row["cause"].startswith(SPARE_CAUSE))
+        lines.append(f"without the unused spare cells' faults: fault coverage {coverage(rest)[2]:.2f}% "
+                     f"(collapsed {coverage(rest_collapsed)[2]:.2f}%), test coverage {coverage(rest)[3]:.2f}% "
+                     f"(collapsed {coverage(rest_collapsed)[3]:.2f}%)")
+    masters = ", ".join(f"{count} {name}" for name, count in sorted(model.spare_cells.items())) or "none"
+    lines.append(f"unused spare cells: {sum(model.spare_cells.values())} ({masters}); named as spares but in use: "
+                 f"{len(model.spares_in_use)}")
     empty = ", ".join(f"{count} {name}" for name, count in sorted(model.empty_cells.items())) or "none"
     lines.append(f"cells without a logic function, carrying no fault: {empty}")
     lines.append("")

@@ -289,14 +289,45 @@ def loads_through_buffers(net):
     return found
 
 
+def held_low(iterm):
+    """Tell whether a pin's net is driven by a low tie cell alone."""
+    net = iterm.getNet()
+    if net is None or net.getBTerms():
+        return False
+    drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName() == "sg13g2_tielo"
+
+
+def spare_register(inst, clocks):
+    """Tell whether a register without scan is an unused spare: held in reset, clocked, its outputs open."""
+    if not inst.getName().startswith("spare_"):
+        return False
+    pins = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()
+            if iterm.getSigType() not in ("POWER", "GROUND")}
+    if set(pins) != {"D", "CLK", "RESET_B", "Q", "Q_N"}:
+        return False
+    root = clock_root(pins["CLK"])
+    outputs_open = all(pins[name].getNet() is None or (len(pins[name].getNet().getITerms()) == 1
+                                                       and not pins[name].getNet().getBTerms())
+                       for name in ("Q", "Q_N"))
+    clocked = root is not None and root[0] in clocks
+    return held_low(pins["D"]) and held_low(pins["RESET_B"]) and clocked and outputs_open
+
+
 # Check the scan chains
 def check_scan():
     scan_in, scan_out = settings["scan_in"][0], settings["scan_out"][0]
     chains = settings["scan_chains"][0::2]
     clocks = dict(zip(chains, settings["scan_chains"][1::2]))
     flops = {inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_sdf")}
-    plain = [inst.getName() for inst in cells if inst.getMaster().getName().startswith("sg13g2_df")]
-    report(not plain, "scan flops", f"{len(flops)} scan flops, {len(plain)} without scan")
+
+    # Count the spare registers apart: each is held in reset with its outputs open, outside the chains on purpose
+    plain = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_df")]
+    spares = [inst for inst in plain if spare_register(inst, set(clocks.values()))]
+    others = [inst.getName() for inst in plain if inst not in spares]
+    listed = "".join(f" {name}" for name in others[:5])
+    report(not others, "scan flops", f"{len(flops)} scan flops, {len(others)} without scan{listed}; "
+           f"{len(spares)} spare registers outside the chains")
     enable = [inst.getName() for inst in flops
               if not isinstance(through_buffers(inst.findITerm("SCE").getNet()), odb.dbBTerm)
               or through_buffers(inst.findITerm("SCE").getNet()).getName() != settings["scan_enable"][0]]

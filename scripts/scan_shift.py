@@ -45,11 +45,33 @@ def chain_lengths(path):
     return dict(lengths), ends
 
 
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+
 def flops(path):
-    """Count the scan flops and the flops without a scan input in a netlist."""
-    cells = re.findall(r"^\s*(sg13g2_s?df\w*)\s", Path(path).read_text(), re.M)
-    scan = sum(cell.startswith("sg13g2_sdf") for cell in cells)
-    return scan, len(cells) - scan
+    """Count the scan flops, the unused spare registers and the other flops without a scan input in a netlist.
+
+    A spare register is named as one, has D and RESET_B on low tie cells, its clock pin connected, and no output
+    connected, so that it holds 0 and feeds nothing.
+    """
+    instances = [(cell, name.lstrip("\\"), dict(CONNECTION.findall(body)))
+                 for cell, name, body in INSTANCE.findall(Path(path).read_text())]
+    low = {pins["L_LO"] for cell, _, pins in instances if cell == "sg13g2_tielo" and pins.get("L_LO")}
+    scan = 0
+    spare = 0
+    plain = []
+    for cell, name, pins in instances:
+        if cell.startswith("sg13g2_sdf"):
+            scan += 1
+        elif cell.startswith("sg13g2_df"):
+            held = pins.get("D") in low and pins.get("RESET_B") in low and pins.get("CLK")
+            open_outputs = not pins.get("Q") and not pins.get("Q_N")
+            if name.startswith("spare_") and held and open_outputs:
+                spare += 1
+            else:
+                plain.append(name)
+    return scan, spare, plain
 
 
 def patterns(chains, cycles, seed):
@@ -99,12 +121,13 @@ def main():
             sources.append(netlist(TAG, arguments.partition[0], work, "partition"))
             stitched.append(sum(partition_lengths.values()))
 
-        # Every flop must be a scan flop on a chain of its own level
+        # Every flop must be a scan flop on a chain of its own level, or an unused spare register
         for source, total in zip(sources, stitched):
-            scan, plain = flops(source)
-            say(TAG, f"{source}: {scan} scan flops, {plain} without scan, {total} in the chain file")
+            scan, spare, plain = flops(source)
+            say(TAG, f"{source}: {scan} scan flops, {len(plain)} without scan, {spare} spare registers outside the "
+                     f"chains, {total} in the chain file")
             if plain:
-                failures.append(f"{source} holds {plain} flops without a scan input")
+                failures.append(f"{source} holds {len(plain)} flops without a scan input, first {plain[0]}")
             if scan != total:
                 failures.append(f"{source} holds {scan} scan flops, but its chain file lists {total}")
 

@@ -40,6 +40,17 @@ set test_enable test_mode
 set sync_first_stage {*.stage1*}
 
 # Placement
+# The kit's fanout limit, which tie sharing and the spare clusters keep to
+set fanout_limit 8
+# Tie cells are shared among the loads within squares of this size (um)
+set tie_reach 50.0
+# Spare clusters on a grid of at most this pitch (um) over the core
+# The recovered area goes into spares, so that the partition keeps the specified 56% utilization on its fixed die:
+# at 200 um (40 clusters) it placed at 55.05%, at 130 um (96 clusters) about 55.7%.
+set spare_area core
+set spare_pitch 130.0
+# The spare registers hang on this register clock net
+set spare_clock clk
 set place_density 0.62
 set repair_setup 1
 set max_displacement {240 378}

@@ -57,13 +57,26 @@ set test_enable test_mode
 set sync_first_stage {*.stage1*}
 
 # Placement
+# The kit's fanout limit, which tie sharing and the spare clusters keep to
+set fanout_limit 8
+# Tie cells are shared among the loads within squares of this size (um)
+set tie_reach 50.0
+# Spare clusters on a grid of at most this pitch (um) over the band
+set spare_area band
+set spare_pitch 200.0
+# The spare registers hang on this register clock net
+set spare_clock core_clk
 set place_density 0.60
 set repair_setup 1
 # Repair buffers dropped over a partition must reach the rows of the band, 960 um below its top edge, since the port
 # strip above is fenced for the histogram nets.
 set max_displacement {1000 1000}
-set max_wire_length 650
+# The top's wire repair takes sg13g2_buf_8, which keeps a 0.25 ns edge over 1,130 um at slow. Release 1.3 split its
+# wires at the partition's 650 um, the figure for sg13g2_buf_4, and spent 40,000 um2 on 1,733 repeaters.
+set max_wire_length 1100
 # Placement's repeaters: the partition outputs' buffers are sg13g2_buf_8, and the wire repair may use any buffer.
+# Held to the partition's sg13g2_buf_4, the band's wire repeaters saved 9 um2 each at placement, but after global
+# routing 184 endpoints missed setup by up to 0.90 ns, against 20 with the larger repeaters.
 set macro_output_buffer sg13g2_buf_8
 set repeater_dont_use {}
 set min_routing_layer Metal2

@@ -2,6 +2,9 @@
 
 set design $::env(DESIGN)
 set build $::env(BUILD)
+
+# Keep quiet about the spare cells, which are do-not-touch and wired to the supplies when placed
+suppress_message ODB 383
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source flow/$design/settings.tcl
 

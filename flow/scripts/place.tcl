@@ -10,7 +10,21 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Set routing layers for the congestion estimate
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Buffer the ports and place from the scan stage's positions
+# Place the spare clusters
+# They are fixed before any repair and outside the scan chains, and global placement fits the other cells round them.
+source flow/scripts/area.tcl
+place_spares [standard_cell_area $spare_area] $spare_pitch $fanout_limit $spare_clock
+
+# Spread the cells from the scan stage's positions, then share the tie cells among their loads
+# At the top the scan stage's rough positions scattered the loads of a shared tie over up to 1 mm once placed. The
+# ties are removed before the resizer first runs, since repair_design crashed on the nets of ties removed after it.
+fence_cells
+set fences [lift_fences]
+global_placement -skip_initial_place -density $place_density -overflow 0.2
+restore_fences $fences
+share_ties $tie_reach $fanout_limit
+
+# Buffer the ports and place with timing and routability
 buffer_ports
 fence_cells
 set fences [lift_fences]

@@ -35,11 +35,15 @@ puts "SRAM clock pins taken off the tree: [expr {2 * [dict size $sram_clocks]}]"
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks. Dummy loads are off
 # because the tree builder finds no master for them with two corners loaded (CTS-0118). Clusters of 30 um added about
 # 700 clock buffers and 8 mW at full load for no better edge once the long clock nets get leaf buffers of their own.
+# A leaf buffer drives at most 8 registers within 50 um. The tree builder took sg13g2_buf_8 for all 628 of them in
+# release 1.3 (14,800 um2); sg13g2_buf_4 drives such a cluster and takes 9.07 um2 less.
 set cluster_size 8
 set cluster_diameter 50
 set buffer_distance 100
+set leaf_buffer sg13g2_buf_4
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \
+  -sink_clustering_buffer $leaf_buffer \
   -repair_clock_nets -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -dont_use_dummy_load
 
 # Find the clock gate that a clock net comes from
@@ -131,6 +135,10 @@ puts "SRAM clock buffers: $sram_buffers"
 set clock_reach 300.0
 puts "Clock leaf buffers: [split_clock_leaves $clock_reach]"
 set ::clock_tree_built 1
+
+# The tree has taken the spare registers: keep every repair off them from here on
+source flow/scripts/area.tcl
+keep_spare_registers
 estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement

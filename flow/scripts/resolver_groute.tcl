@@ -74,13 +74,27 @@ estimate_parasitics -global_routing
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Repair slew, capacitance and wire length with repeaters no larger than placement's
+# The limits need no larger repeater than the one that the maximum wire length is derived for; timing repair may still
+# size a repeater up where a path needs it.
+proc repair_limits {} {
+  global max_wire_length slew_margin repeater_dont_use
+  if {[llength $repeater_dont_use]} {
+    set_dont_use $repeater_dont_use
+  }
+  repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
+  if {[llength $repeater_dont_use]} {
+    unset_dont_use $repeater_dont_use
+  }
+}
+
 # Repair on the global routes
 # The route estimate reads a net under one gcell up to twice as heavy as extraction and longer nets within 10%, so
 # the margins cover the wires that this repair adds or moves, which later stages route.
 set slew_margin 20
 set setup_margin 0.1
 set route_hold_margin 0.1
-repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
+repair_limits
 global_route -start_incremental
 fence_cells
 detailed_placement
@@ -96,7 +110,7 @@ estimate_parasitics -global_routing
 # The first repair split a 413 um wire with an sg13g2_buf_8 at its far end, behind an sg13g2_o21ai_1 whose edge then
 # read 3.2 ns against the 2.5 ns limit; no later stage repaired it, and sign-off failed its slew at 2.81 ns. In a trial
 # on that stage's database, a second pass left no slew or load violation.
-repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
+repair_limits
 global_route -start_incremental
 fence_cells
 detailed_placement

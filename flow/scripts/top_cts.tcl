@@ -71,11 +71,14 @@ dict for {root pins} $macro_clocks {
 # Build the tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks. Dummy loads are off
 # because the tree builder finds no master for them with two corners loaded (CTS-0118).
+# Leaf buffers drive at most 8 registers within 50 um, which sg13g2_buf_4 does, as in the partition.
 set cluster_size 8
 set cluster_diameter 50
 set buffer_distance 100
+set leaf_buffer sg13g2_buf_4
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \
+  -sink_clustering_buffer $leaf_buffer \
   -repair_clock_nets -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -dont_use_dummy_load
 
 # List the leaf buffers under each gate or port
@@ -102,6 +105,10 @@ dict for {root buffers} $leaves {
 set clock_reach 300.0
 puts "Clock leaf buffers: [split_clock_leaves $clock_reach]"
 set ::clock_tree_built 1
+
+# The tree has taken the spare registers: keep every repair off them from here on
+source flow/scripts/area.tcl
+keep_spare_registers
 estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement

@@ -20,18 +20,27 @@ CELLS = {
     "sg13g2_or3_1": (("A", "B", "C"), "X", lambda p: or_(or_(p["A"], p["B"]), p["C"])),
     "sg13g2_inv_1": (("A",), "Y", lambda p: not_(p["A"])),
     "sg13g2_buf_1": (("A",), "X", lambda p: p["A"]),
+    "sg13g2_buf_2": (("A",), "X", lambda p: p["A"]),
     "sg13g2_nand2_1": (("A", "B"), "Y", lambda p: not_(and_(p["A"], p["B"]))),
     "sg13g2_nor2_1": (("A", "B"), "Y", lambda p: not_(or_(p["A"], p["B"]))),
     "sg13g2_xor2_1": (("A", "B"), "X", lambda p: xor_(p["A"], p["B"])),
     "sg13g2_mux2_1": (("A0", "A1", "S"), "X", lambda p: mux_(p["S"], p["A0"], p["A1"])),
     "sg13g2_a21oi_1": (("A1", "A2", "B1"), "Y", lambda p: not_(or_(and_(p["A1"], p["A2"]), p["B1"]))),
+    "sg13g2_o21ai_1": (("A1", "A2", "B1"), "Y", lambda p: not_(and_(or_(p["A1"], p["A2"]), p["B1"]))),
     "sg13g2_tiehi": ((), "L_HI", lambda p: 1),
+    "sg13g2_tielo": ((), "L_LO", lambda p: 0),
 }
 FLOP = "sg13g2_sdfrbpq_1"
+REGISTER = "sg13g2_dfrbp_1"
 GATE = "sg13g2_slgcp_1"
 FLOP_INPUTS = ("D", "SCD", "SCE", "CLK", "RESET_B")
+REGISTER_INPUTS = ("D", "CLK", "RESET_B")
 GATE_INPUTS = ("GATE", "SCE", "CLK")
 NO_FUNCTION = {"sg13g2_antennanp"}
+
+# Every pin of a cell, connected or not, since an open output carries its faults too
+PINS = {cell: inputs + (output,) for cell, (inputs, output, _) in CELLS.items()}
+PINS.update({FLOP: FLOP_INPUTS + ("Q",), REGISTER: REGISTER_INPUTS + ("Q", "Q_N"), GATE: GATE_INPUTS + ("GCLK",)})
 
 
 def not_(a):
@@ -89,7 +98,8 @@ class Netlist:
         for cell, name, pins in self.cells:
             if cell in NO_FUNCTION:
                 continue
-            sites.extend((name, pin) for pin in pins)
+            assert set(pins) <= set(PINS[cell]), (name, pins)
+            sites.extend((name, pin) for pin in PINS[cell])
         return sites
 
 
@@ -100,6 +110,7 @@ class Machine:
         self.netlist = netlist
         self.fault = fault
         self.flops = {name: X for cell, name, _ in netlist.cells if cell == FLOP}
+        self.registers = {name: X for cell, name, _ in netlist.cells if cell == REGISTER}
 
     def pin_value(self, instance, pin, value):
         if self.fault and self.fault[0] == instance and self.fault[1] == pin:
@@ -114,20 +125,26 @@ class Machine:
         for cell, name, pins in self.netlist.cells:
             if cell == FLOP:
                 nets[pins["Q"]] = self.pin_value(name, "Q", self.flops[name])
-        pending = [item for item in self.netlist.cells if item[0] in CELLS or item[0] == GATE]
+        pending = [item for item in self.netlist.cells if item[0] in CELLS or item[0] in (GATE, REGISTER)]
         while pending:
             waiting = []
             for cell, name, pins in pending:
-                inputs = CELLS[cell][0] if cell in CELLS else GATE_INPUTS
+                inputs = CELLS[cell][0] if cell in CELLS else GATE_INPUTS if cell == GATE else ("RESET_B",)
                 if any(pins[pin] not in nets and pins[pin] not in self.netlist.aliases for pin in inputs):
                     waiting.append((cell, name, pins))
                     continue
                 values = {pin: self.pin_value(name, pin, self.net(nets, pins[pin])) for pin in inputs}
                 if cell == GATE:
-                    output, value = "GCLK", and_(values["CLK"], or_(values["GATE"], values["SCE"]))
+                    results = {"GCLK": and_(values["CLK"], or_(values["GATE"], values["SCE"]))}
+                elif cell == REGISTER:
+                    # The reset clears the register at once, whatever its clock does
+                    state = and_(values["RESET_B"], self.registers[name])
+                    results = {"Q": state, "Q_N": not_(state)}
                 else:
-                    output, value = CELLS[cell][1], CELLS[cell][2](values)
-                nets[pins[output]] = self.pin_value(name, output, value)
+                    results = {CELLS[cell][1]: CELLS[cell][2](values)}
+                for output, value in results.items():
+                    if output in pins:
+                        nets[pins[output]] = self.pin_value(name, output, value)
             if len(waiting) == len(pending):
                 raise AssertionError("combinational loop or undriven net")
             pending = waiting
@@ -141,8 +158,8 @@ class Machine:
     def output(self, nets, port):
         return self.pin_value("-", port, self.net(nets, port))
 
-    def flop_pins(self, nets, name, pins):
-        return {pin: self.pin_value(name, pin, self.net(nets, pins[pin])) for pin in FLOP_INPUTS}
+    def flop_pins(self, nets, name, pins, inputs=FLOP_INPUTS):
+        return {pin: self.pin_value(name, pin, self.net(nets, pins[pin])) for pin in inputs}
 
     def cycle(self, ports, clocks, reset_pulse=False):
         """One tester cycle: compare values before the edges, then clock and reset."""
@@ -154,11 +171,12 @@ class Machine:
         high = self.settle(high_ports)
         following = {}
         for cell, name, pins in self.netlist.cells:
-            if cell != FLOP:
+            if cell not in (FLOP, REGISTER):
                 continue
-            before = self.flop_pins(low, name, pins)
-            during = self.flop_pins(high, name, pins)
-            state = self.flops[name]
+            inputs = FLOP_INPUTS if cell == FLOP else REGISTER_INPUTS
+            before = self.flop_pins(low, name, pins, inputs)
+            during = self.flop_pins(high, name, pins, inputs)
+            state = self.flops[name] if cell == FLOP else self.registers[name]
             if reset_pulse:
                 reset = during["RESET_B"]
                 following[name] = 0 if reset == 0 else (state if reset == 1 else merge(0, state))
@@ -168,11 +186,12 @@ class Machine:
                 edge = 1
             elif before["CLK"] is not X and before["CLK"] == during["CLK"]:
                 edge = 0
-            taken = mux_(before["SCE"], before["D"], before["SCD"])
+            taken = mux_(before["SCE"], before["D"], before["SCD"]) if cell == FLOP else before["D"]
             value = taken if edge == 1 else state if edge == 0 else merge(taken, state)
             reset = before["RESET_B"]
             following[name] = value if reset == 1 else 0 if reset == 0 else merge(0, value)
-        self.flops.update(following)
+        for name, value in following.items():
+            (self.flops if name in self.flops else self.registers)[name] = value
         return compared
 
 
@@ -269,7 +288,19 @@ CASES_KNOWN = {
     "domains": (("test_mode=1", "mbist_mode=0"), {("-", "mbist_mode", "0"): "untestable_tied",
                                                     ("u_quiet", "A", "0"): "untestable_tied"}),
     "shifter": (("test_mode=1",), {("u_se0", "X", "0"): "detected_sim"}),
+    "spares": (("test_mode=1",), {("spare_x0y0_dff_0", "Q", "0"): "untestable_tied",
+                                  ("spare_x0y0_dff_0", "Q", "1"): "untestable_unused",
+                                  ("spare_x0y0_dff_0", "Q_N", "1"): "untestable_tied",
+                                  ("spare_x0y0_dff_0", "CLK", "1"): "untestable_unused",
+                                  ("spare_x0y0_nand2_0", "Y", "0"): "untestable_tied",
+                                  ("spare_x0y0_oai21_0", "B1", "0"): "untestable_unused",
+                                  ("spare_x0y0_tielo_1", "L_LO", "1"): "untestable_unused",
+                                  ("spare_x0y0_inv_1", "Y", "1"): "detected_sim",
+                                  ("u_held", "Q", "0"): "untestable_tied",
+                                  ("u_held", "Q", "1"): "detected_sim",
+                                  ("u_held", "D", "1"): "untestable_tied"}),
 }
+SPARE_CAUSE = "unused spare cell"
 
 
 def generate(tool, case, netlist, out, *extra):
@@ -371,6 +402,121 @@ def check_case(tool, tmp_path, case, *extra, known=True):
     print(f"{checked} faults agree with the simulation, {conservative} shift-affecting faults left undetected "
           f"are shown by later patterns", flush=True)
     return patterns
+
+
+def read_rows(folder):
+    with open(folder / "faults.tsv") as file:
+        faults = list(csv.DictReader(file, delimiter="\t"))
+    with open(folder / "fault_details.tsv") as file:
+        causes = {row["id"]: row["cause"] for row in csv.DictReader(file, delimiter="\t")}
+    for row in faults:
+        row["cause"] = causes[row["id"]]
+    return faults
+
+
+def test_spare_cells_are_reported_apart(tool, tmp_path):
+    print("generating patterns for the spare cluster, and for the same netlist without it", flush=True)
+    result = generate(tool, "spares", CASES / "spares.v", tmp_path / "with")
+    assert result.returncode == 0, result.stdout
+    assert "13 spare cells tied and unused" in result.stdout and "1 named as spares but in use" in result.stdout, \
+        result.stdout
+    assert "2 registers without scan, each held in reset by a tie" in result.stdout, result.stdout
+
+    # Every fault of an unused spare, and only those, takes the spare cause and a tied or unused class
+    faults = read_rows(tmp_path / "with")
+    spare = [row for row in faults if row["instance"].startswith("spare_") and row["instance"] != "spare_x0y0_inv_1"]
+    netlist = Netlist(CASES / "spares.v")
+    pins = sum(len(PINS[cell]) for cell, name, _ in netlist.cells
+               if name.startswith("spare_") and name != "spare_x0y0_inv_1")
+    assert len(spare) == 2 * pins
+    assert all(row["cause"].startswith(SPARE_CAUSE) for row in spare)
+    assert all(row["class"] in ("untestable_tied", "untestable_unused") for row in spare)
+    assert not [row for row in faults if row not in spare and row["cause"].startswith(SPARE_CAUSE)]
+
+    # The report's spare line counts them uncollapsed and collapsed
+    collapsed = sum(row["id"] == row["representative"] for row in spare)
+    report = (tmp_path / "with" / "report.txt").read_text()
+    line = re.search(r"^unused spare cells\s+(\d+)\s+(\d+)", report, re.M)
+    assert line and (int(line.group(1)), int(line.group(2))) == (len(spare), collapsed), report
+    print(f"{len(spare)} spare faults, {collapsed} collapsed, reported apart", flush=True)
+
+    # Dropping the unused spares leaves the test coverage and lowers the fault coverage
+    text = (CASES / "spares.v").read_text()
+    bare = re.sub(r"^ sg13g2_\w+ spare_x0y0_(?!inv_1 )\w+ \(.*?\);\n", "", text, flags=re.S | re.M)
+    assert re.findall(r"^ sg13g2_\w+ (spare_\w+)", bare, re.M) == ["spare_x0y0_inv_1"]
+    (tmp_path / "bare.v").write_text(bare)
+    result = generate(tool, "spares", tmp_path / "bare.v", tmp_path / "without")
+    assert result.returncode == 0, result.stdout
+
+    def figures(folder):
+        coverage = re.search(r"^fault coverage ([\d.]+)% .*test coverage ([\d.]+)%", (folder / "report.txt").read_text(),
+                             re.M)
+        return float(coverage.group(1)), float(coverage.group(2))
+
+    with_spares, without_spares = figures(tmp_path / "with"), figures(tmp_path / "without")
+    print(f"fault and test coverage {with_spares} with the spares, {without_spares} without", flush=True)
+    assert with_spares[1] == without_spares[1]
+    assert with_spares[0] < without_spares[0]
+
+
+def test_register_without_scan_must_be_held(tool, tmp_path):
+    print("generating with the spare register's reset on the functional reset", flush=True)
+    text = (CASES / "spares.v").read_text()
+    loose = text.replace(".RESET_B(spare_x0y0_tielo_0_net),\n    .D(spare_x0y0_tielo_0_net)",
+                         ".RESET_B(rst),\n    .D(spare_x0y0_tielo_0_net)")
+    assert loose != text
+    (tmp_path / "loose.v").write_text(loose)
+    result = generate(tool, "spares", tmp_path / "loose.v", tmp_path / "out")
+    assert result.returncode != 0
+    assert "spare_x0y0_dff_0 (sg13g2_dfrbp_1): register without scan whose reset pin is not tied active" in \
+        result.stdout, result.stdout
+    assert not (tmp_path / "out" / "patterns.jsonl").exists()
+
+
+def test_net_named_like_an_instance_fails(tool, tmp_path):
+    print("generating from a netlist whose tie net takes its tie cell's name", flush=True)
+    text = (CASES / "spares.v").read_text().replace("spare_x0y0_tiehi_0_net", "spare_x0y0_tiehi_0")
+    clash = tmp_path / "clash.v"
+    clash.write_text(text)
+    result = generate(tool, "spares", clash, tmp_path / "out")
+    line = text.splitlines().index(" sg13g2_tiehi spare_x0y0_tiehi_0 (.L_HI(spare_x0y0_tiehi_0));") + 1
+    assert result.returncode != 0
+    assert f"error: {clash}:{line}: spare_x0y0_tiehi_0 names both a net and an instance" in result.stdout, \
+        result.stdout
+    assert not (tmp_path / "out" / "patterns.jsonl").exists()
+
+
+def test_open_output_fault_site(tmp_path):
+    # The pattern check moves each sampled fault behind a multiplexer; a spare's open output gets a wire of its own
+    import sys
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from atpg_check import FaultedNetlist, cell_pins, kit_models
+
+    print("placing faults on open spare outputs and a tied input", flush=True)
+    source = tmp_path / "spares.v"
+    source.write_text(re.sub(r"^//[^\n]*\n", "", (CASES / "spares.v").read_text()))
+    netlist = FaultedNetlist(source)
+    pins = cell_pins(kit_models())
+    sites = [("spare_x0y0_dff_0", "Q"), ("spare_x0y0_dff_0", "Q_N"), ("spare_x0y0_nand2_0", "Y"),
+             ("spare_x0y0_nand2_0", "A")]
+    for number, (instance, pin) in enumerate(sites, 1):
+        direction, width = pins[netlist.instances[instance][0]][pin]
+        netlist.pin(instance, pin, 0, width, direction, [(number, 1)])
+    faulted = tmp_path / "spares_faulted.v"
+    netlist.write(faulted)
+    text = faulted.read_text()
+    assert ".Q(fault_site_1),\n    .Q_N(fault_site_2),\n    .CLK(cclk)" in text
+    assert ".Y(fault_site_3),\n    .A(fault_site_4)" in text
+    assert not re.search(r"assign \S+ = .*fault_site_[123]\b", text)
+    assert "assign fault_site_4 = (fault == 16'd4) ? 1'b1 : spare_x0y0_tiehi_0_net;" in text
+
+    # The copy must still read in Verilator, which the check builds its models with
+    models = [path for path in kit_models() if path.name == "sg13g2_stdcell.v"]
+    models.insert(0, models[0].with_name("sg13g2_udp.v"))
+    result = subprocess.run(["verilator", "--lint-only", "--top-module", "spares", "-DFUNCTIONAL", "-Wno-fatal",
+                             "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", *map(str, models), str(faulted)],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    assert result.returncode == 0 and "%Error" not in result.stdout, result.stdout
 
 
 def test_sram_bist_selection_rule(tool, tmp_path):

@@ -142,8 +142,9 @@ characterizing the partition and timing the top flat with the path through
 every partition input. `make handoff` writes into
 `build/handoff/mrr_resolver/` and `build/handoff/mrr_top/` the GDS, the LEF
 abstract with antenna figures, Liberty at slow, typical and fast, netlists
-with and without supply pins, SPEF at each extraction corner and a
-stand-alone SDC for each mode and corner, and into the top's folder the
+with and without supply pins, SPEF at each extraction corner, a
+stand-alone SDC for each mode and corner and the checked list of spare
+cells with its report, and into the top's folder the
 STIL file of the stuck-at patterns with the generator's report and the
 pattern check. How to use them is described in the integration notes
 (`doc/integration.rst`).
