@@ -187,7 +187,11 @@ placement repair therefore bars ``sg13g2_buf_8`` and ``sg13g2_buf_16``
 (``repeater_dont_use`` in its settings), which keeps its repeaters at the
 size of the derivation and its placed cell area inside the die that 56%
 utilization and the die area bound allow; the later repairs may use every
-buffer. The top leaves its placement repair free. The wire's
+buffer. The top leaves its placement repair free, and since that repair
+then takes ``sg13g2_buf_8``, the top splits its wires at 1,100 um, the
+``sg13g2_buf_8`` figure rounded down (release 1.3 split them at 650 um and
+spent 40,000 um2 on 1,733 repeaters). The partition's global-route repair
+of slew, capacitance and length bars the larger buffers too. The wire's
 resistance is low here, so the spacing that gives the least delay per
 length (about 1.7 mm for every buffer) lies far beyond the point where the
 edge slows the next gate. On the top of release 1.1 an ``sg13g2_buf_16``
@@ -204,6 +208,29 @@ output whose net spans 100 um or more gets a buffer at the pin
 loads the SRAM's pin with 3.46 fF, and ``sg13g2_buf_8`` at the top), and
 repair then splits the net further. A read pin whose only load is
 its capture register beside the SRAM keeps its plain wire.
+
+Ties and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan's tie repair gives every constant pin a tie cell of its own,
+so each register without reset had one on its ``RESET_B``. Placement
+spreads the cells once without timing, then ``share_ties``
+(``flow/scripts/area.tcl``) gathers each tie master's loads in squares of
+50 um, splits them into groups of at most 8, keeps one tie per group at
+the group's centre and removes the rest, before the resizer first runs.
+The spare clusters are placed before that, fixed and do-not-touch, on the
+grid that the specification's *Spare cells* section gives; their
+registers become do-not-touch once the clock tree has taken them.
+
+Area by origin
+~~~~~~~~~~~~~~
+
+``make area-table`` writes, for each level, the cells and area by origin
+(synthesis by unit, scan swap, ties, spares, each repair by reason, clock
+tree, hold, diodes, ECO) from the stage databases and logs, and fails
+unless every table adds up to its databases and to the sign-off run's
+``placed_cells`` and ``cell_area_um2``. Give it another build with
+``BUILD_ROOT`` and ``AREA_OUT``.
 
 Clock tree
 ----------
@@ -890,6 +917,11 @@ The settings are set in the stage scripts, next to their first use.
      - 50 um
      - Keeps leaf wires short. Every cluster of 8 fits within it at this
        density (CTS-0204).
+   * - leaf buffer
+     - ``sg13g2_buf_4``
+     - Drives a cluster of 8 within 50 um. Left to choose, the tree builder
+       took ``sg13g2_buf_8`` for all 677 leaves of release 1.3, 6,100 um2
+       more in the partition.
    * - distance between tree buffers
      - 100 um
      - Repeats the trunk from the root gate to the far corners of a

@@ -731,3 +731,113 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``release-1.3.rst``
+   * - top trial, placement repeaters held to ``sg13g2_buf_4`` (release 1.3's partition views), stopped in the global-route timing repair
+     - top
+     - global route
+     - -1.708
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release-1.4.rst``
+   * - top trial, ``repair_timing -recover_power 100`` at global route, stopped after 2,700 iterations
+     - top
+     - global route
+     - +0.001
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release-1.4.rst``
+   * - first partition build, 40 spare clusters at 200 um, placed 55.05%, routed before ECO
+     - partition
+     - detailed route
+     - +0.172
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0
+     - \-
+     - ``release-1.4.rst``
+   * - working build of 47ccd71: ties shared, clock leaves at ``sg13g2_buf_4``, 86 spare clusters, placed 55.83%
+     - partition
+     - placement
+     - -0.020
+     - -0.234
+     - \-
+     - \-
+     - \-
+     - 518,087
+     - ``release-1.4.rst``
+   * - the same build, routed before ECO
+     - partition
+     - detailed route
+     - +0.059
+     - 0
+     - -0.032 (fast)
+     - 0
+     - 0
+     - \-
+     - ``release-1.4.rst``
+   * - the same build: ties shared, clock leaves at ``sg13g2_buf_4``, wire repair at 1,100 um, 54 spare clusters
+     - top
+     - placement
+     - +0.158
+     - 0
+     - \-
+     - \-
+     - \-
+     - 173,600
+     - ``release-1.4.rst``
+   * - the same build, global route
+     - top
+     - global route
+     - +0.101
+     - 0
+     - +0.028 (fast)
+     - 0
+     - \-
+     - \-
+     - ``release-1.4.rst``
+   * - the same build, routed before ECO
+     - top
+     - detailed route
+     - -0.107
+     - -0.114
+     - -0.020 (fast)
+     - 0
+     - 0
+     - \-
+     - ``release-1.4.rst``
+   * - sign-off of that build (``--record``)
+     - partition
+     - sign-off
+     - +0.326
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 550,079
+     - ``release-1.4.rst``
+   * - sign-off of that build (``--record``)
+     - top
+     - sign-off
+     - +0.177
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 201,418
+     - ``release-1.4.rst``
+   * - own checks, stuck-at patterns and their gate-level check on that build
+     - both
+     - checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.4.rst``

@@ -108,7 +108,8 @@ foreach line [split $annotation "\n"] {
   set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
   set loads 0
   set crosses 0
-  if {$net ne ""} {
+  # An output with no net, such as a spare cell's, drives nothing
+  if {$net ni {"" NULL}} {
     set connected [$net connected_pin_iterator]
     while {[$connected has_next]} {
       set other [$connected next]

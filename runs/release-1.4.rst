@@ -1,0 +1,483 @@
+Release 1.4
+===========
+
+Release 1.4 of Salzwedel-MRR recovers standard-cell area at both levels by
+cause and spends part of it on spare cells for metal-only fixes. The RTL
+and the testbench are those of release 1.3, and nothing here changes the
+function.
+
+This record covers the working build of commit 47ccd71, which carries every
+change below. The clean run that releases 1.4 (``make signoff`` on a fresh
+clone with an empty ``build/``), its hand-off, release runs and extra DRC
+have not been run yet; the commit that releases 1.4 will be named here with
+them.
+
+Where the area went in release 1.3
+----------------------------------
+
+``make area-table`` (``scripts/area_origin.py``) splits each level's cells
+and area by origin from the stage databases and logs, and checks that the
+rows add up to the databases and to the sign-off run's figures. The tables
+of release 1.3 are in ``runs/area/release-1.3/``, those of this build in
+``runs/area/working-47ccd71/``. The largest origins beyond the RTL's own
+logic were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Origin
+     - Cells
+     - Area, um2
+     - Share
+     - Cause
+   * - partition
+     - scan twins
+     - (swap)
+     - 66,276
+     - 11.7%
+     - mux-D scan on 4,566 registers; needed for the test coverage
+   * - partition
+     - tie cells
+     - 4,381
+     - 31,796
+     - 5.6%
+     - the floorplan's tie repair gives every constant pin its own tie:
+       3,927 ``RESET_B`` pins of registers without reset and 454 other
+       pins, mostly SRAM mask and BIST inputs
+   * - partition
+     - clock tree
+     - 985
+     - 23,146
+     - 4.1%
+     - the tree builder took ``sg13g2_buf_8`` for all 677 leaf buffers,
+       each driving at most 8 registers within 50 um
+   * - partition
+     - fanout repair
+     - 2,604
+     - 20,768
+     - 3.7%
+     - the kit's fanout limit of 8 on ``scan_en``, the resets, the test
+       and BIST controls; needed
+   * - partition
+     - hold repair
+     - 629
+     - 10,356
+     - 1.8%
+     - port inputs with a zero minimum budget and SRAM ``A_DIN`` hold;
+       needed
+   * - top
+     - wire-length repeaters
+     - 1,733
+     - 39,986
+     - 18.0%
+     - ``sg13g2_buf_8`` repeaters at the 650 um spacing derived for
+       ``sg13g2_buf_4``; ``sg13g2_buf_8`` keeps a 0.25 ns edge over 1,130 um
+   * - top
+     - scan twins
+     - (swap)
+     - 19,929
+     - 9.0%
+     - mux-D scan on 1,373 registers; needed
+   * - top
+     - tie cells
+     - 1,241
+     - 9,007
+     - 4.1%
+     - as in the partition: 813 ``RESET_B`` pins, 258 FIFO SRAM mask and
+       delay pins, the unused partition inputs
+   * - top
+     - clock tree
+     - 607
+     - 11,893
+     - 5.4%
+     - 145 leaf buffers at ``sg13g2_buf_8``
+
+The tie cells came to light in the place log, where they showed as one
+``sg13g2_tiehi`` per register, and in the master count of the routed
+partition (4,379 ``sg13g2_tiehi`` against 4,565 scan flops). The top's
+repeaters came from comparing the wire-length derivation in the back-end
+notes (section *Wire length*) with the masters that placement's wire repair
+took: 1,620 of the top's 1,756 ``wire`` repeaters were ``sg13g2_buf_8``.
+
+Recoveries
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Area (final)
+     - Cost
+   * - Ties shared: after a first global placement without timing, the loads
+       of each tie master are gathered in squares of 50 um, split into
+       groups of at most 8 (the kit's fanout limit), and each group keeps
+       one tie at its centre (``share_ties`` in ``flow/scripts/area.tcl``)
+     - a constant needs one driver per eight pins, not one per pin
+     - partition 4,381 to 748 ties, -26,367 um2; top 1,241 to 223,
+       -7,388 um2
+     - none measured; the farthest load of a shared tie lies 87 um from it
+       at the top
+   * - Clock leaf buffers at ``sg13g2_buf_4`` at both levels
+       (``-sink_clustering_buffer``)
+     - a leaf drives at most 8 registers within 50 um
+     - partition leaves -6,127 um2, top -1,214 um2
+     - partition register skew 0.496 to 0.670 ns, port-register skew 0.313
+       to 0.469 ns (sign-off's bound with macros is 0.5 ns); clock slew at
+       typical 52.9 to 60.7 ps (partition), 59.6 to 94.6 ps (top), bound
+       150 ps
+   * - Top wire repair at 1,100 um, the ``sg13g2_buf_8`` figure rounded
+       down, with any buffer allowed as before
+     - the top's repair takes ``sg13g2_buf_8``, whose edge stays within
+       0.25 ns over 1,130 um
+     - -20,907 um2 (1,733 to 814 repeaters)
+     - 209 more antenna diodes on the longer wires (+1,138 um2); top setup
+       +0.187 to +0.177 ns
+   * - The partition's global-route repairs of slew, capacitance and
+       length bar ``sg13g2_buf_8`` and larger, as its placement repair did;
+       timing repair may still use them
+     - the limits need no larger repeater than the one the 650 um derives
+       from
+     - wire-length repeaters -1,090 um2
+     - none measured
+
+Three ideas were tried and left out:
+
+- The top's placement repeaters held to ``sg13g2_buf_4`` at 650 um, as in
+  the partition (on release 1.3's partition views). It saved about 11,000
+  um2 at placement against the same flow with any repeater, but after the
+  global-route repair 231 endpoints missed setup by up to 1.708 ns (184
+  endpoints and 0.902 ns with that repair left free to take any buffer),
+  against 20 endpoints and 0.920 ns in release 1.3, and timing repair had
+  not converged after 20 minutes. Both runs were stopped.
+- ``repair_timing -recover_power 100`` at the top's global route, to size
+  down cells on paths with slack. After 2,700 iterations in about 7
+  minutes it had resized 279 cells for under 0.05% of the area. The run was
+  stopped.
+- Tie sharing before any placement, on the scan stage's rough positions. In
+  the partition it worked, but at the top the loads of one shared tie ended
+  up to 1,090 um apart once placed. Sharing after the timing-driven
+  placement crashed ``repair_design`` (signal 11 in
+  ``dbNetwork::net``), so the flow now shares the ties after a first
+  placement without timing, before the resizer first runs.
+
+Area by origin, before and after
+--------------------------------
+
+Final standard-cell area in um2, as the sign-off run counts it, from the
+tables in ``runs/area/``, each figure rounded on its own, so a column can
+differ from its total by 2 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Partition 1.3
+     - Partition 1.4
+     - Top 1.3
+     - Top 1.4
+   * - synthesis
+     - 394,950
+     - 394,950
+     - 103,697
+     - 103,697
+   * - scan twins
+     - 66,276
+     - 66,276
+     - 19,929
+     - 19,929
+   * - tie cells
+     - 31,796
+     - 5,429
+     - 9,007
+     - 1,618
+   * - placement repair: port and macro-output buffers
+     - 5,109
+     - 5,037
+     - 6,068
+     - 6,660
+   * - placement repair: fanout
+     - 20,768
+     - 22,125
+     - 6,343
+     - 6,392
+   * - placement repair: slew and capacitance
+     - 4,623
+     - 7,650
+     - 9,827
+     - 8,194
+   * - placement repair: wire length
+     - 6,804
+     - 5,714
+     - 39,986
+     - 19,078
+   * - clock tree
+     - 23,146
+     - 16,816
+     - 11,893
+     - 11,460
+   * - hold repair
+     - 10,242
+     - 10,086
+     - 7,508
+     - 6,581
+   * - antenna diodes
+     - 1,796
+     - 1,829
+     - 2,504
+     - 3,642
+   * - other (partition drivers, timing repair, clock gates, ECO)
+     - 492
+     - 438
+     - 5,269
+     - 5,545
+   * - **before spare cells**
+     - **566,002**
+     - **536,348** (-5.24%)
+     - **222,030**
+     - **192,796** (-13.17%)
+   * - spare cells
+     - 0
+     - 13,731
+     - 0
+     - 8,622
+   * - total
+     - 566,002
+     - 550,079
+     - 222,030
+     - 201,418
+
+Both levels meet the aim of at least 3% less area before spare cells
+(partition at most 549,000 um2, top at most 215,300 um2). The partition's
+slew repair grew by 3,021 um2 and its fanout repair by 1,357 um2 with the
+new placement; the tables do not tell which nets moved.
+
+Spare cells
+-----------
+
+The specification's physical section (*Spare cells*) gives the contents of
+a cluster and the reasons for each master. Each cluster holds 14 cells,
+159.7 um2. ``scripts/spare_cells.py`` passed every check on both routed
+databases: complete clusters, masters, inputs on ties of their own cluster
+(the register's clock on ``core_clk``), outputs open, at most 8 loads per
+tie, every cell ``FIRM``, and every cell with the master, place and
+orientation it had at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid, pitch
+     - Clusters
+     - Cells, area
+     - Farthest cell from a spare of each kind
+   * - partition
+     - 12 by 8, 119.2 by 119.1 um
+     - 86
+     - 1,204, 13,731 um2
+     - 124 to 129 um
+   * - top (band)
+     - 30 by 2, 195.5 by 117.2 um
+     - 54
+     - 756, 8,622 um2
+     - 1,121 to 1,126 um, from the port strip's input buffers over the
+       partitions
+
+The first partition build put 40 clusters on a 200 um grid and placed at
+55.05%, which reads 55% against the specification's 56%. The pitch of
+130 um asked for (119.2 by 119.1 um on the core) brings the placed
+utilization to 55.83%. The top's clusters stay at 200 um, as the top has
+no utilization target and its band is where its logic sits.
+
+The stuck-at fault list of the whole block counts the spare cells' 30,248
+faults (23,334 collapsed) in a line of their own, 14,726 tied and 15,522
+unused, all proved untestable. Test coverage is the same with and without
+them; fault coverage is 92.36% with them and 95.42% without.
+
+Utilization and outline
+-----------------------
+
+``make check-outline``: the partition places at 55.83% with its spare cells
+(release 1.3: 56.44%) and 58.18% after routing (59.35%), on the same die of
+1,440.00 by 960.12 um. This is below the bound of 56.20% and reads 56%
+against the specification.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition 1.3
+     - Partition 1.4
+     - Top 1.3
+     - Top 1.4
+   * - setup, func at slow (sign-off)
+     - +0.268 ns
+     - +0.326 ns
+     - +0.187 ns
+     - +0.177 ns
+   * - hold, at fast (sign-off)
+     - +0.081 ns
+     - +0.081 ns
+     - +0.087 ns
+     - +0.083 ns
+   * - capture setup at slow
+     - +20.829 ns
+     - +20.457 ns
+     - +13.843 ns
+     - +13.513 ns
+   * - register clock latency at slow
+     - 2.156 ns
+     - 2.066 ns
+     - 4.183 ns
+     - 4.324 ns
+   * - port-register skew
+     - 0.313 ns
+     - 0.469 ns
+     - 0.346 ns
+     - 0.421 ns
+
+``make functional-paths`` names each level's worst path in ``func`` on the
+layout and parasitics of its sign-off run, and the worst one that neither
+starts at a scan input nor ends at a scan output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - Worst path
+     - Worst functional path
+   * - top, setup at slow
+     - ``scan_in[3]`` to ``u_part0/scan_in[3]``, +0.177 ns
+     - ``A_DOUT[30]`` of the west FIFO SRAM to
+       ``u_mbist.u_engine.first_captured[30]``, +0.182 ns
+   * - top, hold at fast
+     - ``u_fifo_east.write_data[43]`` to ``A_DIN[43]`` of the east FIFO
+       SRAM, +0.083 ns
+     - the same
+   * - partition, setup at slow
+     - ``A_DOUT[0]`` of ``u_hist_ram0`` to ``u_mbist.first_captured[0]``,
+       +0.326 ns
+     - the same
+   * - partition, hold at fast
+     - ``u_west_sender.out_data[32]`` to ``west_out_data[32]``, +0.081 ns
+     - the same
+
+At the top one endpoint on a scan path ranks above the worst functional
+path. The scan inputs are timed at the functional period because the scan
+flop's setup check on its scan data input does not depend on the scan
+enable; the partition's views were left as they are, so the top keeps
+budgeting its scan inputs at 3.6 ns in every mode.
+
+Power and drop
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition 1.3
+     - Partition 1.4
+     - Top 1.3
+     - Top 1.4
+   * - full-load power (sign-off)
+     - 48.82 mW
+     - 45.47 mW
+     - 207.27 mW
+     - 194.27 mW
+   * - of it, clock network
+     - 15.92 mW
+     - 12.07 mW
+     - 6.01 mW
+     - 6.09 mW
+   * - static drop (sign-off)
+     - 0.088%
+     - 0.080%
+     - 0.786%
+     - 0.734%
+
+Full-load power fell by 6.9% in the partition and 6.3% at the top, mostly
+in the partition's clock leaves. ``make power`` (typical corner, activity
+of the gate-level simulation) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.3, cells
+     - 1.4, cells
+     - 1.4, top's own cells
+     - 1.4, ratio (limit)
+   * - full load
+     - 185.17 mW
+     - 172.56 mW
+     - 12.14 mW
+     - \-
+   * - partial load
+     - 51.57 mW
+     - 49.52 mW
+     - 9.28 mW
+     - 28.7% (35%)
+   * - idle
+     - 5.22 mW
+     - 6.62 mW
+     - 6.58 mW
+     - 3.8% (15%)
+
+The idle figure rose while every other one fell. It is almost all the top's
+own clock. An OpenSTA session outside the flow loaded the power run's
+netlists, parasitics and idle trace for both builds and summed the top's
+instances by kind: the top's clock tree
+drew 4.09 mW against 3.10 mW in release 1.3, its registers 2.03 mW against
+2.02 mW, and its 54 spare registers on ``core_clk`` 0.40 mW. The tree has
+32 more buffers than in release 1.3. Both the spare registers spread along
+the band and the smaller leaf buffers changed it, and the run did not
+separate the two. The partitions' spare registers hang on the gated
+register clock and draw nothing in idle. Idle stays at a quarter of its
+limit.
+
+Sign-off and own checks
+-----------------------
+
+Each ran once on the working build, one after another, not inside one
+``make signoff``:
+
+- ``signoff run --record`` at both levels: ``SIGNOFF PASS mrr_resolver: 29
+  passed`` and ``SIGNOFF PASS mrr_top: 30 passed``. ``equiv``, ``rtl``,
+  ``structure``, ``gatesim`` and ``constrained`` pass with the spare cells
+  in the netlists. The partition's first run failed only ``record``
+  (cell area 5.5008e+05 and power 45.468 mW against the recorded
+  release 1.3 figures), which ``--record`` renewed in ``runs/signoff.csv``.
+- ``check-outline``, ``scan-shift-resolver``, ``scan-shift-top`` (86 and
+  54 spare registers counted outside the chains), ``four-state``,
+  ``power``, ``ir-maps``, ``sram-enable`` (26 of 26 rules), ``march``:
+  PASS.
+- ``flat-timing``: PASS, setup +0.168 ns from ``scan_in[3]`` into
+  ``u_part0``'s ``separation_q[7]``, hold +0.080 ns. Its first run failed
+  in every session: the list of unannotated drivers named the spare
+  cells' open outputs, whose net OpenSTA gives as ``NULL``, and the script
+  took that for a net. It now counts them as drivers without loads.
+- ``make atpg``: 1,634 patterns (release 1.3: 1,670), 74.76 ms at 25 MHz.
+  Test coverage of the whole block 98.31% (collapsed 97.96%), the
+  partition alone 98.43% (98.10%), ``u_part0`` to ``u_part3`` 98.39% to
+  98.46%, the top's own cells 96.84%.
+- ``make atpg-check``: PASS. All 1,634 patterns pass on the routed
+  netlists (29,103,784 compares); 200 of 200 sampled detected faults fail
+  a pattern; 40 sampled untestable faults, 10 of them on spare cells,
+  pass every pattern; one flipped expected bit gives one mismatch. The
+  converted ``sg13g2_dfrbp_1`` model matched the kit's in 15,994
+  compares.
+- ``scripts/spare_cells.py`` on both routed databases: PASS.
+
+What remains open
+-----------------
+
+- The clean run, the hand-off and its check, the release runs and the
+  extra DRC rules of release 1.4.
+- Collapsed test coverage of the whole block stays at 97.96%, below 98%.
+- The top's farthest cells lie 1.1 mm from a spare, in the port strip over
+  the partitions, which holds only port buffers, ties and diodes.
+- The scan inputs are still timed in ``func`` and ``mbist``.

@@ -22,6 +22,19 @@ and their gate-level check included, and it exited 0. `signoff run --release` pa
 with `capture` among its modes, and the kit's extra DRC rules at both
 levels.
 
+**Main, towards release 1.4.** Main's flow since commit 47ccd71 recovers
+standard-cell area by cause and places spare cells for metal-only fixes
+(`runs/release-1.4.rst`). It shares each tie cell among up to eight placed
+loads, builds the clock leaves from `sg13g2_buf_4`, and spaces the top's
+wire repeaters at the 1,100 um that their `sg13g2_buf_8` carries. Its
+working build ended `SIGNOFF PASS` at both levels: the partition holds
+536,348 um2 of cells before its spare cells (5.2% less than release 1.3)
+and the top 192,796 um2 (13.2% less), with setup +0.326 ns and +0.177 ns
+and hold +0.081 ns and +0.083 ns. The partition carries 86 spare clusters
+on a 119 um grid and places at 55.83%; the top carries 54 in its band.
+Release 1.4 is not yet released: its clean run, hand-off, release runs and
+extra DRC have not been run.
+
 Release 1.3 keeps the RTL and the testbench of release 1.2. It adds
 stuck-at test patterns for the whole block: the specification's *Scan
 test protocol*, the project's generator in `atpg/`, a STIL file for the
@@ -88,6 +101,26 @@ passed inside that run. Release 1.2's figures are in
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95% in control; partition 90% and 80% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 98.0%; partition 99.3% and 98.3% | sign-off `coverage` |
 
+### Main's working build
+
+The working build of commit 47ccd71 (`runs/release-1.4.rst`) is not a
+release: these figures come from its sign-off runs and own checks, run one
+by one on that build, and not from a clean run.
+
+| Target | Aim | Measured | Where |
+|---|---|---|---|
+| Standard-cell area before spare cells | at least 3% below release 1.3: partition at most 549,000 um2, top at most 215,300 um2 | partition 536,348 um2 (-5.24%), top 192,796 um2 (-13.17%) | `make area-table`, `runs/area/` |
+| Spare cells | clusters on a grid of at most 200 um at both levels | partition 86 clusters on 119.2 x 119.1 um, 1,204 cells, 13,731 um2, every cell within 129 um of each kind; top 54 clusters in the band on 195.5 x 117.2 um, 756 cells, 8,622 um2, the port strip's buffers up to 1,126 um away | `scripts/spare_cells.py` |
+| Partition utilization with spare cells | at most 56.20%, 56% | 55.83% at placement, 58.18% after routing, same die | `check-outline` |
+| Setup and hold margins | setup +0.150 ns, hold +0.050 ns at both levels | partition +0.326 ns, +0.081 ns; top +0.177 ns, +0.083 ns; the top's worst functional path +0.182 ns | sign-off `slack`, `make functional-paths` |
+| Flat timing | no negative slack | setup +0.168 ns, hold +0.080 ns in four modes | `flat-timing` |
+| Full-load power | reported | partition 45.47 mW (48.82 in release 1.3), top 194.27 mW (207.27) | sign-off `power` |
+| Idle and partial-load power | 15% and 35% of full load | 3.8% (6.62 of 172.56 mW) and 28.7% (49.52 mW) | `make power` |
+| Static IR drop | 0.32% partition, 1.28% top at full load | partition 0.080%, top 0.734% (maps 0.082% and 0.751%) | sign-off `ir`, `make ir-maps` |
+| SRAM enables | none in idle cycles or idle partitions | 26 of 26 rules hold | `make sram-enable` |
+| Stuck-at test coverage | 98% at each level | whole block 98.31% (97.96% collapsed), partition alone 98.43% (98.10%), the top's own cells 96.84%; the spare cells' 30,248 faults in a line of their own; 1,634 patterns, 74.76 ms at 25 MHz | `make atpg` |
+| Patterns on the routed netlists | every pattern passes | all 1,634 pass (29,103,784 compares); 200 of 200 sampled detected faults fail; 40 sampled untestable faults, 10 of them on spare cells, pass | `make atpg-check` |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -152,6 +185,21 @@ pattern check. How to use them is described in the integration notes
 ## Open items
 
 `signoff/pending` is empty: no limit is listed as pending. These remain:
+
+- **Release 1.4 is not released.** Main's working build passes sign-off
+  and every own check, but the clean `make signoff` of its commit, the
+  hand-off and its check, the release runs and the extra DRC rules have
+  not been run (`runs/release-1.4.rst`).
+- **The top's idle power grew** in main's build, from 2.8% to 3.8% of full
+  load. In the idle window the top's clock tree drew 4.09 mW against
+  3.10 mW in release 1.3, and its 54 spare registers on `core_clk`
+  0.40 mW. Both the spare registers along the band and the smaller leaf
+  buffers changed the tree, and the run did not separate the two.
+- **Partition port-register skew** is 0.469 ns in main's build (0.313 ns in
+  release 1.3), within 31 ps of the 0.5 ns that sign-off allows beside
+  macros, since the clock leaves are now `sg13g2_buf_4`.
+- **Spare reach at the top.** The top's clusters sit in the band; the port
+  strip over the partitions lies up to 1.1 mm from the nearest spare.
 
 - **Test coverage.** The whole block's 98.11% and the partition's 98.26%
   meet the aim on the uncollapsed fault list, but the whole block reads
