@@ -258,7 +258,11 @@ Spare cells
 
 The specification's physical section (*Spare cells*) gives the contents of
 a cluster and the reasons for each master. Each cluster holds 14 cells,
-159.7 um2. ``scripts/spare_cells.py`` passed every check on both routed
+159.7 um2. Every input is tied but one: the register's clock pin hangs on
+the register clock. With its clock tied, OpenSTA's ``check_setup`` counted
+the 40 spare registers of the first trial as unclocked register pins, which
+sign-off's ``constrained`` check does not accept, and neither case
+analysis nor ``set_disable_timing`` on the register cleared it. ``scripts/spare_cells.py`` passed every check on both routed
 databases: complete clusters, masters, inputs on ties of their own cluster
 (the register's clock on ``core_clk``), outputs open, at most 8 loads per
 tie, every cell ``FIRM``, and every cell with the master, place and
@@ -432,12 +436,19 @@ own clock. An OpenSTA session outside the flow loaded the power run's
 netlists, parasitics and idle trace for both builds and summed the top's
 instances by kind: the top's clock tree
 drew 4.09 mW against 3.10 mW in release 1.3, its registers 2.03 mW against
-2.02 mW, and its 54 spare registers on ``core_clk`` 0.40 mW. The tree has
-32 more buffers than in release 1.3. Both the spare registers spread along
-the band and the smaller leaf buffers changed it, and the run did not
-separate the two. The partitions' spare registers hang on the gated
-register clock and draw nothing in idle. Idle stays at a quarter of its
-limit.
+2.02 mW, and its 54 spare registers on ``core_clk`` 0.40 mW. Two trials of the top's clock-tree stage on this build's placed top
+separate the causes. With the spare registers taken off ``core_clk`` the
+tree held 522 buffers (10,166 um2) against 652 (11,460 um2) in the build,
+so reaching the 54 spare registers spread along the band costs 130 clock
+buffers. With the tree builder's own leaf buffers instead of
+``sg13g2_buf_4`` it held 653 buffers (12,862 um2). The partitions' spare
+registers hang on the gated register clock and draw nothing in idle. A
+third trial hung each of the top's spare registers on the clock of its
+nearest register (29 on ``core_clk``, the rest on the FIFO, merge, APB and
+BIST clocks) and built 620 buffers: most of the cost is the isolated sinks
+themselves, one leaf or branch for each, whatever clock they take. Idle
+stays at a quarter of its limit, and the build keeps the spare registers on
+``core_clk``.
 
 Sign-off and own checks
 -----------------------

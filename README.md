@@ -193,8 +193,10 @@ pattern check. How to use them is described in the integration notes
 - **The top's idle power grew** in main's build, from 2.8% to 3.8% of full
   load. In the idle window the top's clock tree drew 4.09 mW against
   3.10 mW in release 1.3, and its 54 spare registers on `core_clk`
-  0.40 mW. Both the spare registers along the band and the smaller leaf
-  buffers changed the tree, and the run did not separate the two.
+  0.40 mW. A trial of the tree without the spare registers on `core_clk`
+  built 130 fewer clock buffers, so most of the rise comes from reaching
+  them along the band; hanging each on its nearest register's clock saved
+  only 32 of them.
 - **Partition port-register skew** is 0.469 ns in main's build (0.313 ns in
   release 1.3), within 31 ps of the 0.5 ns that sign-off allows beside
   macros, since the clock leaves are now `sg13g2_buf_4`.
