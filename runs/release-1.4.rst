@@ -483,11 +483,50 @@ Each ran once on the working build, one after another, not inside one
   compares.
 - ``scripts/spare_cells.py`` on both routed databases: PASS.
 
+Hand-off, release runs and extra rules on the working build
+-----------------------------------------------------------
+
+These ran on the working build ahead of the release, each with its own
+output folder:
+
+- ``signoff run --release``: ``SIGNOFF PASS mrr_resolver: 30 passed`` and
+  ``SIGNOFF PASS mrr_top: 31 passed``.
+- The kit's extra DRC rules (``--only drc``, the top with ``-D
+  decks=extra``): PASS at both levels, partition in 1,029 s, top in
+  1,784 s, with the SRAMs and partitions as black boxes and density not
+  checked.
+- ``VIEW_JOBS=4 make handoff handoff-check``: the hand-off, the spare-cell
+  lists and reports included, was written, and its check **failed** on 8
+  items. The partition's views read within 0.010 ns of flat timing in every
+  mode, as in release 1.3, and the antenna figures pass. The top's own
+  Liberty views read at most 0.010 ns above sign-off for setup, but for
+  hold at ``scan_in[6]`` they read 0.033 ns above sign-off at slow and
+  0.026 ns at typical in all four modes, against the check's bound of
+  0.020 ns (0.017 ns at fast, within). At slow in ``func`` the two ports
+  beyond the bound are ``scan_in[6]`` (view 1.625 ns, sign-off 1.593 ns)
+  and ``scan_in[7]`` (1.698 and 1.666 ns); the next port reads 0.011 ns
+  above.
+  Release 1.3 read at most 0.012 ns. Both ports enter ``u_part1``, as its
+  chains 2 and 3, and the partition's clock spread widened with the smaller
+  leaf buffers (port-register skew 0.313 to 0.469 ns), which is the first
+  suspect; the cause was not found in this session.
+
+::
+
+   ports func slow hold: the view reads +0.033 ns above sign-off at scan_in[6], and 2 ports beyond 0.020 ns
+   ports func typ hold: the view reads +0.026 ns above sign-off at scan_in[6], and 2 ports beyond 0.020 ns
+   FAIL hand-off check: 8 failed
+
 What remains open
 -----------------
 
+- The hand-off check fails on the top's hold views at ``scan_in[6]``
+  (section above); it must pass before the clean run.
 - The clean run, the hand-off and its check, the release runs and the
-  extra DRC rules of release 1.4.
+  extra DRC rules of release 1.4 itself.
+- The top's idle power grew from 2.8% to 3.8% of full load, and the
+  partition's port-register skew to 0.469 ns (see *Power and drop* and
+  *Timing*).
 - Collapsed test coverage of the whole block stays at 97.96%, below 98%.
 - The top's farthest cells lie 1.1 mm from a spare, in the port strip over
   the partitions, which holds only port buffers, ties and diodes.

@@ -841,3 +841,23 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``release-1.4.rst``
+   * - ``signoff run --release`` and the kit's extra DRC rules on that build
+     - both
+     - release
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``release-1.4.rst``
+   * - hand-off and its check on that build: FAIL, the top's hold views at ``scan_in[6]`` 0.033 ns above sign-off
+     - both
+     - hand-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.4.rst``

@@ -186,10 +186,12 @@ pattern check. How to use them is described in the integration notes
 
 `signoff/pending` is empty: no limit is listed as pending. These remain:
 
-- **Release 1.4 is not released.** Main's working build passes sign-off
-  and every own check, but the clean `make signoff` of its commit, the
-  hand-off and its check, the release runs and the extra DRC rules have
-  not been run (`runs/release-1.4.rst`).
+- **Release 1.4 is not released.** Main's working build passes sign-off,
+  every own check, `signoff run --release` and the kit's extra DRC rules
+  at both levels, but its hand-off check fails: the top's own Liberty
+  views read hold at `scan_in[6]` up to 0.033 ns above sign-off at slow
+  and typical, against a bound of 0.020 ns. The clean `make signoff` of
+  the release has not been run (`runs/release-1.4.rst`).
 - **The top's idle power grew** in main's build, from 2.8% to 3.8% of full
   load. In the idle window the top's clock tree drew 4.09 mW against
   3.10 mW in release 1.3, and its 54 spare registers on `core_clk`
