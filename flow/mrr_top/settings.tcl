@@ -67,6 +67,9 @@ set spare_pitch 200.0
 # The spare registers hang on this register clock net
 set spare_clock core_clk
 set place_density 0.60
+# An input port's buffer farther than this from its pin after global placement is brought back to it (um). Left where
+# global placement put them, the buffers of scan_in[4] to scan_in[7] sat 900 um from their pins.
+set port_buffer_reach 100.0
 set repair_setup 1
 # Repair buffers dropped over a partition must reach the rows of the band, 960 um below its top edge, since the port
 # strip above is fenced for the histogram nets.

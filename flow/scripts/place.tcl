@@ -30,6 +30,49 @@ fence_cells
 set fences [lift_fences]
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 restore_fences $fences
+
+# Bring the input ports' buffers back to their pins
+# Global placement may leave a port's buffer anywhere on the line to its loads. The wire from the pin is then the
+# port's own load, which the level's timing view gives as a lumped pin capacitance without its resistance, so the
+# driver outside is timed into the whole capacitance. At the top the buffers of scan_in[4] to scan_in[7] sat 900 um
+# from their pins (0.17 pF each), and the top's view read their hold up to 0.033 ns above sign-off. A level that sets
+# port_buffer_reach (um) has each input's only buffer farther than that moved to the point of the core nearest its
+# pin, where detailed placement seats it; the wire repair then splits the buffer's own net.
+if {[info exists port_buffer_reach]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set moved 0
+  set farthest 0.0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+        || [$bterm getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] in {FIRM LOCKED COVER}
+        || [$buffer isDoNotTouch]} continue
+    set pin [$bterm getBBox]
+    set cell [$buffer getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set distance [expr {abs(($x - ([$cell xMin] + [$cell xMax]) / 2)) + abs(($y - ([$cell yMin] + [$cell yMax]) / 2))}]
+    if {$distance <= [dbu $port_buffer_reach]} continue
+    set x [expr {min(max($x - [$cell getDX] / 2, [$core xMin]), [$core xMax] - [$cell getDX])}]
+    set y [expr {min(max($y - [$cell getDY] / 2, [$core yMin]), [$core yMax] - [$cell getDY])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set farthest [expr {max($farthest, [ord::dbu_to_microns $distance])}]
+    incr moved
+  }
+  puts [format "Port buffers moved to their pins: %d, the farthest from %.0f um" $moved $farthest]
+}
 fence_cells
 estimate_parasitics -placement
 
