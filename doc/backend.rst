@@ -209,6 +209,28 @@ loads the SRAM's pin with 3.46 fF, and ``sg13g2_buf_8`` at the top), and
 repair then splits the net further. A read pin whose only load is
 its capture register beside the SRAM keeps its plain wire.
 
+Port buffers
+~~~~~~~~~~~~
+
+``buffer_ports`` puts a buffer behind every input port and in front of
+every output port before the timing-driven placement, and global placement
+may leave such a buffer anywhere on the line from the pin to its loads.
+The wire from an input pin to its buffer is then part of the port's own
+load, which a level's timing view can only give as a lumped pin
+capacitance: the driver outside is timed into the whole capacitance,
+without the wire's resistance, and reads a later, slower edge than in
+sign-off. At the top of the first build of release 1.4 the buffers of
+``scan_in[4]`` to ``scan_in[7]`` sat 907 to 924 um from their pins, each
+pin carried 0.10 to 0.17 pF, and the top's view read hold at
+``scan_in[6]`` 0.033 ns above sign-off. A level that sets
+``port_buffer_reach`` (the top: 100 um) has, after the timing-driven
+placement, each input's only buffer that lies farther from its pin moved
+to the point of the core nearest the pin; detailed placement seats it and
+the wire repair splits the buffer's own net. The partition leaves its port
+buffers where placement puts them; its views are judged against flat
+timing of the top. Output buffers stay where placement puts them at both
+levels, since an output's arcs drive the wire to the pin.
+
 Ties and spare cells
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -755,6 +755,14 @@ SDCs do. The arcs hold the clock latency inside the block, and the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin
 give the spread of that latency over the top's own registers.
 
+An input's pin capacitance is its wire inside the block up to its buffer,
+which lies within 100 um of the pin (*Back end*, section *Port buffers*),
+and the buffer's input: at most 0.018 pF in the working build of release
+1.4. Three pins carry more: ``core_clk`` (0.076 pF) and ``apb_pclk``
+(0.063 pF), which drive the clock trees' roots, and ``test_mode``
+(1.04 pF), which reaches the partitions' drivers and the clock gates
+without a buffer and is held constant in every mode.
+
 Time the block in each mode with that mode's hand-off SDC, or at least its
 case analysis and exceptions. Four pins have arcs of their own in some
 modes, selected by ``when`` conditions on ``test_mode``, ``scan_en`` and

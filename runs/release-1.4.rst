@@ -6,11 +6,23 @@ cause and spends part of it on spare cells for metal-only fixes. The RTL
 and the testbench are those of release 1.3, and nothing here changes the
 function.
 
-This record covers the working build of commit 47ccd71, which carries every
-change below. The clean run that releases 1.4 (``make signoff`` on a fresh
-clone with an empty ``build/``), its hand-off, release runs and extra DRC
-have not been run yet; the commit that releases 1.4 will be named here with
-them.
+Release 1.4 is to be the design of commit 2202f1d. ``make -j2 signoff``
+on a fresh clone of that commit, with an empty ``build/``, rebuilt both
+levels and ended ``SIGNOFF PASS`` at both; at this commit its last own
+checks (power, IR maps, SRAM enables) were still running (section *Clean
+run*). On its build ``signoff run --release`` passed at both levels, the
+kit's extra DRC rules passed in the partition, and the hand-off check
+passed (section *Release runs, extra rules and hand-off of the
+release*).
+
+The record first covers the working build of commit 47ccd71, which carries
+the area recovery and the spare cells, and whose hand-off check failed on
+the top's views at two scan inputs. Commit f1bf495 brings the top's input
+port buffers back to their pins (section *The top's input port buffers*)
+and commit 2202f1d renews the runs table; the partition is unchanged by
+them, byte for byte. Figures in the tables of *Area by origin*, *Timing*
+and *Power and drop* are the clean run's unless a column names another
+build.
 
 Where the area went in release 1.3
 ----------------------------------
@@ -18,8 +30,9 @@ Where the area went in release 1.3
 ``make area-table`` (``scripts/area_origin.py``) splits each level's cells
 and area by origin from the stage databases and logs, and checks that the
 rows add up to the databases and to the sign-off run's figures. The tables
-of release 1.3 are in ``runs/area/release-1.3/``, those of this build in
-``runs/area/working-47ccd71/``. The largest origins beyond the RTL's own
+of release 1.3 are in ``runs/area/release-1.3/``, those of the working
+build in ``runs/area/working-47ccd71/`` and those of the clean run of
+release 1.4 in ``runs/area/release-1.4/``. The largest origins beyond the RTL's own
 logic were:
 
 .. list-table::
@@ -206,12 +219,12 @@ differ from its total by 2 um2.
      - 4,623
      - 7,650
      - 9,827
-     - 8,194
+     - 8,232
    * - placement repair: wire length
      - 6,804
      - 5,714
      - 39,986
-     - 19,078
+     - 18,993
    * - clock tree
      - 23,146
      - 16,816
@@ -221,22 +234,22 @@ differ from its total by 2 um2.
      - 10,242
      - 10,086
      - 7,508
-     - 6,581
+     - 6,613
    * - antenna diodes
      - 1,796
      - 1,829
      - 2,504
-     - 3,642
+     - 3,598
    * - other (partition drivers, timing repair, clock gates, ECO)
      - 492
      - 438
      - 5,269
-     - 5,545
+     - 5,764
    * - **before spare cells**
      - **566,002**
      - **536,348** (-5.24%)
      - **222,030**
-     - **192,796** (-13.17%)
+     - **192,958** (-13.09%)
    * - spare cells
      - 0
      - 13,731
@@ -246,10 +259,14 @@ differ from its total by 2 um2.
      - 566,002
      - 550,079
      - 222,030
-     - 201,418
+     - 201,580
 
 Both levels meet the aim of at least 3% less area before spare cells
-(partition at most 549,000 um2, top at most 215,300 um2). The partition's
+(partition at most 549,000 um2, top at most 215,300 um2). The top's column
+is the clean run's; in the working build of commit 47ccd71 the top held
+192,796 um2 before spares (-13.17%). Bringing the input port buffers to
+their pins (section *The top's input port buffers*) cost 162 um2 in all
+(201,580 against 201,418 um2). The partition's
 slew repair grew by 3,021 um2 and its fanout repair by 1,357 um2 with the
 new placement; the tables do not tell which nets moved.
 
@@ -327,22 +344,22 @@ Timing
      - +0.081 ns
      - +0.081 ns
      - +0.087 ns
-     - +0.083 ns
+     - +0.080 ns
    * - capture setup at slow
      - +20.829 ns
      - +20.457 ns
      - +13.843 ns
-     - +13.513 ns
+     - +13.737 ns
    * - register clock latency at slow
      - 2.156 ns
      - 2.066 ns
      - 4.183 ns
-     - 4.324 ns
+     - 4.329 ns
    * - port-register skew
      - 0.313 ns
      - 0.469 ns
      - 0.346 ns
-     - 0.421 ns
+     - 0.441 ns
 
 ``make functional-paths`` names each level's worst path in ``func`` on the
 layout and parasitics of its sign-off run, and the worst one that neither
@@ -355,12 +372,12 @@ starts at a scan input nor ends at a scan output:
      - Worst path
      - Worst functional path
    * - top, setup at slow
-     - ``scan_in[3]`` to ``u_part0/scan_in[3]``, +0.177 ns
-     - ``A_DOUT[30]`` of the west FIFO SRAM to
-       ``u_mbist.u_engine.first_captured[30]``, +0.182 ns
+     - ``u_fifo_west.in_ready[1]`` to ``u_fifo_west.write_data[24]``,
+       +0.177 ns
+     - the same
    * - top, hold at fast
      - ``u_fifo_east.write_data[43]`` to ``A_DIN[43]`` of the east FIFO
-       SRAM, +0.083 ns
+       SRAM, +0.080 ns
      - the same
    * - partition, setup at slow
      - ``A_DOUT[0]`` of ``u_hist_ram0`` to ``u_mbist.first_captured[0]``,
@@ -370,8 +387,13 @@ starts at a scan input nor ends at a scan output:
      - ``u_west_sender.out_data[32]`` to ``west_out_data[32]``, +0.081 ns
      - the same
 
-At the top one endpoint on a scan path ranks above the worst functional
-path. The scan inputs are timed at the functional period because the scan
+These are the clean run's paths. In the working build of commit 47ccd71
+the top's worst path was a scan path, ``scan_in[3]`` to
+``u_part0/scan_in[3]`` at +0.177 ns, one endpoint above the worst
+functional path (``A_DOUT[30]`` of the west FIFO SRAM to
+``u_mbist.u_engine.first_captured[30]``, +0.182 ns). In the clean run no
+scan path ranks above the worst functional path at either level. The
+scan inputs are still timed at the functional period, because the scan
 flop's setup check on its scan data input does not depend on the scan
 enable; the partition's views were left as they are, so the top keeps
 budgeting its scan inputs at 3.6 ns in every mode.
@@ -486,8 +508,8 @@ Each ran once on the working build, one after another, not inside one
 Hand-off, release runs and extra rules on the working build
 -----------------------------------------------------------
 
-These ran on the working build ahead of the release, each with its own
-output folder:
+These ran on the working build of commit 47ccd71 ahead of the release,
+each with its own output folder:
 
 - ``signoff run --release``: ``SIGNOFF PASS mrr_resolver: 30 passed`` and
   ``SIGNOFF PASS mrr_top: 31 passed``.
@@ -507,15 +529,170 @@ output folder:
   and ``scan_in[7]`` (1.698 and 1.666 ns); the next port reads 0.011 ns
   above.
   Release 1.3 read at most 0.012 ns. Both ports enter ``u_part1``, as its
-  chains 2 and 3, and the partition's clock spread widened with the smaller
-  leaf buffers (port-register skew 0.313 to 0.469 ns), which is the first
-  suspect; the cause was not found in this session.
+  chains 2 and 3. The partition's wider clock spread, the first suspect,
+  was not the cause; the next section gives it.
 
 ::
 
    ports func slow hold: the view reads +0.033 ns above sign-off at scan_in[6], and 2 ports beyond 0.020 ns
    ports func typ hold: the view reads +0.026 ns above sign-off at scan_in[6], and 2 ports beyond 0.020 ns
    FAIL hand-off check: 8 failed
+
+The top's input port buffers
+----------------------------
+
+The hand-off check of the first working build (commit 47ccd71) failed on 8
+items: the top's own Liberty views read hold at ``scan_in[6]`` and
+``scan_in[7]`` 0.033 ns above sign-off at slow and 0.026 ns at typical in
+all four modes, against the check's bound of 0.020 ns (``scan_in[6]`` at
+slow in ``func``: view 1.625 ns, sign-off 1.593 ns).
+
+The cause was the pin capacitance that the characterization wrote for these
+inputs: ``scan_in[4]`` to ``scan_in[7]`` carried 0.101, 0.112, 0.174 and
+0.173 pF (release 1.3: 0.008 to 0.016 pF; no other input of the build
+above 0.05 pF beside the clock pins and ``test_mode``). Their buffers from
+``buffer_ports`` sat 907 to 924 um from their pins, on the line to
+``u_part1``, where release 1.3 had them 53 to 74 um away. The view gives
+that wire as one lumped capacitance, so the harness's driver is timed into
+all of it without the wire's resistance and reaches the pin later than in
+sign-off, which is optimistic for hold. 45 of the top's 429 port buffers
+lay more than 100 um from their pins (23 in release 1.3), 15 of them on
+inputs.
+
+The fix (commit f1bf495): after the timing-driven global placement, a level
+that sets ``port_buffer_reach`` has each input's only buffer that lies
+farther from its pin moved to the point of the core nearest the pin, and
+detailed placement seats it; the top sets 100 um (*Back end*, section
+*Port buffers*). 15 buffers moved, the farthest from 925 um. The
+partition does not set it, and its placement was byte-identical. The top's
+setup at global route read +0.086 ns (+0.101 ns before), with no overflow.
+On the working build the top's sign-off run passed with setup +0.177 ns
+and hold +0.080 ns, 201,580 um2 and 194.25 mW; ``record`` failed on
+excepted endpoints (3,660 against 3,672 recorded) until ``--record``
+renewed ``runs/signoff.csv`` (commit 2202f1d). In that build every input's
+buffer lies within 99 um of its pin, ``scan_in[4]`` to ``scan_in[7]``
+carry 0.0055 to 0.0062 pF, and ``handoff_check.py --ports-only`` passed:
+the view read no port more than 0.010 ns above sign-off. Output buffers
+were left where placement puts them (up to 735 um from the pin, at
+``mbist_fail[9]``), since an output's arcs drive the wire to its pin.
+
+Clean run
+---------
+
+The runs table (``runs/signoff.csv``) was committed first, with the top's
+figures of ``signoff run --record`` on the working build after the fix
+(commit 2202f1d). ``make -j2 signoff`` then ran on a fresh clone of commit
+2202f1d with an empty ``build/`` folder, started at 01:51:03 UTC, and
+nothing in the clone was edited while it ran. An earlier clean run of
+commit f1bf495 was stopped during the top's routing, once the working
+build's top sign-off had failed ``record`` on the old runs table.
+
+::
+
+   SIGNOFF PASS mrr_resolver: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS outline: utilization 55.83% placed, 58.18% routed; die 1440.00 x 960.12 um (1.4998); channels 29.76 29.76 29.76 um
+   PASS flat timing of mrr_top: setup WNS +0.177 ns (func slow), hold WNS +0.078 ns (func fast), 8 sessions
+   four-state: PASS
+   scan shift: PASS
+   march: PASS
+   atpg: wrote 1640 patterns to build/atpg/flat in 180.6 s
+   atpg: wrote 1077 patterns to build/atpg/partition in 39.0 s
+   atpg check: clean run: 1640 patterns, 1911257 cycles, 29225684 compares, 0 mismatches in 0 patterns, 451 s, 4236 cycles/s on 4 threads
+   atpg check: flipped bit: scan_out[13] unload character 976 of pattern 920, 1 mismatch in pattern 920
+   atpg check: detected sample: 200 faults (seed 1, stratified: detected_chain 50, detected_sim 150), 200 failed a pattern, 0 did not, 95 s
+   atpg check: untestable sample: 40 faults (spare 10, untestable_redundant 10, untestable_tied 10, untestable_unused 10), [...] 40 passed, 0 failed, 333 s
+   atpg check: PASS
+
+At this commit the clean run's power, IR-map and SRAM-enable checks, the
+last of ``make signoff``, were still running, so its exit status is not
+yet known.
+
+The clean build equals the working build after the fix: every database of
+both levels from synthesis to the final one, the final DEF, the
+partition's abstract and views, and the top's hand-off Liberty views, LEF
+and netlists compare byte for byte. The partition is also byte for byte
+the one of the working build of commit 47ccd71.
+
+Stuck-at patterns of the clean run: 1,640 patterns (1,634 in the working
+build of commit 47ccd71, whose top netlist differed in its port buffers),
+75.03 ms at 25 MHz. Test coverage of the whole block 98.31% (collapsed
+97.96%), the partition alone 98.43% (98.10%), ``u_part0`` to ``u_part3``
+98.41% to 98.43%, the top's own cells 96.81%. Fault coverage of the whole
+block 92.36% (collapsed 90.56%) with the spare cells' faults and 95.42%
+(94.09%) without them.
+
+.. list-table:: Stage times of the clean run, with two make jobs, beside the working build's runs
+   :header-rows: 1
+
+   * - Stage
+     - Partition, s
+     - Top, s
+   * - synthesis
+     - 49
+     - 17
+   * - scan insertion
+     - 92
+     - 24
+   * - placement
+     - 158
+     - 434
+   * - clock tree
+     - 90
+     - 56
+   * - global route
+     - 239
+     - 593
+   * - routing
+     - 1,311
+     - 1,230
+   * - ECO, three rounds
+     - 840
+     - 1,141
+   * - views (extraction, abstract, characterization)
+     - 272
+     - \-
+
+The stage times ran long against release 1.3's clean run (routing 1,185
+and 718 s) because the working build's top rebuild, its sign-off runs and
+its hand-off views ran on the same machine at the same time, and from the
+top's sign-off on the release runs, the extra rules and the hand-off views
+below ran beside the own checks.
+
+Release runs, extra rules and hand-off of the release
+-----------------------------------------------------
+
+Each of these ran on the clean run's build with its own output folder,
+started once both of its sign-off runs had ended and beside the own checks
+of ``make signoff``:
+
+- ``signoff run signoff/mrr_resolver.toml --release --out
+  build/release/mrr_resolver``, then the top's: ``SIGNOFF PASS
+  mrr_resolver: 30 passed; not applicable: frozen, rebuilt, levels,
+  faults`` and ``SIGNOFF PASS mrr_top: 31 passed; not applicable: frozen,
+  rebuilt, faults``. They note what they leave out, as in release 1.3: the
+  kit's extra rules ("this is a release of over 10,000 cells"), density,
+  the inside of the partition and of the kit's SRAMs, scan-chain paths in
+  crossings and equivalence (``scan_en`` held at 0), and glitch power.
+- ``signoff run signoff/mrr_resolver.toml --only drc --out
+  build/drc-extra-resolver`` (a partition run that is not a release runs
+  the extra rules with the main deck): ``PASS drc 3 of 3 items passed,
+  2614 s``, with the kit's SRAMs as black boxes and density not checked.
+- ``signoff run signoff/mrr_top.toml -D decks=extra --only drc --out
+  build/drc-extra-top``: still running at this commit.
+- The hand-off views: ``VIEW_JOBS=3 make handoff-resolver`` once the
+  partition's sign-off had ended, then ``VIEW_JOBS=3 make handoff-top``.
+  The check, the command of ``make handoff-check`` with ``--jobs 4``
+  (``scripts/handoff_check.py --handoff build/handoff --build build
+  --signoff-out build/signoff --jobs 4``), ran on these views before the
+  stuck-at patterns were copied into the hand-off, which the check does
+  not read: ``PASS hand-off check: 0 failed``. The partition's views read
+  no endpoint more than 0.009 ns above flat timing; the top's views read
+  no port more than 0.010 ns above sign-off (``hist0_sof`` for setup and
+  ``scan_out[2]`` for hold at slow in ``func``), where the working build of
+  commit 47ccd71 had read 0.033 ns; the views that the top's flow and
+  sign-off read are identical to the hand-off's; both abstracts match
+  their GDS, and their antenna figures pass against each level's DEF.
 
 What remains open
 -----------------

@@ -32,8 +32,11 @@ working build ended `SIGNOFF PASS` at both levels: the partition holds
 and the top 192,796 um2 (13.2% less), with setup +0.326 ns and +0.177 ns
 and hold +0.081 ns and +0.083 ns. The partition carries 86 spare clusters
 on a 119 um grid and places at 55.83%; the top carries 54 in its band.
-Release 1.4 is not yet released: its clean run, hand-off, release runs and
-extra DRC have not been run.
+The hand-off check of that build failed on the top's views at two scan
+inputs, whose buffers sat 900 um from their pins; commit f1bf495 brings
+the top's input port buffers back to their pins, and the clean run of
+commit 2202f1d is under way: both levels `SIGNOFF PASS`, release runs and
+hand-off check passed, its last own checks still running at this commit.
 
 Release 1.3 keeps the RTL and the testbench of release 1.2. It adds
 stuck-at test patterns for the whole block: the specification's *Scan
@@ -186,12 +189,10 @@ pattern check. How to use them is described in the integration notes
 
 `signoff/pending` is empty: no limit is listed as pending. These remain:
 
-- **Release 1.4 is not released.** Main's working build passes sign-off,
-  every own check, `signoff run --release` and the kit's extra DRC rules
-  at both levels, but its hand-off check fails: the top's own Liberty
-  views read hold at `scan_in[6]` up to 0.033 ns above sign-off at slow
-  and typical, against a bound of 0.020 ns. The clean `make signoff` of
-  the release has not been run (`runs/release-1.4.rst`).
+- **Release 1.4 is not yet released.** The clean run of commit 2202f1d
+  had passed sign-off at both levels, the release runs and the hand-off
+  check, but its last own checks and the top's extra DRC were still
+  running at this commit (`runs/release-1.4.rst`).
 - **The top's idle power grew** in main's build, from 2.8% to 3.8% of full
   load. In the idle window the top's clock tree drew 4.09 mW against
   3.10 mW in release 1.3, and its 54 spare registers on `core_clk`
