@@ -757,7 +757,7 @@ give the spread of that latency over the top's own registers.
 
 An input's pin capacitance is its wire inside the block up to its buffer,
 which lies within 100 um of the pin (*Back end*, section *Port buffers*),
-and the buffer's input: at most 0.018 pF in the working build of release
+and the buffer's input: at most 0.018 pF in the clean build of release
 1.4. Three pins carry more: ``core_clk`` (0.076 pF) and ``apb_pclk``
 (0.063 pF), which drive the clock trees' roots, and ``test_mode``
 (1.04 pF), which reaches the partitions' drivers and the clock gates
@@ -797,7 +797,7 @@ top view check, the highest difference (the view's slack less sign-off's)
 and the pessimism (sign-off's slack less the view's), whose median is
 negative where most ports read optimistic.
 
-.. list-table:: Top's views against the top's sign-off timing, by port (top view check)
+.. list-table:: Top's views against the top's sign-off timing, by port (clean build of release 1.4)
    :header-rows: 1
 
    * - Mode
@@ -811,173 +811,173 @@ negative where most ports read optimistic.
      - slow
      - setup
      - 428
-     - +0.011
-     - 0.013
-     - -0.0112
+     - +0.010
+     - 0.012
+     - -0.0100
    * - func
      - slow
      - hold
      - 426
-     - +0.012
-     - 0.013
-     - +0.0126
+     - +0.010
+     - 0.011
+     - +0.0113
    * - func
      - typ
      - setup
      - 428
-     - +0.006
+     - +0.007
      - 0.007
-     - -0.0062
+     - -0.0060
    * - func
      - typ
+     - hold
+     - 426
+     - +0.006
+     - 0.008
+     - +0.0068
+   * - func
+     - fast
+     - setup
+     - 428
+     - +0.008
+     - 0.008
+     - -0.0073
+   * - func
+     - fast
      - hold
      - 426
      - +0.007
-     - 0.007
-     - +0.0070
-   * - func
-     - fast
-     - setup
-     - 428
-     - +0.008
-     - 0.009
-     - -0.0077
-   * - func
-     - fast
-     - hold
-     - 426
-     - +0.008
-     - 0.009
-     - +0.0086
+     - 0.008
+     - +0.0081
    * - shift
      - slow
      - setup
      - 429
-     - +0.011
-     - 0.013
-     - -0.0112
+     - +0.010
+     - 0.012
+     - -0.0100
    * - shift
      - slow
      - hold
      - 427
-     - +0.012
-     - 0.013
-     - +0.0126
+     - +0.010
+     - 0.011
+     - +0.0113
    * - shift
      - typ
      - setup
      - 429
-     - +0.006
+     - +0.007
      - 0.007
-     - -0.0062
+     - -0.0060
    * - shift
      - typ
+     - hold
+     - 427
+     - +0.006
+     - 0.008
+     - +0.0068
+   * - shift
+     - fast
+     - setup
+     - 429
+     - +0.008
+     - 0.008
+     - -0.0073
+   * - shift
+     - fast
      - hold
      - 427
      - +0.007
-     - 0.007
-     - +0.0070
-   * - shift
-     - fast
-     - setup
-     - 429
-     - +0.008
-     - 0.009
-     - -0.0077
-   * - shift
-     - fast
-     - hold
-     - 427
-     - +0.008
-     - 0.009
-     - +0.0086
+     - 0.008
+     - +0.0081
    * - capture
      - slow
      - setup
      - 428
-     - +0.011
-     - 0.013
-     - -0.0112
+     - +0.010
+     - 0.012
+     - -0.0100
    * - capture
      - slow
      - hold
      - 426
-     - +0.012
-     - 0.013
-     - +0.0126
+     - +0.010
+     - 0.011
+     - +0.0113
    * - capture
      - typ
      - setup
      - 428
-     - +0.006
+     - +0.007
      - 0.007
-     - -0.0062
+     - -0.0060
    * - capture
      - typ
+     - hold
+     - 426
+     - +0.006
+     - 0.008
+     - +0.0068
+   * - capture
+     - fast
+     - setup
+     - 428
+     - +0.008
+     - 0.008
+     - -0.0073
+   * - capture
+     - fast
      - hold
      - 426
      - +0.007
-     - 0.007
-     - +0.0070
-   * - capture
-     - fast
-     - setup
-     - 428
-     - +0.008
-     - 0.009
-     - -0.0077
-   * - capture
-     - fast
-     - hold
-     - 426
-     - +0.008
-     - 0.009
-     - +0.0086
+     - 0.008
+     - +0.0081
    * - mbist
      - slow
      - setup
      - 429
-     - +0.011
-     - 0.013
-     - -0.0112
+     - +0.010
+     - 0.012
+     - -0.0100
    * - mbist
      - slow
      - hold
      - 427
-     - +0.012
-     - 0.013
-     - +0.0126
+     - +0.010
+     - 0.011
+     - +0.0113
    * - mbist
      - typ
      - setup
      - 429
-     - +0.006
+     - +0.007
      - 0.007
-     - -0.0062
+     - -0.0060
    * - mbist
      - typ
+     - hold
+     - 427
+     - +0.006
+     - 0.008
+     - +0.0068
+   * - mbist
+     - fast
+     - setup
+     - 429
+     - +0.008
+     - 0.008
+     - -0.0073
+   * - mbist
+     - fast
      - hold
      - 427
      - +0.007
-     - 0.007
-     - +0.0070
-   * - mbist
-     - fast
-     - setup
-     - 429
-     - +0.008
-     - 0.009
-     - -0.0077
-   * - mbist
-     - fast
-     - hold
-     - 427
-     - +0.008
-     - 0.009
-     - +0.0086
+     - 0.008
+     - +0.0081
 
-The view reads no port more than 0.012 ns above sign-off. In every mode
-and corner the inputs' setup and the outputs' hold read 6 to 12 ps high,
+The view reads no port more than 0.010 ns above sign-off. In every mode
+and corner the inputs' setup and the outputs' hold read 6 to 10 ps high,
 and the inputs' hold and the outputs' setup as much low, which points to a
 clock that reaches the view's registers later than in the routed top. The harness's driver sees
 the clock pin as one lumped capacitance, which is the
@@ -1012,10 +1012,12 @@ pin to 0.60 ns, the ends of their tables.
 
 Against flat timing of the top with four partition netlists, in func, shift,
 capture and mbist at slow and fast, the top timed on these views read no
-endpoint more than 0.010 ns above flat timing, against a bound of
-0.020 ns. The median and worst pessimism of each mode and corner are in the
-run record *Release 1.3*, section *Release runs, extra rules and hand-off of
-the release*. The remaining
+endpoint more than 0.009 ns above flat timing in the clean build of
+release 1.4, against a bound of 0.020 ns. The median and worst pessimism
+of each mode and corner are in the hand-off check's report
+(``build/handoff/check.txt``); those of release 1.3 are in the run record
+*Release 1.3*, section *Release runs, extra rules and hand-off of the
+release*. The remaining
 optimism comes from the clock pin, which the top's driver sees as a lumped
 capacitance. Keep 0.02 ns at the partition's pins if you time the top on the
 views alone.

@@ -10,10 +10,9 @@ Release 1.4 is to be the design of commit 2202f1d. ``make -j2 signoff``
 on a fresh clone of that commit, with an empty ``build/``, rebuilt both
 levels and ended ``SIGNOFF PASS`` at both; at this commit its last own
 checks (power, IR maps, SRAM enables) were still running (section *Clean
-run*). On its build ``signoff run --release`` passed at both levels, the
-kit's extra DRC rules passed in the partition, and the hand-off check
-passed (section *Release runs, extra rules and hand-off of the
-release*).
+run*). On its build ``signoff run --release``, the kit's extra DRC rules
+and the hand-off check passed at both levels (section *Release runs, extra
+rules and hand-off of the release*).
 
 The record first covers the working build of commit 47ccd71, which carries
 the area recovery and the spare cells, and whose hand-off check failed on
@@ -679,7 +678,8 @@ of ``make signoff``:
   the extra rules with the main deck): ``PASS drc 3 of 3 items passed,
   2614 s``, with the kit's SRAMs as black boxes and density not checked.
 - ``signoff run signoff/mrr_top.toml -D decks=extra --only drc --out
-  build/drc-extra-top``: still running at this commit.
+  build/drc-extra-top``: ``PASS drc 3 of 3 items passed, 4489 s``, with the partitions and the
+  FIFO SRAMs as black boxes and density not checked.
 - The hand-off views: ``VIEW_JOBS=3 make handoff-resolver`` once the
   partition's sign-off had ended, then ``VIEW_JOBS=3 make handoff-top``.
   The check, the command of ``make handoff-check`` with ``--jobs 4``

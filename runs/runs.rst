@@ -861,3 +861,83 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``release-1.4.rst``
+   * - top's input port buffers brought to their pins (commit f1bf495)
+     - top
+     - placement
+     - +0.158
+     - 0
+     - \-
+     - \-
+     - \-
+     - 173,600
+     - ``release-1.4.rst``
+   * - the same build, global route
+     - top
+     - global route
+     - +0.086
+     - 0
+     - +0.028 (fast)
+     - 0
+     - \-
+     - \-
+     - ``release-1.4.rst``
+   * - the same build, routed before ECO
+     - top
+     - detailed route
+     - +0.114
+     - 0
+     - -0.017 (fast)
+     - 0
+     - 0
+     - \-
+     - ``release-1.4.rst``
+   * - sign-off of that build (``--record``, commit 2202f1d)
+     - top
+     - sign-off
+     - +0.177
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 201,580
+     - ``release-1.4.rst``
+   * - the top's views against its sign-off, port by port, on that build: PASS, within 0.010 ns
+     - top
+     - hand-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.4.rst``
+   * - clean ``make -j2 signoff`` of commit 2202f1d
+     - partition
+     - sign-off
+     - +0.326
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 550,079
+     - ``release-1.4.rst``
+   * - the same clean run
+     - top
+     - sign-off
+     - +0.177
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 201,580
+     - ``release-1.4.rst``
+   * - ``signoff run --release``, the kit's extra DRC rules and the hand-off check on the clean build
+     - both
+     - release
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``release-1.4.rst``

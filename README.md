@@ -35,8 +35,9 @@ on a 119 um grid and places at 55.83%; the top carries 54 in its band.
 The hand-off check of that build failed on the top's views at two scan
 inputs, whose buffers sat 900 um from their pins; commit f1bf495 brings
 the top's input port buffers back to their pins, and the clean run of
-commit 2202f1d is under way: both levels `SIGNOFF PASS`, release runs and
-hand-off check passed, its last own checks still running at this commit.
+commit 2202f1d is under way: both levels `SIGNOFF PASS`, release runs,
+extra DRC rules and hand-off check passed, its last own checks still
+running at this commit.
 
 Release 1.3 keeps the RTL and the testbench of release 1.2. It adds
 stuck-at test patterns for the whole block: the specification's *Scan
@@ -190,8 +191,8 @@ pattern check. How to use them is described in the integration notes
 `signoff/pending` is empty: no limit is listed as pending. These remain:
 
 - **Release 1.4 is not yet released.** The clean run of commit 2202f1d
-  had passed sign-off at both levels, the release runs and the hand-off
-  check, but its last own checks and the top's extra DRC were still
+  had passed sign-off at both levels, the release runs, the extra DRC
+  rules and the hand-off check, but its last own checks were still
   running at this commit (`runs/release-1.4.rst`).
 - **The top's idle power grew** in main's build, from 2.8% to 3.8% of full
   load. In the idle window the top's clock tree drew 4.09 mW against
