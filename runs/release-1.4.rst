@@ -6,13 +6,13 @@ cause and spends part of it on spare cells for metal-only fixes. The RTL
 and the testbench are those of release 1.3, and nothing here changes the
 function.
 
-Release 1.4 is to be the design of commit 2202f1d. ``make -j2 signoff``
-on a fresh clone of that commit, with an empty ``build/``, rebuilt both
-levels and ended ``SIGNOFF PASS`` at both; at this commit its last own
-checks (power, IR maps, SRAM enables) were still running (section *Clean
-run*). On its build ``signoff run --release``, the kit's extra DRC rules
-and the hand-off check passed at both levels (section *Release runs, extra
-rules and hand-off of the release*).
+Release 1.4 is the design of commit 2202f1d. ``make -j2 signoff`` on a
+fresh clone of that commit, with an empty ``build/``, rebuilt both levels,
+ended ``SIGNOFF PASS`` at both, passed every own check with the stuck-at
+patterns and their gate-level check, and exited 0 (section *Clean run*).
+On its build ``signoff run --release``, the kit's extra DRC rules and the
+hand-off check passed at both levels (section *Release runs, extra rules
+and hand-off of the release*).
 
 The record first covers the working build of commit 47ccd71, which carries
 the area recovery and the spare cells, and whose hand-off check failed on
@@ -412,12 +412,12 @@ Power and drop
      - 48.82 mW
      - 45.47 mW
      - 207.27 mW
-     - 194.27 mW
+     - 194.25 mW
    * - of it, clock network
      - 15.92 mW
      - 12.07 mW
      - 6.01 mW
-     - 6.09 mW
+     - 6.07 mW
    * - static drop (sign-off)
      - 0.088%
      - 0.080%
@@ -438,18 +438,18 @@ of the gate-level simulation) reads:
      - 1.4, ratio (limit)
    * - full load
      - 185.17 mW
-     - 172.56 mW
-     - 12.14 mW
+     - 172.54 mW
+     - 12.12 mW
      - \-
    * - partial load
      - 51.57 mW
-     - 49.52 mW
-     - 9.28 mW
+     - 49.49 mW
+     - 9.25 mW
      - 28.7% (35%)
    * - idle
      - 5.22 mW
-     - 6.62 mW
-     - 6.58 mW
+     - 6.60 mW
+     - 6.57 mW
      - 3.8% (15%)
 
 The idle figure rose while every other one fell. It is almost all the top's
@@ -603,9 +603,14 @@ build's top sign-off had failed ``record`` on the old runs table.
    atpg check: untestable sample: 40 faults (spare 10, untestable_redundant 10, untestable_tied 10, untestable_unused 10), [...] 40 passed, 0 failed, 333 s
    atpg check: PASS
 
-At this commit the clean run's power, IR-map and SRAM-enable checks, the
-last of ``make signoff``, were still running, so its exit status is not
-yet known.
+   SRAM ENABLE PASS: 26 of 26 rules hold, 6793 idle cycles and 33238 partial-load cycles checked
+   POWER PASS: full 172.54 mW, idle 3.8% (max 15), partial 28.7% (max 35)
+   IR MAPS PASS: full load mrr_resolver 0.082% (max 0.32), mrr_top 0.751% (max 1.28)
+   make signoff exit 0 at 2026-12-27T05:27:24Z
+
+Both levels ended ``SIGNOFF PASS``, the ``record`` check included, every
+own check passed, the patterns were generated and checked on the routed
+netlists, and ``make signoff`` exited 0, 216 minutes after the start.
 
 The clean build equals the working build after the fix: every database of
 both levels from synthesis to the final one, the final DEF, the
@@ -652,6 +657,12 @@ block 92.36% (collapsed 90.56%) with the spare cells' faults and 95.42%
      - 272
      - \-
 
+.. image:: img/release-1.4-partition-routed.png
+   :width: 600
+
+.. image:: img/release-1.4-top-routed.png
+   :width: 900
+
 The stage times ran long against release 1.3's clean run (routing 1,185
 and 718 s) because the working build's top rebuild, its sign-off runs and
 its hand-off views ran on the same machine at the same time, and from the
@@ -693,14 +704,12 @@ of ``make signoff``:
   commit 47ccd71 had read 0.033 ns; the views that the top's flow and
   sign-off read are identical to the hand-off's; both abstracts match
   their GDS, and their antenna figures pass against each level's DEF.
+  The stuck-at patterns and their reports were then copied into the
+  hand-off by ``make handoff`` once ``make signoff`` had ended.
 
 What remains open
 -----------------
 
-- The hand-off check fails on the top's hold views at ``scan_in[6]``
-  (section above); it must pass before the clean run.
-- The clean run, the hand-off and its check, the release runs and the
-  extra DRC rules of release 1.4 itself.
 - The top's idle power grew from 2.8% to 3.8% of full load, and the
   partition's port-register skew to 0.469 ns (see *Power and drop* and
   *Timing*).
@@ -708,3 +717,10 @@ What remains open
 - The top's farthest cells lie 1.1 mm from a spare, in the port strip over
   the partitions, which holds only port buffers, ties and diodes.
 - The scan inputs are still timed in ``func`` and ``mbist``.
+- Only the top's input port buffers are brought back to their pins. The
+  top's output buffers lie up to 735 um from their pins, and the
+  partition's port buffers up to 315 um (inputs) and 520 um (outputs);
+  their views are within the hand-off check's bounds.
+- The top's global-route repair ran 20 minutes in trials on release 1.3's
+  partition views against 3 minutes for release 1.3's own script; the
+  cause was not found (593 s in the clean run).

@@ -9,35 +9,35 @@ neighboring pixels. Four copies of the hardened partition `mrr_resolver`
 sit in a row in the top level `mrr_top`, which merges their results and
 holds the APB register file, power control, memory BIST and test access.
 
-![Routed partition mrr_resolver, release 1.3](runs/img/release-1.3-partition-routed.png)
+![Routed partition mrr_resolver, release 1.4](runs/img/release-1.4-partition-routed.png)
 
-**Status: release 1.3, signed off at both levels.**
-The current design is **release 1.3**, commit 1897a9a
-(`runs/release-1.3.rst`). `make -j4 signoff` from a fresh clone of that
+**Status: release 1.4, signed off at both levels.**
+The current design is **release 1.4**, commit 2202f1d
+(`runs/release-1.4.rst`). `make -j2 signoff` from a fresh clone of that
 commit, with an empty `build/`, rebuilt both levels and ended `SIGNOFF
 PASS` for `mrr_resolver` (30 checks) and for `mrr_top` (31 checks), every
 own check passed inside that run, the generation of the stuck-at patterns
-and their gate-level check included, and it exited 0. `signoff run --release` passed
-(`SIGNOFF PASS`) at both levels on its build, as did `make handoff-check`,
-with `capture` among its modes, and the kit's extra DRC rules at both
-levels.
+and their gate-level check included, and it exited 0. `signoff run
+--release` passed (`SIGNOFF PASS`) at both levels on its build, as did the
+hand-off check and the kit's extra DRC rules at both levels.
 
-**Main, towards release 1.4.** Main's flow since commit 47ccd71 recovers
-standard-cell area by cause and places spare cells for metal-only fixes
-(`runs/release-1.4.rst`). It shares each tie cell among up to eight placed
-loads, builds the clock leaves from `sg13g2_buf_4`, and spaces the top's
-wire repeaters at the 1,100 um that their `sg13g2_buf_8` carries. Its
-working build ended `SIGNOFF PASS` at both levels: the partition holds
-536,348 um2 of cells before its spare cells (5.2% less than release 1.3)
-and the top 192,796 um2 (13.2% less), with setup +0.326 ns and +0.177 ns
-and hold +0.081 ns and +0.083 ns. The partition carries 86 spare clusters
-on a 119 um grid and places at 55.83%; the top carries 54 in its band.
-The hand-off check of that build failed on the top's views at two scan
-inputs, whose buffers sat 900 um from their pins; commit f1bf495 brings
-the top's input port buffers back to their pins, and the clean run of
-commit 2202f1d is under way: both levels `SIGNOFF PASS`, release runs,
-extra DRC rules and hand-off check passed, its last own checks still
-running at this commit.
+Release 1.4 keeps the RTL and the testbench of release 1.3. It recovers
+standard-cell area by cause and spends part of it on spare cells for
+metal-only fixes. It shares each tie cell among up to eight placed loads,
+builds the clock leaves from `sg13g2_buf_4`, and spaces the top's wire
+repeaters at the 1,100 um that their `sg13g2_buf_8` carries: the partition
+holds 536,348 um2 of cells before its spare cells (5.24% less than release
+1.3) and the top 192,958 um2 (13.09% less). The partition carries 86 spare
+clusters on a 119 um grid and places at 55.83%; the top carries 54 in its
+band. The top's input port buffers sit within 100 um of their pins, so
+that its Liberty views read the pins' capacitance as sign-off does. Setup
+closes at +0.326 ns and +0.177 ns, hold at +0.081 ns and +0.080 ns, and
+the top's worst path in `func` is a functional one.
+
+**Release 1.3** is the design of commit 1897a9a (`runs/release-1.3.rst`).
+Its clean `make -j4 signoff` ended `SIGNOFF PASS` at both levels with
+every own check, the patterns and their check passing, and its release
+runs, hand-off check and extra DRC rules passed.
 
 Release 1.3 keeps the RTL and the testbench of release 1.2. It adds
 stuck-at test patterns for the whole block: the specification's *Scan
@@ -73,57 +73,40 @@ same design with that fix, and a fresh clone of it rebuilt release 1.0 with
 `make -j2 signoff` in one run that exited 0. The RTL is frozen at commit
 3783bc5, with the DR-23 change of `runs/dr23-reenable.rst`.
 
-![Routed top mrr_top, release 1.3](runs/img/release-1.3-top-routed.png)
+![Routed top mrr_top, release 1.4](runs/img/release-1.4-top-routed.png)
 
 ## Targets and results
 
-Figures come from the clean `make -j4 signoff` run of release 1.3, commit
-1897a9a (`runs/release-1.3.rst`, section *Clean run*), from its sign-off
+Figures come from the clean `make -j2 signoff` run of release 1.4, commit
+2202f1d (`runs/release-1.4.rst`, section *Clean run*), from its sign-off
 reports (`runs/signoff.csv`) and from its own checks, all of which ran and
-passed inside that run. Release 1.2's figures are in
-`runs/release-1.2.rst`.
+passed inside that run. Release 1.3's figures are in
+`runs/release-1.3.rst`, release 1.2's in `runs/release-1.2.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 128 cycles per pixel | 128.00 sustained, from the second pixel to the last; alignment after reset 23 cycles against a bound of 49 | bench `test=workload` |
-| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,690 at synthesis, 31,963 placed, 34,122 after routing, `TAPS` = 6 | sign-off `size`, `check-outline` |
-| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,072 at synthesis, 12,850 placed with the wire and port buffers, partition drivers and antenna diodes | sign-off `size` |
-| Partition utilization and outline | 56%, 3:2 | 56.44% at placement (59.35% after routing) on 1,440.00 x 960.12 um, within the partition's die area bound of 1.39 mm2; outline 3:2 within one site | `check-outline`, sign-off `goals` |
+| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,690 at synthesis, 29,858 placed, 32,022 after routing, spare cells included, `TAPS` = 6 | sign-off `size`, `make area-table` |
+| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,072 at synthesis, 11,787 after routing with the wire and port buffers, partition drivers, spare cells and antenna diodes | sign-off `size` |
+| Standard-cell area before spare cells (release 1.4's aim) | at least 3% below release 1.3: partition at most 549,000 um2, top at most 215,300 um2 | partition 536,348 um2 (-5.24%), top 192,958 um2 (-13.09%) | `make area-table`, `runs/area/release-1.4/` |
+| Spare cells (release 1.4) | clusters on a grid of at most 200 um at both levels | partition 86 clusters on 119.2 x 119.1 um, 1,204 cells, 13,731 um2, every cell within 129 um of each kind; top 54 clusters in the band on 195.5 x 117.2 um, 756 cells, 8,622 um2, the port strip's buffers up to 1,126 um away | `scripts/spare_cells.py` in `make handoff` |
+| Partition utilization and outline | 56%, 3:2; at most 56.20% with spare cells (release 1.4) | 55.83% at placement (58.18% after routing) on 1,440.00 x 960.12 um, within the partition's die area bound of 1.39 mm2; outline 3:2 within one site | `check-outline`, sign-off `goals` |
 | Top outline | four partitions in a row | 5,925.12 x 1,266.30 um (7.50 mm2) | sign-off `size`, `runs/port-strip.rst` |
 | Channels | at most 30 um | 29.76 um | `check-outline` |
-| Setup and hold, slow and fast, every mode (`func`, `shift`, `capture`, `mbist`) | no negative slack | partition setup +0.268 ns, hold +0.081 ns; top setup +0.187 ns, hold +0.087 ns | sign-off `slack` |
-| Setup and hold margins (release 1.2's aim) | setup +0.150 ns, hold +0.050 ns at both levels | met at both levels | sign-off `slack`, `runs/release-1.3.rst` |
-| Capture cycle of the stuck-at patterns | timed at both levels | partition setup +20.829 ns, hold +0.081 ns; top setup +13.843 ns, hold +0.087 ns | sign-off `slack` in mode `capture` |
-| Flat timing of the top with four partitions | no negative slack | setup +0.177 ns, hold +0.081 ns in four modes | `flat-timing` |
-| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.088%, top 0.786% (the project's maps 0.089% and 0.802%) | sign-off `ir`, `make ir-maps` |
-| Idle power | 15% of full load | 2.8% (5.22 of 185.17 mW of standard cells) on the routed netlists | `make power` |
-| Partial-load power | 35% of full load | 27.8% (51.57 mW) on the routed netlists | `make power` |
+| Setup and hold, slow and fast, every mode (`func`, `shift`, `capture`, `mbist`) | no negative slack | partition setup +0.326 ns, hold +0.081 ns; top setup +0.177 ns, hold +0.080 ns | sign-off `slack` |
+| Setup and hold margins (release 1.2's aim) | setup +0.150 ns, hold +0.050 ns at both levels | met at both levels; the top's worst path in `func` is functional (`u_fifo_west.in_ready[1]` to `u_fifo_west.write_data[24]`, +0.177 ns) | sign-off `slack`, `make functional-paths` |
+| Capture cycle of the stuck-at patterns | timed at both levels | partition setup +20.457 ns, hold +0.081 ns; top setup +13.737 ns, hold +0.080 ns | sign-off `slack` in mode `capture` |
+| Flat timing of the top with four partitions | no negative slack | setup +0.177 ns, hold +0.078 ns in four modes | `flat-timing` |
+| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.080%, top 0.734% (the project's maps 0.082% and 0.751%) | sign-off `ir`, `make ir-maps` |
+| Full-load power | reported (release 1.4) | sign-off: partition 45.47 mW (48.82 in release 1.3), top 194.25 mW (207.27); `make power`: 172.54 mW of standard cells (185.17) | sign-off `power`, `make power` |
+| Idle power | 15% of full load | 3.8% (6.60 of 172.54 mW of standard cells) on the routed netlists | `make power` |
+| Partial-load power | 35% of full load | 28.7% (49.49 mW) on the routed netlists | `make power` |
 | SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the gate-level traces | `make sram-enable` |
 | Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
-| Stuck-at test coverage (release 1.3's aim) | 98% at each level | whole block 98.11% (97.96% of collapsed faults), partition alone 98.26% (98.09%), instances `u_part0` to `u_part3` 98.24 to 98.29%, the top's own cells 96.26%; 1,670 patterns, longest chain 1,142 flops, 76.40 ms at 25 MHz | `make atpg`, `runs/release-1.3.rst` |
-| Patterns on the routed netlists | every pattern passes; sampled detected faults fail | all 1,670 pass (29,757,334 compares); 200 of 200 sampled detected faults fail their pattern; one flipped expected bit gives one mismatch | `make atpg-check` |
+| Stuck-at test coverage (release 1.3's aim) | 98% at each level | whole block 98.31% (97.96% of collapsed faults), partition alone 98.43% (98.10%), instances `u_part0` to `u_part3` 98.41 to 98.43%, the top's own cells 96.81%; the spare cells' faults in a line of their own; 1,640 patterns, longest chain 1,142 flops, 75.03 ms at 25 MHz | `make atpg`, `runs/release-1.4.rst` |
+| Patterns on the routed netlists | every pattern passes; sampled detected faults fail | all 1,640 pass (29,225,684 compares); 200 of 200 sampled detected faults fail their pattern; 40 sampled untestable faults, 10 of them on spare cells, pass; one flipped expected bit gives one mismatch | `make atpg-check` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95% in control; partition 90% and 80% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 98.0%; partition 99.3% and 98.3% | sign-off `coverage` |
-
-### Main's working build
-
-The working build of commit 47ccd71 (`runs/release-1.4.rst`) is not a
-release: these figures come from its sign-off runs and own checks, run one
-by one on that build, and not from a clean run.
-
-| Target | Aim | Measured | Where |
-|---|---|---|---|
-| Standard-cell area before spare cells | at least 3% below release 1.3: partition at most 549,000 um2, top at most 215,300 um2 | partition 536,348 um2 (-5.24%), top 192,796 um2 (-13.17%) | `make area-table`, `runs/area/` |
-| Spare cells | clusters on a grid of at most 200 um at both levels | partition 86 clusters on 119.2 x 119.1 um, 1,204 cells, 13,731 um2, every cell within 129 um of each kind; top 54 clusters in the band on 195.5 x 117.2 um, 756 cells, 8,622 um2, the port strip's buffers up to 1,126 um away | `scripts/spare_cells.py` |
-| Partition utilization with spare cells | at most 56.20%, 56% | 55.83% at placement, 58.18% after routing, same die | `check-outline` |
-| Setup and hold margins | setup +0.150 ns, hold +0.050 ns at both levels | partition +0.326 ns, +0.081 ns; top +0.177 ns, +0.083 ns; the top's worst functional path +0.182 ns | sign-off `slack`, `make functional-paths` |
-| Flat timing | no negative slack | setup +0.168 ns, hold +0.080 ns in four modes | `flat-timing` |
-| Full-load power | reported | partition 45.47 mW (48.82 in release 1.3), top 194.27 mW (207.27) | sign-off `power` |
-| Idle and partial-load power | 15% and 35% of full load | 3.8% (6.62 of 172.56 mW) and 28.7% (49.52 mW) | `make power` |
-| Static IR drop | 0.32% partition, 1.28% top at full load | partition 0.080%, top 0.734% (maps 0.082% and 0.751%) | sign-off `ir`, `make ir-maps` |
-| SRAM enables | none in idle cycles or idle partitions | 26 of 26 rules hold | `make sram-enable` |
-| Stuck-at test coverage | 98% at each level | whole block 98.31% (97.96% collapsed), partition alone 98.43% (98.10%), the top's own cells 96.84%; the spare cells' 30,248 faults in a line of their own; 1,634 patterns, 74.76 ms at 25 MHz | `make atpg` |
-| Patterns on the routed netlists | every pattern passes | all 1,634 pass (29,103,784 compares); 200 of 200 sampled detected faults fail; 40 sampled untestable faults, 10 of them on spare cells, pass | `make atpg-check` |
 
 ## Layout of the repository
 
@@ -168,7 +151,10 @@ Make `build/` a link to a folder outside the checkout, then:
     make handoff-check    # read the views back, time them, compare with flat timing
     make ci               # what CI runs
 
-The test command is `make ci`, which `.ci/run` calls. `make -j4 signoff`
+The test command is `make ci`, which `.ci/run` calls. In the clean run of
+release 1.4, `make -j2 signoff` took 216 minutes on 15 cores beside a
+rebuild of the top, its hand-off views, the release runs and the extra DRC
+rules on the same machine. `make -j4 signoff`
 took 141 minutes on 15 cores in the clean run of release 1.3: the
 partition 47 minutes to GDS and its views, the top 39 minutes to GDS
 beside the partition's sign-off, and the own checks, the patterns and
@@ -190,26 +176,28 @@ pattern check. How to use them is described in the integration notes
 
 `signoff/pending` is empty: no limit is listed as pending. These remain:
 
-- **Release 1.4 is not yet released.** The clean run of commit 2202f1d
-  had passed sign-off at both levels, the release runs, the extra DRC
-  rules and the hand-off check, but its last own checks were still
-  running at this commit (`runs/release-1.4.rst`).
-- **The top's idle power grew** in main's build, from 2.8% to 3.8% of full
-  load. In the idle window the top's clock tree drew 4.09 mW against
-  3.10 mW in release 1.3, and its 54 spare registers on `core_clk`
-  0.40 mW. A trial of the tree without the spare registers on `core_clk`
-  built 130 fewer clock buffers, so most of the rise comes from reaching
-  them along the band; hanging each on its nearest register's clock saved
-  only 32 of them.
-- **Partition port-register skew** is 0.469 ns in main's build (0.313 ns in
-  release 1.3), within 31 ps of the 0.5 ns that sign-off allows beside
-  macros, since the clock leaves are now `sg13g2_buf_4`.
+- **The top's idle power grew** in release 1.4, from 2.8% to 3.8% of
+  full load, mostly in the top's clock tree. A trial of the tree without
+  the spare registers on `core_clk` built 130 fewer clock buffers, so most
+  of the rise comes from reaching the 54 spare registers along the band;
+  hanging each on its nearest register's clock saved only 32 of them
+  (`runs/release-1.4.rst`, section *Power and drop*).
+- **Partition port-register skew** is 0.469 ns (0.313 ns in release 1.3),
+  within 31 ps of the 0.5 ns that sign-off allows beside macros, since the
+  clock leaves are now `sg13g2_buf_4`.
 - **Spare reach at the top.** The top's clusters sit in the band; the port
   strip over the partitions lies up to 1.1 mm from the nearest spare.
-
-- **Test coverage.** The whole block's 98.11% and the partition's 98.26%
+- **Output port buffers.** Only the top's input port buffers are brought
+  back to their pins. Its output buffers stay where placement puts them,
+  up to 735 um from the pin (`mbist_fail[9]`), and the partition's port
+  input buffers up to 315 um and output buffers up to 520 um; their views are within the hand-off check's
+  bounds.
+- **Scan inputs in `func`.** The partition's views give the scan inputs
+  setup arcs in every mode, so the top still times them at the functional
+  period in `func` and `mbist`.
+- **Test coverage.** The whole block's 98.31% and the partition's 98.43%
   meet the aim on the uncollapsed fault list, but the whole block reads
-  97.96% on the collapsed list, and the top's own cells reach 96.26%. Most
+  97.96% on the collapsed list, and the top's own cells reach 96.81%. Most
   faults left sit at the SRAM inputs and at scan enables of registers
   that hold their own value. An RTL path from the SRAM inputs into the
   `A_DOUT` registers in test mode, and `A_BIST_EN` gated by `test_mode`,
@@ -225,21 +213,19 @@ pattern check. How to use them is described in the integration notes
   pattern set is not simulated at gate level; the tester's set, the whole
   block's, is. The generator leaves `test_mode` stuck at 0 at the top's
   port undetected, which the simulation shows failing the chain test.
-- **Partition utilization margin.** The partition places at 56.44% of
-  release 1.1's core, 0.06 points below the figure at which the outline
-  check's whole-percent reading turns to 57%. The partition's limits
-  bound its die at 1.39 mm2, and the next larger 3:2 die on the row grid
-  (1,445.76 x 963.90 um) is 1.394 mm2, so the placed cells must stay
-  within about 800 um2 of their present area
-  (`runs/release-1.2.rst`, section *Die area and the second build*).
-- The top's ECO still adds hold buffers and antenna diodes and sizes
-  drivers of nets that the router detours past a limit (12, 1 and 1 cells
-  added in its three rounds).
-- The partition's timing views read up to 0.010 ns above flat timing, at
+- **Partition utilization margin.** The partition places at 55.83% with
+  its spare cells, 0.67 points below the figure at which the outline
+  check's whole-percent reading turns to 57%. The partition's limits bound
+  its die at 1.39 mm2, and the next larger 3:2 die on the row grid
+  (1,445.76 x 963.90 um) is 1.394 mm2 (`runs/release-1.2.rst`, section
+  *Die area and the second build*).
+- The top's ECO still adds 40 hold buffers, 5 antenna diodes and 8 other
+  cells in its three rounds (`runs/area/release-1.4/mrr_top.rst`).
+- The partition's timing views read up to 0.009 ns above flat timing, at
   the partition inputs' setup and at hold launched inside a partition,
   because the top's driver sees the partition's clock pin as a lumped
   capacitance (`runs/release-1.1.rst`). The top's own Liberty views read
-  at most 0.012 ns above the top's sign-off timing at any port, for a
+  at most 0.010 ns above the top's sign-off timing at any port, for a
   likely reason of the same kind. Both were judged only in OpenSTA.
 - DR-23 is fixed in the RTL and covered by the `reenable` run
   (`runs/dr23-reenable.rst`).
