@@ -26,11 +26,12 @@ module mrr_consistency
   input  logic                                  west_en,
   input  logic                                  east_en,
   input  logic                                  frame_stop,
+  input  logic                                  frame_held,
   input  logic                                  frame_clear,
   input  logic                                  upstream_idle,
   input  logic                                  input_known,
   input  logic [FRAME_BITS-1:0]                 input_frame,
-  output logic                                  stopped,
+  output logic                                  closed,
 
   output logic                                  list0_enable,
   output logic                                  list1_enable,
@@ -122,10 +123,14 @@ module mrr_consistency
   logic [63:0] resolved;
 
   logic stop_sent;
+  logic stopped;
   logic stop_held;
   logic stop_active;
   logic stop_pending;
   logic stop_due;
+  logic closing_sent;
+  logic hold_pending;
+  logic close_due;
   logic accept;
   logic start_done;
   logic lists_ready;
@@ -180,10 +185,17 @@ module mrr_consistency
   // A stop is due once the input has started a frame, even if no pixel of it has arrived here yet.
   assign stop_pending = stop_active & input_known & ~stop_sent;
   assign stop_due = stop_pending & upstream_idle & ~pixel_valid;
-  assign pixel_ready = (state == IDLE) & ~stop_due;
+  assign pixel_ready = (state == IDLE) & ~close_due;
   assign accept = pixel_valid & pixel_ready;
-  assign busy = (state != IDLE) | stop_pending;
+  assign busy = (state != IDLE) | stop_pending | hold_pending;
   assign stopped = stop_active & stop_sent;
+
+  // Close the exchange behind a start beat that the alignment holds
+  // No pixel starts before the alignment clears the slots, so the neighbors must not wait for a list of the old
+  // frame, nor for one of a frame that they have run ahead into.
+  assign hold_pending = frame_held & input_known & ~closing_sent;
+  assign close_due = (stop_pending | hold_pending) & upstream_idle & ~pixel_valid;
+  assign closed = stopped | closing_sent;
 
   // Hold a stop of a started frame until the alignment clears the slots
   // An ENABLE change can take frame_stop away again before the alignment ends. The frame is lost all the same, so the
@@ -213,8 +225,8 @@ module mrr_consistency
     end_frame = frame_current;
     case (state)
       IDLE: begin
-        send_west = stop_due & west_en;
-        send_east = stop_due & east_en;
+        send_west = close_due & west_en;
+        send_east = close_due & east_en;
         end_frame = input_frame;
       end
       START: begin
@@ -234,7 +246,8 @@ module mrr_consistency
   assign send_go = (~send_west | west_message_ready) & (~send_east | east_message_ready);
   assign west_message_valid = send_west & send_go;
   assign east_message_valid = send_east & send_go;
-  assign message_tag = (state == WRITE) ? {1'b0, frame, row} : {1'b1, end_frame, 8'd0};
+  // Mark the closing end message with row field 1
+  assign message_tag = (state == WRITE) ? {1'b0, frame, row} : {1'b1, end_frame, 7'd0, state == IDLE};
   assign message_data = (state == WRITE) ? resolved : '0;
 
   assign start_done = send_go;
@@ -250,11 +263,18 @@ module mrr_consistency
       frame_known <= 1'b0;
       frame_current <= '0;
       stop_sent <= 1'b0;
+      closing_sent <= 1'b0;
     end else begin
       if (!stop_active) begin
         stop_sent <= 1'b0;
       end else if (state == IDLE && stop_due && send_go) begin
         stop_sent <= 1'b1;
+      end
+
+      if (frame_clear) begin
+        closing_sent <= 1'b0;
+      end else if (state == IDLE && close_due && send_go) begin
+        closing_sent <= 1'b1;
       end
 
       case (state)

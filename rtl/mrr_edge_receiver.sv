@@ -23,6 +23,10 @@ module mrr_edge_receiver (
   output logic [63:0] list_data,
   input  logic        list_take,
 
+  output logic        end_valid,
+  output logic [3:0]  end_frame,
+  output logic        end_closed,
+
   output logic        input_valid
 );
 
@@ -35,11 +39,10 @@ module mrr_edge_receiver (
   logic [3:0] slot_frame [2];
   logic [7:0] slot_row [2];
   logic [63:0] slot_data [2];
-  logic end_valid;
-  logic [3:0] end_frame;
 
   logic accept;
   logic is_end;
+  logic is_closing;
   logic [3:0] tag_frame;
   logic [3:0] behind;
   logic stale;
@@ -70,6 +73,7 @@ module mrr_edge_receiver (
 
   // Decode the registered message
   assign is_end = message_tag[12];
+  assign is_closing = is_end & message_tag[0];
   assign tag_frame = message_tag[11:8];
 
   // Drop lists of frames 1 to 7 behind the current one
@@ -99,8 +103,9 @@ module mrr_edge_receiver (
   assign take[0] = list_take & match[0];
   assign take[1] = list_take & match[1] & ~match[0];
 
+  // Use an empty list for a frame that the latest end message covers, and for every frame after a closing one
   assign end_margin = end_frame - need_frame;
-  assign list_present = (|match) | (end_valid & (end_margin < 4'd8));
+  assign list_present = (|match) | (end_valid & (end_margin < 4'd8)) | end_closed;
   assign list_data = match[0] ? slot_data[0] : (match[1] ? slot_data[1] : '0);
 
   // Update the slots and the latest end message
@@ -109,19 +114,22 @@ module mrr_edge_receiver (
       slot_valid <= '0;
       end_valid <= 1'b0;
       end_frame <= '0;
+      end_closed <= 1'b0;
       in_ready <= 1'b0;
       input_valid <= 1'b0;
     end else begin
       slot_valid <= valid_next;
-      // Once the partition has left and drained, take every message and file none, because a neighbor
-      // that still runs its frame keeps sending to it until the new enable set is applied.
+      // Once the partition has sent its closing end message, take every message and file none, because a
+      // neighbor that still runs its frame keeps sending to it until the alignment clears the slots.
       in_ready <= ready_allow & ~accept & (drop | ~(&valid_next));
       input_valid <= in_valid;
       if (clear) begin
         end_valid <= 1'b0;
+        end_closed <= 1'b0;
       end else if (message_valid && is_end && !drop) begin
         end_valid <= 1'b1;
         end_frame <= tag_frame;
+        end_closed <= end_closed | is_closing;
       end
     end
   end

@@ -36,6 +36,11 @@ module mrr_hist_buffer
   output logic                        input_known,
   output logic [FRAME_BITS-1:0]       input_frame,
 
+  // Neighbor progress, west in bit 0
+  input  logic [1:0]                  neighbor_on,
+  input  logic [1:0]                  neighbor_known,
+  input  logic [1:0][FRAME_BITS-1:0]  neighbor_end,
+
   // Histogram SRAM ports
   output logic                        ram0_enable,
   output logic                        ram0_write,
@@ -93,6 +98,7 @@ module mrr_hist_buffer
   logic [1:0]                 bank_owned;
   logic [FRAME_BITS-1:0]      frame_id;
   logic [FRAME_BITS-1:0]      held_frame;
+  logic [FRAME_BITS-1:0]      go_frame;
 
   // Parameters of the current frame
   logic [COEF_BITS-1:0]        frame_coef;
@@ -125,6 +131,8 @@ module mrr_hist_buffer
   logic start_frame;
   logic bank_free;
   logic pixel_complete;
+  logic last_in_skid;
+  logic start_blocked;
 
   // Stop taking beats behind a start beat that the alignment holds
   logic hold_start;
@@ -132,10 +140,33 @@ module mrr_hist_buffer
   assign hold_start = (held & ~clear_held) | set_held
                     | (frame_hold & ~sof_pass & ((push & hist_sof) | (slot0_valid & slot0_sof) | (slot1_valid & slot1_sof)));
 
-  // Gate the registered ready so that it falls in the same cycle as ready_allow
-  assign hist_ready = ready_q & ready_allow;
-  assign push = hist_valid & hist_ready & ~frame_stop;
+  // Gate the registered ready so that it falls in the same cycle as ready_allow and frame_stop
+  assign hist_ready = ready_q & ready_allow & ~frame_stop;
+  assign push = hist_valid & hist_ready;
   assign bank_free = ~bank_owned[write_bank];
+
+  // Find a pixel whose last beat is still in the skid buffer
+  // Its beats have all passed the pins, so a stop writes them before it flushes the rest.
+  assign last_in_skid = running & slot0_valid & ~slot0_sof
+                      & ((beat_count == BEAT_INDEX_BITS'(BEATS - 1))
+                         | ((beat_count == BEAT_INDEX_BITS'(BEATS - 2)) & slot1_valid & ~slot1_sof));
+
+  // Keep within 7 frames of each running neighbor
+  // A neighbor that sent end message E has started frame E+1, and before any end message it runs the frame
+  // started at frame_go. Holding the start of frame F until it reaches F-7 keeps the modulo-16 frame compares
+  // of the edge-list exchange exact; a gap of 9 cannot arise while the bound holds and is held back as well.
+  always_comb begin
+    start_blocked = 1'b0;
+    for (int side = 0; side < 2; side++) begin
+      logic [FRAME_BITS-1:0] reached;
+      logic [FRAME_BITS-1:0] gap;
+      reached = neighbor_known[side] ? neighbor_end[side] + 1'b1 : go_frame;
+      gap = slot0_frame - reached;
+      if (neighbor_on[side] && gap[3:1] == 3'b100) begin
+        start_blocked = 1'b1;
+      end
+    end
+  end
 
   // Decide what happens to the head beat
   always_comb begin
@@ -149,7 +180,17 @@ module mrr_hist_buffer
     write_beat = 1'b0;
     start_frame = 1'b0;
     pop = 1'b0;
-    if (frame_stop) begin
+    if (frame_stop && last_in_skid) begin
+      pop = 1'b1;
+      write_beat = 1'b1;
+      clear_held = 1'b1;
+      clear_pass = 1'b1;
+      if (beat_count == BEAT_INDEX_BITS'(BEATS - 1)) begin
+        flush_all = 1'b1;
+        drop_partial = 1'b1;
+        enter_discard = 1'b1;
+      end
+    end else if (frame_stop) begin
       flush_all = 1'b1;
       drop_partial = 1'b1;
       enter_discard = 1'b1;
@@ -174,7 +215,7 @@ module mrr_hist_buffer
         if (frame_hold && !sof_pass) begin
           set_held = 1'b1;
           drop_partial = 1'b1;
-        end else if (bank_free) begin
+        end else if (bank_free && !start_blocked) begin
           pop = 1'b1;
           write_beat = 1'b1;
           start_frame = 1'b1;
@@ -245,6 +286,7 @@ module mrr_hist_buffer
       held <= 1'b0;
       sof_pass <= 1'b0;
       held_frame <= '0;
+      go_frame <= '0;
       beat_count <= '0;
       column <= '0;
       row <= '0;
@@ -291,6 +333,7 @@ module mrr_hist_buffer
 
       if (set_pass) begin
         frame_id <= held_frame;
+        go_frame <= held_frame;
       end
 
       if (start_frame) begin

@@ -221,7 +221,13 @@ module mrr_resolver
   logic upstream_idle;
   logic input_known;
   logic [FRAME_BITS-1:0] input_frame;
-  logic stopped;
+  logic closed;
+  logic west_end_valid;
+  logic [FRAME_BITS-1:0] west_end_frame;
+  logic west_end_closed;
+  logic east_end_valid;
+  logic [FRAME_BITS-1:0] east_end_frame;
+  logic east_end_closed;
 
   // BIST
   logic bist_hist_enable;
@@ -367,6 +373,9 @@ module mrr_resolver
     .frame_number    (frame_number),
     .input_known     (input_known),
     .input_frame     (input_frame),
+    .neighbor_on     ({east_en_q & ~east_end_closed, west_en_q & ~west_end_closed}),
+    .neighbor_known  ({east_end_valid, west_end_valid}),
+    .neighbor_end    ({east_end_frame, west_end_frame}),
     .ram0_enable     (hist_ram0_enable),
     .ram0_write      (hist_ram0_write),
     .ram0_address    (hist_ram0_address),
@@ -528,11 +537,12 @@ module mrr_resolver
     .west_en            (west_en_q),
     .east_en            (east_en_q),
     .frame_stop         (frame_stop_q),
+    .frame_held         (frame_wait),
     .frame_clear        (frame_clear_q),
     .upstream_idle      (upstream_idle),
     .input_known        (input_known),
     .input_frame        (input_frame),
-    .stopped            (stopped),
+    .closed             (closed),
     .list0_enable       (list0_enable),
     .list1_enable       (list1_enable),
     .list_write         (list_write),
@@ -601,7 +611,7 @@ module mrr_resolver
     .in_ready      (west_in_ready),
     .ready_allow   (allow_next),
     .clear         (frame_clear_q),
-    .drop          (stopped),
+    .drop          (closed),
     .frame_known   (frame_known),
     .frame_current (frame_current),
     .frame_start   (frame_start),
@@ -610,6 +620,9 @@ module mrr_resolver
     .list_present  (west_present),
     .list_data     (west_list),
     .list_take     (west_take),
+    .end_valid     (west_end_valid),
+    .end_frame     (west_end_frame),
+    .end_closed    (west_end_closed),
     .input_valid   (west_input_valid)
   );
 
@@ -622,7 +635,7 @@ module mrr_resolver
     .in_ready      (east_in_ready),
     .ready_allow   (allow_next),
     .clear         (frame_clear_q),
-    .drop          (stopped),
+    .drop          (closed),
     .frame_known   (frame_known),
     .frame_current (frame_current),
     .frame_start   (frame_start),
@@ -631,6 +644,9 @@ module mrr_resolver
     .list_present  (east_present),
     .list_data     (east_list),
     .list_take     (east_take),
+    .end_valid     (east_end_valid),
+    .end_frame     (east_end_frame),
+    .end_closed    (east_end_closed),
     .input_valid   (east_input_valid)
   );
 
@@ -681,9 +697,10 @@ module mrr_resolver
 
   // Memory test
   // Keep the engine clocked for one cycle after mbist_mode falls, so that it sees the mode drop and clears its strobes.
+  // The held mode resets to 1, so that this gate is open during a core reset like every other gate of the block.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mbist_mode_held <= 1'b0;
+      mbist_mode_held <= 1'b1;
     end else begin
       mbist_mode_held <= mbist_mode_q;
     end

@@ -4,6 +4,7 @@ module mrr_result_merge (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            clock_on,
+  input  logic [1:0]      fifo_holds,
   input  logic [1:0]      fifo_valid,
   input  logic [1:0][63:0] fifo_data,
   output logic [1:0]      fifo_pop,
@@ -21,10 +22,12 @@ module mrr_result_merge (
   logic        stage_valid;
   logic [63:0] stage_data;
 
-  // Alternate between the FIFOs when both have a word
-  // Pull only in a cycle whose closing edge reaches this unit, since its clock may be stopped.
-  assign pick = (fifo_valid[0] & fifo_valid[1]) ? ~last : fifo_valid[1];
-  assign pull = clock_on & ~stage_valid & (|fifo_valid);
+  // Alternate between the FIFOs while both hold words
+  // A FIFO's output valid drops while writes hold off its SRAM reads, so the turn follows the words held and waits
+  // for the chosen FIFO's word. Pull only in a cycle whose closing edge reaches this unit, since its clock may be
+  // stopped.
+  assign pick = (fifo_holds[0] & fifo_holds[1]) ? ~last : fifo_holds[1];
+  assign pull = clock_on & ~stage_valid & fifo_valid[pick];
   assign fifo_pop = {pull & pick, pull & ~pick};
   assign pulled = pick ? fifo_data[1] : fifo_data[0];
 

@@ -548,6 +548,7 @@ module mrr_top (
     .clk       (merge_clk),
     .rst_n     (core_reset_n),
     .clock_on  (merge_clock_on),
+    .fifo_holds({fifo_east_busy, fifo_west_busy}),
     .fifo_valid({fifo_east_valid, fifo_west_valid}),
     .fifo_data ({fifo_east_data, fifo_west_data}),
     .fifo_pop  (fifo_pop),

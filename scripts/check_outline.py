@@ -55,7 +55,7 @@ def is_physical(inst):
 def utilization(block):
     dbu = block.getDb().getTech().getDbUnitsPerMicron()
     core = box_um(block.getCoreArea(), dbu)
-    cells = macros = 0.0
+    cells = macros = spares = 0.0
     count = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -65,8 +65,10 @@ def utilization(block):
         elif not is_physical(inst):
             cells += area
             count += 1
+            if inst.getName().startswith("spare_"):
+                spares += area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    return (cells + macros) / core_area, cells, macros, count, core_area
+    return (cells + macros) / core_area, cells, macros, count, core_area, spares
 
 
 def check_partition(placed_path, final_path):
@@ -78,10 +80,11 @@ def check_partition(placed_path, final_path):
     # placement, and the cells that the tree, repair and antenna diodes add afterwards are reported, not judged.
     figures = {}
     for stage, block in (("placement", placed), ("routing", final)):
-        value, cells, macros, count, core_area = utilization(block)
+        value, cells, macros, count, core_area, spares = utilization(block)
         figures[stage] = value
-        print(f"Utilization after {stage}: {100 * value:.2f}% ({count} cells {cells:.0f} um2, "
-              f"macros {macros:.0f} um2, core {core_area:.0f} um2)", flush=True)
+        print(f"Utilization after {stage}: {100 * value:.2f}% ({count} cells {cells:.0f} um2 with {spares:.0f} um2 "
+              f"of spare cells, macros {macros:.0f} um2, core {core_area:.0f} um2; "
+              f"{100 * (cells - spares + macros) / core_area:.2f}% without the spare cells)", flush=True)
     report(round(100 * figures["placement"]) == round(100 * UTILIZATION), "partition utilization",
            f"{100 * figures['placement']:.2f}% at placement, {100 * figures['routing']:.2f}% after routing, "
            f"target {100 * UTILIZATION:.0f}% at placement")

@@ -10,7 +10,7 @@ set utilization 0.56
 set aspect_ratio 1.5
 set margin_x 4.80
 set margin_y 3.78
-set placed_growth 1.06
+set placed_growth 1.036
 set hist_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set list_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set channel_halo 10.0
@@ -45,10 +45,8 @@ set fanout_limit 8
 # Tie cells are shared among the loads within squares of this size (um)
 set tie_reach 50.0
 # Spare clusters on a grid of at most this pitch (um) over the core
-# The recovered area goes into spares, so that the partition keeps the specified 56% utilization on its fixed die:
-# at 200 um (40 clusters) it placed at 55.05%, at 130 um (96 clusters) about 55.7%.
 set spare_area core
-set spare_pitch 130.0
+set spare_pitch 200.0
 # The spare registers hang on this register clock net
 set spare_clock clk
 set place_density 0.62
