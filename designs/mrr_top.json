@@ -66,15 +66,15 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
-      "+test=single",
+      "+test=single,stop_edge",
       "+test=reenable +case=single",
       "+test=idle",
-      "+test=backpressure",
+      "+test=backpressure,merge_order,drift",
       "+test=resets +verilator+rand+reset+2 +seed=3",
       "+test=apb",
-      "+test=mbist",
+      "+test=powerup,mbist +verilator+rand+reset+2 +verilator+seed+2",
       "+test=sleep",
-      "+test=frames",
+      "+test=frames,restart_hold,disable_behind",
       "+test=config"
     ]
   },
