@@ -274,6 +274,58 @@ by reading it against the interface page.
        end message, in the cycle after, and before it with its frame 10
        start beat already taken and held, each checked at the ports to
        fall in its window.
+   * - DR-29
+     - ``ENABLE`` 0x6, quarters 1 and 2 in row 0 of frame 4, and quarter 2's
+       frame 4 ends after 74 pixels. ``ENABLE`` 0x7 is committed. Quarter 2
+       holds its frame 5 start beat, so it starts no pixel and sends no end
+       message of frame 4. Quarter 1 waits at row 3, column 63 for quarter
+       2's list of row 2, column 0, never drains, and the alignment never
+       ends.
+     - serious
+     - A partition that holds its start beat for an alignment sends a
+       closing end message (row field 1) once it has resolved every complete
+       pixel before that beat, and a disabled partition sends one in place
+       of the end message of its newest frame. From then until the slots
+       are cleared in step 4, the receiver uses an empty list for every
+       list from that side that no slot holds, and the partition that sent
+       it drops every message that it receives.
+     - ``restart_hold`` run
+   * - DR-30
+     - ``ENABLE`` 0x3, quarter 0's frame 6 ends in mid-pixel after 69 pixels
+       and its frame 7 has two rows. ``ENABLE`` 0x1 is committed with three
+       rows of quarter 1's frame 6 taken. Quarter 1 sends the end message of
+       frame 6, and quarter 0 waits at row 1, column 63 of frame 7 for a
+       list of a frame that quarter 1 never started, so the alignment never
+       ends.
+     - serious
+     - The closing end message of DR-29, which the disabled partition sends
+       after its last list, covers every frame.
+     - ``disable_behind`` run
+   * - DR-31
+     - Quarters 1 and 2 stream 150 frames of two pixels each at full rate,
+       quarter 1 all zero and quarter 2 a rain scene with four returns per
+       pixel, and ``res_ready`` is high in 1% of cycles. Quarter 2 falls more
+       than 7 frames behind, quarter 1's east receiver files its column 0
+       lists as lists of frames ahead, both slots stay full, and quarter 2
+       stops with about 90 frames left.
+     - serious, unusual input
+     - Outside an alignment a partition starts frame ``F`` only when every
+       enabled neighbor without a closing end message has started frame
+       ``F-7`` or a later one, as its latest end message shows. While the
+       bound holds the start beat back, ``hist_ready`` falls.
+     - ``drift`` run
+   * - DR-32
+     - Quarter 2 streams alone and ``ENABLE`` 0x0 is committed so that the
+       partition's ``frame_stop`` rises at beat 127 of pixel 1. The beat
+       either completes at the port with its write masked, or waits in the
+       input register and is flushed by the stop. Pixel 1 gives no word,
+       although all its 128 beats were accepted.
+     - serious
+     - ``hist_ready`` falls in the first cycle in which the partition sees
+       ``frame_stop``, and the stop writes a pixel's last beats from the
+       input register before it flushes the rest, so every pixel whose 128
+       beats completed at the port is resolved.
+     - ``stop_edge`` run
 
 
 Physical design

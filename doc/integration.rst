@@ -359,8 +359,9 @@ pins are taken as driven by an ``sg13g2_buf_4``. The clock slew at the
 registers is at most 59.6 ps at the typical corner (top sign-off). The two
 clocks have no phase or frequency relation. Every crossing between them is
 a synchronized handshake (*Salzwedel-MRR specification*, section *Clocks,
-modes and resets*). Keep ``apb_pclk`` running whenever the core leaves a reset,
-because the core then reloads its configuration from the APB registers.
+modes and resets*). Keep ``apb_pclk`` running whenever the core leaves a
+reset, because the core then reloads its configuration from the APB
+registers. At other times it may stop while ``COMMIT`` reads 0.
 
 Inside a partition the tree from its ``core_clk`` pin to its registers
 takes 1.79 to 2.29 ns at slow, 1.14 to 1.48 ns at typical and 0.77 to
@@ -493,7 +494,7 @@ Power states
 ------------
 
 The block saves power by stopping clocks inside itself. It has no supply
-states, and the chip keeps both clocks running at the pins in every state.
+states, and it needs no clock to be stopped at its pins.
 Each partition is OFF, SLEEP, WAKE or RUN as *Salzwedel-MRR interface*,
 section *Power states*, describes, and the top's power controller moves it
 between them without help from the chip.
@@ -536,9 +537,10 @@ A quarter starts and sleeps as follows:
 
 The top stops the clocks of each result FIFO, the merge and its BIST engine
 while they have nothing to do. While ``mbist_mode`` is 1 every clock runs,
-and while ``core_rst_n`` is low every clock gate is open. The wake time has
-not been measured as a figure of its own. The bench's ``sleep`` run covers
-sleep and wake in mid-row and wake by a neighbor's list.
+and while ``core_rst_n`` is low every clock gate is open. The first beat
+offered to a sleeping partition waits for the wake, within the bound that
+*Salzwedel-MRR interface*, section *Histogram stream*, gives. The bench's
+``sleep`` run covers sleep and wake in mid-row and wake by a neighbor's list.
 
 Scan
 ----

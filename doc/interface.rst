@@ -180,18 +180,36 @@ disabled, and while its pipeline is full. Before the first frame after a
 reset or a change of the enabled quarters it accepts and drops beats until a
 beat with ``hist_sof`` arrives, as the section on frame alignment describes.
 
-Processing parameters are sampled at each accepted ``hist_sof`` beat and
+Processing parameters are sampled at each accepted ``hist_sof`` beat, or,
+for a beat that the alignment holds, when its frame starts in step 4. They
 apply to every pixel of that frame.
 
 Each partition sustains one pixel every 128 cycles. From beat 1 of the first
 pixel after an alignment on, it keeps ``hist{q}_ready`` high in every cycle
-in which its stream offers a beat, as long as ``res_ready`` stays high, so
-frames back to back never slow it down. The sustained rate of a quarter is
-the number of cycles from the acceptance of the first beat of its second
-pixel to the acceptance of the first beat of its last pixel, divided by the
-number of pixel periods between them (the pixels of the stream less two). It
-must not exceed 128. The first pixel is left out because the alignment holds
-its ``hist_sof`` beat, and the section on frame alignment bounds that delay.
+in which its stream offers a beat, as long as ``res_ready`` stays high and
+the drift bound below holds back no frame start, so frames back to back never
+slow it down. A beat offered after the partition has gone to sleep (state
+SLEEP) waits at most 6 cycles for the wake, so it completes no later than the
+seventh rising edge of ``core_clk`` at which it is offered. The sustained
+rate of a quarter is the number of cycles from the acceptance of the first
+beat of its second pixel to the acceptance of the first beat of its last
+pixel, divided by the number of pixel periods between them (the pixels of the
+stream less two). It must not exceed 128. The first pixel is left out because
+the alignment holds its ``hist_sof`` beat, and the section on frame alignment
+bounds that delay.
+
+Neighboring partitions run at most 7 frames apart, so that the modulo-16
+frame compares of the edge-list exchange stay exact. Outside an alignment, a
+partition takes a ``hist_sof`` beat that starts frame ``F`` only when every
+enabled neighbor has started frame ``F-7`` or a later one. It counts a
+neighbor as having started frame ``E+1`` once it has received the neighbor's
+end message ``E``. Until an end message has arrived since the last
+alignment, it counts the neighbor as having started the frame that the
+alignment started. A neighbor that has sent a closing end message is not
+counted. While the bound holds the beat back, ``hist{q}_ready`` falls once
+the two-beat input register is full. Each such wait is for a neighbor in an
+earlier frame, so the bound adds no deadlock while every enabled stream
+moves.
 
 Result word
 -----------
@@ -396,30 +414,37 @@ is high in the access phase.
 
 A change of ``ENABLE`` reaches the partitions only through frame alignment
 (below). The other fields are sampled by each partition at its next accepted
-``hist_sof``.
+``hist_sof``, or, for a beat that the alignment holds, when its frame starts
+in step 4.
 
 Frame alignment
 ---------------
 
 The four partitions exchange edge lists, so they must process the same frame
 numbers. The top aligns them after a core reset and after every committed
-change of ``ENABLE``:
+change of ``ENABLE``. A commit that leaves ``ENABLE`` at its value starts no
+alignment. An alignment runs as follows:
 
 1. Every partition that is enabled before and after the change continues its
    frame until the next beat with ``hist_sof`` reaches it, takes that beat
-   into its input register and holds it there, accepting no further beat. A
+   into its input register and holds it there, accepting at most one further
+   beat, which waits behind it. Once it has resolved every complete pixel
+   before the held beat, it sends a closing end message to its neighbors. A
    partition that is newly enabled accepts and drops beats until a beat with
-   ``hist_sof`` arrives, and holds that beat in the same way. After a
-   core reset every enabled partition is newly enabled.
-2. A partition that is disabled by the change stops accepting beats at once,
-   drops its partial pixel, resolves the pixels that it has complete, and then
-   declares its frame ended to its neighbors.
+   ``hist_sof`` arrives, and holds that beat in the same way. After a core
+   reset every enabled partition is newly enabled.
+2. A partition that is disabled by the change stops accepting beats at once.
+   It resolves every pixel whose 128 beats have completed at the port,
+   including beats still in its input register, drops its partial pixel,
+   and then sends a closing end message to its neighbors.
 3. When every partition has drained and every enabled partition holds a
    ``hist_sof`` beat, the top compares their frame numbers. The newest number
    ``F`` is the one from which no other lies 1 to 7 ahead, modulo 16. Each
    partition that holds an older frame drops its held beat and the rest of
    that frame and holds the next ``hist_sof`` beat; the comparison is then
-   made again.
+   made again. The held frames must lie within 7 of each other, so a stream
+   must not bring to an alignment a ``hist_sof`` beat 8 or more frames
+   behind another enabled stream.
 4. When every enabled partition holds frame ``F``, the top clears the edge-list
    slots of every partition, applies the new enable set, and lets every
    enabled partition start its frame from the held beat in the same cycle.
@@ -432,12 +457,14 @@ If ``ENABLE`` changes again before the partitions start their frames in step
 4, the alignment starts again at step 1 with the newest value, counted from
 the set that applied before the first change. The earlier value is never
 applied, and a quarter that only the earlier value enabled is stopped. A
-partition that the earlier value stopped has lost the rest of its frame, so
-if the newest value enables it again it waits for a ``hist_sof`` like a newly
-enabled one. It also goes on dropping every edge-list message until the
-slots are cleared in step 4, because its neighbors' lists of the stopped
-frame would otherwise fill its slots and block them before they reach their
-own frame start (DR-23).
+partition that already holds a ``hist_sof`` beat keeps it if the newest
+value enables it. A partition that the earlier value stopped has lost the
+rest of its frame, so if the newest value enables it again it waits for a
+``hist_sof`` like a newly enabled one. It still sends its closing end
+message and then drops every edge-list message until the slots are cleared
+in step 4, because its neighbors' lists of the stopped frame would otherwise
+fill its slots and block them before they reach their own frame start
+(DR-23).
 
 Latency after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,19 +520,34 @@ valid/ready transfer with a 13-bit tag and 64 data bits:
    * - 11:8
      - frame number
    * - 7:0
-     - row (0 for an end message)
+     - row of a list, 0 in an end message and 1 in a closing end message
 
 A list message carries the resolved list of column 63 (on ``east_out``) or
 column 0 (on ``west_out``) of one row, in the layout of the resolved list
 above. An end message ``F`` tells the receiver that the sender will send no
 more lists of frame ``F`` or of any frame before it (1 to 7 behind, modulo
 16). A partition sends the end message ``F-1`` when its consistency stage
-starts the first pixel of frame ``F``. When it is disabled, it sends after
-its last list the end message of the newest frame that it has started (at
+starts the first pixel of frame ``F``. It sends nothing toward a disabled
+neighbor.
+
+A closing end message tells the receiver that the sender will send no more
+lists at all until the slots are cleared in step 4 of the frame alignment.
+A partition sends one to each enabled neighbor, after its last list, in two
+cases:
+
+- a change of ``ENABLE`` disables it;
+- it is enabled before and after a change, holds its ``hist_sof`` beat for
+  the alignment, and has resolved every complete pixel before that beat.
+
+Its frame field names the newest frame that the partition has started (at
 ``frame_go`` or at a ``hist_sof`` beat that it did not hold), even if no
 pixel of that frame has reached its consistency stage. A partition that has
-started no frame since its last ``frame_clear`` sends no end message. It
-sends nothing toward a disabled neighbor.
+started no frame since its last ``frame_clear`` sends no closing end
+message. The closing end message is needed because in an alignment a
+neighbor can wait for a list of a frame that no ordinary end message will
+cover. A partition that holds its next frame's start beat starts no pixel
+before ``frame_go``, and a disabled partition never starts the frame that
+its neighbor has run ahead into.
 
 The receiver keeps two list slots and the latest end message for each side.
 It takes every message into a register at its port and files it in the next
@@ -513,16 +555,19 @@ cycle. It raises ready while it has a free slot, and holds ready low in the
 cycle after each message that it accepts. A list of a frame older than the
 frame that its consistency stage is in when the list is filed is dropped.
 When the consistency stage needs the list of frame ``F`` and row ``r`` from
-a side, it takes the slot that holds it and frees the slot; if no slot holds
-it and the latest end message from that side covers ``F``, it uses an empty
-list; otherwise it waits. When it starts the first pixel of a new frame it frees
-every slot that holds a list of another frame.
+a side, it takes the slot that holds it and frees the slot. If no slot holds
+it, it uses an empty list when the latest end message from that side covers
+``F``, or, whatever ``F`` is, when a closing end message has arrived from
+that side since the slots were last cleared. Otherwise it waits. When it
+starts the first pixel of a new frame it frees every slot that holds a list
+of another frame.
 
-A partition that a change of ``ENABLE`` disables raises ready without a free
-slot once it has sent the end message of its frame, and drops every message
-that it then accepts until it is enabled again. A pending message wakes it
-for this like any other edge valid, so a neighbor that runs on to the end of
-its frame never waits for it.
+From its closing end message until the slots are cleared in step 4, a
+partition raises ready on both edge inputs without a free slot and drops
+every message that it accepts, because a neighbor that still runs its frame
+keeps sending to it. A pending message wakes it for this like any other edge
+valid, so a neighbor that runs on to the end of its frame never waits for
+it.
 
 Power states
 ------------
@@ -588,10 +633,10 @@ reloaded from the last committed set before any partition raises
 the reload to finish.
 
 An APB reset alone returns the staging registers to their reset values, drops
-a held commit, and ends any APB transfer in progress. The core keeps running
-with the set it has. A transfer that the reset interrupts gives the core
-either the old set or the complete new one. After an APB reset, the last
-committed set is the reset values.
+a held commit and ends any APB transfer in progress, and ``COMMIT`` then
+reads 0. The core keeps running with the set it has. A transfer that the
+reset interrupts gives the core either the old set or the complete new one.
+After an APB reset, the last committed set is the reset values.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``hist{q}_ready``, ``res_valid``, ``apb_pready`` and the partitions' edge
@@ -602,8 +647,10 @@ Memory BIST
 
 With ``mbist_mode`` at 1, a rising edge of ``mbist_start`` starts a March C-
 test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over every
-word of all 18 SRAMs through their BIST ports, all SRAMs at once. A read
-that returns other data than expected sets that SRAM's fail bit.
+word of all 18 SRAMs through their BIST ports, all SRAMs at once.
+``mbist_start`` counts only while ``mbist_mode`` is 1, and a level still
+high when ``mbist_mode`` rises starts the test. A read that returns other
+data than expected sets that SRAM's fail bit.
 ``mbist_done`` rises when every engine has finished and stays high, with
 ``mbist_fail``, until the next start or reset. ``mbist_fail`` bits are
 numbered partition ``p`` SRAMs ``4p`` (``u_hist_ram0``), ``4p+1``
@@ -752,7 +799,7 @@ gate's enable.
      - in
      - 1
      - south
-     - stop accepting, drain and send the end message
+     - stop accepting, drain and send the closing end message
    * - ``frame_discard``
      - in
      - 1

@@ -421,19 +421,19 @@ an SRAM with no free rows within half a pitch gets no cluster.
      - Clusters
      - Cells
    * - partition, over the core
-     - 12 by 8
-     - 119.2 by 119.1
-     - 86 (none under the histogram SRAMs)
-     - 1,204, 13,731 um2
+     - 8 by 5
+     - 178.1 by 189.8
+     - 40
+     - 560, 6,387 um2
    * - top, over the band under the partitions
      - 30 by 2
      - 195.5 by 117.2
      - 54 (none under the FIFO SRAMs)
      - 756, 8,622 um2
 
-The partition's pitch is finer than the 200 um that a fix needs, so that
-the area recovered in release 1.4 goes into spares and the partition stays
-at the specified 56% utilization on its fixed die. The top's channels are
+Both grids keep within the 200 um pitch that a fix needs, and the
+partition's die is sized for the specified 56% utilization with its
+clusters placed. The top's channels are
 kept plain, and the strips over and beside the partitions hold only port
 buffers, ties and diodes, so the top's clusters sit in the band. The spare cells are placed and
 fixed before any repair, kept out of the scan chains and marked do-not-touch,
