@@ -11,24 +11,30 @@ Running the testbench
 ---------------------
 
 The testbench is ``tb/mrr_top_tb.sv``. It instantiates ``mrr_top`` once as
-``dut`` and reads its vectors from ``tests/cases/<run>/``, where ``<run>`` is
-the value of ``+case``, or of ``+test`` where a run gives no ``+case``. You run every entry of the design file, on the RTL,
-with::
+``dut``. ``+test`` names the test to run, or several tests separated by
+commas, which then run one after another in the same simulation. A test
+that uses vectors reads them from ``tests/cases/<test>/``. ``+case`` names
+another folder for the first test of a run and is ignored by the later ones.
+You run every entry of the design file, on the RTL, with::
 
     signoff run signoff/mrr_top.toml --only design,bench
 
 The partition is tested where it stands, as ``dut.u_part1``, by the same
 runs. ``core_clk`` takes its period from ``+period_ns`` (7.2727 ns) and
 ``apb_pclk`` runs at 20 ns in every run. Both resets are asserted at the start
-of every run and held for more than four cycles of their own clock.
+of every test and held for more than four cycles of their own clock. Before
+each test after the first, the testbench also clears its own state, so a
+test checks the same things wherever it stands in the list. Only the first
+test of a run starts from the power-up values.
 
 Each run prints a line for every step and for every frame whose words have
-all been checked. A failed check prints a line with ``ERROR``, the time and,
-for a result word, the quarter, frame, expected word, word seen and both
-decoded. After 20 errors, or when an enabled stream has not moved for 20,000
-cycles outside ``mbist_mode``, the run stops. The last line is
-``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 3 ms of
-simulated time, 6 ms for ``frames`` and ``resets``.
+all been checked, and a line ``test=<test> done`` at the end of each test. A
+failed check prints a line with ``ERROR``, the time and, for a result word,
+the quarter, frame, expected word, word seen and both decoded. After 20
+errors in a run, or when an enabled stream has not moved for 20,000 cycles
+outside ``mbist_mode``, the run stops. The last line is ``BENCH PASS`` or
+``BENCH FAIL``. A watchdog ends a run when one of its tests has run for 3 ms
+of simulated time, 6 ms for ``frames``, ``resets`` and ``reenable``.
 
 When you change a ``scenario.json``, generate the vectors again before you
 run the testbench.
@@ -36,11 +42,55 @@ run the testbench.
 Runs
 ----
 
+Sign-off accepts at most twelve runs for a design, so several runs hold more
+than one test. The design file lists these runs, and the partition's design
+file lists the same runs with ``reenable`` last:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - ``+test``
+     - Other plusargs
+   * - ``workload``
+     -
+   * - ``partial``
+     -
+   * - ``single,stop_edge``
+     -
+   * - ``reenable``
+     - ``+case=single``
+   * - ``idle``
+     -
+   * - ``backpressure,merge_order,drift``
+     -
+   * - ``resets``
+     - ``+verilator+rand+reset+2 +seed=3``
+   * - ``apb``
+     -
+   * - ``powerup,mbist``
+     - ``+verilator+rand+reset+2 +verilator+seed+2``
+   * - ``sleep``
+     -
+   * - ``frames,restart_hold,disable_behind``
+     -
+   * - ``config``
+     -
+
+``+verilator+rand+reset+2`` starts the simulation from random register and
+memory values, and ``+seed`` sets the testbench's own random seed (1 by
+default). The ``powerup`` run pins the seed of the random values with
+``+verilator+seed+2``, because the fault that it looks for shows only from
+some starts (see Known weaknesses). ``powerup`` must stay first in its run.
+
+Tests
+-----
+
 .. list-table::
    :header-rows: 1
    :widths: 14 36 34 16
 
-   * - Run
+   * - Test
      - Stimulus
      - Checks
      - Covers
@@ -61,8 +111,10 @@ Runs
        sign-off reads as the goal ``bench_cycles_per_pixel``.
      - DR-3, DR-18 throughput, alignment latency
    * - ``partial``
-     - Quarter 1 alone, one frame of four rows. Its activity gives
-       partial-load power.
+     - Quarter 1 alone, one frame of four rows of the rain scene, at the
+       register values of ``workload`` (``PEAK_THR`` 0x00600) with
+       ``ENABLE`` 0x2, so that every pixel gives four returns (1,024 words).
+       Its activity gives partial-load power.
      - Every word, and the same ``hist_ready`` bound.
      - DR-1
    * - ``single``
@@ -92,32 +144,49 @@ Runs
        beat, and quarter 0 accepts beats. ``hist0_ready`` is low once
        ``ENABLE`` is back at 0x2.
      - DR-1, DR-6, DR-20, DR-21, repeated ``ENABLE`` change
+   * - ``stop_edge``
+     - Quarter 2 alone, 18 frames of three pixels, one for each try. Each try
+       commits ``ENABLE`` 0x4, lets quarter 2 take its frame up to a pause in
+       pixel 1 and commits ``ENABLE`` 0 a fixed number of APB cycles after an
+       APB edge that the next ``core_clk`` edge follows by half to three
+       quarters of a core period, so that the stop reaches the core in the same
+       cycle of every try. Try 0 leaves the stream paused at beat 60 and finds
+       the cycle in which ``hist2_ready`` falls. The 17 later tries pause at
+       beat 120 (248 beats of the frame taken) and release the stream one cycle
+       later in each try, the first 18 cycles before that fall, so that the
+       last beat of pixel 1 moves across the stop one cycle at a time.
+     - Every word. Each try expects the words of every pixel whose 128
+       beats were accepted at the port, and none of the pixel cut short.
+       ``hist2_ready`` falls within 2,000 cycles of each commit. The test
+       fails unless some try ends with exactly 256 beats taken, the last
+       beat of pixel 1, and some try with 257.
+     - DR-32
    * - ``reenable``
      - The vectors of ``single`` (``+case=single``) from frame 6 on.
        Quarters 1 and 2 start frame 6 of five rows together. ``ENABLE`` goes
        to 0x2 with quarter 2 at row 0, column 10. Once quarter 2 has
-       resolved its ten pixels and declared its frame ended, ``ENABLE`` goes
-       back to 0x6 while quarter 1 is still in frame 6, and quarter 2 is
+       resolved its ten pixels and sent its closing end message, ``ENABLE``
+       goes back to 0x6 while quarter 1 is still in frame 6, and quarter 2 is
        offered its frame 10 start. Quarter 1 finishes frame 6 and holds frame
        7 against quarter 2's frame 10, so it drops frames 7 to 9. Both
        quarters then start frame 10 and run to the end of frame 12.
 
        Three more phases follow, each after a minimum core reset that brings
-       both quarters back to frame 6. Quarter 1 pauses at row 0, column 5,
-       and quarter 2's last beat of column 9 is timed from an APB edge. The
-       first phase commits ``ENABLE`` 0x2 and 0x6 160 ns apart, so that the
-       second change reaches quarter 2 while its last pixels are still in
-       its pipeline. The second phase first stops quarter 2 alone to find
-       where its end message falls, then repeats the frame with the second
-       commit aimed at the cycle after the end message, up to three tries.
-       In these two, quarter 2 is offered its frame 10 start only after its
-       last word of frame 6. The third phase repeats the first, but quarter
-       2 is offered its frame 10 start as soon as ``hist2_ready`` falls for
-       the stop. Quarter 2 then takes that beat when the second change
-       raises ``hist2_ready`` and holds it while its last pixels drain, and
-       the end message of frame 6 must still go out. In all three, quarter 1 then runs to the end of
-       frame 10. ``+phase=after``, ``before``, ``at`` or ``early_start``
-       runs one phase alone.
+       both quarters back to frame 6. Quarter 1 pauses at row 0, column 5, and
+       quarter 2's last beat of column 9 is timed from an APB edge. The first
+       phase commits ``ENABLE`` 0x2 and 0x6 160 ns apart, so that the second
+       change reaches quarter 2 while its last pixels are still in its
+       pipeline. The second phase first stops quarter 2 alone to find where its
+       closing end message falls, then repeats the frame with the second commit
+       aimed at the cycle after that message, up to three tries. In these two,
+       quarter 2 is offered its frame 10 start only after its last word of
+       frame 6. The third phase repeats the first, but quarter 2 is offered its
+       frame 10 start as soon as ``hist2_ready`` falls for the stop. Quarter 2
+       then takes that beat when the second change raises ``hist2_ready`` and
+       holds it while its last pixels drain, and its closing end message must
+       still go out. In all three, quarter 1 then runs to the end of frame 10.
+       ``+phase=after``, ``before``, ``at`` or ``early_start`` runs one phase
+       alone.
      - Every word, and no word of quarter 1's frames 7 to 9. Quarter 1's
        ``hist_ready`` bound through the rest of frame 6. Quarter 2 takes no
        beat while it is stopped and takes its start beat once enabled
@@ -127,16 +196,18 @@ Runs
        the first alignment cannot end. A wait in which nothing moves stops
        the run and prints the state of every stream.
 
-       In the three later phases, the cycles in which the stop and the
-       second change reach quarter 2 are read from the fall and the rise of
-       ``hist2_ready`` one cycle later, and its end message from its last
-       word of frame 6, which reaches ``res_data`` six cycles later. The
-       first and the third fail unless the second change falls between the
-       stop and the end message, the second unless it falls in the cycle
-       after the end message. The third also fails unless the handshake of
-       quarter 2's ``hist_sof`` beat falls between the stop and the end
-       message. Both lags are taken from the RTL. A change in either makes
-       these phases fail rather than pass unchecked.
+       In the three later phases, the cycle in which the stop reaches
+       quarter 2 is read from the fall of ``hist2_ready`` in the same cycle,
+       because a disabled partition stops accepting beats at once. The cycle
+       of the second change is read from the rise of ``hist2_ready`` one
+       cycle later, and that of the closing end message from quarter 2's
+       last word of frame 6, which reaches ``res_data`` six cycles later.
+       The first and the third fail unless the second change falls between
+       the stop and the closing end message, the second unless it falls in
+       the cycle after that message. The third also fails unless the
+       handshake of quarter 2's ``hist_sof`` beat falls between the stop and
+       the closing end message. The two lags are taken from the RTL. A
+       change in either makes these phases fail rather than pass unchecked.
      - DR-23
    * - ``idle``
      - All quarters enabled, no beat offered, for 6,000 cycles after the
@@ -153,6 +224,28 @@ Runs
        After the long stall, consecutive words come from the two FIFOs in
        turn while both hold words (see below).
      - merge fairness
+   * - ``merge_order``
+     - Quarters 0 and 2, one on each FIFO, seven rows of the rain scene at
+       the register values of ``workload`` with ``ENABLE`` 0x5. Six rounds,
+       each with ``res_ready`` low until both streams have been held back
+       for 1,500 cycles, then random at 50%. ``res_ready`` is then high to
+       the last word. A wrong order shows in one round only for some
+       ``res_ready`` patterns, hence six rounds.
+     - Every word. In each round, consecutive words come from the two FIFOs
+       in turn while both hold words (see below). The test fails unless
+       both streams are held back in each of the six rounds.
+     - merge fairness
+   * - ``drift``
+     - Quarters 1 and 2, ``ENABLE`` 0x6 and every other register at its
+       reset value, 150 frames of two pixels each, the empty scene in
+       quarter 1 and the rain scene in quarter 2. ``res_ready`` is high in
+       1% of cycles for 100,000 cycles and then always. Quarter 2 gives
+       about four words per pixel to quarter 1's one, so it falls behind
+       until the drift bound of the interface page holds quarter 1 back.
+     - Every word (1,451), and no stream held still for 20,000 cycles. The
+       test prints, but does not judge, the largest lead of quarter 1 over
+       quarter 2 in frame starts taken, sampled every 1,000 cycles.
+     - DR-31
    * - ``resets``
      - Core reset alone at beat 60 of column 20, minimum length, with the beat
        held. Core and APB reset together at a random beat, the core reset a
@@ -178,10 +271,22 @@ Runs
        after one in an access phase, an access in the first cycle after each,
        and the core set kept through both.
      - DR-19
+   * - ``powerup``
+     - Both resets fall before the first clock edge with ``mbist_mode`` low
+       and rise together 20 ``core_clk`` cycles later, when ``mbist_mode``
+       rises. A one-cycle pulse on ``mbist_start`` 50 cycles later starts a
+       march, and another pulse 50 cycles after it has ended starts a second
+       one. Where the core reset synchronizer starts at 0, the synchronized
+       reset never falls, so a register is cleared only at its own clock
+       edges, and one whose clock is stopped during the reset keeps its
+       random power-up value.
+     - ``mbist_done`` is low 5 cycles after each start and rises within
+       20,000 cycles, and ``mbist_fail`` is 0 after each march.
+     - BIST after power-up
    * - ``mbist``
-     - ``mbist_mode`` high from the start, reset, ``ENABLE`` committed as
-       0xF, junk beats offered on every quarter throughout, 3,000 idle
-       cycles, then two marches. The first is started by a one-cycle pulse
+     - ``mbist_mode`` high from the start of the test, reset, ``ENABLE``
+       committed as 0xF, junk beats offered on every quarter throughout, 3,000
+       idle cycles, then two marches. The first is started by a one-cycle pulse
        on ``mbist_start``. For the second, ``mbist_start`` stays high until
        3,000 cycles after ``mbist_done`` has risen.
      - ``mbist_done`` rises within 20,000 cycles of each start, ``mbist_fail``
@@ -229,6 +334,37 @@ Runs
        end message of frame 2 does not cover frame 3. Frame 10 is dropped in
        every quarter and frame 11 is exact.
      - DR-4, DR-5, DR-9, DR-14, DR-15, DR-16
+   * - ``restart_hold``
+     - Two phases of the rain scene. In the first, ``ENABLE`` is 0x6 and
+       quarters 1 and 2 run frame 4, quarter 1 with four rows and quarter 2
+       restarting with frame 5 after 74 pixels (row 1, column 10). ``ENABLE``
+       0x7 is committed with quarter 1 at row 0, column 20, and quarter 0 is
+       offered its frame 5 start. In the second, quarters 0 to 2 run frame 6,
+       quarters 0 and 2 with four rows and quarter 1 restarting after 74
+       pixels, and ``ENABLE`` 0xF is committed with quarter 0 at row 0, column
+       20, with quarter 3 offered its frame 7 start. Each quarter is offered
+       beats only up to its next frame start until the slowest quarter has
+       finished its frame, so that a quarter that holds its start beat has no
+       beat waiting and its legal wait does not trip the 20,000-cycle check.
+       ``+phase=quarter2`` or ``quarter1`` runs one phase alone.
+     - Every word. The neighbors of the restarted quarter must finish their
+       frame although it holds its next start beat and never sends the
+       lists of the rows that its frame did not have. The run stops at once
+       when those words do not all arrive.
+     - DR-29
+   * - ``disable_behind``
+     - Quarters 0 and 1, ``ENABLE`` 0x3, rain scene. In frame 6 quarter 1
+       has four rows and quarter 0 restarts with frame 7 at beat 30 of
+       pixel 69 (row 1, column 5). Quarter 0's frame 7 has two rows and is
+       followed by frame 8. ``ENABLE`` 0x1 is committed once quarter 1 has
+       taken three rows of frame 6, so quarter 1 stops while quarter 0 runs
+       frame 7 ahead of it. Quarter 0 is offered the rest of frame 8 only
+       after it has finished frame 7.
+     - Quarter 1's words of frame 6 up to the last pixel that it had
+       complete when it stopped, and no word of frame 7. Quarter 0's frames
+       6 to 8 are exact. The run stops at once when quarter 0's frame 7 or
+       quarter 1's frame 6 does not finish.
+     - DR-30
    * - ``config``
      - All four quarters, six frames of one row back to back, the mixed
        scene in quarters 0 and 2 and the noise scene in quarters 1 and 3.
@@ -247,7 +383,7 @@ Runs
 Checks at the ports
 -------------------
 
-These checks run in every run:
+These checks run in every test:
 
 - ``res_valid`` stays high and ``res_data`` stays still until ``res_ready``.
 - ``hist_ready`` and ``res_valid`` are low while ``core_rst_n`` is low and
@@ -269,19 +405,25 @@ merge holds, it sets a lower bound on each FIFO's contents, capped at the
 depth of 256 words. Starting with the third word after the release, two
 consecutive words from the same FIFO are an error while both bounds are at
 least 3. The run fails when either bound starts below 8, because the check
-would then test nothing.
+would then test nothing. ``merge_order`` makes the same check in each of its
+rounds. Its streams have then been held back for 1,500 cycles, so it takes
+every pixel complete at the port as resolved.
 
 Expected results
 ----------------
 
 Words are compared per quarter, in order, because the order across quarters
 is free. A frame that the design drops by rule is marked ``"expect": false``
-in the scenario and gives no words. The testbench applies three more rules:
+in the scenario and gives no words. The testbench applies four more rules:
 
 - At a core reset, each quarter's expected words of every frame that has
   started are cut. Words already out before the reset must be a prefix of
   them. Expectations resume with the frame whose ``hist_sof`` the front end
   had not yet delivered.
+- When a change of ``ENABLE`` stops a quarter in mid-frame (``stop_edge``,
+  ``disable_behind``), the expected words of that frame are cut after the
+  last pixel whose 128 beats were accepted at the port. Words already out
+  beyond that point are an error.
 - For a frame with an alternative register set, the first word chooses the
   set, and every later word of the frame must match that set.
 - In ``frames``, the frame that quarter 1 holds after the reset (frame 10)
@@ -304,6 +446,17 @@ in the RTL or to the project's scripts:
   ports (the ``march`` check below sticks one cell);
 - scan chains and ``test_mode``, which stay 0 in every run (scan shift is
   a project check below).
+
+Known weaknesses
+----------------
+
+- ``powerup`` catches a register that keeps its power-up value through the
+  reset only from some random starts. On RTL in which the partition's BIST
+  clock gate stayed closed during a core reset, 19 of 100 seeds failed, so
+  the run is pinned to ``+verilator+seed+2``, one of those that fail. The
+  values drawn from a seed move with any change to the RTL or the testbench,
+  so after such a change the run catches that fault only about one time in
+  five, and a new fault of this kind only by chance.
 
 Project checks beside sign-off
 ------------------------------
