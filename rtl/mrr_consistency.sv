@@ -31,8 +31,6 @@ module mrr_consistency
   input  logic                                  upstream_idle,
   input  logic                                  input_known,
   input  logic [FRAME_BITS-1:0]                 input_frame,
-  input  logic                                  start_waiting,
-  input  logic [FRAME_BITS-1:0]                 waiting_frame,
   output logic                                  closed,
 
   output logic                                  list0_enable,
@@ -133,8 +131,6 @@ module mrr_consistency
   logic closing_sent;
   logic hold_pending;
   logic close_due;
-  logic skip_sent;
-  logic skip_due;
   logic accept;
   logic start_done;
   logic lists_ready;
@@ -201,12 +197,6 @@ module mrr_consistency
   assign close_due = (stop_pending | hold_pending) & upstream_idle & ~pixel_valid;
   assign closed = stopped | closing_sent;
 
-  // End the frames before a start beat that the drift bound holds back
-  // With every pixel before it resolved, no list of an earlier frame will follow. Frames without a complete pixel
-  // send no end message of their own, so two neighbors that each hold back their start would otherwise wait for
-  // each other.
-  assign skip_due = start_waiting & ~skip_sent & upstream_idle & ~pixel_valid & ~close_due;
-
   // Hold a stop of a started frame until the alignment clears the slots
   // An ENABLE change can take frame_stop away again before the alignment ends. The frame is lost all the same, so the
   // end message must still go out and the neighbors' lists of that frame must still be dropped, or they fill both slots,
@@ -235,9 +225,9 @@ module mrr_consistency
     end_frame = frame_current;
     case (state)
       IDLE: begin
-        send_west = (close_due | skip_due) & west_en;
-        send_east = (close_due | skip_due) & east_en;
-        end_frame = close_due ? input_frame : waiting_frame - 1'b1;
+        send_west = close_due & west_en;
+        send_east = close_due & east_en;
+        end_frame = input_frame;
       end
       START: begin
         send_west = new_frame & west_en;
@@ -257,7 +247,7 @@ module mrr_consistency
   assign west_message_valid = send_west & send_go;
   assign east_message_valid = send_east & send_go;
   // Mark the closing end message with row field 1
-  assign message_tag = (state == WRITE) ? {1'b0, frame, row} : {1'b1, end_frame, 7'd0, (state == IDLE) & close_due};
+  assign message_tag = (state == WRITE) ? {1'b0, frame, row} : {1'b1, end_frame, 7'd0, state == IDLE};
   assign message_data = (state == WRITE) ? resolved : '0;
 
   assign start_done = send_go;
@@ -274,7 +264,6 @@ module mrr_consistency
       frame_current <= '0;
       stop_sent <= 1'b0;
       closing_sent <= 1'b0;
-      skip_sent <= 1'b0;
     end else begin
       if (!stop_active) begin
         stop_sent <= 1'b0;
@@ -286,12 +275,6 @@ module mrr_consistency
         closing_sent <= 1'b0;
       end else if (state == IDLE && close_due && send_go) begin
         closing_sent <= 1'b1;
-      end
-
-      if (!start_waiting) begin
-        skip_sent <= 1'b0;
-      end else if (state == IDLE && skip_due && send_go) begin
-        skip_sent <= 1'b1;
       end
 
       case (state)

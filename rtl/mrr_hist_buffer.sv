@@ -35,8 +35,6 @@ module mrr_hist_buffer
   output logic [FRAME_BITS-1:0]       frame_number,
   output logic                        input_known,
   output logic [FRAME_BITS-1:0]       input_frame,
-  output logic                        start_waiting,
-  output logic [FRAME_BITS-1:0]       waiting_frame,
 
   // Neighbor progress, west in bit 0
   input  logic [1:0]                  neighbor_on,
@@ -437,11 +435,6 @@ module mrr_hist_buffer
   assign frame_wait = held;
   assign frame_number = held_frame;
   assign input_frame = frame_id;
-
-  // Report a start beat that the drift bound holds back
-  assign start_waiting = ~frame_stop & ~held & ~(frame_clear & ~sof_pass) & ~(frame_hold & ~sof_pass)
-                       & slot0_valid & slot0_sof & start_blocked;
-  assign waiting_frame = slot0_frame;
   assign input_busy = slot0_valid | slot1_valid | out_valid | held | sof_pass | (beat_count != '0);
   assign pixel_pending = |bank_owned;
 

@@ -222,8 +222,6 @@ module mrr_resolver
   logic input_known;
   logic [FRAME_BITS-1:0] input_frame;
   logic closed;
-  logic start_waiting;
-  logic [FRAME_BITS-1:0] waiting_frame;
   logic west_end_valid;
   logic [FRAME_BITS-1:0] west_end_frame;
   logic west_end_closed;
@@ -335,14 +333,13 @@ module mrr_resolver
   // Report an empty partition
   // The drained flag may lag by a cycle, because no pixel can reach the consistency stage from an idle histogram path.
   // A held start beat belongs to the next frame, so it does not keep the stopped frame's end message waiting (DR-23).
-  // Nor does a start beat that the drift bound holds back, with the partial pixel before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upstream_idle <= 1'b0;
       frame_empty <= 1'b1;
     end else begin
-      upstream_idle <= ~((input_busy & ~frame_wait & ~start_waiting) | filter_busy | pixel_pending | peak_busy
-          | extractor_busy | classifier_busy);
+      upstream_idle <= ~((input_busy & ~frame_wait) | filter_busy | pixel_pending | peak_busy | extractor_busy
+          | classifier_busy);
       frame_empty <= ~(pixel_pending | peak_busy | extractor_busy | classifier_busy | consistency_busy
           | result_busy | west_sender_busy | east_sender_busy);
     end
@@ -376,8 +373,6 @@ module mrr_resolver
     .frame_number    (frame_number),
     .input_known     (input_known),
     .input_frame     (input_frame),
-    .start_waiting   (start_waiting),
-    .waiting_frame   (waiting_frame),
     .neighbor_on     ({east_en_q & ~east_end_closed, west_en_q & ~west_end_closed}),
     .neighbor_known  ({east_end_valid, west_end_valid}),
     .neighbor_end    ({east_end_frame, west_end_frame}),
@@ -547,8 +542,6 @@ module mrr_resolver
     .upstream_idle      (upstream_idle),
     .input_known        (input_known),
     .input_frame        (input_frame),
-    .start_waiting      (start_waiting),
-    .waiting_frame      (waiting_frame),
     .closed             (closed),
     .list0_enable       (list0_enable),
     .list1_enable       (list1_enable),
