@@ -326,6 +326,22 @@ by reading it against the interface page.
        input register before it flushes the rest, so every pixel whose 128
        beats completed at the port is resolved.
      - ``stop_edge`` run
+   * - DR-33
+     - Found by reading the bound of DR-31 against frames without a
+       complete pixel. Quarters 1 and 2 stream one row of frame 0, then
+       frames 1 to 9 restarted at beat 1 of their first pixel. No pixel of
+       frames 1 to 7 reaches the consistency stage, so neither sends an end
+       message, each still counts the other at frame 0, and both hold back
+       their frame 8 start for good.
+     - serious, unusual input
+     - None yet. An end message for the frames before a held-back start
+       beat names a frame that the sender has not started, so a receiver
+       can then take a neighbor 8 frames ahead for 8 behind, and the
+       ``drift`` run hung with it. A sound fix needs the bound at 6 frames
+       and receivers that judge list tags against more than the consistency
+       stage's frame, which frames without a pixel leave behind. The
+       interface page states the limit.
+     - Not covered. The case was run outside the bench.
 
 
 Physical design

@@ -209,7 +209,10 @@ alignment started. A neighbor that has sent a closing end message is not
 counted. While the bound holds the beat back, ``hist{q}_ready`` falls once
 the two-beat input register is full. Each such wait is for a neighbor in an
 earlier frame, so the bound adds no deadlock while every enabled stream
-moves.
+moves and brings a complete pixel at least once in every 7 frames. A frame
+in which no pixel completes sends no end message, so two neighbors whose
+streams both restart within the first pixel of 8 frames in a row hold back
+their next start for good.
 
 Result word
 -----------

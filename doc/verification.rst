@@ -237,14 +237,29 @@ Tests
      - merge fairness
    * - ``drift``
      - Quarters 1 and 2, ``ENABLE`` 0x6 and every other register at its
-       reset value, 150 frames of two pixels each, the empty scene in
-       quarter 1 and the rain scene in quarter 2. ``res_ready`` is high in
-       1% of cycles for 100,000 cycles and then always. Quarter 2 gives
-       about four words per pixel to quarter 1's one, so it falls behind
-       until the drift bound of the interface page holds quarter 1 back.
-     - Every word (1,451), and no stream held still for 20,000 cycles. The
-       test prints, but does not judge, the largest lead of quarter 1 over
-       quarter 2 in frame starts taken, sampled every 1,000 cycles.
+       reset value, in two phases. The first has 150 frames of two pixels
+       each, the empty scene in quarter 1 and the rain scene in quarter 2.
+       ``res_ready`` is high in 1% of cycles for 100,000 cycles and then
+       always. Quarter 2 gives about four words per pixel to quarter 1's
+       one, so it falls behind until the drift bound of the interface page
+       holds quarter 1 back at its east side.
+
+       Once every word of the first phase is out, 25 more frames follow with
+       ``res_ready`` high. Quarter 1 gets two pixels of rain in each.
+       Quarter 2 gets two empty pixels in every eighth frame and only the
+       ``hist_sof`` beat in the others, so it runs ahead until the bound
+       holds it back at its west side. Quarter 2 cannot have pixels in
+       every frame, because each column 0 list that it sends waits in one
+       of quarter 1's two slots until quarter 1 has passed that frame, and
+       the full slots would hold quarter 2 back well before the bound.
+       ``+phase=east`` or ``west`` runs one phase alone.
+     - Every word (1,654), and no stream held still for 20,000 cycles. The
+       first phase prints, but does not judge, the largest lead of quarter
+       1 over quarter 2 in frame starts taken, sampled every 1,000 cycles.
+       The second phase watches quarter 2's lead in every cycle. It fails
+       when the lead exceeds 9 (7 frames by the bound and two start beats
+       waiting in the input register), and when the lead never reaches 7,
+       because the west bound would then go untested.
      - DR-31
    * - ``resets``
      - Core reset alone at beat 60 of column 20, minimum length, with the beat
@@ -657,19 +672,24 @@ partition's modules, so the top's own logic does not enter its figure.
    * - ``mrr_resolver``
      - 99.3% (1,086 of 1,094)
      - 98.3% (404 of 411)
-     - 27 of 30, and 15 of 20 in control
+     - 27 of 30, and 16 of 20 in control
    * - ``mrr_top``
      - 99.3% (1,416 of 1,426)
      - 98.0% (543 of 554)
-     - 27 of 30, and 19 of 20 in control
+     - 26 of 30, and 19 of 20 in control
 
 The partition's mutants are not run in CI. You run them, in about six
 minutes on four cores, with::
 
     signoff run signoff/mrr_resolver.toml --only mutants -j 4
 
-Four mutants of the top's draw survive. None of them changes what the ports
-show, so no run can catch them:
+Five mutants of the top's draws survive, four over all modules and one from
+the control logic. A better test must catch one of them, bit 2 of the frame
+copy of ``RAIN_WIDTH`` in ``u_part3`` stuck at 1, which labels as targets the
+rain returns of quarter 3 that are ``RAIN_WIDTH`` to ``RAIN_WIDTH`` + 3 bins
+wide whenever bit 2 of ``RAIN_WIDTH`` is 0 (16, for example), a value that no
+run gives quarter 3. The other four change nothing at the ports that the
+interface fixes, so no run can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -677,23 +697,30 @@ show, so no run can catch them:
 
    * - Mutant
      - Why no port shows it
-   * - ``mrr_sram_256x48``, BIST read strobe held high during BIST writes
+   * - ``mrr_sram_256x48`` in ``u_part2.u_hist_ram1``, BIST read strobe
+       held high during BIST writes
      - The macro then writes through to its read register, but the march
        compares only data that a read operation returned.
-   * - ``mrr_clock_gate``, test enable stuck at 1
-     - The partition's clock never stops, which shows only in power.
-   * - ``mrr_consistency``, ``stop_sent`` never reset
+   * - ``mrr_clock_gate`` in ``u_part3.u_root_gate``, test enable stuck
+       at 1
+     - Partition 3's clock then also runs while the partition sleeps or is
+       off. No transfer can complete into it in those states, and the frame
+       alignment wakes it around each pulse, so besides power the mutant can
+       only make it act a few cycles sooner on a level that changed while it
+       slept (``frame_stop`` at the start of an alignment, for example). The
+       interface allows either timing.
+   * - ``mrr_consistency`` in ``u_part2``, ``stop_sent`` never reset
      - The clock runs during a core reset while the registered
-       ``frame_stop`` is 0, so the first clock edge of a reset of the stated
-       length clears it.
-   * - ``mrr_hist_buffer``, ``beat_count`` never reset
+       ``frame_stop`` and ``stop_held`` are 0, so the first clock edge of a
+       reset of the stated length clears it.
+   * - ``mrr_hist_buffer`` in ``u_part2``, ``beat_count`` never reset
      - The alignment after a core reset clears the count with
        ``frame_clear`` before the partition raises a ready. Until then it
        only delays the idle report, and a quarter that stays disabled is
        off anyway.
 
-Three mutants of the partition's draw over all modules survive, for the same
-reason:
+Two survivors of the partition's draw over all modules change nothing at the
+ports either:
 
 .. list-table::
    :header-rows: 1
@@ -709,20 +736,47 @@ reason:
    * - ``mrr_sram_256x48`` in ``u_hist_ram1``, read strobe high during
        writes
      - Each write then also loads the written beat into the read register.
-       The feature extractor rereads a bank only while the histogram buffer
-       owns it for that pixel, and a new pixel is written into it only after
-       the extractor has released it, so no reread ever returns that beat.
-   * - ``mrr_hist_buffer``, ``clear_pass`` set in every cycle
-     - ``sof_pass`` then lasts one cycle after ``frame_go``. The top gives
-       ``frame_go`` only when every partition involved reports
-       ``frame_empty``, so both histogram banks are free and the held beat
-       is written in that cycle anyway. ``frame_hold`` falls with
-       ``frame_go``, so the beat is never held again.
+       The feature extractor rereads a bank only while the bank holds a
+       complete pixel, and the histogram buffer writes a new pixel into it
+       only after the extractor has released it, so no reread ever returns
+       that beat.
 
-The partition's control draw passes with five survivors (``lock_held`` and
-the BIST engine's ``state`` never reset, bit 77 of the classifier's pixel
-record stuck at 0, the divisor loaded in every idle cycle, and a BIST write
-strobe of ``u_hist_ram1`` stuck high), which have not been examined yet.
+All four survivors of the partition's control draw are of the same kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no port shows it
+   * - ``mrr_resolver``, ``lock_held`` never reset
+     - ``lock_held`` copies ``lock`` in each cycle, and the core reset sets
+       ``lock`` while the root clock gate is open. The first clock edge
+       of a reset of the stated length therefore sets ``lock_held`` as the
+       reset would.
+   * - ``mrr_classifier``, ``first`` of the pixel descriptor (bit 77 of
+       ``feature_info``) stuck at 0
+     - The consistency stage then finds a new frame only by a new frame
+       number, or because it knows no frame since a core reset or an
+       alignment. The number repeats only when 15 frames in a row bring no
+       pixel to the stage, and such frames send no end message, so while a
+       neighbor is enabled the drift bound stops the partition no more than
+       14 frames past the last one that did. Without an enabled neighbor the
+       new frame would only free edge-list slots, which are empty then.
+   * - ``mrr_sram_256x48`` in ``u_hist_ram1``, BIST write strobe high
+       during BIST reads
+     - Each BIST read then also writes its word with the march's data, which
+       during a read is the value that the read expects. A fault-free macro
+       already holds that value and returns it through its write-through
+       path, so the march compares the same data, and the function port
+       ignores the BIST pins outside ``mbist_mode``.
+   * - ``mrr_feature_extractor``, divisor loaded in each cycle
+     - The divisor then follows the hold register, which changes only when
+       the last word of the next candidate arrives. A candidate's 16 reads
+       issue in consecutive cycles, and only a pixel's last return can stall
+       in the output register, so the divider takes each candidate in the
+       cycle after it arrives and ends its ten steps before the next one
+       arrives.
 
 The file ``coverage/uncovered.txt`` in the output folder lists every point
 that no run reaches. No exclusion is configured, because both figures pass
