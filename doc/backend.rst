@@ -419,12 +419,12 @@ stays between the die edge and its own ring side.
 Load and budget
 ~~~~~~~~~~~~~~~
 
-Sign-off puts the top at 207.2 mW at full load: 48.9 mW for each partition
-and 11.6 mW for the top's own cells and FIFO SRAMs. At 1.2 V each rail
-carries 172.7 mA, of which each partition draws 40.8 mA, and the five taps
-of a rail carry 34.5 mA each on average. The top's share of the drop is
+Sign-off puts the top at 193.7 mW at full load: 45.3 mW for each partition
+and 12.4 mW for the top's own cells and FIFO SRAMs. At 1.2 V each rail
+carries 161.4 mA, of which each partition draws 37.8 mA, and the five taps
+of a rail carry 32.3 mA each on average. The top's share of the drop is
 1.28% (15.4 mV). The grid is designed for 1.0% (12 mV), so the path from a
-tap to the partition it feeds may have about 0.35 ohm.
+tap to the partition it feeds may have about 0.37 ohm.
 
 The resistances are those of the platform's technology LEF, which sign-off
 also uses. The kit's typical extraction figures are lower, so the design
@@ -476,12 +476,12 @@ Paths from a tap
      - Resistance
    * - north VSS tap to the strap at y 1,195.24 um
      - TopMetal2, 20 um
+     - 67 um
+     - 0.05 ohm
+   * - north VDD tap to the strap at y 1,210.24 um
+     - TopMetal2, 20 um
      - 52 um
      - 0.04 ohm
-   * - north VDD tap to the strap at y 1,150.24 um
-     - TopMetal2, 20 um
-     - 97 um
-     - 0.07 ohm
    * - south tap to its ring side (VDD at y 10.24 um, VSS at y 25.24 um)
      - TopMetal2, 20 um
      - 10 to 25 um
@@ -490,63 +490,66 @@ Paths from a tap
      - TopMetal2, 10 um, with a five-cut TopVia2 (0.44 ohm) every 75.6 um
      - ladder
      - 0.11 ohm
-   * - ring side from the north VSS tap at x 1,777.44 um to channel 1
+   * - ring side from the north VSS tap at x 1,771.20 um to channel 1
      - TopMetal2, 10 um
-     - 285 um
+     - 284 um
      - 0.41 ohm
    * - ring side from the same tap to the ring's west side
      - TopMetal2, 10 um
-     - 1,757 um
-     - 2.55 ohm
+     - 1,751 um
+     - 2.54 ohm
    * - channel column from the ring down to the middle of a partition
      - TopMetal1, 6 um
-     - 497 um
-     - 1.74 ohm
+     - 500 um
+     - 1.75 ohm
    * - strap from channel 1 to the middle of ``u_part1``
      - TopMetal2, 10 um
-     - 735 um
-     - 1.07 ohm
+     - 732 um
+     - 1.06 ohm
    * - partition pin from its edge to its middle
      - TopMetal1, 2.2 um, 19 in parallel
-     - 480 um
+     - 478 um
      - 0.24 ohm
 
 Each north tap therefore reaches the pins of the partition at its x
-through 0.15 to 0.2 ohm, which is below the 0.35 ohm target even before the
+through 0.15 to 0.16 ohm, which is below the 0.37 ohm target even before the
 ring, columns and other straps share the current. A south tap reaches the
 partitions only through the south ring side, the channel and band columns
 and the ring's west and east sides, each 0.4 ohm or more in series, so the
-south taps carry less of the load than the north ones. The taps at x 592.32,
-1,777.44, 4,147.68 and 5,332.80 um lie over ``u_part0`` to ``u_part3``. The
-north VDD tap at x 2,962.56 um lies over channel 2 and feeds ``u_part1``
+south taps carry less of the load than the north ones. The taps at x 590.40,
+1,771.20, 4,132.80 and 5,313.60 um lie over ``u_part0`` to ``u_part3``. The
+north VDD tap at x 2,952.00 um lies over channel 2 and feeds ``u_part1``
 and ``u_part2``, which are farthest from the die's ends.
 
-The first grid ended every tap at its ring side. From there the current
-reached the straps only through the three channel columns and the ring's
-west and east sides, and every such path has 0.4 to 2.6 ohm in series. With
-a tap's 35 mA each of them would drop 14 mV or more, and only their number
-kept the drop at sign-off's 1.41% (VDD) and 2.20% (VSS). VSS dropped more
-because pdngen stops the inner ring's columns at the last Metal1 rail,
-4.4 um short of the ring's north side, while the VDD columns reach both
-sides of the outer ring. The two north VSS taps lie over ``u_part1`` and
-``u_part2`` but reached the straps only along the ring to its west and east
-sides (2.55 ohm and more). In a solve of the signed-off layout they carried
-11 mA of the 163 mA that the partitions draw, so the three south VSS taps
-fed the block from the south ring, 230 um below the partitions. The
-three north VDD taps carried 48 mA, the one at x 2,962.56 um straight down
-channel 2's column. The power grid stage now also joins the VSS columns in
-channels 1 and 3 to the ring's north side. In channel 2 the north VDD tap
-crosses that side.
+The first grid, on an earlier outline, ended every tap at its ring side.
+From there the current reached the straps only through the three channel
+columns and the ring's west and east sides, and every such path had 0.4 to
+2.6 ohm in series. With that layout's 35 mA per tap each of them would have
+dropped 14 mV or more, and only their number kept the drop at that layout's
+sign-off figures of 1.41% (VDD) and 2.20% (VSS). VSS dropped more because
+pdngen stopped the inner ring's columns at the last Metal1 rail, 4.4 um
+short of the ring's north side, while the VDD columns reached both sides of
+the outer ring. The two north VSS taps lay over ``u_part1`` and ``u_part2``
+but reached the straps only along the ring to its west and east sides
+(2.55 ohm and more). In a solve of that signed-off layout they carried
+11 mA of the 163 mA that the partitions drew, so the three south VSS taps
+fed the block from the south ring, 230 um below the partitions. The three
+north VDD taps carried 48 mA, the one over channel 2 (then at x 2,962.56 um)
+straight down that channel's column. The power grid stage now also joins
+the VSS columns in channels 1 and 3 to the ring's north side. In channel 2
+the north VDD tap crosses that side.
 
 Results
 ~~~~~~~
 
 You can judge a grid with ``make ir-grid``, which maps the power grid
-stage's database at full-load power (211.0 mW from the power flow's workload
-run) and fails above the top's limit. The partitions get their power as
-instance power. The top's own cells have no legal place yet, so their 11.2
-mW is spread evenly over stand-in loads every 20 um on the rows south of the
-partitions, and the two FIFO SRAMs share their 0.3 mW.
+stage's database at the full-load power of the last power run and fails
+above the top's limit. The partitions get their power as instance power.
+The top's own cells have no legal place yet, so their power is spread evenly
+over stand-in loads every 20 um on the rows south of the partitions, and the
+two FIFO SRAMs share theirs. The grids below were mapped on an earlier
+outline at 211.0 mW, of which the top's own cells took 11.2 mW and the FIFO
+SRAMs 0.3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -574,28 +577,29 @@ partitions, and the two FIFO SRAMs share their 0.3 mW.
      - 0.598%
      - 0.703%
 
-The last row is ``make ir-grid`` on this grid's power grid database. VSS
-drops more than VDD in it because VSS has only two taps that run straight
-to the straps (VDD has three), and its three south taps feed the partitions
-through the ring and the columns. On the first grid's signed-off layout the
-same map read 1.44% and 2.24% against sign-off's 1.41% and 2.20%, the
-difference being the workload window's 1.8% higher power. The straps stay
-at 10 um. Wider ones gain little and would take TopMetal2 tracks from the
-band.
+The last row is ``make ir-grid`` on this grid's power grid database of
+that time. VSS drops more than VDD in it because VSS has only two taps that
+run straight to the straps (VDD has three), and its three south taps feed
+the partitions through the ring and the columns. On the first grid's
+signed-off layout the same map read 1.44% and 2.24% against sign-off's
+1.41% and 2.20%, the difference being the workload window's 1.8% higher
+power. The straps stay at 10 um. Wider ones gain little and would take
+TopMetal2 tracks from the band.
 
 OpenROAD ties every supply pin rectangle of a partition to one terminal
 node with almost no resistance, so the top's analysis treats each partition
 as a single node per rail. Current can cross a partition through that node
 rather than along its pins, and widening the partition's TopMetal1 straps
 from 2.2 um to 6.6 um lowered the top's VSS drop only from 2.17% to 2.10%
-on the signed-off layout. To check the
+on the first grid's signed-off layout. To check the
 grid without that node, each partition was replaced by 304 loads per rail,
 one on every 60 um piece of its pins, with no conduction between the
 pieces. This grid then dropped 0.63% (VDD) and 0.68% (VSS), against 1.55%
 and 2.57% for the first grid. Feeding the partitions from one edge only
 gave 1.03% on VSS in that check. The south taps nevertheless end on the
-ring, since their runs could not be routed round (below), and the grid
-keeps a margin of 0.58 points on VSS against the limit with them there.
+ring, since their runs could not be routed round (below), and in the map
+of that time the grid kept a margin of 0.58 points on VSS against the limit
+with them there.
 
 Routing room
 ~~~~~~~~~~~~
@@ -947,7 +951,7 @@ The settings are set in the stage scripts, next to their first use.
    * - distance between tree buffers
      - 100 um
      - Repeats the trunk from the root gate to the far corners of a
-       1,457 um die.
+       die 1,434.72 um wide.
    * - tree buffers
      - ``sg13g2_buf_2``, ``_4``, ``_8``
      - Without a list the tree builder takes ``sg13g2_buf_16`` for every

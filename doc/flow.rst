@@ -119,7 +119,10 @@ The partition floorplan
 The partition is a 3:2 die at 56% utilization, counting standard cells and
 macros over the core at placement. The floorplan stage sums the cell area
 after ABC's buffers are removed, counts every flop at its scan twin's area,
-and adds 6% for the port buffers and the repairs of the placement stage.
+and adds 3.6% for the cells that the placement stage brings: port buffers,
+repairs and the spare clusters, which add about 1.3%. The figure is smaller
+than these cells alone, because placement shares the tie cells that the
+floorplan counts one per load.
 The four SRAMs take 242,678 um2. With a core margin of 4.80 um in x and
 3.78 um in y, a 3:2 die needs a core height h that solves
 1.5 h^2 + 1.74 h = A, where A is the core area.
@@ -130,23 +133,23 @@ The four SRAMs take 242,678 um2. With a core margin of 4.80 um in x and
    * - Figure
      - Value
    * - cell area after synthesis, scan twins counted
-     - 493,352 um2 (4,565 flops)
+     - 493,662 um2 (4,573 flops)
    * - expected cell area at placement
-     - 522,953 um2
+     - 511,434 um2
    * - core area at 56%
-     - 1,367,198 um2
+     - 1,346,629 um2
    * - core
-     - 1,430.40 x 952.56 um
+     - 1,425.12 x 948.78 um
    * - die
-     - 1,440.00 x 960.12 um
+     - 1,434.72 x 956.34 um
    * - utilization at placement
-     - 56.2%
+     - 55.8%
 
 The histogram SRAMs (596.48 x 118.78 um) sit side by side in the north
 corners, pins facing south. With 10 um keep-outs on the channel side the
 north band needs a core at least 2 x 596.48 + 2 x 10 = 1,212.96 um wide,
 which holds while the cell area at placement is at least about 305,800 um2.
-The input channel between them is the core width less both SRAMs, 237.44 um
+The input channel between them is the core width less both SRAMs, 232.16 um
 for the outline above.
 The list SRAMs (784.48 x 64.36 um) sit in the south-west corner with their
 pin edges facing each other across a 100 um channel: the lower one flush
@@ -228,11 +231,11 @@ ring fills a 30.24 um margin on every side.
    * - Figure
      - Value
    * - core width
-     - 4 x 1,440.00 + 3 x 29.76 + 2 x 7.68 = 5,864.64 um
+     - 4 x 1,434.72 + 3 x 29.76 + 2 x 7.68 = 5,843.52 um
    * - core height
-     - 234.36 + 960.12 + 11.34 = 1,205.82 um
+     - 234.36 + 956.34 + 11.34 = 1,202.04 um
    * - die
-     - 5,925.12 x 1,266.30 um
+     - 5,904.00 x 1,262.52 um
 
 Each ``hist{q}_*`` pin sits on the north edge straight above the partition
 pin it feeds. Results, clock, resets, APB, scan and BIST pins are spread
@@ -348,18 +351,18 @@ lower). With the database's values the partition read 0.597% instead of
      - VSS drop
      - Sign-off
    * - partition
-     - 49.90 mW
-     - 0.128% (1.54 mV)
-     - 0.087% (1.05 mV)
-     - 48.9 mW, 1.53 mV and 1.04 mV
+     - 46.40 mW
+     - 0.082% (0.99 mV)
+     - 0.075% (0.91 mV)
+     - 45.3 mW, 0.97 mV and 0.88 mV
    * - top
-     - 211.0 mW
-     - 1.442% (17.30 mV)
-     - 2.242% (26.90 mV)
-     - 207.2 mW, 17.0 mV and 26.4 mV
+     - 198.0 mW
+     - 0.428% (5.13 mV)
+     - 0.724% (8.69 mV)
+     - 193.7 mW, 5.01 mV and 8.49 mV
 
-The maps take the power of the workload run's window, which is 1.8% to 2%
-above sign-off's whole-run figure, and their drops are up to 2% higher. A
+The maps take the power of the workload run's window, which is 2.2% to 2.4%
+above sign-off's whole-run figure, and their drops are 1% to 3% higher. A
 map that cannot run (a missing database, trace or power figure, a net
 without pin shapes, or a grid that does not reach every instance) fails,
 for the partial and idle runs as well.

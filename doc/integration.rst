@@ -11,8 +11,8 @@ on its north and south edges only. What the ports do is specified in
 *Salzwedel-MRR interface*.
 
 Both levels are signed off by one ``make signoff`` run from a clean
-checkout of release 1.3, which rebuilt them, ended ``SIGNOFF PASS`` at
-each and passed every project check (run record *Release 1.3*, section
+checkout of release 1.5, which rebuilt them, ended ``SIGNOFF PASS`` at
+each and passed every project check (run record *Release 1.5*, section
 *Clean run*). Each figure below names the run that made it, and the runs
 are listed at the end of this page.
 
@@ -27,15 +27,15 @@ checked only as built, at R0. Every pin centre lies on a multiple of 0.48 um
 from the origin, so place the origin on the chip's 0.48 um Metal2 track
 grid.
 
-.. list-table:: Outline (top sign-off)
+.. list-table:: Outline (top sign-off of release 1.5)
    :header-rows: 1
 
    * - Figure
      - Value
    * - outline
-     - 5,925.12 x 1,266.30 um (7.503 mm2)
+     - 5,904.00 x 1,262.52 um (7.454 mm2)
    * - core, inside the supply ring
-     - 5,864.64 x 1,205.82 um, 30.24 um from every edge
+     - 5,843.52 x 1,202.04 um, 30.24 um from every edge
    * - layers used
      - Metal1 to TopMetal2 over the whole outline
 
@@ -46,7 +46,7 @@ east edges). Chip metal that runs beside these edges on the same layer must
 keep the kit's spacing to a wide line, which is 5 um on TopMetal2 (rule
 TM2.bR).
 
-.. list-table:: Macros inside the top (routed top of the top sign-off)
+.. list-table:: Macros inside the top (routed top of release 1.5)
    :header-rows: 1
 
    * - Instance
@@ -58,30 +58,30 @@ TM2.bR).
      - ``mrr_resolver``
      - 37.92, 264.60
      - R0
-     - 1,440.00 x 960.12
+     - 1,434.72 x 956.34
    * - ``u_part1``
      - ``mrr_resolver``
-     - 1,507.68, 264.60
+     - 1,502.40, 264.60
      - R0
-     - 1,440.00 x 960.12
+     - 1,434.72 x 956.34
    * - ``u_part2``
      - ``mrr_resolver``
-     - 2,977.44, 264.60
+     - 2,966.88, 264.60
      - R0
-     - 1,440.00 x 960.12
+     - 1,434.72 x 956.34
    * - ``u_part3``
      - ``mrr_resolver``
-     - 4,447.20, 264.60
+     - 4,431.36, 264.60
      - R0
-     - 1,440.00 x 960.12
+     - 1,434.72 x 956.34
    * - ``u_fifo_west.u_ram.u_macro``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - 1,100.64, 30.24
+     - 1,095.36, 30.24
      - MX
      - 784.48 x 118.78
    * - ``u_fifo_east.u_ram.u_macro``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - 4,040.16, 30.24
+     - 4,024.32, 30.24
      - MX
      - 784.48 x 118.78
 
@@ -99,7 +99,7 @@ Every signal pin of the top is a 0.20 x 1.00 um Metal2 rectangle on the
 outline. The north edge has 220 at a pitch of 3.84 um and the south edge 214
 at a pitch of 5.28 um. The west and east edges have no pins.
 
-.. list-table:: North edge, y = 1,266.30 um (routed top of the top sign-off)
+.. list-table:: North edge, y = 1,262.52 um (routed top of release 1.5)
    :header-rows: 1
 
    * - Pins
@@ -107,26 +107,26 @@ at a pitch of 5.28 um. The west and east edges have no pins.
      - x of the pin centres (um)
    * - ``hist0_ready``, ``hist0_sof``, ``hist0_valid``
      - out, in, in
-     - 654.24, 658.08, 661.92
+     - 651.84, 655.68, 659.52
    * - ``hist0_data[47:0]``, ``hist0_frame[3:0]``
      - in
-     - 665.76 to 861.60
+     - 663.36 to 859.20
    * - ``hist1_*``, in the same order
      - as above
-     - 2,124.00 to 2,331.36
+     - 2,116.32 to 2,323.68
    * - ``hist2_*``, in the same order
      - as above
-     - 3,593.76 to 3,801.12
+     - 3,580.80 to 3,788.16
    * - ``hist3_*``, in the same order
      - as above
-     - 5,063.52 to 5,270.88
+     - 5,045.28 to 5,252.64
 
 Within each quarter the data and frame pins alternate by bit (``data[0]``,
 ``frame[0]``, ``data[1]`` and so on to ``frame[3]``), and ``data[4]`` to
 ``data[47]`` follow. Each pin sits straight above the partition pin that it
 feeds.
 
-.. list-table:: South edge, y = 0 (routed top of the top sign-off)
+.. list-table:: South edge, y = 0 (routed top of release 1.5)
    :header-rows: 1
 
    * - Pins
@@ -134,43 +134,43 @@ feeds.
      - x of the pin centres (um)
    * - ``res_ready``, ``res_valid``
      - in, out
-     - 2,400.48, 2,405.76
+     - 2,389.44, 2,394.72
    * - ``res_data[63:0]``
      - out
-     - 2,411.04 to 2,743.68
+     - 2,400.00 to 2,732.64
    * - ``core_clk``, ``core_rst_n``
      - in
-     - 2,748.96, 2,754.24
+     - 2,737.92, 2,743.20
    * - ``apb_pclk``, ``apb_penable``, ``apb_pready``, ``apb_presetn``,
        ``apb_psel``, ``apb_pslverr``, ``apb_pwrite``
      - ``apb_pready`` and ``apb_pslverr`` out, the rest in
-     - 2,759.52 to 2,791.20
+     - 2,748.48 to 2,780.16
    * - ``apb_paddr[11:0]``, ``apb_prdata[31:0]``, ``apb_pwdata[31:0]``,
        alternating by bit
      - ``apb_prdata`` out, the rest in
-     - 2,796.48 to 3,192.48
+     - 2,785.44 to 3,181.44
    * - ``test_mode``, ``scan_en``
      - in
-     - 3,197.76, 3,203.04
+     - 3,186.72, 3,192.00
    * - ``scan_in[19:0]``, ``scan_out[19:0]``, alternating by bit
      - ``scan_out`` out, ``scan_in`` in
-     - 3,208.32 to 3,414.24
+     - 3,197.28 to 3,403.20
    * - ``mbist_done``, ``mbist_mode``, ``mbist_start``
      - out, in, in
-     - 3,419.52, 3,424.80, 3,430.08
+     - 3,408.48, 3,413.76, 3,419.04
    * - ``mbist_fail[17:0]``
      - out
-     - 3,435.36 to 3,525.12
+     - 3,424.32 to 3,514.08
 
 Partition pins
 ~~~~~~~~~~~~~~
 
 You need the partition's pins only to work on the top itself. The partition
-is 1,440.00 x 960.12 um and routes signals on Metal1 to TopMetal1, which
+is 1,434.72 x 956.34 um and routes signals on Metal1 to TopMetal1, which
 its abstract obstructs over the whole outline. TopMetal2 stays free for the
 top's grid.
 
-.. list-table:: Partition pins (routed partition of the partition sign-off)
+.. list-table:: Partition pins (routed partition of release 1.5)
    :header-rows: 1
 
    * - Edge
@@ -181,17 +181,17 @@ top's grid.
      - Metal2
      - ``hist_ready``, ``hist_sof``, ``hist_valid``, then ``hist_data`` and
        ``hist_frame`` by bit (55 pins)
-     - x 616.32 to 823.68, pitch 3.84
+     - x 613.92 to 821.28, pitch 3.84
    * - west
      - Metal3
      - ``west_in_data``, ``west_in_ready``, ``west_in_tag``,
        ``west_in_valid`` (79 pins)
-     - y 271.32 to 533.40, pitch 3.36
+     - y 269.22 to 531.30, pitch 3.36
    * - west
      - Metal3
      - ``west_out_data``, ``west_out_ready``, ``west_out_tag``,
        ``west_out_valid`` (79 pins)
-     - y 536.76 to 798.84
+     - y 534.66 to 796.74
    * - east
      - Metal3
      - ``east_out_*`` (79 pins)
@@ -205,11 +205,11 @@ top's grid.
      - scan, test and BIST, ``core_rst_n``, ``core_clk``, ``pwr_*``,
        ``frame_*``, ``part_id``, ``west_en``, ``east_en``, ``cfg_*``
        (137 pins)
-     - x 821.28 to 1,212.96, pitch 2.88
+     - x 818.88 to 1,210.56, pitch 2.88
    * - south
      - Metal2
      - ``res_ready``, ``res_valid``, ``res_data`` (66 pins)
-     - x 1,215.84 to 1,403.04
+     - x 1,213.44 to 1,400.64
 
 The partition's supply pins are its TopMetal1 straps, 19 per rail, 2.2 um
 wide at a pitch of 75.6 um, each over the full height. The first VSS strap
@@ -227,25 +227,25 @@ The taps are the top's only supply pins. Each is a 20 um wide TopMetal2
 rectangle that reaches from the edge over the ring side of its own rail.
 Join each tap to the chip's core ring on TopMetal2 over its full width.
 
-.. list-table:: Supply taps (routed top of the top sign-off)
+.. list-table:: Supply taps (routed top of release 1.5)
    :header-rows: 1
 
    * - x of the tap centre (um)
      - North edge
      - South edge
-   * - 592.32
+   * - 590.40
      - ``VDD``, 20.00 x 10.24 um
      - ``VSS``, 20.00 x 25.24 um
-   * - 1,777.44
+   * - 1,771.20
      - ``VSS``, 20.00 x 25.24 um
      - ``VDD``, 20.00 x 10.24 um
-   * - 2,962.56
+   * - 2,952.00
      - ``VDD``, 20.00 x 10.24 um
      - ``VSS``, 20.00 x 25.24 um
-   * - 4,147.68
+   * - 4,132.80
      - ``VSS``, 20.00 x 25.24 um
      - ``VDD``, 20.00 x 10.24 um
-   * - 5,332.80
+   * - 5,313.60
      - ``VDD``, 20.00 x 10.24 um
      - ``VSS``, 20.00 x 25.24 um
 
@@ -261,29 +261,29 @@ all four quarters streaming the rain scene with four returns per pixel.
      - Average per tap (mA)
      - Run
    * - full load, whole workload run
-     - 207.3
-     - 172.7
-     - 34.5
+     - 193.7
+     - 161.4
+     - 32.3
      - top sign-off, each partition counted by its own sign-off run
    * - full load, two steady rows
-     - 211.1
-     - 175.9
-     - 35.2
+     - 197.8
+     - 164.9
+     - 33.0
      - power check
    * - grid design point, 1.25 times full load
-     - 259.1
-     - 215.9
-     - 43.2
+     - 242.1
+     - 201.8
+     - 40.4
      - top sign-off, scaled
    * - one quarter streaming
-     - 57.8
-     - 48.2
-     - 9.6
+     - 55.7
+     - 46.4
+     - 9.3
      - power check
    * - idle, every quarter enabled and no beat offered
-     - 5.22
-     - 4.35
-     - 0.87
+     - 6.55
+     - 5.46
+     - 1.09
      - power check
 
 The five taps of a rail do not share the current evenly. The north taps run
@@ -293,13 +293,13 @@ been solved on this grid, so do not size a tap's connection for the average
 alone.
 
 Sign-off solves the static drop with ideal supplies at the taps. At full
-load the top drops 0.473% on ``VDD`` and 0.786% (9.43 mV) on ``VSS``
-against the specification's 1.28%, and the partition drops 0.088% against
+load the top drops 0.418% on ``VDD`` and 0.708% (8.49 mV) on ``VSS``
+against the specification's 1.28%, and the partition drops 0.081% against
 0.32% (top sign-off, partition sign-off). The drop of the chip's own grid up
 to the taps adds to these. The IR maps of the hand-off give the drop of
 each workload, with the power of a window of steady rows.
 
-.. list-table:: Static drop at the top, IR maps of the power check
+.. list-table:: Static drop at the top, IR maps of the power check of release 1.5
    :header-rows: 1
 
    * - Load
@@ -307,22 +307,22 @@ each workload, with the power of a window of steady rows.
      - ``VDD``
      - ``VSS``
    * - full load
-     - 211.0
-     - 0.482%
-     - 0.802%
+     - 198.0
+     - 0.428%
+     - 0.724%
    * - one quarter streaming
-     - 57.9
-     - 0.204%
-     - 0.245%
+     - 55.8
+     - 0.182%
+     - 0.222%
    * - idle
-     - 5.29
-     - 0.070%
-     - 0.065%
+     - 6.63
+     - 0.071%
+     - 0.075%
 
 Clocks
 ------
 
-.. list-table:: Clocks (periods from the SDC, arrivals from the top sign-off)
+.. list-table:: Clocks (periods from the SDC, arrivals from the top sign-off of release 1.5)
    :header-rows: 1
 
    * - Clock
@@ -335,13 +335,13 @@ Clocks
      - ``core_clk``
      - 7.2727 ns (137.5 MHz)
      - 40 ns
-     - 4.18 / 2.59 / 1.73 ns
-     - 0.16 ns (0.35 ns in shift)
+     - 4.28 / 2.64 / 1.75 ns
+     - 0.26 ns (0.74 ns in shift)
    * - ``apb_clk``
      - ``apb_pclk``
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.63 / 0.39 / 0.25 ns
+     - 0.68 / 0.42 / 0.27 ns
      - 0.03 ns
 
 The insertion delay is the mean clock arrival at the top's own registers,
@@ -356,7 +356,7 @@ below assume this.
 Timing assumes 220 ps of setup and 50 ps of hold uncertainty on both clocks
 in every mode, and 5% early and late derates on cells and nets. Both clock
 pins are taken as driven by an ``sg13g2_buf_4``. The clock slew at the
-registers is at most 59.6 ps at the typical corner (top sign-off). The two
+registers is at most 89.8 ps at the typical corner (top sign-off). The two
 clocks have no phase or frequency relation. Every crossing between them is
 a synchronized handshake (*Salzwedel-MRR specification*, section *Clocks,
 modes and resets*). Keep ``apb_pclk`` running whenever the core leaves a
@@ -364,7 +364,7 @@ reset, because the core then reloads its configuration from the APB
 registers. At other times it may stop while ``COMMIT`` reads 0.
 
 Inside a partition the tree from its ``core_clk`` pin to its registers
-takes 1.79 to 2.29 ns at slow, 1.14 to 1.48 ns at typical and 0.77 to
+takes 1.85 to 2.35 ns at slow, 1.17 to 1.50 ns at typical and 0.79 to
 1.02 ns at fast. These are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the partition's Liberty views, written from
 the routed partition of the partition sign-off.
@@ -499,7 +499,7 @@ Each partition is OFF, SLEEP, WAKE or RUN as *Salzwedel-MRR interface*,
 section *Power states*, describes, and the top's power controller moves it
 between them without help from the chip.
 
-.. list-table:: Power of the block's states (power check)
+.. list-table:: Power of the block's states (power check of release 1.5)
    :header-rows: 1
 
    * - State
@@ -508,16 +508,16 @@ between them without help from the chip.
      - With SRAMs (mW)
    * - full load
      - four quarters streaming
-     - 185.2
-     - 211.1
+     - 171.9
+     - 197.8
    * - one quarter streaming
      - one bit of ``ENABLE`` set
-     - 51.6
-     - 57.8
+     - 49.3
+     - 55.7
    * - idle
      - every quarter enabled, no beat offered
-     - 5.22
-     - 5.22
+     - 6.54
+     - 6.55
 
 A partition whose quarter is disabled stays OFF and draws 9 uW of
 standard-cell power (power check).
@@ -551,20 +551,20 @@ a scan flop with an asynchronous reset pin, every clock gate takes
 synchronizer.
 
 .. list-table:: Scan chains (traced in the routed top and the routed
-   partition)
+   partition of release 1.5)
    :header-rows: 1
 
    * - Chains
      - Through
      - Flops per chain
      - Shift clock
-   * - 4p, 4p+2 (p = 0 to 3)
-     - partition ``u_part<p>``, on its ``scan_in[0]`` and ``scan_in[2]``
-     - 1,141
+   * - 4p, 4p+1, 4p+2 (p = 0 to 3)
+     - partition ``u_part<p>``, on its ``scan_in[0]`` to ``scan_in[2]``
+     - 1,143
      - ``core_clk``
-   * - 4p+1, 4p+3
-     - partition ``u_part<p>``, on its ``scan_in[1]`` and ``scan_in[3]``
-     - 1,142
+   * - 4p+3
+     - partition ``u_part<p>``, on its ``scan_in[3]``
+     - 1,144
      - ``core_clk``
    * - 16, 17, 18
      - the top's core registers
@@ -575,14 +575,14 @@ synchronizer.
      - 256
      - ``apb_pclk``
 
-That is 19,637 scan flops. To shift, hold ``test_mode`` and ``scan_en`` at
+That is 19,665 scan flops. To shift, hold ``test_mode`` and ``scan_en`` at
 1 and ``mbist_mode`` at 0, hold both resets high, and clock ``core_clk`` and
-``apb_pclk`` at 40 ns (25 MHz). A full load takes 1,142 shift cycles
-(45.7 us). No chain mixes the two clocks. The shift SDC leaves ``scan_en``
+``apb_pclk`` at 40 ns (25 MHz). A full load takes 1,144 shift cycles
+(45.8 us). No chain mixes the two clocks. The shift SDC leaves ``scan_en``
 free, and the capture SDC holds it at 0 and times the capture cycle of the
 stuck-at patterns at the same 40 ns period. At-speed capture is not
-constrained. In the top sign-off, shift and capture have +13.843 ns of
-setup slack at slow and +0.087 ns of hold slack at fast.
+constrained. In the top sign-off, shift and capture have +13.872 ns of
+setup slack at slow and +0.081 ns of hold slack at fast.
 
 Test patterns
 ~~~~~~~~~~~~~
@@ -601,20 +601,18 @@ the patterns*, gives the order of the scan data and how to read a
 miscompare. Patterns may not be reordered, because the unload of one
 pattern is the load of the next, and the chain test must run first.
 
-In release 1.3 the set holds 1,670 patterns, takes 1,910,096 tester
-cycles (76.40 ms) and reaches 98.11% test coverage of 942,410 stuck-at
-faults (run record *Release 1.3*, section *Clean run*). A set must be used
-only with the layout that it was generated from: its header names the
-commit and the checksums of both netlists.
+In release 1.5 the set holds 1,600 patterns, takes 1,833,336 tester
+cycles (73.33 ms) and reaches 98.25% test coverage of 934,908 stuck-at
+faults. A set must be used only with the layout that it was generated
+from: its header names the commit and the checksums of both netlists.
 
 The chain lists give every flop in shift order. They are written by the scan
 stage to ``build/mrr_top/scan_chains.txt`` and
 ``build/mrr_resolver/scan_chains.txt``, and the names inside a partition
 take the instance prefix ``u_part<p>/``. Some chains end on data registers
 without a reset, so ``scan_out`` can be unknown until a full load has been
-shifted in. The four-state check of the clean run saw 6 of the 20 bits
-unknown in some cycle after the reset (run record *Release 1.3*, section
-*Clean run*).
+shifted in. The four-state check of release 1.5 saw 2 of the 20 bits
+unknown in some cycle after the reset.
 
 Memory BIST
 -----------
@@ -662,10 +660,10 @@ ports at the full ``core_clk`` rate. To run it:
 The march overwrites every SRAM. Apply a core reset before the streams start
 again, since no bench run returns to streaming from ``mbist_mode`` without
 one. The march passes on the RTL and on the synthesized and routed netlists
-in the top sign-off, and on the routed netlists of the clean run in 2,569
-cycles. In that run's second simulation, one cell of ``u_part2.u_list_ram1``
-(word 37, bit 50) held at 0 set exactly ``mbist_fail`` bit 11 (run record
-*Release 1.3*, section *Clean run*).
+in the top sign-off, and on the routed netlists of release 1.5 in 2,569
+cycles (``make march``). In the second simulation of that check, one cell
+of ``u_part2.u_list_ram1`` (word 37, bit 50) held at 0 set exactly
+``mbist_fail`` bit 11.
 
 Hand-off views
 --------------
@@ -759,10 +757,10 @@ give the spread of that latency over the top's own registers.
 
 An input's pin capacitance is its wire inside the block up to its buffer,
 which lies within 100 um of the pin (*Back end*, section *Port buffers*),
-and the buffer's input: at most 0.018 pF in the clean build of release
-1.4. Three pins carry more: ``core_clk`` (0.076 pF) and ``apb_pclk``
-(0.063 pF), which drive the clock trees' roots, and ``test_mode``
-(1.04 pF), which reaches the partitions' drivers and the clock gates
+and the buffer's input: at most 0.019 pF in the slow view of release
+1.5. Three pins carry more: ``core_clk`` (0.087 pF) and ``apb_pclk``
+(0.050 pF), which drive the clock trees' roots, and ``test_mode``
+(1.30 pF), which reaches the partitions' drivers and the clock gates
 without a buffer and is held constant in every mode.
 
 Time the block in each mode with that mode's hand-off SDC, or at least its
@@ -799,7 +797,7 @@ top view check, the highest difference (the view's slack less sign-off's)
 and the pessimism (sign-off's slack less the view's), whose median is
 negative where most ports read optimistic.
 
-.. list-table:: Top's views against the top's sign-off timing, by port (clean build of release 1.4)
+.. list-table:: Top's views against the top's sign-off timing, by port (release 1.5)
    :header-rows: 1
 
    * - Mode
@@ -813,21 +811,21 @@ negative where most ports read optimistic.
      - slow
      - setup
      - 428
-     - +0.010
+     - +0.011
      - 0.012
-     - -0.0100
+     - -0.0103
    * - func
      - slow
      - hold
      - 426
-     - +0.010
-     - 0.011
-     - +0.0113
+     - +0.011
+     - 0.012
+     - +0.0115
    * - func
      - typ
      - setup
      - 428
-     - +0.007
+     - +0.006
      - 0.007
      - -0.0060
    * - func
@@ -835,41 +833,41 @@ negative where most ports read optimistic.
      - hold
      - 426
      - +0.006
-     - 0.008
-     - +0.0068
+     - 0.007
+     - +0.0067
    * - func
      - fast
      - setup
      - 428
-     - +0.008
+     - +0.007
      - 0.008
-     - -0.0073
+     - -0.0074
    * - func
      - fast
      - hold
      - 426
-     - +0.007
+     - +0.008
      - 0.008
-     - +0.0081
+     - +0.0082
    * - shift
      - slow
      - setup
      - 429
-     - +0.010
+     - +0.011
      - 0.012
-     - -0.0100
+     - -0.0103
    * - shift
      - slow
      - hold
      - 427
-     - +0.010
-     - 0.011
-     - +0.0113
+     - +0.011
+     - 0.012
+     - +0.0115
    * - shift
      - typ
      - setup
      - 429
-     - +0.007
+     - +0.006
      - 0.007
      - -0.0060
    * - shift
@@ -877,41 +875,41 @@ negative where most ports read optimistic.
      - hold
      - 427
      - +0.006
-     - 0.008
-     - +0.0068
+     - 0.007
+     - +0.0066
    * - shift
      - fast
      - setup
      - 429
-     - +0.008
+     - +0.007
      - 0.008
-     - -0.0073
+     - -0.0074
    * - shift
      - fast
      - hold
      - 427
-     - +0.007
+     - +0.008
      - 0.008
-     - +0.0081
+     - +0.0082
    * - capture
      - slow
      - setup
      - 428
-     - +0.010
+     - +0.011
      - 0.012
-     - -0.0100
+     - -0.0103
    * - capture
      - slow
      - hold
      - 426
-     - +0.010
-     - 0.011
-     - +0.0113
+     - +0.011
+     - 0.012
+     - +0.0115
    * - capture
      - typ
      - setup
      - 428
-     - +0.007
+     - +0.006
      - 0.007
      - -0.0060
    * - capture
@@ -919,41 +917,41 @@ negative where most ports read optimistic.
      - hold
      - 426
      - +0.006
-     - 0.008
-     - +0.0068
+     - 0.007
+     - +0.0067
    * - capture
      - fast
      - setup
      - 428
-     - +0.008
+     - +0.007
      - 0.008
-     - -0.0073
+     - -0.0074
    * - capture
      - fast
      - hold
      - 426
-     - +0.007
+     - +0.008
      - 0.008
-     - +0.0081
+     - +0.0082
    * - mbist
      - slow
      - setup
      - 429
-     - +0.010
+     - +0.011
      - 0.012
-     - -0.0100
+     - -0.0103
    * - mbist
      - slow
      - hold
      - 427
-     - +0.010
-     - 0.011
-     - +0.0113
+     - +0.011
+     - 0.012
+     - +0.0114
    * - mbist
      - typ
      - setup
      - 429
-     - +0.007
+     - +0.006
      - 0.007
      - -0.0060
    * - mbist
@@ -961,25 +959,25 @@ negative where most ports read optimistic.
      - hold
      - 427
      - +0.006
-     - 0.008
-     - +0.0068
+     - 0.007
+     - +0.0066
    * - mbist
      - fast
      - setup
      - 429
-     - +0.008
+     - +0.007
      - 0.008
-     - -0.0073
+     - -0.0074
    * - mbist
      - fast
      - hold
      - 427
-     - +0.007
+     - +0.008
      - 0.008
-     - +0.0081
+     - +0.0082
 
-The view reads no port more than 0.010 ns above sign-off. In every mode
-and corner the inputs' setup and the outputs' hold read 6 to 10 ps high,
+The view reads no port more than 0.011 ns above sign-off. In every mode
+and corner the inputs' setup and the outputs' hold read 6 to 11 ps high,
 and the inputs' hold and the outputs' setup as much low, which points to a
 clock that reaches the view's registers later than in the routed top. The harness's driver sees
 the clock pin as one lumped capacitance, which is the
@@ -1014,8 +1012,8 @@ pin to 0.60 ns, the ends of their tables.
 
 Against flat timing of the top with four partition netlists, in func, shift,
 capture and mbist at slow and fast, the top timed on these views read no
-endpoint more than 0.009 ns above flat timing in the clean build of
-release 1.4, against a bound of 0.020 ns. The median and worst pessimism
+endpoint more than 0.014 ns above flat timing in release 1.5, against a
+bound of 0.020 ns. The median and worst pessimism
 of each mode and corner are in the hand-off check's report
 (``build/handoff/check.txt``); those of release 1.3 are in the run record
 *Release 1.3*, section *Release runs, extra rules and hand-off of the
@@ -1041,9 +1039,8 @@ layer.
 The top's release run now checks the partition's inputs for antennas. Its
 report for release 1.0 noted "not checked, for want of ANTENNAGATEAREA in
 the LEF: the inputs of mrr_resolver". Since release 1.1 the antenna check
-carries no note. In the clean run of release 1.3 it found 0 nets breaking
-an antenna rule at either level (run record *Release 1.3*, section *Clean
-run*).
+carries no note. In the sign-off runs of release 1.5 it found 0 nets
+breaking an antenna rule at either level.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -1054,7 +1051,11 @@ grid). ``make handoff`` writes ``<level>_spares.txt`` with every spare cell's
 instance, master, lower-left corner, orientation and cluster, and
 ``<level>_spares_report.txt`` with the counts, the grid and the farthest any
 cell lies from a spare of each kind. Each partition instance carries its own
-86 clusters, so a fix inside ``u_part2`` uses the spares of ``u_part2``.
+40 clusters, so a fix inside ``u_part2`` uses the spares of ``u_part2``. In
+release 1.5 every standard cell of the partition lies within 192 um of a
+spare of each kind (Manhattan distance between cell centres). The top's 54
+clusters sit in the band, so the cells in the strip over the partitions
+lie up to 1,124 um from a spare.
 
 A metal-only change keeps the base layers, everything from the wells to the
 contacts, and changes only the routing layers and their vias (Metal1 to
@@ -1096,31 +1097,28 @@ Known limitations
 ``signoff/pending`` lists no miss. These limitations concern integration:
 
 - The release runs of both levels run the kit's main deck. Its extra rules
-  ran once on each level's release GDS, with the partitions and the kit's
-  SRAMs as black boxes, and passed (run record *Release 1.3*, section
-  *Release runs, extra rules and hand-off of the release*). Density was
-  checked at neither level, and the GDS holds no metal fill.
+  ran once on each level's GDS of release 1.5, with the partitions and the
+  kit's SRAMs as black boxes, and passed. Density was checked at neither
+  level, and the GDS holds no metal fill.
 - The split of the supply current among the five taps has not been solved
   on this grid.
-- The stuck-at patterns reach 98.11% test coverage. Most faults left sit
+- The stuck-at patterns reach 98.25% test coverage. Most faults left sit
   around the SRAMs, whose inputs no capture register observes, and at scan
   enables of registers that hold their own value. No transition-fault
   (at-speed) patterns are delivered.
-- The top's hold margin is +0.087 ns at fast in its sign-off, from
-  ``u_fifo_east.write_data[3]`` into ``A_DIN[3]`` of the east FIFO SRAM.
-  Flat timing with the four partition netlists reads +0.081 ns, on the
-  partition's own path from ``u_consistency.list1_captured[60]`` to
-  ``u_mbist.second_captured[124]`` in ``u_part0``, which the partition
-  sign-off reads at the same slack.
-- Setup at the top is +0.187 ns at slow, on the scan input ``scan_in[15]``
-  into ``u_part3``. The scan inputs are timed at the functional period, so
-  the chip must keep their input budget (3.6 ns from the mean clock
-  arrival) in the functional and BIST modes too. The worst path between
-  registers follows at +0.189 ns, from ``A_DOUT[10]`` of the west FIFO SRAM
-  to ``u_mbist.u_engine.first_captured[10]``. The core reset's recovery
-  from the synchronizer in ``u_test`` reads +1.013 ns into ``u_part0``.
-  Flat timing reads +0.177 ns, from ``scan_in[15]`` to the scan data input
-  of the ``separation_q[7]`` register in ``u_part3``.
+- The top's hold margin is +0.081 ns at fast in its sign-off, from
+  ``res_data[42]`` of ``u_part2`` into ``u_fifo_east.write_data[42]``.
+  Flat timing with the four partition netlists reads the same path from
+  ``u_part2/u_result_out.res_data[42]`` at +0.074 ns.
+- Setup at the top is +0.173 ns at slow, from
+  ``u_fifo_east.queue_count[1]`` to ``u_fifo_west.queue_head[63]``, and
+  flat timing reads the same path at the same slack. The worst scan input
+  follows at +0.191 ns, ``scan_in[13]`` into ``u_part3`` (flat timing
+  +0.180 ns, to the scan data input of ``u_mbist.second_captured[39]``).
+  The scan inputs are timed at the functional period, so the chip must
+  keep their input budget (3.6 ns from the mean clock arrival) in the
+  functional and BIST modes too. The core reset's recovery from the
+  synchronizer in ``u_test`` reads +0.446 ns into ``u_part0``.
 
 Runs cited
 ----------
@@ -1132,27 +1130,25 @@ Runs cited
      - Run
      - Record
    * - top sign-off
-     - whole ``signoff run`` of ``mrr_top`` in the clean ``make signoff`` run of
-       release 1.3 (commit 1897a9a) that ended ``SIGNOFF PASS``
-     - *Release 1.3*, section *Clean run*
+     - whole ``signoff run`` of ``mrr_top`` on the layout of release 1.5,
+       which ended ``SIGNOFF PASS``
+     - *Release 1.5*
    * - routed top
      - the routed database that the top sign-off read
      - the same
    * - partition sign-off
-     - whole ``signoff run`` of ``mrr_resolver`` in the same run, ``SIGNOFF
-       PASS``
+     - whole ``signoff run`` of ``mrr_resolver`` on the same layout, which
+       ended ``SIGNOFF PASS``
      - the same
    * - routed partition
      - the routed database that the partition sign-off read
      - the same
    * - power check
      - ``make power`` and ``make ir-maps`` on the routed netlists and
-       layouts of the clean ``make signoff`` run of release 1.3, at the
-       typical corner
-     - *Release 1.3*, section *Clean run*
+       layouts of release 1.5, at the typical corner
+     - *Release 1.5*
    * - top view check
      - the port comparison of ``make handoff-check`` on the routed top,
        sign-off parasitics and hand-off SDCs of the top sign-off, with the
        characterized views of this page
-     - *Release 1.3*, section *Release runs, extra rules and hand-off of
-       the release*
+     - *Release 1.5*

@@ -941,3 +941,33 @@ dash marks a figure that the stage does not give.
      - 0
      - \-
      - ``release-1.4.rst``
+   * - working build of commit 13691a8 (release 1.5's RTL, die for 56% with 40 spare clusters)
+     - partition
+     - sign-off
+     - +0.238
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 546,143
+     - ``release-1.5.rst``
+   * - the same build
+     - top
+     - sign-off
+     - +0.173
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 203,097
+     - ``release-1.5.rst``
+   * - end message for a start beat held back by the drift bound (commit ac08608), reverted
+     - top
+     - RTL bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.5.rst``

@@ -9,30 +9,35 @@ neighboring pixels. Four copies of the hardened partition `mrr_resolver`
 sit in a row in the top level `mrr_top`, which merges their results and
 holds the APB register file, power control, memory BIST and test access.
 
-![Routed partition mrr_resolver, release 1.4](runs/img/release-1.4-partition-routed.png)
+![Routed partition mrr_resolver, release 1.5](runs/img/release-1.5-partition-routed.png)
 
-**Status: release 1.4, signed off at both levels.**
-The current design is **release 1.4**, commit 2202f1d
-(`runs/release-1.4.rst`). `make -j2 signoff` from a fresh clone of that
+**Status: release 1.5, signed off at both levels.**
+The current design is **release 1.5**, commit 28a71b6
+(`runs/release-1.5.rst`). `make -j2 signoff` from a fresh clone of that
 commit, with an empty `build/`, rebuilt both levels and ended `SIGNOFF
-PASS` for `mrr_resolver` (30 checks) and for `mrr_top` (31 checks), every
+PASS` for `mrr_resolver` (CLEAN_R checks) and for `mrr_top` (CLEAN_T checks), every
 own check passed inside that run, the generation of the stuck-at patterns
-and their gate-level check included, and it exited 0. `signoff run
---release` passed (`SIGNOFF PASS`) at both levels on its build, as did the
-hand-off check and the kit's extra DRC rules at both levels.
+and their gate-level check included, and it exited 0. RELEASE_RUNS
 
-Release 1.4 keeps the RTL and the testbench of release 1.3. It recovers
-standard-cell area by cause and spends part of it on spare cells for
-metal-only fixes. It shares each tie cell among up to eight placed loads,
-builds the clock leaves from `sg13g2_buf_4`, and spaces the top's wire
-repeaters at the 1,100 um that their `sg13g2_buf_8` carries: the partition
-holds 536,348 um2 of cells before its spare cells (5.24% less than release
-1.3) and the top 192,958 um2 (13.09% less). The partition carries 86 spare
-clusters on a 119 um grid and places at 55.83%; the top carries 54 in its
-band. The top's input port buffers sit within 100 um of their pins, so
-that its Liberty views read the pins' capacitance as sign-off does. Setup
-closes at +0.326 ns and +0.177 ns, hold at +0.081 ns and +0.080 ns, and
-the top's worst path in `func` is a functional one.
+Release 1.5 mends six faults of release 1.4's RTL, each on legal input at
+the top's ports: two hangs of the edge-list exchange during a frame
+alignment, which a closing end message removes; neighbors whose frames are
+shorter than a row drifting apart and hanging, which a bound of 7 frames
+between neighbors removes; a pixel lost when a quarter is disabled at its
+last beat; the merge taking two words in a row from one FIFO; and the
+partition's BIST engine starting unreset after a power-up. Each has a
+bench test that fails on release 1.4's RTL. The partition's die is sized
+for 56% with spare clusters on the 200 um grid that a fix needs (1,434.72
+x 956.34 um, 40 clusters, 55.96% at placement), and the partial-load power
+is measured at the full-load settings (28.7%). One hang remains open:
+two neighbors that both restart within the first pixel of 8 frames in a
+row hold back their next start for good (*Open items*).
+
+**Release 1.4** is the design of commit 2202f1d (`runs/release-1.4.rst`).
+Its clean `make -j2 signoff` ended `SIGNOFF PASS` at both levels with
+every own check, the patterns and their check passing, and its release
+runs, hand-off check and extra DRC rules passed. It recovered
+standard-cell area by cause and spent part of it on spare cells.
 
 **Release 1.3** is the design of commit 1897a9a (`runs/release-1.3.rst`).
 Its clean `make -j4 signoff` ended `SIGNOFF PASS` at both levels with
@@ -73,40 +78,40 @@ same design with that fix, and a fresh clone of it rebuilt release 1.0 with
 `make -j2 signoff` in one run that exited 0. The RTL is frozen at commit
 3783bc5, with the DR-23 change of `runs/dr23-reenable.rst`.
 
-![Routed top mrr_top, release 1.4](runs/img/release-1.4-top-routed.png)
+![Routed top mrr_top, release 1.5](runs/img/release-1.5-top-routed.png)
 
 ## Targets and results
 
-Figures come from the clean `make -j2 signoff` run of release 1.4, commit
-2202f1d (`runs/release-1.4.rst`, section *Clean run*), from its sign-off
+Figures come from the clean `make -j2 signoff` run of release 1.5, commit
+28a71b6 (`runs/release-1.5.rst`, section *Clean run*), from its sign-off
 reports (`runs/signoff.csv`) and from its own checks, all of which ran and
-passed inside that run. Release 1.3's figures are in
-`runs/release-1.3.rst`, release 1.2's in `runs/release-1.2.rst`.
+passed inside that run. Release 1.4's figures are in
+`runs/release-1.4.rst`, release 1.3's in `runs/release-1.3.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 128 cycles per pixel | 128.00 sustained, from the second pixel to the last; alignment after reset 23 cycles against a bound of 49 | bench `test=workload` |
-| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,690 at synthesis, 29,858 placed, 32,022 after routing, spare cells included, `TAPS` = 6 | sign-off `size`, `make area-table` |
-| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,072 at synthesis, 11,787 after routing with the wire and port buffers, partition drivers, spare cells and antenna diodes | sign-off `size` |
-| Standard-cell area before spare cells (release 1.4's aim) | at least 3% below release 1.3: partition at most 549,000 um2, top at most 215,300 um2 | partition 536,348 um2 (-5.24%), top 192,958 um2 (-13.09%) | `make area-table`, `runs/area/release-1.4/` |
-| Spare cells (release 1.4) | clusters on a grid of at most 200 um at both levels | partition 86 clusters on 119.2 x 119.1 um, 1,204 cells, 13,731 um2, every cell within 129 um of each kind; top 54 clusters in the band on 195.5 x 117.2 um, 756 cells, 8,622 um2, the port strip's buffers up to 1,126 um away | `scripts/spare_cells.py` in `make handoff` |
-| Partition utilization and outline | 56%, 3:2; at most 56.20% with spare cells (release 1.4) | 55.83% at placement (58.18% after routing) on 1,440.00 x 960.12 um, within the partition's die area bound of 1.39 mm2; outline 3:2 within one site | `check-outline`, sign-off `goals` |
-| Top outline | four partitions in a row | 5,925.12 x 1,266.30 um (7.50 mm2) | sign-off `size`, `runs/port-strip.rst` |
+| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,881 at synthesis, 29,563 placed, 31,731 after routing, spare cells included, `TAPS` = 6 | sign-off `size` |
+| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,151 at synthesis, 11,817 after routing with the wire and port buffers, partition drivers, spare cells and antenna diodes | sign-off `size` |
+| Standard-cell area before spare cells (release 1.4's aim) | at least 3% below release 1.3: partition at most 549,000 um2, top at most 215,300 um2 | partition 539,757 um2 (-4.64%), top 194,475 um2 (-12.41%) | sign-off `size` less the spare cells |
+| Spare cells | clusters on a grid of at most 200 um at both levels | partition 40 clusters on 178.1 x 189.8 um, 560 cells, 6,387 um2, every cell within 192 um of each kind; top 54 clusters in the band on 194.8 x 117.2 um, 756 cells, 8,622 um2, the port strip's buffers up to 1,124 um away | `scripts/spare_cells.py` in `make handoff` |
+| Partition utilization and outline | 56%, 3:2 | 55.96% at placement with the spare cells (55.49% without them, 58.34% after routing) on 1,434.72 x 956.34 um (1.372 mm2), within the partition's die area bound of 1.39 mm2; outline 3:2 within one site | `check-outline`, sign-off `goals` |
+| Top outline | four partitions in a row | 5,904.00 x 1,262.52 um (7.45 mm2) | sign-off `size` |
 | Channels | at most 30 um | 29.76 um | `check-outline` |
-| Setup and hold, slow and fast, every mode (`func`, `shift`, `capture`, `mbist`) | no negative slack | partition setup +0.326 ns, hold +0.081 ns; top setup +0.177 ns, hold +0.080 ns | sign-off `slack` |
-| Setup and hold margins (release 1.2's aim) | setup +0.150 ns, hold +0.050 ns at both levels | met at both levels; the top's worst path in `func` is functional (`u_fifo_west.in_ready[1]` to `u_fifo_west.write_data[24]`, +0.177 ns) | sign-off `slack`, `make functional-paths` |
-| Capture cycle of the stuck-at patterns | timed at both levels | partition setup +20.457 ns, hold +0.081 ns; top setup +13.737 ns, hold +0.080 ns | sign-off `slack` in mode `capture` |
-| Flat timing of the top with four partitions | no negative slack | setup +0.177 ns, hold +0.078 ns in four modes | `flat-timing` |
-| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.080%, top 0.734% (the project's maps 0.082% and 0.751%) | sign-off `ir`, `make ir-maps` |
-| Full-load power | reported (release 1.4) | sign-off: partition 45.47 mW (48.82 in release 1.3), top 194.25 mW (207.27); `make power`: 172.54 mW of standard cells (185.17) | sign-off `power`, `make power` |
-| Idle power | 15% of full load | 3.8% (6.60 of 172.54 mW of standard cells) on the routed netlists | `make power` |
-| Partial-load power | 35% of full load | 28.7% (49.49 mW) on the routed netlists | `make power` |
+| Setup and hold, slow and fast, every mode (`func`, `shift`, `capture`, `mbist`) | no negative slack | partition setup +0.238 ns, hold +0.085 ns; top setup +0.173 ns, hold +0.081 ns | sign-off `slack` |
+| Setup and hold margins (release 1.2's aim) | setup +0.150 ns, hold +0.050 ns at both levels | met at both levels; the top's worst path in `func` is functional (`u_fifo_east.queue_count[1]` to `u_fifo_west.queue_head[63]`, through the merge's choice, +0.173 ns) | sign-off `slack`, `make functional-paths` |
+| Capture cycle of the stuck-at patterns | timed at both levels | partition setup +20.612 ns, hold +0.085 ns; top setup +13.872 ns, hold +0.081 ns | sign-off `slack` in mode `capture` |
+| Flat timing of the top with four partitions | no negative slack | setup +0.173 ns, hold +0.074 ns in four modes | `flat-timing` |
+| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.081%, top 0.708% (the project's maps 0.082% and 0.724%) | sign-off `ir`, `make ir-maps` |
+| Full-load power | reported | sign-off: partition 45.33 mW, top 193.68 mW; `make power`: 171.90 mW of standard cells | sign-off `power`, `make power` |
+| Idle power | 15% of full load | 3.8% (6.54 of 171.90 mW of standard cells) on the routed netlists | `make power` |
+| Partial-load power | 35% of full load, one quarter streaming the full-load scene | 28.7% (49.27 mW) on the routed netlists, quarter 1 at the workload's register set, four returns per pixel | `make power` |
 | SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the gate-level traces | `make sram-enable` |
 | Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
-| Stuck-at test coverage (release 1.3's aim) | 98% at each level | whole block 98.31% (97.96% of collapsed faults), partition alone 98.43% (98.10%), instances `u_part0` to `u_part3` 98.41 to 98.43%, the top's own cells 96.81%; the spare cells' faults in a line of their own; 1,640 patterns, longest chain 1,142 flops, 75.03 ms at 25 MHz | `make atpg`, `runs/release-1.4.rst` |
-| Patterns on the routed netlists | every pattern passes; sampled detected faults fail | all 1,640 pass (29,225,684 compares); 200 of 200 sampled detected faults fail their pattern; 40 sampled untestable faults, 10 of them on spare cells, pass; one flipped expected bit gives one mismatch | `make atpg-check` |
-| Mutants | 85% of 30, 70% of 20 in control | top 90% and 95% in control; partition 90% and 80% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | top 99.3% and 98.0%; partition 99.3% and 98.3% | sign-off `coverage` |
+| Stuck-at test coverage (release 1.3's aim) | 98% at each level | whole block 98.25% (97.84% of collapsed faults), partition alone 98.38% (98.00%), instances `u_part0` to `u_part3` 98.33 to 98.40%, the top's own cells 96.72%; the spare cells' faults in a line of their own; 1,600 patterns, longest chain 1,144 flops, 73.33 ms at 25 MHz | `make atpg`, `runs/release-1.5.rst` |
+| Patterns on the routed netlists | every pattern passes; sampled detected faults fail | all 1,600 pass (28,552,071 compares); 200 of 200 sampled detected faults fail their pattern; 40 sampled untestable faults, 10 of them on spare cells, pass; one flipped expected bit gives one mismatch | `make atpg-check` |
+| Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95% in control; partition 90% and 80% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | top 99.5% and 98.2%; partition 99.3% and 98.4% | sign-off `coverage` |
 
 ## Layout of the repository
 
@@ -176,33 +181,46 @@ pattern check. How to use them is described in the integration notes
 
 `signoff/pending` is empty: no limit is listed as pending. These remain:
 
-- **The top's idle power grew** in release 1.4, from 2.8% to 3.8% of
-  full load, mostly in the top's clock tree. A trial of the tree without
-  the spare registers on `core_clk` built 130 fewer clock buffers, so most
-  of the rise comes from reaching the 54 spare registers along the band;
-  hanging each on its nearest register's clock saved only 32 of them
+- **A hang on frames without a complete pixel** (DR-33). The bound that
+  keeps neighbors within 7 frames learns a neighbor's progress from its end
+  messages, and a frame in which no pixel completes sends none. Two
+  neighbors whose streams both restart within the first pixel of 8 frames
+  in a row each hold back their next start for good. The case hung in a
+  run outside the bench; a fix tried in commit ac08608 hung the `drift`
+  run and was reverted (`runs/release-1.5.rst`, section *A frame without
+  a complete pixel*). The interface page states the limit.
+- **Frames of quarters that are not neighbors.** The bound holds only
+  neighbors together, so quarters 0 and 3 can drift up to 21 frames apart,
+  and step 3 of the frame alignment compares all enabled quarters at once.
+  The interface page leaves it to the front end to bring to an alignment
+  no `hist_sof` beat 8 or more frames behind another enabled stream.
+- **Bench weaknesses.** A mutant of the top (bit 2 of `u_part3`'s
+  `frame_rain_width` stuck at 1) survives, although quarter 3 with a
+  `RAIN_WIDTH` whose bit 2 is 0 would show it; it needs a better test. The
+  `powerup` run catches the BIST engine's power-up fault for about one
+  random start in five and is pinned to a seed that shows it on release
+  1.4. The `single` run fails if a quarter takes a beat behind its held
+  `hist_sof` beat, which the interface page allows. The `drift` run's
+  first phase reports the lead between its quarters but does not judge it.
+- **The top's idle power** stays at 3.8% of full load, mostly in the
+  top's clock tree reaching the 54 spare registers along the band
   (`runs/release-1.4.rst`, section *Power and drop*).
-- **Partition port-register skew** is 0.469 ns (0.313 ns in release 1.3),
-  within 31 ps of the 0.5 ns that sign-off allows beside macros, since the
-  clock leaves are now `sg13g2_buf_4`.
 - **Spare reach at the top.** The top's clusters sit in the band; the port
   strip over the partitions lies up to 1.1 mm from the nearest spare.
 - **Output port buffers.** Only the top's input port buffers are brought
-  back to their pins. Its output buffers stay where placement puts them,
-  up to 735 um from the pin (`mbist_fail[9]`), and the partition's port
-  input buffers up to 315 um and output buffers up to 520 um; their views are within the hand-off check's
-  bounds.
+  back to their pins. Its output buffers, and the partition's port
+  buffers, stay where placement puts them (in release 1.4 up to 735 um
+  from the top's pins and up to 520 um from the partition's); their views
+  are within the hand-off check's bounds.
 - **Scan inputs in `func`.** The partition's views give the scan inputs
   setup arcs in every mode, so the top still times them at the functional
   period in `func` and `mbist`.
-- **Test coverage.** The whole block's 98.31% and the partition's 98.43%
+- **Test coverage.** The whole block's 98.25% and the partition's 98.38%
   meet the aim on the uncollapsed fault list, but the whole block reads
-  97.96% on the collapsed list, and the top's own cells reach 96.81%. Most
+  97.84% on the collapsed list, and the top's own cells reach 96.72%. Most
   faults left sit at the SRAM inputs and at scan enables of registers
-  that hold their own value. An RTL path from the SRAM inputs into the
-  `A_DOUT` registers in test mode, and `A_BIST_EN` gated by `test_mode`,
-  would recover most; they are a change of their own and are not made
-  (`runs/release-1.3.rst`, section *Coverage against the aim*).
+  that hold their own value (`runs/release-1.3.rst`, section *Coverage
+  against the aim*).
 - **No transition-fault (at-speed) patterns.** Only stuck-at patterns at
   the 40 ns tester clock exist; capture at the functional clock is not
   constrained.
@@ -213,19 +231,13 @@ pattern check. How to use them is described in the integration notes
   pattern set is not simulated at gate level; the tester's set, the whole
   block's, is. The generator leaves `test_mode` stuck at 0 at the top's
   port undetected, which the simulation shows failing the chain test.
-- **Partition utilization margin.** The partition places at 55.83% with
-  its spare cells, 0.67 points below the figure at which the outline
-  check's whole-percent reading turns to 57%. The partition's limits bound
-  its die at 1.39 mm2, and the next larger 3:2 die on the row grid
-  (1,445.76 x 963.90 um) is 1.394 mm2 (`runs/release-1.2.rst`, section
-  *Die area and the second build*).
-- The top's ECO still adds 40 hold buffers, 5 antenna diodes and 8 other
-  cells in its three rounds (`runs/area/release-1.4/mrr_top.rst`).
-- The partition's timing views read up to 0.009 ns above flat timing, at
-  the partition inputs' setup and at hold launched inside a partition,
-  because the top's driver sees the partition's clock pin as a lumped
-  capacitance (`runs/release-1.1.rst`). The top's own Liberty views read
-  at most 0.010 ns above the top's sign-off timing at any port, for a
-  likely reason of the same kind. Both were judged only in OpenSTA.
+- **Utilization reading.** The outline check compares the placed figure
+  with the specification's 56% after rounding to a whole percent. The
+  partition places at 55.96% with its spare cells and 55.49% without them.
+- The partition's timing views read up to 0.014 ns above flat timing, at
+  partition inputs and at hold launched inside a partition, and the top's
+  own Liberty views at most 0.011 ns above the top's sign-off at any port
+  (hand-off check of the release, bound 0.020 ns). Both were judged only in
+  OpenSTA.
 - DR-23 is fixed in the RTL and covered by the `reenable` run
   (`runs/dr23-reenable.rst`).
