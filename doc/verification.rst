@@ -670,12 +670,12 @@ partition's modules, so the top's own logic does not enter its figure.
      - Branches
      - Mutants
    * - ``mrr_resolver``
-     - 99.3% (1,086 of 1,094)
-     - 98.3% (404 of 411)
-     - 27 of 30, and 16 of 20 in control
+     - 99.3% (1,121 of 1,129)
+     - 98.4% (418 of 425)
+     - 28 of 30, and 16 of 20 in control
    * - ``mrr_top``
-     - 99.3% (1,416 of 1,426)
-     - 98.0% (543 of 554)
+     - 99.5% (1,453 of 1,461)
+     - 98.2% (558 of 568)
      - 26 of 30, and 19 of 20 in control
 
 The partition's mutants are not run in CI. You run them, in about six

@@ -253,13 +253,15 @@ Sign-off and own checks on the working build
 Mutants
 -------
 
-The partition's draw over all modules caught 27 of 30 (90%) and the top's
-26 of 30 (86.7%, bound 85%). One survivor came from the mends: the drift
+On the working build the partition's draw over all modules caught 27 of
+30 (90%) and the top's 26 of 30 (86.7%, bound 85%). One survivor came from
+the mends: the drift
 bound stuck at 0 for the west side alone. The ``drift`` test then made only
 quarter 1 run ahead of its east neighbor, so only the east side's bound
 was ever needed. A second phase with the fast quarter east of the slow one
 now fails on a copy of the RTL without the west side's bound, as the first
-phase fails without the east side's:
+phase fails without the east side's, and in the clean run the partition's
+draw caught 28 of 30 (93.3%):
 
 ::
 
@@ -307,3 +309,118 @@ such an end message still leaves the modulo-16 compare exact, and
 receivers that judge list tags against more than the consistency stage's
 frame, which frames without a pixel leave behind. The interface page
 states the limit, and the case stays open.
+
+Clean run
+---------
+
+``make -j2 signoff`` on a fresh clone of commit 28a71b6 with an empty
+``build/``, on an otherwise quiet machine but for a CI run, began at
+16:05:05Z and ended at 17:37:11Z, 92 minutes. Its own lines:
+
+::
+
+   SIGNOFF PASS mrr_resolver: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS outline: utilization 55.96% placed, 58.34% routed; die 1434.72 x 956.34 um (1.5002); channels 29.76 29.76 29.76 um
+   scan shift: PASS
+   scan shift: PASS
+   PASS flat timing of mrr_top: setup WNS +0.173 ns (func slow), hold WNS +0.074 ns (func fast), 8 sessions
+   four-state: PASS
+   march: PASS
+   atpg: wrote 1600 patterns to build/atpg/flat in 57.6 s
+   atpg: wrote 1070 patterns to build/atpg/partition in 11.2 s
+   atpg check: clean run: 1600 patterns, 1868801 cycles, 28552071 compares, 0 mismatches in 0 patterns, 164 s, 11396 cycles/s on 4 threads
+   atpg check: PASS
+   SRAM ENABLE PASS: 26 of 26 rules hold, 6793 idle cycles and 33238 partial-load cycles checked
+   POWER PASS: full 171.90 mW, idle 3.8% (max 15), partial 28.7% (max 35)
+   IR MAPS PASS: full load mrr_resolver 0.082% (max 0.32), mrr_top 0.724% (max 1.28)
+   make signoff exit 0 at 2026-12-27T17:37:11Z
+
+The ``record`` check passed at both levels against the figures that
+``--record`` wrote from the working build. The final databases and DEF of
+both levels equal the working build's byte for byte, and so do the
+sign-off figures, the power and drop figures and the patterns. The
+partition's mutant draw over all modules caught 28 of 30, one more than on
+the working build, because the drift test's second phase came after it.
+
+.. list-table:: Stage times of the clean run, with two make jobs
+   :header-rows: 1
+
+   * - Stage
+     - Partition, s
+     - Top, s
+   * - synthesis
+     - 23
+     - 5
+   * - scan insertion
+     - 57
+     - 12
+   * - placement
+     - 87
+     - 172
+   * - clock tree
+     - 41
+     - 35
+   * - global route
+     - 115
+     - 382
+   * - routing
+     - 538
+     - 406
+   * - ECO, three rounds
+     - 432
+     - 423
+   * - views (extraction, abstract, characterization)
+     - 161
+     - \-
+
+.. image:: img/release-1.5-partition-routed.png
+   :width: 600
+
+.. image:: img/release-1.5-top-routed.png
+   :width: 900
+
+Release runs, extra rules and hand-off
+--------------------------------------
+
+- ``signoff run --release`` on the clean build, each with its own output
+  folder (``build/release/mrr_resolver``, ``build/release/mrr_top``):
+  ``SIGNOFF PASS mrr_resolver: 30 passed`` and ``SIGNOFF PASS mrr_top: 31
+  passed``.
+- The kit's extra DRC rules ran on the working build, whose routed
+  databases and DEF equal the clean run's: ``--only drc`` at the
+  partition (``PASS drc 3 of 3 items passed, 622 s``) and ``-D
+  decks=extra --only drc`` at the top (``PASS drc 3 of 3 items passed,
+  1033 s``), with the SRAMs and partitions as black boxes and density not
+  checked.
+- The hand-off views (``VIEW_JOBS=3 make handoff-resolver handoff-top``)
+  and their check (``scripts/handoff_check.py`` with ``--jobs 4``) ran on
+  the same working build: ``PASS hand-off check: 0 failed``. The
+  partition's views read at most 0.014 ns above flat timing (0.009 ns in
+  release 1.4), at ``u_part2/pwr_clk_en``, and the top's own views at most
+  0.011 ns above its sign-off, against the check's bound of 0.020 ns.
+- Local CI (``.ci/run`` in a fresh clone of commit 6a66e67 with an empty
+  ``HOME`` and ``build/``): 13 passed, 0 failed. Commit 6a66e67 differs
+  from 28a71b6 only in documents and run records.
+
+What remains open
+-----------------
+
+- The hang of DR-33, on frames without a complete pixel (section *A frame
+  without a complete pixel*).
+- Quarters that are not neighbors can drift up to 21 frames apart, so the
+  interface page leaves it to the front end to keep the held frames of an
+  alignment within 7 of each other.
+- The top's mutant with bit 2 of ``u_part3``'s ``frame_rain_width`` stuck
+  at 1 survives and needs a better test. The ``powerup`` run shows its
+  fault for about one random start in five. The ``single`` run is stricter
+  than the interface page about a beat behind a held ``hist_sof``. The
+  ``drift`` run's first phase does not judge the lead it reports.
+- The top's worst setup path now runs from the east FIFO's occupancy
+  through the merge's choice into the west FIFO's output queue
+  (``u_fifo_east.queue_count[1]`` to ``u_fifo_west.queue_head[63]``,
+  +0.173 ns), 3 mm across the band; it meets the margin.
+- The open items of release 1.4 that this release does not touch: the
+  top's idle power (3.8%), spare reach over the top's port strip, the port
+  buffers, scan inputs timed in ``func``, collapsed coverage of the whole
+  block (97.84%), no at-speed patterns.

@@ -971,3 +971,33 @@ dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``release-1.5.rst``
+   * - clean ``make -j2 signoff`` of commit 28a71b6
+     - partition
+     - sign-off
+     - +0.238
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 546,143
+     - ``release-1.5.rst``
+   * - the same clean run
+     - top
+     - sign-off
+     - +0.173
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 203,097
+     - ``release-1.5.rst``
+   * - ``signoff run --release`` on the clean build; the kit's extra DRC rules and the hand-off check on the equal working build
+     - both
+     - release
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``release-1.5.rst``

@@ -14,24 +14,31 @@ holds the APB register file, power control, memory BIST and test access.
 **Status: release 1.5, signed off at both levels.**
 The current design is **release 1.5**, commit 28a71b6
 (`runs/release-1.5.rst`). `make -j2 signoff` from a fresh clone of that
-commit, with an empty `build/`, rebuilt both levels and ended `SIGNOFF
-PASS` for `mrr_resolver` (CLEAN_R checks) and for `mrr_top` (CLEAN_T checks), every
-own check passed inside that run, the generation of the stuck-at patterns
-and their gate-level check included, and it exited 0. RELEASE_RUNS
+commit, with an empty `build/`, rebuilt both levels and ended `SIGNOFF PASS`
+for `mrr_resolver` (30 checks) and for `mrr_top` (31 checks), every own
+check passed inside that run, the generation of the stuck-at patterns and
+their gate-level check included, and it exited 0 after 92 minutes. `signoff
+run --release` passed (`SIGNOFF PASS`) at both levels on its build. The
+hand-off check and the kit's extra DRC rules passed at both levels on the
+working build, whose routed databases and DEF equal the clean run's byte for
+byte.
 
 Release 1.5 mends six faults of release 1.4's RTL, each on legal input at
-the top's ports: two hangs of the edge-list exchange during a frame
-alignment, which a closing end message removes; neighbors whose frames are
-shorter than a row drifting apart and hanging, which a bound of 7 frames
-between neighbors removes; a pixel lost when a quarter is disabled at its
-last beat; the merge taking two words in a row from one FIFO; and the
-partition's BIST engine starting unreset after a power-up. Each has a
-bench test that fails on release 1.4's RTL. The partition's die is sized
-for 56% with spare clusters on the 200 um grid that a fix needs (1,434.72
-x 956.34 um, 40 clusters, 55.96% at placement), and the partial-load power
-is measured at the full-load settings (28.7%). One hang remains open:
-two neighbors that both restart within the first pixel of 8 frames in a
-row hold back their next start for good (*Open items*).
+the top's ports, and each has a bench test that fails on release 1.4's RTL:
+
+- two hangs of the edge-list exchange during a frame alignment, which a
+  closing end message removes;
+- neighbors whose frames are shorter than a row drifting apart and
+  hanging, which a bound of 7 frames between neighbors removes;
+- a pixel lost when a quarter is disabled at its last beat;
+- the merge taking two words in a row from one FIFO;
+- the partition's BIST engine starting unreset after a power-up.
+
+The partition's die is sized for 56% with spare clusters on the 200 um
+grid that a fix needs (1,434.72 x 956.34 um, 40 clusters, 55.96% at
+placement). The partial-load power is measured at the full-load settings
+(28.7%). One hang remains open, on frames without a complete pixel
+(*Open items*).
 
 **Release 1.4** is the design of commit 2202f1d (`runs/release-1.4.rst`).
 Its clean `make -j2 signoff` ended `SIGNOFF PASS` at both levels with
@@ -110,7 +117,7 @@ passed inside that run. Release 1.4's figures are in
 | Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
 | Stuck-at test coverage (release 1.3's aim) | 98% at each level | whole block 98.25% (97.84% of collapsed faults), partition alone 98.38% (98.00%), instances `u_part0` to `u_part3` 98.33 to 98.40%, the top's own cells 96.72%; the spare cells' faults in a line of their own; 1,600 patterns, longest chain 1,144 flops, 73.33 ms at 25 MHz | `make atpg`, `runs/release-1.5.rst` |
 | Patterns on the routed netlists | every pattern passes; sampled detected faults fail | all 1,600 pass (28,552,071 compares); 200 of 200 sampled detected faults fail their pattern; 40 sampled untestable faults, 10 of them on spare cells, pass; one flipped expected bit gives one mismatch | `make atpg-check` |
-| Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95% in control; partition 90% and 80% | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95% in control; partition 93.3% and 80% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | top 99.5% and 98.2%; partition 99.3% and 98.4% | sign-off `coverage` |
 
 ## Layout of the repository
@@ -157,9 +164,10 @@ Make `build/` a link to a folder outside the checkout, then:
     make ci               # what CI runs
 
 The test command is `make ci`, which `.ci/run` calls. In the clean run of
-release 1.4, `make -j2 signoff` took 216 minutes on 15 cores beside a
-rebuild of the top, its hand-off views, the release runs and the extra DRC
-rules on the same machine. `make -j4 signoff`
+release 1.5, `make -j2 signoff` took 92 minutes on 15 cores beside a CI
+run and the release runs. In the clean run of release 1.4 it took 216
+minutes beside a rebuild of the top, its hand-off views, the release runs
+and the extra DRC rules on the same machine. `make -j4 signoff`
 took 141 minutes on 15 cores in the clean run of release 1.3: the
 partition 47 minutes to GDS and its views, the top 39 minutes to GDS
 beside the partition's sign-off, and the own checks, the patterns and
