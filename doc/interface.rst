@@ -186,9 +186,9 @@ apply to every pixel of that frame.
 
 Each partition sustains one pixel every 128 cycles. From beat 1 of the first
 pixel after an alignment on, it keeps ``hist{q}_ready`` high in every cycle
-in which its stream offers a beat, as long as ``res_ready`` stays high and
-the drift bound below holds back no frame start, so frames back to back never
-slow it down. A beat offered after the partition has gone to sleep (state
+in which its stream offers a beat, as long as ``res_ready`` stays high, the
+lists that it needs from its neighbors have arrived, and the drift bound
+below holds back no frame start, so frames back to back never slow it down. A beat offered after the partition has gone to sleep (state
 SLEEP) waits at most 6 cycles for the wake, so it completes no later than the
 seventh rising edge of ``core_clk`` at which it is offered. The sustained
 rate of a quarter is the number of cycles from the acceptance of the first

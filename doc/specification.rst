@@ -95,7 +95,7 @@ Partition pipeline
 A partition takes one 48-bit beat (four bins) per cycle, so a pixel is 128
 beats and the full rate is one pixel every 128 cycles, about 4.3 Mpixel/s
 for the block. Each stage has 128 cycles per pixel and the block never
-throttles a full-rate stream.
+throttles a full-rate stream while its neighbors' streams keep pace with it.
 
 .. list-table::
    :header-rows: 1

@@ -103,7 +103,8 @@ Tests
        Nothing else runs, so its activity gives full-load power.
      - Every word. ``hist_ready`` never low for more than two pixel periods,
        and never low at all from beat 1 of the first pixel on, because the
-       block never throttles a full-rate stream. Prints
+       block never throttles a full-rate stream while its neighbors' streams
+       keep pace with it. Prints
        ``FIGURE alignment_cycles``, the latency after a core reset as the
        interface page defines it, for the slowest quarter, and fails when it
        exceeds the bound given there. Prints ``FIGURE cycles_per_pixel``, the
