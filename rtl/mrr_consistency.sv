@@ -29,6 +29,7 @@ module mrr_consistency
   input  logic                                  frame_held,
   input  logic                                  frame_clear,
   input  logic                                  upstream_idle,
+  input  logic                                  pixels_idle,
   input  logic                                  input_known,
   input  logic [FRAME_BITS-1:0]                 input_frame,
   output logic                                  closed,
@@ -131,6 +132,9 @@ module mrr_consistency
   logic closing_sent;
   logic hold_pending;
   logic close_due;
+  logic closing;
+  logic advance_pending;
+  logic advance_due;
   logic accept;
   logic start_done;
   logic lists_ready;
@@ -187,7 +191,7 @@ module mrr_consistency
   assign stop_due = stop_pending & upstream_idle & ~pixel_valid;
   assign pixel_ready = (state == IDLE) & ~close_due;
   assign accept = pixel_valid & pixel_ready;
-  assign busy = (state != IDLE) | stop_pending | hold_pending;
+  assign busy = (state != IDLE) | stop_pending | hold_pending | advance_pending;
   assign stopped = stop_active & stop_sent;
 
   // Close the exchange behind a start beat that the alignment holds
@@ -196,6 +200,15 @@ module mrr_consistency
   assign hold_pending = frame_held & input_known & ~closing_sent;
   assign close_due = (stop_pending | hold_pending) & upstream_idle & ~pixel_valid;
   assign closed = stopped | closing_sent;
+  assign closing = (state == IDLE) & close_due;
+
+  // Follow the input into a frame that has brought no pixel here
+  // With no complete pixel left upstream, no list of an older frame can follow, so the end message of the frame before
+  // the input's goes out at once. Frames that restart within their first pixel would otherwise send none, and the
+  // neighbors' drift bound would stop them.
+  assign advance_pending = input_known & ~stop_active & ~frame_held & ~closed
+                         & (~frame_known | (input_frame != frame_current));
+  assign advance_due = advance_pending & pixels_idle & ~pixel_valid & ~frame_clear;
 
   // Hold a stop of a started frame until the alignment clears the slots
   // An ENABLE change can take frame_stop away again before the alignment ends. The frame is lost all the same, so the
@@ -225,9 +238,9 @@ module mrr_consistency
     end_frame = frame_current;
     case (state)
       IDLE: begin
-        send_west = close_due & west_en;
-        send_east = close_due & east_en;
-        end_frame = input_frame;
+        send_west = (close_due | advance_due) & west_en;
+        send_east = (close_due | advance_due) & east_en;
+        end_frame = close_due ? input_frame : input_frame - 1'b1;
       end
       START: begin
         send_west = new_frame & west_en;
@@ -247,12 +260,12 @@ module mrr_consistency
   assign west_message_valid = send_west & send_go;
   assign east_message_valid = send_east & send_go;
   // Mark the closing end message with row field 1
-  assign message_tag = (state == WRITE) ? {1'b0, frame, row} : {1'b1, end_frame, 7'd0, state == IDLE};
+  assign message_tag = (state == WRITE) ? {1'b0, frame, row} : {1'b1, end_frame, 7'd0, closing};
   assign message_data = (state == WRITE) ? resolved : '0;
 
   assign start_done = send_go;
   assign write_done = send_go;
-  assign frame_start = (state == START) & new_frame & send_go;
+  assign frame_start = (((state == START) & new_frame) | ((state == IDLE) & advance_due)) & send_go;
 
   // Sequence one pixel
   always_ff @(posedge clk or negedge rst_n) begin
@@ -285,6 +298,9 @@ module mrr_consistency
               frame_known <= 1'b1;
               frame_current <= pixel_frame;
             end
+          end else if (advance_due && send_go) begin
+            frame_known <= 1'b1;
+            frame_current <= input_frame;
           end
         end
         START: begin

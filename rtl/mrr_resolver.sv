@@ -219,6 +219,7 @@ module mrr_resolver
   logic result_busy;
   logic consistency_busy;
   logic upstream_idle;
+  logic pixels_idle;
   logic input_known;
   logic [FRAME_BITS-1:0] input_frame;
   logic closed;
@@ -331,15 +332,18 @@ module mrr_resolver
   end
 
   // Report an empty partition
-  // The drained flag may lag by a cycle, because no pixel can reach the consistency stage from an idle histogram path.
+  // The drained flags may lag by a cycle, because no pixel can reach the consistency stage from an idle histogram path.
   // A held start beat belongs to the next frame, so it does not keep the stopped frame's end message waiting (DR-23).
+  // The pixel flag leaves the input out, because a pixel that completes there belongs to the input's own frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upstream_idle <= 1'b0;
+      pixels_idle <= 1'b0;
       frame_empty <= 1'b1;
     end else begin
       upstream_idle <= ~((input_busy & ~frame_wait) | filter_busy | pixel_pending | peak_busy | extractor_busy
           | classifier_busy);
+      pixels_idle <= ~(filter_busy | pixel_pending | peak_busy | extractor_busy | classifier_busy);
       frame_empty <= ~(pixel_pending | peak_busy | extractor_busy | classifier_busy | consistency_busy
           | result_busy | west_sender_busy | east_sender_busy);
     end
@@ -540,6 +544,7 @@ module mrr_resolver
     .frame_held         (frame_wait),
     .frame_clear        (frame_clear_q),
     .upstream_idle      (upstream_idle),
+    .pixels_idle        (pixels_idle),
     .input_known        (input_known),
     .input_frame        (input_frame),
     .closed             (closed),
