@@ -40,6 +40,8 @@ module mrr_hist_buffer
   input  logic [1:0]                  neighbor_on,
   input  logic [1:0]                  neighbor_known,
   input  logic [1:0][FRAME_BITS-1:0]  neighbor_end,
+  input  logic                        own_known,
+  input  logic [FRAME_BITS-1:0]       own_frame,
 
   // Histogram SRAM ports
   output logic                        ram0_enable,
@@ -151,11 +153,14 @@ module mrr_hist_buffer
                       & ((beat_count == BEAT_INDEX_BITS'(BEATS - 1))
                          | ((beat_count == BEAT_INDEX_BITS'(BEATS - 2)) & slot1_valid & ~slot1_sof));
 
-  // Keep within 7 frames of each running neighbor
+  // Keep within 7 frames of each running neighbor and of the own current frame
   // A neighbor that sent end message E has started frame E+1, and before any end message it runs the frame
   // started at frame_go. Holding the start of frame F until it reaches F-7 keeps the modulo-16 frame compares
   // of the edge-list exchange exact; a gap of 9 cannot arise while the bound holds and is held back as well.
+  // The own current frame is bounded too, because frames that restart faster than the pipeline drains would
+  // otherwise move it 8 or more at once, and a receiver would keep an old list under a new frame's number.
   always_comb begin
+    logic [FRAME_BITS-1:0] own_gap;
     start_blocked = 1'b0;
     for (int side = 0; side < 2; side++) begin
       logic [FRAME_BITS-1:0] reached;
@@ -165,6 +170,10 @@ module mrr_hist_buffer
       if (neighbor_on[side] && gap[3:1] == 3'b100) begin
         start_blocked = 1'b1;
       end
+    end
+    own_gap = slot0_frame - (own_known ? own_frame : go_frame);
+    if ((|neighbor_on) && own_gap[3:1] == 3'b100) begin
+      start_blocked = 1'b1;
     end
   end
 

@@ -380,6 +380,8 @@ module mrr_resolver
     .neighbor_on     ({east_en_q & ~east_end_closed, west_en_q & ~west_end_closed}),
     .neighbor_known  ({east_end_valid, west_end_valid}),
     .neighbor_end    ({east_end_frame, west_end_frame}),
+    .own_known       (frame_known),
+    .own_frame       (frame_current),
     .ram0_enable     (hist_ram0_enable),
     .ram0_write      (hist_ram0_write),
     .ram0_address    (hist_ram0_address),
