@@ -135,6 +135,7 @@ module mrr_consistency
   logic closing;
   logic advance_pending;
   logic advance_due;
+  logic advance_start;
   logic accept;
   logic start_done;
   logic lists_ready;
@@ -265,7 +266,17 @@ module mrr_consistency
 
   assign start_done = send_go;
   assign write_done = send_go;
-  assign frame_start = (((state == START) & new_frame) | ((state == IDLE) & advance_due)) & send_go;
+  assign frame_start = ((state == START) & new_frame & send_go) | advance_start;
+
+  // Free the receivers' old slots in the cycle after a move to the input's frame
+  // The move writes frame_current at the same edge, and the receivers judge their slots against it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_start <= 1'b0;
+    end else begin
+      advance_start <= (state == IDLE) & advance_due & send_go;
+    end
+  end
 
   // Sequence one pixel
   always_ff @(posedge clk or negedge rst_n) begin
