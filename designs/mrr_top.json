@@ -74,7 +74,7 @@
       "+test=apb",
       "+test=powerup,mbist +verilator+rand+reset+2 +verilator+seed+2",
       "+test=sleep",
-      "+test=frames,restart_hold,disable_behind",
+      "+test=frames,restart_hold,disable_behind,restart_pair,restart_cut,restart_random",
       "+test=config"
     ]
   },

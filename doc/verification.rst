@@ -72,7 +72,7 @@ file lists the same runs with ``reenable`` last:
      - ``+verilator+rand+reset+2 +verilator+seed+2``
    * - ``sleep``
      -
-   * - ``frames,restart_hold,disable_behind``
+   * - ``frames,restart_hold,disable_behind,restart_pair,restart_cut,restart_random``
      -
    * - ``config``
      -
@@ -381,6 +381,70 @@ Tests
        6 to 8 are exact. The run stops at once when quarter 0's frame 7 or
        quarter 1's frame 6 does not finish.
      - DR-30
+   * - ``restart_pair``
+     - Quarters 2 and 3, ``ENABLE`` 0xC, rain scene, both streams at full
+       rate and ``res_ready`` always high. Frames 3 and 4 have one row each.
+       Frames 5 to 11 end after their ``hist_sof`` beat and 0 to 126 more
+       beats, so no pixel of them completes. The counts include 0 and 126
+       and differ between the quarters in every frame. Frames 12 and 13 have
+       one row each. Then 16 such restart frames follow, so that the frame
+       number wraps, then two frames of two rows. Two more parts of the same
+       form follow, with 15 and then 14 restart frames, and a last
+       ``hist_sof`` beat ends the test. After 15 or 14 restart frames, a
+       two-row frame has the number of a one-row frame 16 frames before it,
+       whose row 0 edge lists no pixel took. The seeds of those frames are
+       chosen so that the model gives other words for quarter 3's row 1,
+       column 0 and quarter 2's row 1, column 63 when the old lists are used.
+       ``+phase=seven`` runs the first part alone, and ``sixteen``,
+       ``fifteen`` or ``fourteen`` starts the test at that part.
+     - Every word, and none of the restart frames. After each run of restart
+       frames both quarters must take column 16 of the next frame within
+       8,000 cycles, or the run stops and names the frame and the stream
+       position. Both quarters take the last ``hist_sof`` beat, and no word
+       follows in the next 1,000 cycles.
+     - DR-33
+   * - ``restart_cut``
+     - Rain scene at full rate, ``res_ready`` always high, in two phases. With
+       ``ENABLE`` 0x6, quarter 1 takes 10 pixels and 40 beats of frame 3 and
+       then restarts within the first pixel of frames 4 to 10, while quarter
+       2 takes two rows of frame 3 and one row of each later frame. Both then
+       run frames 11 and 12 of one row and end with a ``hist_sof`` beat. With
+       ``ENABLE`` 0xF, quarter 2 is cut in the same way in frame 14 and
+       restarts within the first pixel of the next nine frames, while
+       quarters 0, 1 and 3 take two rows of frame 14 and one row of each later
+       frame. ``+phase=quarter1`` or ``quarter2`` runs one phase alone.
+     - Every word. The east neighbor of the cut quarter scores its row 1,
+       column 0 against an empty west list (the model gives other words with
+       a list). It must take row 1, column 16 within 14,000 cycles, or the
+       run stops, and its ``hist_ready`` is never low for more than 256
+       cycles. In the second
+       phase quarter 1 scores its row 1, column 63 against quarter 2's
+       column 0 list, which quarter 2 did resolve. Every quarter takes its
+       last ``hist_sof`` beat, and no word follows.
+     - DR-33
+   * - ``restart_random``
+     - Five phases with ``ENABLE`` 0xF, 0x6, 0xC, 0x3 and 0xB. The
+       ``random`` key of the scenario gives the seed and the sets, and
+       ``tests/gen_cases.py`` draws the frames. A phase has one or two
+       stretches of one or two frames, each followed by a run of 1 to 20
+       restart frames, then one more stretch and a lone ``hist_sof`` beat.
+       In a stretch each quarter draws its own frame of one to three rows,
+       whole, cut in mid-row at a random beat, or restarted within its first
+       pixel. In a run every enabled quarter restarts within the first
+       pixel, after its ``hist_sof`` beat and 0, 126 or a random number of
+       further beats. Each frame takes the rain, glass, mixed or narrow
+       scene. All quarters number the frames alike, and the next set is
+       committed once every word of a phase is out, so every alignment finds
+       the same frame in every quarter. ``res_ready`` is always high in
+       phases 0, 2 and 4, and high in a random 10 to 70% of cycles in phases
+       1 and 3 (``+seed``).
+     - Every word of every quarter in order, and no other word. After a run
+       of restart frames each quarter must take column 16 of the next frame
+       within 40,000 cycles, and the words of every frame must arrive, or
+       the run stops and names the quarter, frame and stream position. A
+       stream counts as stuck only after 100,000 cycles, because a quarter
+       7 frames ahead can wait out a three-row frame of its neighbor.
+     - DR-31, DR-33
    * - ``config``
      - All four quarters, six frames of one row back to back, the mixed
        scene in quarters 0 and 2 and the noise scene in quarters 1 and 3.
@@ -899,6 +963,12 @@ Scenario
      - a list of four lists, one for each quarter, of the frames that the
        front end streams into that quarter, in order. An empty list means
        that the quarter gets no beats.
+   * - ``random``
+     - replaces ``registers`` and ``quarters`` with a mix that the generator
+       draws: ``seed``, ``first_frame``, ``enables`` (one phase for each
+       ``ENABLE`` value), ``runs`` (at most this many runs of 1 to 20
+       restart frames in a phase) and ``pixel_frames`` (at most this many
+       frames with pixels before each run)
 
 A frame is an object with these keys:
 
@@ -924,6 +994,10 @@ A frame is an object with these keys:
    * - ``expect``
      - ``false`` when the design drops the whole frame by rule, so that it
        gives no result, ``true`` when omitted
+   * - ``sequence``
+     - optional place of the frame in the front end's sequence, which pairs
+       it with the neighbors' frames of the same place. When omitted, the
+       ``k``-th frame numbered ``F`` is paired as below.
    * - ``restart``
      - optional ``{"pixel": P, "beat": B}``. The stream of this frame ends
        after beat ``B - 1`` of pixel ``P`` (pixels counted from 0 in the
