@@ -327,21 +327,24 @@ by reading it against the interface page.
        beats completed at the port is resolved.
      - ``stop_edge`` run
    * - DR-33
-     - Found by reading the bound of DR-31 against frames without a
-       complete pixel. Quarters 1 and 2 stream one row of frame 0, then
-       frames 1 to 9 restarted at beat 1 of their first pixel. No pixel of
-       frames 1 to 7 reaches the consistency stage, so neither sends an end
-       message, each still counts the other at frame 0, and both hold back
-       their frame 8 start for good.
+     - Quarters 2 and 3 stream one row of frames U and U+1, then frames U+2
+       to U+8 each restarted within their first pixel. No pixel of those
+       frames reaches the consistency stage, so neither partition sends an
+       end message, each still counts the other at frame U+1, and both hold
+       back their frame U+9 start for good. With quarter 1 cut after 10
+       pixels of frame U and restarted in the same way, quarter 2 waits for
+       good for the end message that covers quarter 1's missing list.
      - serious, unusual input
-     - None yet. An end message for the frames before a held-back start
-       beat names a frame that the sender has not started, so a receiver
-       can then take a neighbor 8 frames ahead for 8 behind, and the
-       ``drift`` run hung with it. A sound fix needs the bound at 6 frames
-       and receivers that judge list tags against more than the consistency
-       stage's frame, which frames without a pixel leave behind. The
-       interface page states the limit.
-     - Not covered. The case was run outside the bench.
+     - A partition whose input has started frame ``F`` sends the end message
+       ``F-1`` as soon as no complete pixel of an earlier frame is left in
+       it, and its current frame becomes ``F``. End messages then follow
+       every frame that the input starts, whether or not a pixel of it
+       completes. While a neighbor runs, the drift bound also holds a frame
+       start until the partition's own current frame is within 7 frames of
+       it, so the current frame never moves 8 or more frames at once, which
+       would let a receiver keep a list of the frame 16 before under the
+       new frame's number.
+     - ``restart_pair`` and ``restart_cut`` runs
 
 
 Physical design

@@ -203,16 +203,18 @@ frame compares of the edge-list exchange stay exact. Outside an alignment, a
 partition takes a ``hist_sof`` beat that starts frame ``F`` only when every
 enabled neighbor has started frame ``F-7`` or a later one. It counts a
 neighbor as having started frame ``E+1`` once it has received the neighbor's
-end message ``E``. Until an end message has arrived since the last
-alignment, it counts the neighbor as having started the frame that the
-alignment started. A neighbor that has sent a closing end message is not
-counted. While the bound holds the beat back, ``hist{q}_ready`` falls once
-the two-beat input register is full. Each such wait is for a neighbor in an
-earlier frame, so the bound adds no deadlock while every enabled stream
-moves and brings a complete pixel at least once in every 7 frames. A frame
-in which no pixel completes sends no end message, so two neighbors whose
-streams both restart within the first pixel of 8 frames in a row hold back
-their next start for good.
+end message ``E``. Until an end message has arrived since the last alignment,
+it counts the neighbor as having started the frame that the alignment
+started. A neighbor that has sent a closing end message is not counted. While
+it counts a neighbor, the partition also holds the beat until its own current
+frame (see *Edge-list exchange*) is ``F-7`` or a later one, so that frames
+which restart faster than its pipeline drains never move the current frame by
+more than 7. While the bound holds the beat back, ``hist{q}_ready`` falls
+once the two-beat input register is full. Each such wait is for the
+partition's own pipeline or for a neighbor in an earlier frame, and a
+partition sends its next end message once its pipeline holds no pixel of a
+frame before its input's, so the bound adds no deadlock while every enabled
+stream moves. A frame in which no pixel completes counts like any other.
 
 Result word
 -----------
@@ -530,8 +532,11 @@ column 0 (on ``west_out``) of one row, in the layout of the resolved list
 above. An end message ``F`` tells the receiver that the sender will send no
 more lists of frame ``F`` or of any frame before it (1 to 7 behind, modulo
 16). A partition sends the end message ``F-1`` when its consistency stage
-starts the first pixel of frame ``F``. It sends nothing toward a disabled
-neighbor.
+starts the first pixel of frame ``F``. When its input has started frame
+``F`` and no complete pixel of an earlier frame is left in the partition, it
+sends the end message ``F-1`` at once, without waiting for a pixel of
+``F``, so that frames in which no pixel completes are covered as well. It
+sends nothing toward a disabled neighbor.
 
 A closing end message tells the receiver that the sender will send no more
 lists at all until the slots are cleared in step 4 of the frame alignment.
@@ -555,15 +560,17 @@ its neighbor has run ahead into.
 The receiver keeps two list slots and the latest end message for each side.
 It takes every message into a register at its port and files it in the next
 cycle. It raises ready while it has a free slot, and holds ready low in the
-cycle after each message that it accepts. A list of a frame older than the
-frame that its consistency stage is in when the list is filed is dropped.
-When the consistency stage needs the list of frame ``F`` and row ``r`` from
-a side, it takes the slot that holds it and frees the slot. If no slot holds
-it, it uses an empty list when the latest end message from that side covers
-``F``, or, whatever ``F`` is, when a closing end message has arrived from
-that side since the slots were last cleared. Otherwise it waits. When it
-starts the first pixel of a new frame it frees every slot that holds a list
-of another frame.
+cycle after each message that it accepts. The partition's current frame is
+the frame of the latest pixel that its consistency stage has started, or
+the input's frame once the partition has sent the end message before it
+without a pixel. A list of a frame older than the current frame when the
+list is filed is dropped. When the consistency stage needs the list of
+frame ``F`` and row ``r`` from a side, it takes the slot that holds it and
+frees the slot. If no slot holds it, it uses an empty list when the latest
+end message from that side covers ``F``, or, whatever ``F`` is, when a
+closing end message has arrived from that side since the slots were last
+cleared. Otherwise it waits. When the current frame changes, the receiver
+frees every slot that holds a list of an earlier frame.
 
 From its closing end message until the slots are cleared in step 4, a
 partition raises ready on both edge inputs without a free slot and drops
