@@ -44,6 +44,14 @@ module mrr_result_fifo (
   logic        pop_queue;
   logic        push;
   logic [1:0]  push_slot;
+  logic        read_if_pop;
+  logic        read_if_hold;
+  logic [8:0]  stored_if_read;
+  logic [8:0]  stored_if_none;
+  logic        load_head_if_pop;
+  logic        load_head_if_hold;
+  logic        head_from_tail;
+  logic        load_tail;
 
   // Take one word a cycle, alternating between busy writers
   assign accept = in_valid & in_ready;
@@ -78,11 +86,17 @@ module mrr_result_fifo (
   end
 
   // Write first, read only in a cycle without a write
+  // pop comes from the merge across the die, so each result that it decides is formed for both of its values
+  // and pop selects at the end.
   assign pop = out_ready & out_valid;
   assign in_flight = {1'b0, queue_count} + {2'd0, dout_valid} + {2'd0, read_pending};
   assign ram_write = write_valid;
-  assign ram_read = ~write_valid & (stored != 9'd0) & (in_flight <= (pop ? 3'd2 : 3'd1));
-  assign stored_next = stored + {8'd0, ram_write} - {8'd0, ram_read};
+  assign read_if_pop = ~write_valid & (stored != 9'd0) & (in_flight <= 3'd2);
+  assign read_if_hold = ~write_valid & (stored != 9'd0) & (in_flight <= 3'd1);
+  assign ram_read = pop ? read_if_pop : read_if_hold;
+  assign stored_if_none = stored + {8'd0, ram_write};
+  assign stored_if_read = stored_if_none - 9'd1;
+  assign stored_next = ram_read ? stored_if_read : stored_if_none;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,7 +107,9 @@ module mrr_result_fifo (
       dout_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {7'd0, ram_write};
-      read_pointer <= read_pointer + {7'd0, ram_read};
+      if (ram_read) begin
+        read_pointer <= read_pointer + 8'd1;
+      end
       stored <= stored_next;
       read_pending <= ram_read;
       dout_valid <= read_pending;
@@ -136,13 +152,18 @@ module mrr_result_fifo (
     end
   end
 
+  // Load the queue registers, with pop selecting at the end
+  // A pop with two words queued moves the tail up; otherwise a word pushed into slot 0 or 1 lands there.
+  assign head_from_tail = queue_count == 2'd2;
+  assign load_head_if_pop = head_from_tail | (dout_valid & (queue_count == 2'd1));
+  assign load_head_if_hold = dout_valid & (queue_count == 2'd0);
+  assign load_tail = push & (push_slot == 2'd1);
+
   always_ff @(posedge clk) begin
-    if (pop_queue && queue_count == 2'd2) begin
-      queue_head <= queue_tail;
-    end else if (push && push_slot == 2'd0) begin
-      queue_head <= dout_data;
+    if (pop ? load_head_if_pop : load_head_if_hold) begin
+      queue_head <= (pop & head_from_tail) ? queue_tail : dout_data;
     end
-    if (push && push_slot == 2'd1) begin
+    if (load_tail) begin
       queue_tail <= dout_data;
     end
   end
