@@ -33,6 +33,28 @@ foreach inst [$block getInsts] {
 # Nets made before this point get no guides and stay unrouted.
 global_route -start_incremental
 
+# Size up the partition's output buffers that sit far from their pins
+# The top's flow cannot repair a net between two partitions, and a partition input accepts 1.0 ns. The buffer of
+# u_part2's west_out_valid, an sg13g2_buf_1 placed 290 um from its pin, gave 1.08 ns at u_part1/east_in_valid.
+if {$design eq "mrr_resolver"} {
+  set far_outputs 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set pin [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![regexp {^sg13g2_buf_[12]$} [[$driver getMaster] getName]]} continue
+      set cell [$driver getBBox]
+      set distance [expr {abs([$pin xMin] - ([$cell xMin] + [$cell xMax]) / 2) + abs([$pin yMin] - ([$cell yMin] + [$cell yMax]) / 2)}]
+      if {$distance > [dbu 100.0] && ![catch {replace_cell [$driver getName] sg13g2_buf_4}]} {
+        incr far_outputs
+      }
+    }
+  }
+  puts "Output buffers over 100 um from their pins sized up: $far_outputs"
+}
+
 # List the pins that break a slew or load limit once routed
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
