@@ -325,6 +325,13 @@ load limit. It reads the route stage's SPEF through copies scaled as
 sign-off scales them, reads the SDC on those parasitics, and its timing
 then equals sign-off's.
 
+In the partition the stage first sizes up to ``sg13g2_buf_4`` every output
+buffer that sits more than 100 um from its pin. Global placement leaves
+such buffers, all ``sg13g2_buf_1``, up to 415 um from their pins, and a
+partition's output reaches the neighbor's input, which accepts 1.0 ns,
+through a channel that the top cannot repair (``u_part2``'s
+``west_out_valid`` gave 1.08 ns at ``u_part1/east_in_valid``).
+
 The stage sizes up the driver of each net that breaks a limit once routed,
 since ``repair_design`` judges a net on an estimate of its wire and misses
 a detour of the router: a buffer goes up to ``sg13g2_buf_8`` and an

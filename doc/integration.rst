@@ -11,10 +11,15 @@ on its north and south edges only. What the ports do is specified in
 *Salzwedel-MRR interface*.
 
 Both levels are signed off by one ``make signoff`` run from a clean
-checkout of release 1.5, which rebuilt them, ended ``SIGNOFF PASS`` at
-each and passed every project check (run record *Release 1.5*, section
+checkout of release 1.6, which rebuilt them, ended ``SIGNOFF PASS`` at
+each and passed every project check (run record *Release 1.6*, section
 *Clean run*). Each figure below names the run that made it, and the runs
-are listed at the end of this page.
+are listed at the end of this page. Release 1.6 keeps the outline, the
+pins, the supply taps and the macro places of release 1.5: the pin and
+macro placements of the two releases' routed databases compare equal at
+both levels. The figures of tables marked release 1.5 come from that
+release's layout and were not measured again, except where this page gives
+release 1.6's.
 
 Placement
 ---------
@@ -266,7 +271,7 @@ all four quarters streaming the rain scene with four returns per pixel.
      - 32.3
      - top sign-off, each partition counted by its own sign-off run
    * - full load, two steady rows
-     - 197.8
+     - 197.9
      - 164.9
      - 33.0
      - power check
@@ -276,14 +281,14 @@ all four quarters streaming the rain scene with four returns per pixel.
      - 40.4
      - top sign-off, scaled
    * - one quarter streaming
-     - 55.7
-     - 46.4
+     - 55.8
+     - 46.5
      - 9.3
      - power check
    * - idle, every quarter enabled and no beat offered
-     - 6.55
-     - 5.46
-     - 1.09
+     - 6.42
+     - 5.35
+     - 1.07
      - power check
 
 The five taps of a rail do not share the current evenly. The north taps run
@@ -293,13 +298,13 @@ been solved on this grid, so do not size a tap's connection for the average
 alone.
 
 Sign-off solves the static drop with ideal supplies at the taps. At full
-load the top drops 0.418% on ``VDD`` and 0.708% (8.49 mV) on ``VSS``
-against the specification's 1.28%, and the partition drops 0.081% against
-0.32% (top sign-off, partition sign-off). The drop of the chip's own grid up
+load the top drops 0.418% on ``VDD`` and 0.707% (8.49 mV) on ``VSS``
+against the specification's 1.28%, and the partition drops 0.073% against
+0.32% (top sign-off and partition sign-off of release 1.6). The drop of the chip's own grid up
 to the taps adds to these. The IR maps of the hand-off give the drop of
 each workload, with the power of a window of steady rows.
 
-.. list-table:: Static drop at the top, IR maps of the power check of release 1.5
+.. list-table:: Static drop at the top, IR maps of the power check of release 1.6
    :header-rows: 1
 
    * - Load
@@ -308,16 +313,16 @@ each workload, with the power of a window of steady rows.
      - ``VSS``
    * - full load
      - 198.0
-     - 0.428%
-     - 0.724%
+     - 0.427%
+     - 0.723%
    * - one quarter streaming
-     - 55.8
+     - 55.9
      - 0.182%
      - 0.222%
    * - idle
-     - 6.63
-     - 0.071%
-     - 0.075%
+     - 6.50
+     - 0.067%
+     - 0.074%
 
 Clocks
 ------
@@ -499,7 +504,7 @@ Each partition is OFF, SLEEP, WAKE or RUN as *Salzwedel-MRR interface*,
 section *Power states*, describes, and the top's power controller moves it
 between them without help from the chip.
 
-.. list-table:: Power of the block's states (power check of release 1.5)
+.. list-table:: Power of the block's states (power check of release 1.6)
    :header-rows: 1
 
    * - State
@@ -509,15 +514,15 @@ between them without help from the chip.
    * - full load
      - four quarters streaming
      - 171.9
-     - 197.8
+     - 197.9
    * - one quarter streaming
      - one bit of ``ENABLE`` set
-     - 49.3
-     - 55.7
+     - 49.4
+     - 55.8
    * - idle
      - every quarter enabled, no beat offered
-     - 6.54
-     - 6.55
+     - 6.42
+     - 6.42
 
 A partition whose quarter is disabled stays OFF and draws 9 uW of
 standard-cell power (power check).
@@ -601,8 +606,8 @@ the patterns*, gives the order of the scan data and how to read a
 miscompare. Patterns may not be reordered, because the unload of one
 pattern is the load of the next, and the chain test must run first.
 
-In release 1.5 the set holds 1,600 patterns, takes 1,833,336 tester
-cycles (73.33 ms) and reaches 98.25% test coverage of 934,908 stuck-at
+In release 1.6 the set holds 1,608 patterns, takes 1,842,451 tester
+cycles (73.70 ms) and reaches 98.34% test coverage of 938,344 stuck-at
 faults. A set must be used only with the layout that it was generated
 from: its header names the commit and the checksums of both netlists.
 
@@ -611,7 +616,7 @@ stage to ``build/mrr_top/scan_chains.txt`` and
 ``build/mrr_resolver/scan_chains.txt``, and the names inside a partition
 take the instance prefix ``u_part<p>/``. Some chains end on data registers
 without a reset, so ``scan_out`` can be unknown until a full load has been
-shifted in. The four-state check of release 1.5 saw 2 of the 20 bits
+shifted in. The four-state check of release 1.6 saw 6 of the 20 bits
 unknown in some cycle after the reset.
 
 Memory BIST
@@ -1106,19 +1111,19 @@ Known limitations
   around the SRAMs, whose inputs no capture register observes, and at scan
   enables of registers that hold their own value. No transition-fault
   (at-speed) patterns are delivered.
-- The top's hold margin is +0.081 ns at fast in its sign-off, from
-  ``res_data[42]`` of ``u_part2`` into ``u_fifo_east.write_data[42]``.
-  Flat timing with the four partition netlists reads the same path from
-  ``u_part2/u_result_out.res_data[42]`` at +0.074 ns.
-- Setup at the top is +0.173 ns at slow, from
-  ``u_fifo_east.queue_count[1]`` to ``u_fifo_west.queue_head[63]``, and
-  flat timing reads the same path at the same slack. The worst scan input
-  follows at +0.191 ns, ``scan_in[13]`` into ``u_part3`` (flat timing
-  +0.180 ns, to the scan data input of ``u_mbist.second_captured[39]``).
+- The top's hold margin is +0.081 ns at fast in its sign-off of release
+  1.6, from ``u_fifo_west.write_data[40]`` into the west FIFO SRAM's
+  ``A_DIN[40]``. Flat timing with the four partition netlists reads
+  +0.081 ns as well.
+- Setup at the top is +0.191 ns at slow in release 1.6, on the scan input
+  ``scan_in[12]`` into ``u_part3`` (flat timing +0.180 ns, to the scan data
+  input of ``u_mbist.second_captured[1]``). The worst functional path
+  follows at +0.301 ns, from ``res_ready`` into ``u_merge.res_data[36]``.
   The scan inputs are timed at the functional period, so the chip must
   keep their input budget (3.6 ns from the mean clock arrival) in the
   functional and BIST modes too. The core reset's recovery from the
-  synchronizer in ``u_test`` reads +0.446 ns into ``u_part0``.
+  synchronizer in ``u_test`` reads +0.371 ns at its worst, into
+  ``u_fifo_east.write_pointer[5]``.
 
 Runs cited
 ----------
@@ -1129,6 +1134,10 @@ Runs cited
    * - Name on this page
      - Run
      - Record
+   * - top sign-off and partition sign-off of release 1.6
+     - whole ``signoff run`` of each level on the layout of release 1.6,
+       which ended ``SIGNOFF PASS``, and flat timing after them
+     - *Release 1.6*
    * - top sign-off
      - whole ``signoff run`` of ``mrr_top`` on the layout of release 1.5,
        which ended ``SIGNOFF PASS``
@@ -1145,8 +1154,8 @@ Runs cited
      - the same
    * - power check
      - ``make power`` and ``make ir-maps`` on the routed netlists and
-       layouts of release 1.5, at the typical corner
-     - *Release 1.5*
+       layouts of release 1.6, at the typical corner
+     - *Release 1.6*
    * - top view check
      - the port comparison of ``make handoff-check`` on the routed top,
        sign-off parasitics and hand-off SDCs of the top sign-off, with the

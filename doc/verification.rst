@@ -735,25 +735,25 @@ partition's modules, so the top's own logic does not enter its figure.
      - Branches
      - Mutants
    * - ``mrr_resolver``
-     - 99.3% (1,121 of 1,129)
-     - 98.4% (418 of 425)
+     - 99.3% (1,135 of 1,143)
+     - 98.4% (425 of 432)
      - 28 of 30, and 16 of 20 in control
    * - ``mrr_top``
-     - 99.5% (1,453 of 1,461)
-     - 98.2% (558 of 568)
-     - 26 of 30, and 19 of 20 in control
+     - 99.5% (1,468 of 1,476)
+     - 98.3% (572 of 582)
+     - 26 of 30, and 20 of 20 in control
 
 The partition's mutants are not run in CI. You run them, in about six
 minutes on four cores, with::
 
     signoff run signoff/mrr_resolver.toml --only mutants -j 4
 
-Five mutants of the top's draws survive, four over all modules and one from
-the control logic. A better test must catch one of them, bit 2 of the frame
+Four mutants of the top's draw over all modules survive, and its draw from
+the control logic leaves none. A better test must catch one of them, bit 2 of the frame
 copy of ``RAIN_WIDTH`` in ``u_part3`` stuck at 1, which labels as targets the
 rain returns of quarter 3 that are ``RAIN_WIDTH`` to ``RAIN_WIDTH`` + 3 bins
 wide whenever bit 2 of ``RAIN_WIDTH`` is 0 (16, for example), a value that no
-run gives quarter 3. The other four change nothing at the ports that the
+run gives quarter 3. The other three change nothing at the ports that the
 interface fixes, so no run can catch them:
 
 .. list-table::
@@ -778,11 +778,6 @@ interface fixes, so no run can catch them:
      - The clock runs during a core reset while the registered
        ``frame_stop`` and ``stop_held`` are 0, so the first clock edge of a
        reset of the stated length clears it.
-   * - ``mrr_hist_buffer`` in ``u_part2``, ``beat_count`` never reset
-     - The alignment after a core reset clears the count with
-       ``frame_clear`` before the partition raises a ready. Until then it
-       only delays the idle report, and a quarter that stays disabled is
-       off anyway.
 
 Two survivors of the partition's draw over all modules change nothing at the
 ports either:

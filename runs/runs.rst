@@ -1001,3 +1001,53 @@ dash marks a figure that the stage does not give.
      - 0
      - \-
      - ``release-1.5.rst``
+   * - layout of commit a3b275c (first mend of DR-33 with the own-frame bound)
+     - top
+     - ECO
+     - +0.024
+     - 0
+     - +0.086 (fast)
+     - 0
+     - \-
+     - \-
+     - ``release-1.6.rst``
+   * - layout of commit 672bb15 (release 1.6's partition RTL)
+     - top
+     - ECO, second round; third round stopped on RSZ-0074
+     - -0.037
+     - -0.058
+     - +0.089 (fast)
+     - 0
+     - \-
+     - \-
+     - ``release-1.6.rst``
+   * - the same layout after the result FIFO's pop moved to the end (commit dc33f19)
+     - top
+     - ECO
+     - +0.177
+     - 0
+     - +0.082 (fast)
+     - 0
+     - \-
+     - \-
+     - ``release-1.6.rst``
+   * - working build of commit c8a1b74 (release 1.6, output buffers sized up in the partition's ECO)
+     - partition
+     - sign-off
+     - +0.247
+     - 0
+     - +0.082 (fast)
+     - 0
+     - 0
+     - 547,887
+     - ``release-1.6.rst``
+   * - the same build
+     - top
+     - sign-off
+     - +0.191
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 200,032
+     - ``release-1.6.rst``
