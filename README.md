@@ -9,36 +9,38 @@ neighboring pixels. Four copies of the hardened partition `mrr_resolver`
 sit in a row in the top level `mrr_top`, which merges their results and
 holds the APB register file, power control, memory BIST and test access.
 
-![Routed partition mrr_resolver, release 1.5](runs/img/release-1.5-partition-routed.png)
+![Routed partition mrr_resolver, release 1.6](runs/img/release-1.6-partition-routed.png)
 
-**Status: release 1.5, signed off at both levels.**
-The current design is **release 1.5**, commit 28a71b6
-(`runs/release-1.5.rst`). `make -j2 signoff` from a fresh clone of that
+**Status: release 1.6, signed off at both levels.**
+The current design is **release 1.6**, commit 47ea419
+(`runs/release-1.6.rst`). `make -j2 signoff` from a fresh clone of that
 commit, with an empty `build/`, rebuilt both levels and ended `SIGNOFF PASS`
 for `mrr_resolver` (30 checks) and for `mrr_top` (31 checks), every own
 check passed inside that run, the generation of the stuck-at patterns and
-their gate-level check included, and it exited 0 after 92 minutes. `signoff
-run --release` passed (`SIGNOFF PASS`) at both levels on its build. The
-hand-off check and the kit's extra DRC rules passed at both levels on the
-working build, whose routed databases and DEF equal the clean run's byte for
-byte.
+their gate-level check included, and it exited 0 after 101 minutes. `signoff
+run --release` passed (`SIGNOFF PASS`) at both levels on its build. Its
+routed databases and DEF equal those of the working build that wrote the
+sign-off record, byte for byte. The kit's extra DRC rules and the hand-off
+check were not run again for release 1.6.
 
-Release 1.5 mends six faults of release 1.4's RTL, each on legal input at
-the top's ports, and each has a bench test that fails on release 1.4's RTL:
+Release 1.6 mends a hang of release 1.5 on legal input: frames that restart
+within their first pixel sent no end message, so the drift bound between
+neighbors stopped their streams for good (DR-33). A partition now sends the
+end message of the frame before its input's as soon as no complete pixel of
+an earlier frame is left, and holds a frame start until its own current
+frame is within 7 frames while a neighbor runs. The bench's `restart_pair`,
+`restart_cut` and `restart_random` fail on release 1.5's RTL and pass. For
+closure with the new layout, the result FIFO lets the merge's pop select at
+the end of its logic, and the partition's ECO sizes up output buffers over
+100 um from their pins. No earlier release has an ECO script or metal-only
+patch outside the flow, so none is kept.
 
-- two hangs of the edge-list exchange during a frame alignment, which a
-  closing end message removes;
-- neighbors whose frames are shorter than a row drifting apart and
-  hanging, which a bound of 7 frames between neighbors removes;
-- a pixel lost when a quarter is disabled at its last beat;
-- the merge taking two words in a row from one FIFO;
-- the partition's BIST engine starting unreset after a power-up.
-
-The partition's die is sized for 56% with spare clusters on the 200 um
-grid that a fix needs (1,434.72 x 956.34 um, 40 clusters, 55.96% at
-placement). The partial-load power is measured at the full-load settings
-(28.7%). One hang remains open, on frames without a complete pixel
-(*Open items*).
+**Release 1.5** is the design of commit 28a71b6 (`runs/release-1.5.rst`).
+Its clean `make -j2 signoff` ended `SIGNOFF PASS` at both levels with every
+own check, the patterns and their check passing, and its release runs,
+hand-off check and extra DRC rules passed. It mended six faults of release
+1.4's RTL and sized the partition's die for 56% with spare clusters on a
+200 um grid.
 
 **Release 1.4** is the design of commit 2202f1d (`runs/release-1.4.rst`).
 Its clean `make -j2 signoff` ended `SIGNOFF PASS` at both levels with
@@ -85,40 +87,39 @@ same design with that fix, and a fresh clone of it rebuilt release 1.0 with
 `make -j2 signoff` in one run that exited 0. The RTL is frozen at commit
 3783bc5, with the DR-23 change of `runs/dr23-reenable.rst`.
 
-![Routed top mrr_top, release 1.5](runs/img/release-1.5-top-routed.png)
+![Routed top mrr_top, release 1.6](runs/img/release-1.6-top-routed.png)
 
 ## Targets and results
 
-Figures come from the clean `make -j2 signoff` run of release 1.5, commit
-28a71b6 (`runs/release-1.5.rst`, section *Clean run*), from its sign-off
+Figures come from the clean `make -j2 signoff` run of release 1.6, commit
+47ea419 (`runs/release-1.6.rst`, section *Clean run*), from its sign-off
 reports (`runs/signoff.csv`) and from its own checks, all of which ran and
-passed inside that run. Release 1.4's figures are in
-`runs/release-1.4.rst`, release 1.3's in `runs/release-1.3.rst`.
+passed inside that run. Release 1.5's figures are in `runs/release-1.5.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 128 cycles per pixel | 128.00 sustained, from the second pixel to the last; alignment after reset 23 cycles against a bound of 49 | bench `test=workload` |
-| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,881 at synthesis, 29,563 placed, 31,731 after routing, spare cells included, `TAPS` = 6 | sign-off `size` |
-| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,151 at synthesis, 11,817 after routing with the wire and port buffers, partition drivers, spare cells and antenna diodes | sign-off `size` |
-| Standard-cell area before spare cells (release 1.4's aim) | at least 3% below release 1.3: partition at most 549,000 um2, top at most 215,300 um2 | partition 539,757 um2 (-4.64%), top 194,475 um2 (-12.41%) | sign-off `size` less the spare cells |
+| Partition size | 25,690 cells planned from the trial synthesis (first estimate 16,000) | 25,963 at synthesis, 29,632 placed, 31,806 after routing, spare cells included, `TAPS` = 6 | sign-off `size` |
+| Top size | 6,072 cells of its own planned (first estimate 12,000) | 6,152 at synthesis, 11,796 after routing with the wire and port buffers, partition drivers, spare cells and antenna diodes | sign-off `size` |
+| Standard-cell area before spare cells (release 1.4's aim) | at least 3% below release 1.3: partition at most 549,000 um2, top at most 215,300 um2 | partition 541,500 um2 (-4.33%), top 191,410 um2 (-13.79%), with the spare cells of release 1.5's grid, which is unchanged | sign-off `size` less the spare cells |
 | Spare cells | clusters on a grid of at most 200 um at both levels | partition 40 clusters on 178.1 x 189.8 um, 560 cells, 6,387 um2, every cell within 192 um of each kind; top 54 clusters in the band on 194.8 x 117.2 um, 756 cells, 8,622 um2, the port strip's buffers up to 1,124 um away | `scripts/spare_cells.py` in `make handoff` |
-| Partition utilization and outline | 56%, 3:2 | 55.96% at placement with the spare cells (55.49% without them, 58.34% after routing) on 1,434.72 x 956.34 um (1.372 mm2), within the partition's die area bound of 1.39 mm2; outline 3:2 within one site | `check-outline`, sign-off `goals` |
+| Partition utilization and outline | 56%, 3:2 | 56.07% at placement with the spare cells (58.47% after routing) on 1,434.72 x 956.34 um (1.372 mm2), within the partition's die area bound of 1.39 mm2; outline 3:2 within one site | `check-outline`, sign-off `goals` |
 | Top outline | four partitions in a row | 5,904.00 x 1,262.52 um (7.45 mm2) | sign-off `size` |
 | Channels | at most 30 um | 29.76 um | `check-outline` |
-| Setup and hold, slow and fast, every mode (`func`, `shift`, `capture`, `mbist`) | no negative slack | partition setup +0.238 ns, hold +0.085 ns; top setup +0.173 ns, hold +0.081 ns | sign-off `slack` |
-| Setup and hold margins (release 1.2's aim) | setup +0.150 ns, hold +0.050 ns at both levels | met at both levels; the top's worst path in `func` is functional (`u_fifo_east.queue_count[1]` to `u_fifo_west.queue_head[63]`, through the merge's choice, +0.173 ns) | sign-off `slack`, `make functional-paths` |
-| Capture cycle of the stuck-at patterns | timed at both levels | partition setup +20.612 ns, hold +0.085 ns; top setup +13.872 ns, hold +0.081 ns | sign-off `slack` in mode `capture` |
-| Flat timing of the top with four partitions | no negative slack | setup +0.173 ns, hold +0.074 ns in four modes | `flat-timing` |
-| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.081%, top 0.708% (the project's maps 0.082% and 0.724%) | sign-off `ir`, `make ir-maps` |
-| Full-load power | reported | sign-off: partition 45.33 mW, top 193.68 mW; `make power`: 171.90 mW of standard cells | sign-off `power`, `make power` |
-| Idle power | 15% of full load | 3.8% (6.54 of 171.90 mW of standard cells) on the routed netlists | `make power` |
-| Partial-load power | 35% of full load, one quarter streaming the full-load scene | 28.7% (49.27 mW) on the routed netlists, quarter 1 at the workload's register set, four returns per pixel | `make power` |
+| Setup and hold, slow and fast, every mode (`func`, `shift`, `capture`, `mbist`) | no negative slack | partition setup +0.247 ns, hold +0.082 ns; top setup +0.191 ns, hold +0.081 ns | sign-off `slack` |
+| Setup and hold margins (release 1.2's aim) | setup +0.150 ns, hold +0.050 ns at both levels | met at both levels; the top's worst path in `func` is the scan input `scan_in[12]` into `u_part3` (+0.191 ns), its worst functional path `res_ready` into `u_merge.res_data[36]` (+0.301 ns) | sign-off `slack`, `make functional-paths` |
+| Capture cycle of the stuck-at patterns | timed at both levels | partition setup +20.881 ns, hold +0.082 ns; top setup +18.968 ns, hold +0.081 ns | sign-off `slack` in mode `capture` |
+| Flat timing of the top with four partitions | no negative slack | setup +0.180 ns, hold +0.081 ns in four modes | `flat-timing` |
+| Static IR drop | 2% at 1.25 x full load (0.32% partition, 1.28% top at full load) | partition 0.073%, top 0.707% (the project's maps 0.074% and 0.723%) | sign-off `ir`, `make ir-maps` |
+| Full-load power | reported | sign-off: partition 45.29 mW, top 193.67 mW; `make power`: 171.93 mW of standard cells | sign-off `power`, `make power` |
+| Idle power | 15% of full load | 3.7% (6.42 of 171.93 mW of standard cells) on the routed netlists | `make power` |
+| Partial-load power | 35% of full load, one quarter streaming the full-load scene | 28.7% (49.37 mW) on the routed netlists, quarter 1 at the workload's register set, four returns per pixel | `make power` |
 | SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the gate-level traces | `make sram-enable` |
 | Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
-| Stuck-at test coverage (release 1.3's aim) | 98% at each level | whole block 98.25% (97.84% of collapsed faults), partition alone 98.38% (98.00%), instances `u_part0` to `u_part3` 98.33 to 98.40%, the top's own cells 96.72%; the spare cells' faults in a line of their own; 1,600 patterns, longest chain 1,144 flops, 73.33 ms at 25 MHz | `make atpg`, `runs/release-1.5.rst` |
-| Patterns on the routed netlists | every pattern passes; sampled detected faults fail | all 1,600 pass (28,552,071 compares); 200 of 200 sampled detected faults fail their pattern; 40 sampled untestable faults, 10 of them on spare cells, pass; one flipped expected bit gives one mismatch | `make atpg-check` |
-| Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95% in control; partition 93.3% and 80% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | top 99.5% and 98.2%; partition 99.3% and 98.4% | sign-off `coverage` |
+| Stuck-at test coverage (release 1.3's aim) | 98% at each level | whole block 98.34% (97.98% of collapsed faults), partition alone 98.52% (98.19%), instances `u_part0` to `u_part3` 98.45 to 98.52%, the top's own cells 96.45%; the spare cells' faults in a line of their own; 1,608 patterns, longest chain 1,144 flops, 73.70 ms at 25 MHz | `make atpg`, `runs/release-1.6.rst` |
+| Patterns on the routed netlists | every pattern passes; sampled detected faults fail | all 1,608 pass (28,711,568 compares); 200 of 200 sampled detected faults fail their pattern; 40 sampled untestable faults, 10 of them on spare cells, pass; one flipped expected bit gives one mismatch | `make atpg-check` |
+| Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 100% in control; partition 93.3% and 80% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | top 99.5% and 98.3%; partition 99.3% and 98.4% | sign-off `coverage` |
 
 ## Layout of the repository
 
@@ -164,7 +165,9 @@ Make `build/` a link to a folder outside the checkout, then:
     make ci               # what CI runs
 
 The test command is `make ci`, which `.ci/run` calls. In the clean run of
-release 1.5, `make -j2 signoff` took 92 minutes on 15 cores beside a CI
+release 1.6, `make -j2 signoff` took 101 minutes on 15 cores beside a CI
+run, the release runs and own checks of a working build. In the clean run of
+release 1.5, it took 92 minutes on 15 cores beside a CI
 run and the release runs. In the clean run of release 1.4 it took 216
 minutes beside a rebuild of the top, its hand-off views, the release runs
 and the extra DRC rules on the same machine. `make -j4 signoff`
@@ -189,14 +192,6 @@ pattern check. How to use them is described in the integration notes
 
 `signoff/pending` is empty: no limit is listed as pending. These remain:
 
-- **A hang on frames without a complete pixel** (DR-33). The bound that
-  keeps neighbors within 7 frames learns a neighbor's progress from its end
-  messages, and a frame in which no pixel completes sends none. Two
-  neighbors whose streams both restart within the first pixel of 8 frames
-  in a row each hold back their next start for good. The case hung in a
-  run outside the bench; a fix tried in commit ac08608 hung the `drift`
-  run and was reverted (`runs/release-1.5.rst`, section *A frame without
-  a complete pixel*). The interface page states the limit.
 - **Frames of quarters that are not neighbors.** The bound holds only
   neighbors together, so quarters 0 and 3 can drift up to 21 frames apart,
   and step 3 of the frame alignment compares all enabled quarters at once.
@@ -210,7 +205,13 @@ pattern check. How to use them is described in the integration notes
   1.4. The `single` run fails if a quarter takes a beat behind its held
   `hist_sof` beat, which the interface page allows. The `drift` run's
   first phase reports the lead between its quarters but does not judge it.
-- **The top's idle power** stays at 3.8% of full load, mostly in the
+  `restart_random` changes `ENABLE` only between its phases, never in
+  mid-frame, its random `res_ready` (10 to 70%) never throttles the
+  pipeline, and it ends after about 2.1 ms against its 3 ms watchdog (one
+  of 95 other scenario seeds ran into the watchdog while still resolving).
+  `restart_pair` sees a wrong list only where the data makes it change the
+  words, which the model confirmed for its later frames alone.
+- **The top's idle power** stays at 3.7% of full load (release 1.6), mostly in the
   top's clock tree reaching the 54 spare registers along the band
   (`runs/release-1.4.rst`, section *Power and drop*).
 - **Spare reach at the top.** The top's clusters sit in the band; the port
@@ -218,14 +219,15 @@ pattern check. How to use them is described in the integration notes
 - **Output port buffers.** Only the top's input port buffers are brought
   back to their pins. Its output buffers, and the partition's port
   buffers, stay where placement puts them (in release 1.4 up to 735 um
-  from the top's pins and up to 520 um from the partition's); their views
-  are within the hand-off check's bounds.
+  from the top's pins and up to 520 um from the partition's). The
+  partition's ECO sizes its output buffers that sit over 100 um from their
+  pins up to `sg13g2_buf_4` (59 in release 1.6, up to 415 um away).
 - **Scan inputs in `func`.** The partition's views give the scan inputs
   setup arcs in every mode, so the top still times them at the functional
   period in `func` and `mbist`.
-- **Test coverage.** The whole block's 98.25% and the partition's 98.38%
+- **Test coverage.** The whole block's 98.34% and the partition's 98.52%
   meet the aim on the uncollapsed fault list, but the whole block reads
-  97.84% on the collapsed list, and the top's own cells reach 96.72%. Most
+  97.98% on the collapsed list, and the top's own cells reach 96.45%. Most
   faults left sit at the SRAM inputs and at scan enables of registers
   that hold their own value (`runs/release-1.3.rst`, section *Coverage
   against the aim*).
