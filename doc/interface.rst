@@ -185,17 +185,22 @@ for a beat that the alignment holds, when its frame starts in step 4. They
 apply to every pixel of that frame.
 
 Each partition sustains one pixel every 128 cycles. From beat 1 of the first
-pixel after an alignment on, it keeps ``hist{q}_ready`` high in every cycle
-in which its stream offers a beat, as long as ``res_ready`` stays high, the
-lists that it needs from its neighbors have arrived, and the drift bound
-below holds back no frame start, so frames back to back never slow it down. A beat offered after the partition has gone to sleep (state
-SLEEP) waits at most 6 cycles for the wake, so it completes no later than the
-seventh rising edge of ``core_clk`` at which it is offered. The sustained
-rate of a quarter is the number of cycles from the acceptance of the first
-beat of its second pixel to the acceptance of the first beat of its last
-pixel, divided by the number of pixel periods between them (the pixels of the
-stream less two). It must not exceed 128. The first pixel is left out because
-the alignment holds its ``hist_sof`` beat, and the section on frame alignment
+pixel after an alignment on, it keeps ``hist{q}_ready`` high in every cycle in
+which its stream offers a beat, as long as ``res_ready`` stays high, the lists
+that it needs from its neighbors have arrived, and the drift bound below holds
+back no frame start, so frames back to back never slow it down. A beat offered
+after the partition has gone to sleep (state SLEEP) waits at most 6 cycles for
+the wake, so it completes no later than the seventh rising edge of
+``core_clk`` at which it is offered. Outside ``mbist_mode``, an enabled
+partition has gone to sleep after 1,000 cycles in which it held nothing and
+saw no valid at its ports. It holds nothing after a core reset, and when its
+stream stands at a pixel boundary, every word of its pixels has left on
+``res_data`` and its neighbors have taken its edge lists. The sustained rate
+of a quarter is the number of cycles from the acceptance of the first beat of
+its second pixel to the acceptance of the first beat of its last pixel,
+divided by the number of pixel periods between them (the pixels of the stream
+less two). It must not exceed 128. The first pixel is left out because the
+alignment holds its ``hist_sof`` beat, and the section on frame alignment
 bounds that delay.
 
 Neighboring partitions run at most 7 frames apart, so that the modulo-16
@@ -662,7 +667,32 @@ word of all 18 SRAMs through their BIST ports, all SRAMs at once.
 high when ``mbist_mode`` rises starts the test. A read that returns other
 data than expected sets that SRAM's fail bit.
 ``mbist_done`` rises when every engine has finished and stays high, with
-``mbist_fail``, until the next start or reset. ``mbist_fail`` bits are
+``mbist_fail``, until the next start or reset. A march always takes 2,568
+``core_clk`` cycles. Counted from the first rising edge at which
+``mbist_mode`` and ``mbist_start`` are both high, ``mbist_done`` is low
+after each of the next 2,567 rising edges and high after the 2,568th.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``core_clk`` cycles
+   * - Start through the partition's port register and the engine's edge
+       detector (the BIST controller registers it at the counted edge)
+     - 2
+   * - Settle before the first access
+     - 2
+   * - Ten operations at each of the 256 addresses, one per cycle
+     - 2,560
+   * - Last read through the SRAM, its capture and the compare
+     - 3
+   * - Done of the five engines gathered
+     - 1
+   * - Total
+     - 2,568
+
+``mbist_fail`` bits are
 numbered partition ``p`` SRAMs ``4p`` (``u_hist_ram0``), ``4p+1``
 (``u_hist_ram1``), ``4p+2`` (``u_list_ram0``), ``4p+3`` (``u_list_ram1``),
 then 16 (``u_fifo_west.u_ram``) and 17 (``u_fifo_east.u_ram``). Streams
