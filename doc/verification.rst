@@ -297,7 +297,11 @@ Tests
        edges, and one whose clock is stopped during the reset keeps its
        random power-up value.
      - ``mbist_done`` is low 5 cycles after each start and rises within
-       20,000 cycles, and ``mbist_fail`` is 0 after each march.
+       20,000 cycles, and ``mbist_fail`` is 0 after each march. Counted
+       from the first edge at which ``mbist_mode`` and ``mbist_start`` are
+       both high, ``mbist_done`` is low after each of the next 2,567 edges
+       and high after the 2,568th, and the run prints the edge after which
+       it rose.
      - BIST after power-up
    * - ``mbist``
      - ``mbist_mode`` high from the start of the test, reset, ``ENABLE``
@@ -308,7 +312,8 @@ Tests
      - ``mbist_done`` rises within 20,000 cycles of each start, ``mbist_fail``
        is 0, and both hold for 3,000 cycles and after ``mbist_start`` falls.
        ``mbist_done`` falls at the second start and at a core reset. Every
-       ``hist_ready`` stays low.
+       ``hist_ready`` stays low. Each march has the length that
+       ``powerup`` checks.
      - DR-8
    * - ``sleep``
      - Quarters 1, 2 and 3, frame 0 of three rows and frames 1 and 2 of one
@@ -328,11 +333,16 @@ Tests
        first entry of that list lies exactly ``AGREE_TOL`` from a return of
        that pixel. They go on up to column 7 without
        ``hist_sof``, pause again, and then run to the end of frame 2.
+       Before frame 1 the streams stand at the end of frame 0 for at least
+       1,000 cycles after its last word.
      - Every word. ``hist2_ready`` falls in the first pause, in which
        quarter 2 holds nothing. Every ``hist_ready`` stays low for 2,000
        cycles after the core reset and for the last 1,000 cycles of the
        second pause, since the partitions hold nothing then. Frame 2 is
-       exact.
+       exact. The first beat offered to quarters 1 to 3 after the end of
+       frame 0, after the core reset and after the second pause is accepted
+       no later than the seventh edge at which it is offered, because the
+       partitions sleep then. The run prints each wait.
      - DR-2, DR-9, DR-17
    * - ``frames``
      - Quarter 1 alone for three frames, then all four for two (frames 3 and
@@ -742,6 +752,14 @@ partition's modules, so the top's own logic does not enter its figure.
      - 99.5% (1,468 of 1,476)
      - 98.3% (572 of 582)
      - 26 of 30, and 20 of 20 in control
+
+Two faults outside these draws change nothing at the ports but the timing,
+and a timing check of the bench catches each. The wake check of the
+``sleep`` run catches an idle lock in ``mrr_resolver`` that counts
+``pwr_run`` low while it is high, which delays the first wake after a core
+reset by one cycle. The march length check of the ``powerup`` and ``mbist``
+runs catches a BIST engine that raises its done whenever its wait counter
+reads 2, as it does through every march after the settle.
 
 The partition's mutants are not run in CI. You run them, in about six
 minutes on four cores, with::
