@@ -81,3 +81,51 @@ The unchanged RTL waits exactly the 6 cycles that the interface allows at
 each of the nine armed offers, so the wake check has no margin. The lock
 fault gives the unchanged timing at the other two armed points, because by
 then the partition has passed through RUN once since the reset.
+
+Sign-off with the new bench
+---------------------------
+
+``make -j2 signoff`` ran on this checkout in an empty build folder. The
+bench file had its final content before either sign-off run started. It
+exited 0 after about 124 minutes::
+
+    SIGNOFF PASS mrr_resolver: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mrr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 clean run
+     - This run
+   * - Setup / hold, partition
+     - +0.247 / +0.082 ns
+     - +0.247 / +0.082 ns
+   * - Setup / hold, top
+     - +0.191 / +0.081 ns
+     - +0.191 / +0.081 ns
+   * - Flat setup / hold
+     - +0.180 / +0.081 ns
+     - +0.180 / +0.081 ns
+   * - Idle, partial
+     - 3.7%, 28.7%
+     - 3.7%, 28.7%
+   * - IR, partition / top
+     - 0.074% / 0.723%
+     - 0.074% / 0.723%
+   * - Mutants, partition
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+   * - Mutants, top
+     - 26 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+   * - Patterns applied at gate level
+     - 1,608, 28,711,568 compares, 0 mismatches
+     - 1,608, 28,711,568 compares, 0 mismatches
+
+The draws of sign-off's mutant check do not include the two faults, so its
+figures do not move. The scan shift, four-state, SRAM enable, march and
+outline checks passed as before. Local CI (``.ci/run`` on a fresh clone of
+commit 9ad87f8, empty HOME and build folder) passed 13 of 13 steps. The
+kit's extra DRC rules and the hand-off views were not run again, because the
+layout inputs are those of release 1.6.

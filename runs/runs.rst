@@ -1051,3 +1051,33 @@ dash marks a figure that the stage does not give.
      - 0
      - 200,032
      - ``release-1.6.rst``
+   * - bench of release 1.6 against two faults from a mutation run outside sign-off's draw
+     - top
+     - RTL bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``port-timing-checks.rst``
+   * - ``make -j2 signoff`` of commit 9ad87f8 (release 1.6's design, bench with the march length and wake checks) in an empty build folder
+     - partition
+     - sign-off
+     - +0.247
+     - 0
+     - +0.082 (fast)
+     - 0
+     - 0
+     - 547,887
+     - ``port-timing-checks.rst``
+   * - the same run
+     - top
+     - sign-off
+     - +0.191
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 200,032
+     - ``port-timing-checks.rst``

@@ -115,7 +115,7 @@ passed inside that run. Release 1.5's figures are in `runs/release-1.5.rst`.
 | Idle power | 15% of full load | 3.7% (6.42 of 171.93 mW of standard cells) on the routed netlists | `make power` |
 | Partial-load power | 35% of full load, one quarter streaming the full-load scene | 28.7% (49.37 mW) on the routed netlists, quarter 1 at the workload's register set, four returns per pixel | `make power` |
 | SRAM enables | none in idle cycles or idle partitions | none: 26 of 26 rules hold on the gate-level traces | `make sram-enable` |
-| Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass in 2,569 cycles on the routed netlists; a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
+| Memory BIST on the routed netlists | all 18 SRAMs pass, a stuck cell is reported | all 18 pass on the routed netlists, `mbist_done` seen 2,569 cycles after the start is driven (2,568 after the edge that samples it, as the interface counts); a stuck cell in `u_part2.u_list_ram1` sets exactly its fail bit 11 | `make march` |
 | Stuck-at test coverage (release 1.3's aim) | 98% at each level | whole block 98.34% (97.98% of collapsed faults), partition alone 98.52% (98.19%), instances `u_part0` to `u_part3` 98.45 to 98.52%, the top's own cells 96.45%; the spare cells' faults in a line of their own; 1,608 patterns, longest chain 1,144 flops, 73.70 ms at 25 MHz | `make atpg`, `runs/release-1.6.rst` |
 | Patterns on the routed netlists | every pattern passes; sampled detected faults fail | all 1,608 pass (28,711,568 compares); 200 of 200 sampled detected faults fail their pattern; 40 sampled untestable faults, 10 of them on spare cells, pass; one flipped expected bit gives one mismatch | `make atpg-check` |
 | Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 100% in control; partition 93.3% and 80% | sign-off `mutants` |
